@@ -1,0 +1,2 @@
+include = "signoff/amasya.limits.toml"
+design = "design.json"
