@@ -1,0 +1,168 @@
+Amasya-SCP design review
+========================
+
+The plan was reviewed twice against the statement of work by reviewers who had
+no part in it. The first review (R1 to R12) worked concrete cases through the
+plan before any design work, and the plan was fixed as stated. The second (S1
+to S6) came from reading the plan and the requirements again, with nothing
+run. Each row names the test or run that covers the case; "planned" marks a
+case whose cover is not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - critical
+     - Mask 0x1111 puts tables 0, 4, 8 and 12 on engine 0 in slots 0 to 3. A
+       merge that read slots 0 and 1 lost a hit in table 8 or 12, and a slot
+       left from an earlier use of the tag could win. Reading all four slots
+       gave beat 0 at cycle 18.
+     - Each engine keeps a running best over one command's lookups and writes
+       it at every lookup; the merge reads slot expected minus 1 of each bank
+       with a non-zero expected count. Four tables on one engine give cycle 15.
+     - bench runs latency (mask 0x1111, hit in table 12) and reuse (tag reuse
+       with a smaller mask)
+   * - R2
+     - major
+     - After reset every tag has expected = done = 0, so the head saw tag 0
+       complete and sent responses nobody asked for. The same gap lay between
+       the parser's accept and the dispatcher's count write.
+     - A pending bit per tag, written with the expected counts and cleared at
+       retire; complete means pending and every count equal.
+     - bench run idle; scoreboard pipeline model
+   * - R3
+     - major
+     - With uneven masks engines 0 and 2 fall out of step. If each read its
+       key from the single-port context memory, that memory needed three
+       accesses every two cycles, and the rate fell to one command in three
+       cycles.
+     - Each queue entry carries the 40-bit key; the context memory sees the
+       parser's write and a dispatcher read only when a command waits.
+     - bench run workload with uneven masks mixed in
+   * - R4
+     - major
+     - With an 8-beat FIFO, about 5 beats in free flow plus about 5 more after
+       ``cmd_ready`` falls left no threshold that both kept the rate and
+       avoided overflow.
+     - 16-beat FIFO; ``cmd_ready`` from one ``cmd_clk`` flop, low in any reset
+       and at 8 or more beats; the interface states the 6 beats the host may
+       still send.
+     - bench runs with command-port and core resets mid-burst and with
+       ``cmd_clk`` faster than ``clk``
+   * - R5
+     - minor
+     - At 128 tags the 2P_512x32 read is 6.6 ns, not 5.3, and macro area is
+       1.75 mm2.
+     - 128-tag figures stated; gather read data registered at the bank pins.
+     - slow-corner timing at the chosen ``TAGS``
+   * - R6
+     - major
+     - A command-port reset discards tags in the FIFO; every later tag is then
+       out of sequence and dropped, and the chip stops until a core reset.
+     - A tag up to 8 ahead of the expected tag is accepted and the skipped
+       tags retire as lost; other tags are dropped, counted and flagged, and
+       the expected tag is readable over SPI.
+     - bench runs window and command-port reset; tag ring model
+   * - R7
+     - major
+     - The core soft reset cleared the FIFO's read pointer but not its write
+       pointer, so old beats were read again and tags answered twice.
+     - The core reset includes the command-port reset; both halves reset
+       together, the write side is released last and ``cmd_ready`` stays low.
+     - bench run core reset, with a command in the first cycle after release
+   * - R8
+     - major
+     - After ``rst_n`` the SPI domain's reset synchronizer released only on the
+       second ``spi_sclk`` edge, so the first frame lost two bits.
+     - The SPI frame logic is reset by ``spi_cs_n`` high or ``rst_n`` low; the
+       toggles and held data are on ``rst_n`` alone.
+     - bench run SPI: a write in the first frame after ``rst_n``, a frame
+       aborted by ``spi_cs_n`` and repeated
+   * - R9
+     - critical
+     - Below the notch line the east side has 19 pad slots at a 2.1 mm square
+       core, and the plan put 19 response pads and a core supply pair there.
+     - Exactly the 19 response pads face the core on the east, with an I/O
+       supply pair at each end; core supply pads move south, west and
+       north-west. A side short of slots makes the core taller at 52%.
+     - pad-side check in the floorplan check script
+   * - R10
+     - critical
+     - ``spi_miso`` launched on the falling edge must reach the pin 4 ns later
+       for a 16 ns output delay; pad and path take about 5.5 ns at the slow
+       corner.
+     - ``spi_miso`` is launched on the rising edge for the host's next rising
+       edge, a 24 ns window.
+     - SPI port timing at the slow and fast corners; bench SPI read-back
+   * - R11
+     - major
+     - Two rows of tables and their channel need 1,648 um plus the channel,
+       above the 1,471 um below the notch line.
+     - A west-centre column of four flat tables in two facing pairs, reaching
+       into the north arm west of the notch.
+     - floorplan script and placement run
+   * - R12
+     - major
+     - Turned 90 degrees, the tables' Metal4 supply stripes run parallel to
+       Metal5, so Metal5 straps could not pick them up.
+     - Every macro stays flat; horizontal Metal5 straps cross the vertical
+       Metal4 stripes, the VDD! stripes next to the pin edge included.
+     - macro orientation in the floorplan check script; grid and IR runs
+   * - S1
+     - major
+     - The parser holds beat 0 of tag 20 when a command-port reset clears the
+       FIFO. After the reset the host's next beat 1 completes tag 20 with
+       another command's key bits 31:0, and tag 20 gets a result for a key
+       nobody sent.
+     - The command-port reset also clears the parser's held beat 0 and keeps
+       the expected tag; a beat 1 without its beat 0 is a framing error, and
+       tag 20 comes back lost once a later tag is accepted.
+     - bench run command-port reset, with the reset between the beats of a
+       command; tag ring model
+   * - S2
+     - major
+     - Nothing said how many beats the host may send after ``cmd_ready``
+       falls. With ``cmd_clk`` 100 ppm fast under sustained traffic the FIFO
+       fills, and either beats are lost or the host repeats accepted ones.
+     - The interface states that 6 beats after the fall at the pin are all
+       accepted outside reset, and ``cmd_ready`` falls with 8 places left.
+     - bench run with ``cmd_clk`` about 5% fast
+   * - S3
+     - major
+     - The plan said an unloaded bucket never hits, but SRAMs power up random;
+       a key that reaches an unwritten bucket can hit its random contents.
+     - The interface requires the host to clear the tables (CONTROL bit 3,
+       1,024 cycles) or write every bucket before use.
+     - every bench run clears the tables first; the gate-level runs start
+       from random memory contents
+   * - S4
+     - major
+     - With the dispatcher behind, a command-port reset removes tags 20 to 22
+       and tag 23 is accepted. The dispatcher reads the old context of tag
+       20 and searches it, and the host gets a hit for the wrong packet.
+     - A status per tag (normal, error, lost) in flops, set for all skipped
+       tags in the cycle that accepts the later tag; the dispatcher and merge
+       never use a lost tag's context word.
+     - bench run command-port reset with engine 0 backed up by four-table
+       commands; tag ring model
+   * - S5
+     - major
+     - Between T1's and T2's pinless edges, and below T0, core points lie more
+       than 250 um from any cell, so no spare set can reach them.
+     - Powered placement rows outside the halos between T1 and T2 and below
+       T0, with spare sets along them, counted in the column height.
+     - planned: spare distance check (first full pass)
+   * - S6
+     - major
+     - The plan offered three spare latency cycles from the two-table case;
+       with two transport registers mask 0x1111 takes 17 cycles, and a
+       latency run with an ordinary mask would not show it.
+     - One transport cycle at most on the whole path; the latency run measures
+       mask 0x1111 and an eight-table mask and reports the larger.
+     - bench run latency

@@ -1,0 +1,352 @@
+Amasya-SCP plan
+===============
+
+Amasya-SCP is a multi-table search coprocessor on IHP SG13G2, a whole chip
+with its pad ring. A host FPGA sends compound search commands over a 32-bit
+source-synchronous bus, and the chip returns one response per command, in tag
+order, over a 16-bit source-synchronous bus. Tables and configuration are
+loaded over SPI. The core runs at 100 MHz and retires one eight-table command
+every two core cycles, 50 million commands a second.
+
+This document is the specification of how the chip is built: units, pipeline,
+memories, clocks, resets, test, floorplan and power. What is seen at the pins
+and in the registers is specified in the interface specification
+(doc/interface.rst), and the model check of the tag ring in doc/tag_ring.rst.
+
+The chip is implemented flat, as one sign-off level named ``amasya``. At about
+32,000 cells and nine macros it fits one layout, and a hardened partition
+would only add boundary budgets and abstracts. The L-shaped core would also
+make a rectangular partition awkward.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - sign-off level
+     - ``amasya``
+   * - top module, pads and core
+     - ``amasya_chip``
+   * - core module, no pads
+     - ``amasya_core``
+   * - clocks in the SDC
+     - ``clk`` (port ``clk``), ``cmd_clk`` (port ``cmd_clk``), ``spi_clk``
+       (port ``spi_sclk``), ``rsp_clk`` (generated on output port ``rsp_clk``)
+   * - modes
+     - ``func`` (main), ``shift``, ``capture``, ``mbist``
+   * - sizing parameter
+     - ``TAGS``, 32 to 128
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - command port
+     - ``amasya_cmd_if``
+     - input registers on ``cmd_clk``, the 16-beat asynchronous FIFO into
+       ``clk``, ``cmd_ready``
+   * - parser
+     - ``amasya_parser``
+     - assembles the two beats, checks framing, tag and mask, writes the
+       command into the context memory and the tag status; never stalls
+   * - dispatcher
+     - ``amasya_dispatcher``
+     - splits the mask into one sub-mask per engine, pushes one entry (tag,
+       key, sub-mask) into each engine's queue, sets the scoreboard's pending
+       bit and expected counts
+   * - engines 0 to 3
+     - ``amasya_engine``
+     - one lookup a cycle: hash, table SRAM read, key compare, running best
+       written into the engine's gather bank; SPI table access and table clear
+   * - scoreboard
+     - ``amasya_scoreboard``
+     - per tag a pending bit, a status and the expected and done counts of
+       each engine; the in-order head check and advance
+   * - merge
+     - ``amasya_merge``
+     - reads one word per bank for the head tag and picks the winner
+   * - response port
+     - ``amasya_rsp_if``
+     - output registers, the two-beat response, the forwarded ``rsp_clk``
+   * - SPI port and registers
+     - ``amasya_spi_if``, ``amasya_regs``
+     - SPI slave, register file in the ``clk`` domain, table load and
+       read-back, soft resets, status and counters
+   * - memory test
+     - ``amasya_mbist``, ``amasya_bist_collar``
+     - a central sequencer and one March C- collar in each memory wrapper
+   * - clocks and resets
+     - ``amasya_reset_ctrl``, ``amasya_reset_sync``, ``amasya_sync``,
+       ``amasya_clock_gate``
+     - reset synchronizers and the soft-reset sequencer, two-flop
+       synchronizers, clock gates around ``sg13g2_slgcp_1``
+   * - memory wrappers
+     - ``amasya_table_ram``, ``amasya_gather_ram``, ``amasya_context_ram``
+     - the macro, its BIST mux and collar, tied delay and mask pins, and the
+       read-data register at the macro's pins
+
+Data flow
+---------
+
+A command's two beats cross into the core domain through the command FIFO.
+The parser checks the tag against the window, writes the command (key and
+mask) into the context memory at its tag, and sets the tag's status to normal
+or error, and to lost for every tag it skips. The dispatcher takes commands in
+tag order. When it is caught up, it takes the parser's registered command
+directly; when it is behind, it reads the context memory at its own pointer.
+For each engine with tables in the mask it pushes one queue entry that
+carries the tag, the full key and the engine's four-bit sub-mask, so an engine
+never goes back to the context memory (review R3).
+
+Table ``t`` lives in engine ``t[1:0]`` at bucket index ``{t[3:2], hash}``. An
+engine does one lookup a cycle: it reads the entry, compares the key, and
+keeps a running best (hit, priority, table, result index) over the lookups of
+one command. After every lookup it writes that running best into its gather
+bank at ``{tag, slot}``, where ``slot`` counts the engine's lookups for the
+command (0 to 3). The last slot written therefore holds the engine's result,
+and the merge needs one read per bank (review R1).
+
+The scoreboard keeps, for each tag, a pending bit and an expected and a done
+count for each engine. The dispatcher sets pending and the expected counts in
+one cycle, and each engine increments only its own done counters, so the four
+engines can complete in the same cycle without a shared write port. A tag is
+complete when it is pending and all four done counts equal the expected
+counts, so an idle or half-written tag never retires (review R2). The head
+check and head advance take exactly one cycle. The merge then reads slot
+``expected - 1`` of each bank whose expected count is not 0, treats the other
+banks as misses, and builds the response. Lost and error tags are pending with
+all expected counts 0 and complete at once, and their responses come from the
+status alone.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Cycle 0 is the cycle in which beat 0 leaves the command FIFO's read register.
+The table below is the budget without contention for a command with at most
+two tables on each engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - action
+   * - 0, 1
+     - beats 0 and 1 registered in the ``clk`` domain
+   * - 2
+     - parser checks registered, context write issued
+   * - 3
+     - dispatcher pushes the engine entries (queue bypassed when empty)
+   * - 4
+     - hash; the table SRAM registers the address
+   * - 5
+     - table read; data registered at the macro pins
+   * - 6
+     - key compare
+   * - 7, 8
+     - running best written for slots 0 and 1, done counts incremented
+   * - 9
+     - head check
+   * - 10
+     - one read per bank
+   * - 11
+     - read data registered at the bank pins
+   * - 12
+     - winner across the four banks
+   * - 13
+     - response beat 0 in the output register
+
+Four tables on one engine push the last bank write to cycle 10 and beat 0 to
+cycle 15. The bound is 16 for any mask, so the whole path has one spare cycle
+for a transport register, not three: a second one would take the four-table
+case to 17. The bench measures both masks and reports the larger.
+
+At the sustained rate every engine's table SRAM, every bank's write port and
+the response bus are busy every cycle, so nothing may take an extra cycle in
+steady state. Each bank's read port is half busy. The context memory sees one
+write per command, and one dispatcher read only when a command waits before
+dispatch. The parser's write wins a conflict, and since it comes at most every
+other cycle the dispatcher is never starved. An SPI table access takes one
+cycle of one engine's SRAM, and that engine stalls for that cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro at ``TAGS`` = 64
+     - at ``TAGS`` = 128
+     - use
+   * - ``u_table0`` to ``u_table3``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist (784 x 336 um)
+     - same
+     - bucket tables
+   * - ``u_gather0`` to ``u_gather3``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist (703 x 137 um)
+     - RM_IHPSG13_2P_512x32_c2_bm_bist (685 x 220 um)
+     - running best per ``{tag, slot}``
+   * - ``u_context``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist (784 x 64 um)
+     - RM_IHPSG13_1P_256x64_c2_bm_bist (784 x 119 um)
+     - command store, one word per tag
+
+Macro area is 1.49 mm2 at 64 tags and 1.75 mm2 at 128. Every macro has its
+pins on one long edge and vertical Metal4 supply stripes across its width, so
+every macro is placed flat (R0 or MX).
+
+A table entry is 64 bits: key in bits 39:0, result index in 55:40, priority in
+63:56. A gather word holds the running best: hit, priority, table and result
+index.
+
+The table read is the critical macro path. The slow-corner Liberty gives a
+clock-to-output of 7.27 to 7.41 ns (RM_IHPSG13_1P_1024x64_c2_bm_bist,
+slow_1p08V_125C). With the 5% late derate that is about 7.7 ns, and with 0.3 ns
+of uncertainty about 1.8 ns is left for wire, skew and the flop's setup. The
+64 read-data flops therefore sit in a row along the macro's pin edge with no
+logic before them, and the compare comes one cycle later. The gather read
+(5.25 to 5.39 ns, 6.56 to 6.70 ns at 128 tags) and the context read (5.15 to
+5.29 ns) are registered at the pins the same way.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - ``clk``
+     - 10 ns (40 ns in shift)
+     - pad
+   * - ``cmd_clk``
+     - 10 ns (40 ns in shift)
+     - pad, asynchronous to ``clk``
+   * - ``spi_clk``
+     - 40 ns
+     - pad ``spi_sclk``, asynchronous to ``clk``
+   * - ``rsp_clk``
+     - 10 ns
+     - ``clk`` forwarded to an output pad
+
+The response outputs are launched by ``clk`` and leave through the same
+16 mA pads as ``rsp_clk``, so the data trails the forwarded clock by the output
+register's clock-to-output and the difference of the two branches of the
+tree. That is the hold margin at the host; setup has the rest of the period
+less the 4.0 ns output delay.
+
+Clock gates (``amasya_clock_gate`` around ``sg13g2_slgcp_1``) gate each
+engine, the merge, the register block and each memory's BIST collar. Their
+test enable is ``scan_en``, so every gate is open during scan shift.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from, to
+     - scheme
+   * - command FIFO write pointer
+     - ``cmd_clk`` to ``clk``
+     - Gray code, two-flop synchronizer
+   * - command FIFO read pointer
+     - ``clk`` to ``cmd_clk``
+     - Gray code, two-flop synchronizer
+   * - command FIFO words
+     - ``cmd_clk`` to ``clk``
+     - held data, read after the write pointer is synchronized
+   * - SPI request toggle, held address and data
+     - ``spi_clk`` to ``clk``
+     - toggle synchronizer, held data
+   * - SPI acknowledge toggle, held read data
+     - ``clk`` to ``spi_clk``
+     - toggle synchronizer, held data
+   * - resets
+     - pin to every domain
+     - reset synchronizers
+   * - ``cmd_ready``
+     - ``cmd_clk`` flop to the pin
+     - an asynchronous level, synchronized by the host
+
+Every crossing carries a ``set_max_delay`` of at most 10 ns with a hold false
+path, and no clock group or blanket false path.
+
+Resets
+------
+
+``rst_n`` resets the whole chip. It is asserted asynchronously and released
+through a synchronizer in the ``clk`` and ``cmd_clk`` domains. Two
+self-clearing register bits reset part of the chip, each for 16 core cycles.
+The command-port reset clears the command port, both halves of its FIFO
+together, and the parser's held beat 0. The core reset clears everything on
+``clk`` except the register block and the reset controller, and always
+includes the command-port reset, so the FIFO's two pointers never disagree
+(review R7). The write side, on ``cmd_clk``, is asserted asynchronously and
+released last through its own synchronizer. While either is in reset,
+``cmd_ready`` is low and beats are discarded.
+
+The SPI frame logic is reset asynchronously while ``spi_cs_n`` is high or
+``rst_n`` is low and starts when ``spi_cs_n`` falls. Raising ``spi_cs_n``
+mid-frame therefore aborts the frame, and the first frame after ``rst_n`` is
+whole, since the host raises ``rst_n`` while ``spi_cs_n`` is high (review R8).
+The request and acknowledge toggles and the held data are on ``rst_n`` alone,
+so an aborted frame never repeats an access. The interface specification's
+Resets section lists what each reset clears and keeps.
+
+In ``test_mode`` every asynchronous reset comes straight from ``rst_n``.
+
+Command flow control
+~~~~~~~~~~~~~~~~~~~~
+
+``cmd_ready`` comes from one ``cmd_clk`` flop and falls when the write side
+counts 8 or more beats in the FIFO. The write side's count includes every beat
+written and lags the reads by the read pointer's synchronizer, so it never
+counts low. When the flop falls, at most one more beat is in the input
+register and one more is written in the cycle of the fall, which leaves 6 of
+the 16 places for the beats that the host sends before its own synchronizer
+sees the fall (review R4). The interface specification allows the host those 6
+beats.
+
+Test
+----
+
+The design has full scan with 8 chains. Flops are swapped for scan flops after
+the floorplan and stitched by location after the first global placement. Each
+domain shifts on its own clock pin, so a chain never mixes domains and no
+lockup latch is needed, and no chain ends on a synchronizer's first stage.
+Scan inputs share ``cmd_data[7:0]`` and scan outputs ``rsp_data[7:0]``, through
+a multiplexer on ``test_mode`` that the stitching adds. Scan capture is timed at
+100 MHz.
+
+In MBIST mode the sequencer starts after reset and runs March C- on all nine
+macros in parallel through their BIST ports at 100 MHz. Each wrapper's collar
+keeps its own address count over its macro's depth, so the 64-word context
+memory is done long before the 1,024-word tables. Done and fail per macro go
+to MBIST_STATUS, and all done and any fail to ``rsp_data[1:0]``.
+
+Floorplan
+---------
+
+The data flows from west to east. The four table SRAMs form a column west of
+centre, in two facing pairs, and each pair's pin edges face an engine channel
+that runs east to west through the column. Commands enter the channels from
+the west, and results leave them on the east towards the gather banks, the
+merge and the response pads. The gather banks lie flat in the east region in
+two facing pairs, each pair around a merge channel level with its engine
+channel. The context SRAM lies flat at the top of the north arm with its pins
+facing the parser. The northeast notch, 30% of the core's width by 30% of its
+height, holds fill only: no cells, macros, grid or routing.
+
+doc/floorplan.rst derives the core size, the column height, the channel widths
+and the pad ring from the synthesized cell area, and gives the grid.
