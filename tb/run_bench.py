@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+"""Builds the testbench with Verilator and runs the runs that design.json lists, from the project's root."""
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+
+# Kit views of the pads, memories and clock-gate cell, which signoff brings in on its own
+KIT_MODELS = [
+    "sg13g2_io/verilog/sg13g2_io.v",
+    "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+    "sg13g2_stdcell/verilog/sg13g2_udp.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+]
+
+
+def build(design, folder, threads):
+    bench = design["bench"]
+    sources = [ROOT / name for name in design["files"]] + [ROOT / name for name in bench["files"]]
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD", "-Wno-MODDUP", "-DFUNCTIONAL", "--top-module", bench["top"],
+               "--Mdir", str(folder / "obj"), "-j", str(threads), "-o", "amasya_tb",
+               *[str(KIT / name) for name in KIT_MODELS], *map(str, sources)]
+    started = time.time()
+    done = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    (folder / "build.log").write_text(done.stdout + done.stderr)
+    if done.returncode:
+        errors = [line for line in (done.stdout + done.stderr).splitlines() if line.startswith("%Error")]
+        sys.exit("build failed:\n" + "\n".join(errors[:20]))
+    print(f"built in {time.time() - started:.0f} s")
+    return folder / "obj" / "amasya_tb"
+
+
+def run(program, plusargs, period, folder):
+    name = plusargs.replace("+", "").replace(" ", ",")
+    log = folder / f"run.{name}.log"
+    started = time.time()
+    done = subprocess.run([str(program), *plusargs.split(), f"+period_ns={period}"], cwd=ROOT, capture_output=True,
+                          text=True, timeout=600)
+    seconds = time.time() - started
+    log.write_text(done.stdout + done.stderr)
+    lines = [line for line in done.stdout.splitlines() if line.strip() and not line.startswith("- ")]
+    verdict = "PASS" if lines and lines[-1] == "BENCH PASS" else "FAIL"
+    figures = [line for line in lines if line.startswith("FIGURE")]
+    return name, verdict, seconds, figures, [line for line in lines if line.startswith(("error", "BENCH FAIL"))][:6]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--only", nargs="*", help="runs whose names start with these words")
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--no-build", action="store_true")
+    arguments = parser.parse_args()
+    design = json.loads((ROOT / "design.json").read_text())
+    folder = ROOT / "build" / "tb"
+    folder.mkdir(parents=True, exist_ok=True)
+    program = folder / "obj" / "amasya_tb" if arguments.no_build else build(design, folder, arguments.threads)
+    period = design["clocks"][0]["period_ns"]
+    runs = design["bench"]["plusargs"]
+    if arguments.only:
+        runs = [plusargs for plusargs in runs if any(plusargs.startswith(f"+test={word}") for word in arguments.only)]
+    total = 0.0
+    failed = 0
+    with ThreadPoolExecutor(arguments.threads) as pool:
+        for name, verdict, seconds, figures, trouble in pool.map(lambda plusargs: run(program, plusargs, period, folder), runs):
+            total += seconds
+            failed += verdict != "PASS"
+            print(f"{verdict}  {seconds:6.1f} s  {name}  {' '.join(figures)}")
+            for line in trouble:
+                print(f"      {line}")
+    print(f"{len(runs) - failed} passed, {failed} failed, {total:.1f} s of runs")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
