@@ -1,0 +1,68 @@
+{
+  "top": "amasya_chip",
+  "files": [
+    "rtl/amasya_sync.sv",
+    "rtl/amasya_reset_sync.sv",
+    "rtl/amasya_clock_gate.sv",
+    "rtl/amasya_reset_timer.sv",
+    "rtl/amasya_reset_ctrl.sv",
+    "rtl/amasya_event_counter.sv",
+    "rtl/amasya_bist_collar.sv",
+    "rtl/amasya_mbist.sv",
+    "rtl/amasya_table_ram.sv",
+    "rtl/amasya_gather_ram.sv",
+    "rtl/amasya_context_ram.sv",
+    "rtl/amasya_cmd_if.sv",
+    "rtl/amasya_parser.sv",
+    "rtl/amasya_dispatcher.sv",
+    "rtl/amasya_engine_queue.sv",
+    "rtl/amasya_engine.sv",
+    "rtl/amasya_table_port.sv",
+    "rtl/amasya_scoreboard.sv",
+    "rtl/amasya_merge.sv",
+    "rtl/amasya_rsp_if.sv",
+    "rtl/amasya_spi_if.sv",
+    "rtl/amasya_regs.sv",
+    "rtl/amasya_core.sv",
+    "rtl/amasya_chip.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 10, "target_ns": 10},
+    {"port": "cmd_clk", "period_ns": 10, "target_ns": 10},
+    {"port": "spi_sclk", "period_ns": 40, "target_ns": 40}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "amasya_tb",
+    "files": ["tb/amasya_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=search +seed=1",
+      "+test=search +seed=2",
+      "+test=tags +seed=1",
+      "+test=spi +seed=1",
+      "+test=pin_reset +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=command_reset +seed=1",
+      "+test=fast_cmd +seed=1",
+      "+test=mbist +seed=1"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/amasya_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": null,
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
