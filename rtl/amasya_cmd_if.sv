@@ -40,8 +40,9 @@ module amasya_cmd_if (
   logic [POINTER_BITS-1:0] read_gray_synced;
   logic [POINTER_BITS-1:0] read_pointer_synced;
   logic [POINTER_BITS-1:0] fill;
-  logic [POINTER_BITS-1:0] fill_next;
   logic                    full;
+  logic                    below_limit;
+  logic                    below_limit_after_write;
   logic                    write_enable;
 
   logic [POINTER_BITS-1:0] read_pointer;
@@ -80,11 +81,14 @@ module amasya_cmd_if (
     end
   end
 
+  // cmd_ready falls at the edge that writes the 8th beat. The write enable comes late,
+  // so it only selects between two compares of the present count.
   assign fill = write_pointer - read_pointer_synced;
   assign full = fill == POINTER_BITS'(DEPTH);
+  assign below_limit = fill < POINTER_BITS'(READY_LIMIT);
+  assign below_limit_after_write = fill < POINTER_BITS'(READY_LIMIT - 1);
   assign write_enable = input_valid && !full && !mbist_en;
   assign write_pointer_next = write_pointer + POINTER_BITS'(write_enable);
-  assign fill_next = write_pointer_next - read_pointer_synced;
 
   always_ff @(posedge cmd_clk or negedge cmd_wr_rst_n) begin
     if (!cmd_wr_rst_n) begin
@@ -104,7 +108,7 @@ module amasya_cmd_if (
     end else begin
       write_pointer <= write_pointer_next;
       write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
-      cmd_ready <= fill_next < POINTER_BITS'(READY_LIMIT) && !mbist_en;
+      cmd_ready <= (write_enable ? below_limit_after_write : below_limit) && !mbist_en;
     end
   end
 
