@@ -1,0 +1,62 @@
+#!/bin/bash
+# Equivalence of a netlist with the RTL: prove.sh NETLIST FOLDER STAGES TAGS THREADS [scan]
+set -euo pipefail
+netlist=$1
+folder=$2
+stages=$3
+tags=$4
+threads=$5
+scan=${6:-}
+root=$(pwd)
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+
+# Slow-corner views of the cells, pads and the macros at this size
+if [ "$tags" -gt 64 ]; then
+  macros="RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist"
+else
+  macros="RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist"
+fi
+libraries="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
+for macro in $macros; do
+  libraries="$libraries $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib"
+done
+
+# The checker refuses links and inputs in its working folder: work in the
+# real folder, with the inputs one folder below
+mkdir -p "$folder"
+work=$(realpath "$folder")
+rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
+mkdir -p "$work/in"
+
+# Reference from the RTL, the netlist and the synthesis stages as hints
+reference_options=()
+for library in $libraries; do
+  reference_options+=(--lib "$library")
+done
+gatesyn ref --top amasya_chip -G TAGS="$tags" "${reference_options[@]}" \
+  -o "$work/in/ref.v" --findings "$work/in/ref.findings" \
+  $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+cp "$netlist" "$work/in/net.v"
+cp -r "$stages" "$work/in/stages"
+
+# Job
+liberty=$(for library in $libraries; do printf "'%s', " "$library"; done)
+# Scan is compared in functional mode, where the scan outputs on rsp_data[7:0]
+# show the functional bits
+constants=""
+if [ -n "$scan" ]; then
+  constants="scan_en: 0, test_mode: 0"
+fi
+sed -e "s|@LIBERTY@|${liberty%, }|" \
+    -e "s|@CONSTANTS@|$constants|" \
+    -e "s|@IGNORED@|'sg13g2_fill_1', 'sg13g2_fill_2', 'sg13g2_fill_4', 'sg13g2_fill_8', 'sg13g2_decap_4', 'sg13g2_decap_8', 'sg13g2_antennanp'|" \
+    -e "s|@BUDGET@|3600|" \
+    -e "s|@THREADS@|$threads|" \
+    "$root/tools/eqcheck/job.yaml" > "$work/job.yaml"
+
+cd "$work"
+start=$(date +%s)
+status=0
+eqcheck --config job.yaml || status=$?
+echo "equivalence: exit $status after $(( $(date +%s) - start )) s, log in $work/eqcheck.log"
+exit $status

@@ -1,0 +1,35 @@
+# Tool commands for synthesis, layout, simulation and equivalence
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+THREADS ?= 4
+TAGS ?= 64
+
+# Synthesis
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/amasya_chip.v
+SYNTH_SDC := $(SYNTH_DIR)/amasya_chip.sdc
+SYNTH_STAGES := $(SYNTH_DIR)/stages
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTHESIZE = $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(TAGS) $(THREADS)
+
+# Equivalence of a netlist with the RTL, guided by the synthesis stages:
+# $(call PROVE_EQUIVALENT,NETLIST,FOLDER) before scan, PROVE_EQUIVALENT_SCAN after it
+PROVE_EQUIVALENT = tools/eqcheck/prove.sh $(1) $(2) $(SYNTH_STAGES) $(TAGS) $(THREADS)
+PROVE_EQUIVALENT_SCAN = tools/eqcheck/prove.sh $(1) $(2) $(SYNTH_STAGES) $(TAGS) $(THREADS) scan
+
+# Simulation of a file list with its top module: $(call SIMULATE,LIST,TOP,SEED)
+SIMULATE = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+
+# The four tools, each with its version
+check-tools:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@$(SYNTH) --version 2>&1 | grep -v '^generated-by' | head -n 1
+	@$(PNR) -version 2>&1 | head -n 1
+	@$(SIM) --version 2>&1 | head -n 1
+	@$(EQUIV) --version 2>&1 | head -n 1
