@@ -1,0 +1,14 @@
+# Scan capture mode
+set core_period 10.0
+set command_period 10.0
+source [file join [file dirname [info script]] common.sdc]
+source [file join [file dirname [info script]] ports.sdc]
+
+# Test pins
+# Capture runs with the resets straight from rst_n and the scan muxes on their
+# functional inputs.
+set_case_analysis 1 [get_ports test_mode]
+# One capture pulse with scan_en low between shifts.
+set_case_analysis 0 [get_ports scan_en]
+# Memory self-test is off during scan.
+set_case_analysis 0 [get_ports mbist_en]
