@@ -1,2 +1,117 @@
 include = "signoff/amasya.limits.toml"
 design = "design.json"
+
+# The layout that the layout checks read; CI points it at the placed design
+[vars]
+layout = "build/place/amasya_placed.def"
+
+[files]
+synth = "build/synth/amasya_chip.v"
+def = "$layout"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# Pad views beside the cells at each corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Cells and pads as the layout reads them
+[platform]
+lef = [
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
+gds = [
+    "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+    "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+    "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds",
+]
+netlist = [
+    "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
+    "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl",
+]
+
+# Memories at 64 tags
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Board load on the output pads
+[[timing.macro_pin]]
+name = ["pad_cmd_ready/pad", "pad_rsp_*/pad", "pad_spi_miso/pad"]
+reason = "the 10 pF board load lies above the output pad's 2.1 pF Liberty limit but inside its timing tables, which reach 15 pF"
+
+# Crossings. Entries for the test modes come first in those modes.
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_n"]
+reason = "scan test drives every asynchronous reset straight from the pin, which the tester holds inactive through shift and capture"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_if.*"]
+reason = "spi_sclk runs only inside frames, so the SPI logic is reset by rst_n alone and released with no clock edge: the host raises rst_n while spi_cs_n is high"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["rst_n", "u_core.u_reset_ctrl.cmd_rd_rst_n_reg"]
+reason = "chip reset into clk and the command read-side reset into cmd_clk, each asserted at once and released through a reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_cmd_if.write_gray", "u_core.u_cmd_if.read_gray", "u_core.u_spi_if.spi_request", "u_core.u_regs.request_seen"]
+reason = "command FIFO Gray pointers and the SPI request and acknowledge toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_cmd_if.storage"]
+reason = "FIFO words are read only once the Gray write pointer that covers them has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_if.spi_write", "u_core.u_spi_if.spi_address", "u_core.u_spi_if.spi_wdata"]
+reason = "held with the request toggle, and taken only when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.spi_rdata"]
+reason = "held read data, loaded by the frame only after the acknowledge toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["mbist_en", "scan_en"]
+reason = "test pins that are set before rst_n rises and then held; both are low in functional use"
