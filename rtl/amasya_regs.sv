@@ -99,6 +99,13 @@ module amasya_regs #(
   logic [31:0] lost_count;
   logic [31:0] error_count;
   logic [31:0] hit_count;
+  logic        accept_event;
+  logic        response_event;
+  logic        drop_event;
+  logic        framing_event;
+  logic        error_event;
+  logic        hit_event;
+  logic [3:0]  lost_event;
 
   // Request from the SPI side
   amasya_sync u_sync_request (
@@ -138,18 +145,40 @@ module amasya_regs #(
     end
   end
 
+  // Event pulses are registered first, because they come from all over the
+  // core and the register block sits apart from it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_event <= 1'b0;
+      response_event <= 1'b0;
+      drop_event <= 1'b0;
+      framing_event <= 1'b0;
+      error_event <= 1'b0;
+      hit_event <= 1'b0;
+      lost_event <= 4'd0;
+    end else begin
+      accept_event <= ev_accept;
+      response_event <= ev_response;
+      drop_event <= ev_drop;
+      framing_event <= ev_framing;
+      error_event <= ev_error;
+      hit_event <= ev_hit;
+      lost_event <= ev_lost;
+    end
+  end
+
   // STATUS sticky bits; an event in the cycle of the clear wins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_sticky <= 1'b0;
       framing_sticky <= 1'b0;
     end else begin
-      if (ev_drop) begin
+      if (drop_event) begin
         drop_sticky <= 1'b1;
       end else if (host_write && (spi_address == ADDRESS_STATUS) && spi_wdata[0]) begin
         drop_sticky <= 1'b0;
       end
-      if (ev_framing) begin
+      if (framing_event) begin
         framing_sticky <= 1'b1;
       end else if (host_write && (spi_address == ADDRESS_STATUS) && spi_wdata[1]) begin
         framing_sticky <= 1'b0;
@@ -236,7 +265,7 @@ module amasya_regs #(
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .clear   (clear_counters),
-    .step    (ev_accept),
+    .step    (accept_event),
     .count   (accept_count)
   );
 
@@ -245,7 +274,7 @@ module amasya_regs #(
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .clear   (clear_counters),
-    .step    (ev_response),
+    .step    (response_event),
     .count   (response_count)
   );
 
@@ -254,7 +283,7 @@ module amasya_regs #(
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .clear   (clear_counters),
-    .step    (ev_drop),
+    .step    (drop_event),
     .count   (drop_count)
   );
 
@@ -263,7 +292,7 @@ module amasya_regs #(
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .clear   (clear_counters),
-    .step    (ev_framing),
+    .step    (framing_event),
     .count   (framing_count)
   );
 
@@ -274,7 +303,7 @@ module amasya_regs #(
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .clear   (clear_counters),
-    .step    (ev_lost),
+    .step    (lost_event),
     .count   (lost_count)
   );
 
@@ -283,7 +312,7 @@ module amasya_regs #(
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .clear   (clear_counters),
-    .step    (ev_error),
+    .step    (error_event),
     .count   (error_count)
   );
 
@@ -292,7 +321,7 @@ module amasya_regs #(
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .clear   (clear_counters),
-    .step    (ev_hit),
+    .step    (hit_event),
     .count   (hit_count)
   );
 
