@@ -1,0 +1,110 @@
+# Amasya-SCP build: synthesis, layout, checks and sign-off
+
+include tools/tools.mk
+-include flow/layout.mk
+.DEFAULT_GOAL := synth
+
+PYTHON ?= python3
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+SIGNOFF_CONFIG := signoff/amasya.toml
+CI_DIR := build/ci
+
+# What the layout stages leave after global placement. flow/layout.mk may
+# override these names and the two targets that CI makes.
+PLACE_TARGET ?= place
+FLOORPLAN_CHECK_TARGET ?= check_floorplan
+PLACED_DEF ?= build/place/amasya_placed.def
+PLACED_NETLIST ?= build/place/amasya_placed.v
+FINAL_TARGET ?= final
+
+.PHONY: synth equiv early model test ci signoff clean check-tools \
+	test-bench test-synth test-equiv-synth test-early-synth \
+	test-place test-equiv-place test-early-place test-macros test-floorplan
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPT) design.json
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -n 30 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+
+# Equivalence of the synthesized netlist with the RTL
+equiv: $(SYNTH_NETLIST)
+	$(call PROVE_EQUIVALENT,$(SYNTH_NETLIST),$(SYNTH_DIR)/equiv)
+
+# Constraints of every mode on the synthesized netlist
+early: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SYNTH_DIR)/early -j $(THREADS)
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi
+
+# The checks of CI, each step a target of its own. A step fails on any error;
+# the layout steps stand out as not run until flow/layout.mk is in the tree.
+TEST_STEPS := bench synth equiv-synth early-synth place equiv-place early-place macros floorplan
+
+test: check-tools
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; skipped=0; \
+	for step in $(TEST_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory test-$$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    result=passed; passed=$$((passed + 1)); \
+	  elif grep -q '^NOT RUN:' $(CI_DIR)/$$step.log; then \
+	    result="not run"; skipped=$$((skipped + 1)); grep '^NOT RUN:' $(CI_DIR)/$$step.log; \
+	  else \
+	    result=FAILED; failed=$$((failed + 1)); tail -n 25 $(CI_DIR)/$$step.log; \
+	  fi; \
+	  echo "$$step: $$result in $$(( $$(date +%s) - start )) s, log in $(CI_DIR)/$$step.log"; \
+	done; \
+	echo "$$passed passed, $$failed failed, $$skipped skipped"; \
+	test $$failed -eq 0
+
+ci:
+	bash .ci/run
+
+test-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/signoff_bench -j $(THREADS)
+
+test-synth: synth
+
+test-equiv-synth: synth
+	$(call PROVE_EQUIVALENT,$(SYNTH_NETLIST),$(CI_DIR)/equiv_synth)
+
+test-early-synth: synth
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(CI_DIR)/early_synth -j $(THREADS)
+
+ifneq ($(wildcard flow/layout.mk),)
+test-place: synth
+	$(MAKE) $(PLACE_TARGET)
+
+test-equiv-place:
+	$(call PROVE_EQUIVALENT_SCAN,$(PLACED_NETLIST),$(CI_DIR)/equiv_place)
+
+test-early-place:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early_place -j $(THREADS)
+
+# Legal macros and connected supplies on the placed design
+test-macros:
+	signoff run $(SIGNOFF_CONFIG) --only macros,grid -D layout=$(PLACED_DEF) --out $(CI_DIR)/signoff_macros -j $(THREADS)
+
+test-floorplan:
+	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
+else
+test-place test-equiv-place test-early-place test-macros test-floorplan:
+	@echo "NOT RUN: $@ needs the layout stages of flow/layout.mk, which are not in the tree yet"
+	@false
+endif
+
+# Whole sign-off from a clean checkout, once the layout reaches GDS
+signoff:
+	@test -f flow/layout.mk || (echo "signoff needs the layout stages of flow/layout.mk to GDS"; exit 1)
+	$(MAKE) synth
+	$(MAKE) $(FINAL_TARGET)
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/amasya -j $(THREADS)
+
+clean:
+	rm -rf build/synth build/ci build/signoff build/floorplan build/pdn build/place
