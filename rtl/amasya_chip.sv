@@ -54,8 +54,8 @@ module amasya_chip #(
   wire        scan_en_in;
   wire        mbist_en_in;
 
-  // Input pins reach the pads' inout pins through plain nets, because a simulator
-  // may refuse an input port on an inout pin; synthesis merges the two
+  // Input pins reach the pads' inout pins through plain nets, because a
+  // simulator may refuse an input port on an inout pin. Synthesis merges them.
   assign cmd_clk_pad = cmd_clk;
   assign cmd_valid_pad = cmd_valid;
   assign cmd_first_pad = cmd_first;

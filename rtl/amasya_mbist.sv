@@ -1,9 +1,9 @@
 // Memory self-test sequencer
 //
 // With mbist_en high after reset, mbist_run rises and starts every collar at
-// once; it falls when all nine have reported done, which hands the macros back
-// to their functional ports. The done and fail flags of the collars are
-// sticky, so all_done and any_fail hold once the test has ended.
+// once. It falls when all nine have reported done, which hands the macros back
+// to their functional ports. The collars' done and fail flags are sticky, so
+// all_done and any_fail hold once the test has ended.
 module amasya_mbist (
   input  logic       clk,
   input  logic       rst_n,

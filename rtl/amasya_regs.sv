@@ -167,7 +167,7 @@ module amasya_regs #(
     end
   end
 
-  // STATUS sticky bits; an event in the cycle of the clear wins
+  // STATUS sticky bits, where an event beats a clear in the same cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_sticky <= 1'b0;

@@ -1,11 +1,11 @@
 // Chip reset and the two soft resets
 //
-// rst_n is synchronized into clk and gives the register block its reset. A
-// one-cycle request holds the core reset or the command-port reset low for 16
-// cycles, and the command-port reset is low whenever the core reset is. The
-// cmd_clk side of the command port follows the clk side asynchronously and is
-// released through its own synchronizer, so it always leaves reset last. In
-// test_mode every output follows rst_n.
+// rst_n is synchronized into clk and resets the register block. A one-cycle
+// request holds the core reset or the command-port reset low for 16 cycles,
+// and the command-port reset is low whenever the core reset is. The cmd_clk
+// side follows the clk side asynchronously and is released through its own
+// synchronizer, so it leaves reset last, and in test_mode every output follows
+// rst_n.
 module amasya_reset_ctrl (
   input  logic clk,
   input  logic cmd_clk,

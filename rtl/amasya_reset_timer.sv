@@ -1,4 +1,4 @@
-// Soft-reset timer: busy for 16 cycles after a one-cycle start; a new start restarts it
+// Soft-reset timer, busy for 16 cycles after a one-cycle start and restarted by a new one
 module amasya_reset_timer (
   input  logic clk,
   input  logic rst_n,
