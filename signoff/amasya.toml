@@ -115,3 +115,9 @@ reason = "held read data, loaded by the frame only after the acknowledge toggle 
 scheme = "static"
 from = ["mbist_en", "scan_en"]
 reason = "test pins that are set before rst_n rises and then held; both are low in functional use"
+
+# Scan, which the layout adds
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into eight chains after the first global placement; with test_mode low the scan-out muxes pass the functional rsp_data[7:0]"
