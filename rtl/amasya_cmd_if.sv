@@ -84,9 +84,11 @@ module amasya_cmd_if (
   // cmd_ready falls at the edge that writes the 8th beat. The write enable comes late,
   // so it only selects between two compares of the present count.
   assign fill = write_pointer - read_pointer_synced;
-  assign full = fill == POINTER_BITS'(DEPTH);
   assign below_limit = fill < POINTER_BITS'(READY_LIMIT);
   assign below_limit_after_write = fill < POINTER_BITS'(READY_LIMIT - 1);
+
+  // Full straight from the Gray pointers, which keeps the binary count off the 528 word enables
+  assign full = write_gray == {~read_gray_synced[POINTER_BITS-1 -: 2], read_gray_synced[POINTER_BITS-3:0]};
   assign write_enable = input_valid && !full && !mbist_en;
   assign write_pointer_next = write_pointer + POINTER_BITS'(write_enable);
 

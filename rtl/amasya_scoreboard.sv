@@ -51,9 +51,7 @@ module amasya_scoreboard #(
 
   logic [7:0]          lost_pattern;
   logic [TAGS-1:0]     lost_window;
-  logic                head_pending;
-  logic [3:0][2:0]     head_expected;
-  logic [3:0][2:0]     head_done;
+  logic [TAGS-1:0]     complete;
   logic                retire_now;
 
   // Skipped tags: status_skips tags from status_first on, as a rotated thermometer
@@ -129,11 +127,14 @@ module amasya_scoreboard #(
     end
   end
 
-  // Head check and advance
-  assign head_pending = pending[head];
-  assign head_expected = expected[head];
-  assign head_done = done[head];
-  assign retire_now = head_pending && head_done == head_expected && !retire_valid;
+  // Head check and advance; each tag compares its own counts, so only one bit is selected
+  always_comb begin
+    for (int tag = 0; tag < TAGS; tag++) begin
+      complete[tag] = pending[tag] && done[tag] == expected[tag];
+    end
+  end
+
+  assign retire_now = complete[head] && !retire_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,7 +149,7 @@ module amasya_scoreboard #(
         head <= head + TAG_BITS'(1);
         retire_tag <= head;
         retire_status <= status[head];
-        retire_expected <= head_expected;
+        retire_expected <= expected[head];
       end
     end
   end
