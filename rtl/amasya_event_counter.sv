@@ -12,9 +12,10 @@ module amasya_event_counter #(
 
   logic counter_clk;
 
+  // Open in reset too, so the count takes its reset value in every simulation
   amasya_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (clear || (step != '0)),
+    .enable      (clear || (step != '0) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (counter_clk)
   );

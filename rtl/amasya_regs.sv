@@ -214,12 +214,12 @@ module amasya_regs #(
   end
 
   // Host-written registers and read data, clocked only when an access is
-  // taken or a table access ends. TABLE_ADDR, TABLE_KEY and TABLE_HIGH hold
-  // still while a table access is pending, so the core may sample them at
-  // any time until it acknowledges.
+  // taken, a table access ends or the block is in reset. TABLE_ADDR,
+  // TABLE_KEY and TABLE_HIGH hold still while a table access is pending, so
+  // the core may sample them at any time until it acknowledges.
   amasya_clock_gate u_clock_gate_host (
     .clk         (clk),
-    .enable      (take || table_done),
+    .enable      (take || table_done || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (host_clk)
   );

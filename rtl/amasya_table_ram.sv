@@ -26,10 +26,12 @@ module amasya_table_ram (
   logic        bist_pattern;
   logic [63:0] sram_dout;
 
-  // Self-test
+  // Self-test. The collar's gate is also open while rst_n is low, so its flops
+  // see clock edges in reset and a four-state simulation starts them at their
+  // reset values even when rst_n never falls.
   amasya_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (mbist_run),
+    .enable      (mbist_run || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (bist_clk)
   );
