@@ -13,9 +13,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 
-# Kit views of the pads, memories and clock-gate cell, which signoff brings in on its own
+# Kit views of the memories and the clock-gate cell, which signoff brings in on its own
 KIT_MODELS = [
-    "sg13g2_io/verilog/sg13g2_io.v",
     "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
     "sg13g2_stdcell/verilog/sg13g2_udp.v",
     "sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
@@ -29,6 +28,7 @@ KIT_MODELS = [
 def build(design, folder, threads):
     bench = design["bench"]
     sources = [ROOT / name for name in design["files"]] + [ROOT / name for name in bench["files"]]
+    sources.append(ROOT / "tb" / "models" / "sg13g2_io_pads.v")
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD", "-Wno-MODDUP", "-DFUNCTIONAL", "--top-module", bench["top"],
                "--Mdir", str(folder / "obj"), "-j", str(threads), "-o", "amasya_tb",
