@@ -35,6 +35,7 @@ module amasya_tb;
   localparam int EXPECT_STRETCH    = 8'h02;
   localparam int EXPECT_LATENCY    = 8'h04;
   localparam int SPI_BACKGROUND    = 8'h01;
+  localparam int SPI_RANGE         = 8'h02;
   localparam int RESET_MID_TRAFFIC = 8'h01;
   localparam int RESET_NO_WAIT     = 8'h02;
   localparam int SETUP_AGGRESSIVE  = 8'h01;
@@ -147,6 +148,10 @@ module amasya_tb;
   bit  judge = 1'b0;
   bit  mbist_mode = 1'b0;
   int  reset_low_cycles = 0;
+  real reset_fall_time = -1.0e9;
+
+  always @(negedge rst_n)
+    reset_fall_time = $realtime;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -315,11 +320,19 @@ module amasya_tb;
   // The host samples at rsp_clk's rising edge; here that is 1 ns before it, so no race with the launch
   always @(posedge rsp_clk) begin : response_monitor
     real launch;
+    logic [17:0] early;
+    bit reset_seen;
     launch = $realtime;
-    #(period - 1.0);
+    #1.0;
+    early = {rsp_valid, rsp_first, rsp_data};
+    reset_seen = !rst_n;
+    #(period - 2.0);
+    reset_seen |= !rst_n || $realtime - reset_fall_time < period;
     if (judge) begin
       if (rsp_clk !== 1'b0)
         fail("rsp_clk is not low before its rising edge");
+      if (!reset_seen && early !== {rsp_valid, rsp_first, rsp_data})
+        fail($sformatf("response pins changed from %h to %h within a cycle", early, {rsp_valid, rsp_first, rsp_data}));
       if (mbist_mode) begin
         if (rsp_valid !== 1'b0 || rsp_first !== 1'b0 || rsp_data[15:2] !== '0)
           fail($sformatf("response pins %b %b %h in memory self-test", rsp_valid, rsp_first, rsp_data));
@@ -393,6 +406,7 @@ module amasya_tb;
   bit          marking = 1'b0;
   real         removable_from = 0.0;
   bit          skip_pending = 1'b0;
+  logic [31:0] control_bits = '0;
 
   function automatic bit removable(real beat0_time);
     return marking && beat0_time >= removable_from && (!control_rise_seen || beat0_time < control_rise_time);
@@ -548,6 +562,7 @@ module amasya_tb;
     logic [31:0] data;
     logic [31:0] mask;
     int          edges;
+    bit          range;
     int          serial;
   } spi_request_t;
 
@@ -557,12 +572,16 @@ module amasya_tb;
   int          spi_done = 0;
   logic [31:0] spi_value = '0;
   real         cs_high_time = 0.0;
+  int          tally_at_edge8 = 0;
+  int          tally_at_edge16 = 0;
 
   task automatic spi_frame(spi_request_t request);
     logic [31:0] value;
     logic [7:0]  header;
     bit          bit_out;
+    logic        launched;
     value = '0;
+    launched = 1'b0;
     header = {request.write, request.address};
     @(posedge clk);
     #(0.37 * period);
@@ -577,17 +596,26 @@ module amasya_tb;
       spi_mosi = bit_out;
       void'(junk());
       #(SPI_HALF_NS - 1.0);
-      if (!request.write && edge_number >= 17 && edge_number <= 48)
+      if (!request.write && edge_number >= 17 && edge_number <= 48) begin
         value[48 - edge_number] = spi_miso;
-      else if (judge && spi_miso !== 1'b0)
+        if (judge && spi_miso !== launched)
+          fail($sformatf("spi_miso changed within the period before edge %0d", edge_number));
+      end else if (judge && spi_miso !== 1'b0) begin
         fail($sformatf("spi_miso high before edge %0d of a %s frame", edge_number, request.write ? "write" : "read"));
+      end
       #1.0;
       spi_sclk = 1'b1;
       if (request.write && edge_number == 40 && request.address == REG_CONTROL) begin
         control_edge40_seen = 1'b1;
         control_edge40_time = $realtime;
       end
-      #(SPI_HALF_NS);
+      if (edge_number == 8)
+        tally_at_edge8 = tally_response;
+      if (edge_number == 16)
+        tally_at_edge16 = tally_response;
+      #2.0;
+      launched = spi_miso;
+      #(SPI_HALF_NS - 2.0);
       spi_sclk = 1'b0;
     end
     #(SPI_HALF_NS - 1.0);
@@ -599,7 +627,11 @@ module amasya_tb;
     cs_high_time = $realtime;
     #(5.0 * SPI_HALF_NS);
     spi_value = value;
-    if (!request.write && request.edges >= 48 && ((value & request.mask) != (request.data & request.mask)))
+    if (!request.write && request.range && (value < tally_at_edge8 || value > tally_at_edge16 + 4))
+      fail($sformatf("register %02h read %0d in traffic, outside %0d to %0d", request.address, value, tally_at_edge8,
+                     tally_at_edge16 + 4));
+    else if (!request.write && !request.range && request.edges >= 48
+             && ((value & request.mask) != (request.data & request.mask)))
       fail($sformatf("register %02h read %h, expected %h under mask %h", request.address, value, request.data,
                      request.mask));
   endtask
@@ -621,9 +653,10 @@ module amasya_tb;
   end
 
   task automatic spi_enqueue(bit write, logic [6:0] address, logic [31:0] data, logic [31:0] mask, int edges,
-                             output int serial);
+                             output int serial, input bit range = 1'b0);
     spi_request_t request;
     spi_issued++;
+    request.range = range;
     request.write = write;
     request.address = address;
     request.data = data;
@@ -713,6 +746,7 @@ module amasya_tb;
     control_fall_seen = 1'b0;
     control_rise_seen = 1'b0;
     cut_allowed = bits[0];
+    control_bits = bits;
     reset_group++;
     spi_enqueue(1'b1, REG_CONTROL, bits, '0, 48, serial);
     if ((flags & (RESET_MID_TRAFFIC | RESET_NO_WAIT)) == 0) begin
@@ -735,6 +769,12 @@ module amasya_tb;
       while (control_window) @(slot);
     marking = 1'b0;
     skip_pending = 1'b0;
+    // Only ever written with the port quiet, so the tallies restart with the counters
+    if (control_bits[2]) begin
+      spi_sync();
+      clear_tallies();
+      control_bits[2] = 1'b0;
+    end
   endtask
 
   task automatic check_counters(logic [127:0] word);
@@ -884,11 +924,16 @@ module amasya_tb;
             spi_wait(serial);
         end
         OP_SPI_READ: begin
-          spi_enqueue(1'b0, word[70:64], word[31:0], word[63:32], int'(word[111:96]), serial);
+          spi_enqueue(1'b0, word[70:64], word[31:0], word[63:32], int'(word[111:96]), serial,
+                      (flags & SPI_RANGE) != 0);
           if ((flags & SPI_BACKGROUND) == 0)
             spi_wait(serial);
         end
-        OP_SPI_SYNC: spi_sync();
+        OP_SPI_SYNC: begin
+          spi_sync();
+          while ($realtime < cs_high_time + real'(word[31:0]) * period)
+            @(posedge clk);
+        end
         OP_DRAIN: drain(int'(word[31:0]));
         OP_PIN_RESET: pin_reset(int'(word[31:0]), (flags & RESET_MID_TRAFFIC) != 0);
         OP_POLL: begin
