@@ -46,6 +46,7 @@ EXPECT_ALT = 0x01
 EXPECT_STRETCH = 0x02
 EXPECT_LATENCY = 0x04
 SPI_BACKGROUND = 0x01
+SPI_RANGE = 0x02
 RESET_MID_TRAFFIC = 0x01
 RESET_NO_WAIT = 0x02
 SETUP_AGGRESSIVE = 0x01
@@ -143,8 +144,9 @@ class Script:
         self.model.retire_all()
 
     # Register port
-    def write(self, address, data, background=False, edges=48):
-        whole = edges >= 40
+    def write(self, address, data, background=False, edges=48, lands=True):
+        """A register write; one that rst_n cuts short does not land."""
+        whole = edges >= 40 and lands
         if whole:
             if address == chip.TABLE_CTRL and data & chip.ENTRY_WRITE and background:
                 table, bucket = self.model.table_addr >> 8, self.model.table_addr & 0xFF
@@ -163,12 +165,15 @@ class Script:
         flags = SPI_BACKGROUND if background else 0
         self.ops.append(op(OP_SPI_READ, flags, 0 if edges == 48 else edges, address, mask, expected & mask))
 
-    def spi_sync(self, settle=12):
-        """Waits for the register port, then for a table write to reach every later lookup."""
-        self.ops.append(op(OP_SPI_SYNC))
-        if settle:
-            self.idle(settle)
+    def spi_sync(self, settle=10):
+        """Waits for the register port, and then settle core cycles from spi_cs_n rising, after which
+        every lookup sees the last table write."""
+        self.ops.append(op(OP_SPI_SYNC, d32=settle))
         self.changing = {}
+
+    def read_in_traffic(self, address):
+        """A counter read while responses flow: the bench bounds it by what it saw at edges 8 and 16."""
+        self.ops.append(op(OP_SPI_READ, SPI_BACKGROUND | SPI_RANGE, 0, address, 0, 0))
 
     def poll(self, address, mask, value, tries=40):
         self.ops.append(op(OP_POLL, 0, tries, address, mask, value))
@@ -501,6 +506,11 @@ def tags(script):
     later = Command((tag + 1) % chip.TAGS, 0x0010, keys[2])
     script.beat(True, later.beats()[0], gap=2)
     script.beat(False, later.beats()[1])
+    # Idle cycles between the beats of one command are allowed
+    for gap in (1, 7, 40, 300):
+        split = Command(model.window.expected, script.balanced_mask(), script.key_from(keys))
+        script.beat(True, split.beats()[0], gap=gap)
+        script.beat(False, split.beats()[1])
     script.drain()
     script.read(chip.STATUS, chip.STATUS_FRAMING)
     script.counters()
@@ -547,7 +557,13 @@ def spi(script):
         script.read(address, 0, 0xFFFF_FFFF)
     script.read(chip.TABLE_KEY)
     script.read(chip.STATUS)
-    script.clear_tables()
+
+    # The clear takes 1,024 core cycles: busy near cycle 950 after edge 40, done by cycle 1,100
+    script.write(chip.CONTROL, chip.CLEAR_TABLES)
+    script.idle(850)
+    script.read(chip.STATUS, chip.STATUS_CLEAR_BUSY, chip.STATUS_CLEAR_BUSY)
+    script.idle(150)
+    script.read(chip.STATUS, 0, chip.STATUS_CLEAR_BUSY)
 
     # Aborted frames do nothing
     for edges in (1, 8, 9, 16, 30, 39):
@@ -604,7 +620,9 @@ def spi(script):
                 break
     for table, key, entry in victims:
         script.read_entry(table, chip.bucket_of(key), background=True)
-    script.traffic(160, keys, 0.8)
+    for _ in range(3):
+        script.read_in_traffic(chip.RESPONSE_COUNT)
+    script.traffic(560, keys, 0.8)
     script.spi_sync(0)
 
     # Writes land while lookups of the same buckets go on: the old or the new entry
@@ -671,6 +689,16 @@ def pin_reset(script):
         script.counters()
         script.tag_status()
 
+    # rst_n in the middle of a frame: the clear it carried never happens
+    script.write(chip.CONTROL, chip.CLEAR_TABLES, background=True, lands=False)
+    script.idle(60)
+    script.pin_reset(300)
+    script.spi_sync(0)
+    script.read(chip.STATUS)
+    script.traffic(30, keys, 0.9)
+    script.drain()
+    script.counters()
+
     # A clear stops at rst_n
     script.write(chip.CONTROL, chip.CLEAR_TABLES)
     script.read(chip.STATUS, chip.STATUS_CLEAR_BUSY, chip.STATUS_CLEAR_BUSY)
@@ -708,6 +736,29 @@ def core_reset(script):
     script.traffic(20, keys)
     script.drain()
     script.counters()
+
+    # Between beat 0 and beat 1: the held beat 0 goes, so beat 1 alone is a framing error
+    held = Command(model.window.expected, 0x00FF, keys[2])
+    script.beat(True, held.beats()[0])
+    script.control_reset(chip.CORE_RESET)
+    script.beat(False, held.beats()[1])
+    script.next_command(0x0F0F, keys[2])
+    script.drain()
+    script.counters()
+    script.tag_status()
+
+    # Beats sent into the reset are discarded: a hit sent there would change tag 0's response
+    script.control_reset(chip.CORE_RESET | chip.CLEAR_COUNTERS, no_wait=True)
+    script.wait_low()
+    rude = Command(0, 0x00FF, keys[3])
+    script.beat(True, rude.beats()[0], rude=True, model=False)
+    script.beat(False, rude.beats()[1], rude=True, model=False)
+    script.resume()
+    script.command(0, 0x0100, script.random_key(), eager=True)
+    script.traffic(10, keys)
+    script.drain()
+    script.counters()
+    script.tag_status()
 
     # Mid-traffic, with the first command in the first cycle that cmd_ready is high
     for pattern in range(3):
