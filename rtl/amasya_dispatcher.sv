@@ -6,8 +6,8 @@
 // error tags pass through the same two-cycle pipeline without a read. A
 // command that finds an engine queue without room when its read returns is
 // cancelled with the reads behind it, and the issue pointer goes back to read
-// it again. The output register pushes the entries and sets the tag's pending
-// bit and expected counts in the scoreboard in the same cycle.
+// it again once those queues have room. The output register pushes the entries
+// and sets the tag's pending bit and expected counts in the same cycle.
 module amasya_dispatcher #(
   parameter  int TAGS = 64,
   parameter  int QUEUE_DEPTH = 4,
@@ -72,6 +72,9 @@ module amasya_dispatcher #(
   logic                squash;
   logic                load;
   logic [3:0]          room;
+  logic [3:0]          return_engines;
+  logic [3:0]          blocked;
+  logic                waiting;
 
   logic                out_valid;
   logic [TAG_BITS-1:0] out_tag;
@@ -111,13 +114,22 @@ module amasya_dispatcher #(
   assign status_tag = issue_pointer[TAG_BITS-1:0];
   assign available = issue_pointer != expected_pointer;
   assign needs_read = status_value == STATUS_NORMAL;
-  assign issue = available && !squash && !bypass_candidate && !(needs_read && parser_write);
+  assign issue = available && !squash && !waiting && !bypass_candidate && !(needs_read && parser_write);
 
   // Return of an issued tag, which is always the tag at the dispatch pointer
   assign return_mask = (return_status == STATUS_NORMAL) ? context_rdata[55:40] : 16'd0;
   assign return_push = return_valid && fits(return_mask, room);
   assign squash = return_valid && !return_push;
   assign load = bypass || return_push;
+
+  // A cancelled command is read again only when every queue that stopped it has room
+  always_comb begin
+    for (int engine = 0; engine < 4; engine++) begin
+      return_engines[engine] = engine_tables(return_mask, engine) != 4'd0;
+    end
+  end
+
+  assign waiting = (blocked & ~room) != 4'd0;
 
   // Context memory: the parser's write takes the port
   assign context_req = parser_write || (issue && needs_read);
@@ -133,11 +145,13 @@ module amasya_dispatcher #(
       read_status <= '0;
       return_valid <= 1'b0;
       return_status <= '0;
+      blocked <= '0;
     end else begin
       read_valid <= issue;
       read_status <= status_value;
       return_valid <= read_valid && !squash;
       return_status <= read_status;
+      blocked <= squash ? return_engines & ~room : blocked & ~room;
       if (load) begin
         dispatch_pointer <= dispatch_pointer + (TAG_BITS + 1)'(1);
       end
