@@ -234,7 +234,7 @@ if {[dict size $open_gates] > 0} {
 # never ends a chain.
 set first_stages [dict create]
 dict for {inst domain} $domain_of {
-  if {[string match "*stage1*" [$inst getName]]} {
+  if {[regexp {(^|\.)stage1(\\?\[|\$|$)} [$inst getName]]} {
     dict set first_stages $inst 1
     continue
   }
@@ -273,6 +273,17 @@ dict for {inst flag} $first_stages {
     dict set partner $inst $next
     dict set taken $next 1
   }
+}
+
+set unpaired {}
+dict for {inst flag} $first_stages {
+  if {![dict exists $partner $inst]} {
+    lappend unpaired [$inst getName]
+  }
+}
+puts "scan_stitch: [dict size $first_stages] synchronizer first stages, [dict size $partner] kept with the flop they feed"
+if {[llength $unpaired] > 0} {
+  puts "scan_stitch: first stages that feed more than one flop: $unpaired"
 }
 
 # Atoms per domain: a paired first stage with its second stage, or one flop
