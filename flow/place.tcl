@@ -54,6 +54,7 @@ improve_placement
 check_placement -verbose
 save_stage 5_detail
 write_def $results/amasya_placed.def
+write_verilog $results/amasya_placed.v
 
 # Reports
 estimate_parasitics -placement
