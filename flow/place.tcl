@@ -28,6 +28,32 @@ source $platform/setRC.tcl
 source $flow_dir/scan_swap.tcl
 global_connect
 
+# Utilization after scan replacement, before any buffer, over the L: the core's
+# box less the notch, which is its one hard placement blockage
+set block [ord::get_db_block]
+set dbu_area [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu_area}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isCore]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set l_area [expr {[$core dx] * double([$core dy]) / $dbu_area}]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [[$blockage getBBox] getBox]
+    set l_area [expr {$l_area - [$box dx] * double([$box dy]) / $dbu_area}]
+  }
+}
+puts [format "place: cells %.0f um2, macros %.0f um2, L %.0f um2, utilization %.1f%%" \
+  $cell_area $macro_area $l_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
+
 # First global placement
 set density 0.6
 global_placement -timing_driven -density $density
