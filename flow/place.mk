@@ -13,7 +13,7 @@ $(PLACE_DIR)/amasya_placed.def $(PLACE_DIR)/amasya_placed.v $(PLACE_DIR)/scan_ch
 	mkdir -p $(PLACE_DIR)
 	PDN=$(PLACE_GRID) RESULTS=$(PLACE_DIR) THREADS=$(THREADS) $(PNR) -exit flow/place.tcl \
 		> $(PLACE_DIR)/place.log 2>&1 || (tail -n 30 $(PLACE_DIR)/place.log; exit 1)
-	grep -E '^scan_(swap|stitch):|GPL-1019|^worst slack|^tns' $(PLACE_DIR)/place.log
+	grep -E '^(place|scan_swap|scan_stitch):|GPL-1019|^worst slack|^tns' $(PLACE_DIR)/place.log
 
 # Picture of the placed core
 place-picture: $(PLACE_DIR)/amasya_placed.def
