@@ -10,16 +10,12 @@ scan=${6:-}
 root=$(pwd)
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
-# Slow-corner views of the cells, pads and the macros at this size
+# Memories at this size
 if [ "$tags" -gt 64 ]; then
   macros="RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist"
 else
   macros="RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist"
 fi
-libraries="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
-for macro in $macros; do
-  libraries="$libraries $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib"
-done
 
 # The checker refuses links and inputs in its working folder: work in the
 # real folder, with the inputs one folder below
@@ -27,6 +23,16 @@ mkdir -p "$folder"
 work=$(realpath "$folder")
 rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/in"
+
+# The checker takes pad cells for boxes, so a port held at a constant would
+# stop at its pad. A copy of the pad views without the pad markers is read as
+# the plain buffers that the pads are.
+sed -e '/pad_cell : true;/d' -e '/is_pad : true;/d' \
+  "$kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib" > "$work/in/sg13g2_io_logic.lib"
+libraries="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $work/in/sg13g2_io_logic.lib"
+for macro in $macros; do
+  libraries="$libraries $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib"
+done
 
 # Reference from the RTL, the netlist and the synthesis stages as hints
 reference_options=()
