@@ -30,16 +30,25 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# The net ahead of any buffers that drive this one
+# The net ahead of the buffers and inverters that drive this one, and
+# whether they invert it
 proc buffered_from {net} {
+  set inversions 0
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
       break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      break
+    }
+    if {[string match "*inv*" $master]} {
+      incr inversions
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  return $net
+  return [list $net [expr {$inversions % 2}]]
 }
 
 # Walks a clock net back through buffers, inverters and clock gates to its
@@ -208,7 +217,8 @@ foreach inst [$block getInsts] {
   }
   foreach gate $gates {
     set test_enable [$gate findITerm SCE]
-    if {$test_enable eq "NULL" || [buffered_from [$test_enable getNet]] ne $scan_enable_net} {
+    if {$test_enable eq "NULL"
+        || [buffered_from [$test_enable getNet]] ne [list $scan_enable_net 0]} {
       dict set open_gates [$gate getName] 1
     }
   }
@@ -251,22 +261,30 @@ dict for {inst domain} $domain_of {
 set partner [dict create]
 set taken [dict create]
 dict for {inst flag} $first_stages {
-  set output [$inst findITerm Q]
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+  set net [[$inst findITerm Q] getNet]
+  set load NULL
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
     }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set load [lindex $loads 0]
+    if {![regexp {^sg13g2_buf_} [[[$load getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$load getInst] findITerm X] getNet]
+    set load NULL
   }
-  if {[llength $loads] != 1} {
+  if {$load eq "NULL"} {
     continue
   }
-  set next [[lindex $loads 0] getInst]
-  if {[[[lindex $loads 0] getMTerm] getName] eq "D"
+  set next [$load getInst]
+  if {[[$load getMTerm] getName] eq "D"
       && [dict exists $domain_of $next]
       && [dict get $domain_of $next] eq [dict get $domain_of $inst]
       && ![dict exists $taken $next] && ![dict exists $partner $next]} {
