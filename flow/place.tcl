@@ -80,7 +80,9 @@ improve_placement
 check_placement -verbose
 save_stage 5_detail
 write_def $results/amasya_placed.def
-write_verilog $results/amasya_placed.v
+
+# Netlist without the pad ring's corners, fillers and bond pads, which carry no logic
+write_verilog -remove_cells [concat $pad_fillers sg13g2_Corner bondpad_70x70] $results/amasya_placed.v
 
 # Reports
 estimate_parasitics -placement
