@@ -1,0 +1,253 @@
+# Power grid of amasya_chip
+
+source [file join [file dirname [info script]] settings.tcl]
+set floorplan [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "build/floorplan/floorplan.odb"}]
+set results [expr {[info exists ::env(RESULTS)] ? $::env(RESULTS) : "build/pdn"}]
+file mkdir $results
+set_thread_count $threads
+
+read_db $floorplan
+set block [ord::get_db_block]
+set tech [$block getTech]
+proc microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+proc dbu {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
+global_connect
+
+# Notch corner, from the rows
+# The core area is the bounding box of the L, and the notch is its corner
+# that no row reaches.
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set row_x1 $core_x0
+set row_y1 $core_y0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] == [$core yMax]} { set row_x1 [tcl::mathfunc::max $row_x1 [microns [$box xMax]]] }
+  if {[$box xMax] == [$core xMax]} { set row_y1 [tcl::mathfunc::max $row_y1 [microns [$box yMax]]] }
+}
+set notch_x [expr {$row_x1 - $core_x0}]
+set notch_y [expr {$row_y1 - $core_y0}]
+
+# Core grid
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths $ring_width_um -spacings $ring_spacing_um \
+  -core_offsets $ring_core_offset_um
+
+# Inner edges of the ring
+# pdngen draws its ring around the bounding box, and the routing blockage of
+# the notch cuts that ring where it passes the notch. A pair of ring-wide
+# straps along the notch's west and south edges closes it into an L. A
+# strap's offset is that of its centre.
+set ring_pair [expr {2 * $ring_width_um + $ring_spacing_um}]
+set inner_offset [expr {$ring_core_offset_um + $ring_pair - $ring_width_um / 2}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $ring_width_um -spacing $ring_spacing_um \
+  -pitch [expr {2 * $notch_x}] -offset [expr {$notch_x - $inner_offset}] \
+  -number_of_straps 1 -starts_with POWER -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $ring_width_um -spacing $ring_spacing_um \
+  -pitch [expr {2 * $notch_y}] -offset [expr {$notch_y - $inner_offset}] \
+  -number_of_straps 1 -starts_with POWER -extend_to_core_ring
+
+# Rails and straps
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width_um -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width_um -pitch $strap_pitch_um \
+  -offset $strap_offset_um -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width_um -pitch $strap_pitch_um \
+  -offset $strap_offset_um -extend_to_core_ring
+# A rail carries a few microamperes into each stack, so the stacks keep to
+# a few cuts across the strap and leave Metal2 to Metal5 their tracks.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_stack_columns
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Macro grids
+# Metal5 straps cross the macros' upright Metal4 supply pins. The offset
+# counts from the macro's south edge in either orientation, and with it a
+# VDD strap falls into the band of short VDD! pins beside the pin edge of
+# every memory used here, whether that edge faces south or north.
+foreach orientation {R0 MX} {
+  define_pdn_grid -name macro_$orientation -macro -cells {RM_IHPSG13_.*} -orient $orientation \
+    -halo $ring_spacing_um -voltage_domains CORE
+  add_pdn_stripe -grid macro_$orientation -layer Metal5 -width $macro_strap_width_um \
+    -pitch $macro_strap_pitch_um -offset $macro_strap_offset_um -starts_with POWER
+  add_pdn_connect -grid macro_$orientation -layers {Metal4 Metal5}
+  add_pdn_connect -grid macro_$orientation -layers {Metal5 TopMetal1}
+}
+
+pdngen
+global_connect
+
+# Supply pads
+# pdngen joins a ring to the pads on the west and east sides only, and to
+# every pad's rails, so each core supply pad gets its own link. The link runs
+# from the pad's own rail to its net's ring: on TopMetal2 where it may cross
+# the other ring or an opposite strap on TopMetal1, on TopMetal1 where it
+# must pass under the other ring on TopMetal2. It is cut back from shapes of
+# the other net on its own layer. Its TopMetal2 over the pad becomes the
+# net's pin, where the supply enters, so that every supply pin lies on the
+# same top layer.
+proc box_of {inst pin layer} {
+  set best ""
+  foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] != $layer} continue
+      set rect [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$best == "" || [$rect area] > [$best area]} { set best $rect }
+    }
+  }
+  [$inst getTransform] apply $best
+  return $best
+}
+
+proc shapes_on {net layer} {
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] == $layer} { lappend found $box }
+    }
+  }
+  return $found
+}
+
+proc via_array {name width height} {
+  set block [ord::get_db_block]
+  set tech [$block getTech]
+  set cut [dbu 0.9]
+  set pitch [dbu 1.96]
+  set margin [dbu 0.6]
+  set columns [expr {max(1, ($width - 2 * $margin - $cut) / $pitch + 1)}]
+  set rows [expr {max(1, ($height - 2 * $margin - $cut) / $pitch + 1)}]
+  set params [odb::new_dbViaParams]
+  $params setBottomLayer [$tech findLayer TopMetal1]
+  $params setCutLayer [$tech findLayer TopVia2]
+  $params setTopLayer [$tech findLayer TopMetal2]
+  $params setXCutSize $cut
+  $params setYCutSize $cut
+  $params setXCutSpacing [expr {$pitch - $cut}]
+  $params setYCutSpacing [expr {$pitch - $cut}]
+  $params setXBottomEnclosure [dbu 0.5]
+  $params setYBottomEnclosure [dbu 0.5]
+  $params setXTopEnclosure [dbu 0.55]
+  $params setYTopEnclosure [dbu 0.55]
+  $params setNumCutCols $columns
+  $params setNumCutRows $rows
+  set via [odb::dbVia_create $block $name]
+  $via setViaParams $params
+  return $via
+}
+
+proc place_via {swire name x0 y0 x1 y1} {
+  if {$x1 - $x0 < [dbu 2.1] || $y1 - $y0 < [dbu 2.1]} return
+  set via [via_array $name [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+}
+
+proc link_supply_pad {inst net_name} {
+  global core tech
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set other [$block findNet [expr {$net_name == "VDD" ? "VSS" : "VDD"}]]
+  set rail [box_of $inst [string tolower $net_name] TopMetal1]
+  set pad [$inst getBBox]
+  set vertical [expr {[$pad dy] > [$pad dx]}]
+
+  # The ring segment of the pad's side
+  set ring ""
+  foreach layer {TopMetal1 TopMetal2} {
+    foreach box [shapes_on $net $layer] {
+      if {[$box getWireShapeType] != "RING"} continue
+      if {$vertical && [$box dx] > [$box dy] && [$box xMin] <= [$pad xMin] && [$box xMax] >= [$pad xMax]} {
+        if {([$box yMax] < [$core yMin]) == ([$pad yMax] < [$core yMin])} { set ring $box }
+      }
+      if {!$vertical && [$box dy] > [$box dx] && [$box yMin] <= [$pad yMin] && [$box yMax] >= [$pad yMax]} {
+        if {([$box xMax] < [$core xMin]) == ([$pad xMax] < [$core xMin])} { set ring $box }
+      }
+    }
+  }
+  if {$ring == ""} { error "no ring of $net_name beside [$inst getName]" }
+  set ring_layer [[$ring getTechLayer] getName]
+
+  # Link across the gap, between the ends of the rail and of the ring
+  set inset [dbu 7.5]
+  if {$vertical} {
+    set across [list [expr {[$pad xMin] + $inset}] [expr {[$pad xMax] - $inset}]]
+    set along [lsort -integer [list [$rail yMin] [$rail yMax] [$ring yMin] [$ring yMax]]]
+  } else {
+    set across [list [expr {[$pad yMin] + $inset}] [expr {[$pad yMax] - $inset}]]
+    set along [lsort -integer [list [$rail xMin] [$rail xMax] [$ring xMin] [$ring xMax]]]
+  }
+  set along [list [lindex $along 0] [lindex $along end]]
+
+  # The other ring lies between rail and ring when the pad's ring is the inner one
+  set crossing 0
+  foreach box [shapes_on $other $ring_layer] {
+    if {[$box getWireShapeType] != "RING"} continue
+    set low [expr {$vertical ? [$box yMin] : [$box xMin]}]
+    set high [expr {$vertical ? [$box yMax] : [$box xMax]}]
+    if {$low > [lindex $along 0] && $high < [lindex $along 1]} { set crossing 1 }
+  }
+  set layer [expr {$crossing && $ring_layer == "TopMetal2" ? "TopMetal1" : "TopMetal2"}]
+
+  # Pieces clear of the other net's shapes on the link's layer
+  set clearance [dbu 5.0]
+  set pieces [list $across]
+  foreach box [shapes_on $other $layer] {
+    set low [expr {$vertical ? [$box xMin] : [$box yMin]}]
+    set high [expr {$vertical ? [$box xMax] : [$box yMax]}]
+    set start [expr {$vertical ? [$box yMin] : [$box xMin]}]
+    set end [expr {$vertical ? [$box yMax] : [$box xMax]}]
+    if {$end <= [lindex $along 0] || $start >= [lindex $along 1]} continue
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece a b
+      if {$high + $clearance <= $a || $low - $clearance >= $b} { lappend kept $piece; continue }
+      if {$low - $clearance > $a} { lappend kept [list $a [expr {$low - $clearance}]] }
+      if {$high + $clearance < $b} { lappend kept [list [expr {$high + $clearance}] $b] }
+    }
+    set pieces $kept
+  }
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  set bterm [lindex [$net getBTerms] 0]
+  set index 0
+  foreach piece $pieces {
+    lassign $piece a b
+    if {$b - $a < [dbu 5.0]} continue
+    if {$vertical} {
+      set link [list $a [lindex $along 0] $b [lindex $along 1]]
+      set over_rail [list $a [$rail yMin] $b [$rail yMax]]
+      set over_ring [list $a [$ring yMin] $b [$ring yMax]]
+      set over_pad [list $a [tcl::mathfunc::max [lindex $along 0] [$pad yMin]] $b [tcl::mathfunc::min [lindex $along 1] [$pad yMax]]]
+    } else {
+      set link [list [lindex $along 0] $a [lindex $along 1] $b]
+      set over_rail [list [$rail xMin] $a [$rail xMax] $b]
+      set over_ring [list [$ring xMin] $a [$ring xMax] $b]
+      set over_pad [list [tcl::mathfunc::max [lindex $along 0] [$pad xMin]] $a [tcl::mathfunc::min [lindex $along 1] [$pad xMax]] $b]
+    }
+    odb::dbSBox_create $swire [$tech findLayer $layer] {*}$link STRIPE
+    set name "[$inst getName]_link$index"
+    if {$layer != $ring_layer} { place_via $swire ${name}_ring {*}$over_ring }
+    if {$layer == "TopMetal1"} {
+      odb::dbSBox_create $swire [$tech findLayer TopMetal2] {*}$over_rail STRIPE
+      set over_pad $over_rail
+    }
+    place_via $swire ${name}_rail {*}$over_rail
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer TopMetal2] {*}$over_pad
+    $bpin setPlacementStatus FIRM
+    incr index
+  }
+  if {$index == 0} { error "no room for a supply link at [$inst getName]" }
+}
+
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    sg13g2_IOPadVdd { link_supply_pad $inst VDD }
+    sg13g2_IOPadVss { link_supply_pad $inst VSS }
+  }
+}
+
+foreach net {VDD VSS} { check_power_grid -net $net -floorplanning }
+
+write_db $results/pdn.odb
+write_def $results/pdn.def
