@@ -1,0 +1,399 @@
+# Floorplan targets of amasya_chip, held against a saved layout and the flow's settings.
+# Run with OpenROAD's Python: openroad -python -exit scripts/floorplan_check.py --def LAYOUT.def
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+import odb
+
+SETTINGS = (
+    "core_utilization notch_fraction scan_growth_um2 pinless_halo_um spare_rows signal_layers "
+    "tech_lef cell_lefs physical_cells"
+).split()
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1", "TopMetal2"}
+UTILIZATION_TOLERANCE = 1.0
+
+
+class Checks:
+    def __init__(self):
+        self.failed = 0
+        self.passed = 0
+
+    def expect(self, name, ok, detail=""):
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+        print(f"{'pass' if ok else 'FAIL'}  {name}{': ' + detail if detail else ''}")
+
+
+def read_settings(path):
+    """Sources the flow's settings in tclsh and returns the values that the checks use."""
+    script = f"source {path}\n" + "".join(f"puts [list {name} ${name}]\n" for name in SETTINGS)
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+    values = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition(" ")
+        values[name] = value.strip("{}")
+    missing = [name for name in SETTINGS if name not in values]
+    if missing:
+        raise RuntimeError(f"settings lack {missing}")
+    return values
+
+
+def load(settings, def_path):
+    db = odb.dbDatabase.create()
+    odb.read_lef(db, settings["tech_lef"])
+    for lef in settings["cell_lefs"].split():
+        odb.read_lef(db, lef)
+    chip = odb.read_def(db.getTech(), def_path)
+    if chip is None:
+        raise RuntimeError(f"cannot read {def_path}")
+    return chip.getBlock()
+
+
+def bbox(item):
+    box = item.getBBox()
+    return odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def bbox_of_shape(box):
+    return odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def contains(outer, inner):
+    return (outer.xMin() <= inner.xMin() and inner.xMax() <= outer.xMax()
+            and outer.yMin() <= inner.yMin() and inner.yMax() <= outer.yMax())
+
+
+def overlaps(a, b):
+    return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
+
+
+def rect(x0, y0, x1, y1):
+    return odb.Rect(int(x0), int(y0), int(x1), int(y1))
+
+
+def wire_segments(wire):
+    """Yields the layer and box of each straight piece of a routed signal wire."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = last = None
+    while (opcode := decoder.next()) != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layer, last = decoder.getLayer(), None
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()[:2]
+            if last is not None and layer is not None:
+                yield layer, rect(min(last[0], point[0]), min(last[1], point[1]),
+                                  max(last[0], point[0]) + 1, max(last[1], point[1]) + 1)
+            last = point
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            layer = decoder.getLayer()
+
+
+def area_um2(box, dbu):
+    return box.dx() * box.dy() / dbu / dbu
+
+
+def notch_of(block):
+    """The core area is the L's bounding box; the notch is its north-east corner that no row reaches."""
+    core = block.getCoreArea()
+    rows = [bbox(row) for row in block.getRows() if row.getSite().getClass() != "PAD"]
+    notch_x = max(box.xMax() for box in rows if box.yMax() == core.yMax())
+    notch_y = max(box.yMax() for box in rows if box.xMax() == core.xMax())
+    return core, rect(notch_x, notch_y, core.xMax(), core.yMax())
+
+
+def netlist_cells(settings, def_path):
+    """Names of the instances in a floorplan: the synthesized netlist's cells."""
+    return {inst.getName() for inst in load(settings, def_path).getInsts()}
+
+
+def check_utilization(checks, block, settings, dbu, core, notch, netlist):
+    """Cells after scan replacement, before buffering, tree and fill: those of the netlist, and
+    plain flops counted at their scan size."""
+    physical = settings["physical_cells"].split()
+    cell_area = macro_area = 0.0
+    flops = 0
+    for inst in block.getInsts():
+        if netlist is not None and inst.getName() not in netlist:
+            continue
+        master = inst.getMaster()
+        box = rect(0, 0, master.getWidth(), master.getHeight())
+        if master.isBlock():
+            macro_area += area_um2(box, dbu)
+        elif master.isCore() and not any(re.fullmatch(p.replace("*", ".*"), master.getName()) for p in physical):
+            cell_area += area_um2(box, dbu)
+            if re.match(r"sg13g2_df", master.getName()):
+                flops += 1
+    scan_area = cell_area + float(settings["scan_growth_um2"]) * flops
+    l_area = area_um2(core, dbu) - area_um2(notch, dbu)
+    utilization = 100.0 * (scan_area + macro_area) / l_area
+    target = 100.0 * float(settings["core_utilization"])
+    checks.expect("utilization over the L", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                  f"{utilization:.2f}% (cells {cell_area:.0f} um2 with {flops} flops to replace, "
+                  f"macros {macro_area:.0f} um2, L {l_area:.0f} um2), target {target:.0f}%")
+
+
+def check_notch(checks, block, settings, core, notch):
+    fraction = float(settings["notch_fraction"])
+    width = notch.dx() / core.dx()
+    height = notch.dy() / core.dy()
+    checks.expect("notch size", abs(width - fraction) < 0.005 and abs(height - fraction) < 0.005,
+                  f"{100 * width:.1f}% of the core's width by {100 * height:.1f}% of its height")
+    rows = [row.getName() for row in block.getRows() if overlaps(bbox(row), notch)]
+    checks.expect("no rows in the notch", not rows, ", ".join(rows[:5]))
+    insts = [inst.getName() for inst in block.getInsts() if overlaps(bbox(inst), notch)]
+    checks.expect("no cells or macros in the notch", not insts, ", ".join(insts[:5]))
+    hard = [b for b in block.getBlockages() if not b.isSoft() and contains(bbox(b), notch)]
+    checks.expect("notch is a hard placement blockage", bool(hard))
+    routing = [layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"]
+    blocked = {o.getBBox().getTechLayer().getName() for o in block.getObstructions()
+               if o.getBBox().getTechLayer() is not None and contains(bbox(o), notch)}
+    missing = [name for name in routing if name not in blocked]
+    checks.expect("notch is a routing blockage on every layer", not missing, " ".join(missing))
+    shapes = []
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if overlaps(bbox_of_shape(box), notch):
+                    shapes.append(net.getName())
+        wire = net.getWire()
+        if wire is not None and any(overlaps(box, notch) for _, box in wire_segments(wire)):
+            shapes.append(net.getName())
+    checks.expect("no grid or routing in the notch", not shapes, " ".join(sorted(set(shapes))[:5]))
+
+
+def pad_side(box, die):
+    if box.xMax() <= die.xMin() + (die.dx() // 4) and box.dx() > box.dy():
+        return "west"
+    if box.xMin() >= die.xMax() - (die.dx() // 4) and box.dx() > box.dy():
+        return "east"
+    if box.yMax() <= die.yMin() + (die.dy() // 4):
+        return "south"
+    return "north"
+
+
+def check_pads(checks, block, core, notch):
+    die = block.getDieArea()
+    pads = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith("sg13g2_IOPad"):
+            pads[inst.getName()] = (inst, pad_side(bbox(inst), die))
+    checks.expect("84 pads", len(pads) == 84, f"{len(pads)}")
+    wrong = []
+    for name, (inst, side) in sorted(pads.items()):
+        box = bbox(inst)
+        port = name.removeprefix("pad_")
+        bit = re.fullmatch(r"cmd_data_(\d+)", port)
+        if bit and int(bit.group(1)) >= 20:
+            ok = side == "north" and box.xMax() <= notch.xMin()
+        elif port.startswith("cmd_"):
+            ok = side == "west"
+        elif port.startswith("rsp_"):
+            ok = side == "east" and box.yMax() <= notch.yMin()
+        elif re.fullmatch(r"(vdd|vss)_\d", port):
+            faces_notch = (side == "north" and box.xMax() > notch.xMin()) or side == "east"
+            ok = not faces_notch
+        elif re.fullmatch(r"io(vdd|vss)_\d", port):
+            ok = True
+        else:
+            ok = side == "south"
+        if not ok:
+            wrong.append(f"{name} on the {side}")
+    checks.expect("pad sides", not wrong, ", ".join(wrong[:6]))
+    for kind in ("vdd", "vss", "iovdd", "iovss"):
+        count = sum(1 for name in pads if re.fullmatch(rf"pad_{kind}_\d", name))
+        checks.expect(f"{kind} pads", count == (6 if kind in ("vdd", "vss") else 4), f"{count}")
+
+    east_low = sorted((bbox(inst).yMin(), name) for name, (inst, side) in pads.items()
+                      if side == "east" and bbox(inst).yMax() <= notch.yMin())
+    others = [name for _, name in east_low if not name.startswith("pad_rsp_")]
+    checks.expect("exactly the 19 response pads face the core on the east",
+                  len(east_low) == 19 and not others, f"{len(east_low)} pads, others: {' '.join(others)}")
+    above = sorted((bbox(inst).yMin(), name) for name, (inst, side) in pads.items()
+                   if side == "east" and bbox(inst).yMin() >= notch.yMin())
+    top_pair = {re.sub(r"_\d$", "", name) for _, name in above[:2]}
+    checks.expect("I/O supply pair above the response pads", top_pair == {"pad_iovdd", "pad_iovss"},
+                  " ".join(name for _, name in above[:2]))
+    south = sorted((bbox(inst).xMin(), name) for name, (inst, side) in pads.items() if side == "south")
+    end_pair = {re.sub(r"_\d$", "", name) for _, name in south[-2:]}
+    checks.expect("I/O supply pair below the response pads, at the south-east corner",
+                  end_pair == {"pad_iovdd", "pad_iovss"}, " ".join(name for _, name in south[-2:]))
+    clock, side = pads.get("pad_clk", (None, None))
+    centre = (die.xMin() + die.xMax()) / 2
+    offset = abs(bbox(clock).xCenter() - centre) / die.dx() if clock else 1.0
+    checks.expect("clock pad south of centre", side == "south" and offset < 0.1,
+                  f"{100 * offset:.1f}% of the die's width from its centre")
+
+
+def pin_edges(inst):
+    """The macro's pin edge: south in R0, north in MX."""
+    return "south" if inst.getOrient() == "R0" else "north"
+
+
+def check_macros(checks, block, dbu, core, notch, settings):
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    checks.expect("nine macros", len(macros) == 9, f"{len(macros)}")
+    turned = [f"{inst.getName()} {inst.getOrient()}" for inst in macros if inst.getOrient() not in ("R0", "MX")]
+    checks.expect("macros flat (R0 or MX)", not turned, ", ".join(turned))
+    unplaced = [inst.getName() for inst in macros if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER")]
+    checks.expect("macros fixed", not unplaced, ", ".join(unplaced))
+    grid = block.getTech().getManufacturingGrid()
+    off_grid = [inst.getName() for inst in macros
+                if inst.getLocation()[0] % grid or inst.getLocation()[1] % grid]
+    checks.expect("macros on the manufacturing grid", not off_grid, ", ".join(off_grid))
+    outside = [inst.getName() for inst in macros
+               if not contains(core, bbox(inst)) or overlaps(bbox(inst), notch)]
+    checks.expect("macros inside the L", not outside, ", ".join(outside))
+
+    def unit(pattern):
+        found = [inst for inst in macros if re.search(pattern, inst.getName())]
+        return found[0] if len(found) == 1 else None
+    tables = [unit(rf"(^|\.)u_table{i}\.") for i in range(4)]
+    gathers = [unit(rf"(^|\.)u_gather{i}\.") for i in range(4)]
+    context = unit(r"(^|\.)u_context\.")
+    if None in tables or None in gathers or context is None:
+        checks.expect("macros found by wrapper", False)
+        return
+    order = [inst.getOrient() for inst in tables + gathers] + [context.getOrient()]
+    checks.expect("pin edges face the channels", order == ["MX", "R0"] * 4 + ["R0"], " ".join(order))
+    column = [bbox(inst) for inst in tables]
+    checks.expect("tables in one column, west of centre",
+                  len({box.xMin() for box in column}) == 1
+                  and all(column[i].yMax() < column[i + 1].yMin() for i in range(3))
+                  and column[0].xCenter() < core.xCenter())
+    checks.expect("column reaches above the notch line, west of the notch",
+                  column[3].yMax() > notch.yMin() and column[3].xMax() < notch.xMin())
+    checks.expect("context memory at the top of the north arm",
+                  bbox(context).yMin() > column[3].yMax() and bbox(context).xMax() < notch.xMin())
+    for pair, (low, high) in (("A", (0, 1)), ("B", (2, 3))):
+        channel = (column[low].yMax() + column[high].yMin()) / 2
+        merge_low, merge_high = bbox(gathers[low]).yMax(), bbox(gathers[high]).yMin()
+        checks.expect(f"merge channel {pair} level with engine channel {pair}",
+                      merge_low < channel < merge_high and bbox(gathers[low]).xMin() > column[low].xMax(),
+                      f"engine channel at {channel / dbu:.1f} um, merge channel {merge_low / dbu:.1f} "
+                      f"to {merge_high / dbu:.1f} um")
+
+    halo = int(float(settings["pinless_halo_um"]) * dbu)
+    cells = [inst for inst in block.getInsts() if inst.getMaster().isCore()]
+    intruders = []
+    for macro in macros:
+        box = bbox(macro)
+        pins = pin_edges(macro)
+        keepout = rect(box.xMin() - halo, box.yMin() - (0 if pins == "south" else halo),
+                       box.xMax() + halo, box.yMax() + (0 if pins == "north" else halo))
+        intruders += [f"{cell.getName()} by {macro.getName()}" for cell in cells
+                      if cell.getPlacementStatus() != "NONE" and overlaps(bbox(cell), keepout)]
+    checks.expect(f"no cell within {settings['pinless_halo_um']} um of a pinless edge", not intruders,
+                  ", ".join(intruders[:4]))
+
+    spare_height = int(settings["spare_rows"]) * block.getRows()[0].getSite().getHeight()
+    strips = {"below T0": rect(column[0].xMin(), core.yMin(), column[0].xMax(), column[0].yMin() - halo),
+              "between T1 and T2": rect(column[1].xMin(), column[1].yMax() + halo,
+                                        column[1].xMax(), column[2].yMin() - halo)}
+    for name, strip in strips.items():
+        rows = [bbox(row) for row in block.getRows()]
+        covered = sum(box.dy() for box in rows if box.xMin() <= strip.xMin() and box.xMax() >= strip.xMax()
+                      and strip.yMin() <= box.yMin() and box.yMax() <= strip.yMax())
+        checks.expect(f"spare rows {name}", covered >= spare_height,
+                      f"{covered / dbu:.2f} um of rows across the column")
+
+
+def placed(inst, shape):
+    """A shape of a flat macro's master where the macro stands: R0 as drawn, MX mirrored north to south."""
+    box = bbox(inst)
+    if inst.getOrient() == "MX":
+        return rect(box.xMin() + shape.xMin(), box.yMax() - shape.yMax(),
+                    box.xMin() + shape.xMax(), box.yMax() - shape.yMin())
+    return rect(box.xMin() + shape.xMin(), box.yMin() + shape.yMin(),
+                box.xMin() + shape.xMax(), box.yMin() + shape.yMax())
+
+
+def check_grid(checks, block, dbu):
+    vdd, vss = block.findNet("VDD"), block.findNet("VSS")
+    if vdd is None or vss is None or not vdd.getSWires():
+        print("note  no power grid in this layout: grid checks left out")
+        return
+    layers = set()
+    straps = {"VDD": [], "VSS": []}
+    for net in (vdd, vss):
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.isVia():
+                    continue
+                layers.add(box.getTechLayer().getName())
+                if box.getTechLayer().getName() == "Metal5":
+                    straps[net.getName()].append(bbox_of_shape(box))
+    checks.expect("grid on Metal1, Metal5, TopMetal1 and TopMetal2 only", layers <= GRID_LAYERS,
+                  " ".join(sorted(layers)))
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    outside = [box for boxes in straps.values() for box in boxes
+               if not any(contains(bbox(m), box) for m in macros)]
+    checks.expect("Metal5 straps over macros only", not outside, f"{len(outside)} elsewhere")
+    missed = []
+    for inst in macros:
+        for mterm in inst.getMaster().getMTerms():
+            if mterm.getSigType() not in ("POWER", "GROUND"):
+                continue
+            net = "VSS" if mterm.getSigType() == "GROUND" else "VDD"
+            for mpin in mterm.getMPins():
+                for geometry in mpin.getGeometry():
+                    if geometry.getTechLayer().getName() != "Metal4":
+                        continue
+                    box = placed(inst, geometry)
+                    if not any(overlaps(box, strap) for strap in straps[net]):
+                        missed.append(f"{inst.getName()}/{mterm.getName()}")
+    checks.expect("every Metal4 supply pin of every macro crossed by a Metal5 strap", not missed,
+                  f"{len(missed)} missed, first {', '.join(sorted(set(missed))[:3])}")
+
+
+def check_layers(checks, block, settings):
+    low, _, high = settings["signal_layers"].partition("-")
+    checks.expect("signal layers of the flow within Metal1 to Metal5",
+                  low in SIGNAL_LAYERS and high in SIGNAL_LAYERS, settings["signal_layers"])
+    high_wires = set()
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is not None and any(layer.getName() not in SIGNAL_LAYERS for layer, _ in wire_segments(wire)):
+            high_wires.add(net.getName())
+    checks.expect("signal wires on Metal1 to Metal5", not high_wires, " ".join(sorted(high_wires)[:5]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="layout", required=True, help="saved layout (DEF)")
+    parser.add_argument("--floorplan", help="the floorplan's DEF, whose cells are the netlist's; "
+                        "without it every placed cell counts towards utilization")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    args = parser.parse_args()
+    checks = Checks()
+    try:
+        if not os.path.exists(args.layout):
+            raise RuntimeError(f"{args.layout} is missing")
+        settings = read_settings(args.settings)
+        block = load(settings, args.layout)
+        dbu = block.getDbUnitsPerMicron()
+        core, notch = notch_of(block)
+        netlist = netlist_cells(settings, args.floorplan) if args.floorplan else None
+        check_utilization(checks, block, settings, dbu, core, notch, netlist)
+        check_notch(checks, block, settings, core, notch)
+        check_pads(checks, block, core, notch)
+        check_macros(checks, block, dbu, core, notch, settings)
+        check_grid(checks, block, dbu)
+        check_layers(checks, block, settings)
+    except Exception as error:  # a check that cannot run fails
+        checks.expect("checks ran", False, f"{type(error).__name__}: {error}")
+    print(f"{checks.passed} passed, {checks.failed} failed")
+    sys.exit(1 if checks.failed else 0)
+
+
+main()
