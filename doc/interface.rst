@@ -335,7 +335,9 @@ most significant first, and rising edges are counted from 1 in each frame.
 
 In a read frame, data bit ``31 - j`` is launched at edge ``16 + j`` and sampled
 by the host at edge ``17 + j``. The register is read once, between edges 8 and
-16, so a value that changes during the frame is never torn. A write takes
+16, so a value that changes during the frame is never torn. The read needs
+about 5 core cycles, which the 8 turnaround edges cover at any ``spi_sclk`` up
+to 25 MHz; were the clock much faster, the frame would return 0. A write takes
 effect after edge 40, within 10 ``clk`` cycles. A frame that ends early does
 nothing, and one that runs past its last edge ignores the extra edges. The host
 keeps ``spi_cs_n`` high for at least two ``spi_sclk`` periods between frames.
@@ -438,7 +440,10 @@ Addresses not listed read 0 and ignore writes. All registers are 32 bits.
      - priority, result index and key bits 39:32 of the last entry read, laid
        out as TABLE_HIGH
 
-Counters are 32 bits and wrap. Writing 1 to a sticky STATUS bit clears it.
+Counters are 32 bits and wrap. Writing 1 to a sticky STATUS bit clears it,
+but an event in the same cycle sets it again. An event in the same cycle as a
+clear of the counters is counted after the clear. The counters and sticky bits
+follow their events by a few core cycles.
 Macro numbers in MBIST_STATUS are 0 to 3 for the tables of engines 0 to 3, 4
 to 7 for the gather banks of engines 0 to 3, and 8 for the context memory.
 
@@ -461,6 +466,16 @@ frames an entry.
 
 Each table access takes one cycle of the owning engine's SRAM, and the engine
 stalls its lookups for that cycle. The entry is written as one 64-bit word.
+TABLE_CTRL with bits 0 and 1 both set writes and does not read, and bit 2 alone
+does nothing. A TABLE_CTRL write while the core is in reset (STATUS bit 3) is
+ignored. An access completes within 4 core cycles of its frame's edge 40, and
+the registers of the table port ignore writes until it has.
+
+A clear request while a clear runs starts it again from bucket 0, and a core
+reset stops it. A table write during a clear is overwritten with 0 if the clear
+has not yet reached that bucket, so the host writes entries after STATUS bit 2
+has fallen. The clear takes one cycle longer for each table access made while
+it runs.
 
 Where requests meet
 -------------------
@@ -489,6 +504,9 @@ Where requests meet
      - dropped (the ``F + d + 1 <= TAGS`` condition)
    * - a command during a table clear
      - accepted and held; searched after the clear
+   * - a skip of d tags before a new command
+     - each lost response takes two bus cycles like any other, so the new
+       command's response comes about 2d cycles later than without the skip
    * - a CONTROL reset while a response is on the bus
      - the bus goes idle at once, so beat 0 can appear without beat 1. The host
        discards a beat 0 that is not followed by beat 1
@@ -591,5 +609,7 @@ Test modes
        ``rsp_data[1]`` when any failed. The result also stands in
        MBIST_STATUS. ``cmd_ready`` stays low and no command is taken
 
-The March C- test takes about 10,300 core cycles on the 1,024-word tables, and
+``mbist_en`` is synchronized into the core clock, and the test runs once after
+each ``rst_n``. Each macro is tested over its whole depth, in 10 operations a
+word, so ``rsp_data[0]`` rises 10,250 core cycles after ``rst_n`` rises. The test
 leaves every macro holding zeros.

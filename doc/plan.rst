@@ -309,14 +309,15 @@ In ``test_mode`` every asynchronous reset comes straight from ``rst_n``.
 Command flow control
 ~~~~~~~~~~~~~~~~~~~~
 
-``cmd_ready`` comes from one ``cmd_clk`` flop and falls when the write side
-counts 8 or more beats in the FIFO. The write side's count includes every beat
-written and lags the reads by the read pointer's synchronizer, so it never
-counts low. When the flop falls, at most one more beat is in the input
-register and one more is written in the cycle of the fall, which leaves 6 of
-the 16 places for the beats that the host sends before its own synchronizer
-sees the fall (review R4). The interface specification allows the host those 6
-beats.
+``cmd_ready`` comes from one ``cmd_clk`` flop and falls at the ``cmd_clk``
+edge that writes the eighth beat, as counted on the write side. The write
+side's count includes every beat written and lags the reads by the read
+pointer's synchronizer, so it never counts low. At that edge one more beat
+stands in the input register, which leaves 7 of the 16 places for the beats
+that the host sends after the fall reaches the pin and before its own
+synchronizer sees it (review R4). The interface specification allows the host
+6 of them and keeps one place spare. The flop rises at the first ``cmd_clk``
+edge after the write side leaves reset. In MBIST mode no beat enters the FIFO.
 
 Test
 ----
