@@ -168,6 +168,18 @@ cycle 15. The bound is 16 for any mask, so the whole path has one spare cycle
 for a transport register, not three: a second one would take the four-table
 case to 17. The bench measures both masks and reports the larger.
 
+As built, the latency is 11 cycles plus the largest number of tables on one
+engine: 12 for one table per engine, 13 for two, 15 for mask 0x1111. A bad
+mask retires at cycle 8, and neither writes the context memory nor pushes an
+entry. Each lost or error response takes its two bus cycles like any other.
+
+Each engine queue holds 4 entries, the head included. The dispatcher keeps tag
+order, so one engine's full queue also holds back later commands for the other
+engines. When it is behind, it reads the context memory in cycles in which the
+parser does not write; a command that finds no queue room when its read data
+returns is cancelled with the reads behind it, and read again once every queue
+that stopped it has room.
+
 At the sustained rate every engine's table SRAM, every bank's write port and
 the response bus are busy every cycle, so nothing may take an extra cycle in
 steady state. Each bank's read port is half busy. The context memory sees one
@@ -204,8 +216,14 @@ pins on one long edge and vertical Metal4 supply stripes across its width, so
 every macro is placed flat (R0 or MX).
 
 A table entry is 64 bits: key in bits 39:0, result index in 55:40, priority in
-63:56. A gather word holds the running best: hit, priority, table and result
-index.
+63:56. A gather word holds the running best: hit in bit 28, table in 27:24,
+priority in 23:16 and result index in 15:0. A context word holds the key in
+bits 39:0 and the mask in 55:40.
+
+``TAGS`` is a power of two, so that the tag ring wraps without a modulo
+circuit. The macros come in the same steps (64 or 256 context words, 256 or
+512 gather words), so a value between the powers of two would save no macro
+area. The choice is therefore among 32, 64 and 128.
 
 The table read is the critical macro path. The slow-corner Liberty gives a
 clock-to-output of 7.27 to 7.41 ns (RM_IHPSG13_1P_1024x64_c2_bm_bist,
