@@ -87,9 +87,9 @@ test-equiv-place:
 test-early-place:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early_place -j $(THREADS)
 
-# Legal macros and connected supplies on the placed design
+# Legal placement and macros, and every supply pin on its net
 test-macros:
-	signoff run $(SIGNOFF_CONFIG) --only macros,grid -D layout=$(PLACED_DEF) --out $(CI_DIR)/signoff_macros -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid -D layout=$(PLACED_DEF) --out $(CI_DIR)/signoff_macros -j $(THREADS)
 
 test-floorplan:
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
