@@ -316,7 +316,7 @@ def placed(inst, shape):
                 box.xMin() + shape.xMax(), box.yMin() + shape.yMax())
 
 
-def check_grid(checks, block, dbu):
+def check_grid(checks, block, dbu, settings):
     vdd, vss = block.findNet("VDD"), block.findNet("VSS")
     if vdd is None or vss is None or not vdd.getSWires():
         print("note  no power grid in this layout: grid checks left out")
@@ -334,9 +334,11 @@ def check_grid(checks, block, dbu):
     checks.expect("grid on Metal1, Metal5, TopMetal1 and TopMetal2 only", layers <= GRID_LAYERS,
                   " ".join(sorted(layers)))
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    halo = int(float(settings["pinless_halo_um"]) * dbu)
+    keepouts = [rect(b.xMin() - halo, b.yMin(), b.xMax() + halo, b.yMax()) for b in map(bbox, macros)]
     outside = [box for boxes in straps.values() for box in boxes
-               if not any(contains(bbox(m), box) for m in macros)]
-    checks.expect("Metal5 straps over macros only", not outside, f"{len(outside)} elsewhere")
+               if not any(contains(keepout, box) for keepout in keepouts)]
+    checks.expect("Metal5 straps over macros and their side halos only", not outside, f"{len(outside)} elsewhere")
     missed = []
     for inst in macros:
         for mterm in inst.getMaster().getMTerms():
@@ -368,12 +370,168 @@ def check_layers(checks, block, settings):
     checks.expect("signal wires on Metal1 to Metal5", not high_wires, " ".join(sorted(high_wires)[:5]))
 
 
+SCAN_CHAINS = {"clk": 6, "cmd_clk": 1, "spi_sclk": 1}
+SCAN_BALANCE = 2
+FIRST_STAGE = re.compile(r"(^|\.)stage1(\\?\[|\$|$)")
+
+
+def driver_of(net):
+    """The output pin that drives a net, behind any buffers and inverter pairs, as (pin, inverted)."""
+    inverted = False
+    for _ in range(64):
+        if net is None:
+            return None, inverted
+        outputs = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(outputs) != 1:
+            return None, inverted
+        inst = outputs[0].getInst()
+        master = inst.getMaster().getName()
+        if not re.match(r"sg13g2_(buf|inv)_", master):
+            return outputs[0], inverted
+        inverted ^= master.startswith("sg13g2_inv")
+        net = inst.findITerm("A").getNet()
+    return None, inverted
+
+
+def driven_by(iterm, inst_name, pin):
+    """Whether an input pin is driven, through buffers and inverter pairs, by that pin of that cell."""
+    if iterm is None:
+        return False
+    source, inverted = driver_of(iterm.getNet())
+    return (source is not None and not inverted and source.getInst().getName() == inst_name
+            and source.getMTerm().getName() == pin)
+
+
+def clock_of(inst):
+    """The clock pad behind a flop's clock pin, through buffers, inverters and clock gates."""
+    net = inst.findITerm("CLK").getNet()
+    inversions = 0
+    for _ in range(64):
+        source, inverted = driver_of(net)
+        if source is None:
+            return None
+        inversions += inverted
+        driver = source.getInst()
+        master = driver.getMaster().getName()
+        if "lgcp" in master:
+            net = driver.findITerm("CLK").getNet()
+        elif "IOPadIn" in master:
+            return driver.getName().removeprefix("pad_") + ("_falling" if inversions % 2 else "")
+        else:
+            return None
+    return None
+
+
+def read_chains(path):
+    """The chain list of the scan stitching: {number: (header fields, [flop names])}."""
+    chains = {}
+    current = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            header = re.fullmatch(r"chain (\d+) clock (\S+) in (\S+) out (\S+) length (\d+)", text)
+            flop = re.fullmatch(r"(\d+) (\S+)", text)
+            if header:
+                fields = {"clock": header.group(2), "in": header.group(3), "out": header.group(4),
+                          "length": int(header.group(5))}
+                if int(header.group(1)) in chains:
+                    raise RuntimeError(f"{path}:{number}: chain {header.group(1)} again")
+                current = chains[int(header.group(1))] = (fields, [])
+            elif flop and current is not None and int(flop.group(1)) == len(current[1]):
+                current[1].append(flop.group(2))
+            else:
+                raise RuntimeError(f"{path}:{number} cannot be read: {text}")
+    return chains
+
+
+def check_scan(checks, block, chains_path):
+    """Scan chains of the stitching's list against the layout: count, ports, clocks, wiring, balance
+    and ends."""
+    scan_flops = {inst.getName(): inst for inst in block.getInsts()
+                  if inst.getMaster().getName().startswith("sg13g2_sdf")}
+    plain_flops = [inst.getName() for inst in block.getInsts()
+                   if inst.getMaster().getName().startswith("sg13g2_df")]
+    if not scan_flops:
+        print("note  no scan flops in this layout: scan checks left out")
+        return
+    chains = read_chains(chains_path)
+    count = sum(SCAN_CHAINS.values())
+    checks.expect(f"{count} scan chains", sorted(chains) == list(range(count)), f"{sorted(chains)}")
+    checks.expect("every flop a scan flop", not plain_flops, ", ".join(plain_flops[:3]))
+
+    clocks = {name: clock_of(inst) for name, inst in scan_flops.items()}
+    listed = {}
+    lengths = {}
+    for number, (fields, flops) in sorted(chains.items()):
+        name = f"chain {number}"
+        checks.expect(f"{name} from cmd_data[{number}] to rsp_data[{number}]",
+                      fields["in"] == f"cmd_data[{number}]" and fields["out"] == f"rsp_data[{number}]",
+                      f"listed from {fields['in']} to {fields['out']}")
+        unknown = [flop for flop in flops if flop not in scan_flops]
+        checks.expect(f"{name} lists {fields['length']} scan flops",
+                      len(flops) == fields["length"] > 0 and not unknown,
+                      f"{len(flops)} listed, {len(unknown)} not in the layout, such as {' '.join(unknown[:1])}"
+                      if unknown or len(flops) != fields["length"] else "")
+        if unknown or not flops:
+            continue
+        lengths.setdefault(fields["clock"], []).append(len(flops))
+        for flop in flops:
+            listed[flop] = listed.get(flop, 0) + 1
+        other = [flop for flop in flops if clocks[flop] != fields["clock"]]
+        checks.expect(f"{name} on {fields['clock']} alone", not other,
+                      f"{len(other)} flops elsewhere, such as {other[0]} on {clocks[other[0]]}" if other else "")
+
+        # Wiring from the scan input through every flop to the scan output
+        broken = []
+        if not driven_by(scan_flops[flops[0]].findITerm("SCD"), f"pad_cmd_data_{number}", "p2c"):
+            broken.append(f"{flops[0]}/SCD")
+        broken += [f"{flop}/SCD" for previous, flop in zip(flops, flops[1:])
+                   if not driven_by(scan_flops[flop].findITerm("SCD"), previous, "Q")]
+        broken += [f"{flop}/SCE" for flop in flops
+                   if not driven_by(scan_flops[flop].findITerm("SCE"), "pad_scan_en", "p2c")]
+        pad = block.findInst(f"pad_rsp_data_{number}")
+        source, inverted = driver_of(pad.findITerm("c2p").getNet()) if pad else (None, True)
+        mux = source.getInst() if source is not None and not inverted else None
+        if mux is None or not mux.getMaster().getName().startswith("sg13g2_mux2"):
+            broken.append(f"pad_rsp_data_{number}/c2p")
+        else:
+            if not driven_by(mux.findITerm("A1"), flops[-1], "Q"):
+                broken.append(f"{mux.getName()}/A1")
+            if not driven_by(mux.findITerm("S"), "pad_test_mode", "p2c"):
+                broken.append(f"{mux.getName()}/S")
+        checks.expect(f"{name} wired in its listed order", not broken,
+                      f"{len(broken)} pins off the chain, such as {' '.join(broken[:2])}" if broken else "")
+
+        # A synchronizer's first stage would feed the scan output as well as its second stage
+        last = scan_flops[flops[-1]]
+        source, _ = driver_of(last.findITerm("D").getNet())
+        foreign = (source is not None and source.getInst().getName() in clocks
+                   and clocks[source.getInst().getName()] != clocks[flops[-1]])
+        checks.expect(f"{name} ends on no synchronizer first stage",
+                      not FIRST_STAGE.search(flops[-1]) and not foreign, flops[-1])
+
+    missing = [flop for flop in scan_flops if flop not in listed]
+    twice = [flop for flop, times in listed.items() if times > 1]
+    checks.expect("every scan flop in exactly one chain", not missing and not twice,
+                  f"{len(missing)} in none, such as {' '.join(missing[:1])}, and {len(twice)} in several"
+                  if missing or twice else "")
+    for clock, planned in SCAN_CHAINS.items():
+        found = lengths.get(clock, [])
+        checks.expect(f"{planned} chains on {clock}, balanced within {SCAN_BALANCE} flops",
+                      len(found) == planned and max(found) - min(found) <= SCAN_BALANCE,
+                      f"lengths {' '.join(map(str, found))}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True, help="saved layout (DEF)")
     parser.add_argument("--floorplan", help="the floorplan's DEF, whose cells are the netlist's; "
                         "without it every placed cell counts towards utilization")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--chains", default="build/place/scan_chains.txt",
+                        help="chain list of the scan stitching, checked where the layout has scan flops")
     args = parser.parse_args()
     checks = Checks()
     try:
@@ -388,8 +546,9 @@ def main():
         check_notch(checks, block, settings, core, notch)
         check_pads(checks, block, core, notch)
         check_macros(checks, block, dbu, core, notch, settings)
-        check_grid(checks, block, dbu)
+        check_grid(checks, block, dbu, settings)
         check_layers(checks, block, settings)
+        check_scan(checks, block, args.chains)
     except Exception as error:  # a check that cannot run fails
         checks.expect("checks ran", False, f"{type(error).__name__}: {error}")
     print(f"{checks.passed} passed, {checks.failed} failed")
