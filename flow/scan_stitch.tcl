@@ -374,6 +374,25 @@ dict for {domain atoms} $atoms_of {
   lappend chains [list $domain [untangle [serpentine $band $positions] $positions]]
 }
 
+# Moves the nearest atom that is no first stage to each end of a chain. A
+# first stage at the end would also feed the scan output, and one at the
+# start would take the scan input, a second foreign signal.
+proc clear_ends {atoms first_stages} {
+  for {set index 0} {$index < [llength $atoms]} {incr index} {
+    if {![dict exists $first_stages [lindex $atoms $index 0]]} {
+      set atoms [linsert [lreplace $atoms $index $index] 0 [lindex $atoms $index]]
+      break
+    }
+  }
+  for {set index [expr {[llength $atoms] - 1}]} {$index > 0} {incr index -1} {
+    if {![dict exists $first_stages [lindex $atoms $index end]]} {
+      set atoms [linsert [lreplace $atoms $index $index] end [lindex $atoms $index]]
+      break
+    }
+  }
+  return $atoms
+}
+
 # Within its clock, each chain to the scan port pair that keeps its ends
 # shortest, reversed where that helps
 proc best_assignment {costs bits chain used} {
@@ -423,9 +442,7 @@ dict for {domain bits} $bits_of {
     if {[dict get $reverse $index,$bit]} {
       set atoms [lreverse $atoms]
     }
-    if {[llength $atoms] > 1 && [dict exists $first_stages [lindex $atoms end end]]} {
-      set atoms [lreplace $atoms end-1 end [lindex $atoms end] [lindex $atoms end-1]]
-    }
+    set atoms [clear_ends $atoms $first_stages]
     dict set by_bit $bit [list $domain [flatten $atoms]]
     incr index
   }
@@ -436,8 +453,10 @@ set mux_master [$db findMaster sg13g2_mux2_2]
 set chain_lines {}
 for {set bit 0} {$bit < $scan_chain_count} {incr bit} {
   lassign [dict get $by_bit $bit] domain flops
-  if {[dict exists $first_stages [lindex $flops end]]} {
-    error "scan_stitch: chain $bit ends on the first stage [[lindex $flops end] getName]"
+  foreach end [list [lindex $flops 0] [lindex $flops end]] {
+    if {[dict exists $first_stages $end]} {
+      error "scan_stitch: chain $bit starts or ends on the first stage [$end getName]"
+    }
   }
   set previous [lindex $scan_in_nets $bit]
   set length 0

@@ -422,6 +422,14 @@ def clock_of(inst):
     return None
 
 
+def first_stage(inst, clocks):
+    """A synchronizer's first stage: its register is named stage1, or it is loaded from another clock."""
+    source, _ = driver_of(inst.findITerm("D").getNet())
+    foreign = (source is not None and source.getInst().getName() in clocks
+               and clocks[source.getInst().getName()] != clocks[inst.getName()])
+    return bool(FIRST_STAGE.search(inst.getName())) or foreign
+
+
 def read_chains(path):
     """The chain list of the scan stitching: {number: (header fields, [flop names])}."""
     chains = {}
@@ -504,13 +512,10 @@ def check_scan(checks, block, chains_path):
         checks.expect(f"{name} wired in its listed order", not broken,
                       f"{len(broken)} pins off the chain, such as {' '.join(broken[:2])}" if broken else "")
 
-        # A synchronizer's first stage would feed the scan output as well as its second stage
-        last = scan_flops[flops[-1]]
-        source, _ = driver_of(last.findITerm("D").getNet())
-        foreign = (source is not None and source.getInst().getName() in clocks
-                   and clocks[source.getInst().getName()] != clocks[flops[-1]])
-        checks.expect(f"{name} ends on no synchronizer first stage",
-                      not FIRST_STAGE.search(flops[-1]) and not foreign, flops[-1])
+        # A synchronizer's first stage at the end would feed the scan output as well as its
+        # second stage, and one at the start would take the scan input
+        ends = [flop for flop in (flops[0], flops[-1]) if first_stage(scan_flops[flop], clocks)]
+        checks.expect(f"{name} starts and ends on no synchronizer first stage", not ends, " ".join(ends))
 
     missing = [flop for flop in scan_flops if flop not in listed]
     twice = [flop for flop, times in listed.items() if times > 1]
