@@ -77,10 +77,10 @@ set gather_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_b
 set context_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set pinless_halo_um 40.0
 set pin_halo_um 5.0
-set engine_channel_um 130.0
+set engine_channel_um 140.0
 set merge_channel_um 60.0
 set spare_rows 4
-set west_strip_um 180.0
+set west_strip_um 170.0
 set east_strip_um 100.0
 set parser_band_um 100.0
 
