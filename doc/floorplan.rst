@@ -1,0 +1,402 @@
+Amasya-SCP floorplan
+====================
+
+The die is 2,621.76 um wide and 3,031.56 um tall. Inside the pad ring lies an
+L-shaped core of 1,861.44 x 2,268.00 um whose north-east corner, the notch, is
+kept empty for the next revision's sensors. Data flows from west to east. The
+command pads on the west and the north-west feed the command interface and the
+dispatcher in a west strip. The four table memories stand in a column west of
+centre, in two facing pairs, with an engine channel between each pair. The
+engines send their results east, through the gap beside the column, into two
+pairs of gather banks whose merge channels lie level with the engine channels.
+The scoreboard, the final merge and the response interface sit between and
+east of the gather pairs, next to the 19 response pads. The context memory
+lies at the top of the north arm, above the parser.
+
+The flow builds the floorplan in two stages, ``make floorplan`` and ``make
+pdn``. Both take their sizes from the synthesized netlist and the layout
+settings, so a new netlist gives a new floorplan. The figures below are from
+those stages on the netlist of 23,506 instances (23,413 of them core cells).
+
+Core size
+---------
+
+Utilization is the standard-cell area after scan replacement, before
+buffering, clock tree and fill, plus the macro area, over the area of the L.
+The floorplan stage reads the cell area and the flops from the netlist and
+counts 15 um2 for each flop that scan replacement will swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells in the netlist
+     - 426,522 um2
+   * - flops to be swapped for scan flops
+     - 5,296, so 79,440 um2 more
+   * - standard cells after scan replacement
+     - 505,962 um2
+   * - nine macros
+     - 1,491,340 um2
+   * - L area at 52%
+     - 3,840,966 um2
+
+The notch takes 30% of the core's width by 30% of its height, so the L is
+0.91 of its bounding box. The height comes first, from the tallest of four
+needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - need
+     - core height
+   * - upper gather pair and its 40 um halo below the notch line
+     - 2,267 um
+   * - 19 response pads on the east side below the notch line
+     - 2,143 um
+   * - 26 pads on the west side
+     - 2,070 um
+   * - table column, parser band and context memory in the north arm
+     - 1,992 um
+
+The gather pair binds. Its merge channel has to lie level with engine channel
+B, which sits high in the column, and the pair must end below the notch line.
+Rounded up to whole rows the core is 2,268.00 um tall, and the L's area then
+sets the width at 1,861.44 um. The square core of about 2.1 mm on a side that
+the plan expected had too little height below the notch for the upper gather
+pair, so the core is taller and narrower at the same 52%. The notch runs from
+(1,303.20, 1,587.60) um in the core to its north-east corner, which is 30.0% of
+the width by 29.9% of the height on the row grid. The L then holds 51.98%.
+
+Each side of the die keeps, from its edge, 70 um for the seal ring, 70 um for
+the bond pads, 180 um for the pad cells and a 60 um gap to the core for the
+core ring. That margin is rounded up to the site grid in x and the row grid in
+y, which gives 380.16 um and 381.78 um.
+
+Column and channels
+-------------------
+
+The column is 784.48 um wide, starts 170.40 um east of the core's west edge
+and stacks from the south edge of the core as follows (core coordinates, every
+position rounded up to the row grid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - contents
+   * - 0
+     - 15.12
+     - spare rows, four rows
+   * - 15.12
+     - 56.70
+     - halo of T0's pinless south edge
+   * - 56.70
+     - 393.16
+     - T0 (``u_table0``), MX, pins north
+   * - 393.16
+     - 536.76
+     - engine channel A: engines 0 and 1 with the read-data rows of T0 and T1
+   * - 536.76
+     - 873.22
+     - T1 (``u_table1``), R0, pins south
+   * - 873.22
+     - 971.46
+     - halo, four spare rows, halo
+   * - 971.46
+     - 1,307.92
+     - T2 (``u_table2``), MX, pins north
+   * - 1,307.92
+     - 1,451.52
+     - engine channel B: engines 2 and 3 with the read-data rows of T2 and T3
+   * - 1,451.52
+     - 1,787.98
+     - T3 (``u_table3``), R0, pins south
+   * - 1,787.98
+     - 2,199.96
+     - halo of T3, then the parser band
+   * - 2,199.96
+     - 2,264.32
+     - context memory (``u_context``), R0, pins south to the parser
+
+The notch line lies at 1,587.60 um, so T3 and the context memory stand in the
+north arm, and the column's east edge is 348 um west of the notch.
+
+An engine channel holds two engines and the read-data rows of two tables. In
+this netlist that is 28,841 and 28,839 um2 for engines 0 and 1 and 10,690 and
+9,757 um2 for the wrappers of T0 and T1, 78,127 um2 in all (cells are counted
+to the unit of the registers that they feed). The settings give each channel
+140 um between the facing pin edges, 143.60 um after rounding. Less the 5 um
+pin-edge halos that is 104,000 um2 of rows across the column, so the channel
+would be 75% full with all of both engines in it. The engines' hash and queue
+logic spreads into the channel's west mouth, where the dispatcher is, and
+their result logic into the east mouth. Each extra 10 um of both channels
+costs about 21 um of core height and 18 um of width, which comes off the east
+strip.
+
+The gather banks stand 80 um east of the column, so each keeps its own 40 um
+halo, at x = 1,034.88 um. G0 (MX) and G1 (R0) face merge channel A, 63.37 um
+between their pin edges, from 431.81 to 495.18 um, around the engine channel's
+centre at 465 um. G2 (MX) and G3 (R0) face merge channel B from 1,346.57 to
+1,409.94 um around 1,379.7 um. A merge channel holds two gather wrappers of
+about 4,800 um2 each and the merge's bank-side logic. The top of G3 is 40.69 um
+below the notch line. Between G1 and G2 the east region has 577 um of height
+for the scoreboard (183,399 um2), and the east strip beyond the gather banks is
+123.73 um wide, 40 um of it halo, for the response interface and the final
+merge. The west strip of 170.40 um, 40 um of it halo, holds the command
+interface (58,302 um2) and the dispatcher.
+
+Macros have a 40 um halo on every pinless edge and 5 um on the pin edge, so
+that the read-data flops can sit at the pins. The halos are instance halos,
+and the rows under them are cut.
+
+Spare rows
+----------
+
+Two strips of four powered rows across the column are kept for spare sets:
+under T0 at the core's south edge, and between T1 and T2, outside both halos.
+Away from the column every placement row can take a spare set, but these two
+strips are the only rows near the middle of the tables. Soft placement
+blockages keep global placement out of them, and legalization lets the spare
+sets in. The Metal1 rails of both strips reach the grid through every
+TopMetal1 strap that crosses the column.
+
+With sets no more than 350 um apart along each strip and along each engine
+channel, staggered by half a pitch between a strip and the channel beside it,
+the farthest point inside a table is about 247 um from a set (217 um from
+the table's centre line to the strip's, and 240 um to the channel's). The spare-cell target asks
+for 250 um.
+
+Pad ring
+--------
+
+Pads are sg13g2_IOPad cells, 80 x 180 um, with corner cells, I/O fillers in
+every gap and a 70 um bond pad outside each pad. Every supply pad has at least
+10 um of filler on each side, because some of the kit's supply pads break its
+rules where they abut another pad. Positions are the pad's lower edge along
+its side, in die coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pads, in order
+   * - west, south to north
+     - ``cmd_data[9:0]`` (330 to 1,144 um), ``cmd_valid``, ``cmd_first``,
+       ``cmd_clk`` (1,415), VDD 0 and VSS 0 (1,515 and 1,616), ``cmd_ready``,
+       ``cmd_data[19:10]`` (1,807 to 2,621)
+   * - north, facing the north arm, west to east
+     - ``cmd_data[25:20]`` (321 to 731), VDD 1 and VSS 1 (823 and 915),
+       ``cmd_data[31:26]`` (1,007 to 1,417), IOVDD 0 and IOVSS 0 (1,509 and
+       1,601)
+   * - north, facing the notch
+     - IOVDD 1 and IOVSS 1 (1,832 and 2,072), filler
+   * - east, facing the core below the notch line, south to north
+     - exactly the 19 response pads: ``rsp_data[7:0]`` (326 to 931),
+       ``rsp_valid``, ``rsp_clk`` (1,104), ``rsp_first``, ``rsp_data[15:8]``
+       (1,277 to 1,882)
+   * - east, facing the notch
+     - IOVDD 2 and IOVSS 2 (1,996 and 2,112) at the top of the response
+       group, filler
+   * - south, west to east
+     - VDD 2, VSS 2, ``test_mode``, ``scan_en``, ``mbist_en``, ``rst_n``,
+       VDD 3, VSS 3, ``spi_sclk``, ``clk`` (1,260), ``spi_cs_n``, VDD 4,
+       VSS 4, ``spi_mosi``, ``spi_miso``, VDD 5, VSS 5, IOVDD 3 and IOVSS 3
+       next to the south-east corner
+
+The notch line on the east side is at 1,969.38 um, so the response group ends
+7 um below it and has its I/O supply pairs at both ends: IOVDD 2 and IOVSS 2
+above it and IOVDD 3 and IOVSS 3 round the south-east corner. No core supply
+pad faces the notch, since the grid cannot reach into the core from there. The
+clock pad's centre is 11 um west of the die's centre, so the clock tree's root
+is south of the middle of the core. The fourth I/O supply pair stands beside
+the command pads on the north, where the ring table leaves room.
+
+Macros
+------
+
+All nine macros lie flat, because their Metal4 supply pins run north to south
+and only horizontal Metal5 straps can cross them. The floorplan stage finds
+each memory by its master and tells the four of a kind apart by the wrapper in
+its instance name. Positions are the lower-left corner in die coordinates, on
+the site grid in x and the row grid in y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - master
+     - orientation
+     - position (um)
+     - pin edge faces
+   * - ``u_table0``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - MX
+     - 550.56, 438.48
+     - engine channel A
+   * - ``u_table1``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - R0
+     - 550.56, 918.54
+     - engine channel A
+   * - ``u_table2``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - MX
+     - 550.56, 1,353.24
+     - engine channel B
+   * - ``u_table3``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - R0
+     - 550.56, 1,833.30
+     - engine channel B
+   * - ``u_gather0``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - MX
+     - 1,415.04, 676.62
+     - merge channel A
+   * - ``u_gather1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - R0
+     - 1,415.04, 876.96
+     - merge channel A
+   * - ``u_gather2``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - MX
+     - 1,415.04, 1,591.38
+     - merge channel B
+   * - ``u_gather3``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - R0
+     - 1,415.04, 1,791.72
+     - merge channel B
+   * - ``u_context``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - R0
+     - 550.56, 2,581.74
+     - the parser, south
+
+At 128 tags the stage picks up the larger gather and context masters by their
+names and sizes; that case has not been run.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width (um)
+     - pitch (um)
+   * - Metal1
+     - rails along the rows
+     - 0.44
+     - 3.78
+   * - TopMetal1
+     - vertical straps, VDD and VSS 50 um apart
+     - 10
+     - 100 for each net
+   * - TopMetal2
+     - horizontal straps, VDD and VSS 50 um apart
+     - 10
+     - 100 for each net
+   * - TopMetal2, TopMetal1
+     - core ring, horizontal and vertical sides, VDD outside
+     - 20, 5 apart
+     - 5 from the core
+   * - Metal5
+     - horizontal straps over each macro, VDD and VSS 20 um apart
+     - 1.6
+     - 40 for each net
+
+The Metal1 rails reach TopMetal1 through via stacks of four cuts across the
+strap. A rail carries only a few microamperes into each stack, and the narrow
+stacks leave Metal2 to Metal5 almost all their tracks under the straps.
+
+The Metal5 straps start 12 um (strap centre) above a macro's south edge in
+either orientation. That puts a VDD strap 12 um from the pin edge of an R0
+macro, inside the 39 um band of short VDD! pins there, and for all three
+masters it also puts one in the band of an MX macro, 4.5 um (table), 12.4 um
+(context) or 5 um (gather) below its pin edge. The straps and their spacing take about a tenth of the Metal5 tracks over
+the macros, the only signal layer that crosses them.
+
+pdngen draws its ring around the core's bounding box. The routing blockage of
+the notch reaches out to the pad rows, so pdngen cuts the ring where it would
+pass the notch, and cuts every strap at the notch. A pair of ring-wide straps
+just inside the notch's west and south edges, 5 um from it, closes the ring
+into an L. Each of these runs on across the whole core as a strap, so the
+ring's inner corner is fed from two sides. No grid shape lies in the notch.
+
+pdngen joins a ring only to the pad rails on the west and east sides, and
+there to the rails of every pad, so the flow links each core supply pad to the
+ring itself. A link is 65 um wide and runs from the pad's own rail to its
+net's ring. It stays on TopMetal2 where it can cross the other ring on
+TopMetal1, and drops to TopMetal1 where the other ring is on TopMetal2, cut
+back 5 um from any strap of the other net. Its TopMetal2 over the pad is the
+net's pin, so the supply enters at the twelve core supply pads alone.
+
+The static drop limit is 1.6% of 1.2 V, 19.2 mV, at the workload's power. The
+Liberty energies at the workload's access rates give about 58 mW for the
+memories (a table read every cycle on each engine, a bank write every cycle
+and a read every other one, a context write every other cycle), and we take
+40 mW for the logic. A resistive-sheet model of the mesh and ring over the L,
+fed at the six VDD pads, with the memories' current on their outlines, gives
+3.2 mV worst, in the east region under the notch, where the nearest pad is
+1.5 mm away. With 6 um straps it gives 4.6 mV. Rails, via stacks, macro straps
+and pad links each add well under 1 mV by hand calculation. These figures are
+estimates for sizing; the drop is measured by sign-off on the routed layout
+with the workload's own activity.
+
+Checks
+------
+
+``make floorplan-check`` runs the floorplan check on the gridded floorplan,
+and ``make check_floorplan`` on the placed design, which is what CI runs. The
+check reads the layout and the flow's settings and fails on any of these:
+
+* utilization over the L, counted on the netlist's own cells, more than one
+  point from 52%
+* a notch other than 30% by 30% of the core, or a row, cell, macro, grid
+  shape or wire in it, or a notch without its hard placement blockage and a
+  routing blockage on every layer
+* a pad on the wrong side, other than the 19 response pads facing the core on
+  the east, a core supply pad facing the notch, a missing I/O supply pair at
+  either end of the response group, a wrong count of supply pads, or a clock
+  pad away from the middle of the south side
+* a macro turned other than R0 or MX, unfixed, off the manufacturing grid or
+  outside the L, tables out of their column or not facing their channels, a
+  merge channel not level with its engine channel, or a cell within 40 um of
+  a pinless edge
+* fewer than four rows across the column in either spare strip
+* grid shapes off Metal1, Metal5, TopMetal1 and TopMetal2, Metal5 straps
+  outside the macros and their side halos, or a macro supply pin that no
+  Metal5 strap of its net crosses
+* signal layers of the flow, or signal wires, outside Metal1 to Metal5
+
+A check that cannot run fails. On the gridded floorplan all 36 checks pass. On
+a copy of it with T1 turned to R180, ``cmd_data[3]`` and ``rsp_data[3]``
+swapped and one flop placed in the notch, five fail and the script exits 1.
+Scan chains will be added to the same check.
+
+``make floorplan-early`` runs sign-off's early check on the gridded floorplan.
+It gave SIGNOFF PARTIAL with lock, exceptions, constrained and sdc passed and
+no tap rule for this kit.
+
+Open items
+----------
+
+* The drop figures above are estimates. The workload's power comes from its
+  activity on the final netlist, and the drop from sign-off's analysis, which
+  have not been run.
+* The inner edges of the core ring are straps in pdngen's terms. They close
+  the L and carry ring current, but a check of the ring as a ring, rather than
+  of the grid's connectivity, would not see them.
+* Every supply pad's bond pad also carries a pin of its net, written by the
+  pad placement. The grid does not reach those pins except through the pad
+  cell.
+* Engine channel A would be 75% full with both engines in it. If placement
+  crowds the channel, wider channels make the core taller and the east strip
+  narrower.
+* The 128-tag floorplan has not been built.
