@@ -375,13 +375,14 @@ class Chip:
         elif address == TABLE_HIGH:
             self.table_high = data
         elif address == TABLE_CTRL:
+            # Write wins over read, and the step goes only with an access
             table, bucket = self.table_addr >> 8, self.table_addr & 0xFF
             if data & ENTRY_WRITE:
                 self.tables.write(table, bucket, Entry.from_registers(self.table_key, self.table_high))
-            if data & ENTRY_READ:
+            elif data & ENTRY_READ:
                 entry = self.tables.read(table, bucket)
                 self.read_key, self.read_high = entry.low(), entry.high()
-            if data & ADDR_STEP:
+            if data & ADDR_STEP and data & (ENTRY_WRITE | ENTRY_READ):
                 self.table_addr = (self.table_addr + 1) & 0xFFF
 
     def finish_mbist(self, fail=0):

@@ -51,6 +51,7 @@ RESET_MID_TRAFFIC = 0x01
 RESET_NO_WAIT = 0x02
 SETUP_AGGRESSIVE = 0x01
 SETUP_THROTTLE = 0x02
+MBIST_STAY = 0x01
 FIGURE_RETIRE = 1
 FIGURE_LATENCY = 2
 
@@ -250,11 +251,13 @@ class Script:
         flags = (SETUP_AGGRESSIVE if aggressive else 0) | (SETUP_THROTTLE if throttle else 0)
         self.ops.append(op(OP_SETUP, flags, d32=command_period_permille))
 
-    def mbist(self, timeout_cycles=20000):
+    def mbist(self, stay=False, timeout_cycles=20000):
+        """rst_n with mbist_en high; unless stay, rst_n again with it low for functional mode."""
         self.model.pin_reset()
         self.model.finish_mbist()
-        self.ops.append(op(OP_MBIST, 0, 0, 0, timeout_cycles, self.model.read(chip.MBIST_STATUS)))
-        self.model.pin_reset()
+        self.ops.append(op(OP_MBIST, MBIST_STAY if stay else 0, 0, 0, timeout_cycles, self.model.read(chip.MBIST_STATUS)))
+        if not stay:
+            self.model.pin_reset()
 
     def figure(self, kind):
         self.ops.append(op(OP_FIGURE, d32=kind))
@@ -565,6 +568,33 @@ def spi(script):
     script.idle(150)
     script.read(chip.STATUS, 0, chip.STATUS_CLEAR_BUSY)
 
+    # A second clear request restarts the clear: still busy 1,100 cycles after the first
+    script.write(chip.CONTROL, chip.CLEAR_TABLES)
+    script.idle(450)
+    script.write(chip.CONTROL, chip.CLEAR_TABLES)
+    script.idle(400)
+    script.read(chip.STATUS, chip.STATUS_CLEAR_BUSY, chip.STATUS_CLEAR_BUSY)
+    script.idle(420)
+    script.read(chip.STATUS, 0, chip.STATUS_CLEAR_BUSY)
+
+    # A write during a clear survives where the clear has passed (table 0, bucket 5) and is
+    # overwritten where it has not (table 12, bucket 250)
+    early = Entry(script.key_for_bucket(5), 0x0E05, 17)
+    late = Entry(early.key, 0x0E05, 17)
+    script.write(chip.TABLE_ADDR, 0x005)
+    script.write(chip.TABLE_KEY, early.low())
+    script.write(chip.TABLE_HIGH, early.high())
+    script.write(chip.CONTROL, chip.CLEAR_TABLES)
+    script.write(chip.TABLE_CTRL, chip.ENTRY_WRITE)
+    script.write(chip.TABLE_ADDR, 0xCFA)
+    script.write(chip.TABLE_CTRL, chip.ENTRY_WRITE)
+    model.tables.write(12, 0xFA, chip.EMPTY)
+    script.poll(chip.STATUS, chip.STATUS_CLEAR_BUSY, 0)
+    script.read_entry(0, 0x05)
+    script.read_entry(12, 0xFA)
+    assert model.tables.read(0, 5) == early and late == early
+    script.clear_tables()
+
     # Aborted frames do nothing
     for edges in (1, 8, 9, 16, 30, 39):
         script.write(chip.TABLE_KEY, 0x5A5A_0000 | edges, edges=edges)
@@ -598,6 +628,20 @@ def spi(script):
     script.read(chip.TABLE_READ_KEY)
     script.read(chip.TABLE_ADDR)
     script.write(chip.TABLE_CTRL, 0)
+    script.read(chip.TABLE_ADDR)
+
+    # Write and read together only write; the step alone does nothing
+    script.write(chip.TABLE_CTRL, chip.ADDR_STEP)
+    script.read(chip.TABLE_ADDR)
+    script.write(chip.TABLE_KEY, 0x2468_ACE0)
+    script.write(chip.TABLE_HIGH, 0x0BAD_CAFE)
+    script.write(chip.TABLE_CTRL, chip.ENTRY_WRITE | chip.ENTRY_READ | chip.ADDR_STEP)
+    script.read(chip.TABLE_READ_KEY)
+    script.read(chip.TABLE_READ_HIGH)
+    script.read(chip.TABLE_ADDR)
+    script.read_entry(1, 0xFF)
+    script.write(chip.TABLE_CTRL, chip.ENTRY_WRITE | chip.ENTRY_READ)
+    script.read(chip.TABLE_READ_KEY)
     script.read(chip.TABLE_ADDR)
 
     # An aborted core reset leaves the tags alone
@@ -876,7 +920,8 @@ def fast_command_clock(script):
 
 
 def mbist(script):
-    """Memory self-test from rst_n, then functional mode on the zeroed memories."""
+    """Memory self-test from rst_n, twice, then functional mode on the zeroed memories."""
+    script.mbist(stay=True)
     script.mbist()
     script.read(chip.MBIST_STATUS)
     script.read(chip.ACCEPT_COUNT)

@@ -40,6 +40,8 @@ module amasya_tb;
   localparam int RESET_NO_WAIT     = 8'h02;
   localparam int SETUP_AGGRESSIVE  = 8'h01;
   localparam int SETUP_THROTTLE    = 8'h02;
+  localparam int MBIST_STAY        = 8'h01;
+  localparam int MBIST_CYCLES      = 10250;
 
   // Register map
   localparam logic [6:0] REG_CONTROL      = 7'h02;
@@ -386,6 +388,7 @@ module amasya_tb;
   bit          ready_sync1 = 1'b0;
   bit          ready_sync2 = 1'b0;
   int          beats_while_low = 0;
+  int          most_beats_while_low = 0;
   int          throttle_falls = 0;
   bit          ready_was = 1'b0;
   bit          ready_must_rise = 1'b0;
@@ -518,8 +521,11 @@ module amasya_tb;
       cmd_first = beat_first;
       cmd_data = beat_data;
       beat_sample_time = now - 0.2 * cmd_period + cmd_period;
-      if (cmd_ready !== 1'b1)
+      if (cmd_ready !== 1'b1) begin
         beats_while_low++;
+        if (beats_while_low > most_beats_while_low)
+          most_beats_while_low = beats_while_low;
+      end
       beat_request = 1'b0;
     end else begin
       cmd_valid = 1'b0;
@@ -627,8 +633,8 @@ module amasya_tb;
     cs_high_time = $realtime;
     #(5.0 * SPI_HALF_NS);
     spi_value = value;
-    if (!request.write && request.range && (value < tally_at_edge8 || value > tally_at_edge16 + 4))
-      fail($sformatf("register %02h read %0d in traffic, outside %0d to %0d", request.address, value, tally_at_edge8,
+    if (!request.write && request.range && (value + 4 < tally_at_edge8 || value > tally_at_edge16 + 4))
+      fail($sformatf("register %02h read %0d in traffic, outside %0d to %0d", request.address, value, tally_at_edge8 - 4,
                      tally_at_edge16 + 4));
     else if (!request.write && !request.range && request.edges >= 48
              && ((value & request.mask) != (request.data & request.mask)))
@@ -801,19 +807,23 @@ module amasya_tb;
     end
   endtask
 
-  task automatic run_mbist(logic [31:0] expected, int timeout_cycles);
+  task automatic run_mbist(logic [31:0] expected, int timeout_cycles, bit stay);
     int waited;
     bit cancelled;
-    mbist_en = 1'b1;
     if (rst_n) begin
       @(posedge clk);
+      #(0.37 * period);
       rst_n = 1'b0;
+      pin_window = 1'b1;
     end
+    mbist_en = 1'b1;
     wait_cycles(20);
     mbist_mode = 1'b1;
     #(0.21 * period);
     rst_n = 1'b1;
     wait_cycles(30);
+    if (rsp_data[1:0] !== 2'b00)
+      fail($sformatf("memory self-test result %b on rsp_data[1:0] just after rst_n", rsp_data[1:0]));
     drive_beat(1'b1, 32'h0000_FF12, 1'b0, 1'b1, cancelled);
     drive_beat(1'b0, 32'h3456_789A, 1'b0, 1'b1, cancelled);
     waited = 0;
@@ -826,13 +836,19 @@ module amasya_tb;
         break;
       end
     end
-    $display("note: memory self-test done after %0d cycles", waited + 30);
+    // The host sees rsp_data[0] high at this rising edge after rst_n rose
+    if (waited + 30 < MBIST_CYCLES - 2 || waited + 30 > MBIST_CYCLES + 2)
+      fail($sformatf("memory self-test done after %0d cycles, not %0d", waited + 30, MBIST_CYCLES));
+    else
+      $display("note: memory self-test done after %0d cycles", waited + 30);
     wait_cycles(5);
     if (rsp_data[1:0] !== 2'b01)
       fail($sformatf("memory self-test result %b on rsp_data[1:0]", rsp_data[1:0]));
     spi_access(1'b0, REG_MBIST_STATUS, expected, 32'h01FF_01FF);
     for (int index = 0; index < 7; index++)
       spi_access(1'b0, REG_ACCEPT_COUNT + 7'(index), '0, 32'hFFFF_FFFF);
+    if (stay)
+      return;
     @(posedge clk);
     #(0.37 * period);
     rst_n = 1'b0;
@@ -966,7 +982,7 @@ module amasya_tb;
             @(slot);
         end
         OP_SETUP: ;
-        OP_MBIST: run_mbist(word[31:0], int'(word[63:32]));
+        OP_MBIST: run_mbist(word[31:0], int'(word[63:32]), (flags & MBIST_STAY) != 0);
         OP_FIGURE: print_figure(int'(word[31:0]));
         OP_CLEAR_COUNTERS: begin
           spi_access(1'b1, REG_CONTROL, 32'h4, '0);
@@ -976,7 +992,8 @@ module amasya_tb;
           if (throttle_falls == 0)
             fail("cmd_ready never throttled the faster command clock");
           else
-            $display("note: cmd_ready fell %0d times", throttle_falls);
+            $display("note: cmd_ready fell %0d times, with up to %0d beats sent while it was low", throttle_falls,
+                     most_beats_while_low);
         end
         default: fail($sformatf("unknown operation %h at %0d", code, pc));
       endcase

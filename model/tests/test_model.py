@@ -125,6 +125,19 @@ def test_table_load_steps_into_next_table():
     assert model.read(chip.TABLE_CTRL) == 0
 
 
+def test_table_control_corner_cases():
+    model = Chip()
+    model.write(chip.TABLE_ADDR, 0x105)
+    model.write(chip.TABLE_CTRL, chip.ADDR_STEP)
+    assert model.read(chip.TABLE_ADDR) == 0x105
+    model.write(chip.TABLE_KEY, 0x99)
+    model.write(chip.TABLE_HIGH, 0x0100_0000)
+    model.write(chip.TABLE_CTRL, chip.ENTRY_WRITE | chip.ENTRY_READ | chip.ADDR_STEP)
+    assert model.tables.read(1, 5) == Entry(0x99, 0, 1)
+    assert model.read(chip.TABLE_READ_KEY) == 0
+    assert model.read(chip.TABLE_ADDR) == 0x106
+
+
 def test_reset_effects():
     model = Chip()
     model.write(chip.TABLE_KEY, 0x55)
