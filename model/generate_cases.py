@@ -662,11 +662,11 @@ def spi(script):
             if entry.key == key and entry.priority:
                 victims.append((table, key, entry))
                 break
-    for table, key, entry in victims:
-        script.read_entry(table, chip.bucket_of(key), background=True)
     for _ in range(3):
         script.read_in_traffic(chip.RESPONSE_COUNT)
-    script.traffic(560, keys, 0.8)
+    for table, key, entry in victims:
+        script.read_entry(table, chip.bucket_of(key), background=True)
+    script.traffic(1100, keys, 0.8)
     script.spi_sync(0)
 
     # Writes land while lookups of the same buckets go on: the old or the new entry
