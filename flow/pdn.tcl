@@ -109,6 +109,7 @@ proc shapes_on {net layer} {
   return $found
 }
 
+# TopVia2 arrays after the kit's via rule: 0.9 um cuts at a 1.96 um pitch
 proc via_array {name width height} {
   set block [ord::get_db_block]
   set tech [$block getTech]
