@@ -561,11 +561,11 @@ def spi(script):
     script.read(chip.TABLE_KEY)
     script.read(chip.STATUS)
 
-    # The clear takes 1,024 core cycles: busy near cycle 950 after edge 40, done by cycle 1,100
+    # The clear takes 1,024 core cycles: busy when read about 930 to 960 cycles after edge 40,
+    # done when read about 1,130 cycles after it
     script.write(chip.CONTROL, chip.CLEAR_TABLES)
     script.idle(850)
     script.read(chip.STATUS, chip.STATUS_CLEAR_BUSY, chip.STATUS_CLEAR_BUSY)
-    script.idle(150)
     script.read(chip.STATUS, 0, chip.STATUS_CLEAR_BUSY)
 
     # A second clear request restarts the clear: still busy 1,100 cycles after the first
