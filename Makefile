@@ -67,7 +67,7 @@ ci:
 	bash .ci/run
 
 test-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/signoff_bench -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/signoff_bench -j $(THREADS)
 
 test-synth: synth
 
