@@ -1,7 +1,7 @@
 # Amasya-SCP build: synthesis, layout, checks and sign-off
 
 include tools/tools.mk
--include flow/layout.mk
+include flow/layout.mk
 .DEFAULT_GOAL := synth
 
 PYTHON ?= python3
@@ -10,8 +10,8 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 SIGNOFF_CONFIG := signoff/amasya.toml
 CI_DIR := build/ci
 
-# What the layout stages leave after global placement. flow/layout.mk may
-# override these names and the two targets that CI makes.
+# What the layout stages leave after placement. flow/layout.mk may override
+# these names and the targets that CI and sign-off make.
 PLACE_TARGET ?= place
 FLOORPLAN_CHECK_TARGET ?= check_floorplan
 PLACED_DEF ?= build/place/amasya_placed.def
@@ -42,25 +42,23 @@ early: $(SYNTH_NETLIST)
 model:
 	$(MAKE) -C model/murphi
 
-# The checks of CI, each step a target of its own. A step fails on any error;
-# the layout steps stand out as not run until flow/layout.mk is in the tree.
+# The checks of CI, each step a target of its own. A failing step does not
+# stop the later ones, and any failure fails the whole.
 TEST_STEPS := bench synth equiv-synth early-synth place equiv-place early-place macros floorplan
 
 test: check-tools
 	@mkdir -p $(CI_DIR)
-	@passed=0; failed=0; skipped=0; \
+	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory test-$$step > $(CI_DIR)/$$step.log 2>&1; then \
 	    result=passed; passed=$$((passed + 1)); \
-	  elif grep -q '^NOT RUN:' $(CI_DIR)/$$step.log; then \
-	    result="not run"; skipped=$$((skipped + 1)); grep '^NOT RUN:' $(CI_DIR)/$$step.log; \
 	  else \
 	    result=FAILED; failed=$$((failed + 1)); tail -n 25 $(CI_DIR)/$$step.log; \
 	  fi; \
 	  echo "$$step: $$result in $$(( $$(date +%s) - start )) s, log in $(CI_DIR)/$$step.log"; \
 	done; \
-	echo "$$passed passed, $$failed failed, $$skipped skipped"; \
+	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci:
@@ -77,7 +75,6 @@ test-equiv-synth: synth
 test-early-synth: synth
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(CI_DIR)/early_synth -j $(THREADS)
 
-ifneq ($(wildcard flow/layout.mk),)
 test-place: synth
 	$(MAKE) $(PLACE_TARGET)
 
@@ -93,15 +90,11 @@ test-macros:
 
 test-floorplan:
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
-else
-test-place test-equiv-place test-early-place test-macros test-floorplan:
-	@echo "NOT RUN: $@ needs the layout stages of flow/layout.mk, which are not in the tree yet"
-	@false
-endif
 
-# Whole sign-off from a clean checkout, once the layout reaches GDS
+# Whole sign-off from a clean checkout. It needs the layout to GDS: until
+# flow/layout.mk has the stages after placement, FINAL_TARGET has no rule and
+# this target stops there.
 signoff:
-	@test -f flow/layout.mk || (echo "signoff needs the layout stages of flow/layout.mk to GDS"; exit 1)
 	$(MAKE) synth
 	$(MAKE) $(FINAL_TARGET)
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/amasya -j $(THREADS)
