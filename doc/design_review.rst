@@ -5,7 +5,8 @@ The plan was reviewed twice against the statement of work by reviewers who had
 no part in it. The first review (R1 to R12) worked concrete cases through the
 plan before any design work, and the plan was fixed as stated. The second (S1
 to S6) came from reading the plan and the requirements again, with nothing
-run. Each row names the test or run that covers the case; "planned" marks a
+run. The model check of the tag ring (doc/tag_ring.rst) found three more (M1
+to M3). Each row names the test or run that covers the case; "planned" marks a
 case whose cover is not built yet.
 
 .. list-table::
@@ -166,3 +167,28 @@ case whose cover is not built yet.
      - One transport cycle at most on the whole path; the latency run measures
        mask 0x1111 and an eight-table mask and reports the larger.
      - bench run latency
+   * - M1
+     - major
+     - A command-port reset with a beat 0 held in the parser and the FIFO
+       full removes more commands than the FIFO holds: the held command, the
+       FIFO's 16 beats, the input register, the beats the host may still send
+       and an orphaned beat 1, up to 13 commands. With a window of 8 the host's
+       next tag was dropped and the ring stalled, as with R6.
+     - The skip window is 16.
+     - tag ring model (a port larger than twice the window fails); bench run
+       command-port reset with the FIFO filled
+   * - M2
+     - major
+     - Two command-port resets with no accept between them add their losses
+       and can pass any fixed window.
+     - The host requests a second command-port reset only after a command
+       sent after the first has been answered (interface, Tags).
+     - tag ring model
+   * - M3
+     - minor
+     - A host that goes quiet after a command-port reset never receives the
+       lost responses of the removed commands, since lost status is given only
+       when a later tag is accepted.
+     - The host sends at least one more command after a command-port reset
+       (interface, Tags).
+     - tag ring model (liveness)

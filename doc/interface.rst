@@ -191,15 +191,29 @@ command with tag ``T``, let ``d = (T - E) mod TAGS``.
      - outcome
    * - ``T < TAGS``, ``d = 0``, ``F + 1 <= TAGS``
      - accepted; ``E`` becomes ``T + 1``
-   * - ``T < TAGS``, ``1 <= d <= 8``, ``F + d + 1 <= TAGS``
+   * - ``T < TAGS``, ``1 <= d <= 16``, ``F + d + 1 <= TAGS``
      - accepted; tags ``E`` to ``T - 1`` are skipped and retire with status
        lost; ``E`` becomes ``T + 1``
    * - any other
      - dropped: no response, DROP_COUNT counts it and STATUS.drop is set
 
-The window of 8 covers what a command-port reset can remove (the FIFO's 16
-beats). A skipped tag is never searched and its context is never read, even if
-the context memory still holds an older command under that tag.
+The window of 16 covers what one command-port reset can remove: the parser's
+held beat 0, the FIFO's 16 beats, the beat in the input register, the 6 beats
+that the host may send after ``cmd_ready`` falls, and a beat 1 whose beat 0 was
+removed, which arrives after the reset as a framing error. That is 25 beats, or
+at most 13 commands. A skipped tag is never searched and its context is never
+read, even if the context memory still holds an older command under that tag.
+
+A lost response is given only when a later tag is accepted, since until then
+the chip can't tell a removed command from one not yet sent. Two rules of the
+host follow:
+
+* After a command-port reset the host sends at least one more command before
+  it waits for the responses of the commands sent before the reset. A bad-mask
+  command serves if it has nothing to search.
+* The host requests a second command-port reset only after a command sent
+  after the first one has been answered. Otherwise the losses of the two
+  resets add up and can pass the window.
 
 A command that is accepted takes its tag, whatever its mask. Every accepted or
 skipped tag gets exactly one response, and responses come in tag order.

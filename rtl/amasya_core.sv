@@ -62,7 +62,7 @@ module amasya_core #(
   logic                             ev_framing;
   logic                             ev_error;
   logic                             ev_hit;
-  logic [3:0]                       ev_lost;
+  logic [4:0]                       ev_lost;
   logic [7:0]                       expected_tag;
   logic [7:0]                       head_tag;
   logic [7:0]                       inflight_tags;
@@ -82,7 +82,7 @@ module amasya_core #(
   // Parser
   logic                             status_write;
   logic [TAG_BITS-1:0]              status_first;
-  logic [3:0]                       status_skips;
+  logic [4:0]                       status_skips;
   logic [TAG_BITS-1:0]              status_tag;
   logic                             status_error;
   logic                             command_valid;

@@ -2,13 +2,14 @@
 //
 // Beat 0 is held until beat 1 arrives, and its distance from the expected tag
 // and its mask check are worked out as it is taken. With beat 1 the command is
-// accepted if its tag is at most 8 ahead of the expected one and the tags in
+// accepted if its tag is at most 16 ahead of the expected one and the tags in
 // flight leave room for it and the tags it skips; in that cycle the accepted
 // tag and every skipped tag get their status. The parser never stalls, and any
 // other command is dropped and counted.
 module amasya_parser #(
   parameter  int TAGS = 64,
-  localparam int TAG_BITS = $clog2(TAGS)
+  localparam int TAG_BITS = $clog2(TAGS),
+  localparam int WINDOW = 16
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -23,7 +24,7 @@ module amasya_parser #(
   input  logic                retire,
   output logic                status_write,
   output logic [TAG_BITS-1:0] status_first,
-  output logic [3:0]          status_skips,
+  output logic [4:0]          status_skips,
   output logic [TAG_BITS-1:0] status_tag,
   output logic                status_error,
 
@@ -43,7 +44,7 @@ module amasya_parser #(
   output logic                ev_drop,
   output logic                ev_framing,
   output logic                ev_error,
-  output logic [3:0]          ev_lost
+  output logic [4:0]          ev_lost
 );
 
   logic [TAG_BITS-1:0] beat_tag;
@@ -57,7 +58,7 @@ module amasya_parser #(
   logic [TAG_BITS-1:0] held_tag;
   logic [15:0]         held_mask;
   logic [7:0]          held_key;
-  logic [3:0]          held_skips;
+  logic [4:0]          held_skips;
   logic                held_in_window;
   logic                held_bad_mask;
 
@@ -71,7 +72,7 @@ module amasya_parser #(
   assign beat_tag = beat_data[24 +: TAG_BITS];
   assign tag_in_range = beat_data[31:24] < 8'(TAGS);
   assign distance = beat_tag - expected_pointer[TAG_BITS-1:0];
-  assign in_window = tag_in_range && distance <= TAG_BITS'(8);
+  assign in_window = tag_in_range && distance <= TAG_BITS'(WINDOW);
 
   always_comb begin
     mask_bits = '0;
@@ -98,7 +99,7 @@ module amasya_parser #(
         held_tag <= beat_tag;
         held_mask <= beat_data[23:8];
         held_key <= beat_data[7:0];
-        held_skips <= distance[3:0];
+        held_skips <= distance[4:0];
         held_in_window <= in_window;
         held_bad_mask <= bad_mask;
       end
@@ -145,7 +146,7 @@ module amasya_parser #(
       ev_drop <= complete && !accept;
       ev_framing <= framing;
       ev_error <= accept && held_bad_mask;
-      ev_lost <= accept ? held_skips : 4'd0;
+      ev_lost <= accept ? held_skips : 5'd0;
     end
   end
 

@@ -42,7 +42,7 @@ module amasya_regs #(
   input  logic        ev_framing,
   input  logic        ev_error,
   input  logic        ev_hit,
-  input  logic [3:0]  ev_lost,
+  input  logic [4:0]  ev_lost,
   input  logic [8:0]  mbist_done,
   input  logic [8:0]  mbist_fail,
   input  logic        core_in_reset,
@@ -105,7 +105,7 @@ module amasya_regs #(
   logic        framing_event;
   logic        error_event;
   logic        hit_event;
-  logic [3:0]  lost_event;
+  logic [4:0]  lost_event;
 
   // Request from the SPI side
   amasya_sync u_sync_request (
@@ -155,7 +155,7 @@ module amasya_regs #(
       framing_event <= 1'b0;
       error_event <= 1'b0;
       hit_event <= 1'b0;
-      lost_event <= 4'd0;
+      lost_event <= 5'd0;
     end else begin
       accept_event <= ev_accept;
       response_event <= ev_response;
@@ -297,7 +297,7 @@ module amasya_regs #(
   );
 
   amasya_event_counter #(
-    .STEP_BITS (4)
+    .STEP_BITS (5)
   ) u_lost_count (
     .clk     (clk),
     .rst_n   (rst_n),

@@ -16,7 +16,7 @@ module amasya_scoreboard #(
   // Parser: accepted tag and the tags it skips
   input  logic                     status_write,
   input  logic [TAG_BITS-1:0]      status_first,
-  input  logic [3:0]               status_skips,
+  input  logic [4:0]               status_skips,
   input  logic [TAG_BITS-1:0]      status_tag,
   input  logic                     status_error,
 
@@ -49,15 +49,15 @@ module amasya_scoreboard #(
   logic [3:0][2:0]     done [TAGS];
   logic [TAG_BITS-1:0] head;
 
-  logic [7:0]          lost_pattern;
+  logic [15:0]         lost_pattern;
   logic [TAGS-1:0]     lost_window;
   logic [TAGS-1:0]     complete;
   logic                retire_now;
 
   // Skipped tags: status_skips tags from status_first on, as a rotated thermometer
   always_comb begin
-    for (int offset = 0; offset < 8; offset++) begin
-      lost_pattern[offset] = status_skips > 4'(offset);
+    for (int offset = 0; offset < 16; offset++) begin
+      lost_pattern[offset] = status_skips > 5'(offset);
     end
   end
 
