@@ -2,6 +2,7 @@
   "top": "amasya_chip",
   "files": [
     "rtl/amasya_sync.sv",
+    "rtl/amasya_test_mux.sv",
     "rtl/amasya_reset_sync.sv",
     "rtl/amasya_clock_gate.sv",
     "rtl/amasya_reset_timer.sv",

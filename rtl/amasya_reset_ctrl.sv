@@ -63,8 +63,19 @@ module amasya_reset_ctrl (
     end
   end
 
-  assign core_rst_n = test_mode ? rst_n : core_rst_n_reg;
-  assign cmd_rd_rst_n = test_mode ? rst_n : cmd_rd_rst_n_reg;
+  amasya_test_mux u_core_test_mux (
+    .functional (core_rst_n_reg),
+    .test       (rst_n),
+    .test_mode  (test_mode),
+    .selected   (core_rst_n)
+  );
+
+  amasya_test_mux u_cmd_test_mux (
+    .functional (cmd_rd_rst_n_reg),
+    .test       (rst_n),
+    .test_mode  (test_mode),
+    .selected   (cmd_rd_rst_n)
+  );
 
   // Command write side: asserted with the read side, released on cmd_clk
   amasya_reset_sync u_reset_sync_cmd (

@@ -20,6 +20,11 @@ module amasya_reset_sync (
   end
 
   // Scan test drives every asynchronous reset from the pin
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  amasya_test_mux u_test_mux (
+    .functional (stage2),
+    .test       (rst_n_in),
+    .test_mode  (test_mode),
+    .selected   (rst_n_out)
+  );
 
 endmodule
