@@ -17,7 +17,7 @@ $(PLACE_DIR)/amasya_placed.def $(PLACE_DIR)/amasya_placed.v $(PLACE_DIR)/scan_ch
 
 # Picture of the placed core
 place-picture: $(PLACE_DIR)/amasya_placed.def
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(PLACE_DIR)/amasya_placed.png \
+	QT_QPA_PLATFORM=offscreen HIDE_SUPPLY=1 DEF=$< IMAGE=$(PLACE_DIR)/amasya_placed.png \
 		openroad -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 
 # Constraints of every mode on the placed design

@@ -1,0 +1,47 @@
+Runs
+====
+
+One row for each run that decided something. Times are slow-corner slack in
+ns with 5% OCV and 0.3 ns setup uncertainty; before the clock tree, clocks are
+ideal. Cell counts are placed standard cells, pads, fillers and macros apart.
+Each run has a record of its own in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+   * - :doc:`synth_first`
+     - synthesis
+     - -0.04 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 23,571
+     - 426,366
+   * - :doc:`place_first`
+     - global and detailed placement
+     - +0.40
+     - 0.00
+     - 
+     - 0.0999
+     - 
+     - 29,046
+     - 503,394
+   * - :doc:`tags_trial`
+     - placement at 128 tags; floorplan at 32 tags
+     - +0.42 (128)
+     - 0.00 (128)
+     - 
+     - 0.0992 (128)
+     - 
+     - 39,629 (128)
+     - 689,185 (128)
