@@ -234,6 +234,39 @@ logic before them, and the compare comes one cycle later. The gather read
 (5.25 to 5.39 ns, 6.56 to 6.70 ns at 128 tags) and the context read (5.15 to
 5.29 ns) are registered at the pins the same way.
 
+Size
+----
+
+The statement of work estimates about 32,000 placed cells and leaves
+``TAGS`` between 32 and 128 until trial synthesis gives the area. The first
+synthesis at 64 tags (runs/synth_first.rst) gave 23,571 instances: 84 pads, 9
+macros and 23,478 standard cells, of which 5,299 flip-flops, 1,706 buffers and
+2 ties, and 426,366 um2 of cell area. About 61% of that area is in
+flip-flops, most of them in the scoreboard and the command FIFO.
+
+Each power of two was then taken through floorplan and placement
+(runs/tags_trial.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAGS
+     - synthesized cells
+     - placed standard cells
+   * - 32
+     - 18,851
+     - the floorplan does not fit at 52%
+   * - 64
+     - 23,571
+     - 28,952
+   * - 128
+     - 33,009
+     - 39,629
+
+64 tags come nearest the estimate, so ``TAGS`` is 64. The placed count
+includes the repair buffers and tie cells that placement adds, but not the
+clock tree, decap, spares or fill.
+
 Clocks
 ------
 
