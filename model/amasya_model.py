@@ -3,7 +3,7 @@
 from dataclasses import dataclass, field
 
 TAGS = 64
-SKIP_WINDOW = 8
+SKIP_WINDOW = 16
 TABLES = 16
 BUCKETS = 256
 MOST_TABLES = 8

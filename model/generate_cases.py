@@ -482,7 +482,7 @@ def tags(script):
     script.read(chip.STATUS, 0)
 
     # Drops: beyond the window and above TAGS
-    for tag in [(model.window.expected + 9) % chip.TAGS, (model.window.expected + 63) % chip.TAGS,
+    for tag in [(model.window.expected + chip.SKIP_WINDOW + 1) % chip.TAGS, (model.window.expected + 63) % chip.TAGS,
                 (model.window.expected + 32) % chip.TAGS, 64, 65, 0x80, 0xC0 | model.window.expected, 0xFF]:
         script.command(tag, 0x00FF, script.key_from(keys))
         script.next_command(0x0F00, script.key_from(keys))
@@ -522,17 +522,18 @@ def tags(script):
     script.tag_status()
 
     # Tags in flight, held by a table clear: the F + d + 1 <= TAGS boundary
-    for in_flight, distance in ((55, 8), (56, 8)):
+    window = chip.SKIP_WINDOW
+    for in_flight in (chip.TAGS - window - 1, chip.TAGS - window):
         script.write(chip.CONTROL, chip.CLEAR_TABLES)
         model.hold()
         script.read(chip.STATUS, chip.STATUS_CLEAR_BUSY, chip.STATUS_CLEAR_BUSY)
         for _ in range(in_flight):
             script.next_command(script.balanced_mask(), script.random_key(), limit=chip.TAGS)
         start = model.window.expected
-        # d = 8 is accepted at 55 in flight and lands on a tag in flight at 56
-        script.command((start + distance) % chip.TAGS, 0x0101, keys[0], limit=0)
-        if in_flight == 56:
-            script.command((start + 7) % chip.TAGS, 0x0202, keys[0], limit=0)
+        # The widest skip is accepted at 47 in flight, and lands on a tag in flight at 48
+        script.command((start + window) % chip.TAGS, 0x0101, keys[0], limit=0)
+        if in_flight == chip.TAGS - window:
+            script.command((start + window - 1) % chip.TAGS, 0x0202, keys[0], limit=0)
         # Now F = 64: the expected tag itself is in flight, and so is the next one
         script.command(model.window.expected, 0x0404, keys[1], limit=0)
         script.command((model.window.expected + 1) % chip.TAGS, 0x0404, keys[1], limit=0)
@@ -917,6 +918,17 @@ def fast_command_clock(script):
     script.throttled()
     script.counters()
     script.tag_status()
+
+    # Command-port resets with the FIFO near full and six beats sent after each fall
+    for reset_number in range(4):
+        script.traffic(40, keys)
+        script.control_reset(chip.COMMAND_RESET, mid_traffic=True)
+        script.traffic(200, keys)
+        script.resume()
+        script.traffic(30, keys)
+        script.drain()
+        script.counters(framing_slack=reset_number + 1)
+        script.tag_status()
 
 
 def mbist(script):

@@ -53,8 +53,10 @@ module amasya_tb;
   localparam int MOST_ERRORS      = 20;
   localparam int LATENCY_BOUND    = 16;
   localparam int BEATS_AFTER_FALL = 6;
-  // Commands whose beat 0 went out this many cycles before cmd_ready fell may be removed by a command-port reset
-  localparam int REMOVABLE_CYCLES = 16;
+  // A CONTROL reset starts within this many cycles of its frame's edge 40
+  localparam int CONTROL_DELAY    = 10;
+  // Commands whose beat 0 went out this many cycles before the reset started may be removed by a command-port reset
+  localparam int REMOVABLE_CYCLES = 32;
   localparam real SPI_HALF_NS     = 20.0;
 
   // Pins
@@ -419,19 +421,20 @@ module amasya_tb;
     if (!control_window)
       return;
     if (!control_edge40_seen) begin
-      if (cmd_ready !== 1'b1)
+      if (cmd_ready !== 1'b1 && !throttle_allowed)
         fail("cmd_ready fell before the CONTROL write was complete");
       return;
     end
     if (!control_fall_seen) begin
-      if (cmd_ready !== 1'b1) begin
+      // With a throttled port, only a low after the reset has surely started is the reset's own
+      if (cmd_ready !== 1'b1 && (!throttle_allowed || now - control_edge40_time > (CONTROL_DELAY + 2) * period)) begin
         control_fall_seen = 1'b1;
         control_fall_time = now;
         if (control_mid && control_core)
           skip_pending = 1'b1;
         if (control_mid && !control_core) begin
           marking = 1'b1;
-          removable_from = now - REMOVABLE_CYCLES * period;
+          removable_from = control_edge40_time + (CONTROL_DELAY - REMOVABLE_CYCLES) * period;
           foreach (due[i])
             if (due[i].beat0_time >= removable_from) begin
               due[i].maybe_lost = 1'b1;
@@ -448,7 +451,7 @@ module amasya_tb;
       if (cmd_ready === 1'b1) begin
         control_rise_seen = 1'b1;
         control_rise_time = now;
-        if (now - control_fall_time < 14.0 * period)
+        if (!throttle_allowed && now - control_fall_time < 14.0 * period)
           fail($sformatf("cmd_ready low for only %0.1f ns in a CONTROL reset", now - control_fall_time));
         if (control_core) begin
           flush_due("core reset");

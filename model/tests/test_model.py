@@ -77,12 +77,14 @@ def test_tag_window_skip_and_drop():
     window = chip.TagWindow()
     window.expected = 60
     assert window.decide(2) == ("accept", [60, 61, 62, 63, 0, 1])
-    assert window.decide(5)[0] == "drop"
+    assert window.decide(12)[0] == "accept"
+    assert window.decide(13)[0] == "drop"
     assert window.decide(64)[0] == "drop"
-    window.in_flight = 55
-    assert window.decide(4) == ("accept", [60, 61, 62, 63, 0, 1, 2, 3])
-    window.in_flight = 56
-    assert window.decide(4)[0] == "drop"
+    window.in_flight = 47
+    assert window.decide(12) == ("accept", [(60 + step) % 64 for step in range(16)])
+    window.in_flight = 48
+    assert window.decide(12)[0] == "drop"
+    assert window.decide(11)[0] == "accept"
     window.in_flight = 64
     assert window.decide(60)[0] == "drop"
 
