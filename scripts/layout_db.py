@@ -1,0 +1,67 @@
+# Layout reading shared by the decap and spare-cell checks, in OpenROAD's Python
+
+import re
+import subprocess
+
+import odb
+
+
+def lefs(settings="flow/settings.tcl"):
+    """The technology LEF and the cell and macro LEFs that the flow reads."""
+    script = f"source {settings}\nputs $tech_lef\nputs $cell_lefs\n"
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+    lines = result.stdout.splitlines()
+    if len(lines) != 2:
+        raise RuntimeError(f"{settings} gave no LEF lists")
+    return lines[0], lines[1].split()
+
+
+def load(def_path, settings="flow/settings.tcl"):
+    tech_lef, cell_lefs = lefs(settings)
+    db = odb.dbDatabase.create()
+    odb.read_lef(db, tech_lef)
+    for lef in cell_lefs:
+        odb.read_lef(db, lef)
+    chip = odb.read_def(db.getTech(), def_path)
+    if chip is None:
+        raise RuntimeError(f"cannot read {def_path}")
+    return chip.getBlock()
+
+
+def box(item):
+    bbox = item.getBBox()
+    return (bbox.xMin(), bbox.yMin(), bbox.xMax(), bbox.yMax())
+
+
+def core_and_notch(block):
+    """The L's bounding box and its empty north-east corner, which no row reaches."""
+    core = block.getCoreArea()
+    rows = [box(row) for row in block.getRows() if row.getSite().getClass() != "PAD"]
+    notch_x = max(x1 for x0, y0, x1, y1 in rows if y1 == core.yMax())
+    notch_y = max(y1 for x0, y0, x1, y1 in rows if x1 == core.xMax())
+    return (core.xMin(), core.yMin(), core.xMax(), core.yMax()), (notch_x, notch_y, core.xMax(), core.yMax())
+
+
+def macros(block):
+    """Each memory by the wrapper in its instance name: table0 to table3, gather0 to gather3, context."""
+    found = {}
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        unit = re.search(r"(?:^|\.)u_(table\d|gather\d|context)\.", inst.getName())
+        if unit is None or unit.group(1) in found:
+            raise RuntimeError(f"memory {inst.getName()} is not one of a known wrapper")
+        found[unit.group(1)] = box(inst)
+    expected = {f"table{i}" for i in range(4)} | {f"gather{i}" for i in range(4)} | {"context"}
+    if set(found) != expected:
+        raise RuntimeError(f"memories found: {sorted(found)}")
+    return found
+
+
+def inside(point, rect):
+    return rect[0] <= point[0] < rect[2] and rect[1] <= point[1] < rect[3]
+
+
+def centre(inst):
+    x0, y0, x1, y1 = box(inst)
+    return ((x0 + x1) // 2, (y0 + y1) // 2)
