@@ -65,7 +65,7 @@ ci:
 	bash .ci/run
 
 test-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/signoff_bench -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_bench -j $(THREADS)
 
 test-synth: synth
 
@@ -91,13 +91,19 @@ test-macros:
 test-floorplan:
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
 
-# Whole sign-off from a clean checkout. It needs the layout to GDS: until
-# flow/layout.mk has the stages after placement, FINAL_TARGET has no rule and
-# this target stops there.
+# Whole sign-off from a clean checkout: the layout to GDS, the command on it,
+# then the own checks on the routed design. Only SIGNOFF PASS with every own
+# check passing succeeds; a miss on the pending list still fails here.
 signoff:
 	$(MAKE) synth
 	$(MAKE) $(FINAL_TARGET)
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/amasya -j $(THREADS)
+	@mkdir -p $(dir $(SIGNOFF_OUT)); status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	tail -n 1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_DEF=$(ROUTED_DEF) CHECK_NETLIST=$(ROUTED_NETLIST) || status=1; \
+	exit $$status
 
 clean:
-	rm -rf build/synth build/ci build/signoff build/floorplan build/pdn build/place
+	rm -rf build/synth build/ci build/signoff build/signoff_work build/floorplan build/pdn build/place
+
+include flow/signoff.mk

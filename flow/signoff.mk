@@ -1,0 +1,100 @@
+# Own sign-off checks: scan shift, reset from X, floorplan, decap, spares and the IR figure
+
+SIGNOFF_WORK := build/signoff_work
+SIGNOFF_OUT ?= build/signoff/amasya
+ROUTED_DEF ?= build/route/amasya_routed.def
+ROUTED_NETLIST ?= build/route/amasya_routed.v
+SPARE_MAP ?= build/route/spare_cells.txt
+SCAN_CHAINS ?= build/place/scan_chains.txt
+
+# The checks read the routed design once it exists and the placed one until
+# then; make signoff names the routed one outright.
+CHECK_DEF ?= $(firstword $(wildcard $(ROUTED_DEF)) $(PLACED_DEF))
+CHECK_NETLIST ?= $(firstword $(wildcard $(ROUTED_NETLIST)) $(PLACED_NETLIST))
+
+OWN_CHECKS := scan-shift reset-xcheck floorplan-final decap-check spare-check ir-check
+
+.PHONY: own-checks $(OWN_CHECKS) own-checks-bad scan-shift-bad reset-xcheck-bad decap-check-bad \
+	spare-check-bad ir-check-bad
+
+# Every own check, each run even when an earlier one fails
+own-checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; failed=$$((failed + 1)); }; \
+	done; \
+	test $$failed -eq 0
+
+# Scan shift through every chain at 25 MHz
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
+		--work $(SIGNOFF_WORK)/scan_shift --threads $(THREADS)
+
+# Control outputs known after a reset from X, in four states
+reset-xcheck:
+	$(PYTHON) scripts/reset_xcheck.py --netlist $(CHECK_NETLIST) --work $(SIGNOFF_WORK)/reset_xcheck -- \
+		$(call SIMULATE,$(SIGNOFF_WORK)/reset_xcheck/files.f,reset_xcheck_tb,1)
+
+# Utilization over the L, the empty notch, pads, macros, grid, layers and chains on the final layout
+floorplan-final: $(FLOORPLAN_DIR)/floorplan.def
+	$(OPENROAD) -python -exit scripts/floorplan_check.py --def $(CHECK_DEF) --floorplan $<
+
+decap-check:
+	$(OPENROAD) -python -exit scripts/decap_check.py --def $(CHECK_DEF)
+
+spare-check:
+	$(OPENROAD) -python -exit scripts/spare_check.py --def $(CHECK_DEF) --map $(SPARE_MAP)
+
+# Static drop at 1.25 times the workload's power, from sign-off's own analysis
+ir-check:
+	$(PYTHON) scripts/ir_check.py --report $(SIGNOFF_OUT)
+
+# Each own check on an input that must fail it
+own-checks-bad:
+	@failed=0; \
+	for check in scan-shift-bad reset-xcheck-bad decap-check-bad spare-check-bad ir-check-bad; do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; failed=$$((failed + 1)); }; \
+	done; \
+	test $$failed -eq 0
+
+# One chain cut: the first scan input in the netlist tied low
+scan-shift-bad:
+	mkdir -p $(SIGNOFF_WORK)/bad
+	sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $(CHECK_NETLIST) > $(SIGNOFF_WORK)/bad/cut_chain.v
+	! $(PYTHON) scripts/scan_shift.py --netlist $(SIGNOFF_WORK)/bad/cut_chain.v --chains $(SCAN_CHAINS) \
+		--work $(SIGNOFF_WORK)/bad/scan_shift --threads $(THREADS) > $(SIGNOFF_WORK)/bad/scan_shift.log 2>&1
+	grep 'SCAN SHIFT FAIL: 7 of 8 chains' $(SIGNOFF_WORK)/bad/scan_shift.log
+
+# A lost reset: the command FIFO's write pointer without its reset
+reset-xcheck-bad:
+	mkdir -p $(SIGNOFF_WORK)/bad/reset_xcheck
+	sed "/u_cmd_if\.write_pointer\[/,/;/ s/\.RESET_B([^)]*)/.RESET_B(1'b1)/" $(CHECK_NETLIST) \
+		> $(SIGNOFF_WORK)/bad/lost_reset.v
+	! cmp -s $(CHECK_NETLIST) $(SIGNOFF_WORK)/bad/lost_reset.v
+	! $(PYTHON) scripts/reset_xcheck.py --netlist $(SIGNOFF_WORK)/bad/lost_reset.v \
+		--work $(SIGNOFF_WORK)/bad/reset_xcheck -- \
+		$(call SIMULATE,$(SIGNOFF_WORK)/bad/reset_xcheck/files.f,reset_xcheck_tb,1) \
+		> $(SIGNOFF_WORK)/bad/reset_xcheck.log 2>&1
+	grep 'cmd_ready is x after reset' $(SIGNOFF_WORK)/bad/reset_xcheck.log
+
+# The placed design, which has no decap yet
+decap-check-bad:
+	mkdir -p $(SIGNOFF_WORK)/bad
+	! $(OPENROAD) -python -exit scripts/decap_check.py --def $(PLACED_DEF) > $(SIGNOFF_WORK)/bad/decap.log 2>&1
+	grep 'DECAP FAIL' $(SIGNOFF_WORK)/bad/decap.log
+
+# A map that names working gates and flops, one in 300, as spares
+spare-check-bad:
+	mkdir -p $(SIGNOFF_WORK)/bad
+	awk '/^ *- .* sg13g2_(nand2_1|sdfrbpq_1) .*PLACED/ { count++; if (count % 300 == 0) \
+		printf "%s %s %.2f %.2f\n", $$2, $$3, $$(NF-4) / 1000, $$(NF-3) / 1000 }' \
+		$(CHECK_DEF) > $(SIGNOFF_WORK)/bad/spare_cells.txt
+	! $(OPENROAD) -python -exit scripts/spare_check.py --def $(CHECK_DEF) --map $(SIGNOFF_WORK)/bad/spare_cells.txt \
+		> $(SIGNOFF_WORK)/bad/spare.log 2>&1
+	grep 'pins not tied off' $(SIGNOFF_WORK)/bad/spare.log
+
+# A sign-off report whose VDD drop scales past the limit
+ir-check-bad:
+	mkdir -p $(SIGNOFF_WORK)/bad
+	! $(PYTHON) scripts/ir_check.py --report tests/cases/ir_over > $(SIGNOFF_WORK)/bad/ir.log 2>&1
+	grep 'IR FAIL' $(SIGNOFF_WORK)/bad/ir.log
