@@ -1,13 +1,15 @@
 include = "signoff/amasya.limits.toml"
 design = "design.json"
 
-# The layout that the layout checks read; CI points it at the placed design
+# The layout that the layout checks read: the routed design, which the GDS is
+# streamed from. CI points it at the placed design (-D layout=...).
 [vars]
-layout = "build/place/amasya_placed.def"
+layout = "build/route/amasya_routed.def"
 
 [files]
 synth = "build/synth/amasya_chip.v"
 def = "$layout"
+gds = "build/final/amasya_chip.gds"
 
 # Modes
 [[mode]]
@@ -70,7 +72,30 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # Board load on the output pads
 [[timing.macro_pin]]
 name = ["pad_cmd_ready/pad", "pad_rsp_*/pad", "pad_spi_miso/pad"]
-reason = "the 10 pF board load lies above the output pad's 2.1 pF Liberty limit but inside its timing tables, which reach 15 pF"
+reason = "the 10 pF board load lies above the output pad's Liberty limit (2.1 pF slow, 4.2 pF typical, 6.5 pF fast) but inside its timing tables, which reach 15 pF"
+
+# Read data of the single-port memories
+[[timing.macro_pin]]
+name = ["u_core.u_table*.u_sram/A_DOUT", "u_core.u_context.gen_sram.u_sram/A_DOUT"]
+reason = "kit view fault: the platform's Liberty of the single-port memories states max_capacitance \"6.4e-14\" pF on A_DOUT, which no load meets, where the kit's own view of the same memory states 0.064 pF"
+
+# Power on the sustained workload
+[power]
+workload = "test=workload,seed=1"
+# The measured stretch of 600 eight-table commands in that run, from the first
+# to the last retire that the bench times (SPI loading and read-back lie outside).
+from_ns = 275945
+to_ns = 287925
+# Supply enters at the six core VDD and six core VSS pads, at the centre of
+# each pad's TopMetal2 link to the core ring.
+sources.VDD = [
+    ["TopMetal2", 300.0, 1555.0], ["TopMetal2", 863.0, 2731.0], ["TopMetal2", 377.0, 300.0],
+    ["TopMetal2", 989.0, 300.0], ["TopMetal2", 1505.0, 300.0], ["TopMetal2", 1923.0, 300.0],
+]
+sources.VSS = [
+    ["TopMetal2", 310.0, 1675.14], ["TopMetal2", 973.83, 2722.0], ["TopMetal2", 488.33, 309.0],
+    ["TopMetal2", 1096.0, 309.0], ["TopMetal2", 1604.17, 309.0], ["TopMetal2", 2018.83, 309.0],
+]
 
 # Crossings. Entries for the test modes come first in those modes.
 [[crossing]]
