@@ -618,8 +618,9 @@ def spi(script):
     script.write(chip.TABLE_CTRL, chip.ENTRY_WRITE | chip.ADDR_STEP, edges=60)
     script.read(chip.TABLE_ADDR, edges=64)
     script.write(chip.TABLE_CTRL, chip.ENTRY_WRITE | chip.ADDR_STEP)
-    script.write(chip.TABLE_CTRL, chip.ENTRY_WRITE | chip.ADDR_STEP)
-    script.read(chip.TABLE_ADDR)
+    script.write(chip.TABLE_CTRL, chip.ENTRY_WRITE | chip.ADDR_STEP, edges=130)
+    script.read(chip.TABLE_ADDR, edges=100)
+    script.read(chip.TABLE_ADDR, edges=130)
     for bucket in (0xFE, 0xFF):
         script.read_entry(1, bucket)
     script.read_entry(2, 0x00)
