@@ -59,25 +59,26 @@ netlist = [
     "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl",
 ]
 
-# Memories at 64 tags
+# Memories at 64 tags. The single-port memories take the kit's own Liberty,
+# as the flow does: the platform's copies state max_capacitance "6.4e-14" pF
+# on A_DOUT (a kit view fault that no load meets), where the kit's views state
+# 0.064 pF and are otherwise the same. A [[timing.macro_pin]] entry would hold
+# these pins to the SDC's design-wide limit, which the constraints do not set.
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # Board load on the output pads
 [[timing.macro_pin]]
 name = ["pad_cmd_ready/pad", "pad_rsp_*/pad", "pad_spi_miso/pad"]
 reason = "the 10 pF board load lies above the output pad's Liberty limit (2.1 pF slow, 4.2 pF typical, 6.5 pF fast) but inside its timing tables, which reach 15 pF"
-
-# Read data of the single-port memories
-[[timing.macro_pin]]
-name = ["u_core.u_table*.u_sram/A_DOUT", "u_core.u_context.gen_sram.u_sram/A_DOUT"]
-reason = "kit view fault: the platform's Liberty of the single-port memories states max_capacitance \"6.4e-14\" pF on A_DOUT, which no load meets, where the kit's own view of the same memory states 0.064 pF"
 
 # Power on the sustained workload
 [power]
