@@ -39,7 +39,6 @@ OP_THROTTLED = 0x14
 
 # Flags
 BEAT_EAGER = 0x01
-BEAT_LATENCY = 0x02
 BEAT_RUDE = 0x04
 BEAT_FIRST = 0x08
 EXPECT_ALT = 0x01
@@ -99,7 +98,7 @@ class Script:
         self.model.beat(True, beat0)
         responses = self.model.beat(False, beat1)
         need = len(responses) if responses else 0
-        flags = (BEAT_EAGER if eager else 0) | (BEAT_LATENCY if latency else 0)
+        flags = BEAT_EAGER if eager else 0
         self.ops.append(op(OP_CMD, flags, gap, (limit << 8) | need, beat0, beat1))
         if responses:
             if alternatives is not None:

@@ -28,7 +28,6 @@ module amasya_tb;
 
   // Flags
   localparam int BEAT_EAGER        = 8'h01;
-  localparam int BEAT_LATENCY      = 8'h02;
   localparam int BEAT_RUDE         = 8'h04;
   localparam int BEAT_FIRST        = 8'h08;
   localparam int EXPECT_ALT        = 8'h01;
@@ -182,7 +181,6 @@ module amasya_tb;
   } expected_t;
 
   expected_t   due [$];
-  int          due_count = 0;
 
   // Host tallies, compared with the counters
   int          tally_accept = 0;
@@ -228,7 +226,6 @@ module amasya_tb;
     if (due.size() != 0)
       $display("note at %0.1f ns: %0d responses no longer due (%s)", $realtime, due.size(), why);
     due.delete();
-    due_count = 0;
     awaiting_beat1 = 1'b0;
     cut_seen = 1'b0;
   endfunction
@@ -248,7 +245,6 @@ module amasya_tb;
       return;
     end
     head = due.pop_front();
-    due_count = due.size();
     if (beat0[5:4] != 2'b00)
       fail($sformatf("response beat 0 %h has bits 5:4 set", beat0));
     primary = beat0 == head.beat0;
@@ -706,9 +702,8 @@ module amasya_tb;
     entry.cmd_time = cmd_time;
     entry.beat0_time = beat0_time;
     due.push_back(entry);
-    due_count = due.size();
-    if (due_count > most_due)
-      most_due = due_count;
+    if (due.size() > most_due)
+      most_due = due.size();
   endtask
 
   task automatic wait_cycles(int cycles);
