@@ -45,3 +45,12 @@ Each run has a record of its own in this folder.
      - 
      - 39,629 (128)
      - 689,185 (128)
+   * - :doc:`signoff_placed`
+     - placement: sign-off groups that need no routing, own checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

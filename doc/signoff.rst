@@ -1,0 +1,186 @@
+Amasya-SCP sign-off
+===================
+
+The chip is signed off as one level by the installed ``signoff`` command,
+configured in ``signoff/amasya.toml``. That file includes the specification's
+limits, ``signoff/amasya.limits.toml``, which are locked and never edited
+here. A whole run reads the synthesized netlist, the routed DEF and the final
+GDS with its pad ring, seal ring and fill. A few targets of the specification
+lie outside what the command measures, and our own scripts check those on the
+same final design. The chip is signed off when one ``make signoff`` gives
+``SIGNOFF PASS`` and every own check passes.
+
+What the command judges
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - checks
+     - on
+   * - function
+     - design, bench, coverage (90% of lines and branches), mutants, gatesim
+     - the RTL, the synthesized and the final netlist
+   * - logic
+     - size, equiv, rtl, structure, crossings
+     - the final netlist against the synthesized one and the RTL
+   * - timing
+     - corners, parasitics, slack, clocks, electrical, sdc, constrained,
+       exceptions
+     - the modes func, shift, capture and mbist at the slow, typical and fast
+       corners, with extracted parasitics and 5% OCV
+   * - layout
+     - placement, macros, grid, routing, antenna, power, ir
+     - the routed DEF
+   * - decks
+     - drc (with density), lvs
+     - the final GDS
+   * - project
+     - lock, goals (retire rate and latency), record
+     - the configuration and the run's figures
+
+The static drop limit in the locked file is 1.6% at the workload's own power,
+which is the specification's 2% at 1.25 times that power, since the drop is
+linear in current.
+
+Configuration
+-------------
+
+The layout that the layout checks read is the variable ``layout``, which is
+the routed DEF by default. CI points it at the placed design with ``-D
+layout=build/place/amasya_placed.def``. The GDS is
+``build/final/amasya_chip.gds``.
+
+Power comes from the bench's workload run (``test=workload,seed=1``) on the
+final netlist, over its measured stretch of 600 eight-table commands, from
+275,945 to 287,925 ns. Outside that window the run loads tables and reads
+counters over SPI for about 95% of its time, which would dilute the sustained
+workload's power. The window was read from the bench's own retire times on
+the RTL, and has to be read again if the workload's cases change. The drop is
+fed at the twelve core supply pads, at the centre of each pad's TopMetal2 link
+to the core ring, and not over every top strap.
+
+The single-port memories are read with the kit's own Liberty views, as the
+flow reads them. The platform's copies state the read data's
+``max_capacitance`` as ``"6.4e-14"`` pF, which no load can meet, and differ
+from the kit's views in nothing else. The output pads drive the 10 pF board
+load, which is above their Liberty limit (2.1 pF at the slow corner) but inside
+their timing tables, so their outside pins are listed under
+``[[timing.macro_pin]]``.
+
+Scan is added by the layout, so ``[[inserted]]`` holds ``scan_en`` and
+``test_mode`` low for the equivalence and simulation checks. The crossing
+entries cover the chip reset and the command-port reset (reset synchronizers
+in func and mbist), the reset bypass of the test modes and of the SPI frame
+logic (listed with their reasons and not verified), the command FIFO's Gray
+pointers and the SPI request and acknowledge toggles (synchronizers), the FIFO
+words and the SPI frame's held data (qualified), and the static test pins.
+
+Misses that are known stand in ``signoff/pending``, one row each with its
+figure. Rows with a colon are the command's (``amasya:CHECK`` or
+``amasya:CHECK:ITEM``); rows without one are our own checks, by the names in
+the table below.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - passes when
+     - bad input that fails it
+   * - ``scan-shift``
+     - ``scripts/scan_shift.py``, ``tests/scan_shift_tb.sv``
+     - a random pattern shifted into all eight chains at 25 MHz, with
+       ``test_mode`` and ``scan_en`` high, comes out of each chain after
+       exactly the length that ``build/place/scan_chains.txt`` gives it
+     - ``scan-shift-bad``: the first scan input of the netlist tied low
+   * - ``reset-xcheck``
+     - ``scripts/reset_xcheck.py``, ``tests/reset_xcheck_tb.sv``
+     - from an unknown start (checked), after 20 cycles of ``rst_n``,
+       ``cmd_ready``, ``rsp_valid``, ``rsp_first`` and ``spi_miso`` (with
+       ``spi_cs_n`` high) are known and ``rsp_clk`` follows ``clk`` in every
+       half cycle for 400 cycles
+     - ``reset-xcheck-bad``: the command FIFO's write pointer without its
+       reset
+   * - ``floorplan-final``
+     - ``scripts/floorplan_check.py``
+     - utilization over the L, the empty notch, pads, macros, grid, signal
+       layers and scan chains hold on the final layout
+     - its own, in the floorplan document
+   * - ``decap-check``
+     - ``scripts/decap_check.py``
+     - decap is at least 4% of the standard-cell area in each region of the
+       floorplan (both spare strips, both engine channels, both merge
+       channels, the north arm, the west strip and the east region)
+     - ``decap-check-bad``: the placed design, which has no decap
+   * - ``spare-check``
+     - ``scripts/spare_check.py``
+     - every set in ``build/route/spare_cells.txt`` stands in the layout as
+       listed, has gates and a scan flop, and is tied off (clock pins aside),
+       the sets hold 1.5% of the instances, and no point of the L lies more
+       than 250 um from a spare cell (5 um grid)
+     - ``spare-check-bad``: a map that names working gates and flops
+   * - ``ir-check``
+     - ``scripts/ir_check.py``
+     - each rail's drop from sign-off's ir check, times 1.25, is at most
+       24 mV
+     - ``ir-check-bad``: ``tests/cases/ir_over``, a report with 20.1 mV on VDD
+
+The scan shift runs in Verilator on cells that Yosys reads from the typical
+Liberty. The Liberty gives the clock gate ``sg13g2_slgcp_1`` no function, so
+``tests/models/sg13g2_slgcp_1.v`` models it from its statetable. The memories
+are empty shells there, because no memory output reaches a scan input in
+shift. The reset check runs in the simulator, in four states, on the kit's
+cell, pad and memory models with delays and timing checks off.
+
+For the drop at 1.25 times the power we scale sign-off's measured drop rather
+than run the grid analysis again. The analysis is a linear resistive solve
+with the sources fixed, so 1.25 times every cell's current gives exactly 1.25
+times every node's drop, and the scaled figure stays tied to the run that
+signed off.
+
+Running
+-------
+
+``make signoff`` builds the chip from a clean checkout to the final GDS, runs
+the command into ``build/signoff/amasya`` (its log beside it), then runs every
+own check on the routed design. It fails unless the verdict is ``SIGNOFF
+PASS`` and every own check passes, so an open miss on the pending list still
+fails it. ``make own-checks`` runs the own checks alone, on the routed design
+once it exists and on the placed one until then, and ``make own-checks-bad``
+shows each of them failing on its bad input. While working, run one group at a
+time with its own folder, for example::
+
+    signoff run signoff/amasya.toml --only crossings,structure --out build/signoff_work/crossings -j 4
+
+CI's bench step runs lock, design, bench, coverage and mutants.
+
+Results
+-------
+
+The latest figures come from the run :doc:`../runs/signoff_placed`, on the
+placed design. The routed design has not been signed off yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - coverage
+     - lines 99.67%, branches 99.15%
+   * - design, bench, size, gatesim, structure, crossings, macros
+     - pass
+   * - scan shift
+     - pass, 8 of 8 chains
+   * - reset from X
+     - pass, no unknown control output
+   * - floorplan
+     - pass, 82 checks
+   * - decap
+     - 0% before routing
+   * - timing, routing, antenna, power, IR, DRC, LVS, spare cells
+     - not run yet
