@@ -29,16 +29,37 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10, "target_ns": 10},
-    {"port": "cmd_clk", "period_ns": 10, "target_ns": 10},
-    {"port": "spi_sclk", "period_ns": 40, "target_ns": 40}
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "cmd_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "amasya_tb",
-    "files": ["tb/amasya_tb.sv"],
+    "files": [
+      "tb/amasya_tb.sv",
+      "tb/models/sram_cores.v"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -52,7 +73,8 @@
       "+test=core_reset +seed=1",
       "+test=command_reset +seed=1",
       "+test=fast_cmd +seed=1",
-      "+test=mbist +seed=1"
+      "+test=mbist +seed=1",
+      "+test=mbist_fault +seed=1 +sram_fault"
     ]
   },
   "spec": "doc/interface.rst",
@@ -63,7 +85,15 @@
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

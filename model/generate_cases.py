@@ -250,10 +250,10 @@ class Script:
         flags = (SETUP_AGGRESSIVE if aggressive else 0) | (SETUP_THROTTLE if throttle else 0)
         self.ops.append(op(OP_SETUP, flags, d32=command_period_permille))
 
-    def mbist(self, stay=False, timeout_cycles=20000):
+    def mbist(self, stay=False, fail=0, timeout_cycles=20000):
         """rst_n with mbist_en high; unless stay, rst_n again with it low for functional mode."""
         self.model.pin_reset()
-        self.model.finish_mbist()
+        self.model.finish_mbist(fail)
         self.ops.append(op(OP_MBIST, MBIST_STAY if stay else 0, 0, 0, timeout_cycles, self.model.read(chip.MBIST_STATUS)))
         if not stay:
             self.model.pin_reset()
@@ -948,6 +948,19 @@ def mbist(script):
     script.tag_status()
 
 
+def mbist_fault(script):
+    """Memory self-test with a coupling fault in every macro (the bench's +sram_fault): all nine fail."""
+    script.mbist(fail=0x1FF)
+    script.read(chip.MBIST_STATUS)
+    script.clear_tables()
+    keys = script.hot_keys(2)
+    script.spi_sync(0)
+    script.traffic(20, keys)
+    script.drain()
+    script.counters()
+    script.tag_status()
+
+
 RUNS = {
     "workload": (workload, (1,)),
     "latency": (latency, (1,)),
@@ -959,6 +972,7 @@ RUNS = {
     "command_reset": (command_reset, (1,)),
     "fast_cmd": (fast_command_clock, (1,)),
     "mbist": (mbist, (1,)),
+    "mbist_fault": (mbist_fault, (1,)),
 }
 
 

@@ -827,7 +827,7 @@ module amasya_tb;
     waited = 0;
     while (rsp_data[0] !== 1'b1) begin
       @(posedge clk);
-      if (rsp_data[1] !== 1'b0)
+      if (rsp_data[1] !== 1'b0 && expected[8:0] == '0)
         fail("memory self-test reports a failure on rsp_data[1]");
       if (++waited > timeout_cycles) begin
         fail("memory self-test did not finish");
@@ -840,8 +840,9 @@ module amasya_tb;
     else
       $display("note: memory self-test done after %0d cycles", waited + 30);
     wait_cycles(5);
-    if (rsp_data[1:0] !== 2'b01)
-      fail($sformatf("memory self-test result %b on rsp_data[1:0]", rsp_data[1:0]));
+    if (rsp_data[1:0] !== {expected[8:0] != '0, 1'b1})
+      fail($sformatf("memory self-test result %b on rsp_data[1:0], expected %b", rsp_data[1:0],
+                     {expected[8:0] != '0, 1'b1}));
     spi_access(1'b0, REG_MBIST_STATUS, expected, 32'h01FF_01FF);
     for (int index = 0; index < 7; index++)
       spi_access(1'b0, REG_ACCEPT_COUNT + 7'(index), '0, 32'hFFFF_FFFF);

@@ -13,15 +13,13 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 
-# Kit views of the memories and the clock-gate cell, which signoff brings in on its own
+# Kit views of the memory macros and the clock-gate cell, which signoff brings in on its own
 KIT_MODELS = [
     "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
     "sg13g2_stdcell/verilog/sg13g2_udp.v",
     "sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
     "sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v",
     "sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 ]
 
 
