@@ -54,3 +54,12 @@ Each run has a record of its own in this folder.
      - 
      - 
      - 
+   * - :doc:`own_checks_cts`
+     - clock tree: own checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 30,258
+     - 
