@@ -15,7 +15,13 @@ set cell_lefs [list \
 set liberty_files [list \
   $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
-# The platform carries the single-port memories, the kit's SRAM folder the two-port ones.
+set fast_liberty_files [list \
+  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+# Memory views come from the kit's SRAM folder. The platform's copies of the
+# single-port views state max_capacitance 6.4e-14 on the read data in pF
+# units, a limit that no wire meets, so placement buffered every read-data
+# pin. The kit's own views state 0.064 pF and are otherwise the same.
 foreach memory {
   RM_IHPSG13_1P_1024x64_c2_bm_bist
   RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -23,9 +29,17 @@ foreach memory {
   RM_IHPSG13_2P_256x32_c2_bm_bist
   RM_IHPSG13_2P_512x32_c2_bm_bist
 } {
-  set folder [expr {[file exists $platform/lef/$memory.lef] ? "$platform" : "$sram_views"}]
-  lappend cell_lefs $folder/lef/$memory.lef
-  lappend liberty_files $folder/lib/${memory}_slow_1p08V_125C.lib
+  lappend cell_lefs $sram_views/lef/$memory.lef
+  lappend liberty_files $sram_views/lib/${memory}_slow_1p08V_125C.lib
+  lappend fast_liberty_files $sram_views/lib/${memory}_fast_1p32V_m55C.lib
+}
+
+# Cells that the tree and the repairs must not use: pads, physical cells,
+# latches, clock gates and tri-state drivers
+set dont_use_cells {
+  sg13g2_IOPad* sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll*
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2
 }
 
 # Floorplan: core
@@ -102,3 +116,45 @@ set strap_offset_um 20.0
 set macro_strap_width_um 1.6
 set macro_strap_pitch_um 40.0
 set macro_strap_offset_um 12.0
+
+# Clock tree
+# Leaves drive 8 pins at most, the fanout limit of the cell library. The
+# memories' clock pins are built 1 ns early, because their hold times at the
+# slow corner are 0.8 to 1.2 ns.
+set clock_cluster_size 8
+set memory_clock_lead_ns 1.0
+# rsp_clk leaves its pad on a rising edge that is 0.6 ns slower than the
+# falling edge of a data pad at the fast corner, so the forwarded clock taps
+# the tree ahead of the response registers. The lead is given at the slow
+# corner, where the tree is built, and comes to about 0.7 ns at the fast one.
+set forwarded_clock_lead_ns 1.9
+set hold_margin_ns 0.1
+set setup_margin_ns 0.2
+# In func mode a scan input is bounded as a command-port crossing into the
+# head of its chain, and in shift mode the same path needs about 2.3 ns for
+# hold. The window between is narrow, so the test modes keep a smaller margin.
+set test_hold_margin_ns 0.03
+
+# Spare sets
+# The reach sets the number of sets, and the count the size of each: a set
+# takes the first cells of this list.
+set spare_set {
+  sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2
+  sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nor2_1
+  sg13g2_buf_4 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_inv_2
+}
+# The count is set above the specification's 1.5% of the instances, for the
+# tree and repair buffers that come later.
+set spare_fraction 0.017
+set spare_share_limit 0.015
+set spare_reach_um 250.0
+set spare_tie_cell sg13g2_tielo
+
+# Decap, in every placement region
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_fraction 0.05
+
+# Routing
+set layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
