@@ -93,7 +93,8 @@ foreach row [$block getRows] {
 if {[dict exists $stretches ""]} { error "decap: free rows outside every region, such as [lindex [dict get $stretches ""] 0]" }
 
 # Each region gets its share, spread over its free stretches by carrying the
-# remainder from one stretch to the next
+# remainder from one stretch to the next. A small cell more than the share
+# keeps the last remainder from leaving a small region short.
 set large [$db findMaster [lindex $decap_cells 0]]
 set small [$db findMaster [lindex $decap_cells 1]]
 set row_height [$large getHeight]
@@ -102,7 +103,7 @@ set total_decap 0
 set total_cells 0
 foreach {name box} $regions {
   set area [expr {[dict exists $cell_area $name] ? [dict get $cell_area $name] : 0}]
-  set target [expr {max($decap_fraction * $area, [$large getWidth] * $row_height)}]
+  set target [expr {max($decap_fraction * $area, [$large getWidth] * $row_height) + [$small getWidth] * $row_height}]
   set free 0
   set region_stretches [expr {[dict exists $stretches $name] ? [dict get $stretches $name] : {}}]
   foreach stretch $region_stretches { set free [expr {$free + [lindex $stretch 1] - [lindex $stretch 0]}] }
