@@ -81,6 +81,7 @@ repair_modes
 detailed_placement
 check_placement -verbose
 global_connect
+foreach net {VDD VSS} { check_power_grid -net $net }
 
 write_db $results/amasya_cts.odb
 write_def $results/amasya_cts.def
