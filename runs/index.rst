@@ -63,3 +63,39 @@ Each run has a record of its own in this folder.
      - 
      - 30,258
      - 
+   * - :doc:`rail_gaps`
+     - placement and clock tree: rows without a rail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`cts_first`
+     - clock tree and repair in all four modes
+     - +0.541 (func)
+     - 0.00 (func)
+     - +0.101 (func, fast)
+     - 
+     - 
+     - 31,096
+     - 580,532
+   * - :doc:`test_modes`
+     - routed; repair in the test modes
+     - -9.29 (shift)
+     - 
+     - -0.048 (shift, fast)
+     - 
+     - 
+     - 31,537
+     - 584,785
+   * - :doc:`route_first`
+     - detailed route, antennas and fill
+     - +0.007 (func, sign-off)
+     - 0.00 (func)
+     - +0.091 (func, fast, sign-off)
+     - 0
+     - 476 (supply pad links), 0 (sign-off)
+     - 31,537
+     - 584,785
