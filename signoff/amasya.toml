@@ -2,14 +2,16 @@ include = "signoff/amasya.limits.toml"
 design = "design.json"
 
 # The layout that the layout checks read: the routed design, which the GDS is
-# streamed from. CI points it at the placed design (-D layout=...).
+# streamed from. CI points it at the placed design (-D layout=...), and a
+# copy of a finished run can be judged with -D final_gds=... as well.
 [vars]
 layout = "build/route/amasya_routed.def"
+final_gds = "build/final/amasya_chip.gds"
 
 [files]
 synth = "build/synth/amasya_chip.v"
 def = "$layout"
-gds = "build/final/amasya_chip.gds"
+gds = "$final_gds"
 
 # Modes
 [[mode]]
