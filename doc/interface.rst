@@ -215,7 +215,8 @@ host follow:
   after the first one has been answered. Otherwise the losses of the two
   resets add up and can pass the window.
 
-A command that is accepted takes its tag, whatever its mask. Every accepted or
+A command that is accepted takes its tag, whatever its mask. A dropped
+command takes no tag and does not count as in flight. Every accepted or
 skipped tag gets exactly one response, and responses come in tag order.
 
 Search
@@ -353,7 +354,8 @@ by the host at edge ``17 + j``. The register is read once, between edges 8 and
 about 5 core cycles, which the 8 turnaround edges cover at any ``spi_sclk`` up
 to 25 MHz; were the clock much faster, the frame would return 0. A write takes
 effect after edge 40, within 10 ``clk`` cycles. A frame that ends early does
-nothing, and one that runs past its last edge ignores the extra edges. The host
+nothing, and one that runs past its last edge ignores the extra edges, so a
+write frame of 40 or more edges writes exactly once. The host
 keeps ``spi_cs_n`` high for at least two ``spi_sclk`` periods between frames.
 Accesses take effect in frame order.
 
@@ -363,7 +365,8 @@ that is whole.
 Registers
 ~~~~~~~~~
 
-Addresses not listed read 0 and ignore writes. All registers are 32 bits.
+Addresses not listed read 0 and ignore writes, and so do the bits that a
+listed register does not name. All registers are 32 bits.
 
 .. list-table::
    :header-rows: 1
@@ -393,8 +396,9 @@ Addresses not listed read 0 and ignore writes. All registers are 32 bits.
    * - 0x04
      - TAG_STATUS
      - R
-     - 7:0 expected tag ``E``, 15:8 head tag (oldest not retired), 23:16 tags in
-       flight ``F``
+     - 7:0 expected tag ``E``, 15:8 head tag (oldest not retired, ``E - F``
+       mod ``TAGS``, so ``E`` when none is in flight), 23:16 tags in flight
+       ``F``
    * - 0x05
      - ACCEPT_COUNT
      - R
@@ -521,9 +525,13 @@ Where requests meet
    * - a skip of d tags before a new command
      - each lost response takes two bus cycles like any other, so the new
        command's response comes about 2d cycles later than without the skip
-   * - a CONTROL reset while a response is on the bus
+   * - a core reset while a response is on the bus
      - the bus goes idle at once, so beat 0 can appear without beat 1. The host
-       discards a beat 0 that is not followed by beat 1
+       discards a beat 0 that is not followed by beat 1. RESPONSE_COUNT counts
+       a response whose beat 0 appeared, and ACCEPT_COUNT keeps the commands
+       that the reset removed
+   * - a command-port reset while a response is on the bus
+     - the response bus is not reset, and the response completes
 
 Resets
 ------
@@ -590,7 +598,9 @@ chip. Each holds its reset for 16 core cycles.
      - kept
 
 While the command port or the core is in reset, ``cmd_ready`` is low and beats
-are discarded. It rises after both resets have ended, and a beat sent in the
+are discarded. It falls within 10 core cycles of the CONTROL frame's edge 40,
+stays low for at least the reset's 16 core cycles, and rises within 4
+``cmd_clk`` cycles after both resets have ended, and a beat sent in the
 first ``cmd_clk`` cycle in which the host sees it high is taken. The first
 response after a core reset is for tag 0's command, and the host restarts its
 tags at 0. After a command-port reset the host goes on with its next tag. After
@@ -621,7 +631,8 @@ Test modes
      - after ``rst_n`` rises, a March C- test runs on all nine macros at once
        at 100 MHz; ``rsp_data[0]`` is high when all are done and
        ``rsp_data[1]`` when any failed. The result also stands in
-       MBIST_STATUS. ``cmd_ready`` stays low and no command is taken
+       MBIST_STATUS. ``rsp_valid``, ``rsp_first`` and ``rsp_data[15:2]`` are 0,
+       ``cmd_ready`` stays low and no command is taken
 
 ``mbist_en`` is synchronized into the core clock, and the test runs once after
 each ``rst_n``. Each macro is tested over its whole depth, in 10 operations a
