@@ -598,7 +598,7 @@ chip. Each holds its reset for 16 core cycles.
      - kept
 
 While the command port or the core is in reset, ``cmd_ready`` is low and beats
-are discarded. It falls within 10 core cycles of the CONTROL frame's edge 40,
+are discarded. It falls within 12 core cycles of the CONTROL frame's edge 40,
 stays low for at least the reset's 16 core cycles, and rises within 4
 ``cmd_clk`` cycles after both resets have ended, and a beat sent in the
 first ``cmd_clk`` cycle in which the host sees it high is taken. The first
