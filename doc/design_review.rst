@@ -27,8 +27,9 @@ case whose cover is not built yet.
      - Each engine keeps a running best over one command's lookups and writes
        it at every lookup; the merge reads slot expected minus 1 of each bank
        with a non-zero expected count. Four tables on one engine give cycle 15.
-     - bench runs latency (mask 0x1111, hit in table 12) and reuse (tag reuse
-       with a smaller mask)
+     - bench runs ``test=latency`` (mask 0x1111, hit only in table 12) and
+       ``test=search`` (tag reuse with a smaller mask as soon as beat 0 appears);
+       scoreboard pipeline model
    * - R2
      - major
      - After reset every tag has expected = done = 0, so the head saw tag 0
@@ -36,7 +37,8 @@ case whose cover is not built yet.
        the parser's accept and the dispatcher's count write.
      - A pending bit per tag, written with the expected counts and cleared at
        retire; complete means pending and every count equal.
-     - bench run idle; scoreboard pipeline model
+     - bench run ``test=pin_reset`` (1,500 idle cycles on random SRAMs with no
+       output); scoreboard pipeline model
    * - R3
      - major
      - With uneven masks engines 0 and 2 fall out of step. If each read its
@@ -45,7 +47,7 @@ case whose cover is not built yet.
        cycles.
      - Each queue entry carries the 40-bit key; the context memory sees the
        parser's write and a dispatcher read only when a command waits.
-     - bench run workload with uneven masks mixed in
+     - bench run ``test=workload`` with the uneven mask pairs mixed in
    * - R4
      - major
      - With an 8-beat FIFO, about 5 beats in free flow plus about 5 more after
@@ -54,8 +56,8 @@ case whose cover is not built yet.
      - 16-beat FIFO; ``cmd_ready`` from one ``cmd_clk`` flop, low in any reset
        and at 8 or more beats; the interface states the 6 beats the host may
        still send.
-     - bench runs with command-port and core resets mid-burst and with
-       ``cmd_clk`` faster than ``clk``
+     - bench runs ``test=command_reset``, ``test=core_reset`` and
+       ``test=fast_cmd`` (``cmd_clk`` 5% fast, six beats after each fall)
    * - R5
      - minor
      - At 128 tags the 2P_512x32 read is 6.6 ns, not 5.3, and macro area is
@@ -69,22 +71,24 @@ case whose cover is not built yet.
      - A tag up to 8 ahead of the expected tag is accepted and the skipped
        tags retire as lost; other tags are dropped, counted and flagged, and
        the expected tag is readable over SPI.
-     - bench runs window and command-port reset; tag ring model
+     - bench runs ``test=tags`` (skips of 1 to 16, drops beyond, in-flight
+       limit) and ``test=command_reset``; tag ring model
    * - R7
      - major
      - The core soft reset cleared the FIFO's read pointer but not its write
        pointer, so old beats were read again and tags answered twice.
      - The core reset includes the command-port reset; both halves reset
        together, the write side is released last and ``cmd_ready`` stays low.
-     - bench run core reset, with a command in the first cycle after release
+     - bench run ``test=core_reset``, with a command in the first cycle that
+       ``cmd_ready`` is high
    * - R8
      - major
      - After ``rst_n`` the SPI domain's reset synchronizer released only on the
        second ``spi_sclk`` edge, so the first frame lost two bits.
      - The SPI frame logic is reset by ``spi_cs_n`` high or ``rst_n`` low; the
        toggles and held data are on ``rst_n`` alone.
-     - bench run SPI: a write in the first frame after ``rst_n``, a frame
-       aborted by ``spi_cs_n`` and repeated
+     - bench run ``test=spi``: a write in the first frame after ``rst_n``,
+       aborted, long and extra-edge frames
    * - R9
      - critical
      - Below the notch line the east side has 19 pad slots at a 2.1 mm square
@@ -100,7 +104,8 @@ case whose cover is not built yet.
        corner.
      - ``spi_miso`` is launched on the rising edge for the host's next rising
        edge, a 24 ns window.
-     - SPI port timing at the slow and fast corners; bench SPI read-back
+     - SPI port timing in sign-off at every corner; bench run ``test=spi``
+       read-back
    * - R11
      - major
      - Two rows of tables and their channel need 1,648 um plus the channel,
@@ -124,8 +129,8 @@ case whose cover is not built yet.
      - The command-port reset also clears the parser's held beat 0 and keeps
        the expected tag; a beat 1 without its beat 0 is a framing error, and
        tag 20 comes back lost once a later tag is accepted.
-     - bench run command-port reset, with the reset between the beats of a
-       command; tag ring model
+     - bench run ``test=command_reset`` (a reset between beat 0 and beat 1
+       comes back lost); tag ring model, seeded fault
    * - S2
      - major
      - Nothing said how many beats the host may send after ``cmd_ready``
@@ -133,15 +138,17 @@ case whose cover is not built yet.
        fills, and either beats are lost or the host repeats accepted ones.
      - The interface states that 6 beats after the fall at the pin are all
        accepted outside reset, and ``cmd_ready`` falls with 8 places left.
-     - bench run with ``cmd_clk`` about 5% fast
+     - bench run ``test=fast_cmd`` (47 falls of ``cmd_ready``, 1,980 commands,
+       none lost)
    * - S3
      - major
      - The plan said an unloaded bucket never hits, but SRAMs power up random;
        a key that reaches an unwritten bucket can hit its random contents.
      - The interface requires the host to clear the tables (CONTROL bit 3,
        1,024 cycles) or write every bucket before use.
-     - every bench run clears the tables first; the gate-level runs start
-       from random memory contents
+     - every bench run clears the tables first; ``test=pin_reset`` runs on
+       random SRAM contents; sign-off's gate-level runs start from random
+       states
    * - S4
      - major
      - With the dispatcher behind, a command-port reset removes tags 20 to 22
@@ -150,15 +157,16 @@ case whose cover is not built yet.
      - A status per tag (normal, error, lost) in flops, set for all skipped
        tags in the cycle that accepts the later tag; the dispatcher and merge
        never use a lost tag's context word.
-     - bench run command-port reset with engine 0 backed up by four-table
-       commands; tag ring model
+     - bench run ``test=command_reset`` (mid-traffic resets with masks
+       0x1111 backing up engine 0); tag ring model, seeded fault
    * - S5
      - major
      - Between T1's and T2's pinless edges, and below T0, core points lie more
        than 250 um from any cell, so no spare set can reach them.
      - Powered placement rows outside the halos between T1 and T2 and below
        T0, with spare sets along them, counted in the column height.
-     - planned: spare distance check (first full pass)
+     - spare rows in the floorplan; scripts/spare_check.py on the routed
+       layout (farthest point 245.5 um)
    * - S6
      - major
      - The plan offered three spare latency cycles from the two-table case;
@@ -166,7 +174,8 @@ case whose cover is not built yet.
        latency run with an ordinary mask would not show it.
      - One transport cycle at most on the whole path; the latency run measures
        mask 0x1111 and an eight-table mask and reports the larger.
-     - bench run latency
+     - bench run ``test=latency`` (15 cycles for 0x1111, 13 for eight
+       tables)
    * - M1
      - major
      - A command-port reset with a beat 0 held in the parser and the FIFO
@@ -176,7 +185,7 @@ case whose cover is not built yet.
        next tag was dropped and the ring stalled, as with R6.
      - The skip window is 16.
      - tag ring model (a port larger than twice the window fails); bench run
-       command-port reset with the FIFO filled
+       ``test=fast_cmd`` (command-port resets with the FIFO near full)
    * - M2
      - major
      - Two command-port resets with no accept between them add their losses
