@@ -99,3 +99,12 @@ Each run has a record of its own in this folder.
      - 476 (supply pad links), 0 (sign-off)
      - 31,537
      - 584,785
+   * - :doc:`signoff_routed`
+     - routing: sign-off groups but the decks, own checks
+     - +0.007 (func); -9.29 (shift)
+     - 
+     - +0.091 (func); -0.048 (shift)
+     - 
+     - 0 router markers
+     - 31,544
+     - 584,823
