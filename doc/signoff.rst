@@ -162,8 +162,11 @@ CI's bench step runs lock, design, bench, coverage and mutants.
 Results
 -------
 
-The latest figures come from the run :doc:`../runs/signoff_placed`, on the
-placed design. The routed design has not been signed off yet.
+The latest figures come from the run :doc:`../runs/signoff_routed`, on the
+first routed layout, except coverage, which comes from CI's bench step of the
+same RTL (:doc:`../runs/signoff_placed`). The chip is not signed off: the
+misses below stand in the pending list, and the decks have not yet been run on
+a GDS of this routing.
 
 .. list-table::
    :header-rows: 1
@@ -172,15 +175,28 @@ placed design. The routed design has not been signed off yet.
      - result
    * - coverage
      - lines 99.67%, branches 99.15%
-   * - design, bench, size, gatesim, structure, crossings, macros
+   * - bench, mutants, gatesim, size, structure, crossings, equiv, rtl
      - pass
+   * - placement, macros, grid, antenna, power, ir
+     - pass; 144.3 mW on the workload, 4.36 mV worst drop
+   * - routing
+     - fails ``top_layer``: the 64 signal ports' pins on their bond pads'
+       TopMetal2
+   * - timing
+     - func and mbist pass (+0.007 ns setup, +0.091 ns hold); shift and
+       capture miss by up to 9.29 ns (a shift constraint), 0.59 ns (reset
+       recovery) and 2.64 ns (a scan output)
+   * - drc, lvs
+     - not judged yet
    * - scan shift
      - pass, 8 of 8 chains
    * - reset from X
      - pass, no unknown control output
    * - floorplan
-     - pass, 82 checks
+     - 73 of 82: the chain trace and the spare flops
    * - decap
-     - 0% before routing
-   * - timing, routing, antenna, power, IR, DRC, LVS, spare cells
-     - not run yet
+     - pass, 4.48% in the leanest region, 5.01% over the core
+   * - spare cells
+     - pass, 1.60% of the instances, 245.5 um farthest
+   * - IR at 1.25 times
+     - pass, 5.45 mV against 24 mV
