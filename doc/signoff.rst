@@ -195,7 +195,7 @@ a GDS of this routing.
    * - floorplan
      - 73 of 82: the chain trace and the spare flops
    * - decap
-     - pass, 4.48% in the leanest region, 5.01% over the core
+     - pass, 5.00% in the leanest region, 5.01% over the core
    * - spare cells
      - pass, 1.60% of the instances, 245.5 um farthest
    * - IR at 1.25 times

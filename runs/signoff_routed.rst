@@ -84,7 +84,7 @@ Own checks
        stand in no chain
    * - decap
      - pass
-     - 4.48% to 5.00% in the regions, 5.01% over the core
+     - 5.00% to 5.24% in the regions, 5.01% over the core
    * - spare cells
      - pass
      - 504 cells in 56 sets, 1.60% of 31,537 instances; farthest core point
