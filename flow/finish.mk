@@ -1,0 +1,94 @@
+# Final GDS of amasya_chip: stream, seal ring and fill, with the kit's checks
+
+GDS_DIR := build/gds
+FINAL_DIR := build/final
+FINAL_DEF ?= $(or $(ROUTED_DEF),build/route/amasya_routed.def)
+FINAL_GDS := $(FINAL_DIR)/amasya_chip.gds
+MERGED_GDS := $(GDS_DIR)/amasya_chip.gds
+SEAL_RING := $(GDS_DIR)/sealring.gds
+
+PYTHON_EXE ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_KLAYOUT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+KIT_DRC := $(PYTHON_EXE) $(KIT_KLAYOUT)/tech/drc/run_drc.py
+KIT_LVS := $(PYTHON_EXE) $(KIT_KLAYOUT)/tech/lvs/run_lvs.py
+DRC_PROCESSES := $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
+
+.PHONY: final gds seal_ring final-picture final-density final-drc final-lvs
+
+final: $(FINAL_GDS) $(FINAL_DIR)/amasya_chip.png
+
+gds: $(MERGED_GDS)
+
+seal_ring: $(SEAL_RING)
+
+# Seal ring on the die's edge. The kit's PCell takes its width along y, so
+# the generator gets the die's height as its width.
+$(SEAL_RING): $(FINAL_DEF)
+	mkdir -p $(GDS_DIR)
+	set -- $$(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit }' $<); \
+	$(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+		-rd width=$$2 -rd height=$$1 -rd output=$(abspath $@) > $(GDS_DIR)/sealring.log 2>&1 \
+		|| (tail -n 20 $(GDS_DIR)/sealring.log; exit 1)
+
+# Routed layout with the layouts of cells, macros, pads and bond pads
+$(MERGED_GDS): $(FINAL_DEF) $(SEAL_RING) scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --def $< --top amasya_chip --seal $(SEAL_RING) \
+		--map $(PLATFORM_DIR)/sg13g2.map --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+		--lef $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
+		--gds $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds) \
+		--macro-views $(SRAM_VIEWS) --out $@ > $(GDS_DIR)/merge.log 2>&1 \
+		|| (tail -n 20 $(GDS_DIR)/merge.log; exit 1)
+	grep '^gds_merge:' $(GDS_DIR)/merge.log
+
+# Density fill
+$(FINAL_GDS): $(MERGED_GDS) scripts/fill.py
+	mkdir -p $(FINAL_DIR)
+	$(PYTHON_EXE) scripts/fill.py --gds $< --top amasya_chip --out $@ --threads $(THREADS) \
+		> $(FINAL_DIR)/fill.log 2>&1 || (tail -n 20 $(FINAL_DIR)/fill.log; exit 1)
+	cat $(FINAL_DIR)/fill.log
+
+final-picture: $(FINAL_DIR)/amasya_chip.png
+
+$(FINAL_DIR)/amasya_chip.png: $(FINAL_GDS) scripts/gds_picture.py
+	$(KIT_KLAYOUT_RUN) -r scripts/gds_picture.py -rd gds=$< -rd image=$@ -rd width=1000 \
+		> $(FINAL_DIR)/picture.log 2>&1 || (tail -n 20 $(FINAL_DIR)/picture.log; exit 1)
+
+# The kit's density rules alone
+final-density: $(FINAL_GDS)
+	rm -rf $(FINAL_DIR)/density
+	$(KIT_DRC) --path=$< --topcell=amasya_chip --run_dir=$(FINAL_DIR)/density --density_only \
+		--density_thr=$(THREADS) > $(FINAL_DIR)/density.log 2>&1; \
+	status=$$?; grep -h 'Density %' $(FINAL_DIR)/density/*.log | sed 's/.*: //'; exit $$status
+
+# The kit's DRC, for information: sign-off runs its own. Counts by rule are
+# written beside the run.
+final-drc: $(FINAL_GDS)
+	rm -rf $(FINAL_DIR)/drc
+	start=$$(date +%s); \
+	$(KIT_DRC) --path=$< --topcell=amasya_chip --run_dir=$(FINAL_DIR)/drc --mp=$(DRC_PROCESSES) \
+		> $(FINAL_DIR)/drc.log 2>&1; \
+	status=$$?; echo "final-drc: exit $$status in $$(( $$(date +%s) - start )) s"; \
+	$(PYTHON_EXE) scripts/rdb_counts.py $(FINAL_DIR)/drc/*.lyrdb | tee $(FINAL_DIR)/drc_counts.txt; \
+	exit $$status
+
+# CDL of the routed layout, with a bond pad that is metal alone
+$(FINAL_DIR)/amasya_chip.cdl: $(FINAL_DEF) flow/final_cdl.tcl
+	mkdir -p $(FINAL_DIR)
+	printf '.SUBCKT bondpad_70x70 pad\n.ENDS\n' > $(FINAL_DIR)/bondpad_70x70.cdl
+	DEF=$< CDL=$@ MASTERS="$(PLATFORM_DIR)/cdl/sg13g2_stdcell.cdl $(PLATFORM_DIR)/cdl/sg13g2_io.cdl \
+		$(patsubst %,$(SRAM_VIEWS)/cdl/%.cdl,$(shell grep -o 'RM_IHPSG13_[A-Za-z0-9_]*' $< | sort -u)) \
+		$(FINAL_DIR)/bondpad_70x70.cdl" \
+		$(OPENROAD) -exit flow/final_cdl.tcl > $(FINAL_DIR)/cdl.log 2>&1 || (tail -n 20 $(FINAL_DIR)/cdl.log; exit 1)
+	grep '^final_cdl:' $(FINAL_DIR)/cdl.log
+
+# The kit's LVS, for information as well
+final-lvs: $(FINAL_GDS) $(FINAL_DIR)/amasya_chip.cdl
+	rm -rf $(FINAL_DIR)/lvs
+	start=$$(date +%s); \
+	$(KIT_LVS) --layout=$< --netlist=$(FINAL_DIR)/amasya_chip.cdl --topcell=amasya_chip \
+		--run_dir=$(FINAL_DIR)/lvs --run_mode=deep > $(FINAL_DIR)/lvs.log 2>&1; \
+	status=$$?; echo "final-lvs: exit $$status in $$(( $$(date +%s) - start )) s"; \
+	grep -E 'PASS|FAIL|match' $(FINAL_DIR)/lvs.log | tail -n 5; exit $$status
