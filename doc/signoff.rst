@@ -97,7 +97,8 @@ Own checks
      - a random pattern shifted into all eight chains at 25 MHz, with
        ``test_mode`` and ``scan_en`` high, comes out of each chain after
        exactly the length that ``build/place/scan_chains.txt`` gives it
-     - ``scan-shift-bad``: the first scan input of the netlist tied low
+     - ``scan-shift-bad``: the scan input of the middle flop of chain 3 tied
+       low
    * - ``reset-xcheck``
      - ``scripts/reset_xcheck.py``, ``tests/reset_xcheck_tb.sv``
      - from an unknown start (checked), after 20 cycles of ``rst_n``,

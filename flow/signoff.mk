@@ -57,12 +57,12 @@ own-checks-bad:
 	done; \
 	test $$failed -eq 0
 
-# One chain cut: the first scan input in the netlist tied low
+# Chain 3 cut: the scan input of its middle flop tied low
 scan-shift-bad:
 	mkdir -p $(SIGNOFF_WORK)/bad
-	sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $(CHECK_NETLIST) > $(SIGNOFF_WORK)/bad/cut_chain.v
-	! $(PYTHON) scripts/scan_shift.py --netlist $(SIGNOFF_WORK)/bad/cut_chain.v --chains $(SCAN_CHAINS) \
+	! $(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) --cut 3 \
 		--work $(SIGNOFF_WORK)/bad/scan_shift --threads $(THREADS) > $(SIGNOFF_WORK)/bad/scan_shift.log 2>&1
+	grep 'chain 3: .* never came out whole' $(SIGNOFF_WORK)/bad/scan_shift.log
 	grep 'SCAN SHIFT FAIL: 7 of 8 chains' $(SIGNOFF_WORK)/bad/scan_shift.log
 
 # A lost reset: the command FIFO's write pointer without its reset

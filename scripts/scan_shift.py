@@ -31,6 +31,7 @@ def read_chains(path):
                                             "length": int(header.group(5)), "flops": 0}
             elif current is not None and re.fullmatch(r"\d+ \S+", text):
                 current["flops"] += 1
+                current.setdefault("names", []).append(text.split()[1])
             else:
                 raise RuntimeError(f"{path}: cannot read '{text}'")
     for number, chain in chains.items():
@@ -42,6 +43,20 @@ def read_chains(path):
     if sorted(chains) != list(range(8)):
         raise RuntimeError(f"chains {sorted(chains)} where the bench drives 0 to 7")
     return chains
+
+
+def cut_chain(netlist, flop, copy):
+    """A copy of the netlist with that flop's scan input tied low."""
+    with open(netlist) as handle:
+        text = handle.read()
+    plain = flop.replace("\\", "")
+    start = text.find(f"\\{plain} ") if not re.fullmatch(r"\w+", plain) else text.find(f" {plain} (")
+    end = text.find(";", start)
+    cut = re.sub(r"\.SCD\([^)]*\)", ".SCD(1'b0)", text[start:end], count=1) if start >= 0 else ""
+    if ".SCD(1'b0)" not in cut:
+        raise RuntimeError(f"no scan input of {plain} in {netlist}")
+    with open(copy, "w") as handle:
+        handle.write(text[:start] + cut + text[end:])
 
 
 def memory_liberty(netlist):
@@ -73,10 +88,17 @@ def main():
     parser.add_argument("--work", default="build/signoff_work/scan_shift")
     parser.add_argument("--threads", default="4")
     parser.add_argument("--seed", default="1")
+    parser.add_argument("--cut", type=int, metavar="CHAIN",
+                        help="bad input: tie low the scan input of the middle flop of this chain first")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
     chains = read_chains(args.chains)
+    if args.cut is not None:
+        names = chains[args.cut]["names"]
+        netlist = os.path.join(args.work, "cut_chain.v")
+        cut_chain(args.netlist, names[len(names) // 2], netlist)
+        args.netlist = netlist
 
     # Cells with their Liberty functions; memories as empty shells, because in
     # shift no memory output reaches a scan input.
