@@ -29,6 +29,17 @@ def used_masters(def_file):
     return masters
 
 
+def via_references(def_file):
+    """Vias that the DEF's wiring places, known or not, arrays counted in full."""
+    text = Path(def_file).read_text()
+    wiring = text[text.index("\nSPECIALNETS"):text.index("END NETS")]
+    count = 0
+    for match in re.finditer(r"\)\s+([A-Za-z_]\S*)(?:\s+DO\s+(\d+)\s+BY\s+(\d+))?", wiring):
+        if match.group(1) not in ("NEW", "RECT", "MASK", "VIRTUAL"):
+            count += int(match.group(2) or 1) * int(match.group(3) or 1)
+    return count
+
+
 def find_view(name, kind, folders):
     for folder in folders:
         path = Path(folder) / kind / f"{name}.{kind}"
@@ -97,15 +108,22 @@ if top is None:
 
 # Via cells stay; every master is emptied and marked as a ghost, so that its
 # GDS takes its place whatever the conflict mode.
-via_cells = 0
+via_names = set()
 for cell in layout.each_cell():
     if cell.cell_index() == top.cell_index():
         continue
     if cell.name.startswith("VIA_"):
-        via_cells += 1
+        via_names.add(cell.name[len("VIA_"):])
         continue
     cell.clear()
     cell.ghost_cell = True
+
+# A via that the reader could not resolve is dropped with a warning only, so
+# the placed vias are counted against the DEF's wiring.
+placed_vias = sum(instance.size() for instance in top.each_inst() if instance.cell.name.startswith("VIA_"))
+wired_vias = via_references(args.def_file)
+if placed_vias != wired_vias:
+    sys.exit(f"gds_merge: {placed_vias} vias placed, the DEF's wiring has {wired_vias}")
 
 # Shared subcells of two macro GDS files are renamed rather than merged.
 gds_options = db.LoadLayoutOptions()
@@ -139,5 +157,5 @@ if args.seal:
         top.shapes(target).insert(seal_top.shapes(index))
 
 layout.write(args.out)
-print(f"gds_merge: {len(masters)} masters, {via_cells} via cells, "
-      f"{sum(1 for _ in top.each_inst())} instances, {time.time() - start:.0f} s, {args.out}")
+print(f"gds_merge: {len(masters)} masters, {placed_vias} vias of {len(via_names)} kinds, "
+      f"{sum(1 for instance in top.each_inst() if not instance.cell.name.startswith('VIA_'))} cells, {time.time() - start:.0f} s, {args.out}")
