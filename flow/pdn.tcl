@@ -86,16 +86,18 @@ global_connect
 # the other net on its own layer. Its TopMetal2 over the pad becomes the
 # net's pin, where the supply enters, so that every supply pin lies on the
 # same top layer.
-proc box_of {inst pin layer} {
+proc box_of {inst pin layer {near ""}} {
   set best ""
+  set transform [$inst getTransform]
   foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
     foreach box [$mpin getGeometry] {
       if {[[$box getTechLayer] getName] != $layer} continue
       set rect [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      $transform apply $rect
+      if {$near != "" && ![$rect overlaps $near]} continue
       if {$best == "" || [$rect area] > [$best area]} { set best $rect }
     }
   }
-  [$inst getTransform] apply $best
   return $best
 }
 
@@ -137,10 +139,63 @@ proc via_array {name width height} {
   return $via
 }
 
+# Parts of a box that stay clear of every keep-out
+proc clear_parts {box keepouts} {
+  lassign $box x0 y0 x1 y1
+  foreach keepout $keepouts {
+    lassign $keepout a0 b0 a1 b1
+    if {$a1 <= $x0 || $a0 >= $x1 || $b1 <= $y0 || $b0 >= $y1} continue
+    set parts {}
+    if {$a0 > $x0} { lappend parts [list $x0 $y0 $a0 $y1] }
+    if {$a1 < $x1} { lappend parts [list $a1 $y0 $x1 $y1] }
+    set middle [list [expr {max($x0, $a0)}] [expr {min($x1, $a1)}]]
+    if {$b0 > $y0} { lappend parts [list [lindex $middle 0] $y0 [lindex $middle 1] $b0] }
+    if {$b1 < $y1} { lappend parts [list [lindex $middle 0] $b1 [lindex $middle 1] $y1] }
+    return [concat {*}[lmap part $parts { clear_parts $part $keepouts }]]
+  }
+  return [list $box]
+}
+
+# TopVia2 arrays of both supplies, each grown by the cut spacing
+proc top_via_keepouts {} {
+  set block [ord::get_db_block]
+  set spacing [[[$block getTech] findLayer TopVia2] getSpacing]
+  set keepouts {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getBlockVia]
+        if {$via == "NULL"} { set via [$box getTechVia] }
+        if {[[$via getTopLayer] getName] != "TopMetal2"} continue
+        lappend keepouts [list [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
+          [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
+      }
+    }
+  }
+  return $keepouts
+}
+
+# A link's via array is split around the grid's own arrays, such as pdngen's
+# where a strap crosses the ring, because two arrays on different cut grids
+# overlap and break the cut spacing.
 proc place_via {swire name x0 y0 x1 y1} {
-  if {$x1 - $x0 < [dbu 2.1] || $y1 - $y0 < [dbu 2.1]} return
-  set via [via_array $name [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
-  odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+  global via_keepouts
+  set block [ord::get_db_block]
+  set spacing [[[$block getTech] findLayer TopVia2] getSpacing]
+  set grid [[$block getTech] getManufacturingGrid]
+  set index 0
+  foreach part [clear_parts [list $x0 $y0 $x1 $y1] $via_keepouts] {
+    lassign $part x0 y0 x1 y1
+    if {$x1 - $x0 < [dbu 2.1] || $y1 - $y0 < [dbu 2.1]} continue
+    set via [via_array $name$index [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    set x [expr {($x0 + $x1) / (2 * $grid) * $grid}]
+    set y [expr {($y0 + $y1) / (2 * $grid) * $grid}]
+    set box [odb::dbSBox_create $swire $via $x $y STRIPE]
+    lappend via_keepouts [list [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
+      [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
+    incr index
+  }
 }
 
 proc link_supply_pad {inst net_name} {
@@ -148,7 +203,14 @@ proc link_supply_pad {inst net_name} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
   set other [$block findNet [expr {$net_name == "VDD" ? "VSS" : "VDD"}]]
-  set rail [box_of $inst [string tolower $net_name] TopMetal1]
+  set pin [string tolower $net_name]
+  set rail [box_of $inst $pin TopMetal1]
+  if {$rail == ""} { error "no TopMetal1 rail of $pin in [$inst getName]" }
+  # A VDD pad has TopMetal2 of its own on the rail, joined to it by its own
+  # cuts and lying inside its TopMetal2 obstruction. The link starts on that
+  # metal and puts no cuts of its own there.
+  set pad_metal [box_of $inst $pin TopMetal2 $rail]
+  if {$pad_metal != ""} { set rail $pad_metal }
   set pad [$inst getBBox]
   set vertical [expr {[$pad dy] > [$pad dx]}]
 
@@ -232,7 +294,7 @@ proc link_supply_pad {inst net_name} {
       odb::dbSBox_create $swire [$tech findLayer TopMetal2] {*}$over_rail STRIPE
       set over_pad $over_rail
     }
-    place_via $swire ${name}_rail {*}$over_rail
+    if {$pad_metal == ""} { place_via $swire ${name}_rail {*}$over_rail }
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin [$tech findLayer TopMetal2] {*}$over_pad
     $bpin setPlacementStatus FIRM
@@ -241,6 +303,7 @@ proc link_supply_pad {inst net_name} {
   if {$index == 0} { error "no room for a supply link at [$inst getName]" }
 }
 
+set via_keepouts [top_via_keepouts]
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     sg13g2_IOPadVdd { link_supply_pad $inst VDD }

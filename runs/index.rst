@@ -99,3 +99,12 @@ Each run has a record of its own in this folder.
      - 476 (supply pad links), 0 (sign-off)
      - 31,537
      - 584,785
+   * - :doc:`pad_links`
+     - detailed route; supply pad links
+     - +0.040 (func)
+     - 0.00 (func)
+     - +0.105 (func, fast)
+     - 0
+     - 0 (router)
+     - 31,537
+     - 584,785
