@@ -14,8 +14,7 @@ read_mode func
 set block [ord::get_db_block]
 set clock_root [[[pad_of clk] findITerm p2c] getNet]
 
-# Rows without both rails, then the spare sets
-source $flow_dir/rail_gaps.tcl
+# Spare sets
 source $flow_dir/spares.tcl
 global_connect
 detailed_placement

@@ -230,6 +230,25 @@ place_memory [macro_of $gathers u_gather3] $gather_x $gather3_y R0
 place_memory [lindex $contexts 0] $column_x $context_y R0
 cut_rows
 
+# Rows along the notch line
+# The Metal1 rail on the notch line lies half inside the notch's routing
+# blockage, so pdngen drops it east of the notch's west edge, and a row
+# below it there would have one rail only. Such a row ends at that edge.
+set site_step [$core_site getWidth]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] != [dbu $yn] || [$box xMax] <= [dbu $xn]} continue
+  set name [$row getName]
+  set orient [$row getOrient]
+  set sites [expr {max(0, ([dbu $xn] - [$box xMin]) / $site_step)}]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $core_site [$box xMin] [$box yMin] $orient HORIZONTAL $sites $site_step
+  }
+  puts [format "floorplan: %s cut from x %.2f to %.2f um along the notch line" $name \
+    [microns [expr {[$box xMin] + $sites * $site_step}]] [microns [$box xMax]]]
+}
+
 # Spare rows
 # The strips below T0 and between T1 and T2 keep their rows for spare sets.
 # Soft blockages keep global placement out of them, and legalization lets

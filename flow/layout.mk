@@ -20,11 +20,12 @@ $(FLOORPLAN_DIR)/floorplan.odb $(FLOORPLAN_DIR)/floorplan.def &: \
 # Power grid
 pdn: $(PDN_DIR)/pdn.def
 
-$(PDN_DIR)/pdn.odb $(PDN_DIR)/pdn.def &: $(FLOORPLAN_DIR)/floorplan.odb flow/pdn.tcl $(LAYOUT_SETTINGS)
+$(PDN_DIR)/pdn.odb $(PDN_DIR)/pdn.def &: $(FLOORPLAN_DIR)/floorplan.odb flow/pdn.tcl flow/rail_gaps.tcl \
+		flow/stage_procs.tcl $(LAYOUT_SETTINGS)
 	mkdir -p $(PDN_DIR)
 	FLOORPLAN=$< RESULTS=$(PDN_DIR) THREADS=$(THREADS) $(PNR) -exit flow/pdn.tcl \
 		> $(PDN_DIR)/pdn.log 2>&1 || (tail -n 30 $(PDN_DIR)/pdn.log; exit 1)
-	grep 'PSM-0040' $(PDN_DIR)/pdn.log
+	grep -E 'PSM-0040|^rail_gaps:' $(PDN_DIR)/pdn.log
 
 # Picture of the floorplan with its grid
 floorplan-picture: $(PDN_DIR)/pdn.def

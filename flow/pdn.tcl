@@ -1,6 +1,8 @@
 # Power grid of amasya_chip
 
-source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/stage_procs.tcl
 set floorplan [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "build/floorplan/floorplan.odb"}]
 set results [expr {[info exists ::env(RESULTS)] ? $::env(RESULTS) : "build/pdn"}]
 file mkdir $results
@@ -13,21 +15,11 @@ proc microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerM
 proc dbu {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
 global_connect
 
-# Notch corner, from the rows
-# The core area is the bounding box of the L, and the notch is its corner
-# that no row reaches.
+# Notch corner, from its hard placement blockage
 set core [$block getCoreArea]
-set core_x0 [microns [$core xMin]]
-set core_y0 [microns [$core yMin]]
-set row_x1 $core_x0
-set row_y1 $core_y0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] == [$core yMax]} { set row_x1 [tcl::mathfunc::max $row_x1 [microns [$box xMax]]] }
-  if {[$box xMax] == [$core xMax]} { set row_y1 [tcl::mathfunc::max $row_y1 [microns [$box yMax]]] }
-}
-set notch_x [expr {$row_x1 - $core_x0}]
-set notch_y [expr {$row_y1 - $core_y0}]
+set notch [notch_box]
+set notch_x [microns [expr {[$notch xMin] - [$core xMin]}]]
+set notch_y [microns [expr {[$notch yMin] - [$core yMin]}]]
 
 # Core grid
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -312,6 +304,7 @@ foreach inst [$block getInsts] {
 }
 
 foreach net {VDD VSS} { check_power_grid -net $net -floorplanning }
+source $flow_dir/rail_gaps.tcl
 
 write_db $results/pdn.odb
 write_def $results/pdn.def

@@ -2,7 +2,7 @@
 
 CTS_DIR := build/cts
 ROUTE_DIR := build/route
-CTS_SCRIPTS := flow/cts.tcl flow/rail_gaps.tcl flow/spares.tcl flow/forwarded_clock.tcl flow/settings.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/spares.tcl flow/forwarded_clock.tcl flow/settings.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/decap.tcl flow/spare_map.tcl flow/forwarded_clock.tcl flow/settings.tcl
 ROUTED_DEF := $(ROUTE_DIR)/amasya_routed.def
 
@@ -16,7 +16,7 @@ $(CTS_DIR)/amasya_cts.odb $(CTS_DIR)/amasya_cts.def &: $(PLACE_DIR)/amasya_place
 	mkdir -p $(CTS_DIR)
 	PLACED=$(PLACE_DIR)/5_detail.odb RESULTS=$(CTS_DIR) THREADS=$(THREADS) $(PNR) -exit flow/cts.tcl \
 		> $(CTS_DIR)/cts.log 2>&1 || (tail -n 30 $(CTS_DIR)/cts.log; exit 1)
-	grep -E '^(rail_gaps|spares|cts):' $(CTS_DIR)/cts.log
+	grep -E '^(spares|cts):' $(CTS_DIR)/cts.log
 	for corner in slow fast; do \
 	  CORNER=$$corner LAYOUT=$(CTS_DIR)/amasya_cts.odb $(PNR) -exit flow/forwarded_clock.tcl \
 	    > $(CTS_DIR)/forwarded_$$corner.log 2>&1 || { tail -n 30 $(CTS_DIR)/forwarded_$$corner.log; exit 1; }; \

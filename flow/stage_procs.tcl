@@ -1,4 +1,4 @@
-# Procedures shared by the stages after placement
+# Procedures shared by the layout stages
 
 # A saved layout with the Liberty views of the slow and the fast corner
 proc load_layout {database} {

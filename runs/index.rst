@@ -108,3 +108,12 @@ Each run has a record of its own in this folder.
      - 0 (router)
      - 31,537
      - 584,785
+   * - :doc:`notch_row`
+     - detailed route; row along the notch line cut
+     - +0.127 (func)
+     - 0.00 (func)
+     - +0.107 (func, fast)
+     - 0
+     - 0 (router)
+     - 31,545
+     - 584,516

@@ -102,12 +102,14 @@ def area_um2(box, dbu):
 
 
 def notch_of(block):
-    """The core area is the L's bounding box; the notch is its north-east corner that no row reaches."""
+    """The core area is the L's bounding box; the notch is its north-east corner, held by a hard
+    placement blockage."""
     core = block.getCoreArea()
-    rows = [bbox(row) for row in block.getRows() if row.getSite().getClass() != "PAD"]
-    notch_x = max(box.xMax() for box in rows if box.yMax() == core.yMax())
-    notch_y = max(box.yMax() for box in rows if box.xMax() == core.xMax())
-    return core, rect(notch_x, notch_y, core.xMax(), core.yMax())
+    corner = [bbox(b) for b in block.getBlockages()
+              if not b.isSoft() and bbox(b).xMax() >= core.xMax() and bbox(b).yMax() >= core.yMax()]
+    if not corner:
+        raise RuntimeError("no hard placement blockage in the core's north-east corner")
+    return core, rect(corner[0].xMin(), corner[0].yMin(), core.xMax(), core.yMax())
 
 
 def netlist_cells(settings, def_path):
@@ -151,8 +153,19 @@ def check_notch(checks, block, settings, core, notch):
     checks.expect("no rows in the notch", not rows, ", ".join(rows[:5]))
     insts = [inst.getName() for inst in block.getInsts() if overlaps(bbox(inst), notch)]
     checks.expect("no cells or macros in the notch", not insts, ", ".join(insts[:5]))
-    hard = [b for b in block.getBlockages() if not b.isSoft() and contains(bbox(b), notch)]
-    checks.expect("notch is a hard placement blockage", bool(hard))
+
+    # Rows of the north arm end at the notch's west edge. Those of the east strip end at its south
+    # edge, or one row below it, where the row along the notch line is cut.
+    dbu = block.getDbUnitsPerMicron()
+    core_rows = [bbox(row) for row in block.getRows() if row.getSite().getClass() != "PAD"]
+    row_height = core_rows[0].dy()
+    arm_end = max(box.xMax() for box in core_rows if box.yMax() == core.yMax())
+    strip_top = max(box.yMax() for box in core_rows if box.xMax() == core.xMax())
+    checks.expect("rows meet the notch's hard placement blockage",
+                  arm_end == notch.xMin() and notch.yMin() - row_height <= strip_top <= notch.yMin(),
+                  f"north arm rows end at x {arm_end / dbu:.2f} um, east strip rows at y {strip_top / dbu:.2f} um, "
+                  f"blockage from ({notch.xMin() / dbu:.2f}, {notch.yMin() / dbu:.2f}) um")
+
     routing = [layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"]
     blocked = {o.getBBox().getTechLayer().getName() for o in block.getObstructions()
                if o.getBBox().getTechLayer() is not None and contains(bbox(o), notch)}
@@ -354,6 +367,33 @@ def check_grid(checks, block, dbu, settings):
                         missed.append(f"{inst.getName()}/{mterm.getName()}")
     checks.expect("every Metal4 supply pin of every macro crossed by a Metal5 strap", not missed,
                   f"{len(missed)} missed, first {', '.join(sorted(set(missed))[:3])}")
+
+    # A Metal1 rail along each edge of every row: VSS below and VDD above an upright row, the
+    # other way round in a flipped one. A gap narrower than a site is bridged by any cell's pins.
+    rails = {}
+    for net in (vdd, vss):
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia() and box.getTechLayer().getName() == "Metal1":
+                    key = (net.getName(), (box.yMin() + box.yMax()) // 2)
+                    rails.setdefault(key, []).append((box.xMin(), box.xMax()))
+    gaps = []
+    for row in block.getRows():
+        if row.getSite().getClass() == "PAD":
+            continue
+        box, site = bbox(row), row.getSite().getWidth()
+        upright = row.getOrient() == "R0"
+        for net, edge in (("VSS" if upright else "VDD", box.yMin()), ("VDD" if upright else "VSS", box.yMax())):
+            x = box.xMin()
+            for low, high in sorted(rails.get((net, edge), [])) + [(box.xMax(), box.xMax())]:
+                if min(low, box.xMax()) - x >= site:
+                    gaps.append(f"{row.getName()} without {net} from x {x / dbu:.2f} to "
+                                f"{min(low, box.xMax()) / dbu:.2f} um")
+                x = max(x, high)
+                if x >= box.xMax():
+                    break
+    checks.expect("a VSS and a VDD rail along every row", not gaps,
+                  f"stretches without one: {len(gaps)}, such as {gaps[0]}" if gaps else f"{len(block.getRows())} rows")
 
 
 def check_layers(checks, block, settings):
