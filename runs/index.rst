@@ -117,3 +117,12 @@ Each run has a record of its own in this folder.
      - 0 (router)
      - 31,545
      - 584,516
+   * - :doc:`pad_ports`
+     - routed: ports of the pad nets
+     - 
+     - 
+     - 
+     - 
+     - 0 (router); top_layer fails on 64 nets
+     - 
+     - 
