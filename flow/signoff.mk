@@ -14,8 +14,8 @@ CHECK_NETLIST ?= $(firstword $(wildcard $(ROUTED_NETLIST)) $(PLACED_NETLIST))
 
 OWN_CHECKS := scan-shift reset-xcheck floorplan-final decap-check spare-check ir-check
 
-.PHONY: own-checks $(OWN_CHECKS) own-checks-bad scan-shift-bad reset-xcheck-bad decap-check-bad \
-	spare-check-bad ir-check-bad
+.PHONY: own-checks $(OWN_CHECKS) own-checks-bad scan-shift-bad reset-xcheck-bad floorplan-final-bad \
+	decap-check-bad spare-check-bad ir-check-bad
 
 # Every own check, each run even when an earlier one fails
 own-checks:
@@ -52,7 +52,7 @@ ir-check:
 # Each own check on an input that must fail it
 own-checks-bad:
 	@failed=0; \
-	for check in scan-shift-bad reset-xcheck-bad decap-check-bad spare-check-bad ir-check-bad; do \
+	for check in scan-shift-bad reset-xcheck-bad floorplan-final-bad decap-check-bad spare-check-bad ir-check-bad; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; failed=$$((failed + 1)); }; \
 	done; \
 	test $$failed -eq 0
@@ -76,6 +76,22 @@ reset-xcheck-bad:
 		$(call SIMULATE,$(SIGNOFF_WORK)/bad/reset_xcheck/files.f,reset_xcheck_tb,1) \
 		> $(SIGNOFF_WORK)/bad/reset_xcheck.log 2>&1
 	grep 'cmd_ready is x after reset' $(SIGNOFF_WORK)/bad/reset_xcheck.log
+
+# Chain 4 listed backwards, a spare flop listed in chain 7, and the first VSS rail taken out
+floorplan-final-bad: $(FLOORPLAN_DIR)/floorplan.def
+	mkdir -p $(SIGNOFF_WORK)/bad
+	awk '/^chain / { chain = $$2 } \
+		chain == 4 && /^[0-9]+ / { flops[count++] = $$2; next } \
+		chain != 4 && count && !written { for (i = 0; i < count; i++) print i, flops[count - 1 - i]; written = 1 } \
+		chain == 7 && $$1 == 10 { print $$1, "spare_00_0"; next } \
+		{ print }' $(SCAN_CHAINS) > $(SIGNOFF_WORK)/bad/scan_chains.txt
+	awk '/^    - VSS \( / { supply = 1 } supply && !cut && /FOLLOWPIN/ { cut = 1; next } { print }' \
+		$(CHECK_DEF) > $(SIGNOFF_WORK)/bad/lost_rail.def
+	! $(OPENROAD) -python -exit scripts/floorplan_check.py --def $(SIGNOFF_WORK)/bad/lost_rail.def --floorplan $< \
+		--chains $(SIGNOFF_WORK)/bad/scan_chains.txt > $(SIGNOFF_WORK)/bad/floorplan.log 2>&1
+	grep 'FAIL  chain 4 wired in its listed order' $(SIGNOFF_WORK)/bad/floorplan.log
+	grep 'FAIL  chain 7 takes no spare flop: spare_00_0' $(SIGNOFF_WORK)/bad/floorplan.log
+	grep 'FAIL  a VSS and a VDD rail along every row' $(SIGNOFF_WORK)/bad/floorplan.log
 
 # The placed design, which has no decap yet
 decap-check-bad:

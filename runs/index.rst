@@ -126,3 +126,12 @@ Each run has a record of its own in this folder.
      - 0 (router); top_layer fails on 64 nets
      - 
      - 
+   * - :doc:`chain_trace`
+     - placed and routed: floorplan check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

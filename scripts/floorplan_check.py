@@ -413,10 +413,16 @@ def check_layers(checks, block, settings):
 SCAN_CHAINS = {"clk": 6, "cmd_clk": 1, "spi_sclk": 1}
 SCAN_BALANCE = 2
 FIRST_STAGE = re.compile(r"(^|\.)stage1(\\?\[|\$|$)")
+# Cells with one input that pass their input on: buffers and inverters, and the delay cells that
+# hold repair puts on scan paths
+PASSING = re.compile(r"sg13g2_(buf|inv|dlygate4sd\d)_\d+$")
+# Spare flops, tied off and in no chain
+SPARE = re.compile(r"spare_\d+_\d+$")
 
 
 def driver_of(net):
-    """The output pin that drives a net, behind any buffers and inverter pairs, as (pin, inverted)."""
+    """The output pin that drives a net, behind any buffers, delay cells and inverter pairs, as
+    (pin, inverted)."""
     inverted = False
     for _ in range(64):
         if net is None:
@@ -426,7 +432,7 @@ def driver_of(net):
             return None, inverted
         inst = outputs[0].getInst()
         master = inst.getMaster().getName()
-        if not re.match(r"sg13g2_(buf|inv)_", master):
+        if not PASSING.match(master):
             return outputs[0], inverted
         inverted ^= master.startswith("sg13g2_inv")
         net = inst.findITerm("A").getNet()
@@ -434,7 +440,8 @@ def driver_of(net):
 
 
 def driven_by(iterm, inst_name, pin):
-    """Whether an input pin is driven, through buffers and inverter pairs, by that pin of that cell."""
+    """Whether an input pin is driven, through buffers, delay cells and inverter pairs, by that pin
+    of that cell."""
     if iterm is None:
         return False
     source, inverted = driver_of(iterm.getNet())
@@ -443,7 +450,8 @@ def driven_by(iterm, inst_name, pin):
 
 
 def clock_of(inst):
-    """The clock pad behind a flop's clock pin, through buffers, inverters and clock gates."""
+    """The clock pad behind a flop's clock pin, through buffers, delay cells, inverters and clock
+    gates."""
     net = inst.findITerm("CLK").getNet()
     inversions = 0
     for _ in range(64):
@@ -499,6 +507,7 @@ def check_scan(checks, block, chains_path):
     and ends."""
     scan_flops = {inst.getName(): inst for inst in block.getInsts()
                   if inst.getMaster().getName().startswith("sg13g2_sdf")}
+    spares = {name for name in scan_flops if SPARE.match(name)}
     plain_flops = [inst.getName() for inst in block.getInsts()
                    if inst.getMaster().getName().startswith("sg13g2_df")]
     if not scan_flops:
@@ -522,6 +531,8 @@ def check_scan(checks, block, chains_path):
                       len(flops) == fields["length"] > 0 and not unknown,
                       f"{len(flops)} listed, {len(unknown)} not in the layout, such as {' '.join(unknown[:1])}"
                       if unknown or len(flops) != fields["length"] else "")
+        spare = [flop for flop in flops if flop in spares]
+        checks.expect(f"{name} takes no spare flop", not spare, " ".join(spare[:3]))
         if unknown or not flops:
             continue
         lengths.setdefault(fields["clock"], []).append(len(flops))
@@ -557,9 +568,10 @@ def check_scan(checks, block, chains_path):
         ends = [flop for flop in (flops[0], flops[-1]) if first_stage(scan_flops[flop], clocks)]
         checks.expect(f"{name} starts and ends on no synchronizer first stage", not ends, " ".join(ends))
 
-    missing = [flop for flop in scan_flops if flop not in listed]
+    missing = [flop for flop in scan_flops if flop not in listed and flop not in spares]
     twice = [flop for flop, times in listed.items() if times > 1]
-    checks.expect("every scan flop in exactly one chain", not missing and not twice,
+    checks.expect(f"every scan flop in exactly one chain, {len(spares)} spare flops apart",
+                  not missing and not twice,
                   f"{len(missing)} in none, such as {' '.join(missing[:1])}, and {len(twice)} in several"
                   if missing or twice else "")
     for clock, planned in SCAN_CHAINS.items():
