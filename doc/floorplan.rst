@@ -152,6 +152,13 @@ Macros have a 40 um halo on every pinless edge and 5 um on the pin edge, so
 that the read-data flops can sit at the pins. The halos are instance halos,
 and the rows under them are cut.
 
+Rows that run along the notch line end at the notch's west edge. The Metal1
+rail on that line lies half inside the notch's routing blockage, and pdngen
+drops it there, so such a row would have one rail only. In this floorplan
+that takes 84 um off the top row of the east strip (``ROW_419_3``). The grid
+stage then checks that every row has its VSS and VDD rails along both edges,
+and stops if one is missing.
+
 Spare rows
 ----------
 
@@ -337,6 +344,14 @@ TopMetal1, and drops to TopMetal1 where the other ring is on TopMetal2, cut
 back 5 um from any strap of the other net. Its TopMetal2 over the pad is the
 net's pin, so the supply enters at the twelve core supply pads alone.
 
+A link's TopVia2 arrays keep the cut spacing from every array already in the
+grid. Where a strap meets the ring, pdngen has put its own array on its own
+cut grid, so the link's array over the ring is split around it. A VDD pad
+has a TopMetal2 rail of its own inside its TopMetal2 obstruction, joined to
+its TopMetal1 rail by the pad's own cuts. The link starts on that rail and
+draws no cuts over it. The weakest link has 170 cuts to its ring, 1.7 A at
+the kit's 10 mA a cut (:doc:`../runs/pad_links`).
+
 The static drop limit is 1.6% of 1.2 V, 19.2 mV, at the workload's power. The
 Liberty energies at the workload's access rates give about 58 mW for the
 memories (a table read every cycle on each engine, a bank write every cycle
@@ -347,7 +362,9 @@ fed at the six VDD pads, with the memories' current on their outlines, gives
 1.5 mm away. With 6 um straps it gives 4.6 mV. Rails, via stacks, macro straps
 and pad links each add well under 1 mV by hand calculation. These figures are
 estimates for sizing; the drop is measured by sign-off on the routed layout
-with the workload's own activity.
+with the workload's own activity. On the routed design of
+:doc:`../runs/notch_row` it came to 3.87 mV on VDD and 4.24 mV on VSS at
+145 mW.
 
 Checks
 ------
@@ -359,8 +376,8 @@ check reads the layout and the flow's settings and fails on any of these:
 * utilization over the L, counted on the netlist's own cells, more than one
   point from 52%
 * a notch other than 30% by 30% of the core, or a row, cell, macro, grid
-  shape or wire in it, or a notch without its hard placement blockage and a
-  routing blockage on every layer
+  shape or wire in it, or a notch without a hard placement blockage that the
+  rows meet and a routing blockage on every layer
 * a pad on the wrong side, other than the 19 response pads facing the core on
   the east, a core supply pad facing the notch, a missing I/O supply pair at
   either end of the response group, a wrong count of supply pads, or a clock
@@ -373,14 +390,24 @@ check reads the layout and the flow's settings and fails on any of these:
 * grid shapes off Metal1, Metal5, TopMetal1 and TopMetal2, Metal5 straps
   outside the macros and their side halos, or a macro supply pin that no
   Metal5 strap of its net crosses
+* a row stretch wider than a site without a VSS or a VDD rail along the
+  edge where its cells take that supply
 * signal layers of the flow, or signal wires, outside Metal1 to Metal5
+* scan chains that differ from the stitching's list: count, ports, clocks,
+  wiring traced through buffers, inverters and delay cells, balance, a
+  synchronizer's first stage at either end, or a flop in no chain or in
+  several. The spare sets' flops (``spare_NN_M``) stand in no chain, and a
+  chain that lists one fails.
 
 A check that cannot run fails. On the gridded floorplan all 36 checks pass. On
 a copy of it with T1 turned to R180, ``cmd_data[3]`` and ``rsp_data[3]``
 swapped and one flop placed in the notch, five fail and the script exits 1.
 The placement stage on this floorplan gave a legal placement at 51.9%
 after scan replacement, with 0.40 ns of worst setup slack at its estimate, and
-all 82 checks, scan chains included, pass on it.
+all 82 checks, scan chains included, pass on it. On the placed and the
+routed design of :doc:`../runs/notch_row` all 91 checks pass, and ``make
+floorplan-final-bad`` shows the rail and chain items failing
+(:doc:`../runs/chain_trace`).
 
 ``make floorplan-early`` runs sign-off's early check on the gridded floorplan.
 It gave SIGNOFF PARTIAL with lock, exceptions, constrained and sdc passed and
@@ -389,15 +416,16 @@ no tap rule for this kit.
 Open items
 ----------
 
-* The drop figures above are estimates. The workload's power comes from its
-  activity on the final netlist, and the drop from sign-off's analysis, which
-  have not been run.
 * The inner edges of the core ring are straps in pdngen's terms. They close
   the L and carry ring current, but a check of the ring as a ring, rather than
   of the grid's connectivity, would not see them.
 * Every supply pad's bond pad also carries a pin of its net, written by the
   pad placement. The grid does not reach those pins except through the pad
   cell.
+* A bond pad is joined to its pad by abutment, with no wire, but each signal
+  pad net has its port over the bond pad on TopMetal2, where the bond wire
+  lands. Sign-off's ``top_layer`` item counts those ports as nets above
+  Metal5 (:doc:`../runs/pad_ports`).
 * Engine channel A would be 75% full with both engines in it. If placement
   crowds the channel, wider channels make the core taller and the east strip
   narrower.

@@ -119,10 +119,11 @@ Checks
 
 The floorplan check reads the chain list and the placed DEF. It fails unless
 there are exactly 8 chains from ``cmd_data[n]`` to ``rsp_data[n]``, every scan
-flop is in exactly one chain and no plain flop is left, each chain has the
-planned clock for all its flops, the wiring runs from the scan input through
-every flop in the listed order to the multiplexer and the pad (buffers and
-inverter pairs allowed), every ``SCE`` comes from ``scan_en``, the chains of
-one clock differ by at most two flops, and no chain starts or ends on a
+flop but the spare sets' (``spare_NN_M``, in no chain) is in exactly one chain
+and no plain flop is left, each chain has the planned clock for all its flops,
+the wiring runs from the scan input through every flop in the listed order to
+the multiplexer and the pad (buffers, inverter pairs and the delay cells of
+hold repair allowed), every ``SCE`` comes from ``scan_en``, the chains of one
+clock differ by at most two flops, and no chain starts or ends on a
 synchronizer's first stage. The check covers the structure only: a shift
 simulation through every chain of the netlist is still to be run.

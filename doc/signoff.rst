@@ -108,9 +108,10 @@ Own checks
        reset
    * - ``floorplan-final``
      - ``scripts/floorplan_check.py``
-     - utilization over the L, the empty notch, pads, macros, grid, signal
-       layers and scan chains hold on the final layout
-     - its own, in the floorplan document
+     - utilization over the L, the empty notch, pads, macros, grid, the rails
+       of every row, signal layers and scan chains hold on the final layout
+     - ``floorplan-final-bad``: the layout without its first VSS rail, chain 4
+       listed backwards and a spare flop listed in chain 7
    * - ``decap-check``
      - ``scripts/decap_check.py``
      - decap is at least 4% of the standard-cell area in each region of the
