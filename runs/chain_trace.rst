@@ -57,5 +57,7 @@ and a spare flop stands in chain 7::
 
 Every one of the 766 pins of the backward chain fails, the scan inputs
 behind delay cells included, so the trace does not pass a delay cell
-without following it to its driver. The scan shift simulation was not rerun
-for this record.
+without following it to its driver. The scan shift simulation (``make
+scan-shift``) on the same routed netlist agrees with the trace::
+
+    SCAN SHIFT PASS: 8 of 8 chains, 830 edges at 40 ns
