@@ -108,3 +108,39 @@ Each run has a record of its own in this folder.
      - 0 router markers
      - 31,544
      - 584,823
+   * - :doc:`pad_links`
+     - detailed route; supply pad links
+     - +0.040 (func)
+     - 0.00 (func)
+     - +0.105 (func, fast)
+     - 0
+     - 0 (router)
+     - 31,537
+     - 584,785
+   * - :doc:`notch_row`
+     - detailed route; row along the notch line cut
+     - +0.127 (func)
+     - 0.00 (func)
+     - +0.107 (func, fast)
+     - 0
+     - 0 (router)
+     - 31,545
+     - 584,516
+   * - :doc:`pad_ports`
+     - routed: ports of the pad nets
+     - 
+     - 
+     - 
+     - 
+     - 0 (router); top_layer fails on 64 nets
+     - 
+     - 
+   * - :doc:`chain_trace`
+     - placed and routed: floorplan check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -102,12 +102,14 @@ def area_um2(box, dbu):
 
 
 def notch_of(block):
-    """The core area is the L's bounding box; the notch is its north-east corner that no row reaches."""
+    """The core area is the L's bounding box; the notch is its north-east corner, held by a hard
+    placement blockage."""
     core = block.getCoreArea()
-    rows = [bbox(row) for row in block.getRows() if row.getSite().getClass() != "PAD"]
-    notch_x = max(box.xMax() for box in rows if box.yMax() == core.yMax())
-    notch_y = max(box.yMax() for box in rows if box.xMax() == core.xMax())
-    return core, rect(notch_x, notch_y, core.xMax(), core.yMax())
+    corner = [bbox(b) for b in block.getBlockages()
+              if not b.isSoft() and bbox(b).xMax() >= core.xMax() and bbox(b).yMax() >= core.yMax()]
+    if not corner:
+        raise RuntimeError("no hard placement blockage in the core's north-east corner")
+    return core, rect(corner[0].xMin(), corner[0].yMin(), core.xMax(), core.yMax())
 
 
 def netlist_cells(settings, def_path):
@@ -151,8 +153,19 @@ def check_notch(checks, block, settings, core, notch):
     checks.expect("no rows in the notch", not rows, ", ".join(rows[:5]))
     insts = [inst.getName() for inst in block.getInsts() if overlaps(bbox(inst), notch)]
     checks.expect("no cells or macros in the notch", not insts, ", ".join(insts[:5]))
-    hard = [b for b in block.getBlockages() if not b.isSoft() and contains(bbox(b), notch)]
-    checks.expect("notch is a hard placement blockage", bool(hard))
+
+    # Rows of the north arm end at the notch's west edge. Those of the east strip end at its south
+    # edge, or one row below it, where the row along the notch line is cut.
+    dbu = block.getDbUnitsPerMicron()
+    core_rows = [bbox(row) for row in block.getRows() if row.getSite().getClass() != "PAD"]
+    row_height = core_rows[0].dy()
+    arm_end = max(box.xMax() for box in core_rows if box.yMax() == core.yMax())
+    strip_top = max(box.yMax() for box in core_rows if box.xMax() == core.xMax())
+    checks.expect("rows meet the notch's hard placement blockage",
+                  arm_end == notch.xMin() and notch.yMin() - row_height <= strip_top <= notch.yMin(),
+                  f"north arm rows end at x {arm_end / dbu:.2f} um, east strip rows at y {strip_top / dbu:.2f} um, "
+                  f"blockage from ({notch.xMin() / dbu:.2f}, {notch.yMin() / dbu:.2f}) um")
+
     routing = [layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"]
     blocked = {o.getBBox().getTechLayer().getName() for o in block.getObstructions()
                if o.getBBox().getTechLayer() is not None and contains(bbox(o), notch)}
@@ -355,6 +368,33 @@ def check_grid(checks, block, dbu, settings):
     checks.expect("every Metal4 supply pin of every macro crossed by a Metal5 strap", not missed,
                   f"{len(missed)} missed, first {', '.join(sorted(set(missed))[:3])}")
 
+    # A Metal1 rail along each edge of every row: VSS below and VDD above an upright row, the
+    # other way round in a flipped one. A gap narrower than a site is bridged by any cell's pins.
+    rails = {}
+    for net in (vdd, vss):
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia() and box.getTechLayer().getName() == "Metal1":
+                    key = (net.getName(), (box.yMin() + box.yMax()) // 2)
+                    rails.setdefault(key, []).append((box.xMin(), box.xMax()))
+    gaps = []
+    for row in block.getRows():
+        if row.getSite().getClass() == "PAD":
+            continue
+        box, site = bbox(row), row.getSite().getWidth()
+        upright = row.getOrient() == "R0"
+        for net, edge in (("VSS" if upright else "VDD", box.yMin()), ("VDD" if upright else "VSS", box.yMax())):
+            x = box.xMin()
+            for low, high in sorted(rails.get((net, edge), [])) + [(box.xMax(), box.xMax())]:
+                if min(low, box.xMax()) - x >= site:
+                    gaps.append(f"{row.getName()} without {net} from x {x / dbu:.2f} to "
+                                f"{min(low, box.xMax()) / dbu:.2f} um")
+                x = max(x, high)
+                if x >= box.xMax():
+                    break
+    checks.expect("a VSS and a VDD rail along every row", not gaps,
+                  f"stretches without one: {len(gaps)}, such as {gaps[0]}" if gaps else f"{len(block.getRows())} rows")
+
 
 def check_layers(checks, block, settings):
     low, _, high = settings["signal_layers"].partition("-")
@@ -373,10 +413,16 @@ def check_layers(checks, block, settings):
 SCAN_CHAINS = {"clk": 6, "cmd_clk": 1, "spi_sclk": 1}
 SCAN_BALANCE = 2
 FIRST_STAGE = re.compile(r"(^|\.)stage1(\\?\[|\$|$)")
+# Cells with one input that pass their input on: buffers and inverters, and the delay cells that
+# hold repair puts on scan paths
+PASSING = re.compile(r"sg13g2_(buf|inv|dlygate4sd\d)_\d+$")
+# Spare flops, tied off and in no chain
+SPARE = re.compile(r"spare_\d+_\d+$")
 
 
 def driver_of(net):
-    """The output pin that drives a net, behind any buffers and inverter pairs, as (pin, inverted)."""
+    """The output pin that drives a net, behind any buffers, delay cells and inverter pairs, as
+    (pin, inverted)."""
     inverted = False
     for _ in range(64):
         if net is None:
@@ -386,7 +432,7 @@ def driver_of(net):
             return None, inverted
         inst = outputs[0].getInst()
         master = inst.getMaster().getName()
-        if not re.match(r"sg13g2_(buf|inv)_", master):
+        if not PASSING.match(master):
             return outputs[0], inverted
         inverted ^= master.startswith("sg13g2_inv")
         net = inst.findITerm("A").getNet()
@@ -394,7 +440,8 @@ def driver_of(net):
 
 
 def driven_by(iterm, inst_name, pin):
-    """Whether an input pin is driven, through buffers and inverter pairs, by that pin of that cell."""
+    """Whether an input pin is driven, through buffers, delay cells and inverter pairs, by that pin
+    of that cell."""
     if iterm is None:
         return False
     source, inverted = driver_of(iterm.getNet())
@@ -403,7 +450,8 @@ def driven_by(iterm, inst_name, pin):
 
 
 def clock_of(inst):
-    """The clock pad behind a flop's clock pin, through buffers, inverters and clock gates."""
+    """The clock pad behind a flop's clock pin, through buffers, delay cells, inverters and clock
+    gates."""
     net = inst.findITerm("CLK").getNet()
     inversions = 0
     for _ in range(64):
@@ -459,6 +507,7 @@ def check_scan(checks, block, chains_path):
     and ends."""
     scan_flops = {inst.getName(): inst for inst in block.getInsts()
                   if inst.getMaster().getName().startswith("sg13g2_sdf")}
+    spares = {name for name in scan_flops if SPARE.match(name)}
     plain_flops = [inst.getName() for inst in block.getInsts()
                    if inst.getMaster().getName().startswith("sg13g2_df")]
     if not scan_flops:
@@ -482,6 +531,8 @@ def check_scan(checks, block, chains_path):
                       len(flops) == fields["length"] > 0 and not unknown,
                       f"{len(flops)} listed, {len(unknown)} not in the layout, such as {' '.join(unknown[:1])}"
                       if unknown or len(flops) != fields["length"] else "")
+        spare = [flop for flop in flops if flop in spares]
+        checks.expect(f"{name} takes no spare flop", not spare, " ".join(spare[:3]))
         if unknown or not flops:
             continue
         lengths.setdefault(fields["clock"], []).append(len(flops))
@@ -517,9 +568,10 @@ def check_scan(checks, block, chains_path):
         ends = [flop for flop in (flops[0], flops[-1]) if first_stage(scan_flops[flop], clocks)]
         checks.expect(f"{name} starts and ends on no synchronizer first stage", not ends, " ".join(ends))
 
-    missing = [flop for flop in scan_flops if flop not in listed]
+    missing = [flop for flop in scan_flops if flop not in listed and flop not in spares]
     twice = [flop for flop, times in listed.items() if times > 1]
-    checks.expect("every scan flop in exactly one chain", not missing and not twice,
+    checks.expect(f"every scan flop in exactly one chain, {len(spares)} spare flops apart",
+                  not missing and not twice,
                   f"{len(missing)} in none, such as {' '.join(missing[:1])}, and {len(twice)} in several"
                   if missing or twice else "")
     for clock, planned in SCAN_CHAINS.items():
