@@ -8,8 +8,16 @@ source [file join [file dirname [info script]] common.sdc]
 set_case_analysis 1 [get_ports test_mode]
 # scan_en stays high while the chains shift.
 set_case_analysis 1 [get_ports scan_en]
+# With scan_en high every flop takes SCD, but the kit's scan flops check D
+# whatever SCE holds, so the D checks are disabled here. They would hold the
+# scan inputs cmd_data[5:0], which also feed the cmd_clk input registers, to
+# the 10 ns crossing bound instead of their 16 ns budget.
+set_disable_timing -from CLK -to D [get_lib_cells */sg13g2_sdfrbpq_*]
 # Memory self-test is off during scan.
 set_case_analysis 0 [get_ports mbist_en]
+# Every asynchronous reset follows rst_n in test mode, so the tester holds it
+# high while the chains shift.
+set_case_analysis 1 [get_ports rst_n]
 
 # Scan inputs, chains 0 to 5 on clk, 6 on cmd_clk and 7 on spi_clk
 set_input_delay -clock clk -max 16.0 [get_ports {cmd_data[0] cmd_data[1] cmd_data[2] cmd_data[3] cmd_data[4] cmd_data[5]}]

@@ -379,7 +379,11 @@ domain shifts on its own clock pin, so a chain never mixes domains and no
 lockup latch is needed, and no chain ends on a synchronizer's first stage.
 Scan inputs share ``cmd_data[7:0]`` and scan outputs ``rsp_data[7:0]``, through
 a multiplexer on ``test_mode`` that the stitching adds. Scan capture is timed at
-100 MHz.
+100 MHz. The tester holds ``rst_n`` high through shift and capture and strobes
+the scan outputs only while shifting, so neither mode times a reset, and the
+``cmd_clk`` chain's scan output is timed at the shift rate alone. The flops'
+scan data inputs are timed in shift mode only, and their functional inputs in
+the other modes.
 
 In MBIST mode the sequencer starts after reset and runs March C- on all nine
 macros in parallel through their BIST ports at 100 MHz. Each wrapper's collar
