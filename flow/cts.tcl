@@ -77,7 +77,7 @@ write_db $results/2_tree.odb
 # budgets follow the tree
 set ::clock_tree_built 1
 estimate_parasitics -placement
-repair_modes
+repair_modes -placement
 detailed_placement
 check_placement -verbose
 global_connect

@@ -26,7 +26,7 @@ write_db $results/1_global.odb
 # Repair at global route
 estimate_parasitics -global_routing
 repair_design
-repair_modes
+repair_modes -global_routing
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $results/congestion.rpt

@@ -130,10 +130,6 @@ set memory_clock_lead_ns 1.0
 set forwarded_clock_lead_ns 1.9
 set hold_margin_ns 0.1
 set setup_margin_ns 0.2
-# In func mode a scan input is bounded as a command-port crossing into the
-# head of its chain, and in shift mode the same path needs about 2.3 ns for
-# hold. The window between is narrow, so the test modes keep a smaller margin.
-set test_hold_margin_ns 0.03
 
 # Spare sets
 # The reach sets the number of sets, and the count the size of each: a set

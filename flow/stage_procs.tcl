@@ -27,16 +27,17 @@ proc read_mode {mode} {
   set_mode func
 }
 
-# Timing repair in every mode. The test modes take hold repair alone: their
-# setup misses lie in the constraints of the shared test pins, and setup
-# repair across all four modes broke functional hold. The hold margin there
-# is the smaller test_hold_margin_ns.
-proc repair_modes {} {
-  global setup_margin_ns hold_margin_ns test_hold_margin_ns
+# Timing repair in every mode, on wires estimated as given (-placement or
+# -global_routing). The test modes take hold repair alone, because setup
+# repair across all four modes broke functional hold. Their scenes are made
+# after the caller's estimate and have no wires until it is run again.
+proc repair_modes {estimate} {
+  global setup_margin_ns hold_margin_ns
   foreach mode {func mbist} { read_mode $mode }
   repair_timing -setup_margin $setup_margin_ns -hold_margin $hold_margin_ns
   foreach mode {shift capture} { read_mode $mode }
-  repair_timing -hold -hold_margin $test_hold_margin_ns
+  estimate_parasitics $estimate
+  repair_timing -hold -hold_margin $hold_margin_ns
 }
 
 # Worst setup and hold slack of each scene
