@@ -99,3 +99,12 @@ Each run has a record of its own in this folder.
      - 476 (supply pad links), 0 (sign-off)
      - 31,537
      - 584,785
+   * - :doc:`test_constraints`
+     - routed; constraints of the test modes, test-mode repair on estimated wires
+     - +2.079 (func, sign-off); +1.378 (capture output)
+     - 0.00
+     - +0.102 (shift, fast, sign-off)
+     - 0
+     - 476 (supply pad links)
+     - 31,383
+     - 582,762
