@@ -57,7 +57,8 @@ clock shifts its own chains, and the three clocks may run together. A bit on
 and the last flop drives ``rsp_data[n]`` through a multiplexer on
 ``test_mode``. After as many edges as the chain has flops, the first bit
 shifted in stands on ``rsp_data[n]``. For capture, ``scan_en`` goes low for one
-edge at the functional rate while ``test_mode`` stays high.
+edge at the functional rate while ``test_mode`` and ``rst_n`` stay high. The
+tester strobes the scan outputs only during shift.
 
 Construction
 ------------

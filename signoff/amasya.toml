@@ -103,12 +103,6 @@ sources.VSS = [
 # Crossings. Entries for the test modes come first in those modes.
 [[crossing]]
 scheme = "other"
-modes = ["shift", "capture"]
-from = ["rst_n"]
-reason = "scan test drives every asynchronous reset straight from the pin, which the tester holds inactive through shift and capture"
-
-[[crossing]]
-scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_if.*"]
 reason = "spi_sclk runs only inside frames, so the SPI logic is reset by rst_n alone and released with no clock edge: the host raises rst_n while spi_cs_n is high"
