@@ -243,10 +243,16 @@ proc link_supply_pad {inst net_name} {
   }
   set layer [expr {$crossing && $ring_layer == "TopMetal2" ? "TopMetal1" : "TopMetal2"}]
 
-  # Pieces clear of the other net's shapes on the link's layer
+  # Pieces clear of the shapes on the link's layer: the other net's, and the
+  # link's own net's other than its ring, since a strip beside a strap of its
+  # own net closer than the wide-line space is a spacing error as well
   set clearance [dbu 5.0]
   set pieces [list $across]
-  foreach box [shapes_on $other $layer] {
+  set obstacles [shapes_on $other $layer]
+  foreach box [shapes_on $net $layer] {
+    if {[$box getWireShapeType] != "RING"} { lappend obstacles $box }
+  }
+  foreach box $obstacles {
     set low [expr {$vertical ? [$box xMin] : [$box yMin]}]
     set high [expr {$vertical ? [$box xMax] : [$box yMax]}]
     set start [expr {$vertical ? [$box yMin] : [$box xMin]}]
@@ -261,6 +267,25 @@ proc link_supply_pad {inst net_name} {
     }
     set pieces $kept
   }
+
+  # No piece wider than the kit's 30 um limit for metal without slits: wider
+  # pieces become strips of at most 24 um, 5 um apart, the TopMetal2 space
+  # of wide lines. Strip widths keep to a 0.01 um grid, so that edges and
+  # centre lines stay on the manufacturing grid.
+  set strip_max [dbu 24.0]
+  set strip_gap [dbu 5.0]
+  set strip_grid [dbu 0.01]
+  set strips {}
+  foreach piece $pieces {
+    lassign $piece a b
+    set count [expr {int(ceil(double($b - $a + $strip_gap) / ($strip_max + $strip_gap)))}]
+    set width [expr {($b - $a - ($count - 1) * $strip_gap) / $count / $strip_grid * $strip_grid}]
+    for {set i 0} {$i < $count} {incr i} {
+      set low [expr {$a + $i * ($width + $strip_gap)}]
+      lappend strips [list $low [expr {$i == $count - 1 ? $b : $low + $width}]]
+    }
+  }
+  set pieces $strips
 
   set swire [odb::dbSWire_create $net ROUTED]
   set bterm [lindex [$net getBTerms] 0]
