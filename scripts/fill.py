@@ -63,6 +63,9 @@ FILLS = {
         shapes=[(0, 0, 8.0, 8.0, 134)], step=(12.0, 12.0), gap=0.0, space=3.0)]),
 }
 TRANS_SPACE = {8: 1.0, 10: 1.0, 30: 1.0, 50: 1.0, 67: 1.0, 126: 4.9, 134: 4.9}
+# Space between fill shapes of one layer, after the kit's fill rules
+FILL_SPACE = {ACTIV: 0.42, GATPOLY: 0.8, 126: 3.0, 134: 3.0}
+FILL_SPACE.update({number: 0.42 for number in METALS.values() if number not in FILL_SPACE})
 
 # Scratch layers for the outlines, so that each tile finds them by a box
 # query: every instance on one, and for each metal the macros and pads that
@@ -120,10 +123,10 @@ def fill_tile(name, tile, scratch, cells):
     reach = um(15.0)
     window = tile.enlarged(reach, reach)
 
-    # Open area: inside the seal ring and this tile, less a strip of half the
-    # smallest gap along the tile's edges, so that fill of neighbouring tiles
-    # keeps that gap.
-    edge = um(0.21)
+    # Open area: inside the seal ring and this tile, less a strip along the
+    # tile's edges of just over half the largest fill space of the layers
+    # drawn, so that fill of neighbouring tiles keeps that space.
+    edge = um(max(FILL_SPACE[number] for number in fill_spec["layers"]) / 2 + 0.01)
     open_area = zone & db.Region(tile.enlarged(-edge, -edge))
     if feol:
         # Every cell's front-end shapes lie inside its outline, so only the
@@ -146,6 +149,14 @@ def fill_tile(name, tile, scratch, cells):
         for number, shapes in fill_pass(region, spec, scratch, cells).items():
             filled.setdefault(number, db.Region()).insert(shapes)
             placed += shapes
+
+    # Polygons of one pass that meet at a corner are filled each from its own
+    # origin, so shapes can come closer than the fill space there: both
+    # shapes of such a pair are dropped.
+    for number, shapes in filled.items():
+        pairs = shapes.space_check(um(FILL_SPACE[number]))
+        if not pairs.is_empty():
+            filled[number] = shapes.not_interacting(pairs.polygons(1))
 
     # Density of the tile proper, drawn and fill, for each layer
     areas = {}
