@@ -64,11 +64,13 @@ final-density: $(FINAL_GDS)
 	status=$$?; grep -h 'Density %' $(FINAL_DIR)/density/*.log | sed 's/.*: //'; exit $$status
 
 # The kit's DRC, for information: sign-off runs its own. Counts by rule are
-# written beside the run.
+# written beside the run. The density thread count is the one thread setting
+# that the kit's script passes to every part, so it holds each of the
+# processes to one thread.
 final-drc: $(FINAL_GDS)
 	rm -rf $(FINAL_DIR)/drc
 	start=$$(date +%s); \
-	$(KIT_DRC) --path=$< --topcell=amasya_chip --run_dir=$(FINAL_DIR)/drc --mp=$(DRC_PROCESSES) \
+	$(KIT_DRC) --path=$< --topcell=amasya_chip --run_dir=$(FINAL_DIR)/drc --mp=$(DRC_PROCESSES) --density_thr=1 \
 		> $(FINAL_DIR)/drc.log 2>&1; \
 	status=$$?; echo "final-drc: exit $$status in $$(( $$(date +%s) - start )) s"; \
 	$(PYTHON_EXE) scripts/rdb_counts.py $(FINAL_DIR)/drc/*.lyrdb | tee $(FINAL_DIR)/drc_counts.txt; \
