@@ -4,7 +4,9 @@ Runs
 One row for each run that decided something. Times are slow-corner slack in
 ns with 5% OCV and 0.3 ns setup uncertainty; before the clock tree, clocks are
 ideal. Cell counts are placed standard cells, pads, fillers and macros apart.
-Each run has a record of its own in this folder.
+Each run has a record of its own in this folder. ``signoff.csv`` holds the
+figures of the last whole sign-off run with ``--record``; the sign-off command
+writes it, and it is committed as written.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +155,21 @@ Each run has a record of its own in this folder.
      - 476 (supply pad links)
      - 31,383
      - 582,762
+   * - :doc:`final_first`
+     - routed from a clean build, supply pad links in strips; final GDS with fill
+     - +1.952 (func, extracted)
+     - 0.00
+     - +0.078 (shift, fast, extracted)
+     - 0
+     - 0 (router)
+     - 31,807
+     - 585,434
+   * - :doc:`signoff_full`
+     - whole sign-off of the final GDS, all modes and corners; own checks
+     - +1.828 (func); +0.856 (capture)
+     - 0.00
+     - +0.088 (shift, fast)
+     - 
+     - 0 (sign-off deck); top_layer open on 64 ports
+     - 31,816
+     - 585,483

@@ -1,0 +1,75 @@
+Final GDS of the routed layout
+==============================
+
+``make route THREADS=8`` and then ``make final THREADS=8`` from a clean
+build folder, on the files of commit 8939dba (RTL of commit dae49a1,
+``TAGS`` = 64): synthesis, floorplan, power grid with the supply pad links cut
+into strips, placement, clock trees, routing, then the stream, the seal ring
+and the fill of the final GDS. The layout stages' logs are
+``build/route/route.log`` and the logs beside it; the finish stage's are in
+``build/gds`` and ``build/final``.
+
+Layout
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - synthesis
+     - 23,571 cells, 5,299 of them registers; the estimate misses 10 ns by
+       0.04 ns
+   * - floorplan
+     - core 1,861.92 x 2,268.00 um, notch from (1,303.68, 1,587.60) um
+   * - power grid
+     - every shape of VDD and VSS connected; no row without a rail
+   * - placement
+     - utilization over the L 51.9%; overflow 0.0993; slack +0.37 ns with
+       ideal clocks, TNS 0
+   * - clock tree
+     - clk latency 2.543 to 2.657 ns at the slow corner; scan_en tree of 991
+       buffers, at most 8 loads a net; 54 spare sets of 10 cells
+   * - routing
+     - 0 violations in the router's check, 0 antenna violations; 3,175 decap
+       cells, 5.0% of the cell area in every region
+   * - extracted, slow corner
+     - setup +1.952 ns (func), +3.850 ns (shift), +1.049 ns (capture)
+   * - extracted, fast corner
+     - hold +0.144 ns (func), +0.078 ns (shift), +0.144 ns (capture)
+   * - spare map
+     - 540 cells of 31,807 logic instances (1.70%); farthest core point
+       243.4 um from a set
+
+The router's check had found 82 violations on the supply wires in a first
+run of this change (81 off-grid strip edges and one strip 1.51 um from a VSS
+strap on TopMetal1); widths on a 0.01 um grid and the own net's straps taken
+as obstacles cleared them.
+
+Final GDS
+---------
+
+The merge placed 274,491 vias of 65 kinds, equal to the via references in the
+DEF, and wrote 137,932 cell instances of 77 masters in 5 s. Fill took 90 s in
+8 processes. Its estimate of the densities:
+
+::
+
+    layer      fill shapes  global window min window max       limits
+    Activ            74254   38.6%      33.0%      49.5%   35%.. 55%
+    GatPoly          74254   18.1%      12.6%      28.7%   15%..100%
+    Metal1           73446   43.8%      31.6%      60.8%   35%.. 60%
+    Metal2          161364   43.8%      29.5%      61.5%   35%.. 60%
+    Metal3          150196   49.5%      34.4%      56.0%   35%.. 60%
+    Metal4          164496   51.0%      37.2%      56.5%   35%.. 60%
+    Metal5          250224   51.4%      39.5%      56.9%   35%.. 60%
+    TopMetal1        25265   56.5%      49.9%      61.9%   25%.. 70%
+    TopMetal2        25450   50.6%      41.1%      54.2%   25%.. 70%
+
+The limits column is the global one; the kit's window limits are wider (25 to
+65% for Activ, 25 to 75% for the metals). The kit's own DRC and LVS targets
+(``make final-drc``, ``make final-lvs``) were not run on this GDS; sign-off's
+decks judged it in :doc:`signoff_full`.
+
+The picture, ``build/final/amasya_chip.png``, is committed as
+``doc/images/layout.png``.
