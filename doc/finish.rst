@@ -1,0 +1,223 @@
+Final layout
+============
+
+The final GDS, ``build/final/amasya_chip.gds``, is built by ``make final``
+from the routed DEF in three steps: the DEF is streamed with the layouts of
+every cell, memory, pad and bond pad, the kit's seal ring is added on the
+die's edge, and density fill is drawn on every layer that has a density rule.
+Seal ring and fill are plain shapes in the design's own top cell,
+``amasya_chip``, with no wrapper above it, so the GDS still holds exactly the
+cells and wires of the routed database. The same target draws a picture of
+the result, ``build/final/amasya_chip.png``, 1,000 pixels wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - output
+     - script
+   * - ``make seal_ring``
+     - ``build/gds/sealring.gds``
+     - the kit's ``sealring.py``
+   * - ``make gds``
+     - ``build/gds/amasya_chip.gds``, streamed, with the seal ring
+     - ``scripts/gds_merge.py``
+   * - ``make final``
+     - ``build/final/amasya_chip.gds`` and ``.png``, with fill
+     - ``scripts/fill.py``, ``scripts/gds_picture.py``
+   * - ``make final-density``
+     - ``build/final/density/``
+     - the kit's ``run_drc.py --density_only``
+   * - ``make final-drc``
+     - ``build/final/drc/``, ``build/final/drc_counts.txt``
+     - the kit's ``run_drc.py --mp=4``
+   * - ``make final-lvs``
+     - ``build/final/amasya_chip.cdl``, ``build/final/lvs/``
+     - ``flow/final_cdl.tcl``, the kit's ``run_lvs.py --run_mode=deep``
+
+The kit's DRC and LVS runs are for information. Sign-off runs its own decks
+on the same GDS.
+
+Stream
+------
+
+KLayout reads the routed DEF with the technology LEF and the LEFs of the
+standard cells, pads, bond pad and memories, all by absolute path. The
+memories' views come from the kit's SRAM folder, as in the layout stages.
+Each master's LEF geometry is then replaced by the master's own GDS, and the
+library cells that the design does not use are dropped. Two memory GDS files
+share the names of some subcells, so those are read under new names rather
+than merged. The memories' bit-cell frame cells are empty in the kit's GDS;
+every cell that the top instantiates has a layout, and the merge stops if one
+has none.
+
+Layers follow the platform's layer map. Wires and vias are on datatype 0,
+pins on 0 and 2, and pin labels on 25, which is where the kit's DRC deck, its
+LVS deck and Magic look for them. The chip's pins are the 98 TopMetal2 pins on
+the bond pads (``134/2`` with labels on ``134/25``).
+
+KLayout drops a via whose name it cannot resolve with a warning only. The
+merge therefore counts the vias it has placed against the via references in
+the DEF's wiring and stops on any difference. On the layout of
+:doc:`../runs/final_first` both counts are 274,491 (65 kinds of via); a copy
+of the first routed DEF with one via renamed stopped the merge.
+
+Seal ring
+---------
+
+The kit's generator draws the ring for the die's size, read from the DEF's
+``DIEAREA``. Its PCell takes its width along y, so the generator is given the
+die's height as the width. The generator keeps a 25 um edge box, so the
+passivation ring starts 25 um inside the die's edge and the metal ring runs
+from 32.2 to 36.4 um. The whole ring lies inside the 70 um that the floorplan
+keeps for it, and the bond pads start 34 um further in. The ring's boundary
+(``EdgeSeal``, ``39/4``) must equal the die, or the merge stops: a ring
+generated for a die 0.48 um narrower stopped it.
+
+Fill
+----
+
+Fill is drawn inside the seal ring, 5 um clear of its inner edge, on datatype
+22. The die is cut into tiles of 400 um, which are also the steps of the
+kit's 800 um density windows, and each row of tiles of each layer is one job
+for four processes. In each tile the fill script works out the open area and
+fills it in passes. Each pass places one fill cell into every polygon of the
+open area at that polygon's best origin (KLayout's ``fill_region``), and
+later passes keep a gap to the fill of earlier ones. A strip along every
+tile edge stays empty, just over half the largest fill-to-fill space of the
+layers drawn (0.41 um for Activ and GatPoly, whose GatPoly fill keeps 0.8 um,
+0.22 um for Metal1 to Metal5, 1.51 um for the top metals), so fill of two
+tiles keeps the fill space across the tile edge. Where two polygons of the
+open area meet at a corner, each is filled from its own origin and their
+shapes can come closer than the fill space; the script checks the space
+between the fill shapes of each layer in the tile and drops both shapes of
+every pair that breaks it.
+
+Activ and GatPoly fill share one cell: an Activ box of 2.6 x 4.2 um and a
+GatPoly bar of 1.8 x 4.2 um beside it, 0.3 um apart, on a step of 5.0 x
+4.65 um with every other row shifted by 2.5 um. They never cross, because
+GatPoly fill over Activ fill would extract as a floating transistor in the
+kit's LVS. The shift puts Activ above and below every GatPoly bar, so the
+rows can close up to the Activ fill space. This fill keeps 1.5 um (AFil.i,
+the largest of its spaces) from the outline of every cell, macro and pad,
+since no front-end shape may lie over a cell.
+
+Each metal is filled in three passes: large squares, then 2 um squares, then
+1 x 4 um bars along the routing direction (Metal2 and Metal4 run north to
+south, Metal3 and Metal5 east to west). The bars fill the channels between
+wires of the routed core, where squares do not fit. The later passes keep
+0.8 um from earlier fill, which lets them into channels but not into the
+gaps of the first lattice, and that keeps the density of open areas at the
+first lattice's. Metal1 has no bars, and its small squares keep 1 um from the
+cells' Metal1 as well, so no Metal1 fill lands between the rails of a row.
+Macros and pads keep fill out on every metal on which they have shapes. The
+memories have none above Metal4, so Metal5 and both top metals are filled
+over them. The notch holds no cell, macro or wire, so it holds fill alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes (um) and step
+     - space to drawn shapes
+     - space to macros and pads
+   * - Activ, GatPoly
+     - 2.6 x 4.2 and 1.8 x 4.2, step 5.0 x 4.65
+     - 1.5
+     - 1.5, and to every cell
+   * - Metal1
+     - 5 x 5 step 6.2, then 2 x 2 step 2.6
+     - 1.0
+     - 1.0
+   * - Metal2
+     - 5 x 5 step 6.2, then 2 x 2 step 2.6, then bars step 1.42 x 4.42
+     - 1.0, 0.6, 0.42
+     - 1.0
+   * - Metal3, Metal4, Metal5
+     - 4 x 4 step 6.3, then 2 x 2 step 2.6, then bars step 1.42 x 4.42
+     - 1.0, 0.6, 0.42
+     - 1.0
+   * - TopMetal1, TopMetal2
+     - 8 x 8 step 12
+     - 3.0
+     - 3.0
+
+Fill shapes of one layer keep the kit's fill-to-fill spaces (AFil.b and
+M1Fil.b to M5Fil.b 0.42 um, GFil.c 0.8 um, TM1Fil.b and TM2Fil.b 3.0 um),
+and the spaces to ``TRANS`` (M1Fil.d to M5Fil.d 1.0 um, TM1Fil.d and TM2Fil.d
+4.9 um). The wider 1 um around wires for the
+large squares keeps their coupling to the routes small; fill is not in the
+database, so no timing or parasitic figure includes it. The script also fills
+around the ``nofill`` layers, ``NoMetFiller`` and ``TRANS``, none of which the
+design draws.
+
+Densities
+---------
+
+The fill script prints its own estimate of every layer's density over the
+die and over the kit's 800 um windows at a 400 um step, and fails when a
+global density is out of its limits. On the first routed layout the kit's
+density run agreed with its global figures to 0.1 point. On the layout of :doc:`../runs/final_first`,
+the script's estimate was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global
+     - windows, lowest and highest
+     - limits, global and window
+   * - Activ
+     - 38.6%
+     - 33.0 to 49.5%
+     - 35 to 55%, 25 to 65%
+   * - GatPoly
+     - 18.1%
+     - 12.6 to 28.7%
+     - at least 15%
+   * - Metal1
+     - 43.8%
+     - 31.6 to 60.8%
+     - 35 to 60%, 25 to 75%
+   * - Metal2
+     - 43.8%
+     - 29.5 to 61.5%
+     - 35 to 60%, 25 to 75%
+   * - Metal3
+     - 49.5%
+     - 34.4 to 56.0%
+     - 35 to 60%, 25 to 75%
+   * - Metal4
+     - 51.0%
+     - 37.2 to 56.5%
+     - 35 to 60%, 25 to 75%
+   * - Metal5
+     - 51.4%
+     - 39.5 to 56.9%
+     - 35 to 60%, 25 to 75%
+   * - TopMetal1
+     - 56.5%
+     - 49.9 to 61.9%
+     - 25 to 70%
+   * - TopMetal2
+     - 50.6%
+     - 41.1 to 54.2%
+     - 25 to 70%
+
+The sign-off deck's density rules found no marker on that GDS
+(:doc:`../runs/signoff_full`).
+
+Checks
+------
+
+``make final-drc`` runs the kit's full deck, main and extra rules, in four
+processes and writes the count of markers by rule beside the run.
+``make final-lvs`` writes a CDL netlist of the routed layout in OpenROAD,
+with the fill, decap and pad filler cells, and includes the cells' and
+memories' subcircuits ahead of the top. Escaped names lose their escapes and
+their brackets become underscores first, since some netlist readers take
+``data\[3\]`` and bit 3 of a bus ``data`` for one net; the script stops if a
+new name is already taken. The bond pad, which is metal alone, gets an empty
+subcircuit with its one pin. Neither of the kit's runs was made on the
+layout of :doc:`../runs/final_first`; sign-off's own DRC and LVS on that GDS
+are in :doc:`../runs/signoff_full`.
