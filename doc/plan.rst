@@ -406,3 +406,14 @@ height, holds fill only: no cells, macros, grid or routing.
 
 doc/floorplan.rst derives the core size, the column height, the channel widths
 and the pad ring from the synthesized cell area, and gives the grid.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit dae49a1, the last commit that changed ``rtl/``.
+The whole sign-off of the final GDS built from it (:doc:`../runs/signoff_full`)
+found no miss in function, timing, equivalence, gate-level simulation or
+coverage that the RTL would have to fix. From the freeze on, a change to
+``rtl/`` needs a reason from a sign-off or timing report, a review finding or a
+failing test, named in its commit message, and is followed by a new whole
+sign-off.
