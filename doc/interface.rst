@@ -637,4 +637,7 @@ Test modes
 ``mbist_en`` is synchronized into the core clock, and the test runs once after
 each ``rst_n``. Each macro is tested over its whole depth, in 10 operations a
 word, so ``rsp_data[0]`` rises 10,250 core cycles after ``rst_n`` rises. The test
-leaves every macro holding zeros.
+leaves every macro holding zeros. Once every done bit in MBIST_STATUS is set,
+the macros are back on their functional ports, and with ``mbist_en`` still high
+the table registers write and read entries as in functional mode. Commands are
+still not taken.

@@ -932,8 +932,19 @@ def fast_command_clock(script):
 
 
 def mbist(script):
-    """Memory self-test from rst_n, twice, then functional mode on the zeroed memories."""
+    """Memory self-test from rst_n, table accesses after it with mbist_en high, the test again, then
+    functional mode on the zeroed memories."""
     script.mbist(stay=True)
+
+    # Table port with mbist_en still high, one table of each engine. The written entry is read
+    # first, so that the zeros of the untouched one come from the macro.
+    for engine in range(4):
+        table = script.random.choice(BALANCED_PAIRS[engine])
+        bucket = script.random.randrange(chip.BUCKETS)
+        entry = Entry(script.random_key(), script.random.randint(1, 0xFFFF), script.random.randint(1, 255))
+        script.load(table, bucket, entry)
+        script.read_entry(table, bucket)
+        script.read_entry(table, (bucket + script.random.randint(1, chip.BUCKETS - 1)) % chip.BUCKETS)
     script.mbist()
     script.read(chip.MBIST_STATUS)
     script.read(chip.ACCEPT_COUNT)
