@@ -173,3 +173,12 @@ writes it, and it is committed as written.
      - 0 (sign-off deck); top_layer open on 64 ports
      - 31,816
      - 585,483
+   * - :doc:`mutant_survivors`
+     - bench: surviving mutants of two draws followed up
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
