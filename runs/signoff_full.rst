@@ -108,6 +108,20 @@ Own checks
 
 ``make signoff`` exits 1, since the verdict is not SIGNOFF PASS.
 
+Run again with the new MBIST case
+---------------------------------
+
+``make signoff THREADS=8`` was run again at commit 70e194d, after
+``test=mbist`` gained its table-port check (:doc:`mutant_survivors`), on the
+same layout and GDS. The verdict and every figure above are unchanged but
+the mutants, 28 of 30 caught, and 20 of 20 control::
+
+    mutants all pass 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 1 set aside)
+    SIGNOFF OPEN amasya (not signed off): 28 passed; open: routing; not
+    applicable: frozen, rebuilt, levels, faults, record
+
+Every own check passed again, and ``runs/signoff.csv`` came out the same.
+
 The layout
 ----------
 
