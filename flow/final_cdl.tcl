@@ -24,11 +24,39 @@ foreach object [concat [$block getNets] [$block getInsts]] {
   incr renamed
 }
 
-# The cells' subcircuits are included ahead of the top, so that the file
-# stands alone for the comparison.
+# The cells' subcircuits are copied ahead of the top, so that the file stands
+# alone for the comparison. The memories share 42 subcircuits, which the
+# netlist reader refuses to see defined twice: each is written once, and the
+# script stops if two copies differ in more than comments.
 write_cdl -include_fillers -masters $::env(MASTERS) $::env(CDL).top
 set netlist [open $::env(CDL) w]
-foreach master $::env(MASTERS) { puts $netlist ".INCLUDE [file normalize $master]" }
+set written [dict create]
+foreach master $::env(MASTERS) {
+  set file [open $master]
+  set name ""
+  foreach line [split [read $file] "\n"] {
+    if {[regexp -nocase {^\s*\.SUBCKT\s+(\S+)} $line -> name]} {
+      set body {}
+      set content {}
+    }
+    if {$name == ""} {
+      puts $netlist $line
+      continue
+    }
+    lappend body $line
+    if {![regexp {^\s*(\*|$)} $line]} { lappend content [string trim $line] }
+    if {[regexp -nocase {^\s*\.ENDS} $line]} {
+      if {![dict exists $written $name]} {
+        dict set written $name $content
+        puts $netlist [join $body "\n"]
+      } elseif {[dict get $written $name] != $content} {
+        error "final_cdl: subcircuit $name differs in $master"
+      }
+      set name ""
+    }
+  }
+  close $file
+}
 set top [open $::env(CDL).top]
 fcopy $top $netlist
 close $top

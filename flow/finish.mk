@@ -76,11 +76,13 @@ final-drc: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/rdb_counts.py $(FINAL_DIR)/drc/*.lyrdb | tee $(FINAL_DIR)/drc_counts.txt; \
 	exit $$status
 
-# CDL of the routed layout, with a bond pad that is metal alone
+# CDL of the routed layout, with a bond pad that is metal alone. The pads come
+# from the kit's SPICE netlist: their CDL writes resistors in a form that the
+# LVS netlist reader does not take.
 $(FINAL_DIR)/amasya_chip.cdl: $(FINAL_DEF) flow/final_cdl.tcl
 	mkdir -p $(FINAL_DIR)
 	printf '.SUBCKT bondpad_70x70 pad\n.ENDS\n' > $(FINAL_DIR)/bondpad_70x70.cdl
-	DEF=$< CDL=$@ MASTERS="$(PLATFORM_DIR)/cdl/sg13g2_stdcell.cdl $(PLATFORM_DIR)/cdl/sg13g2_io.cdl \
+	DEF=$< CDL=$@ MASTERS="$(PLATFORM_DIR)/cdl/sg13g2_stdcell.cdl $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/spice/sg13g2_io.spi \
 		$(patsubst %,$(SRAM_VIEWS)/cdl/%.cdl,$(shell grep -o 'RM_IHPSG13_[A-Za-z0-9_]*' $< | sort -u)) \
 		$(FINAL_DIR)/bondpad_70x70.cdl" \
 		$(OPENROAD) -exit flow/final_cdl.tcl > $(FINAL_DIR)/cdl.log 2>&1 || (tail -n 20 $(FINAL_DIR)/cdl.log; exit 1)
