@@ -88,11 +88,15 @@ $(FINAL_DIR)/amasya_chip.cdl: $(FINAL_DEF) flow/final_cdl.tcl
 		$(OPENROAD) -exit flow/final_cdl.tcl > $(FINAL_DIR)/cdl.log 2>&1 || (tail -n 20 $(FINAL_DIR)/cdl.log; exit 1)
 	grep '^final_cdl:' $(FINAL_DIR)/cdl.log
 
-# The kit's LVS, for information as well
+# The kit's LVS, for information as well. Its script exits 0 on netlists that
+# don't match, and reports PASS when KLayout itself fails, so only a PASS
+# with no error line passes here.
 final-lvs: $(FINAL_GDS) $(FINAL_DIR)/amasya_chip.cdl
 	rm -rf $(FINAL_DIR)/lvs
 	start=$$(date +%s); \
 	$(KIT_LVS) --layout=$< --netlist=$(FINAL_DIR)/amasya_chip.cdl --topcell=amasya_chip \
 		--run_dir=$(FINAL_DIR)/lvs --run_mode=deep > $(FINAL_DIR)/lvs.log 2>&1; \
 	status=$$?; echo "final-lvs: exit $$status in $$(( $$(date +%s) - start )) s"; \
-	grep -E 'PASS|FAIL|match' $(FINAL_DIR)/lvs.log | tail -n 5; exit $$status
+	grep -E 'Status|Outcome|ERROR' $(FINAL_DIR)/lvs.log | tail -n 5; \
+	grep -Eq '\| Status +\| PASS ' $(FINAL_DIR)/lvs.log && ! grep -q '| ERROR ' $(FINAL_DIR)/lvs.log || status=1; \
+	exit $$status
