@@ -213,11 +213,19 @@ Checks
 ``make final-drc`` runs the kit's full deck, main and extra rules, in four
 processes and writes the count of markers by rule beside the run.
 ``make final-lvs`` writes a CDL netlist of the routed layout in OpenROAD,
-with the fill, decap and pad filler cells, and includes the cells' and
-memories' subcircuits ahead of the top. Escaped names lose their escapes and
+with the fill, decap and pad filler cells, and copies the cells' and
+memories' subcircuits ahead of the top. The memories' CDL files define 42
+subcircuits alike, which the LVS netlist reader refuses to read twice, so each
+is written once, and the script stops if two copies differ beyond comments.
+The pads come from the kit's SPICE netlist, because their CDL writes
+resistors in a form that the reader does not take. Escaped names lose their escapes and
 their brackets become underscores first, since some netlist readers take
 ``data\[3\]`` and bit 3 of a bus ``data`` for one net; the script stops if a
 new name is already taken. The bond pad, which is metal alone, gets an empty
-subcircuit with its one pin. Neither of the kit's runs was made on the
-layout of :doc:`../runs/final_first`; sign-off's own DRC and LVS on that GDS
-are in :doc:`../runs/signoff_full`.
+subcircuit with its one pin. The kit's LVS script exits 0 on netlists that
+do not match, and its summary reads PASS when KLayout itself has stopped, so
+the target passes only on a PASS with no error line. On the layout of
+:doc:`../runs/final_first` the kit's LVS does not match: the pad cells find no
+counterpart in the pads' SPICE netlist and three memory subcells do not
+match, so the top is skipped. Sign-off's own DRC and LVS on that GDS pass
+(:doc:`../runs/signoff_full`).

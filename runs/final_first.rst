@@ -67,9 +67,29 @@ DEF, and wrote 137,932 cell instances of 77 masters in 5 s. Fill took 90 s in
     TopMetal2        25450   50.6%      41.1%      54.2%   25%.. 70%
 
 The limits column is the global one; the kit's window limits are wider (25 to
-65% for Activ, 25 to 75% for the metals). The kit's own DRC and LVS targets
-(``make final-drc``, ``make final-lvs``) were not run on this GDS; sign-off's
-decks judged it in :doc:`signoff_full`.
+65% for Activ, 25 to 75% for the metals). Sign-off's decks judged this GDS in
+:doc:`signoff_full`.
+
+The kit's LVS
+-------------
+
+``make final-lvs`` (the kit's LVS in deep mode, for information) first
+stopped in 3 s while reading the CDL: an unquoted hyphen in an included
+path, then 42 subcircuits that the memories' CDL files define alike, then
+the pads' CDL resistors. With those fixed in the CDL writer it ran 78 minutes
+and did not match::
+
+    | Status           | FAIL                                                         |
+    | Outcome          | Comparison mode: FAIL (netlists do not match).               |
+
+Of 109 circuit pairs, 79 match. The 23 pad and pad-ring cells
+(``sg13g2_IOPadIn``, ``sg13g2_Corner``, the fillers, clamps and so on) find no
+counterpart in the pads' SPICE netlist, three memory subcells
+(``RSC_IHPSG13_CDLYX1_DUMMY``, ``RSC_IHPSG13_DFPQD_MSAFFX2P``,
+``RSC_IHPSG13_WLDRVX8``) do not match, and the memories and the top are
+skipped in consequence. The script had exited 0 on that result, so the
+target now passes only on a PASS with no error line. The cause in the pad
+netlist was not looked into further.
 
 The picture, ``build/final/amasya_chip.png``, is committed as
 ``doc/images/layout.png``.
