@@ -227,5 +227,7 @@ do not match, and its summary reads PASS when KLayout itself has stopped, so
 the target passes only on a PASS with no error line. On the layout of
 :doc:`../runs/final_first` the kit's LVS does not match: the pad cells find no
 counterpart in the pads' SPICE netlist and three memory subcells do not
-match, so the top is skipped. Sign-off's own DRC and LVS on that GDS pass
+match, so the top is skipped. The kit's full DRC finds markers only in the
+kit's memory and bond pad cells and on recommended rules at the bond pads.
+Sign-off's own DRC and LVS on that GDS pass
 (:doc:`../runs/signoff_full`).

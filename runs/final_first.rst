@@ -93,3 +93,30 @@ netlist was not looked into further.
 
 The picture, ``build/final/amasya_chip.png``, is committed as
 ``doc/images/layout.png``.
+
+The kit's DRC
+-------------
+
+``make final-drc`` (the kit's full deck with its extra rules, for
+information, 8 processes of one thread each) ran 112 minutes and exited 1
+with 6,821 markers::
+
+    M2.c1                           4
+    Pad.d1R                       136
+    Pad.fR_M2                     535
+    Pad.fR_M3                      84
+    Pad.fR_M4                      84
+    Pad.fR_M5                      84
+    Pad.fR_TM1                     84
+    Pad.fR_TM2                    114
+    Pad.kR                        576
+    metal1_pin_Offgrid           5120
+
+None is a main rule on shapes of our own. ``M2.c1`` lies in the dual-port
+memory's row decoder cell and the off-grid Metal1 pins in the table
+memory, both from the kit's own layouts. ``Pad.kR`` (no TopVia2 under a pad)
+lies in the kit's bond pad cell. The rest are recommended rules at the bond
+pads: a 7 um exit length for the metal that joins pad and bond pad
+(``Pad.fR``), and 11.2 um from a pad to Activ (``Pad.d1R``), which the Activ
+fill comes closer than. The sign-off deck, which has no recommended rules,
+found nothing.
