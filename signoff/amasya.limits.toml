@@ -117,3 +117,10 @@ max = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# Outline at RTL freeze: the die that 52% starting utilization over the
+# L-shaped core gives with the pad ring (2,622.24 x 3,031.56 um). A later
+# change must fit the same outline.
+[[goal]]
+figure = "die_area_um2"
+max = 7950000
