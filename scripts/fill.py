@@ -9,6 +9,7 @@ import klayout.db as db
 
 FILL, NOFILL, SLIT = 22, 23, 24
 ACTIV, GATPOLY, TRANS, EDGE_SEAL, NO_METAL_FILL = 1, 5, 26, 39, 160
+PASSIV, DFPAD = 9, 41
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
           "TopMetal1": 126, "TopMetal2": 134}
 FRONT_END = [(1, 0), (1, 20), (5, 0), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0),
@@ -16,6 +17,7 @@ FRONT_END = [(1, 0), (1, 20), (5, 0), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0)
 TILE_UM = 400.0
 WINDOW_TILES = 2
 SEAL_SPACE = 5.0
+PAD_SPACE = 11.3
 ROW_UM = 3.78
 
 # Global density limits of the kit's rules, and the datatypes that count
@@ -227,6 +229,14 @@ def main():
     if seal.is_empty():
         sys.exit("fill: no seal ring in the top cell")
     zone = seal.holes().sized(-um(SEAL_SPACE))
+
+    # No fill of any layer near the pad openings. The kit's pad rules keep
+    # Activ 11.2 um from them (Pad.d1R), and we keep the metals out too, so
+    # that bonding stress meets no fill.
+    openings = region_of([(PASSIV, 0)], top.bbox()) & region_of([(DFPAD, 0)], top.bbox())
+    if openings.is_empty():
+        sys.exit("fill: no pad openings in the layout")
+    zone -= openings.merged().sized(um(PAD_SPACE))
 
     # Every cell keeps front-end fill out. Macros and pads keep out the fill
     # of each metal on which they have shapes; the memories have none above
