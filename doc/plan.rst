@@ -291,8 +291,8 @@ Clocks
 
 The response outputs are launched by ``clk`` and leave through the same
 16 mA pads as ``rsp_clk``, so the data trails the forwarded clock by the output
-register's clock-to-output and the difference of the two branches of the
-tree. That is the hold margin at the host; setup has the rest of the period
+register's clock-to-output, its hold delay cells and the difference of the
+two branches of the tree (section Output pads gives the window). That is the hold margin at the host; setup has the rest of the period
 less the 4.0 ns output delay.
 
 Clock gates (``amasya_clock_gate`` around ``sg13g2_slgcp_1``) gate each
@@ -332,6 +332,189 @@ Crossings
 
 Every crossing carries a ``set_max_delay`` of at most 10 ns with a hold false
 path, and no clock group or blanket false path.
+
+Output pads
+-----------
+
+Every output of the chip leaves through an ``sg13g2_IOPadOut16mA`` pad: the
+16 ``rsp_data`` bits, ``rsp_valid``, ``rsp_first``, the forwarded
+``rsp_clk``, ``cmd_ready`` and ``spi_miso``. The board puts 10 pF on each
+(the interface specification, section Response bus). That is more than the
+Liberty ``max_capacitance`` of either output pad in the kit at any corner, so
+the pad is chosen from the timing tables, which reach 15 pF for the 16 mA pad
+and 30 pF for the 30 mA pad. 10 pF lies between two load points of both
+tables, so every figure below is interpolated in load and in input slew, and
+none is extrapolated. The input slew is that of the response driver in the
+sign-off run (0.30 ns slow, 0.20 ns typical, 0.13 ns fast).
+
+``scripts/pad_derivation.py`` made the figures in this section. It reads the
+kit's pad Liberty at the three corners and the func-mode timing reports of
+the whole sign-off run recorded in :doc:`../runs/signoff_full` (the run again
+at commit 70e194d, whose timing is the same as the first).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - pad
+     - Liberty limit (pF)
+     - delay into 10 pF, rise and fall (ns)
+     - transition into 10 pF, rise and fall (ns)
+   * - slow
+     - 16 mA
+     - 2.10
+     - 4.35, 4.06
+     - 3.75, 3.55
+   * - slow
+     - 30 mA
+     - 2.63
+     - 4.20, 3.92
+     - 2.44, 2.55
+   * - typical
+     - 16 mA
+     - 4.21
+     - 2.65, 2.27
+     - 2.45, 2.27
+   * - typical
+     - 30 mA
+     - 4.53
+     - 2.58, 2.20
+     - 1.62, 1.67
+   * - fast
+     - 16 mA
+     - 6.50
+     - 1.85, 1.50
+     - 1.73, 1.61
+   * - fast
+     - 30 mA
+     - 9.69
+     - 1.84, 1.46
+     - 1.18, 1.22
+
+The 30 mA pad switches the load faster but is hardly faster in delay, by
+0.14 to 0.16 ns at the slow corner and 0.01 to 0.04 ns at the fast one,
+because most of the delay is already there at the smallest load in its
+table. It does not meet the Liberty limit either. The sign-off configuration
+therefore lists the output pads' pins, so that the board load is held to the
+range of the pad's tables instead of that limit.
+
+Response window
+~~~~~~~~~~~~~~~
+
+``rsp_clk`` leaves through the same pad type as the data, so the pad delay
+cancels in the window except for the difference between a data pin's rise
+or fall and the clock pin's rise. What is left is the difference of the two
+drivers' arrivals. The response registers are clocked at the end of the
+tree, and their outputs carry about 1.1 ns of hold delay cells, while the
+forwarded clock taps the tree 1.9 ns earlier (layout settings, clock tree).
+At the slow corner the data driver switches 4.13 ns after the ``clk`` edge
+at its pin and the ``rsp_clk`` driver 0.76 ns after it.
+
+The table gives, at the pins, how long after the ``rsp_clk`` edge that
+launched it each response output changes, earliest and latest. The core side
+carries sign-off's 5% OCV and the pads their Liberty delay. The host samples
+at the next edge, 10 ns later, and asks for the 4.0 ns output delay and the
+0.3 ns setup uncertainty before it, and 0.05 ns of hold after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - data change after ``rsp_clk`` (ns)
+     - setup left at the host, beyond 4.3 ns (ns)
+     - hold at the host (ns)
+     - sign-off slack, setup and hold (ns)
+   * - slow
+     - 2.56 to 3.46
+     - 2.24
+     - 2.56
+     - +1.828, +2.125
+   * - typical
+     - 1.44 to 2.20
+     - 3.50
+     - 1.44
+     - +3.255, +1.169
+   * - fast
+     - 0.88 to 1.50
+     - 4.20
+     - 0.88
+     - +4.040, +0.671
+
+So at the slow corner the host sees the data steady from 3.46 ns after one
+``rsp_clk`` edge to 2.56 ns after the next. Sign-off's slack is smaller than
+the window because it derates the pads too, which costs 0.41 ns of setup at
+the slow corner. With the 30 mA pad on every response output, clock
+included, the window moves by at most 0.03 ns.
+
+The 4.0 ns output budget is met at every corner. In func and mbist mode the
+worst response output has +1.828 ns of setup slack at the slow corner, and
+in capture mode, where ``rsp_data[7:0]`` carry the scan outputs through
+their multiplexers, +0.856 ns. Hold at the host is met by +0.671 ns at the
+fast corner.
+
+Switching outputs
+~~~~~~~~~~~~~~~~~
+
+On one ``clk`` edge the 16 data bits, ``rsp_valid`` and ``rsp_first`` can
+all switch the same way. ``rsp_clk`` rises 0.9 to 1.5 ns ahead of them at
+the fast corner, within one transition, so we count 19 outputs switching
+together at 100 MHz. While a pin swings
+from 10% to 90% of the I/O supply its load draws C x 0.8 x VIO over the
+Liberty transition, and we take the supply current to ramp to the sum of
+the 19 over one transition. The ring has four IOVDD and IOVSS pairs. Two
+stand at the ends of the response group (IOVDD 2 and IOVSS 2 above it,
+facing the notch, and IOVDD 3 and IOVSS 3 round the south-east corner), and
+two on the north side, 2 to 3 mm of pad ring away. The I/O rails run
+through every pad by abutment, so the far pairs share the current, but
+behind the rails' resistance.
+
+A quiet low output must stay below the host's input low level, so the
+bounce on IOVSS may take the 0.4 V between an LVCMOS VIL of 0.8 V and a VOL
+of 0.4 V. That sets the largest inductance that each I/O supply pad's bond
+wire and package lead may have.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - pad
+     - current per output (mA)
+     - 19 outputs (mA)
+     - largest inductance per supply pad, near pairs alone (nH)
+     - the same, all four pairs (nH)
+   * - slow
+     - 16 mA
+     - 6.8
+     - 129
+     - 22.1
+     - 44.1
+   * - typical
+     - 16 mA
+     - 11.7
+     - 221
+     - 8.2
+     - 16.4
+   * - fast
+     - 16 mA
+     - 17.9
+     - 339
+     - 3.8
+     - 7.6
+   * - fast
+     - 30 mA
+     - 24.4
+     - 464
+     - 2.0
+     - 4.1
+
+The fast corner binds. With the 16 mA pad each near IOVSS pad takes 170 mA
+over 1.6 ns, so the package must keep each I/O supply bond at 3.8 nH or
+less, or 7.6 nH if the north pairs carry their share. The 30 mA pad would
+halve both limits and gain no window, which is a second reason to keep the
+16 mA pad. The package is not chosen in this plan, so the 3.8 nH bound
+stands as an integration requirement. A package with longer I/O supply bonds
+needs another I/O supply pair inside the response group, and the east side
+below the notch line has no free place for one.
 
 Resets
 ------

@@ -14,7 +14,7 @@ CHECK_NETLIST ?= $(firstword $(wildcard $(ROUTED_NETLIST)) $(PLACED_NETLIST))
 
 OWN_CHECKS := scan-shift reset-xcheck floorplan-final decap-check spare-check ir-check
 
-.PHONY: own-checks $(OWN_CHECKS) own-checks-bad scan-shift-bad reset-xcheck-bad floorplan-final-bad \
+.PHONY: own-checks $(OWN_CHECKS) pad-derivation own-checks-bad scan-shift-bad reset-xcheck-bad floorplan-final-bad \
 	decap-check-bad spare-check-bad ir-check-bad
 
 # Every own check, each run even when an earlier one fails
@@ -48,6 +48,10 @@ spare-check:
 # Static drop at 1.25 times the workload's power, from sign-off's own analysis
 ir-check:
 	$(PYTHON) scripts/ir_check.py --report $(SIGNOFF_OUT)
+
+# Output pads into the board load, from the kit's pad Liberty and a sign-off run's timing
+pad-derivation:
+	$(PYTHON) scripts/pad_derivation.py --signoff $(SIGNOFF_OUT)
 
 # Each own check on an input that must fail it
 own-checks-bad:
