@@ -14,7 +14,7 @@ CHECK_NETLIST ?= $(firstword $(wildcard $(ROUTED_NETLIST)) $(PLACED_NETLIST))
 
 OWN_CHECKS := scan-shift reset-xcheck floorplan-final decap-check spare-check ir-check
 
-.PHONY: own-checks $(OWN_CHECKS) pad-derivation own-checks-bad scan-shift-bad reset-xcheck-bad floorplan-final-bad \
+.PHONY: own-checks $(OWN_CHECKS) pad-derivation worst-paths own-checks-bad scan-shift-bad reset-xcheck-bad floorplan-final-bad \
 	decap-check-bad spare-check-bad ir-check-bad
 
 # Every own check, each run even when an earlier one fails
@@ -52,6 +52,11 @@ ir-check:
 # Output pads into the board load, from the kit's pad Liberty and a sign-off run's timing
 pad-derivation:
 	$(PYTHON) scripts/pad_derivation.py --signoff $(SIGNOFF_OUT)
+
+# Worst paths of a sign-off run: RUN names the run in the record
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_OUT) --run '$(RUN)' --work $(SIGNOFF_WORK)/worst_paths \
+		--threads $(THREADS)
 
 # Each own check on an input that must fail it
 own-checks-bad:

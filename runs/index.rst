@@ -182,3 +182,12 @@ writes it, and it is committed as written.
      - 
      - 
      - 
+   * - :doc:`worst_paths`
+     - worst path of each mode and the table read, from the whole sign-off
+     - +1.828 (func); +0.856 (capture); +2.042 (table read)
+     - 
+     - +0.088 (shift, fast)
+     - 
+     - 
+     - 
+     - 
