@@ -31,13 +31,13 @@ writes it, and it is committed as written.
      - 426,366
    * - :doc:`place_first`
      - global and detailed placement
-     - +0.40
+     - +0.34
      - 0.00
      - 
-     - 0.0999
+     - 0.0995
      - 
-     - 29,046
-     - 503,394
+     - 28,952
+     - 504,131 (before repair)
    * - :doc:`tags_trial`
      - placement at 128 tags; floorplan at 32 tags
      - +0.42 (128)

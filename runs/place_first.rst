@@ -28,8 +28,8 @@ mode's at the slow corner with 5% OCV and 0.3 ns uncertainty.
      - 6 on ``clk`` of 765 or 766 flops, 585 flops on ``cmd_clk``, 120 on
        ``spi_sclk``
 
-The placement meets the issue's bound of -0.5 ns with 0.34 ns to spare. The
-least slack is on the response outputs, whose registers drive the 16 mA pads
+A trial placement aims at a worst slack no worse than about 5% of the period,
+-0.5 ns, and this one has +0.34 ns. The least slack is on the response outputs, whose registers drive the 16 mA pads
 against the 4.0 ns output delay, and which now pass through the scan-out mux
 that stitching puts ahead of ``rsp_data[7:0]``::
 

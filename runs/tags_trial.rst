@@ -6,8 +6,9 @@ gives the area, and the plan picks the value whose placed design comes nearest
 32,000 placed cells. ``TAGS`` is a power of two (doc/plan.rst, Memories), so
 the candidates are 32, 64 and 128. Each was synthesized with ``tools/synth.tcl``
 and taken through the project's floorplan, grid and placement scripts in a
-scratch folder, with the RTL of commit dae49a1 (the 64-tag placement is the
-one of runs/place_first.rst, one RTL commit older).
+scratch folder, with the RTL of commit dae49a1. The 64-tag placement is a run
+of its own: the first placement of :doc:`place_first`, on the same RTL, gave
+28,952 standard cells and +0.34 ns.
 
 .. list-table::
    :header-rows: 1
