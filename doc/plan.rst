@@ -9,7 +9,7 @@ loaded over SPI. The core runs at 100 MHz and retires one eight-table command
 every two core cycles, 50 million commands a second.
 
 This document is the specification of how the chip is built: units, pipeline,
-memories, clocks, resets, test, floorplan and power. What is seen at the pins
+memories, clocks, output pads, resets, test and floorplan. What is seen at the pins
 and in the registers is specified in the interface specification
 (doc/interface.rst), and the model check of the tag ring in doc/tag_ring.rst.
 
@@ -258,7 +258,7 @@ Each power of two was then taken through floorplan and placement
      - the floorplan does not fit at 52%
    * - 64
      - 23,571
-     - 28,952
+     - 29,046
    * - 128
      - 33,009
      - 39,629
