@@ -1,8 +1,8 @@
 Amasya-SCP floorplan
 ====================
 
-The die is 2,621.76 um wide and 3,031.56 um tall. Inside the pad ring lies an
-L-shaped core of 1,861.44 x 2,268.00 um whose north-east corner, the notch, is
+The die is 2,622.24 um wide and 3,031.56 um tall. Inside the pad ring lies an
+L-shaped core of 1,861.92 x 2,268.00 um whose north-east corner, the notch, is
 kept empty for the next revision's sensors. Data flows from west to east. The
 command pads on the west and the north-west feed the command interface and the
 dispatcher in a west strip. The four table memories stand in a column west of
@@ -16,7 +16,9 @@ lies at the top of the north arm, above the parser.
 The flow builds the floorplan in two stages, ``make floorplan`` and ``make
 pdn``. Both take their sizes from the synthesized netlist and the layout
 settings, so a new netlist gives a new floorplan. The figures below are from
-those stages on the netlist of 23,506 instances (23,413 of them core cells).
+those stages in the clean build of :doc:`../runs/final_first`, on the netlist
+of 23,571 instances (23,478 of them core cells), unless they name another
+netlist.
 
 Core size
 ---------
@@ -32,15 +34,15 @@ counts 15 um2 for each flop that scan replacement will swap.
    * - item
      - value
    * - standard cells in the netlist
-     - 426,522 um2
+     - 427,215 um2
    * - flops to be swapped for scan flops
-     - 5,296, so 79,440 um2 more
+     - 5,299, so 79,485 um2 more
    * - standard cells after scan replacement
-     - 505,962 um2
+     - 506,700 um2
    * - nine macros
      - 1,491,340 um2
    * - L area at 52%
-     - 3,840,966 um2
+     - 3,842,385 um2
 
 The notch takes 30% of the core's width by 30% of its height, so the L is
 0.91 of its bounding box. The height comes first, from the tallest of four
@@ -63,11 +65,11 @@ needs:
 The gather pair binds. Its merge channel has to lie level with engine channel
 B, which sits high in the column, and the pair must end below the notch line.
 Rounded up to whole rows the core is 2,268.00 um tall, and the L's area then
-sets the width at 1,861.44 um. The square core of about 2.1 mm on a side that
+sets the width at 1,861.92 um. The square core of about 2.1 mm on a side that
 the plan expected had too little height below the notch for the upper gather
 pair, so the core is taller and narrower at the same 52%. The notch runs from
-(1,303.20, 1,587.60) um in the core to its north-east corner, which is 30.0% of
-the width by 29.9% of the height on the row grid. The L then holds 51.98%.
+(1,303.68, 1,587.60) um in the core to its north-east corner, which is 30.0% of
+the width by 30.0% of the height on the row grid. The L then holds 51.99%.
 
 Each side of the die keeps, from its edge, 70 um for the seal ring, 70 um for
 the bond pads, 180 um for the pad cells and a 60 um gap to the core for the
@@ -125,7 +127,7 @@ The notch line lies at 1,587.60 um, so T3 and the context memory stand in the
 north arm, and the column's east edge is 348 um west of the notch.
 
 An engine channel holds two engines and the read-data rows of two tables. In
-this netlist that is 28,841 and 28,839 um2 for engines 0 and 1 and 10,690 and
+the netlist of 23,506 instances, from which the channels were sized, that is 28,841 and 28,839 um2 for engines 0 and 1 and 10,690 and
 9,757 um2 for the wrappers of T0 and T1, 78,127 um2 in all (cells are counted
 to the unit of the registers that they feed). The settings give each channel
 140 um between the facing pin edges, 143.60 um after rounding. Less the 5 um
@@ -143,10 +145,11 @@ centre at 465 um. G2 (MX) and G3 (R0) face merge channel B from 1,346.57 to
 1,409.94 um around 1,379.7 um. A merge channel holds two gather wrappers of
 about 4,800 um2 each and the merge's bank-side logic. The top of G3 is 40.69 um
 below the notch line. Between G1 and G2 the east region has 577 um of height
-for the scoreboard (183,399 um2), and the east strip beyond the gather banks is
-123.73 um wide, 40 um of it halo, for the response interface and the final
-merge. The west strip of 170.40 um, 40 um of it halo, holds the command
-interface (58,302 um2) and the dispatcher.
+for the scoreboard (183,399 um2 in the netlist of 23,506 instances), and the
+east strip beyond the gather banks is 124.21 um wide, 40 um of it halo, for the
+response interface and the final merge. The west strip of 170.40 um, 40 um of
+it halo, holds the command interface (58,302 um2 in that netlist) and the
+dispatcher.
 
 Macros have a 40 um halo on every pinless edge and 5 um on the pin edge, so
 that the read-data flops can sit at the pins. The halos are instance halos,
@@ -199,7 +202,7 @@ its side, in die coordinates.
        ``cmd_data[31:26]`` (1,007 to 1,417), IOVDD 0 and IOVSS 0 (1,509 and
        1,601)
    * - north, facing the notch
-     - IOVDD 1 and IOVSS 1 (1,832 and 2,072), filler
+     - IOVDD 1 and IOVSS 1 (1,833 and 2,072), filler
    * - east, facing the core below the notch line, south to north
      - exactly the 19 response pads: ``rsp_data[7:0]`` (326 to 931),
        ``rsp_valid``, ``rsp_clk`` (1,104), ``rsp_first``, ``rsp_data[15:8]``
@@ -209,7 +212,7 @@ its side, in die coordinates.
        group, filler
    * - south, west to east
      - VDD 2, VSS 2, ``test_mode``, ``scan_en``, ``mbist_en``, ``rst_n``,
-       VDD 3, VSS 3, ``spi_sclk``, ``clk`` (1,260), ``spi_cs_n``, VDD 4,
+       VDD 3, VSS 3, ``spi_sclk``, ``clk`` (1,261), ``spi_cs_n``, VDD 4,
        VSS 4, ``spi_mosi``, ``spi_miso``, VDD 5, VSS 5, IOVDD 3 and IOVSS 3
        next to the south-east corner
 
@@ -217,7 +220,7 @@ The notch line on the east side is at 1,969.38 um, so the response group ends
 7 um below it and has its I/O supply pairs at both ends: IOVDD 2 and IOVSS 2
 above it and IOVDD 3 and IOVSS 3 round the south-east corner. No core supply
 pad faces the notch, since the grid cannot reach into the core from there. The
-clock pad's centre is 11 um west of the die's centre, so the clock tree's root
+clock pad's centre is 10 um west of the die's centre, so the clock tree's root
 is south of the middle of the core. The fourth I/O supply pair stands beside
 the command pads on the north, where the ring table leaves room.
 
@@ -285,7 +288,8 @@ the site grid in x and the row grid in y.
      - the parser, south
 
 At 128 tags the stage picks up the larger gather and context masters by their
-names and sizes; that case has not been run.
+names and sizes. That case ran once, through placement, in the trial of
+:doc:`../runs/tags_trial` (core 2,162 x 2,389 um), and not since.
 
 Power grid
 ----------
@@ -399,12 +403,12 @@ check reads the layout and the flow's settings and fails on any of these:
   several. The spare sets' flops (``spare_NN_M``) stand in no chain, and a
   chain that lists one fails.
 
-A check that cannot run fails. On the gridded floorplan all 36 checks pass. On
+A check that cannot run fails. On the gridded floorplan all 37 checks pass. On
 a copy of it with T1 turned to R180, ``cmd_data[3]`` and ``rsp_data[3]``
 swapped and one flop placed in the notch, five fail and the script exits 1.
 The placement stage on this floorplan gave a legal placement at 51.9%
-after scan replacement, with 0.40 ns of worst setup slack at its estimate, and
-all 82 checks, scan chains included, pass on it. On the placed and the
+after scan replacement, with +0.37 ns of worst setup slack at its estimate
+(:doc:`../runs/final_first`). On the placed and the
 routed design of :doc:`../runs/notch_row` all 91 checks pass, and ``make
 floorplan-final-bad`` shows the rail and chain items failing
 (:doc:`../runs/chain_trace`).
@@ -429,4 +433,5 @@ Open items
 * Engine channel A would be 75% full with both engines in it. If placement
   crowds the channel, wider channels make the core taller and the east strip
   narrower.
-* The 128-tag floorplan has not been built.
+* The 128-tag floorplan has been built only in the trial of
+  :doc:`../runs/tags_trial`, on the RTL of commit dae49a1, and was not routed.

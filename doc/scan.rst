@@ -12,8 +12,8 @@ modes).
 Chains
 ------
 
-The figures are from the placement of the synthesized netlist with 5,296 flops
-(``make place``).
+The figures are from the placement (``make place``) in the clean build of
+:doc:`../runs/final_first`, on the synthesized netlist with 5,299 flops.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ The figures are from the placement of the synthesized netlist with 5,296 flops
      - ``clk``
      - ``cmd_data[0]`` to ``cmd_data[5]``
      - ``rsp_data[0]`` to ``rsp_data[5]``
-     - 765 each, but 766 in chain 2
+     - 766 in chains 0, 2, 3 and 5, 765 in chains 1 and 4
    * - 6
      - ``cmd_clk``
      - ``cmd_data[6]``
@@ -39,7 +39,7 @@ The figures are from the placement of the synthesized netlist with 5,296 flops
      - ``rsp_data[7]``
      - 120
 
-The ``clk`` domain holds 4,591 flops, the command port's write side 585 and the
+The ``clk`` domain holds 4,594 flops, the command port's write side 585 and the
 SPI slave 120. With one chain each for the two small domains, six chains are
 left for ``clk``, and the longest chain sets the shift length: 766 cycles, or
 about 31 us at 25 MHz. Giving ``cmd_clk`` a second chain would not shorten it.
@@ -77,9 +77,9 @@ equal count as the clock has chains. Within a band the flops are ordered in
 columns from west to east, up one column and down the next, and the order is
 shortened by reversing stretches of it (2-opt), keeping its two ends. Each
 chain then takes the scan ports of its clock that keep its two end wires
-shortest, and is reversed where that helps. In this run the chains have 89 mm
-of wire between their flops. The ``cmd_clk`` chain is the most spread, with 14
-mm for 585 flops, because its input registers sit at the command pads on the
+shortest, and is reversed where that helps. In that build the chains have
+90 mm of wire between their flops. The ``cmd_clk`` chain is the most spread,
+with 11.4 mm for 585 flops, because its input registers sit at the command pads on the
 west and north sides.
 
 A synchronizer's first stage (a register named ``stage1`` in the synchronizer
@@ -95,10 +95,10 @@ and the first to the core side of the ``cmd_data[n]`` pad, and every ``SCE``
 to ``scan_en``. Ahead of each of the ``rsp_data[7:0]`` output pads it inserts
 a multiplexer (``scan_out_mux_n``) whose select is ``test_mode``, so in
 functional mode the pad shows the functional bit. That multiplexer sits on a
-functional output path and costs about 0.35 ns of it. In this run these eight
-outputs are the worst of the response port at placement, with 0.42 to 0.51 ns
-of slack at the slow corner against 0.55 ns for ``rsp_valid``, which has no
-multiplexer.
+functional output path and costs about 0.35 ns of it. At placement in that
+build the response outputs are the worst paths of the chip, with +0.37 to
++0.53 ns of slack at the slow corner and ideal clocks, and the multiplexed
+bits stand among the others.
 
 Chain list
 ----------
@@ -126,5 +126,6 @@ the wiring runs from the scan input through every flop in the listed order to
 the multiplexer and the pad (buffers, inverter pairs and the delay cells of
 hold repair allowed), every ``SCE`` comes from ``scan_en``, the chains of one
 clock differ by at most two flops, and no chain starts or ends on a
-synchronizer's first stage. The check covers the structure only: a shift
-simulation through every chain of the netlist is still to be run.
+synchronizer's first stage. The check covers the structure only. The shift
+simulation through every chain of the netlist (``make scan-shift``, in the
+sign-off document, section Own checks) covers the function.
