@@ -53,8 +53,9 @@ has none.
 
 Layers follow the platform's layer map. Wires and vias are on datatype 0,
 pins on 0 and 2, and pin labels on 25, which is where the kit's DRC deck, its
-LVS deck and Magic look for them. The chip's pins are the 98 TopMetal2 pins on
-the bond pads (``134/2`` with labels on ``134/25``).
+LVS deck and Magic look for them. The chip's pins are on TopMetal2 (``134/2``
+with labels on ``134/25``). The GDS of :doc:`../runs/final_first` has 118 of
+them, of 68 nets: the 64 signal nets and the four supplies.
 
 KLayout drops a via whose name it cannot resolve with a warning only. The
 merge therefore counts the vias it has placed against the via references in
@@ -77,21 +78,23 @@ generated for a die 0.48 um narrower stopped it.
 Fill
 ----
 
-Fill is drawn inside the seal ring, 5 um clear of its inner edge, on datatype
-22. The die is cut into tiles of 400 um, which are also the steps of the
-kit's 800 um density windows, and each row of tiles of each layer is one job
-for four processes. In each tile the fill script works out the open area and
-fills it in passes. Each pass places one fill cell into every polygon of the
-open area at that polygon's best origin (KLayout's ``fill_region``), and
-later passes keep a gap to the fill of earlier ones. A strip along every
-tile edge stays empty, just over half the largest fill-to-fill space of the
-layers drawn (0.41 um for Activ and GatPoly, whose GatPoly fill keeps 0.8 um,
-0.22 um for Metal1 to Metal5, 1.51 um for the top metals), so fill of two
-tiles keeps the fill space across the tile edge. Where two polygons of the
-open area meet at a corner, each is filled from its own origin and their
-shapes can come closer than the fill space; the script checks the space
-between the fill shapes of each layer in the tile and drops both shapes of
-every pair that breaks it.
+Fill is drawn on datatype 22 inside the seal ring, 5 um clear of its inner
+edge. No layer is filled within 11.3 um of a pad opening, which keeps Activ
+fill beyond the kit's recommended 11.2 um (Pad.d1R) and keeps bonding stress
+off the metal fill. The die is cut into tiles of 400 um, which are also the
+steps of the kit's 800 um density windows, and each row of tiles of each layer
+is one job for a pool of as many processes as the build's threads
+(``THREADS``). In each tile the fill script works out the open area and fills
+it in passes. Each pass places one fill cell into every polygon of the open
+area at that polygon's best origin (KLayout's ``fill_region``), and later
+passes keep a gap to the fill of earlier ones. A strip along every tile edge
+stays empty, just over half the largest fill-to-fill space of the layers drawn
+(0.41 um for Activ and GatPoly, whose GatPoly fill keeps 0.8 um, 0.22 um for
+Metal1 to Metal5, 1.51 um for the top metals), so fill of two tiles keeps the
+fill space across the tile edge. Where two polygons of the open area meet at a
+corner, each is filled from its own origin and their shapes can come closer
+than the fill space; the script checks the space between the fill shapes of
+each layer in the tile and drops both shapes of every pair that breaks it.
 
 Activ and GatPoly fill share one cell: an Activ box of 2.6 x 4.2 um and a
 GatPoly bar of 1.8 x 4.2 um beside it, 0.3 um apart, on a step of 5.0 x
@@ -205,7 +208,9 @@ the script's estimate was:
      - 25 to 70%
 
 The sign-off deck's density rules found no marker on that GDS
-(:doc:`../runs/signoff_full`).
+(:doc:`../runs/signoff_full`). That GDS was filled before the 11.3 um space
+around the pad openings, so these figures and the kit's Pad.d1R markers of
+:doc:`../runs/final_first` are not those of a GDS built now.
 
 Checks
 ------
