@@ -1,13 +1,12 @@
 Amasya-SCP design review
 ========================
 
-The plan was reviewed twice against the statement of work by reviewers who had
-no part in it. The first review (R1 to R12) worked concrete cases through the
-plan before any design work, and the plan was fixed as stated. The second (S1
-to S6) came from reading the plan and the requirements again, with nothing
-run. The model check of the tag ring (doc/tag_ring.rst) found three more (M1
-to M3). Each row names the test or run that covers the case; "planned" marks a
-case whose cover is not built yet.
+The plan was reviewed twice against the statement of work. The first review
+(R1 to R12) worked concrete cases through the plan before any design work, and
+the plan was fixed as stated. The second (S1 to S6) came from reading the plan
+and the requirements again, with nothing run. The model check of the tag ring
+(doc/tag_ring.rst) found three more (M1 to M3). Each row names the test or run
+that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -68,8 +67,8 @@ case whose cover is not built yet.
      - major
      - A command-port reset discards tags in the FIFO; every later tag is then
        out of sequence and dropped, and the chip stops until a core reset.
-     - A tag up to 8 ahead of the expected tag is accepted and the skipped
-       tags retire as lost; other tags are dropped, counted and flagged, and
+     - A tag up to 8 ahead of the expected tag (16 since M1) is accepted and
+       the skipped tags retire as lost; other tags are dropped, counted and flagged, and
        the expected tag is readable over SPI.
      - bench runs ``test=tags`` (skips of 1 to 16, drops beyond, in-flight
        limit) and ``test=command_reset``; tag ring model
