@@ -40,8 +40,8 @@ that the clock-tree stage adds, not on the layout's own faults::
 
 Its wiring trace sees through buffers and inverter pairs but not through the
 ``sg13g2_dlygate4sd*`` cells that hold repair inserts, and it counts the spare
-sets' scan flops as flops left out of the chains. Both stand in the pending
-list until the check allows for them.
+sets' scan flops as flops left out of the chains. Both stood in the pending
+list until the check allowed for them (:doc:`chain_trace`).
 
 The spare-cell map was made for this run from the DEF's ``spare_N_M`` cells
 in the flow's format (instance, master, lower-left corner in um), because the

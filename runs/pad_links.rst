@@ -76,5 +76,7 @@ far inside the limit of 1.6%. Both sign-off runs were on the same placement
 Not checked
 -----------
 
-The KLayout decks were not run, because the flow has no GDS stage yet, so
-the pads' own cuts against the links are judged from the geometry alone.
+The KLayout decks were not run, because the flow had no GDS stage then, so
+the pads' own cuts against the links are judged here from the geometry alone.
+Sign-off's DRC deck has since found no marker on the final GDS
+(:doc:`signoff_full`).

@@ -60,5 +60,6 @@ and the copy was not kept. The statement of work gives TopMetal1 and
 TopMetal2 to the grid and the pad connections, so the item is left open for
 the sign-off list rather than worked around in the layout.
 
-Not checked: LVS with the ports on Metal5, because the flow has no GDS
-stage yet.
+Not checked: LVS with the ports on Metal5, because the flow had no GDS
+stage then. Sign-off's LVS has since passed on the final GDS with the ports
+on TopMetal2 (:doc:`signoff_full`).

@@ -209,9 +209,11 @@ Open
   other for ``rst_n`` in shift and capture mode (``matches no crossing that
   an earlier entry has not taken``), since capture holds ``rst_n``. With that
   entry removed from a copy of the configuration the group passed, 13 of 13.
+  The entry has since been dropped from the configuration.
 * The test-mode exceptions rest on the tester's protocol (``rst_n`` high,
-  scan outputs strobed only in shift). No bench or shift simulation checks
-  them yet, and the shift simulation through every chain is still to be run.
+  scan outputs strobed only in shift). No bench checks them. The shift
+  simulation through every chain had not been run on this layout; it has
+  since passed on the final one (:doc:`signoff_full`).
 * The flow reads both corners' libraries, so each disable also names the
   fast library's cells, which no instance is linked to, and the stage logs
   a warning for each. The disable acts on the linked cells in the scenes of
