@@ -342,19 +342,22 @@ ring's inner corner is fed from two sides. No grid shape lies in the notch.
 
 pdngen joins a ring only to the pad rails on the west and east sides, and
 there to the rails of every pad, so the flow links each core supply pad to the
-ring itself. A link is 65 um wide and runs from the pad's own rail to its
-net's ring. It stays on TopMetal2 where it can cross the other ring on
-TopMetal1, and drops to TopMetal1 where the other ring is on TopMetal2, cut
-back 5 um from any strap of the other net. Its TopMetal2 over the pad is the
-net's pin, so the supply enters at the twelve core supply pads alone.
+ring itself. A link spans 65 um of the pad, cut into strips of at most 24 um
+with 5 um between them, because the kit allows no wider metal without slits
+(30 um). It runs from the pad's own rail to its net's ring. It stays on
+TopMetal2 where it can cross the other ring on TopMetal1, and drops to
+TopMetal1 where the other ring is on TopMetal2, cut back 5 um from any strap
+of the other net. Its TopMetal2 over the pad is the net's pin, so the supply
+enters at the twelve core supply pads alone.
 
 A link's TopVia2 arrays keep the cut spacing from every array already in the
 grid. Where a strap meets the ring, pdngen has put its own array on its own
 cut grid, so the link's array over the ring is split around it. A VDD pad
 has a TopMetal2 rail of its own inside its TopMetal2 obstruction, joined to
 its TopMetal1 rail by the pad's own cuts. The link starts on that rail and
-draws no cuts over it. The weakest link has 170 cuts to its ring, 1.7 A at
-the kit's 10 mA a cut (:doc:`../runs/pad_links`).
+draws no cuts over it. Before the links were cut into strips, the weakest
+had 170 cuts to its ring, 1.7 A at the kit's 10 mA a cut
+(:doc:`../runs/pad_links`). The strips have not been counted since.
 
 The static drop limit is 1.6% of 1.2 V, 19.2 mV, at the workload's power. The
 Liberty energies at the workload's access rates give about 58 mW for the
