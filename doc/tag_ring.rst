@@ -12,12 +12,12 @@ the response. Resets can remove commands anywhere in front of the parser, and a
 tag comes back into use as soon as its response has started.
 
 These ordering and replay rules are checked by two Murphi models in
-``model/murphi``, before the scoreboard RTL is written. ``make model`` runs both
-checked models and every seeded variant (``make -C model/murphi``). It needs
-rumur (Debian package ``rumur``, ``make -C model/murphi tools`` installs it),
-compiles its C output with ``-O2 -mcx16``, runs each verifier with 2 threads and
-a five-minute limit, writes everything under ``build/murphi`` and exits non-zero
-on any failure.
+``model/murphi``, which were run before the scoreboard RTL was written.
+``make model`` runs both checked models and every seeded variant
+(``make -C model/murphi``). It needs rumur (Debian package ``rumur``,
+``make -C model/murphi tools`` installs it), compiles its C output with
+``-O2 -mcx16``, runs each verifier with 2 threads and a five-minute limit,
+writes everything under ``build/murphi`` and exits non-zero on any failure.
 
 Both models leave every idle field undefined: the context word, status, counts
 and gather words of a retired tag, unused FIFO and queue entries, and the
