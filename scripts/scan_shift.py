@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Shift simulation through every scan chain of a netlist, in Verilator with cells from Liberty."""
+"""Load, capture and unload through every scan chain of a netlist, in Verilator with cells from Liberty."""
 
 import argparse
 import glob
@@ -12,7 +12,8 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 SRAM_VIEWS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram")
 CELL_LIBERTY = [f"{PLATFORM}/lib/sg13g2_stdcell_typ_1p20V_25C.lib", f"{PLATFORM}/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 CLOCK_GATE_MODEL = "tests/models/sg13g2_slgcp_1.v"
-BENCH = "tests/scan_shift_tb.sv"
+PIN_FAULTS = ["test_mode", "mbist_en", "rst_n", "scan_en", "capture", "strobe", "early"]
+BENCH = ["tests/scan_mode_check.sv", "tests/scan_shift_tb.sv"]
 
 
 def read_chains(path):
@@ -72,6 +73,30 @@ def memory_liberty(netlist):
     return files
 
 
+def build(netlist, work, objects, threads):
+    """The bench on the netlist, with cells from Liberty."""
+    # Memories are empty shells, because no memory output reaches a scan
+    # input in shift, and the unload compares only what is shifted in after
+    # the capture.
+    cells = os.path.join(work, "cells.v")
+    memories = os.path.join(work, "memories.v")
+    reads = "; ".join(f"read_liberty -ignore_miss_func {lib}" for lib in CELL_LIBERTY)
+    run(["yosys", "-q", "-p", f"{reads}; write_verilog -noattr {cells}"], os.path.join(work, "cells.log"),
+        env={**os.environ, "TMPDIR": "/tmp"})
+    reads = "; ".join(f"read_liberty -lib {lib}" for lib in memory_liberty(netlist))
+    run(["yosys", "-q", "-p", f"{reads}; write_verilog -blackboxes -noattr {memories}"],
+        os.path.join(work, "memories.log"), env={**os.environ, "TMPDIR": "/tmp"})
+
+    # The Liberty leaves the clock gate without a function, so its own model stands in
+    with open(cells) as handle:
+        if re.search(r"^module sg13g2_slgcp_1\b", handle.read(), re.M):
+            raise RuntimeError("the Liberty now models sg13g2_slgcp_1: drop the own model")
+
+    run(["verilator", "--binary", "--timing", "-j", threads, "--x-initial", "unique",
+         "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "scan_shift_tb", "--Mdir", objects,
+         cells, memories, CLOCK_GATE_MODEL, netlist, *BENCH], os.path.join(work, "build.log"))
+
+
 def run(command, log, **options):
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, text=True, **options)
@@ -90,6 +115,9 @@ def main():
     parser.add_argument("--seed", default="1")
     parser.add_argument("--cut", type=int, metavar="CHAIN",
                         help="bad input: tie low the scan input of the middle flop of this chain first")
+    parser.add_argument("--pin-fault", choices=PIN_FAULTS,
+                        help="bad input: break the test pins' protocol once, which the mode check must catch")
+    parser.add_argument("--no-build", action="store_true", help="run the simulation already built in --work")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
@@ -100,33 +128,18 @@ def main():
         cut_chain(args.netlist, names[len(names) // 2], netlist)
         args.netlist = netlist
 
-    # Cells with their Liberty functions; memories as empty shells, because in
-    # shift no memory output reaches a scan input.
-    cells = os.path.join(args.work, "cells.v")
-    memories = os.path.join(args.work, "memories.v")
-    reads = "; ".join(f"read_liberty -ignore_miss_func {lib}" for lib in CELL_LIBERTY)
-    run(["yosys", "-q", "-p", f"{reads}; write_verilog -noattr {cells}"], os.path.join(args.work, "cells.log"),
-        env={**os.environ, "TMPDIR": "/tmp"})
-    reads = "; ".join(f"read_liberty -lib {lib}" for lib in memory_liberty(args.netlist))
-    run(["yosys", "-q", "-p", f"{reads}; write_verilog -blackboxes -noattr {memories}"],
-        os.path.join(args.work, "memories.log"), env={**os.environ, "TMPDIR": "/tmp"})
-
-    # The Liberty leaves the clock gate without a function, so its own model stands in
-    with open(cells) as handle:
-        if re.search(r"^module sg13g2_slgcp_1\b", handle.read(), re.M):
-            raise RuntimeError("the Liberty now models sg13g2_slgcp_1: drop the own model")
-
     objects = os.path.join(args.work, "obj")
-    run(["verilator", "--binary", "--timing", "-j", args.threads, "--x-initial", "unique",
-         "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "scan_shift_tb", "--Mdir", objects,
-         cells, memories, CLOCK_GATE_MODEL, args.netlist, BENCH], os.path.join(args.work, "build.log"))
+    if not args.no_build:
+        build(args.netlist, args.work, objects, args.threads)
 
     plusargs = [f"+length{number}={chain['length']}" for number, chain in sorted(chains.items())]
+    if args.pin_fault:
+        plusargs.append(f"+pin_fault={args.pin_fault}")
     result = subprocess.run([os.path.join(objects, "Vscan_shift_tb"), "+verilator+rand+reset+2",
                              f"+verilator+seed+{args.seed}", *plusargs], capture_output=True, text=True)
     with open(os.path.join(args.work, "run.log"), "w") as handle:
         handle.write(result.stdout + result.stderr)
-    print(result.stdout, end="")
+    print(result.stdout + result.stderr, end="")
     verdict = [line for line in result.stdout.splitlines() if line.startswith("SCAN SHIFT ")]
     if result.returncode or len(verdict) != 1 or not verdict[0].startswith("SCAN SHIFT PASS"):
         sys.exit(f"scan shift failed, see {args.work}/run.log")
