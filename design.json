@@ -54,6 +54,7 @@
     "top": "amasya_tb",
     "files": [
       "tb/amasya_tb.sv",
+      "tb/amasya_pin_checks.sv",
       "tb/models/sram_cores.v"
     ],
     "inc": [],

@@ -99,6 +99,16 @@ module amasya_tb;
     .mbist_en  (mbist_en)
   );
 
+  amasya_pin_checks u_pin_checks (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .spi_sclk  (spi_sclk),
+    .spi_cs_n  (spi_cs_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .mbist_en  (mbist_en)
+  );
+
   // Run settings
   string       test_name = "workload";
   int          seed = 1;
