@@ -60,6 +60,7 @@ def main():
     parser.add_argument("--only", nargs="*", help="runs whose names start with these words")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--no-build", action="store_true")
+    parser.add_argument("--plusargs", default="", help="added to every run, for a bad input such as +pin_fault=scan_en")
     arguments = parser.parse_args()
     design = json.loads((ROOT / "design.json").read_text())
     folder = ROOT / "build" / "tb"
@@ -69,6 +70,7 @@ def main():
     runs = design["bench"]["plusargs"]
     if arguments.only:
         runs = [plusargs for plusargs in runs if any(plusargs.startswith(f"+test={word}") for word in arguments.only)]
+    runs = [f"{plusargs} {arguments.plusargs}".strip() for plusargs in runs]
     total = 0.0
     failed = 0
     with ThreadPoolExecutor(arguments.threads) as pool:
