@@ -15,7 +15,7 @@ CHECK_NETLIST ?= $(firstword $(wildcard $(ROUTED_NETLIST)) $(PLACED_NETLIST))
 OWN_CHECKS := scan-shift reset-xcheck floorplan-final decap-check spare-check ir-check
 
 .PHONY: own-checks $(OWN_CHECKS) own-checks-bad scan-shift-bad reset-xcheck-bad floorplan-final-bad \
-	decap-check-bad spare-check-bad ir-check-bad
+	decap-check-bad spare-check-bad ir-check-bad scan-pins-bad bench-pins-bad
 
 # Every own check, each run even when an earlier one fails
 own-checks:
@@ -52,7 +52,8 @@ ir-check:
 # Each own check on an input that must fail it
 own-checks-bad:
 	@failed=0; \
-	for check in scan-shift-bad reset-xcheck-bad floorplan-final-bad decap-check-bad spare-check-bad ir-check-bad; do \
+	for check in scan-shift-bad reset-xcheck-bad floorplan-final-bad decap-check-bad spare-check-bad ir-check-bad \
+	    scan-pins-bad bench-pins-bad; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; failed=$$((failed + 1)); }; \
 	done; \
 	test $$failed -eq 0
@@ -64,6 +65,36 @@ scan-shift-bad:
 		--work $(SIGNOFF_WORK)/bad/scan_shift --threads $(THREADS) > $(SIGNOFF_WORK)/bad/scan_shift.log 2>&1
 	grep 'chain 3: .* never came out whole' $(SIGNOFF_WORK)/bad/scan_shift.log
 	grep 'SCAN SHIFT FAIL: 7 of 8 chains' $(SIGNOFF_WORK)/bad/scan_shift.log
+
+# The test pins off their protocol once in the scan simulation: each fault
+# must stop the run with its own assertion, and the same build passes without one.
+SCAN_PIN_FAULTS := 'test_mode:test_mode 0 between edges' 'mbist_en:mbist_en 1 between edges' \
+	'rst_n:rst_n 0 between edges' 'scan_en:scan_en 0 at a shift edge' 'capture:scan_en 1 at the capture edge' \
+	'strobe:scan outputs strobed outside shift' 'early:scan outputs strobed 4.0 ns after an edge'
+
+scan-pins-bad:
+	mkdir -p $(SIGNOFF_WORK)/bad
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
+		--work $(SIGNOFF_WORK)/bad/scan_pins --threads $(THREADS) > $(SIGNOFF_WORK)/bad/scan_pins.log 2>&1
+	@for case in $(SCAN_PIN_FAULTS); do \
+	  fault=$${case%%:*}; log=$(SIGNOFF_WORK)/bad/scan_pins_$$fault.log; \
+	  ! $(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) --no-build \
+	    --work $(SIGNOFF_WORK)/bad/scan_pins --pin-fault $$fault > $$log 2>&1 || exit 1; \
+	  grep "Assertion failed.*$${case#*:}" $$log || exit 1; \
+	done
+
+# The same for the bench: a test pin raised, mbist_en changed and rst_n
+# released within an SPI frame, each in the SPI run
+BENCH_PIN_FAULTS := 'test_mode:test_mode 1 in a functional' 'scan_en:scan_en 1 in a functional' \
+	'mbist_en:mbist_en changed to 1 with rst_n high' 'rst_n:rst_n rose with spi_cs_n 0'
+
+bench-pins-bad:
+	$(PYTHON) tb/run_bench.py --only spi --threads $(THREADS)
+	@for case in $(BENCH_PIN_FAULTS); do \
+	  fault=$${case%%:*}; \
+	  ! $(PYTHON) tb/run_bench.py --no-build --only spi --plusargs +pin_fault=$$fault || exit 1; \
+	  grep "Assertion failed.*$${case#*:}" "build/tb/run.test=spi,seed=1,pin_fault=$$fault.log" || exit 1; \
+	done
 
 # A lost reset: the command FIFO's write pointer without its reset
 reset-xcheck-bad:
