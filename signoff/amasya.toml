@@ -145,3 +145,9 @@ reason = "test pins that are set before rst_n rises and then held; both are low 
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into eight chains after the first global placement; with test_mode low the scan-out muxes pass the functional rsp_data[7:0]"
+
+# Coverage
+[[coverage.exclude]]
+module = "amasya_spi_if"
+text = ["frame_rst_n = test_mode ? rst_n"]
+reason = "test_mode is static and low in functional and MBIST use (interface specification, Test modes), so no specified stimulus of the RTL raises it; this arm serves scan test alone, where the shift simulation of the netlist shifts chain 7 through 77 frame flops with spi_cs_n high"
