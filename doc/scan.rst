@@ -58,7 +58,11 @@ and the last flop drives ``rsp_data[n]`` through a multiplexer on
 ``test_mode``. After as many edges as the chain has flops, the first bit
 shifted in stands on ``rsp_data[n]``. For capture, ``scan_en`` goes low for one
 edge at the functional rate while ``test_mode`` and ``rst_n`` stay high. The
-tester strobes the scan outputs only during shift.
+tester strobes the scan outputs only during shift, and at least 24 ns after
+an edge, the 40 ns shift period less the 16 ns output delay that the shift
+constraints give the scan outputs. The first strobe of the unload, which
+shows what the capture edge put on the last flop, keeps that distance from
+the capture edge too.
 
 Construction
 ------------
@@ -126,5 +130,6 @@ the wiring runs from the scan input through every flop in the listed order to
 the multiplexer and the pad (buffers, inverter pairs and the delay cells of
 hold repair allowed), every ``SCE`` comes from ``scan_en``, the chains of one
 clock differ by at most two flops, and no chain starts or ends on a
-synchronizer's first stage. The check covers the structure only: a shift
-simulation through every chain of the netlist is still to be run.
+synchronizer's first stage. The check covers the structure only. The shift
+simulation (Amasya-SCP sign-off, section "Own checks") shifts through every
+chain of the netlist, before and after a capture.

@@ -77,6 +77,15 @@ logic (listed with their reasons and not verified), the command FIFO's Gray
 pointers and the SPI request and acknowledge toggles (synchronizers), the FIFO
 words and the SPI frame's held data (qualified), and the static test pins.
 
+One branch is left out of coverage by a ``[[coverage.exclude]]`` entry: the
+``test_mode`` arm of the SPI frame reset (``rtl/amasya_spi_if.sv`` line 39).
+The interface specification keeps ``test_mode`` static and low in functional
+and MBIST use, so the host never frames an SPI access around a change of it,
+and no specified stimulus of the bench reaches the arm. The arm serves scan
+test. Chain 7 runs through 77 flops of the frame logic, which would stay in
+reset with ``spi_cs_n`` high but for this arm, so the shift simulation on the
+netlist passes through it.
+
 Misses that are known stand in ``signoff/pending``, one row each with its
 figure. Rows with a colon are the command's (``amasya:CHECK`` or
 ``amasya:CHECK:ITEM``); rows without one are our own checks, by the names in
@@ -93,12 +102,16 @@ Own checks
      - passes when
      - bad input that fails it
    * - ``scan-shift``
-     - ``scripts/scan_shift.py``, ``tests/scan_shift_tb.sv``
+     - ``scripts/scan_shift.py``, ``tests/scan_shift_tb.sv``,
+       ``tests/scan_mode_check.sv``
      - a random pattern shifted into all eight chains at 25 MHz, with
        ``test_mode`` and ``scan_en`` high, comes out of each chain after
-       exactly the length that ``build/place/scan_chains.txt`` gives it
+       exactly the length that ``build/place/scan_chains.txt`` gives it, and
+       so does a second one shifted in after one capture edge; the test pins
+       keep the states of the shift and capture constraints throughout
+       (below)
      - ``scan-shift-bad``: the scan input of the middle flop of chain 3 tied
-       low
+       low; ``scan-pins-bad``: seven faults of the test pins, each once
    * - ``reset-xcheck``
      - ``scripts/reset_xcheck.py``, ``tests/reset_xcheck_tb.sv``
      - from an unknown start (checked), after 20 cycles of ``rst_n``,
@@ -136,14 +149,142 @@ The scan shift runs in Verilator on cells that Yosys reads from the typical
 Liberty. The Liberty gives the clock gate ``sg13g2_slgcp_1`` no function, so
 ``tests/models/sg13g2_slgcp_1.v`` models it from its statetable. The memories
 are empty shells there, because no memory output reaches a scan input in
-shift. The reset check runs in the simulator, in four states, on the kit's
-cell, pad and memory models with delays and timing checks off.
+shift. The capture edge comes between the load and the unload, 5 ns wide as
+at the functional rate, and what it captures is not compared, since no
+pattern generator predicts it. The unload compares only the pattern shifted
+in behind it. The reset check runs in the simulator, in four states, on the
+kit's cell, pad and memory models with delays and timing checks off.
 
 For the drop at 1.25 times the power we scale sign-off's measured drop rather
 than run the grid analysis again. The analysis is a linear resistive solve
 with the sources fixed, so 1.25 times every cell's current gives exactly 1.25
 times every node's drop, and the scaled figure stays tied to the run that
 signed off.
+
+Exceptions inside one clock
+---------------------------
+
+An exception between two clocks rests on a synchronizer, which sign-off's
+crossings group finds in the netlist. An exception inside one clock rests on
+how the chip is driven in its mode instead, so each one has a proof or an
+assertion in a simulation that drives the pins as the mode does. All of ours
+depend on the test pins and on when the tester strobes the scan outputs.
+
+The bench checks the functional and MBIST modes in every run, through
+``tb/amasya_pin_checks.sv``, which ``tb/amasya_tb.sv`` instantiates. The shift
+simulation checks the shift and capture modes through
+``tests/scan_mode_check.sv``: it loads a pattern, gives every clock one
+capture edge with ``scan_en`` low, and unloads while it shifts the next
+pattern in. A failed assertion stops its run with an error.
+
+The disabled arcs follow from the scan flop itself. The kit's
+``sg13g2_sdfrbpq`` takes ``(SCE*SCD)+(SCE'*D)`` at its clock edge (the
+``next_state`` of its Liberty), and the floorplan check shows every ``SCE``
+driven from ``scan_en``. With ``scan_en`` low at an edge the flop does not
+read ``SCD``, and with it high it does not read ``D``, so the assertions need
+only show the level of ``scan_en`` at every edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - reason
+     - assertion
+     - fault that fails it
+   * - ``set_disable_timing -from CLK -to SCD`` on ``sg13g2_sdfrbpq_*``
+     - func, MBIST
+     - no flop reads ``SCD`` while ``scan_en`` is low
+     - bench: ``scan_en`` low at every ``clk`` edge and at every change
+     - ``scan_en``: raised 1 us after the first reset
+   * - the same
+     - capture
+     - the same, at the capture edge
+     - shift simulation: ``scan_en`` low at the capture edge, and only one
+       capture edge for each clock
+     - ``capture``: ``scan_en`` left high through the capture edge
+   * - ``set_disable_timing -from CLK -to D`` on ``sg13g2_sdfrbpq_*``
+     - shift
+     - no flop reads ``D`` while ``scan_en`` is high
+     - shift simulation: ``scan_en`` high at every shift edge of every clock
+     - ``scan_en``: low at edge 101 of the load
+   * - ``set_false_path -setup -to rsp_data[6]``
+     - capture
+     - the tester strobes the scan outputs only in shift, so what the
+       capture edge of ``cmd_clk`` puts on ``rsp_data[6]`` is strobed a
+       shift cycle later, on the path that shift mode times against its
+       16 ns output delay
+     - shift simulation: every strobe lies in a shift cycle, with
+       ``scan_en`` and ``test_mode`` high, at least 24 ns (40 ns less 16 ns)
+       after the last edge of every clock
+     - ``strobe``: a strobe 4 ns after the capture edge with ``scan_en``
+       low; ``early``: the same with ``scan_en`` already high
+   * - ``set_false_path -hold -from {scan_en mbist_en}``
+     - func
+     - both pins are static in functional use
+     - bench: ``scan_en`` as above, and ``mbist_en`` changes only while
+       ``rst_n`` is low
+     - ``mbist_en``: raised 1 us after the first reset
+
+The bound of one core period that func sets from ``scan_en`` and
+``mbist_en`` adds a check to pins that carry no clock, and needs no cover.
+
+Each mode also holds some pins by case analysis, which cuts the paths from
+them and, for ``rst_n``, every recovery and removal check. The same two
+checkers cover these levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - held at
+     - assertion
+     - fault that fails it
+   * - ``test_mode``
+     - 0 in func and MBIST
+     - bench: low at every ``clk`` edge and at every change
+     - ``test_mode``: raised 1 us after the first reset
+   * - ``test_mode``
+     - 1 in shift and capture
+     - shift simulation: high at every edge, strobe and change
+     - ``test_mode``: low for edge 101 of the load
+   * - ``scan_en``
+     - 0 in MBIST and capture, 1 in shift
+     - as in the table above
+     - as above
+   * - ``mbist_en``
+     - 1 in MBIST, 0 in shift and capture
+     - bench: changes only while ``rst_n`` is low; shift simulation: low at
+       every edge, strobe and change
+     - ``mbist_en``, in each
+   * - ``rst_n``
+     - 1 in shift and capture
+     - shift simulation: high at every edge, strobe and change
+     - ``rst_n``: low for edge 101 of the load
+
+The other exceptions are not inside one clock:
+
+* The bounds and the waived hold checks between ``cmd_clk`` and ``clk`` and
+  between ``spi_clk`` and ``clk`` join asynchronous clocks, and the
+  crossings group finds a synchronizer or a qualifier on every such path.
+* ``rst_n`` carries no clock. Its bound and its waived removal check rest on
+  the reset synchronizer of each clock domain, which the crossings group
+  checks in func and MBIST. The SPI frame logic takes ``rst_n`` with no
+  synchronizer, because ``spi_sclk`` runs only inside frames, and the
+  interface specification has the host raise ``rst_n`` while ``spi_cs_n``
+  is high. The bench asserts that in every run, with ``spi_sclk`` low as
+  well (fault ``rst_n``: ``rst_n`` pulsed low for 50 ns and released inside
+  an SPI frame).
+* ``cmd_ready`` is launched on ``cmd_clk``, but the specification makes it
+  an asynchronous level that the host synchronizes on its own clock, so no
+  clock of the chip captures it. Its bound and its waived hold check belong
+  to that crossing, and no assertion covers them.
+
+``make bench-pins-bad`` builds the bench and passes its SPI run, then runs it
+again with each fault (``+pin_fault=NAME``), and fails unless every fault
+stops the run with its own assertion. ``make scan-pins-bad`` does the same
+for the shift simulation (``--pin-fault NAME``) on the netlist that
+``scan-shift`` reads. The runs are in :doc:`../runs/exception_checks`.
 
 Running
 -------
@@ -154,7 +295,8 @@ own check on the routed design. It fails unless the verdict is ``SIGNOFF
 PASS`` and every own check passes, so an open miss on the pending list still
 fails it. ``make own-checks`` runs the own checks alone, on the routed design
 once it exists and on the placed one until then, and ``make own-checks-bad``
-shows each of them failing on its bad input. While working, run one group at a
+shows each of them failing on its bad input, the pin checks of the bench and
+of the shift simulation included. While working, run one group at a
 time with its own folder, for example::
 
     signoff run signoff/amasya.toml --only crossings,structure --out build/signoff_work/crossings -j 4
