@@ -182,3 +182,13 @@ writes it, and it is committed as written.
      - 
      - 
      - 
+   * - :doc:`exception_checks`
+     - routed: assertions for the exceptions inside one clock, coverage
+       exclusion
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
