@@ -1,11 +1,13 @@
-# Documents written from the routed layout
+# Documents written from the routed layout: pinout and spare-cell map
 
 DOCS_DIR := build/docs
 PINOUT := doc/pinout.rst
+SPARE_DOC := doc/spare_cells.rst
+SPARE_PICTURE := doc/images/spare_cells.png
 
-.PHONY: docs pinout pinout-check pinout-check-bad
+.PHONY: docs pinout pinout-check pinout-check-bad spare-cells
 
-docs: pinout
+docs: pinout spare-cells
 
 pinout: $(PINOUT)
 
@@ -30,3 +32,16 @@ pinout-check-bad:
 	grep "FAIL  directions as the pin table: spi_miso: in, table out" $(DOCS_DIR)/bad/pinout.log
 	grep "FAIL  MBIST pins as the pin table: rsp_data\[1\] missing" $(DOCS_DIR)/bad/pinout.log
 	grep "FAIL  west side in the ring plan's order" $(DOCS_DIR)/bad/pinout.log
+
+# Spare-cell map and its picture
+spare-cells: $(SPARE_DOC) $(SPARE_PICTURE)
+
+$(SPARE_DOC) $(DOCS_DIR)/spare_sets.json &: $(ROUTED_DEF) scripts/spare_cells.py scripts/layout_db.py
+	mkdir -p $(DOCS_DIR)
+	$(OPENROAD) -python -exit scripts/spare_cells.py --def $(ROUTED_DEF) --out $(SPARE_DOC) \
+		--geometry $(DOCS_DIR)/spare_sets.json > $(DOCS_DIR)/spare_cells.log 2>&1 \
+		|| (tail -n 5 $(DOCS_DIR)/spare_cells.log; exit 1)
+	grep '^spare_cells:' $(DOCS_DIR)/spare_cells.log
+
+$(SPARE_PICTURE): $(DOCS_DIR)/spare_sets.json scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py --geometry $< --image $@
