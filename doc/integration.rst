@@ -1,0 +1,359 @@
+Amasya-SCP integration notes
+============================
+
+Amasya-SCP is a whole chip with 84 pads in one ring, and it sits on the board
+beside a host FPGA. The host sends commands over a 32-bit source-synchronous
+bus with its own clock, ``cmd_clk``, and receives responses over a 16-bit bus
+that the chip sends with ``rsp_clk``, a forwarded copy of its core clock.
+Tables and registers are reached over SPI. The notes below are for the board
+and for the tester. Pad numbers are those of the Amasya-SCP pinout, where pad
+1 is the northernmost pad of the west side and the count runs
+counter-clockwise. The pins, registers and rules of the protocol are given in
+the Amasya-SCP interface specification, and only what the board and the
+tester must do with them is repeated here.
+
+Supplies
+--------
+
+The core runs at 1.2 V and the pad ring at 3.3 V. The flow times the chip at
+1.08 V and 125 C (slow) and at 1.32 V and -40 C (fast) for the core, with the
+pad cells at 3.0 V and 3.6 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - nominal
+     - pads
+     - feeds
+   * - VDD
+     - 1.2 V
+     - 13 (west), 27, 33, 38, 42 (south), 78 (north)
+     - core cells, memories, the core side of every pad cell
+   * - VSS
+     - 0 V
+     - 12 (west), 28, 34, 39, 43 (south), 77 (north)
+     - as VDD
+   * - IOVDD
+     - 3.3 V
+     - 44 (south), 65 (east), 68, 70 (north)
+     - pad drivers and receivers
+   * - IOVSS
+     - 0 V
+     - 45 (south), 66 (east), 67, 69 (north)
+     - as IOVDD
+
+Each core supply pad is linked to its net's core ring, and current enters the
+core grid at these twelve pads alone. No core supply pad faces the north-east
+notch, because the grid cannot reach the core from there. The I/O supply
+pairs stand at both ends of the response pads (65 and 66 above them, 44 and
+45 round the south-east corner) and on the north side. Every signal pad
+switches at IOVDD, so the host's I/O bank runs at 3.3 V.
+
+On the sustained eight-table workload the chip draws 144.0 mW at the typical
+corner, of which 57.1 mW is in the memories, 53.2 mW in the pads driving 10 pF
+each and 8.7 mW in the clock. The static drop on the grid is 4.46 mV on VDD
+and 4.40 mV on VSS at that power (see Figures).
+
+Power-up and reset
+------------------
+
+The design sets no order between the core and I/O supplies. The chip's state
+is defined only once ``rst_n`` has been low with both supplies up, so the
+board holds ``rst_n`` low until then.
+
+#. With ``rst_n`` low, hold ``test_mode``, ``scan_en`` and ``mbist_en`` low,
+   ``spi_cs_n`` high and ``spi_sclk`` low.
+#. Start ``clk`` and ``cmd_clk``. ``rst_n`` is asserted asynchronously but
+   released through a synchronizer in each clock domain, so a domain leaves
+   reset only on edges of its own clock. The ``cmd_clk`` side leaves last.
+#. Raise ``rst_n`` while ``spi_cs_n`` is high, so that the first SPI frame
+   after it is whole. The pin needs no timing against any clock.
+#. Wait for ``cmd_ready`` to go high. Beats sent while it is low because of a
+   reset are discarded.
+#. Clear or load the tables (next section). A read of ID (0x00) returns
+   0x414D_5301 and confirms the SPI link.
+#. Send commands, with tags starting at 0.
+
+Two register bits reset part of the chip for 16 core cycles: CONTROL bit 0
+resets the core and CONTROL bit 1 the command port. What each keeps, and the
+host's rules after a command-port reset, are given in the interface
+specification (Resets and Tags).
+
+Before the first command
+------------------------
+
+The table memories power up with random contents, and an entry that was never
+written can hit. Before any command names a table, the host writes CONTROL
+(0x02) with bit 3 set, which clears every entry of all sixteen tables to
+priority 0, and an entry with priority 0 never hits. The clear takes 1,024
+core cycles (10.24 us at 100 MHz), and STATUS (0x03) bit 2 is high meanwhile.
+Commands that arrive during the clear are held and searched after it, but a
+table write during the clear can be overwritten, so the host loads entries
+only after STATUS bit 2 has fallen. The alternative is to write every bucket
+of each table that commands will name. A core reset stops a clear, and
+``rst_n`` keeps the table contents.
+
+An entry is written with four SPI frames: TABLE_ADDR, TABLE_KEY, TABLE_HIGH,
+then TABLE_CTRL with bit 0 set. With bit 2 also set, TABLE_ADDR steps to the
+next bucket after each access, so a whole table loads with four frames an
+entry. For example, the clear is one write frame: ``spi_mosi`` gives 1, the
+address 0000010 and then the data 0x0000_0008 over edges 1 to 40.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pad
+     - rate
+     - source
+   * - ``clk``
+     - 36, south
+     - 100 MHz, up to 25 MHz in scan shift
+     - the board
+   * - ``cmd_clk``
+     - 14, west
+     - 100 MHz, up to 25 MHz in scan shift
+     - forwarded by the host with the command bus, asynchronous to ``clk``
+   * - ``spi_sclk``
+     - 35, south
+     - up to 25 MHz, idle low
+     - the host's SPI master, mode 0
+   * - ``rsp_clk``
+     - 55, east
+     - 100 MHz
+     - output, ``clk`` forwarded with the response bus
+
+``cmd_clk`` and ``clk`` may come from separate oscillators. With the two at the
+same frequency the command FIFO stays nearly empty and ``cmd_ready`` stays
+high. If ``cmd_clk`` runs faster, for example by 100 ppm under sustained
+traffic, the FIFO gains one beat every 10,000 cycles and ``cmd_ready`` falls
+now and then.
+
+Timing at the pins
+------------------
+
+The constraints time every input with a 1.0 ns transition and every output
+into 10 pF. Delays are given at the chip's pins, so skew between a clock and
+its data on the board comes out of the host's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - reference
+     - requirement at the chip's pins
+   * - ``cmd_valid``, ``cmd_first``, ``cmd_data[31:0]``
+     - rising edge of ``cmd_clk``
+     - the host launches on a rising edge, and the data settle at most 4.5 ns after
+       it and do not change before it. The chip samples at the next rising
+       edge
+   * - ``rsp_valid``, ``rsp_first``, ``rsp_data[15:0]``
+     - rising edge of ``rsp_clk``
+     - the chip launches on a rising edge, and the host samples on the next
+       one. The chip meets an output delay of 4.0 ns (the host's setup time
+       and board skew) and a hold of 0 ns, into 10 pF
+   * - ``spi_cs_n``, ``spi_mosi``
+     - rising edge of ``spi_sclk``
+     - the data settle at most 16 ns after the edge that launches them
+   * - ``spi_miso``
+     - rising edge of ``spi_sclk``
+     - launched on a rising edge and sampled by the host on the next, with
+       an output delay of 16 ns
+   * - ``cmd_ready``
+     - none
+     - an asynchronous level from one ``cmd_clk`` flop, at the pin within
+       10 ns of that flop's clock. The host synchronizes it
+   * - ``rst_n``
+     - none
+     - asynchronous, reaches its synchronizers within 10 ns
+   * - ``test_mode``, ``scan_en``, ``mbist_en``
+     - none
+     - static, low in functional use
+
+``cmd_ready`` falls at the ``cmd_clk`` edge that writes the eighth beat into
+the 16-beat command FIFO. Outside reset every beat is taken as long as the
+host sends **at most 6 beats after it sees** ``cmd_ready`` **low at its pin**,
+which must cover the latency of the host's own synchronizer. A beat that finds
+the FIFO full is lost. The response bus has no flow control, so the host must
+take a response beat in every cycle in which ``rsp_valid`` is high. After a
+core reset the host discards a response beat 0 that is not followed by beat 1.
+
+Memory self-test
+----------------
+
+In MBIST mode a March C- test runs on all nine memories at once at 100 MHz,
+and its result appears on two response pads and in a register.
+
+#. With ``rst_n`` low, set ``mbist_en`` high and keep ``test_mode`` and
+   ``scan_en`` low.
+#. Run ``clk`` at 100 MHz and raise ``rst_n``.
+#. ``rsp_data[0]`` (pad 46) rises when every memory is done, 10,250 core
+   cycles after ``rst_n`` rises (102.5 us). ``rsp_data[1]`` (pad 47) is high
+   if any memory failed, and is read once ``rsp_data[0]`` is high.
+#. For the failing memory, read MBIST_STATUS (0x0C) over SPI: bits 8:0 give
+   fail and bits 24:16 done, one bit per memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - memory
+   * - 0 to 3
+     - tables of engines 0 to 3 (``u_table0`` to ``u_table3``)
+   * - 4 to 7
+     - gather banks of engines 0 to 3 (``u_gather0`` to ``u_gather3``)
+   * - 8
+     - context memory (``u_context``)
+
+During the test ``rsp_valid``, ``rsp_first`` and ``rsp_data[15:2]`` are 0,
+``cmd_ready`` stays low and no command is taken. The test runs once after
+each rise of ``rst_n`` and leaves every memory holding zeros. Once every done
+bit is set, the table registers write and read entries as in functional mode.
+``mbist_en`` is static, so the return to functional mode is ``rst_n`` low,
+``mbist_en`` low and ``rst_n`` high again. ``rst_n`` keeps the memory
+contents, so the tables still hold the test's zeros, which never hit, unless
+entries were written after the test.
+
+Scan test
+---------
+
+Every flop of the logic is a scan flop, stitched into 8 chains. Each chain
+runs on one clock, so no chain needs a lockup latch, and the chains share
+their pins with the command and response buses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - scan in
+     - scan out
+     - flops
+   * - 0 to 5
+     - ``clk`` (pad 36)
+     - ``cmd_data[0]`` to ``cmd_data[5]`` (pads 26 to 21)
+     - ``rsp_data[0]`` to ``rsp_data[5]`` (pads 46 to 51)
+     - 765 or 766 each
+   * - 6
+     - ``cmd_clk`` (pad 14)
+     - ``cmd_data[6]`` (pad 20)
+     - ``rsp_data[6]`` (pad 52)
+     - 585
+   * - 7
+     - ``spi_sclk`` (pad 35)
+     - ``cmd_data[7]`` (pad 19)
+     - ``rsp_data[7]`` (pad 53)
+     - 120
+
+The longest chain sets the shift length at 766 clocks, about 31 us at
+25 MHz. The spare cells' flops are in no chain.
+
+#. Hold ``test_mode`` high, ``mbist_en`` low and ``rst_n`` **high** for the
+   whole test. In test mode every asynchronous reset follows ``rst_n``, so a
+   low ``rst_n`` clears the chains.
+#. Shift with ``scan_en`` high, at up to 25 MHz on each clock. ``scan_en``
+   opens every clock gate, and the three clocks may shift together. A scan
+   input settles within 16 ns of its clock's rising edge, and the tester
+   strobes the scan outputs with 16 ns of output delay against the same
+   clock.
+#. Capture with ``scan_en`` low for one edge at the functional rate, 100 MHz.
+#. Strobe the scan outputs only while shifting. The chain 6 output is timed
+   at the shift rate alone.
+
+The scan outputs pass a multiplexer on ``test_mode`` ahead of their pads, so
+in functional mode the pads carry the response bits. The repository holds no
+test patterns. Shifting through every chain of the final netlist is simulated
+by the project's scan shift check.
+
+The north-east notch
+--------------------
+
+The core is an L. Its north-east corner, 30% of the core's width by 30% of its
+height, is reserved for the next revision's bandgap reference and temperature
+sensor. In die coordinates the notch runs from (1,683.84, 1,969.38) um to the
+core's corner at (2,242.08, 2,649.78) um, 558.24 x 680.40 um. It holds no
+rows, cells, memories, grid or routing, only the density fill of the final
+GDS. A hard placement blockage covers it, and a routing blockage on Metal1 to
+TopMetal2 reaches from it to just short of the pad rows.
+
+The core ring closes around the notch as an L, with a VDD and a VSS strap
+5 um inside its west and south edges, so a block placed there in the next
+revision finds both core supplies along those two edges. The pads that face
+the notch are two I/O supply pairs (IOVDD and IOVSS at 68 and 67 on the north
+side, 65 and 66 on the east) and I/O fillers. Because the grid cannot feed
+the core from the notch, the floorplan's sizing estimate puts the worst static
+drop in the east region under it.
+
+Known limits
+------------
+
+The design is not signed off: the sign-off command's verdict on the final GDS
+is SIGNOFF OPEN, with one item open.
+
+* Sign-off's routing item ``top_layer`` counts the 64 signal pad nets as nets
+  above Metal5. Each of them has its port on its bond pad's TopMetal2, where
+  the bond wire lands, and none carries a wire above Metal5. The item stays on
+  the pending list, and the floorplan check's routing-layer item, which finds
+  no signal wire outside Metal1 to Metal5, stands in for it.
+* Mutation testing leaves 2 of 30 mutants of the default draw and 6 of a
+  second draw alive, all judged equivalent at the pins: four by a model check
+  whose files are not in the repository and four by reading the RTL alone.
+* One branch of the SPI interface (``rtl/amasya_spi_if.sv`` line 39) is not
+  covered by the testbench.
+* The kit's own LVS, run for information, does not match on the final GDS:
+  the pad cells find no counterpart in the pads' SPICE netlist and three
+  memory subcells differ. Sign-off's LVS passes. The kit's full DRC with its
+  extra rules finds 6,821 markers, all in the kit's memory and bond pad cells
+  or on recommended rules at the bond pads. Sign-off's deck finds none.
+
+Figures
+-------
+
+The figures below come from the whole sign-off of the final GDS, ``make
+signoff THREADS=8`` at commit 7b50c48 with the RTL of commit dae49a1, as its
+run record (Whole sign-off of the final GDS) gives them. The mutant count is
+from the same run repeated at commit 70e194d on the same GDS, after the
+bench's MBIST test gained a check of the table port, with every other figure
+unchanged. A later whole sign-off replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - verdict
+     - SIGNOFF OPEN, 28 groups passed, routing open
+   * - setup, slow corner with OCV
+     - +1.828 ns func and mbist, +0.856 ns capture, +4.051 ns shift
+   * - hold, fast corner
+     - +0.136 ns func, capture and mbist, +0.088 ns shift
+   * - clocks
+     - clock slew 58.7 ps, port skew at most 0.090 ns
+   * - rate and latency
+     - one response every 2.00 cycles, 15 cycles worst latency
+   * - size
+     - die 2,622.24 x 3,031.56 um, 31,816 placed cells
+   * - power, typical corner, workload
+     - 144.0 mW
+   * - static drop at the workload's power
+     - 4.46 mV on VDD, 4.40 mV on VSS
+   * - static drop at 1.25 times that power
+     - 5.58 mV on VDD, 5.50 mV on VSS (limit 24 mV)
+   * - DRC, LVS, antennas
+     - 0 markers, LVS clean, 0 antenna nets
+   * - scan shift on the final netlist
+     - 8 of 8 chains, 830 edges at 40 ns
+   * - reset from X on the final netlist
+     - 0 unknown control outputs in 400 core cycles after ``rst_n`` rose
+   * - spare cells
+     - 540 in 54 sets, 1.70% of the instances, farthest core point 245.5 um
+   * - decap
+     - 5.01% of the cell area over the core, at least 4% in every region
+   * - coverage
+     - 612 of 612 lines, 235 of 236 branches
+   * - mutants
+     - 28 of 30 caught, 20 of 20 control
