@@ -17,21 +17,27 @@ $(PINOUT): $(ROUTED_DEF) $(SCAN_CHAINS) scripts/pinout.py scripts/layout_db.py
 		> $(DOCS_DIR)/pinout.log 2>&1 || (tail -n 5 $(DOCS_DIR)/pinout.log; exit 1)
 	grep '^pinout:' $(DOCS_DIR)/pinout.log
 
-# Pinout against the pin table of the interface specification and the floorplan's ring plan
+# Pinout against the interface specification's pin table, the floorplan's ring plan and the RTL's pads
 pinout-check:
-	$(PYTHON) scripts/pinout_check.py --pinout $(PINOUT) --interface doc/interface.rst --floorplan doc/floorplan.rst
+	$(PYTHON) scripts/pinout_check.py --pinout $(PINOUT) --interface doc/interface.rst --floorplan doc/floorplan.rst \
+		--rtl rtl/amasya_chip.sv
 
-# A copy with cmd_data[3] and cmd_data[4] swapped, spi_miso made an input and rsp_data[1] without its MBIST use
+# A copy with cmd_data[3] and cmd_data[4] swapped, cmd_clk 5 um north, spi_miso made an input,
+# rsp_data[1] without its MBIST use and rsp_valid on a 30 mA pad
 pinout-check-bad:
 	mkdir -p $(DOCS_DIR)/bad
 	sed -e 's/``cmd_data\[3\]``/SWAP/; s/``cmd_data\[4\]``/``cmd_data[3]``/; s/SWAP/``cmd_data[4]``/' \
-		-e 's/scan out, chain 1; MBIST fail/scan out, chain 1/' $(PINOUT) \
-		| awk '/``spi_miso``/ { print; getline; sub(/- out/, "- in") } { print }' > $(DOCS_DIR)/bad/pinout.rst
+		-e 's/^     - 1455.0$$/     - 1460.0/' -e 's/scan out, chain 1; MBIST fail/scan out, chain 1/' $(PINOUT) \
+		| awk '/``spi_miso``/ { print; getline; sub(/- out/, "- in") } \
+			/``rsp_valid``/ { print; getline; print; getline; sub(/16mA/, "30mA") } { print }' \
+		> $(DOCS_DIR)/bad/pinout.rst
 	! $(PYTHON) scripts/pinout_check.py --pinout $(DOCS_DIR)/bad/pinout.rst --interface doc/interface.rst \
-		--floorplan doc/floorplan.rst > $(DOCS_DIR)/bad/pinout.log 2>&1
+		--floorplan doc/floorplan.rst --rtl rtl/amasya_chip.sv > $(DOCS_DIR)/bad/pinout.log 2>&1
 	grep "FAIL  directions as the pin table: spi_miso: in, table out" $(DOCS_DIR)/bad/pinout.log
 	grep "FAIL  MBIST pins as the pin table: rsp_data\[1\] missing" $(DOCS_DIR)/bad/pinout.log
 	grep "FAIL  west side in the ring plan's order" $(DOCS_DIR)/bad/pinout.log
+	grep "FAIL  west side at the ring plan's positions: cmd_clk: lower edge 1420.0 um, plan 1415 um" $(DOCS_DIR)/bad/pinout.log
+	grep "FAIL  every pad cell of the RTL, of the same master: pad_rsp_valid: sg13g2_IOPadOut30mA" $(DOCS_DIR)/bad/pinout.log
 
 # Spare-cell map and its picture
 spare-cells: $(SPARE_DOC) $(SPARE_PICTURE)

@@ -1,5 +1,6 @@
-# Pinout against the interface specification's pin table and the floorplan's pad ring.
-# Run: python3 scripts/pinout_check.py --pinout doc/pinout.rst --interface doc/interface.rst --floorplan doc/floorplan.rst
+# Pinout against the interface specification's pin table, the floorplan's pad ring and the RTL's pad cells.
+# Run: python3 scripts/pinout_check.py --pinout doc/pinout.rst --interface doc/interface.rst \
+#   --floorplan doc/floorplan.rst --rtl rtl/amasya_chip.sv
 
 import argparse
 import re
@@ -68,8 +69,11 @@ def read_pinout(path):
             name = f"{supply_pad.group(1)} {supply_pad.group(2)}"
         else:
             raise RuntimeError(f"{path}: cannot read the signal of pad {number}: '{signal}'")
+        instance = supply_pad.group(0).split("(")[1].rstrip(")") if supply_pad else \
+            "pad_" + name.replace("[", "_").replace("]", "")
         pads.append({"number": int(number), "side": side, "x": float(x), "y": float(y), "name": name,
-                     "signal": bool(plain), "direction": direction, "test": test})
+                     "instance": instance, "cell": cell, "signal": bool(plain), "direction": direction,
+                     "test": test})
     return pads
 
 
@@ -89,6 +93,16 @@ def read_interface(path):
     if not pins:
         raise RuntimeError(f"{path}: empty pin table")
     return pins, uses
+
+
+def read_rtl_pads(path):
+    """{instance: pad cell} of the chip's top."""
+    with open(path) as handle:
+        cells = dict((name, cell) for cell, name in re.findall(r"^\s*(?:\(\*[^)]*\*\)\s*)?(sg13g2_IOPad\w+)\s+(pad_\w+)\s*\(",
+                                                                handle.read(), re.MULTILINE))
+    if not cells:
+        raise RuntimeError(f"{path}: no pad cells")
+    return cells
 
 
 def read_ring(path):
@@ -129,11 +143,13 @@ def main():
     parser.add_argument("--pinout", default="doc/pinout.rst")
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--floorplan", default="doc/floorplan.rst")
+    parser.add_argument("--rtl", default="rtl/amasya_chip.sv")
     args = parser.parse_args()
 
     pads = read_pinout(args.pinout)
     pins, uses = read_interface(args.interface)
     ring = read_ring(args.floorplan)
+    rtl_cells = read_rtl_pads(args.rtl)
     results = []
 
     def check(name, faults):
@@ -158,6 +174,12 @@ def main():
         marked = {name for name, pad in signals.items() if re.search(markers[use], pad["test"])}
         check(f"{use} pins as the pin table",
               [f"{name} missing" for name in sorted(bits - marked)] + [f"{name} extra" for name in sorted(marked - bits)])
+
+    # Pad cells of the RTL
+    placed_cells = {pad["instance"]: pad["cell"] for pad in pads}
+    check("every pad cell of the RTL, of the same master",
+          [f"{name}: {placed_cells.get(name, 'missing')}, RTL {cell}" for name, cell in sorted(rtl_cells.items())
+           if placed_cells.get(name) != cell] + [f"{name} not in the RTL" for name in sorted(set(placed_cells) - set(rtl_cells))])
 
     # Ring plan
     for side, planned in ring.items():
