@@ -48,7 +48,7 @@ core grid at these twelve pads alone. No core supply pad faces the north-east
 notch, because the grid cannot reach the core from there. The I/O supply
 pairs stand at both ends of the response pads (65 and 66 above them, 44 and
 45 round the south-east corner) and on the north side. Every signal pad
-switches at IOVDD, so the host's I/O bank runs at 3.3 V.
+drives and receives at the IOVDD level.
 
 On the sustained eight-table workload the chip draws 144.0 mW at the typical
 corner, of which 57.1 mW is in the memories, 53.2 mW in the pads driving 10 pF
@@ -58,7 +58,7 @@ and 4.40 mV on VSS at that power (see Figures).
 Power-up and reset
 ------------------
 
-The design sets no order between the core and I/O supplies. The chip's state
+No order between the core and I/O supplies is specified. The chip's state
 is defined only once ``rst_n`` has been low with both supplies up, so the
 board holds ``rst_n`` low until then.
 
@@ -148,9 +148,9 @@ its data on the board comes out of the host's share.
      - requirement at the chip's pins
    * - ``cmd_valid``, ``cmd_first``, ``cmd_data[31:0]``
      - rising edge of ``cmd_clk``
-     - the host launches on a rising edge, and the data settle at most 4.5 ns after
-       it and do not change before it. The chip samples at the next rising
-       edge
+     - the host launches on a rising edge, and the data settle at most
+       4.5 ns after it and do not change before it. The chip samples at the
+       next rising edge
    * - ``rsp_valid``, ``rsp_first``, ``rsp_data[15:0]``
      - rising edge of ``rsp_clk``
      - the chip launches on a rising edge, and the host samples on the next
@@ -194,7 +194,7 @@ and its result appears on two response pads and in a register.
 #. ``rsp_data[0]`` (pad 46) rises when every memory is done, 10,250 core
    cycles after ``rst_n`` rises (102.5 us). ``rsp_data[1]`` (pad 47) is high
    if any memory failed, and is read once ``rsp_data[0]`` is high.
-#. For the failing memory, read MBIST_STATUS (0x0C) over SPI: bits 8:0 give
+#. To find the failing memory, read MBIST_STATUS (0x0C) over SPI: bits 8:0 give
    fail and bits 24:16 done, one bit per memory.
 
 .. list-table::
