@@ -43,6 +43,7 @@ floorplan-check: $(PDN_DIR)/pdn.def $(FLOORPLAN_DIR)/floorplan.def
 include flow/place.mk
 include flow/route.mk
 include flow/finish.mk
+include flow/handoff.mk
 PLACED_DEF := $(PLACE_DIR)/amasya_placed.def
 
 check_floorplan: $(PLACED_DEF) $(FLOORPLAN_DIR)/floorplan.def

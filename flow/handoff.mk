@@ -1,0 +1,109 @@
+# Hand-off views of amasya_chip: GDS, LEF, Liberty, netlists, SPEF and SDC
+
+HANDOFF_DIR := build/handoff
+HANDOFF_STEPS := $(HANDOFF_DIR)/steps
+COMMITTED_VIEWS := views
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func capture shift mbist
+HANDOFF_SCRIPTS := flow/settings.tcl flow/handoff_settings.tcl
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+
+HANDOFF_GDS := $(HANDOFF_DIR)/amasya_chip.gds
+HANDOFF_LEF := $(HANDOFF_DIR)/amasya_chip.lef
+HANDOFF_NETLIST := $(HANDOFF_DIR)/amasya_chip.v
+HANDOFF_PG_NETLIST := $(HANDOFF_DIR)/amasya_chip.pg.v
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/amasya_chip_$(corner).spef)
+HANDOFF_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/amasya_chip_$(corner).lib)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/amasya_chip_$(mode).sdc)
+HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) \
+	$(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
+HANDOFF_CHECK = $(PYTHON_EXE) scripts/handoff_check.py --views $(HANDOFF_DIR) --routed-netlist $(ROUTED_NETLIST) --def $(ROUTED_DEF) \
+	--report $(SIGNOFF_REPORT) --openroad $(OPENROAD) --jobs 3
+
+.PHONY: handoff handoff-views handoff-check handoff-check-bad
+
+# Run a step with its log, and keep its command, commit, time and outputs for
+# the manifest: $(call HANDOFF_STEP,NAME,COMMAND,OUTPUTS)
+define HANDOFF_STEP
+@mkdir -p $(HANDOFF_STEPS)
+@echo '$(strip $(2))'
+@start=$$(date +%s); \
+$(2) > $(HANDOFF_STEPS)/$(1).log 2>&1 || { tail -n 20 $(HANDOFF_STEPS)/$(1).log; exit 1; }; \
+seconds=$$(( $$(date +%s) - start )); \
+commit=$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo +changes); \
+printf 'command\t%s\ncommit\t%s\nseconds\t%s\n' '$(strip $(2))' "$$commit" "$$seconds" > $(HANDOFF_STEPS)/$(1).step; \
+for output in $(3); do printf 'output\t%s\n' "$$output" >> $(HANDOFF_STEPS)/$(1).step; done; \
+echo "$(1): $$seconds s"
+endef
+
+# Every view and its manifest
+handoff: $(HANDOFF_DIR)/manifest.tsv
+
+$(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py --steps $(HANDOFF_STEPS) --out $@
+	column -t -s "$$(printf '\t')" $@ | cut -c 1-120
+
+# The final GDS, with pad ring, seal ring and fill, as sign-off judges it
+$(HANDOFF_GDS): $(FINAL_GDS)
+	$(call HANDOFF_STEP,gds,cp $< $@,$@)
+
+# Abstract, netlists and the parasitics of each corner, written by OpenROAD
+# from the routed DEF, as sign-off reads it. The router's own extraction gives
+# 87 ps less func setup slack at the slow corner than OpenROAD's.
+$(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) $(HANDOFF_SPEF) &: \
+		$(ROUTED_DEF) flow/handoff_views.tcl $(HANDOFF_SCRIPTS)
+	$(call HANDOFF_STEP,layout,DEF=$(ROUTED_DEF) VIEWS=$(HANDOFF_DIR) $(OPENROAD) -no_splash -threads 3 -exit flow/handoff_views.tcl,\
+		$(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) $(HANDOFF_SPEF))
+	grep '^handoff_views:' $(HANDOFF_STEPS)/layout.log
+
+# Timing model in functional mode, one corner a session
+$(HANDOFF_DIR)/amasya_chip_%.lib: $(HANDOFF_DIR)/amasya_chip_%.spef $(ROUTED_DEF) $(wildcard constraints/*.sdc) \
+		flow/handoff_model.tcl $(HANDOFF_SCRIPTS)
+	$(call HANDOFF_STEP,model_$*,CORNER=$* DEF=$(ROUTED_DEF) SPEF=$< MODEL=$@ $(OPENROAD) -no_splash -threads 3 -exit flow/handoff_model.tcl,$@)
+	grep '^handoff_model:' $(HANDOFF_STEPS)/model_$*.log
+
+# Constraints of each mode with propagated clocks
+$(HANDOFF_DIR)/amasya_chip_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) $(ROUTED_DEF) \
+		flow/handoff_sdc.tcl $(HANDOFF_SCRIPTS)
+	$(call HANDOFF_STEP,sdc_$*,MODE=$* DEF=$(ROUTED_DEF) SDC=$@ $(OPENROAD) -no_splash -threads 3 -exit flow/handoff_sdc.tcl,$@)
+
+# The small text views into the repository, after a change that moves them
+handoff-views: $(HANDOFF_LEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $^ $(COMMITTED_VIEWS)/
+
+# Each view read back: ports of the LEF and the models against the routed
+# netlist, the GDS against the LEF, and sign-off's slack in every mode and
+# corner from the netlists, SPEF and SDC
+handoff-check: $(HANDOFF_VIEWS)
+	$(HANDOFF_CHECK) --work $(HANDOFF_DIR)/check
+
+# Views that must fail the check, each a corrupted copy of one view
+handoff-check-bad: $(HANDOFF_VIEWS)
+	mkdir -p $(HANDOFF_DIR)/bad
+
+	# cmd_ready an input in the abstract
+	sed '/^  PIN cmd_ready$$/,/^  END cmd_ready$$/ s/DIRECTION OUTPUT/DIRECTION INPUT/' $(HANDOFF_LEF) \
+		> $(HANDOFF_DIR)/bad/swapped_direction.lef
+	! $(HANDOFF_CHECK) --only ports --lef $(HANDOFF_DIR)/bad/swapped_direction.lef > $(HANDOFF_DIR)/bad/ports.log 2>&1
+	grep 'FAIL  LEF ports: cmd_ready is input, the netlist has output' $(HANDOFF_DIR)/bad/ports.log
+
+	# spi_miso taken out of the fast model
+	awk '/^    pin\("spi_miso"\)/ { skip = 1 } skip && /^    }$$/ { skip = 0; next } !skip' \
+		$(HANDOFF_DIR)/amasya_chip_fast_1p32V_m40C.lib > $(HANDOFF_DIR)/bad/amasya_chip_fast_1p32V_m40C.lib
+	! $(HANDOFF_CHECK) --only ports --corners fast_1p32V_m40C --lib-dir $(HANDOFF_DIR)/bad > $(HANDOFF_DIR)/bad/models.log 2>&1
+	grep 'FAIL  fast_1p32V_m40C model ports: spi_miso missing' $(HANDOFF_DIR)/bad/models.log
+
+	# An abstract 10 um taller than the die, with clk on the next bond pad
+	sed -e 's/^  SIZE .*/  SIZE 2622.24 BY 3041.56 ;/' -e 's/RECT  1266 70 1336 140 ;/RECT  1366 70 1436 140 ;/' \
+		$(HANDOFF_LEF) > $(HANDOFF_DIR)/bad/moved.lef
+	! $(HANDOFF_CHECK) --only gds --lef $(HANDOFF_DIR)/bad/moved.lef > $(HANDOFF_DIR)/bad/gds.log 2>&1
+	grep 'FAIL  GDS outline' $(HANDOFF_DIR)/bad/gds.log
+	grep 'FAIL  GDS port labels: clk: 1 of 1 shapes without a label' $(HANDOFF_DIR)/bad/gds.log
+
+	# 0.2 ns more setup uncertainty on clk in func
+	sed 's/set_clock_uncertainty -setup 0.3000 clk$$/set_clock_uncertainty -setup 0.5000 clk/' \
+		$(HANDOFF_DIR)/amasya_chip_func.sdc > $(HANDOFF_DIR)/bad/amasya_chip_func.sdc
+	! $(HANDOFF_CHECK) --only timing --modes func --corners slow_1p08V_125C --sdc-dir $(HANDOFF_DIR)/bad \
+		--work $(HANDOFF_DIR)/bad/check > $(HANDOFF_DIR)/bad/timing.log 2>&1
+	grep 'FAIL  func slow_1p08V_125C logical: setup' $(HANDOFF_DIR)/bad/timing.log
