@@ -145,3 +145,16 @@ reason = "test pins that are set before rst_n rises and then held; both are low 
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into eight chains after the first global placement; with test_mode low the scan-out muxes pass the functional rsp_data[7:0]"
+
+# Hand-off views in the repository, as make handoff writes them
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/handoff/*.sdc"
