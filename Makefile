@@ -91,19 +91,22 @@ test-macros:
 test-floorplan:
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
 
-# Whole sign-off from a clean checkout: the layout to GDS, the command on it,
-# then the own checks on the routed design. Only SIGNOFF PASS with every own
-# check passing succeeds; a miss on the pending list still fails here.
+# Whole sign-off from a clean checkout: the layout to GDS and the hand-off
+# views, the command on them, then the own checks on the routed design and the
+# views read back. Only SIGNOFF PASS with every own check passing succeeds; a
+# miss on the pending list still fails here.
 signoff:
 	$(MAKE) synth
 	$(MAKE) $(FINAL_TARGET)
+	$(MAKE) handoff
 	@mkdir -p $(dir $(SIGNOFF_OUT)); status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) --record -j $(THREADS) 2>&1 | tee $(SIGNOFF_OUT).log; \
 	tail -n 1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_DEF=$(ROUTED_DEF) CHECK_NETLIST=$(ROUTED_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory handoff-check SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/synth build/ci build/signoff build/signoff_work build/floorplan build/pdn build/place
+	rm -rf build/synth build/ci build/signoff build/signoff_work build/floorplan build/pdn build/place build/handoff
 
 include flow/signoff.mk
