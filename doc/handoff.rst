@@ -1,0 +1,154 @@
+Hand-off views
+==============
+
+The chip goes to package and board integration as its final GDS with a set
+of views written from the same routed layout: an abstract, timing models,
+logical and physical netlists, parasitics and the constraints of each mode.
+``make handoff`` writes them into ``build/handoff/`` in about a minute on
+three threads, with ``manifest.tsv`` beside them. The manifest gives each
+file's size and SHA-256 checksum, the step and command that wrote it, the
+step's time and the commit it was built from (marked ``+changes`` when the
+checkout had uncommitted changes). The small text views are committed under
+``views/`` as well, and sign-off's ``rebuilt`` check holds them equal to a
+fresh build. After a change that moves them, ``make handoff-views`` copies the
+new ones into ``views/`` for the commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in ``build/handoff/``
+     - written by
+     - committed
+   * - GDS with pad ring, seal ring and fill
+     - ``amasya_chip.gds``
+     - a copy of ``build/final/amasya_chip.gds``
+     - no
+   * - abstract
+     - ``amasya_chip.lef``
+     - ``flow/handoff_views.tcl``
+     - ``views/amasya_chip.lef``
+   * - logical netlist
+     - ``amasya_chip.v``
+     - ``flow/handoff_views.tcl``
+     - no
+   * - physical netlist
+     - ``amasya_chip.pg.v``
+     - ``flow/handoff_views.tcl``
+     - no
+   * - parasitics of each corner
+     - ``amasya_chip_CORNER.spef``
+     - ``flow/handoff_views.tcl``
+     - no
+   * - timing model of each corner, functional mode
+     - ``amasya_chip_CORNER.lib``
+     - ``flow/handoff_model.tcl``
+     - ``views/``
+   * - constraints of each mode
+     - ``amasya_chip_MODE.sdc``
+     - ``flow/handoff_sdc.tcl``
+     - ``views/``
+
+The corners are sign-off's (``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``), and the modes are ``func``, ``capture``, ``shift`` and
+``mbist``. Each committed view names its generator on its first line.
+
+How each view is made
+---------------------
+
+Every view but the GDS is written by OpenROAD from the routed DEF,
+``build/route/amasya_routed.def``, which is also the layout that sign-off
+reads.
+
+The abstract is the die, 2,622.24 x 3,031.56 um, with 68 pins on the bond
+pads' TopMetal2: the 64 signal ports, and IOVDD, IOVSS, VDD and VSS with
+several pads each. Metal1 to TopMetal2 are blocked over the whole die, because
+the seal ring, which the DEF does not hold, runs in every metal between the
+die's edge and the bond pads. On TopMetal2 the pins are left open.
+
+The logical netlist has the cells that carry logic, the signal pads among
+them. It leaves out fill, decap, the antenna diodes, the pad fillers and
+corners, the supply pads and the bond pads, so a signal port connects straight
+to its pad cell. The physical netlist has every instance, with its supply pins
+connected.
+
+The parasitics come from one extraction with the kit's rules
+(``rcx_patterns.rules`` of the platform). Ground and coupling capacitance are
+scaled by 1.12 at the slow corner and by 0.88 at the fast one, the spread
+that sign-off times at, and resistance stays nominal. The router's own SPEF in
+``build/route/`` is not handed off: with it, func setup at the slow corner
+reads 1.741 ns, where OpenROAD's extraction and sign-off read 1.828 ns.
+
+The timing models describe the chip in functional mode, with propagated
+clocks and the parasitics of their corner. Each corner is written in a session
+of its own, because with several corners loaded the fast model takes the slow
+corner's delays and hides hold misses. The functional constraints set no
+driving cell, and the script stops if one is added, since the model would
+count it into every arc from an input. Note these points about the models:
+
+- The forwarded clock ``rsp_clk`` is a generated clock on its own output
+  port. Left in, it would give that port arcs from itself, which Liberty
+  readers drop, so the script removes it before writing and the port's arcs
+  run from ``clk``.
+- The writer orders a pin's timing groups differently from run to run, so the
+  script sorts them by their text to keep the committed file stable.
+- A model holds no timing exceptions as such. The one-period bounds on
+  ``rst_n``, ``scan_en`` and ``mbist_en`` appear as setup arcs, and a pin
+  whose hold check is a false path has no hold arc.
+
+The constraints of each mode are the mode's SDC as OpenROAD reads it, with
+``set_propagated_clock`` on every clock, as written by ``write_sdc``.
+``write_sdc`` names the library of the session's corner in the
+``set_disable_timing`` lines of the scan flops. The script puts a wildcard in
+its place, as the source constraints have, so that one file serves every
+corner.
+
+Checks
+------
+
+``make handoff-check`` reads the views back with ``scripts/handoff_check.py``,
+and ``make signoff`` runs it on the report of its own sign-off run. Another
+report is given as ``SIGNOFF_REPORT=PATH/report.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - passes when
+   * - netlist ports
+     - both netlists have exactly the ports of ``build/route/amasya_routed.v``
+       with their directions, and the physical one adds the four supplies
+   * - LEF and model ports
+     - the abstract and each model have exactly the same signal ports with
+       their directions, and the four supplies (LEF ``USE POWER`` or
+       ``GROUND``); supply directions are not compared
+   * - read by OpenROAD
+     - OpenROAD reads the abstract and the models with no warning, and finds
+       the same size and the same number of pins
+   * - GDS
+     - the GDS is the file that the report's sign-off run judged (by
+       checksum), its one top cell is the abstract's macro, its box is the
+       abstract's outline, and every pin shape of the abstract holds a label
+       of its pin on the layer's label datatype (``134/25`` for TopMetal2),
+       with no label elsewhere
+   * - timing
+     - the routed DEF is the one that the report judged, and in every mode at
+       every corner, with both netlists, a fresh OpenROAD session that reads
+       only the kit's Liberty of the corner, a netlist, the corner's SPEF and
+       the mode's SDC gives the report's worst setup and hold slack within
+       10 ps
+
+``make handoff-check-bad`` corrupts a copy of a view for each part and must
+see the check fail: ``cmd_ready`` as an input in the abstract, ``spi_miso``
+taken out of the fast model, an abstract 10 um taller with ``clk`` on the
+next bond pad, and 0.2 ns more setup uncertainty on ``clk`` in the func SDC.
+
+Results
+-------
+
+The first run is :doc:`../runs/handoff_first`. On the routed layout of
+:doc:`../runs/signoff_full`, whose DEF is byte for byte the one built now,
+the views gave sign-off's worst setup and hold slack in all 24 mode, corner
+and netlist cases, within 1.0 ps. The GDS item fails against that run's
+report, because the final GDS has been built again since, with the fill of
+commit 6c2b8c4, and has not yet been judged by sign-off.
