@@ -131,6 +131,15 @@ Own checks
      - each rail's drop from sign-off's ir check, times 1.25, is at most
        24 mV
      - ``ir-check-bad``: ``tests/cases/ir_over``, a report with 20.1 mV on VDD
+   * - ``handoff-check``
+     - ``scripts/handoff_check.py``, ``scripts/handoff_timing.tcl``,
+       ``scripts/handoff_read.tcl``
+     - the hand-off views have exactly the chip's ports, the GDS is the one
+       sign-off judged and matches the abstract, and the views give sign-off's
+       worst setup and hold slack in every mode and corner within 10 ps
+       (:doc:`handoff`)
+     - ``handoff-check-bad``: a corrupted copy of the abstract, a model, the
+       abstract again and the func SDC
 
 The scan shift runs in Verilator on cells that Yosys reads from the typical
 Liberty. The Liberty gives the clock gate ``sg13g2_slgcp_1`` no function, so
@@ -148,9 +157,10 @@ signed off.
 Running
 -------
 
-``make signoff`` builds the chip from a clean checkout to the final GDS, runs
-the command into ``build/signoff/amasya`` (its log beside it), then runs every
-own check on the routed design. It fails unless the verdict is ``SIGNOFF
+``make signoff`` builds the chip from a clean checkout to the final GDS and
+the hand-off views, runs the command into ``build/signoff/amasya`` (its log
+beside it), then runs every own check on the routed design and the hand-off
+check on the command's report. It fails unless the verdict is ``SIGNOFF
 PASS`` and every own check passes, so an open miss on the pending list still
 fails it. ``make own-checks`` runs the own checks alone, on the routed design
 once it exists and on the placed one until then, and ``make own-checks-bad``

@@ -182,3 +182,12 @@ writes it, and it is committed as written.
      - 
      - 
      - 
+   * - :doc:`handoff_first`
+     - hand-off views of the routed layout of :doc:`signoff_full`, read back
+     - +1.828 (func, views)
+     - 
+     - +0.088 (shift, fast, views)
+     - 
+     - 
+     - 
+     - 
