@@ -151,3 +151,16 @@ reason = "flops become scan flops after the floorplan and are stitched into eigh
 module = "amasya_spi_if"
 text = ["frame_rst_n = test_mode ? rst_n"]
 reason = "test_mode is static and low in functional and MBIST use (interface specification, Test modes), so no specified stimulus of the RTL raises it; this arm serves scan test alone, where the shift simulation of the netlist shifts chain 7 through 77 frame flops with spi_cs_n high"
+
+# Hand-off views in the repository, as make handoff writes them
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/handoff/*.sdc"
