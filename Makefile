@@ -107,3 +107,4 @@ clean:
 	rm -rf build/synth build/ci build/signoff build/signoff_work build/floorplan build/pdn build/place
 
 include flow/signoff.mk
+include flow/proofs.mk
