@@ -174,7 +174,7 @@ writes it, and it is committed as written.
      - 31,816
      - 585,483
    * - :doc:`mutant_survivors`
-     - bench: surviving mutants of two draws followed up
+     - bench and model checks: the eight surviving mutants of two draws proved equivalent
      - 
      - 
      - 
