@@ -303,7 +303,10 @@ What stays unchecked
 * PDR's time varies from run to run on the same model: the model of
   ``gather_read_data_not_reset`` was proved in 14 s by one ABC run and was
   still open after several minutes in another, run at the same time. In the
-  run above every proof was decided at its first attempt.
+  run above every proof was decided at its first attempt. A second run of
+  the target (14 minutes) gave the same 18 verdicts, but
+  ``gather_gate_without_reset`` was undecided after its first 600 s and
+  proved at its second attempt, in 132 s.
 
 The earlier verdicts on these mutants (four proofs whose files were not in
 the repository, four by reading the RTL) are replaced by the proofs above.
