@@ -111,3 +111,4 @@ clean:
 
 include flow/signoff.mk
 include flow/docs.mk
+include flow/proofs.mk
