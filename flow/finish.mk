@@ -16,7 +16,7 @@ KIT_DRC := $(PYTHON_EXE) $(KIT_KLAYOUT)/tech/drc/run_drc.py
 KIT_LVS := $(PYTHON_EXE) $(KIT_KLAYOUT)/tech/lvs/run_lvs.py
 DRC_PROCESSES := $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
 
-.PHONY: final gds seal_ring final-picture final-density final-drc final-lvs
+.PHONY: final gds seal_ring final-picture final-density final-drc final-lvs final-lvs-cells
 
 final: $(FINAL_GDS) $(FINAL_DIR)/amasya_chip.png
 
@@ -77,26 +77,63 @@ final-drc: $(FINAL_GDS)
 	exit $$status
 
 # CDL of the routed layout, with a bond pad that is metal alone. The pads come
-# from the kit's SPICE netlist: their CDL writes resistors in a form that the
-# LVS netlist reader does not take.
+# from the kit's CDL, the one pad netlist with their substrate taps. The kit's
+# SPICE netlist calls every transistor, diode and resistor as a subcircuit,
+# which the LVS netlist reader keeps as empty black boxes, so each pad reads
+# as empty and is purged. Two forms of the CDL are rewritten for the reader:
+# the poly resistor's cell name res_rppd becomes its device name rppd, and
+# the taps, called as a subcircuit ptap1, become ptap1 resistors.
+PAD_CDL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl
+DESIGN_MACROS = $(shell grep -o 'RM_IHPSG13_[A-Za-z0-9_]*' $(FINAL_DEF) | sort -u)
+
 $(FINAL_DIR)/amasya_chip.cdl: $(FINAL_DEF) flow/final_cdl.tcl
 	mkdir -p $(FINAL_DIR)
 	printf '.SUBCKT bondpad_70x70 pad\n.ENDS\n' > $(FINAL_DIR)/bondpad_70x70.cdl
-	DEF=$< CDL=$@ MASTERS="$(PLATFORM_DIR)/cdl/sg13g2_stdcell.cdl $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/spice/sg13g2_io.spi \
-		$(patsubst %,$(SRAM_VIEWS)/cdl/%.cdl,$(shell grep -o 'RM_IHPSG13_[A-Za-z0-9_]*' $< | sort -u)) \
+	sed -E -e 's/\$$\[res_rppd\]/$$[rppd]/' -e 's|^X([^ ]+) ([^ ]+) ([^ ]+) / ptap1 |R\1 \2 \3 ptap1 |' \
+		$(PAD_CDL) > $(FINAL_DIR)/sg13g2_io.cdl
+	DEF=$< CDL=$@ MASTERS="$(PLATFORM_DIR)/cdl/sg13g2_stdcell.cdl $(FINAL_DIR)/sg13g2_io.cdl \
+		$(patsubst %,$(SRAM_VIEWS)/cdl/%.cdl,$(DESIGN_MACROS)) \
 		$(FINAL_DIR)/bondpad_70x70.cdl" \
 		$(OPENROAD) -exit flow/final_cdl.tcl > $(FINAL_DIR)/cdl.log 2>&1 || (tail -n 20 $(FINAL_DIR)/cdl.log; exit 1)
 	grep '^final_cdl:' $(FINAL_DIR)/cdl.log
 
 # The kit's LVS, for information as well. Its script exits 0 on netlists that
 # don't match, and reports PASS when KLayout itself fails, so only a PASS
-# with no error line passes here.
+# with no error line passes here. The dual-port memory's input flop draws its
+# supply label VDD! on two pieces that only the memory joins, so the pieces
+# are joined by name in every cell.
+KIT_LVS_OPTIONS := --run_mode=deep '--implicit_nets=VDD!'
+
 final-lvs: $(FINAL_GDS) $(FINAL_DIR)/amasya_chip.cdl
 	rm -rf $(FINAL_DIR)/lvs
 	start=$$(date +%s); \
 	$(KIT_LVS) --layout=$< --netlist=$(FINAL_DIR)/amasya_chip.cdl --topcell=amasya_chip \
-		--run_dir=$(FINAL_DIR)/lvs --run_mode=deep > $(FINAL_DIR)/lvs.log 2>&1; \
+		--run_dir=$(FINAL_DIR)/lvs $(KIT_LVS_OPTIONS) > $(FINAL_DIR)/lvs.log 2>&1; \
 	status=$$?; echo "final-lvs: exit $$status in $$(( $$(date +%s) - start )) s"; \
 	grep -E 'Status|Outcome|ERROR' $(FINAL_DIR)/lvs.log | tail -n 5; \
 	grep -Eq '\| Status +\| PASS ' $(FINAL_DIR)/lvs.log && ! grep -q '| ERROR ' $(FINAL_DIR)/lvs.log || status=1; \
+	exit $$status
+
+# The kit's LVS on the kit's cells alone, a few minutes in all: each memory
+# of the design on its own GDS against its own CDL, and each pad master of
+# the ring on the pad library's GDS against the pads' part of our CDL.
+LVS_CELLS_DIR := $(FINAL_DIR)/lvs_cells
+PAD_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds
+RING_MASTERS = $(shell grep -o 'sg13g2_\(IOPad[A-Za-z0-9]*\|Corner\|Filler[0-9]*\)' $(FINAL_DEF) | sort -u)
+
+final-lvs-cells: $(FINAL_DIR)/amasya_chip.cdl
+	rm -rf $(LVS_CELLS_DIR)
+	mkdir -p $(LVS_CELLS_DIR)
+	status=0; \
+	for job in $(foreach macro,$(DESIGN_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds:$(SRAM_VIEWS)/cdl/$(macro).cdl:$(macro)) \
+			$(foreach pad,$(RING_MASTERS),$(PAD_GDS):$(FINAL_DIR)/sg13g2_io.cdl:$(pad)); do \
+		set -- $$(echo $$job | tr : ' '); \
+		$(KIT_LVS) --layout=$$1 --netlist=$$2 --topcell=$$3 --run_dir=$(LVS_CELLS_DIR)/$$3 $(KIT_LVS_OPTIONS) \
+			> $(LVS_CELLS_DIR)/$$3.log 2>&1; \
+		if grep -Eq '\| Status +\| PASS ' $(LVS_CELLS_DIR)/$$3.log && ! grep -q '| ERROR ' $(LVS_CELLS_DIR)/$$3.log; then \
+			echo "final-lvs-cells: $$3 match"; \
+		else \
+			echo "final-lvs-cells: $$3 no match"; status=1; \
+		fi; \
+	done; \
 	exit $$status
