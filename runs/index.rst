@@ -182,3 +182,12 @@ writes it, and it is committed as written.
      - 
      - 
      - 
+   * - :doc:`kit_decks`
+     - final GDS: the kit's DRC markers by place, the kit's LVS by cell
+     - 
+     - 
+     - 
+     - 
+     - 6,821 (kit's full deck: kit cells, recommended pad rules)
+     - 
+     - 
