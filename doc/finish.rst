@@ -34,6 +34,9 @@ the result, ``build/final/amasya_chip.png``, 1,000 pixels wide.
    * - ``make final-lvs``
      - ``build/final/amasya_chip.cdl``, ``build/final/lvs/``
      - ``flow/final_cdl.tcl``, the kit's ``run_lvs.py --run_mode=deep``
+   * - ``make final-lvs-cells``
+     - ``build/final/lvs_cells/``
+     - the kit's ``run_lvs.py`` on each memory and pad master alone
 
 The kit's DRC and LVS runs are for information. Sign-off runs its own decks
 on the same GDS.
@@ -212,22 +215,50 @@ Checks
 
 ``make final-drc`` runs the kit's full deck, main and extra rules, in four
 processes and writes the count of markers by rule beside the run.
+``scripts/rdb_where.py`` tells where the markers lie: by the instance under
+each marker of the top cell, and by the placements of the subcell that
+holds the others.
+
 ``make final-lvs`` writes a CDL netlist of the routed layout in OpenROAD,
 with the fill, decap and pad filler cells, and copies the cells' and
 memories' subcircuits ahead of the top. The memories' CDL files define 42
 subcircuits alike, which the LVS netlist reader refuses to read twice, so each
 is written once, and the script stops if two copies differ beyond comments.
-The pads come from the kit's SPICE netlist, because their CDL writes
-resistors in a form that the reader does not take. Escaped names lose their escapes and
-their brackets become underscores first, since some netlist readers take
-``data\[3\]`` and bit 3 of a bus ``data`` for one net; the script stops if a
-new name is already taken. The bond pad, which is metal alone, gets an empty
-subcircuit with its one pin. The kit's LVS script exits 0 on netlists that
-do not match, and its summary reads PASS when KLayout itself has stopped, so
-the target passes only on a PASS with no error line. On the layout of
-:doc:`../runs/final_first` the kit's LVS does not match: the pad cells find no
-counterpart in the pads' SPICE netlist and three memory subcells do not
-match, so the top is skipped. The kit's full DRC finds markers only in the
-kit's memory and bond pad cells and on recommended rules at the bond pads.
-Sign-off's own DRC and LVS on that GDS pass
-(:doc:`../runs/signoff_full`).
+Escaped names lose their escapes and their brackets become underscores
+first, since some netlist readers take ``data\[3\]`` and bit 3 of a bus
+``data`` for one net; the script stops if a new name is already taken. The
+bond pad, which is metal alone, gets an empty subcircuit with its one pin.
+
+The pads come from the kit's CDL, the one pad netlist with their substrate
+taps. The kit's SPICE netlist calls every transistor, diode and resistor as
+a subcircuit, which the reader keeps as an empty black box, so every pad
+would read as empty and be dropped. Two forms of the CDL are rewritten for
+the reader: the poly resistor's cell name ``res_rppd`` becomes its device
+name ``rppd``, and the taps, called as a subcircuit ``ptap1``, become
+``ptap1`` resistors. The LVS joins the pieces of a net labelled ``VDD!`` by
+name in every cell (``--implicit_nets``), because the dual-port memory's
+input flop draws its supply in two pieces that only the memory joins. The
+kit's LVS script exits 0 on netlists that do not match, and its summary
+reads PASS when KLayout itself has stopped, so the target passes only on a
+PASS with no error line. ``make final-lvs-cells`` runs the same LVS on each
+memory of the design alone, on its own GDS against its own CDL, and on each
+pad master of the ring against the pads' part of our CDL.
+``scripts/lvsdb_summary.py`` lists the circuits of an LVS database that do
+not match.
+
+On the final GDS of :doc:`../runs/kit_decks` the kit's LVS does not match.
+The pads, which had found no counterpart because of our netlist, now pair
+with theirs, and the dual-port memory's flop matches with ``VDD!`` joined.
+What remains lies in the kit's views, and each kit cell fails alone as
+well: the pads' CDL gives every substrate tap the perimeter of a square
+rather than that of the drawn tap, and has one net for supply pieces that
+the pad layouts leave apart;
+the memories' dummy delay cell has a Metal1 resistor where its CDL has an
+``lvsres`` device; and the word line driver's NMOS are not found inside its
+cell. A circuit is compared only when its subcircuits match, so the top is
+never compared. The kit's full DRC finds 6,821 markers: in the memories' own
+cells (off-grid Metal1 pins, a Metal2 end cap), in the bond pad's cell
+(TopVia2 under the opening), and on two recommended rules where the bond
+pads abut the pad cells (the exit length of the pad metal, and the pad
+cells' own Activ 8.14 um from the opening). Sign-off's own DRC and LVS on the
+GDS of :doc:`../runs/final_first` pass (:doc:`../runs/signoff_full`).
