@@ -3,15 +3,14 @@
 Worst paths
 ===========
 
-These are the worst paths of :doc:`signoff_full` (its run again at commit
-70e194d), read from its sign-off folder
-``/var/cache/amasya-build-prev/signoff/amasya`` (verdict SIGNOFF OPEN, routed
-layout sha256 4c806e5511bb). Slack is in ns with 5% OCV and the extracted
-parasitics of the run. Setup is read at the slow corner and hold at the fast
-one, from the timing reports that sign-off wrote for each mode. Each worst
-path is checked against sign-off's slack figure for its mode, so a report
-without its worst path stops the record. Clock tree stages are cut from the
-excerpts.
+These are the worst paths of the release 1.0 run (:doc:`release_1_0`), make
+signoff THREADS=8 from a clean checkout of commit 6eef1d9, read from its
+sign-off folder ``build/signoff/amasya`` (verdict SIGNOFF OPEN, routed layout
+sha256 4c806e5511bb). Slack is in ns with 5% OCV and the extracted parasitics
+of the run. Setup is read at the slow corner and hold at the fast one, from
+the timing reports that sign-off wrote for each mode. Each worst path is
+checked against sign-off's slack figure for its mode, so a report without its
+worst path stops the record. Clock tree stages are cut from the excerpts.
 
 Setup at the slow corner
 ------------------------
