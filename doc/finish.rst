@@ -163,8 +163,9 @@ Densities
 The fill script prints its own estimate of every layer's density over the
 die and over the kit's 800 um windows at a 400 um step, and fails when a
 global density is out of its limits. On the first routed layout the kit's
-density run agreed with its global figures to 0.1 point. On the layout of :doc:`../runs/final_first`,
-the script's estimate was:
+density run agreed with its global figures to 0.1 point. On the final GDS of
+the release 1.0 run (:doc:`../runs/release_1_0`), with the 11.3 um space
+around the pad openings, the script's estimate was:
 
 .. list-table::
    :header-rows: 1
@@ -174,46 +175,46 @@ the script's estimate was:
      - windows, lowest and highest
      - limits, global and window
    * - Activ
-     - 38.6%
-     - 33.0 to 49.5%
+     - 37.8%
+     - 32.3 to 49.4%
      - 35 to 55%, 25 to 65%
    * - GatPoly
-     - 18.1%
-     - 12.6 to 28.7%
+     - 17.6%
+     - 11.9 to 28.7%
      - at least 15%
    * - Metal1
-     - 43.8%
-     - 31.6 to 60.8%
+     - 39.1%
+     - 29.9 to 59.0%
      - 35 to 60%, 25 to 75%
    * - Metal2
-     - 43.8%
+     - 42.6%
      - 29.5 to 61.5%
      - 35 to 60%, 25 to 75%
    * - Metal3
-     - 49.5%
-     - 34.4 to 56.0%
+     - 48.8%
+     - 34.4 to 54.9%
      - 35 to 60%, 25 to 75%
    * - Metal4
-     - 51.0%
-     - 37.2 to 56.5%
+     - 50.2%
+     - 37.2 to 55.1%
      - 35 to 60%, 25 to 75%
    * - Metal5
-     - 51.4%
-     - 39.5 to 56.9%
+     - 50.7%
+     - 39.5 to 55.8%
      - 35 to 60%, 25 to 75%
    * - TopMetal1
-     - 56.5%
-     - 49.9 to 61.9%
+     - 55.7%
+     - 49.9 to 60.9%
      - 25 to 70%
    * - TopMetal2
-     - 50.6%
-     - 41.1 to 54.2%
+     - 49.9%
+     - 41.1 to 53.1%
      - 25 to 70%
 
 The sign-off deck's density rules found no marker on that GDS
-(:doc:`../runs/signoff_full`). That GDS was filled before the 11.3 um space
-around the pad openings, so these figures and the kit's Pad.d1R markers of
-:doc:`../runs/final_first` are not those of a GDS built now.
+(:doc:`../runs/release_1_0`). Keeping the fill 11.3 um from the pad openings
+took Metal1 from 43.8% to 39.1% and every other layer down by under one
+point against the GDS of :doc:`../runs/final_first`.
 
 Checks
 ------
@@ -266,4 +267,4 @@ cells (off-grid Metal1 pins, a Metal2 end cap), in the bond pad's cell
 (TopVia2 under the opening), and on two recommended rules where the bond
 pads abut the pad cells (the exit length of the pad metal, and the pad
 cells' own Activ 8.14 um from the opening). Sign-off's own DRC and LVS on the
-GDS of :doc:`../runs/final_first` pass (:doc:`../runs/signoff_full`).
+final GDS pass (:doc:`../runs/release_1_0`).

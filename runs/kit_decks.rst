@@ -101,7 +101,12 @@ That Activ is the pad cells' own: in ``sg13g2_IOPadVss`` at x = 1,055 um it
 is a shape of the pad cell itself from 146 to 201 um and one of its
 ``sg13g2_DCNDiode``, 6 um inside the pad cell. No fill lies there, which is
 why the 11.3 um that the fill now keeps from the openings left the count at
-136; :doc:`final_first` had taken this Activ for fill. The space is 8.14 um
+136; :doc:`final_first` had taken this Activ for fill. The rule reads drawn
+Activ (1/0) alone, so it never saw the fill (1/22). The fill did lie there
+before the change: 4,802 Activ fill shapes, 17,775 on Metal1 and about
+9,700 on each of Metal2 to Metal5 lay within 11.2 um of an opening. On the
+GDS of the release 1.0 run none of any layer does (a count with the klayout
+module over the openings, Passiv and dfpad, grown by 11.2 um). The space is 8.14 um
 because the bond pad abuts the pad cell. Moving the bond pads 3.06 um
 outwards would clear it; there is room up to the seal
 ring, whose metal ends 36.4 um from the die's edge. That is a floorplan
