@@ -146,9 +146,9 @@ next bond pad, and 0.2 ns more setup uncertainty on ``clk`` in the func SDC.
 Results
 -------
 
-The first run is :doc:`../runs/handoff_first`. On the routed layout of
-:doc:`../runs/signoff_full`, whose DEF is byte for byte the one built now,
-the views gave sign-off's worst setup and hold slack in all 24 mode, corner
-and netlist cases, within 1.0 ps. The GDS item fails against that run's
-report, because the final GDS has been built again since, with the fill of
-commit 6c2b8c4, and has not yet been judged by sign-off.
+The first run is :doc:`../runs/handoff_first`. In the release 1.0 run
+(:doc:`../runs/release_1_0`), ``make signoff`` built the views from a clean
+checkout, sign-off found the committed LEF, Liberty and SDC equal to them,
+and ``make handoff-check`` passed 38 of 38 items against that run's report:
+the GDS is the one that sign-off judged, and every mode, corner and netlist
+gave sign-off's worst setup and hold slack within 1.0 ps.

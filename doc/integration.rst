@@ -299,26 +299,27 @@ is SIGNOFF OPEN, with one item open.
   the bond wire lands, and none carries a wire above Metal5. The item stays on
   the pending list, and the floorplan check's routing-layer item, which finds
   no signal wire outside Metal1 to Metal5, stands in for it.
-* Mutation testing leaves 2 of 30 mutants of the default draw and 6 of a
-  second draw alive, all judged equivalent at the pins: four by a model check
-  whose files are not in the repository and four by reading the RTL alone.
-* One branch of the SPI interface (``rtl/amasya_spi_if.sv`` line 39) is not
-  covered by the testbench.
-* The kit's own LVS, run for information, does not match on the final GDS:
-  the pad cells find no counterpart in the pads' SPICE netlist and three
-  memory subcells differ. Sign-off's LVS passes. The kit's full DRC with its
-  extra rules finds 6,821 markers, all in the kit's memory and bond pad cells
-  or on recommended rules at the bond pads. Sign-off's deck finds none.
+* Sign-off's mutation check counts 2 of its 30 mutants as not caught. Both
+  are proved equivalent to the RTL by the model checks of ``make
+  mutant-proofs``, as are the survivors of a second draw.
+* The kit's own LVS, run for information, does not match on the final GDS,
+  for differences between the kit's own cell views and layouts (the pads'
+  substrate taps and two memory subcells). Sign-off's LVS passes.
+* The kit's full DRC with its extra rules finds 6,821 markers, all in the
+  kit's memory and bond pad cells or on recommended rules where the bond pads
+  abut the pad cells. Sign-off's deck finds none. One of these rules
+  (Pad.d1R) asks 11.2 um from a pad opening to Activ, and the pad cells' own
+  Activ lies 8.14 um from it. For wire bonding this is a recommendation, and
+  the assembly house should confirm it.
+* The repository holds no scan test patterns. The scan shift simulation
+  checks the chains alone.
 
 Figures
 -------
 
-The figures below come from the whole sign-off of the final GDS, ``make
-signoff THREADS=8`` at commit 7b50c48 with the RTL of commit dae49a1, as its
-run record (Whole sign-off of the final GDS) gives them. The mutant count is
-from the same run repeated at commit 70e194d on the same GDS, after the
-bench's MBIST test gained a check of the table port, with every other figure
-unchanged. A later whole sign-off replaces them.
+The figures below come from the release 1.0 run, ``make signoff
+THREADS=8`` from a clean checkout of commit 6eef1d9 with the RTL of commit
+dae49a1, as its run record (Release 1.0) gives them.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +327,7 @@ unchanged. A later whole sign-off replaces them.
    * - item
      - figure
    * - verdict
-     - SIGNOFF OPEN, 28 groups passed, routing open
+     - SIGNOFF OPEN, 29 groups passed, routing open
    * - setup, slow corner with OCV
      - +1.828 ns func and mbist, +0.856 ns capture, +4.051 ns shift
    * - hold, fast corner
@@ -354,6 +355,7 @@ unchanged. A later whole sign-off replaces them.
    * - decap
      - 5.01% of the cell area over the core, at least 4% in every region
    * - coverage
-     - 612 of 612 lines, 235 of 236 branches
+     - 611 of 611 lines, 234 of 234 branches (the SPI interface's test_mode
+       arm left out)
    * - mutants
      - 28 of 30 caught, 20 of 20 control

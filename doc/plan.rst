@@ -349,8 +349,8 @@ sign-off run (0.30 ns slow, 0.20 ns typical, 0.13 ns fast).
 
 ``scripts/pad_derivation.py`` made the figures in this section. It reads the
 kit's pad Liberty at the three corners and the func-mode timing reports of
-the whole sign-off run recorded in :doc:`../runs/signoff_full` (the run again
-at commit 70e194d, whose timing is the same as the first).
+the whole sign-off of release 1.0 (:doc:`../runs/release_1_0`), whose timing
+is that of :doc:`../runs/signoff_full` to the picosecond.
 
 .. list-table::
    :header-rows: 1

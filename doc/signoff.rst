@@ -58,8 +58,9 @@ final netlist, over its measured stretch of 600 eight-table commands, from
 counters over SPI for about 95% of its time, which would dilute the sustained
 workload's power. The window was read from the bench's own retire times on
 the RTL, and has to be read again if the workload's cases change. The drop is
-fed at the twelve core supply pads, at the centre of each pad's TopMetal2 link
-to the core ring, and not over every top strap.
+fed at the twelve core supply pads, on the TopMetal2 strip of each pad's link
+to the core ring that lies next to the pad's centre line, and not over every
+top strap.
 
 The single-port memories are read with the kit's own Liberty views, as the
 flow reads them. The platform's copies state the read data's
@@ -72,8 +73,9 @@ their timing tables, so their outside pins are listed under
 Scan is added by the layout, so ``[[inserted]]`` holds ``scan_en`` and
 ``test_mode`` low for the equivalence and simulation checks. The crossing
 entries cover the chip reset and the command-port reset (reset synchronizers
-in func and mbist), the reset bypass of the test modes and of the SPI frame
-logic (listed with their reasons and not verified), the command FIFO's Gray
+in func and mbist), the SPI frame logic's reset by ``rst_n`` alone (scheme
+``other``, with its reason; the bench asserts that ``rst_n`` rises only with
+``spi_cs_n`` high), the command FIFO's Gray
 pointers and the SPI request and acknowledge toggles (synchronizers), the FIFO
 words and the SPI frame's held data (qualified), and the static test pins.
 
@@ -316,11 +318,10 @@ CI's bench step runs lock, design, bench, coverage and mutants.
 Results
 -------
 
-The latest figures come from the run :doc:`../runs/signoff_routed`, on the
-first routed layout, except coverage, which comes from CI's bench step of the
-same RTL (:doc:`../runs/signoff_placed`). The chip is not signed off: the
-misses below stand in the pending list, and the decks have not yet been run on
-a GDS of this routing.
+The latest figures come from the release 1.0 run (:doc:`../runs/release_1_0`),
+a whole sign-off of the final GDS from a clean checkout. The chip is not
+signed off: the routing group's ``top_layer`` item stands in the pending list
+with its ``tool:`` reason.
 
 .. list-table::
    :header-rows: 1
@@ -328,29 +329,32 @@ a GDS of this routing.
    * - check
      - result
    * - coverage
-     - lines 99.67%, branches 99.15%
+     - lines 100% (611), branches 100% (234), one arm left out with its reason
    * - bench, mutants, gatesim, size, structure, crossings, equiv, rtl
-     - pass
+     - pass; 28 of 30 mutants and 20 of 20 control
    * - placement, macros, grid, antenna, power, ir
-     - pass; 144.3 mW on the workload, 4.36 mV worst drop
+     - pass; 144.0 mW on the workload, 4.46 mV worst drop
    * - routing
-     - fails ``top_layer``: the 64 signal ports' pins on their bond pads'
+     - open on ``top_layer``: the 64 signal ports' pins on their bond pads'
        TopMetal2
    * - timing
-     - func and mbist pass (+0.007 ns setup, +0.091 ns hold); shift and
-       capture miss by up to 9.29 ns (a shift constraint), 0.59 ns (reset
-       recovery) and 2.64 ns (a scan output)
+     - pass in every mode and corner; worst setup +0.856 ns (capture, slow),
+       worst hold +0.088 ns (shift, fast)
    * - drc, lvs
-     - not judged yet
+     - pass; 0 markers of 863 rules and density, 26 of 26 LVS items
+   * - rebuilt, goals
+     - pass; the committed views are current, die 7,949,478 um2
    * - scan shift
-     - pass, 8 of 8 chains
+     - pass, 8 of 8 chains, before and after a capture
    * - reset from X
      - pass, no unknown control output
    * - floorplan
-     - 73 of 82: the chain trace and the spare flops
+     - pass, 91 of 91
    * - decap
-     - pass, 5.00% in the leanest region, 5.01% over the core
+     - pass, 5.01% over the core, at least 4% in every region
    * - spare cells
-     - pass, 1.60% of the instances, 245.5 um farthest
+     - pass, 1.70% of the instances, 245.5 um farthest
    * - IR at 1.25 times
-     - pass, 5.45 mV against 24 mV
+     - pass, 5.58 mV against 24 mV
+   * - hand-off views
+     - pass, 38 of 38 read-back checks
