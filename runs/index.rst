@@ -219,3 +219,13 @@ writes it, and it is committed as written.
      - 6,821 (kit's full deck: kit cells, recommended pad rules)
      - 
      - 
+   * - :doc:`release_1_0`
+     - release 1.0: clean checkout to final GDS, views, whole sign-off, own
+       checks, hand-off check
+     - +1.828 (func); +0.856 (capture)
+     - 0.00
+     - +0.088 (shift, fast)
+     - 
+     - 0 (sign-off deck); top_layer open on 64 ports
+     - 31,816
+     - 585,483

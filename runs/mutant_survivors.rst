@@ -308,5 +308,10 @@ What stays unchecked
   ``gather_gate_without_reset`` was undecided after its first 600 s and
   proved at its second attempt, in 132 s.
 
+* In the release checkout (:doc:`release_1_0`), the whole target failed.
+  ``gather_read_data_not_reset`` was undecided after three attempts of 600 s
+  beside three other proofs, then proved in 12 s when run alone with
+  ``--only``. The target stays liable to fail on this model.
+
 The earlier verdicts on these mutants (four proofs whose files were not in
 the repository, four by reading the RTL) are replaced by the proofs above.
