@@ -213,8 +213,9 @@ around the pad openings, the script's estimate was:
 
 The sign-off deck's density rules found no marker on that GDS
 (:doc:`../runs/release_1_0`). Keeping the fill 11.3 um from the pad openings
-took Metal1 from 43.8% to 39.1% and every other layer down by under one
-point against the GDS of :doc:`../runs/final_first`.
+took Metal1 from 43.8% to 39.1%, Metal2 from 43.8% to 42.6% and every
+other layer down by under one point against the GDS of
+:doc:`../runs/final_first`.
 
 Checks
 ------
