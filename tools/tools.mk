@@ -15,6 +15,8 @@ SYNTH_SDC := $(SYNTH_DIR)/amasya_chip.sdc
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTHESIZE = $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(TAGS) $(THREADS)
+# The same into another folder: $(call SYNTHESIZE_INTO,FOLDER) RTL...
+SYNTHESIZE_INTO = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(TAGS) $(THREADS)
 
 # Equivalence of a netlist with the RTL, guided by the synthesis stages:
 # $(call PROVE_EQUIVALENT,NETLIST,FOLDER) before scan, PROVE_EQUIVALENT_SCAN after it
