@@ -112,3 +112,4 @@ clean:
 include flow/signoff.mk
 include flow/docs.mk
 include flow/proofs.mk
+include flow/eco.mk
