@@ -11,6 +11,20 @@ ECO_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/amasya_chip.v
 ECO_SIGNOFF_CONFIG := signoff/amasya_1_1.toml
+ECO_SIGNOFF_OUT := build/signoff/amasya_1_1
+
+# The layout of 1.1 and what is made from it
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_EDITS := $(ECO_PATCH_DIR)/edits.txt
+ECO_ROUTE_DIR := $(ECO_DIR)/route
+ECO_ROUTED_DEF := $(ECO_ROUTE_DIR)/amasya_eco.def
+ECO_ROUTED_ODB := $(ECO_ROUTE_DIR)/amasya_eco.odb
+ECO_ROUTED_NETLIST := $(ECO_ROUTE_DIR)/amasya_eco.v
+ECO_SCAN_CHAINS := $(ECO_ROUTE_DIR)/scan_chains.txt
+ECO_GDS_DIR := $(ECO_DIR)/gds
+ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_FINAL_GDS := $(ECO_FINAL_DIR)/amasya_chip.gds
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 
 .PHONY: eco-rtl eco-synth
 
