@@ -50,3 +50,52 @@ $(ECO_SYNTH_NETLIST): $(ECO_DIR)/rtl.stamp $(CONSTRAINTS) $(SYNTH_SCRIPT)
 	$(call SYNTHESIZE_INTO,$(ECO_SYNTH_DIR)) $(ECO_RTL) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
 		|| (tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1)
 	grep -E 'FLOW-040|PROOF-001' $(ECO_SYNTH_DIR)/synth.log
+
+.PHONY: eco-patch eco-layout
+
+# Edit list: the changed registers' cones against the routed 1.0 layout,
+# mapped onto its free spare cells. Any edit list of that form can be given
+# to the stages below as ECO_EDITS.
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+
+eco-patch: $(ECO_PATCH_DIR)/edits.txt
+
+$(ECO_PATCH_DIR)/edits.txt: $(ECO_SYNTH_NETLIST) $(ROUTED_NETLIST) $(ROUTED_DEF) $(SCAN_CHAINS) \
+		scripts/eco_patch.py scripts/eco_splice.py
+	mkdir -p $(ECO_PATCH_DIR)
+	$(PYTHON) scripts/eco_patch.py --layout-netlist $(ROUTED_NETLIST) --layout-def $(ROUTED_DEF) \
+		--new-netlist $(ECO_SYNTH_NETLIST) --liberty $(ECO_LIBERTY) --scan-chains $(SCAN_CHAINS) \
+		--work $(ECO_PATCH_DIR) --edits $@ > $(ECO_PATCH_DIR)/patch.log 2>&1 \
+		|| (tail -n 20 $(ECO_PATCH_DIR)/patch.log; exit 1)
+	grep '^eco_patch:' $(ECO_PATCH_DIR)/patch.log
+
+# Layout of 1.1: the edits on the routed 1.0 database, the touched nets routed
+# on Metal2 to Metal4 around every other wire, and their routes spliced back
+ECO_LAYERS := Metal2-Metal4
+
+eco-layout: $(ECO_ROUTED_DEF) $(ECO_ROUTED_NETLIST) $(ECO_SCAN_CHAINS)
+
+$(ECO_ROUTE_DIR)/1_edited.odb $(ECO_ROUTE_DIR)/1_edited.def $(ECO_ROUTE_DIR)/touched_nets.txt &: \
+		$(ECO_EDITS) $(ROUTE_DIR)/amasya_routed.odb flow/eco_apply.tcl
+	mkdir -p $(ECO_ROUTE_DIR)
+	BASE=$(ROUTE_DIR)/amasya_routed.odb EDITS=$(ECO_EDITS) RESULTS=$(ECO_ROUTE_DIR) THREADS=$(THREADS) \
+		$(PNR) -exit flow/eco_apply.tcl > $(ECO_ROUTE_DIR)/apply.log 2>&1 || (tail -n 20 $(ECO_ROUTE_DIR)/apply.log; exit 1)
+	grep '^eco_apply:' $(ECO_ROUTE_DIR)/apply.log
+
+$(ECO_ROUTE_DIR)/2_scratch.def: $(ECO_ROUTE_DIR)/1_edited.odb flow/eco_route.tcl
+	RESULTS=$(ECO_ROUTE_DIR) ECO_LAYERS=$(ECO_LAYERS) THREADS=$(THREADS) \
+		$(PNR) -exit flow/eco_route.tcl > $(ECO_ROUTE_DIR)/route.log 2>&1 || (tail -n 20 $(ECO_ROUTE_DIR)/route.log; exit 1)
+	grep '^eco_route:' $(ECO_ROUTE_DIR)/route.log
+
+$(ECO_ROUTED_DEF): $(ECO_ROUTE_DIR)/2_scratch.def $(ECO_ROUTE_DIR)/1_edited.def scripts/eco_splice.py
+	$(PYTHON) scripts/eco_splice.py --edited $(ECO_ROUTE_DIR)/1_edited.def --scratch $< \
+		--touched $(ECO_ROUTE_DIR)/touched_nets.txt --out $@
+
+$(ECO_ROUTED_ODB) $(ECO_ROUTED_NETLIST) &: $(ECO_ROUTED_DEF) flow/eco_views.tcl
+	RESULTS=$(ECO_ROUTE_DIR) THREADS=$(THREADS) $(PNR) -exit flow/eco_views.tcl \
+		> $(ECO_ROUTE_DIR)/views.log 2>&1 || (tail -n 20 $(ECO_ROUTE_DIR)/views.log; exit 1)
+	grep '^eco_views:' $(ECO_ROUTE_DIR)/views.log
+
+$(ECO_SCAN_CHAINS): $(SCAN_CHAINS) $(ECO_EDITS) scripts/eco_chains.py
+	$(PYTHON) scripts/eco_chains.py --chains $(SCAN_CHAINS) --edits $(ECO_EDITS) --out $@
