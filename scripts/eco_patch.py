@@ -401,12 +401,12 @@ def signature_index(design, nets):
     return index
 
 
-def layout_nets(layout, held):
-    """Nets that a patch may read: driven by a logic cell, not constant, and with no wire on a
-    layer that must stay as it is."""
+def layout_nets(layout, held, max_fanout):
+    """Nets that a patch may read: driven by a logic cell, not constant, with room for one more
+    load, and with no wire on a layer that must stay as it is."""
     usable = []
     for net, (name, pin) in layout.driver.items():
-        if net in held:
+        if net in held or len(layout.loads[net]) >= max_fanout:
             continue
         master = layout.instances[name].master
         if master.startswith(("sg13g2_tie", "sg13g2_IOPad", "RM_IHPSG13")):
@@ -541,7 +541,10 @@ def rectify(layout, new, register, pool, outputs, positions):
         if len(chosen) > 6:
             fail(f"{register}: the repair term needs more than six literals")
     patterns = f"{need.bit_count()} patterns where the register changes, {forbidden.bit_count()} where the term must be 0"
-    return mode, old_d, [(net, inverted) for net, inverted, _ in chosen], patterns
+    # Every net of the pool with the chosen literal's values may stand in for it
+    terms = [(tuple(sorted(net for net in pool + outputs if values[net] == values[chosen_net])), inverted)
+             for chosen_net, inverted, _ in chosen]
+    return mode, old_d, terms, patterns
 
 
 # Patch netlist, its mapping onto the spare cells' masters and its check
@@ -578,8 +581,8 @@ def write_patch(path, rectified, cone_gates, cone_inputs, outputs, register_outp
     for target in outputs:
         if target in rectified:
             mode, old_d, literals = rectified[target][:3]
-            term = " & ".join(("~" if inverted else "") + port(net if net in register_outputs else ("layout", (net,)))
-                              for net, inverted in literals)
+            term = " & ".join(("~" if inverted else "") + port(nets[0] if nets[0] in register_outputs else ("layout", nets))
+                              for nets, inverted in literals)
             operator = "|" if mode == "or" else "& ~"
             expressions.append(f"{port(('layout', (old_d,)))} {operator} ({term})")
         else:
@@ -671,6 +674,7 @@ def main():
     parser.add_argument("--scan-chains", required=True)
     parser.add_argument("--scan-clock", default="clk")
     parser.add_argument("--net-prefix", default="eco_")
+    parser.add_argument("--max-fanout", type=int, default=8, help="the cell library's fanout limit")
     parser.add_argument("--held-layers", nargs="+", default=["Metal5", "TopMetal", "Via4", "TopVia", "via5_", "via6_"],
                         help="layer and via names that mark a net whose wires must not change")
     parser.add_argument("--work", required=True)
@@ -710,7 +714,7 @@ def main():
         fail("the new netlist changes no register")
 
     # Changed registers: the old D repaired by one term
-    pool = layout_nets(layout, held)
+    pool = layout_nets(layout, held, arguments.max_fanout)
     register_outputs = [new.instances[name].pins[pin] for name in added
                         for pin, function in cells[new.instances[name].master].outputs.items()
                         if pin in new.instances[name].pins]
@@ -725,7 +729,7 @@ def main():
         mode, old_d, literals, patterns = rectified[name]
         if old_d in held:
             fail(f"{name}: its D net {old_d} has wires on a held layer")
-        term = " & ".join(("!" if inverted else "") + net for net, inverted in literals)
+        term = " & ".join(("!" if inverted else "") + nets[0] for nets, inverted in literals)
         print(f"eco_patch: changed {name}: D = {old_d} {'|' if mode == 'or' else '& !'} ({term}) "
               f"on {patterns}")
 
@@ -863,15 +867,28 @@ def main():
             return f"{arguments.net_prefix}{output}_next"
         return f"{arguments.net_prefix}patch{net}"
 
+    added_loads = defaultdict(int)
+
+    def take_load(layout_net):
+        """One more load on a layout net, within the library's fanout limit."""
+        if len(layout.loads[layout_net]) + added_loads[layout_net] >= arguments.max_fanout:
+            return False
+        added_loads[layout_net] += 1
+        return True
+
     def source_net(net, near):
-        """The layout net that a patch net stands for at a pin placed at near."""
+        """The layout net that a patch net stands for at a pin placed at near: the nearest of
+        its equals that can take one more load."""
         net = aliases.get(net, net)
         if net.startswith("in_"):
             choices = input_nets(net)
             if choices[0] in register_output_names:
                 return choices[0]
-            return min(choices, key=lambda layout_net: (distance(positions.get(layout.driver[layout_net][0], near), near),
-                                                        layout_net))
+            for layout_net in sorted(choices, key=lambda layout_net: (
+                    distance(positions.get(layout.driver[layout_net][0], near), near), layout_net)):
+                if take_load(layout_net):
+                    return layout_net
+            fail(f"every net that {net} stands for has {arguments.max_fanout} loads: {' '.join(choices[:4])}")
         return net_name(net)
 
     lines = []
@@ -917,7 +934,9 @@ def main():
                 continue
             flops = chain["flops"]
             for before, after in zip(flops, flops[1:]):
-                if {layout.instances[after].pins["SCD"], layout.instances[after].pins["SCE"]} & held:
+                enable = layout.instances[after].pins["SCE"]
+                if {layout.instances[after].pins["SCD"], enable} & held or \
+                        len(layout.loads[enable]) + added_loads[enable] >= arguments.max_fanout:
                     continue
                 added_wire = (distance(positions[before], positions[spare]) + distance(positions[spare], positions[after])
                               - distance(positions[before], positions[after]))
@@ -928,6 +947,7 @@ def main():
         _, number, before, after = best
         scan_in = layout.instances[after].pins["SCD"]
         connect(spare, "SCD", scan_in)
+        take_load(layout.instances[after].pins["SCE"])
         connect(spare, "SCE", layout.instances[after].pins["SCE"])
         connect(after, "SCD", new.instances[name].pins["Q"])
         lines.append(f"chain {number} insert {spare} after {before}")
@@ -939,7 +959,7 @@ def main():
              "# connect INSTANCE PIN NET; chain N insert FLOP after FLOP. Comments name what each spare takes."]
     for name in changed:
         mode, old_d, literals, patterns = rectified[name]
-        term = " & ".join(("!" if inverted else "") + net for net, inverted in literals)
+        term = " & ".join(("!" if inverted else "") + nets[0] for nets, inverted in literals)
         edits.append(f"# {name}: D = {old_d} {'|' if mode == 'or' else '& !'} ({term})")
     for name, spare in flop_of.items():
         edits.append(f"# {name}: {spare} {layout.instances[spare].master}")
