@@ -99,3 +99,28 @@ $(ECO_ROUTED_ODB) $(ECO_ROUTED_NETLIST) &: $(ECO_ROUTED_DEF) flow/eco_views.tcl
 
 $(ECO_SCAN_CHAINS): $(SCAN_CHAINS) $(ECO_EDITS) scripts/eco_chains.py
 	$(PYTHON) scripts/eco_chains.py --chains $(SCAN_CHAINS) --edits $(ECO_EDITS) --out $@
+
+# Worst setup (slow corner) and hold (fast corner) through every cell the ECO
+# took, in each mode, from a sign-off run of 1.1. A cell with no timed path in
+# a mode is listed as untimed: in shift the functional inputs are disabled.
+ECO_PATHS_DIR := $(ECO_DIR)/paths
+ECO_PATH_CASES := $(foreach mode,func capture shift mbist,$(mode):slow_1p08V_125C $(mode):fast_1p32V_m40C)
+
+.PHONY: eco-paths
+
+eco-paths:
+	mkdir -p $(ECO_PATHS_DIR)
+	@for case in $(ECO_PATH_CASES); do \
+	  mode=$${case%%:*}; corner=$${case#*:}; \
+	  SIGNOFF_DIR=$(ECO_SIGNOFF_OUT) CORNER=$$corner MODE=$$mode EDITS=$(ECO_EDITS) \
+	    REPORT=$(ECO_PATHS_DIR)/$${mode}_$$corner.rpt THREADS=2 \
+	    $(OPENROAD) -exit -no_init scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$${mode}_$$corner.log 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; test $$failed -eq 0
+	@for case in $(ECO_PATH_CASES); do \
+	  mode=$${case%%:*}; corner=$${case#*:}; report=$(ECO_PATHS_DIR)/$${mode}_$$corner.rpt; \
+	  awk -v name="$$mode $$corner" '/^cell .* slack / { if (worst == "" || $$5 < worst) { worst = $$5; cell = $$2 } } \
+	    /^cell .* untimed$$/ { untimed++ } \
+	    END { if (worst == "") { print "eco-paths: " name ": no timed path"; exit } \
+	      printf "eco-paths: %s: worst %s ns through %s, %d cells untimed\n", name, worst, cell, untimed }' $$report; \
+	done
