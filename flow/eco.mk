@@ -110,13 +110,10 @@ ECO_PATH_CASES := $(foreach mode,func capture shift mbist,$(mode):slow_1p08V_125
 
 eco-paths:
 	mkdir -p $(ECO_PATHS_DIR)
-	@for case in $(ECO_PATH_CASES); do \
-	  mode=$${case%%:*}; corner=$${case#*:}; \
+	printf '%s\n' $(ECO_PATH_CASES) | xargs -P 4 -I CASE sh -c 'mode=$${1%%:*}; corner=$${1#*:}; \
 	  SIGNOFF_DIR=$(ECO_SIGNOFF_OUT) CORNER=$$corner MODE=$$mode EDITS=$(ECO_EDITS) \
 	    REPORT=$(ECO_PATHS_DIR)/$${mode}_$$corner.rpt THREADS=2 \
-	    $(OPENROAD) -exit -no_init scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$${mode}_$$corner.log 2>&1 & \
-	done; \
-	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; test $$failed -eq 0
+	    $(OPENROAD) -exit -no_init scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$${mode}_$$corner.log 2>&1' sh CASE
 	@for case in $(ECO_PATH_CASES); do \
 	  mode=$${case%%:*}; corner=$${case#*:}; report=$(ECO_PATHS_DIR)/$${mode}_$$corner.rpt; \
 	  awk -v name="$$mode $$corner" '/^cell .* slack / { if (worst == "" || $$5 < worst) { worst = $$5; cell = $$2 } } \
