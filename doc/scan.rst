@@ -134,3 +134,24 @@ synchronizer's first stage. The check covers the structure only. The shift
 simulation (``make scan-shift``, in the sign-off document, section Own
 checks) covers the function: it shifts through every chain of the netlist
 before and after a capture.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds one register, the ``lost`` bit of STATUS, on a spare scan
+flop (the plan, section Revision 1.1). The ECO puts that flop into a chain,
+so that the new bit is controlled and observed like every other register.
+The ECO script picks the place in a ``clk`` chain where the flop adds the
+least wire, leaving out any hop whose scan-enable net is already at the
+fanout limit of eight or runs on Metal5. In the 1.1 layout the spare flop
+``spare_27_4`` sits between ``u_core.u_regs.table_step`` and
+``u_core.u_regs.table_address[1]`` in chain 2, 6.0 um of added wire. Its
+``SCD`` takes the net that fed ``table_address[1]``, its ``Q`` now feeds
+``table_address[1]``, and its ``SCE`` joins the scan-enable net of that
+neighbour.
+
+Chain 2 grows from 766 to 767 flops, which is also the new shift length of
+the ``clk`` domain, and the ``clk`` chains still differ by at most two flops.
+The ECO writes the 1.1 chain list to ``build/eco/route/scan_chains.txt``
+(``make eco-layout``), from the 1.0 list and the edit list's ``chain`` line,
+and the shift simulation and the floorplan check of 1.1 read that list.
