@@ -249,23 +249,22 @@ kit's LVS script exits 0 on netlists that do not match, and its summary
 reads PASS when KLayout itself has stopped, so the target passes only on a
 PASS with no error line. ``make final-lvs-cells`` runs the same LVS on each
 memory of the design alone, on its own GDS against its own CDL, and on each
-pad master of the ring against the pads' part of our CDL.
+pad master of the ring against the pads' part of the project's CDL.
 ``scripts/lvsdb_summary.py`` lists the circuits of an LVS database that do
 not match.
 
-On the final GDS of :doc:`../runs/kit_decks` the kit's LVS does not match.
-The pads, which had found no counterpart because of our netlist, now pair
-with theirs, and the dual-port memory's flop matches with ``VDD!`` joined.
-What remains lies in the kit's views, and each kit cell fails alone as
-well: the pads' CDL gives every substrate tap the perimeter of a square
-rather than that of the drawn tap, and has one net for supply pieces that
-the pad layouts leave apart;
-the memories' dummy delay cell has a Metal1 resistor where its CDL has an
-``lvsres`` device; and the word line driver's NMOS are not found inside its
-cell. A circuit is compared only when its subcircuits match, so the top is
-never compared. The kit's full DRC finds 6,821 markers: in the memories' own
-cells (off-grid Metal1 pins, a Metal2 end cap), in the bond pad's cell
-(TopVia2 under the opening), and on two recommended rules where the bond
-pads abut the pad cells (the exit length of the pad metal, and the pad
-cells' own Activ 8.14 um from the opening). Sign-off's own DRC and LVS on the
-final GDS pass (:doc:`../runs/release_1_0`).
+On the final GDS of :doc:`../runs/kit_decks` the kit's LVS does not match. The
+pads, which had found no counterpart because of the project's netlist, now
+pair with theirs, and the dual-port memory's flop matches with ``VDD!``
+joined. What remains lies in the kit's views, and each kit cell fails alone as
+well: the pads' CDL gives every substrate tap the perimeter of a square rather
+than that of the drawn tap, and has one net for supply pieces that the pad
+layouts leave apart; the memories' dummy delay cell has a Metal1 resistor
+where its CDL has an ``lvsres`` device; and the word line driver's NMOS are
+not found inside its cell. A circuit is compared only when its subcircuits
+match, so the top is never compared. The kit's full DRC finds 6,821 markers:
+in the memories' own cells (off-grid Metal1 pins, a Metal2 end cap), in the
+bond pad's cell (TopVia2 under the opening), and on two recommended rules
+where the bond pads abut the pad cells (the exit length of the pad metal, and
+the pad cells' own Activ 8.14 um from the opening). Sign-off's own DRC and LVS
+on the final GDS pass (:doc:`../runs/release_1_0`).

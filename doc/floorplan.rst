@@ -362,8 +362,8 @@ had 170 cuts to its ring, 1.7 A at the kit's 10 mA a cut
 The static drop limit is 1.6% of 1.2 V, 19.2 mV, at the workload's power. The
 Liberty energies at the workload's access rates give about 58 mW for the
 memories (a table read every cycle on each engine, a bank write every cycle
-and a read every other one, a context write every other cycle), and we take
-40 mW for the logic. A resistive-sheet model of the mesh and ring over the L,
+and a read every other one, a context write every other cycle), and the logic
+is taken as 40 mW. A resistive-sheet model of the mesh and ring over the L,
 fed at the six VDD pads, with the memories' current on their outlines, gives
 3.2 mV worst, in the east region under the notch, where the nearest pad is
 1.5 mm away. With 6 um straps it gives 4.6 mV. Rails, via stacks, macro straps

@@ -457,15 +457,15 @@ Switching outputs
 
 On one ``clk`` edge the 16 data bits, ``rsp_valid`` and ``rsp_first`` can all
 switch the same way. ``rsp_clk`` rises 0.9 to 1.5 ns ahead of them at the fast
-corner, within one transition, so we count 19 outputs switching together at
-100 MHz. While a pin swings from 10% to 90% of the I/O supply its load draws C
-x 0.8 x VIO over the Liberty transition, and we take the supply current to
-ramp to the sum of the 19 over one transition. The ring has four IOVDD and
-IOVSS pairs. Two stand at the ends of the response group (IOVDD 2 and IOVSS 2
-above it, facing the notch, and IOVDD 3 and IOVSS 3 round the south-east
-corner), and two on the north side, 2 to 3 mm of pad ring away. The I/O rails
-run through every pad by abutment, so the far pairs share the current, but
-behind the rails' resistance.
+corner, within one transition, so 19 outputs are counted as switching together
+at 100 MHz. While a pin swings from 10% to 90% of the I/O supply its load
+draws C x 0.8 x VIO over the Liberty transition, and the supply current is
+taken to ramp to the sum of the 19 over one transition. The ring has four
+IOVDD and IOVSS pairs. Two stand at the ends of the response group (IOVDD 2
+and IOVSS 2 above it, facing the notch, and IOVDD 3 and IOVSS 3 round the
+south-east corner), and two on the north side, 2 to 3 mm of pad ring away. The
+I/O rails run through every pad by abutment, so the far pairs share the
+current, but behind the rails' resistance.
 
 A quiet low output must stay below the host's input low level, so the
 bounce on IOVSS may take the 0.4 V between an LVCMOS VIL of 0.8 V and a VOL

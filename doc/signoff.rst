@@ -6,9 +6,9 @@ configured in ``signoff/amasya.toml``. That file includes the specification's
 limits, ``signoff/amasya.limits.toml``, which are locked and never edited
 here. A whole run reads the synthesized netlist, the routed DEF and the final
 GDS with its pad ring, seal ring and fill. A few targets of the specification
-lie outside what the command measures, and our own scripts check those on the
-same final design. The chip is signed off when one ``make signoff`` gives
-``SIGNOFF PASS`` and every own check passes.
+lie outside what the command measures, and the project's own scripts check
+those on the same final design. The chip is signed off when one ``make
+signoff`` gives ``SIGNOFF PASS`` and every own check passes.
 
 What the command judges
 -----------------------
@@ -90,8 +90,8 @@ netlist passes through it.
 
 Misses that are known stand in ``signoff/pending``, one row each with its
 figure. Rows with a colon are the command's (``amasya:CHECK`` or
-``amasya:CHECK:ITEM``); rows without one are our own checks, by the names in
-the table below.
+``amasya:CHECK:ITEM``); rows without one are the project's own checks, by the
+names in the table below.
 
 Own checks
 ----------
@@ -166,10 +166,10 @@ pattern generator predicts it. The unload compares only the pattern shifted
 in behind it. The reset check runs in the simulator, in four states, on the
 kit's cell, pad and memory models with delays and timing checks off.
 
-For the drop at 1.25 times the power we scale sign-off's measured drop rather
-than run the grid analysis again. The analysis is a linear resistive solve
-with the sources fixed, so 1.25 times every cell's current gives exactly 1.25
-times every node's drop, and the scaled figure stays tied to the run that
+The drop at 1.25 times the power is sign-off's measured drop scaled, rather
+than a second run of the grid analysis. The analysis is a linear resistive
+solve with the sources fixed, so 1.25 times every cell's current gives exactly
+1.25 times every node's drop, and the scaled figure stays tied to the run that
 signed off.
 
 Exceptions inside one clock
@@ -178,7 +178,7 @@ Exceptions inside one clock
 An exception between two clocks rests on a synchronizer, which sign-off's
 crossings group finds in the netlist. An exception inside one clock rests on
 how the chip is driven in its mode instead, so each one has a proof or an
-assertion in a simulation that drives the pins as the mode does. All of ours
+assertion in a simulation that drives the pins as the mode does. All of them
 depend on the test pins and on when the tester strobes the scan outputs.
 
 The bench checks the functional and MBIST modes in every run, through

@@ -12,9 +12,9 @@ stage names them). A chain that lists a spare flop fails on its own item.
 The check also gained an item for the rails of every row (see
 :doc:`notch_row`), and takes the notch from its hard placement blockage.
 
-We ran ``make check_floorplan`` (placed design) and ``make
-floorplan-final`` (routed design) on the layout of :doc:`notch_row`, and the
-old script on the routed design of :doc:`route_first`. In the new routed
+``make check_floorplan`` (placed design) and ``make floorplan-final``
+(routed design) ran on the layout of :doc:`notch_row`, and the old script on
+the routed design of :doc:`route_first`. In the new routed
 design 159 scan inputs are driven through a delay cell.
 
 .. list-table::

@@ -7,7 +7,7 @@ sign-off of :doc:`signoff_full` left one branch uncovered, the ``test_mode``
 arm of the SPI frame reset (``rtl/amasya_spi_if.sv`` line 39). The
 constraints and the RTL are unchanged here.
 
-We added two checkers, one for each simulation that drives the pins. The
+Two checkers are added, one for each simulation that drives the pins. The
 bench instantiates ``tb/amasya_pin_checks.sv``, which asserts in every run
 that ``test_mode`` and ``scan_en`` stay low, that ``mbist_en`` changes only
 while ``rst_n`` is low, and that ``rst_n`` rises only with ``spi_cs_n`` high

@@ -112,8 +112,8 @@ with 6,821 markers::
     Pad.kR                        576
     metal1_pin_Offgrid           5120
 
-None is a main rule on shapes of our own. ``M2.c1`` lies in the dual-port
-memory's row decoder cell and the off-grid Metal1 pins in the table
+None is a main rule on shapes that the flow draws. ``M2.c1`` lies in the
+dual-port memory's row decoder cell and the off-grid Metal1 pins in the table
 memory, both from the kit's own layouts. ``Pad.kR`` (no TopVia2 under a pad)
 lies in the kit's bond pad cell. The rest are recommended rules at the bond
 pads: a 7 um exit length for the metal that joins pad and bond pad

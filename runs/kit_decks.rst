@@ -81,7 +81,7 @@ over the memories. Every memory origin is on the 5 nm grid.
 row decoder of the dual-port memory, and so in each of its eight placements
 in the four gather memories. ``Pad.kR`` (no TopVia2 under a pad opening) lies
 in the bond pad's own subcell, 144 markers in each of its four orientations,
-which covers all 84 bond pads. Neither cell holds a shape of ours.
+which covers all 84 bond pads. Neither cell holds a shape that the flow draws.
 
 ``Pad.fR`` asks for a 7 um exit length for metal that leaves a pad opening.
 Its markers are 4 um strips 145.0 to 145.6 um from the die's edge, one per
@@ -120,19 +120,19 @@ cells had no counterpart, three memory subcells did not match, and the three
 memories and the top were skipped because of them
 (``scripts/lvsdb_summary.py`` on its database).
 
-The pads had no counterpart because of our netlist. The kit's SPICE netlist
-of the pads, which the CDL writer copied, calls every transistor, diode and
-resistor as a subcircuit (``Xclamp_g0 iovss gate pad iovss sg13_hv_nmos
-l=0.6um w=4.4um``). The LVS netlist reader takes an undefined subcircuit as
-an empty black box, so no pad circuit holds a device and the reader's
-simplification purges them all, with their instances in the top. The
-schematic side of the database has no pad circuit at all. The pads'
-CDL writes real devices and their substrate taps, in two forms the reader
-does not take: the poly resistor under its cell name (``$[res_rppd]``,
-which stopped the first run) and the taps as calls of a subcircuit
-(``XR0 iovss sub! / ptap1 ...``), which would again be empty. The CDL writer
-now copies the pads' CDL with ``res_rppd`` renamed ``rppd`` and the tap
-calls written as ``ptap1`` resistors.
+The pads had no counterpart because of the project's netlist. The kit's SPICE
+netlist of the pads, which the CDL writer copied, calls every transistor,
+diode and resistor as a subcircuit (``Xclamp_g0 iovss gate pad iovss
+sg13_hv_nmos l=0.6um w=4.4um``). The LVS netlist reader takes an undefined
+subcircuit as an empty black box, so no pad circuit holds a device and the
+reader's simplification purges them all, with their instances in the top. The
+schematic side of the database has no pad circuit at all. The pads' CDL writes
+real devices and their substrate taps, in two forms the reader does not take:
+the poly resistor under its cell name (``$[res_rppd]``, which stopped the
+first run) and the taps as calls of a subcircuit (``XR0 iovss sub! / ptap1
+...``), which would again be empty. The CDL writer now copies the pads' CDL
+with ``res_rppd`` renamed ``rppd`` and the tap calls written as ``ptap1``
+resistors.
 
 Of the three memory subcells, ``RSC_IHPSG13_DFPQD_MSAFFX2P`` (the input flop
 of the dual-port memory) was a matter of the run's options. Its layout
@@ -150,7 +150,7 @@ when each kit cell is checked alone against its own netlist
 
    * - cell
      - layout (extracted)
-     - netlist (pads: our rewritten CDL)
+     - netlist (pads: the project's rewritten CDL)
    * - ``RSC_IHPSG13_CDLYX1_DUMMY`` in all three memories
      - ``6$6 A Z res_metal1 R=0.2538 L=0.6u W=0.26u``
      - ``R0 Z A lvsres w=2.6e-07 l=6e-07``: another device class
@@ -179,9 +179,9 @@ Filler200 netlist, with ``iovss`` joined by name, made that cell match in a
 trial outside the flow; so the taps' parameters and the split ``iovss``
 account for the fillers and the corner. The memories' CDL writes the short
 in the dummy delay cell as ``lvsres`` where the GDS marks a Metal1 resistor,
-and the word line driver's NMOS are not found inside its cell. We have not
-rewritten the kit's parameters or device names to force a match: that would
-hide the difference rather than check it.
+and the word line driver's NMOS are not found inside its cell. The kit's
+parameters and device names are not rewritten to force a match, because that
+would hide the difference rather than check it.
 
 The kit's cells before the changes and after them (``make
 final-lvs-cells``), counted by ``scripts/lvsdb_summary.py``. Before, the

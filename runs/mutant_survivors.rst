@@ -19,11 +19,11 @@ One survivor of the default draw in the first whole sign-off, the MBIST run
 flag held high after the test, is caught since the bench writes and reads the
 table port after the test (d4b14b2).
 
-For each survivor we first looked for a stimulus that the specification
-allows and that shows the mutant at the pins, so that a bench case could
-catch it. There is none: each one is proved equivalent to the RTL by a model
-check that leaves free every input that the specification leaves free, apart
-from the two restrictions given below. The bench is unchanged.
+A bench case could catch a survivor only with a stimulus that the
+specification allows and that shows the mutant at the pins. There is none:
+each one is proved equivalent to the RTL by a model check that leaves free
+every input that the specification leaves free, apart from the two
+restrictions given below. The bench is unchanged.
 
 .. list-table::
    :header-rows: 1

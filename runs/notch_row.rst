@@ -14,9 +14,9 @@ stops otherwise; the clock-tree stage no longer blocks anything. Because the
 row is gone, the grid stage and the floorplan check now take the notch from
 its hard placement blockage rather than from the rows.
 
-We ran the whole flow (``make route``, 4 threads) with this change on top
-of :doc:`pad_links`, and the grid stage alone on the floorplan from before
-it, which must fail.
+The whole flow (``make route``, 4 threads) ran with this change on top of
+:doc:`pad_links`, and the grid stage alone on the floorplan from before it,
+which must fail.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Own checks on the clock-tree layout
 ===================================
 
-We ran the own sign-off checks on a layout after the clock tree and its
+The own sign-off checks ran on a layout after the clock tree and its
 repairs (``build/cts/try2``, with the spare sets placed), to see them behind a
 real clock tree before routing. The netlist was written from its DEF by
 OpenROAD (fill, decap, pad corners, pad fillers and bond pads left out), and

@@ -2,8 +2,8 @@ Supply pad links without router markers
 =======================================
 
 The router's own check on :doc:`route_first` counted 476 markers, all on the
-links that the grid stage draws from each core supply pad to its ring. We
-reran the whole flow (``make route``, 4 threads) with the grid stage changed
+links that the grid stage draws from each core supply pad to its ring. The
+whole flow (``make route``, 4 threads) ran again with the grid stage changed
 and nothing else, and the check came out clean.
 
 Cause

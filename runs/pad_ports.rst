@@ -7,9 +7,9 @@ at the centre of its bond pad::
     fail top_layer: 64 nets above Metal5: clk on TopMetal2 at 1301.000 105.000 um,
     cmd_clk on TopMetal2 at 105.000 1455.000 um, ... and 59 more
 
-We looked at how a bond pad is joined to its pad, and ran the routing group
-(``signoff run signoff/amasya.toml --only routing``, 4 threads) on the
-routed DEF and on a copy of it with one change.
+The section below shows how a bond pad is joined to its pad. The routing
+group (``signoff run signoff/amasya.toml --only routing``, 4 threads) ran on
+the routed DEF and on a copy of it with one change.
 
 How the bond pads are joined
 ----------------------------
@@ -54,9 +54,9 @@ The join needs no TopMetal2 wire and has none. The one TopMetal2 shape that
 the item holds against the nets is their port, which marks where the bond
 wire lands. Moving the port to Metal5 passes the item without changing a
 single shape, but it then names a buried layer as the chip's connection to
-the package, and it was made only to satisfy the check. We take that as a
-weaker description of the design, so the flow keeps the ports on TopMetal2
-and the copy was not kept. The statement of work gives TopMetal1 and
+the package, and it was made only to satisfy the check. That is a weaker
+description of the design, so the flow keeps the ports on TopMetal2 and the
+copy was not kept. The statement of work gives TopMetal1 and
 TopMetal2 to the grid and the pad connections, so the item is left open for
 the sign-off list rather than worked around in the layout.
 

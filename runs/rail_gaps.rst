@@ -2,7 +2,7 @@ Rows without a rail under the notch
 ===================================
 
 One clean-clone CI run once showed two repair inverters near (1847, 1954) um
-cut off from VDD, and the next run was clean. We looked for two causes: a
+cut off from VDD, and the next run was clean. Two causes were looked for: a
 flow that does not repeat itself at a fixed thread count, and rows where a
 cell can lose a rail.
 

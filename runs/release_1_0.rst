@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 6eef1d9. We cloned it into an empty folder, linked an
-empty build folder, and ran::
+Release 1.0 is commit 6eef1d9. It was cloned into an empty folder with an
+empty build folder linked, and these ran::
 
     make signoff THREADS=8
     make handoff THREADS=8

@@ -1,12 +1,12 @@
 Sign-off groups and own checks on the placed design
 ===================================================
 
-Before the clock tree and routing existed, we ran the sign-off groups that
-need only a netlist, and our own checks, on the placed design of ``make
-place`` (RTL of commit dae49a1, ``TAGS`` = 64, 4 threads). Each group ran
-with ``--only`` and its own ``--out`` under ``build/signoff_work``, with
-``-D layout=`` naming a copy of the placed DEF. The timing, routing, power,
-IR and deck groups need the routed layout and were not run.
+Before the clock tree and routing existed, the sign-off groups that need only
+a netlist, and the project's own checks, ran on the placed design of ``make
+place`` (RTL of commit dae49a1, ``TAGS`` = 64, 4 threads). Each group ran with
+``--only`` and its own ``--out`` under ``build/signoff_work``, with ``-D
+layout=`` naming a copy of the placed DEF. The timing, routing, power, IR and
+deck groups need the routed layout and were not run.
 
 Sign-off groups
 ---------------

@@ -27,8 +27,8 @@ METAL_ONLY = [
     "TopVia1, TopVia2 and the Metal5 straps over the memories carry the power grid and the pad links and "
     "are left alone, and so are the Metal1 rails. No wire may enter the notch.",
 
-    "To take a cell, we pick the nearest set from the table above and cut each input that the change "
-    "needs from its tie net. The cut removes the Via1 on the pin and the Metal2 of the tie net up to its "
+    "To take a cell, the nearest set in the table above is picked, and each input that the change needs "
+    "is cut from its tie net. The cut removes the Via1 on the pin and the Metal2 of the tie net up to its "
     "next branch, so the tie cell keeps holding the inputs that stay unused. The new net is then routed "
     "to the pin, and the cell's output, which is open, to its loads. An input that stays tied low must "
     "suit the new function: it holds a nand2's output high, turns a nor2 into an inverter of its other "
