@@ -60,7 +60,7 @@ foreach line [split [read $channel] \n] {
         if {$old ne "NULL"} { error "eco_apply: $inst_name/$pin_name is still on [$old getName]" }
         lift $net
         $iterm connect $net
-        dict set touched $net_name 1
+        dict set touched [$net getName] 1
         incr reconnected
       }
     }

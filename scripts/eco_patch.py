@@ -646,11 +646,15 @@ def mean(points):
     return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
 
-def nearest(candidates, taken, positions, anchor):
+def nearest(candidates, taken, positions, anchors, extra=None):
+    """The free candidate with the least wire to the anchors, each counted as a straight line;
+    extra adds a distance to some of them."""
     free = [name for name in candidates if name not in taken]
     if not free:
         return None
-    return min(free, key=lambda name: (distance(positions[name], anchor), name))
+    extra = extra or {}
+    return min(free, key=lambda name: (sum(distance(positions[name], anchor) for anchor in anchors)
+                                       + extra.get(name, 0.0), name))
 
 
 def read_chains(path):
@@ -675,6 +679,8 @@ def main():
     parser.add_argument("--scan-clock", default="clk")
     parser.add_argument("--net-prefix", default="eco_")
     parser.add_argument("--max-fanout", type=int, default=8, help="the cell library's fanout limit")
+    parser.add_argument("--stand-in-um", type=float, default=80.0,
+                        help="distance added to a cell that stands in for another master")
     parser.add_argument("--held-layers", nargs="+", default=["Metal5", "TopMetal", "Via4", "TopVia", "via5_", "via6_"],
                         help="layer and via names that mark a net whose wires must not change")
     parser.add_argument("--work", required=True)
@@ -801,7 +807,7 @@ def main():
                  [positions.get(layout.driver[net][0]) for port in ports if not port.startswith("out")
                   for net in input_nets(port)[:1] if net in layout.driver]
         anchor = mean(joined)
-        spare = nearest(candidates, taken, positions, anchor)
+        spare = nearest(candidates, taken, positions, [anchor])
         if spare is None:
             fail(f"no free spare flop for {name}")
         taken.add(spare)
@@ -840,22 +846,40 @@ def main():
     }
     order = sorted(mapped.values(), key=lambda instance: (len(alternatives.get(instance.master, [None])), -len(endpoints(
         instance.pins[[pin for pin in instance.pins if pin in cells[instance.master].outputs][0]]))))
+    # A stand-in cell counts as farther by a fixed distance, so that the sets keep the scarce
+    # masters where a cell of the mapped master is nearly as near. After the first choice of
+    # every cell, each is chosen again against the places of all the others, until none moves.
     cell_of = {}
     pins_of = {}
-    for instance in order:
+
+    def choose(instance):
+        place.pop(instance.name, None)
         nets = list(instance.pins.values())
-        anchor = mean([point for net in nets for point in endpoints(net)])
-        if anchor is None:
-            anchor = mean(list(place.values()))
+        anchors = [point for net in nets for point in endpoints(net)] or [mean(list(place.values()))]
         choices = alternatives.get(instance.master, [(instance.master, {pin: pin for pin in cells[instance.master].inputs})])
         candidates = [spare for master, _ in choices for spare in spares.get(master, [])]
-        spare = nearest(candidates, taken, positions, anchor)
+        extra = {spare: arguments.stand_in_um for master, _ in choices if master != instance.master
+                 for spare in spares.get(master, [])}
+        spare = nearest(candidates, taken, positions, anchors, extra)
         if spare is None:
             fail(f"no free spare cell for {instance.master}")
         taken.add(spare)
+        moved = cell_of.get(instance.name) != spare
         cell_of[instance.name] = spare
         pins_of[instance.name] = dict(choices)[layout.instances[spare].master]
         place[instance.name] = positions[spare]
+        return moved
+
+    for instance in order:
+        choose(instance)
+    for round_number in range(10):
+        moves = 0
+        for instance in order:
+            taken.discard(cell_of[instance.name])
+            moves += choose(instance)
+        if not moves:
+            break
+    print(f"eco_patch: cells chosen again in {round_number + 1} rounds, until none moved")
 
     # Edit list
     def net_name(net):
@@ -926,11 +950,14 @@ def main():
                 connect(spare, pin, new.instances[name].pins[pin])
 
     # New flops join the scan chain of their clock where they add the least wire
+    # A chain shorter than the clock's longest takes the flop if it can, so that the shift stays
+    # as long as it was
     chains = read_chains(arguments.scan_chains)
     for name, spare in flop_of.items():
         best = None
+        longest = max(len(chain["flops"]) for chain in chains.values() if chain["clock"] == arguments.scan_clock)
         for number, chain in chains.items():
-            if chain["clock"] != arguments.scan_clock:
+            if chain["clock"] != arguments.scan_clock or len(chain["flops"]) >= longest:
                 continue
             flops = chain["flops"]
             for before, after in zip(flops, flops[1:]):
