@@ -215,8 +215,15 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--fill", nargs="+", choices=list(FILLS), default=list(FILLS), metavar="FILL",
+                        help="fills to draw, of " + "; ".join(FILLS))
+    parser.add_argument("--keep-fill", metavar="GDS",
+                        help="GDS whose top cell gives the fill of every layer that is not drawn")
     args = parser.parse_args()
     start = time.time()
+    kept = [number for name in FILLS if name not in args.fill for number in FILLS[name]["layers"]]
+    if kept and not args.keep_fill:
+        sys.exit("fill: a layer that is not filled needs --keep-fill")
 
     layout = db.Layout()
     layout.read(args.gds)
@@ -263,7 +270,7 @@ def main():
 
     # One job for each row of tiles of each fill
     rows = (top.bbox().height() + um(TILE_UM) - 1) // um(TILE_UM)
-    jobs = [(name, row) for name in FILLS for row in range(rows)]
+    jobs = [(name, row) for name in args.fill for row in range(rows)]
     with multiprocessing.get_context("fork").Pool(args.threads) as pool:
         parts = pool.map(fill_row, jobs, chunksize=1)
     for number, datatype in [CORE_OUTLINES] + [(HARD_OUTLINES, number) for number in METALS.values()]:
@@ -280,6 +287,8 @@ def main():
     print(f"{'layer':10} {'fill shapes':>11} {'global':>7} {'window min':>10} {'window max':>10} {'limits':>12}")
     failed = []
     for name, (number, (minimum, maximum)) in DENSITY.items():
+        if number in kept:
+            continue
         shapes = top.shapes(layout.layer(number, FILL))
         for box in boxes.get(number, []):
             shapes.insert(db.Box(*box))
@@ -289,6 +298,24 @@ def main():
               f"{minimum:5.0%}..{maximum:4.0%}")
         if not minimum <= density <= maximum:
             failed.append(name)
+
+    # Fill of the other layers exactly as in the given GDS. Only its top
+    # cell's own shapes are taken: fill in the cells comes with the cells.
+    if kept:
+        reference = db.Layout()
+        reference.read(args.keep_fill)
+        reference_top = reference.cell(args.top)
+        if reference_top is None:
+            sys.exit(f"fill: no cell {args.top} in {args.keep_fill}")
+        for name, (number, _) in DENSITY.items():
+            if number not in kept:
+                continue
+            index = reference.find_layer(number, FILL)
+            if index is None or reference_top.shapes(index).is_empty():
+                sys.exit(f"fill: no {name} fill in {args.keep_fill}")
+            shapes = top.shapes(layout.layer(number, FILL))
+            shapes.insert(reference_top.shapes(index))
+            print(f"{name:10} {shapes.size():11d} kept from {args.keep_fill}")
     print("fill: CPU time by fill: " + ", ".join(f"{name} {value:.0f} s" for name, value in seconds.items()))
 
     layout.write(args.out)
