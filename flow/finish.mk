@@ -33,22 +33,31 @@ $(SEAL_RING): $(FINAL_DEF)
 		-rd width=$$2 -rd height=$$1 -rd output=$(abspath $@) > $(GDS_DIR)/sealring.log 2>&1 \
 		|| (tail -n 20 $(GDS_DIR)/sealring.log; exit 1)
 
-# Routed layout with the layouts of cells, macros, pads and bond pads
-$(MERGED_GDS): $(FINAL_DEF) $(SEAL_RING) scripts/gds_merge.py
-	$(PYTHON_EXE) scripts/gds_merge.py --def $< --top amasya_chip --seal $(SEAL_RING) \
-		--map $(PLATFORM_DIR)/sg13g2.map --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-		--lef $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
-		--gds $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds) \
-		--macro-views $(SRAM_VIEWS) --out $@ > $(GDS_DIR)/merge.log 2>&1 \
-		|| (tail -n 20 $(GDS_DIR)/merge.log; exit 1)
-	grep '^gds_merge:' $(GDS_DIR)/merge.log
+# Routed layout with the layouts of cells, macros, pads and bond pads:
+# $(call MERGE_GDS,routed DEF,GDS,folder of the log)
+define MERGE_GDS
+$(PYTHON_EXE) scripts/gds_merge.py --def $(1) --top amasya_chip --seal $(SEAL_RING) \
+	--map $(PLATFORM_DIR)/sg13g2.map --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	--lef $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
+	--gds $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds) \
+	--macro-views $(SRAM_VIEWS) --out $(2) > $(3)/merge.log 2>&1 \
+	|| (tail -n 20 $(3)/merge.log; exit 1)
+grep '^gds_merge:' $(3)/merge.log
+endef
 
-# Density fill
+$(MERGED_GDS): $(FINAL_DEF) $(SEAL_RING) scripts/gds_merge.py
+	$(call MERGE_GDS,$<,$@,$(GDS_DIR))
+
+# Density fill: $(call FILL_GDS,merged GDS,final GDS,folder of the log,further options)
+define FILL_GDS
+mkdir -p $(3)
+$(PYTHON_EXE) scripts/fill.py --gds $(1) --top amasya_chip --out $(2) --threads $(THREADS) $(4) \
+	> $(3)/fill.log 2>&1 || (tail -n 20 $(3)/fill.log; exit 1)
+cat $(3)/fill.log
+endef
+
 $(FINAL_GDS): $(MERGED_GDS) scripts/fill.py
-	mkdir -p $(FINAL_DIR)
-	$(PYTHON_EXE) scripts/fill.py --gds $< --top amasya_chip --out $@ --threads $(THREADS) \
-		> $(FINAL_DIR)/fill.log 2>&1 || (tail -n 20 $(FINAL_DIR)/fill.log; exit 1)
-	cat $(FINAL_DIR)/fill.log
+	$(call FILL_GDS,$<,$@,$(FINAL_DIR))
 
 final-picture: $(FINAL_DIR)/amasya_chip.png
 
