@@ -269,3 +269,60 @@ cells (off-grid Metal1 pins, a Metal2 end cap), in the bond pad's cell
 pads abut the pad cells (the exit length of the pad metal, and the pad
 cells' own Activ 8.14 um from the opening). Sign-off's own DRC and LVS on the
 final GDS pass (:doc:`../runs/release_1_0`).
+
+Revision 1.1
+------------
+
+Revision 1.1 changes the routed 1.0 layout on Metal1 to Metal4 alone. Its
+GDS is streamed from the routed 1.1 DEF, ``build/eco/route/amasya_eco.def``,
+by the same merge as 1.0's, with the same cell views and the 1.0 seal ring
+(``build/gds/sealring.gds``). ``make eco-final`` builds it, fills it, draws
+its picture and writes the mask list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - output
+     - script
+   * - ``make eco-gds``
+     - ``build/eco/gds/amasya_chip.gds``
+     - ``scripts/gds_merge.py``
+   * - ``make eco-final``
+     - ``build/eco/final/amasya_chip.gds`` and ``.png``, and the mask list
+     - ``scripts/fill.py``, ``scripts/gds_picture.py``
+   * - ``make eco-masks``
+     - ``build/eco/final/masks.txt``
+     - ``scripts/mask_list.py``
+   * - ``make eco-masks-bad``
+     - ``build/eco/final/bad/``
+     - ``scripts/mask_list.py`` on a copy with one Activ box added
+
+Only Metal1 to Metal4 are filled again, with the passes and spaces given
+above (``fill.py --fill``). The fill of Activ, GatPoly, Metal5, TopMetal1 and
+TopMetal2 is copied shape for shape from the top cell of the 1.0 final GDS,
+``build/final/amasya_chip.gds`` (``fill.py --keep-fill``). The drawn shapes
+of those layers are the same in both revisions, and copying their fill keeps
+the masks those of 1.0 even if the fill script or KLayout has changed since.
+The fill log gives the density estimate of the four refilled metals and the
+number of fill shapes copied on each other layer.
+
+The mask list comes from an XOR of the 1.0 and 1.1 final GDS files, flattened,
+on every layer and datatype that either file holds. The die is cut into
+tiles of 250 um, which are worked on by as many threads as the build has
+(``THREADS``). For each layer the table gives the kit's layer name, the GDS
+layer and datatype, the area and polygon count of the XOR, whether the ECO
+may change the layer, and "changed" or "unchanged". The masks to order
+follow, by layer name. Metal1 to Metal4 and Via1 to Via3 may change. Every
+other layer must come out unchanged: the front-end layers and Cont, Via4,
+Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 with their fill, and the
+passivation and pad openings. Via4 is held because the ECO routes nothing on
+Metal5. A difference on a held layer fails the target, and the table is then
+found in ``build/eco/final/masks.log``. ``make eco-masks-bad`` adds a 2 um
+Activ box outside the seal ring to a copy of the 1.1 GDS and passes only
+when the mask list fails on it.
+
+With the 1.0 routed DEF in place of the 1.1 one, every layer came out
+unchanged. With one Metal2 wire added across the fill, Metal2 and its fill
+alone changed. Each XOR took 131 to 154 s on four threads
+(:doc:`../runs/eco_gds_trial`).
