@@ -229,3 +229,12 @@ writes it, and it is committed as written.
      - 0 (sign-off deck); top_layer open on 64 ports
      - 31,816
      - 585,483
+   * - :doc:`eco_gds_trial`
+     - revision 1.1 final GDS and mask list on stand-ins of the 1.1 layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
