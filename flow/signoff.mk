@@ -6,6 +6,7 @@ ROUTED_DEF ?= build/route/amasya_routed.def
 ROUTED_NETLIST ?= build/route/amasya_routed.v
 SPARE_MAP ?= build/route/spare_cells.txt
 SCAN_CHAINS ?= build/place/scan_chains.txt
+SPARE_CHECK_OPTIONS ?=
 
 # The checks read the routed design once it exists and the placed one until
 # then; make signoff names the routed one outright.
@@ -37,13 +38,13 @@ reset-xcheck:
 
 # Utilization over the L, the empty notch, pads, macros, grid, layers and chains on the final layout
 floorplan-final: $(FLOORPLAN_DIR)/floorplan.def
-	$(OPENROAD) -python -exit scripts/floorplan_check.py --def $(CHECK_DEF) --floorplan $<
+	$(OPENROAD) -python -exit scripts/floorplan_check.py --def $(CHECK_DEF) --floorplan $< --chains $(SCAN_CHAINS)
 
 decap-check:
 	$(OPENROAD) -python -exit scripts/decap_check.py --def $(CHECK_DEF)
 
 spare-check:
-	$(OPENROAD) -python -exit scripts/spare_check.py --def $(CHECK_DEF) --map $(SPARE_MAP)
+	$(OPENROAD) -python -exit scripts/spare_check.py --def $(CHECK_DEF) --map $(SPARE_MAP) $(SPARE_CHECK_OPTIONS)
 
 # Static drop at 1.25 times the workload's power, from sign-off's own analysis
 ir-check:
@@ -130,7 +131,7 @@ floorplan-final-bad: $(FLOORPLAN_DIR)/floorplan.def
 	! $(OPENROAD) -python -exit scripts/floorplan_check.py --def $(SIGNOFF_WORK)/bad/lost_rail.def --floorplan $< \
 		--chains $(SIGNOFF_WORK)/bad/scan_chains.txt > $(SIGNOFF_WORK)/bad/floorplan.log 2>&1
 	grep 'FAIL  chain 4 wired in its listed order' $(SIGNOFF_WORK)/bad/floorplan.log
-	grep 'FAIL  chain 7 takes no spare flop: spare_00_0' $(SIGNOFF_WORK)/bad/floorplan.log
+	grep 'FAIL  chain 7 takes no free spare flop: spare_00_0' $(SIGNOFF_WORK)/bad/floorplan.log
 	grep 'FAIL  a VSS and a VDD rail along every row' $(SIGNOFF_WORK)/bad/floorplan.log
 
 # The placed design, which has no decap yet

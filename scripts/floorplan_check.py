@@ -9,6 +9,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import layout_db  # noqa: E402
+
 SETTINGS = (
     "core_utilization notch_fraction scan_growth_um2 pinless_halo_um spare_rows signal_layers "
     "tech_lef cell_lefs physical_cells"
@@ -416,8 +419,6 @@ FIRST_STAGE = re.compile(r"(^|\.)stage1(\\?\[|\$|$)")
 # Cells with one input that pass their input on: buffers and inverters, and the delay cells that
 # hold repair puts on scan paths
 PASSING = re.compile(r"sg13g2_(buf|inv|dlygate4sd\d)_\d+$")
-# Spare flops, tied off and in no chain
-SPARE = re.compile(r"spare_\d+_\d+$")
 
 
 def driver_of(net):
@@ -507,7 +508,8 @@ def check_scan(checks, block, chains_path):
     and ends."""
     scan_flops = {inst.getName(): inst for inst in block.getInsts()
                   if inst.getMaster().getName().startswith("sg13g2_sdf")}
-    spares = {name for name in scan_flops if SPARE.match(name)}
+    # A spare flop that a metal-only change has taken is a working flop and belongs in a chain
+    spares = layout_db.free_spares(block) & set(scan_flops)
     plain_flops = [inst.getName() for inst in block.getInsts()
                    if inst.getMaster().getName().startswith("sg13g2_df")]
     if not scan_flops:
@@ -532,7 +534,7 @@ def check_scan(checks, block, chains_path):
                       f"{len(flops)} listed, {len(unknown)} not in the layout, such as {' '.join(unknown[:1])}"
                       if unknown or len(flops) != fields["length"] else "")
         spare = [flop for flop in flops if flop in spares]
-        checks.expect(f"{name} takes no spare flop", not spare, " ".join(spare[:3]))
+        checks.expect(f"{name} takes no free spare flop", not spare, " ".join(spare[:3]))
         if unknown or not flops:
             continue
         lengths.setdefault(fields["clock"], []).append(len(flops))
@@ -570,7 +572,7 @@ def check_scan(checks, block, chains_path):
 
     missing = [flop for flop in scan_flops if flop not in listed and flop not in spares]
     twice = [flop for flop, times in listed.items() if times > 1]
-    checks.expect(f"every scan flop in exactly one chain, {len(spares)} spare flops apart",
+    checks.expect(f"every scan flop in exactly one chain, {len(spares)} free spare flops apart",
                   not missing and not twice,
                   f"{len(missing)} in none, such as {' '.join(missing[:1])}, and {len(twice)} in several"
                   if missing or twice else "")

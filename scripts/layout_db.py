@@ -65,3 +65,48 @@ def inside(point, rect):
 def centre(inst):
     x0, y0, x1, y1 = box(inst)
     return ((x0 + x1) // 2, (y0 + y1) // 2)
+
+
+# Spare cells by the names that the spare placement gives them: spare_NN_M for cell M of set NN, and
+# spare_NN_flops_tie_K or spare_NN_gates_tie_K for its tie cells
+SPARE_CELL = re.compile(r"(spare_\d+)_\d+$")
+SPARE_TIE = re.compile(r"(spare_\d+)_(?:flops|gates)_tie_\d+$")
+
+
+def spare_tie_nets(block):
+    """{set: names of the nets that its tie cells drive}."""
+    nets = {}
+    for inst in block.getInsts():
+        tie = SPARE_TIE.match(inst.getName())
+        if tie is None:
+            continue
+        for iterm in inst.getITerms():
+            if iterm.isOutputSignal() and iterm.getNet() is not None:
+                nets.setdefault(tie.group(1), set()).add(iterm.getNet().getName())
+    return nets
+
+
+def spare_use(inst, tie_nets):
+    """The pins that show a spare cell taken, as (pin, direction, net or None): inputs off its set's
+    tie nets and outputs on any net. A flop's clock pin stays on its leaf of the clk tree either way."""
+    pins = []
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND", "CLOCK") or iterm.getMTerm().getName() == "CLK":
+            continue
+        net = iterm.getNet()
+        if iterm.isInputSignal() and (net is None or net.getName() not in tie_nets):
+            pins.append((iterm.getMTerm().getName(), "input", net))
+        elif iterm.isOutputSignal() and net is not None:
+            pins.append((iterm.getMTerm().getName(), "output", net))
+    return pins
+
+
+def free_spares(block):
+    """Names of the spare cells that no change has taken."""
+    tie_nets = spare_tie_nets(block)
+    free = set()
+    for inst in block.getInsts():
+        cell = SPARE_CELL.match(inst.getName())
+        if cell and not spare_use(inst, tie_nets.get(cell.group(1), set())):
+            free.add(inst.getName())
+    return free

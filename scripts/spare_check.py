@@ -1,5 +1,5 @@
-# Spare sets against the spare-cell map: tied off, gates and a scan flop in each, their share of the
-# instances, and their reach over the L-shaped core.
+# Spare sets against the spare-cell map: in place, with gates and a scan flop, the cells that a
+# metal-only change has taken, the free cells' share of the instances and the reach of each cell type.
 # Run with OpenROAD's Python: openroad -python -exit scripts/spare_check.py --def LAYOUT.def --map MAP
 
 import argparse
@@ -45,24 +45,27 @@ def find(block, name):
     return block.findInst(name) or block.findInst(plain) or block.findInst(re.sub(r"([\[\]])", r"\\\1", plain))
 
 
-def tied(inst):
-    """Inputs that a tie cell does not drive, and outputs that load anything. A spare flop's clock pin
-    stays on the clock, so that the tree takes it in."""
-    loose = []
-    for iterm in inst.getITerms():
-        if iterm.getSigType() in ("POWER", "GROUND", "CLOCK") or iterm.getMTerm().getName() == "CLK":
-            continue
-        net = iterm.getNet()
-        pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
-        if iterm.isInputSignal():
-            drivers = [other.getInst().getMaster().getName() for other in net.getITerms()
-                       if other.isOutputSignal()] if net else []
-            if len(drivers) != 1 or not TIE.match(drivers[0]):
-                loose.append(pin)
-        elif iterm.isOutputSignal() and net is not None:
-            if any(other.isInputSignal() for other in net.getITerms()) or net.getBTerms():
-                loose.append(pin)
-    return loose
+def describe(pins):
+    return ", ".join(f"{pin} open" if net is None else f"{pin} {'on' if direction == 'input' else 'drives'} {net.getName()}"
+                     for pin, direction, net in sorted(pins, key=lambda pin: (pin[1], pin[0])))
+
+
+def open_inputs(pins):
+    """Inputs of a taken cell that nothing drives."""
+    return [pin for pin, direction, net in pins if direction == "input" and (
+        net is None or not any(other.isOutputSignal() for other in net.getITerms()) and not net.getBTerms())]
+
+
+def core_grid(block):
+    """Every point of the L on a fine grid, edges included, in database units."""
+    dbu = block.getDbUnitsPerMicron()
+    (x0, y0, x1, y1), notch = layout_db.core_and_notch(block)
+    step = int(STEP_UM * dbu)
+    xs = numpy.unique(numpy.append(numpy.arange(x0, x1, step), x1))
+    ys = numpy.unique(numpy.append(numpy.arange(y0, y1, step), y1))
+    grid_x, grid_y = numpy.meshgrid(xs, ys)
+    keep = ~((grid_x > notch[0]) & (grid_y > notch[1]))
+    return grid_x[keep].astype(float), grid_y[keep].astype(float)
 
 
 def main():
@@ -70,16 +73,22 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--map", default="build/route/spare_cells.txt")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--allow-taken", action="store_true",
+                        help="a later revision: cells taken by a metal-only change are listed, not faults")
     args = parser.parse_args()
 
     sets = read_map(args.map)
     block = layout_db.load(args.layout, args.settings)
     dbu = block.getDbUnitsPerMicron()
+    tie_nets = layout_db.spare_tie_nets(block)
     failed = []
 
-    # Each set: placed, tied off, with gates and a scan flop
-    points = []
-    spares = 0
+    # Each set: placed as the map has it, with gates and a scan flop, each cell free or taken
+    points = {}
+    free_masters = {}
+    masters = set()
+    lost = {}
+    free = taken = 0
     for name, members in sorted(sets.items()):
         insts = [find(block, member[0]) for member in members]
         missing = [member[0] for member, inst in zip(members, insts) if inst is None or not inst.isPlaced()]
@@ -95,38 +104,76 @@ def main():
         flops = [inst for inst in logic if FLOP.match(inst.getMaster().getName())]
         if not flops or len(flops) == len(logic):
             failed.append(f"set {name}: {len(flops)} scan flops and {len(logic) - len(flops)} gates")
-        loose = [pin for inst in logic for pin in tied(inst)]
-        if loose:
+        points[name] = [layout_db.centre(inst) for inst in logic]
+        free_masters[name] = set()
+        loose = []
+        for inst in logic:
+            master = inst.getMaster().getName()
+            masters.add(master)
+            pins = layout_db.spare_use(inst, tie_nets.get(name, set()))
+            if not pins:
+                free += 1
+                free_masters[name].add(master)
+                continue
+            taken += 1
+            lost.setdefault(master, set()).add(name)
+            loose += [f"{inst.getName()}/{pin}" for pin, _, _ in pins]
+            if args.allow_taken:
+                print(f"taken  {inst.getName()} {master}: {describe(pins)}")
+                unused = open_inputs(pins)
+                if unused:
+                    failed.append(f"{inst.getName()} is taken with {' '.join(unused)} open")
+        if loose and not args.allow_taken:
             failed.append(f"set {name}: {len(loose)} pins not tied off, such as {loose[0]}")
-        spares += len(logic)
-        points += [layout_db.centre(inst) for inst in logic]
 
     # Share of the instances, physical cells aside
     instances = sum(1 for inst in block.getInsts()
                     if inst.getMaster().isCore() and not PHYSICAL.match(inst.getMaster().getName()))
-    share = 100.0 * spares / instances if instances else 0.0
-    print(f"spare cells: {spares} in {len(sets)} sets, {share:.2f}% of {instances} instances "
-          f"(at least {SHARE_PCT}%)")
+    share = 100.0 * free / instances if instances else 0.0
+    print(f"spare cells: {free} free and {taken} taken in {len(sets)} sets, the free ones {share:.2f}% of "
+          f"{instances} instances (at least {SHARE_PCT}%)")
     if share < SHARE_PCT:
-        failed.append(f"{spares} spare cells are {share:.2f}% of the instances")
+        failed.append(f"{free} free spare cells are {share:.2f}% of the instances, under {SHARE_PCT}%")
 
-    # Reach: every point of the L on a fine grid, edges included, to the nearest spare cell
-    (x0, y0, x1, y1), notch = layout_db.core_and_notch(block)
-    step = int(STEP_UM * dbu)
-    xs = numpy.unique(numpy.append(numpy.arange(x0, x1, step), x1))
-    ys = numpy.unique(numpy.append(numpy.arange(y0, y1, step), y1))
-    grid_x, grid_y = numpy.meshgrid(xs, ys)
-    keep = ~((grid_x > notch[0]) & (grid_y > notch[1]))
-    grid_x, grid_y = grid_x[keep].astype(float), grid_y[keep].astype(float)
-    nearest = numpy.full(grid_x.shape, numpy.inf)
-    for px, py in points:
-        nearest = numpy.minimum(nearest, numpy.hypot(grid_x - px, grid_y - py))
-    worst = int(numpy.argmax(nearest)) if points else 0
-    farthest = nearest[worst] / dbu if points else float("inf")
-    print(f"farthest core point from a spare cell: {farthest:.1f} um at "
-          f"({grid_x[worst] / dbu:.1f}, {grid_y[worst] / dbu:.1f}) um (at most {REACH_UM:.0f} um)")
-    if farthest > REACH_UM:
-        failed.append(f"a core point lies {farthest:.1f} um from the nearest spare set")
+    # Reach of each cell type: distance to the nearest cell of a set that still holds a free one.
+    # A set is where its cells are, taken or not.
+    grid_x, grid_y = core_grid(block)
+    distance = {}
+    for name, centres in points.items():
+        distance[name] = numpy.full(grid_x.shape, numpy.inf)
+        for px, py in centres:
+            distance[name] = numpy.minimum(distance[name], numpy.hypot(grid_x - px, grid_y - py))
+
+    def farthest(holders):
+        nearest = numpy.full(grid_x.shape, numpy.inf)
+        for name in holders:
+            nearest = numpy.minimum(nearest, distance[name])
+        worst = int(numpy.argmax(nearest))
+        return nearest[worst] / dbu, grid_x[worst] / dbu, grid_y[worst] / dbu
+
+    # A set that lost one of two cells of a type still counts for it; the figure without such sets is
+    # given beside it.
+    reaches = {}
+    for master in sorted(masters):
+        holders = [name for name in points if master in free_masters[name]]
+        if not holders:
+            failed.append(f"no set holds a free {master}")
+            continue
+        reaches[master] = farthest(holders)
+        reach, x, y = reaches[master]
+        untouched = [name for name in holders if name not in lost.get(master, set())]
+        strict = f", {farthest(untouched)[0]:.1f} um from the {len(untouched)} that lost none" \
+            if untouched and len(untouched) < len(holders) else ""
+        print(f"reach of {master}: {reach:.1f} um at ({x:.1f}, {y:.1f}) um from the {len(holders)} sets "
+              f"that hold a free one{strict}")
+        if reach > REACH_UM:
+            failed.append(f"a core point lies {reach:.1f} um from the nearest set with a free {master}")
+    if reaches:
+        worst = max(reaches, key=lambda master: reaches[master][0])
+        reach, x, y = reaches[worst]
+        types = "every cell type" if len(set(reaches.values())) == 1 else worst
+        print(f"farthest core point from a set that holds a free cell of each type: {reach:.1f} um at "
+              f"({x:.1f}, {y:.1f}) um, for {types} (at most {REACH_UM:.0f} um)")
 
     for line in failed:
         print(f"FAIL  {line}")
