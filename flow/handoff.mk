@@ -8,6 +8,12 @@ HANDOFF_MODES := func capture shift mbist
 HANDOFF_SCRIPTS := flow/settings.tcl flow/handoff_settings.tcl
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 
+# The layout that the views are written from. A later revision names its own
+# (flow/eco_checks.mk), with its own folder for the views.
+HANDOFF_SOURCE_DEF ?= $(ROUTED_DEF)
+HANDOFF_SOURCE_NETLIST ?= $(ROUTED_NETLIST)
+HANDOFF_SOURCE_GDS ?= $(FINAL_GDS)
+
 HANDOFF_GDS := $(HANDOFF_DIR)/amasya_chip.gds
 HANDOFF_LEF := $(HANDOFF_DIR)/amasya_chip.lef
 HANDOFF_NETLIST := $(HANDOFF_DIR)/amasya_chip.v
@@ -17,8 +23,8 @@ HANDOFF_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/amasya_chip_$(
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/amasya_chip_$(mode).sdc)
 HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) \
 	$(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
-HANDOFF_CHECK = $(PYTHON_EXE) scripts/handoff_check.py --views $(HANDOFF_DIR) --routed-netlist $(ROUTED_NETLIST) --def $(ROUTED_DEF) \
-	--report $(SIGNOFF_REPORT) --openroad $(OPENROAD) --jobs 3
+HANDOFF_CHECK = $(PYTHON_EXE) scripts/handoff_check.py --views $(HANDOFF_DIR) --routed-netlist $(HANDOFF_SOURCE_NETLIST) \
+	--def $(HANDOFF_SOURCE_DEF) --report $(SIGNOFF_REPORT) --openroad $(OPENROAD) --jobs 3
 
 .PHONY: handoff handoff-views handoff-check handoff-check-bad
 
@@ -44,28 +50,28 @@ $(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
 	column -t -s "$$(printf '\t')" $@ | cut -c 1-120
 
 # The final GDS, with pad ring, seal ring and fill, as sign-off judges it
-$(HANDOFF_GDS): $(FINAL_GDS)
+$(HANDOFF_GDS): $(HANDOFF_SOURCE_GDS)
 	$(call HANDOFF_STEP,gds,cp $< $@,$@)
 
 # Abstract, netlists and the parasitics of each corner, written by OpenROAD
 # from the routed DEF, as sign-off reads it. The router's own extraction gives
 # 87 ps less func setup slack at the slow corner than OpenROAD's.
 $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) $(HANDOFF_SPEF) &: \
-		$(ROUTED_DEF) flow/handoff_views.tcl $(HANDOFF_SCRIPTS)
-	$(call HANDOFF_STEP,layout,DEF=$(ROUTED_DEF) VIEWS=$(HANDOFF_DIR) $(OPENROAD) -no_splash -threads 3 -exit flow/handoff_views.tcl,\
+		$(HANDOFF_SOURCE_DEF) flow/handoff_views.tcl $(HANDOFF_SCRIPTS)
+	$(call HANDOFF_STEP,layout,DEF=$(HANDOFF_SOURCE_DEF) VIEWS=$(HANDOFF_DIR) $(OPENROAD) -no_splash -threads 3 -exit flow/handoff_views.tcl,\
 		$(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) $(HANDOFF_SPEF))
 	grep '^handoff_views:' $(HANDOFF_STEPS)/layout.log
 
 # Timing model in functional mode, one corner a session
-$(HANDOFF_DIR)/amasya_chip_%.lib: $(HANDOFF_DIR)/amasya_chip_%.spef $(ROUTED_DEF) $(wildcard constraints/*.sdc) \
+$(HANDOFF_DIR)/amasya_chip_%.lib: $(HANDOFF_DIR)/amasya_chip_%.spef $(HANDOFF_SOURCE_DEF) $(wildcard constraints/*.sdc) \
 		flow/handoff_model.tcl $(HANDOFF_SCRIPTS)
-	$(call HANDOFF_STEP,model_$*,CORNER=$* DEF=$(ROUTED_DEF) SPEF=$< MODEL=$@ $(OPENROAD) -no_splash -threads 3 -exit flow/handoff_model.tcl,$@)
+	$(call HANDOFF_STEP,model_$*,CORNER=$* DEF=$(HANDOFF_SOURCE_DEF) SPEF=$< MODEL=$@ $(OPENROAD) -no_splash -threads 3 -exit flow/handoff_model.tcl,$@)
 	grep '^handoff_model:' $(HANDOFF_STEPS)/model_$*.log
 
 # Constraints of each mode with propagated clocks
-$(HANDOFF_DIR)/amasya_chip_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) $(ROUTED_DEF) \
+$(HANDOFF_DIR)/amasya_chip_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) $(HANDOFF_SOURCE_DEF) \
 		flow/handoff_sdc.tcl $(HANDOFF_SCRIPTS)
-	$(call HANDOFF_STEP,sdc_$*,MODE=$* DEF=$(ROUTED_DEF) SDC=$@ $(OPENROAD) -no_splash -threads 3 -exit flow/handoff_sdc.tcl,$@)
+	$(call HANDOFF_STEP,sdc_$*,MODE=$* DEF=$(HANDOFF_SOURCE_DEF) SDC=$@ $(OPENROAD) -no_splash -threads 3 -exit flow/handoff_sdc.tcl,$@)
 
 # The small text views into the repository, after a change that moves them
 handoff-views: $(HANDOFF_LEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
