@@ -55,9 +55,12 @@ def expand(name, high, low):
     return [f"{name}[{bit}]" for bit in range(int(low), int(high) + 1)]
 
 
+PAD_TABLE = ("pad", "side", "x (um)", "y (um)", "signal", "dir")
+
+
 def read_pinout(path):
     pads = []
-    for row in table_with(path, ("pad", "side", "x (um)", "y (um)", "signal", "dir")):
+    for row in table_with(path, PAD_TABLE):
         if len(row) != 10:
             raise RuntimeError(f"{path}: pad row of {len(row)} cells: {row}")
         number, side, x, y, signal, direction, cell, drive, supply, test = row
@@ -144,6 +147,7 @@ def main():
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--floorplan", default="doc/floorplan.rst")
     parser.add_argument("--rtl", default="rtl/amasya_chip.sv")
+    parser.add_argument("--same-as", help="a pinout that this one must equal row for row, such as the release's")
     args = parser.parse_args()
 
     pads = read_pinout(args.pinout)
@@ -201,6 +205,18 @@ def main():
                if edge is not None and name in by_name
                and abs(by_name[name][axis] - PAD_WIDTH_UM / 2 - edge) > POSITION_TOLERANCE_UM])
     check("no pad off the ring plan", sorted({pad["name"] for pad in pads} - {name for side in ring.values() for name, _ in side}))
+
+    # A revision that changes no pad
+    if args.same_as:
+        table = next(table for table in list_tables(args.pinout) if table and tuple(table[0][:6]) == PAD_TABLE)
+        header, rows = table[0], table[1:]
+        reference = table_with(args.same_as, PAD_TABLE)
+        faults = [f"pad {row[0]}: " + ", ".join(f"{name} {value}, {other}" for name, value, other in zip(header, row, before)
+                                              if value != other)
+                  for row, before in zip(rows, reference) if row != before]
+        if len(rows) != len(reference):
+            faults.append(f"{len(rows)} pads, {args.same_as} has {len(reference)}")
+        check(f"every pad as {args.same_as} has it", faults)
 
     for name, faults in results:
         print(f"{'PASS' if not faults else 'FAIL'}  {name}" + (f": {'; '.join(faults[:4])}" if faults else ""))
