@@ -110,6 +110,6 @@ clean:
 	rm -rf build/synth build/ci build/signoff build/signoff_work build/floorplan build/pdn build/place build/handoff
 
 include flow/signoff.mk
+include flow/eco.mk
 include flow/docs.mk
 include flow/proofs.mk
-include flow/eco.mk

@@ -5,22 +5,30 @@ PINOUT := doc/pinout.rst
 SPARE_DOC := doc/spare_cells.rst
 SPARE_PICTURE := doc/images/spare_cells.png
 
+# The layout, chains and pad cells that the pinout is written from and held
+# to, and a pinout that it must equal where one is named. Revision 1.1 names
+# its own (flow/eco_checks.mk).
+PINOUT_DEF ?= $(ROUTED_DEF)
+PINOUT_CHAINS ?= $(SCAN_CHAINS)
+PINOUT_RTL ?= rtl/amasya_chip.sv
+PINOUT_REFERENCE ?=
+
 .PHONY: docs pinout pinout-check pinout-check-bad spare-cells
 
 docs: pinout spare-cells
 
 pinout: $(PINOUT)
 
-$(PINOUT): $(ROUTED_DEF) $(SCAN_CHAINS) scripts/pinout.py scripts/layout_db.py
+$(PINOUT): $(PINOUT_DEF) $(PINOUT_CHAINS) scripts/pinout.py scripts/layout_db.py
 	mkdir -p $(DOCS_DIR)
-	$(OPENROAD) -python -exit scripts/pinout.py --def $(ROUTED_DEF) --chains $(SCAN_CHAINS) --out $@ \
+	$(OPENROAD) -python -exit scripts/pinout.py --def $(PINOUT_DEF) --chains $(PINOUT_CHAINS) --out $@ \
 		> $(DOCS_DIR)/pinout.log 2>&1 || (tail -n 5 $(DOCS_DIR)/pinout.log; exit 1)
 	grep '^pinout:' $(DOCS_DIR)/pinout.log
 
 # Pinout against the interface specification's pin table, the floorplan's ring plan and the RTL's pads
 pinout-check:
 	$(PYTHON) scripts/pinout_check.py --pinout $(PINOUT) --interface doc/interface.rst --floorplan doc/floorplan.rst \
-		--rtl rtl/amasya_chip.sv
+		--rtl $(PINOUT_RTL) $(if $(PINOUT_REFERENCE),--same-as $(PINOUT_REFERENCE))
 
 # A copy with cmd_data[3] and cmd_data[4] swapped, cmd_clk 5 um north, spi_miso made an input,
 # rsp_data[1] without its MBIST use and rsp_valid on a 30 mA pad
@@ -39,12 +47,12 @@ pinout-check-bad:
 	grep "FAIL  west side at the ring plan's positions: cmd_clk: lower edge 1420.0 um, plan 1415 um" $(DOCS_DIR)/bad/pinout.log
 	grep "FAIL  every pad cell of the RTL, of the same master: pad_rsp_valid: sg13g2_IOPadOut30mA" $(DOCS_DIR)/bad/pinout.log
 
-# Spare-cell map and its picture
+# Spare-cell map of the release and its picture, with the cells that revision 1.1 takes
 spare-cells: $(SPARE_DOC) $(SPARE_PICTURE)
 
-$(SPARE_DOC) $(DOCS_DIR)/spare_sets.json &: $(ROUTED_DEF) scripts/spare_cells.py scripts/layout_db.py
+$(SPARE_DOC) $(DOCS_DIR)/spare_sets.json &: $(ROUTED_DEF) $(ECO_ROUTED_DEF) scripts/spare_cells.py scripts/layout_db.py
 	mkdir -p $(DOCS_DIR)
-	$(OPENROAD) -python -exit scripts/spare_cells.py --def $(ROUTED_DEF) --out $(SPARE_DOC) \
+	$(OPENROAD) -python -exit scripts/spare_cells.py --def $(ROUTED_DEF) --revision-def $(ECO_ROUTED_DEF) --out $(SPARE_DOC) \
 		--geometry $(DOCS_DIR)/spare_sets.json > $(DOCS_DIR)/spare_cells.log 2>&1 \
 		|| (tail -n 5 $(DOCS_DIR)/spare_cells.log; exit 1)
 	grep '^spare_cells:' $(DOCS_DIR)/spare_cells.log

@@ -1,5 +1,7 @@
-# Writes doc/spare_cells.rst and the geometry for its picture from the routed layout.
-# Run with OpenROAD's Python: openroad -python -exit scripts/spare_cells.py --def LAYOUT.def --out RST --geometry JSON
+# Writes doc/spare_cells.rst and the geometry for its picture from the routed layout of release 1.0,
+# with the cells that revision 1.1 takes from the routed layout of that revision.
+# Run with OpenROAD's Python: openroad -python -exit scripts/spare_cells.py --def LAYOUT.def \
+#   --revision-def LAYOUT_1_1.def --out RST --geometry JSON
 
 import argparse
 import json
@@ -17,6 +19,7 @@ MEMBER = re.compile(r"spare_(\d+)_(\d+)$")
 TIE = re.compile(r"spare_(\d+)_(flops|gates)_tie_(\d+)$")
 STEP_UM = 5.0
 REACH_UM = 250.0
+SHARE_PCT = 1.5
 
 # How a metal-only change takes a spare cell
 METAL_ONLY = [
@@ -37,16 +40,18 @@ METAL_ONLY = [
     "an input that must stay high.",
 
     "A spare flop is held in reset, because its RESET_B is tied low. A flop taken into use gets RESET_B "
-    "from a reset of the ``clk`` domain, or from the inverter's one, and D from its logic. SCE tied low "
-    "keeps it on D. Its clock pin is already on a leaf of the ``clk`` tree, so a flop for another clock "
-    "must be cut from that leaf and the tree's timing checked again. A flop that stays out of the scan "
-    "chains is not tested by scan.",
+    "from a reset of the ``clk`` domain, or from the inverter's one, and D from its logic. Its clock pin "
+    "is already on a leaf of the ``clk`` tree, so a flop for another clock must be cut from that leaf and "
+    "the tree's timing checked again. A flop taken into use also joins a ``clk`` scan chain, with SCE "
+    "from ``scan_en``, SCD and Q wired in the chain's order and the chain list updated, because the "
+    "floorplan check holds every working flop to exactly one chain and leaves only the free spare flops "
+    "out.",
 
     "After the change the layout is extracted again and goes through timing, DRC and LVS, and the fill of "
     "every metal layer that the change touched is drawn again, since fill lies between the wires on Metal1 "
-    "to Metal5. The spare check and the floorplan check find the spare cells by their names, so the "
-    "spare-cell map must drop the cells that were taken, and the share and reach of what is left are "
-    "checked again.",
+    "to Metal5. The spare check and the floorplan check tell a taken cell from a free one by its "
+    "connections (an input off its set's tie nets, or an output on a net), so the spare-cell map stays as "
+    "the release wrote it, and the share and reach of the free cells are checked again on the new layout.",
 ]
 
 
@@ -117,6 +122,34 @@ def composition(sets):
     return pattern, differences
 
 
+def revision_use(block, sets):
+    """{cell: pins that show it taken} for every spare cell of the release as a later revision's layout
+    has it, each cell still of its master and in its place."""
+    tie_nets = layout_db.spare_tie_nets(block)
+    dbu = block.getDbUnitsPerMicron()
+    use = {}
+    for index, entry in sets.items():
+        for cell in entry["cells"]:
+            inst = block.findInst(cell["name"])
+            if inst is None or inst.getMaster().getName() != cell["master"] or any(
+                    abs(value / dbu - placed) > 0.005 for value, placed in zip(inst.getLocation(), (cell["x"], cell["y"]))):
+                raise RuntimeError(f"{cell['name']} is not where the release has it, or of another master")
+            use[cell["name"]] = layout_db.spare_use(inst, tie_nets.get(f"spare_{index:02d}", set()))
+    return use
+
+
+def revision_reach(block, sets, use):
+    """{cell type: (reach, point, sets)} from the sets that still hold a free cell of that type. A set is
+    where its cells are, taken or not."""
+    reaches = {}
+    for master in sorted({cell["master"] for entry in sets.values() for cell in entry["cells"]}):
+        holders = [entry for entry in sets.values()
+                   if any(cell["master"] == master and not use[cell["name"]] for cell in entry["cells"])]
+        points = [cell["centre"] for entry in holders for cell in entry["cells"]]
+        reaches[master] = (*farthest_point(block, points), len(holders)) if points else (float("inf"), None, 0)
+    return reaches
+
+
 def farthest_point(block, points):
     """The point of the L-shaped core, on a fine grid with its edges, farthest from every given point."""
     dbu = block.getDbUnitsPerMicron()
@@ -152,7 +185,17 @@ def rst_table(header, rows, widths=None):
     return lines + [""]
 
 
-def write(path, image, sets, pattern, differences, reach, farthest, logic_count):
+def taken_pins(pins):
+    """A taken cell's inputs and outputs as the revision wires them."""
+    inputs = [f"{pin} ``{net.getName() if net else 'open'}``" for pin, direction, net in sorted(pins) if direction == "input"]
+    outputs = [f"{pin} ``{net.getName()}``" for pin, direction, net in sorted(pins) if direction == "output"]
+    return ", ".join(inputs) or "all tied", ", ".join(outputs) or "open"
+
+
+def write(path, image, sets, pattern, differences, reach, farthest, logic_count, revision):
+    taken = {name: pins for name, pins in revision["use"].items() if pins}
+    reaches = revision["reaches"]
+    worst = max(reaches, key=lambda master: reaches[master][0])
     spare_count = sum(len(entry["cells"]) for entry in sets.values())
     tie_count = sum(len(entry["ties"]) for entry in sets.values())
     flops = [position for position, (master, _) in pattern.items() if "sdf" in master]
@@ -171,7 +214,26 @@ def write(path, image, sets, pattern, differences, reach, farthest, logic_count)
         f"{farthest[1]:,.1f}) um, {reach:.1f} um from the nearest one, measured on a {STEP_UM:.0f} um grid "
         f"that includes the core's edges. The specification allows {REACH_UM:.0f} um.",
     ]
-    lines = [f".. Generated by scripts/spare_cells.py from the routed layout (make spare-cells). Do not edit.", "",
+    if taken:
+        free_count = spare_count - len(taken)
+        share = 100.0 * free_count / revision["logic_count"]
+        types = "every cell type" if len({value[0] for value in reaches.values()}) == 1 else worst
+        paragraph = (
+            f"Revision 1.1, a metal-only change, takes {len(taken)} of these cells (section Revision 1.1), so "
+            f"{free_count} stay free, {share:.2f}% of the {revision['logic_count']:,} logic instances of its "
+            "routed layout. A set counts for the reach of a cell type while it still holds a free cell of that "
+            f"type, and the farthest core point from such a set lies {reaches[worst][0]:.1f} um from it, for "
+            f"{types}.")
+        if share < SHARE_PCT:
+            paragraph += f" The free cells miss the specification's {SHARE_PCT}%."
+        if reaches[worst][0] > REACH_UM:
+            paragraph += f" The reach of {worst} misses the specification's {REACH_UM:.0f} um."
+        text.append(paragraph)
+    else:
+        text.append("Revision 1.1, a metal-only change, takes none of these cells: its routed layout still has "
+                    "every one tied off.")
+    lines = [".. Generated by scripts/spare_cells.py from the routed layouts of release 1.0 and revision 1.1 "
+             "(make spare-cells). Do not edit.", "",
              "Amasya-SCP spare cells", "======================", ""]
     for paragraph in text:
         lines += textwrap.wrap(paragraph, 78, break_on_hyphens=False) + [""]
@@ -179,7 +241,8 @@ def write(path, image, sets, pattern, differences, reach, farthest, logic_count)
               "   :alt: Spare sets as red squares over the floorplan, each with its 250 um reach", ""]
     lines += textwrap.wrap(
         "The picture shows the core's L, the memories and the pad ring, each set as a red square and "
-        f"its {REACH_UM:.0f} um reach as a circle. The cross marks the farthest point.", 78) + [""]
+        f"its {REACH_UM:.0f} um reach as a circle. The cross marks the farthest point."
+        + (" Sets from which revision 1.1 takes a cell are orange." if taken else ""), 78) + [""]
 
     lines += ["Cells of a set", "--------------", ""]
     flop_ties = sorted({tie["name"][len(f"spare_{min(sets):02d}_"):] for tie in example["ties"] if "_flops_" in tie["name"]})
@@ -208,7 +271,8 @@ def write(path, image, sets, pattern, differences, reach, farthest, logic_count)
     lines += ["Sets", "----", ""]
     lines += textwrap.wrap(
         "Positions are in die coordinates in um. The box encloses the set's cells and ties, and the "
-        "flop and gate rows give the lower edge of each row.", 78) + [""]
+        "flop and gate rows give the lower edge of each row. The last column names the cells that "
+        "revision 1.1 takes.", 78) + [""]
     rows = []
     for index, entry in sorted(sets.items()):
         flop_rows = sorted({cell["y"] for cell in entry["cells"] if "sdf" in cell["master"]})
@@ -216,8 +280,28 @@ def write(path, image, sets, pattern, differences, reach, farthest, logic_count)
         x0, y0, x1, y1 = entry["box"]
         rows.append([f"``spare_{index:02d}``", f"{entry['centre'][0]:,.1f}", f"{entry['centre'][1]:,.1f}",
                      f"{x0:,.2f}, {y0:,.2f} to {x1:,.2f}, {y1:,.2f}",
-                     ", ".join(f"{y:,.2f}" for y in flop_rows), ", ".join(f"{y:,.2f}" for y in gate_rows)])
-    lines += rst_table(["set", "centre x", "centre y", "box", "flop row", "gate row"], rows)
+                     ", ".join(f"{y:,.2f}" for y in flop_rows), ", ".join(f"{y:,.2f}" for y in gate_rows),
+                     ", ".join(f"``{cell['name']}``" for cell in entry["cells"] if cell["name"] in taken)])
+    lines += rst_table(["set", "centre x", "centre y", "box", "flop row", "gate row", "taken in 1.1"], rows)
+
+    lines += ["Revision 1.1", "------------", ""]
+    if taken:
+        lines += textwrap.wrap(
+            "The routed layout of revision 1.1 takes the cells below. A cell counts as taken when one of its "
+            "inputs has left its set's tie nets or its output drives a net, so the cells are found from the "
+            "layout's connections. Inputs that the table does not name stay tied low, and the flops' clock "
+            "pins stay on the ``clk`` tree.", 78, break_on_hyphens=False) + [""]
+        masters = {cell["name"]: cell["master"] for entry in sets.values() for cell in entry["cells"]}
+        lines += rst_table(["cell", "master", "inputs", "outputs"],
+                           [[f"``{name}``", masters[name], *taken_pins(pins)] for name, pins in sorted(taken.items())])
+        lines += textwrap.wrap(
+            "The reach of each cell type counts the sets that still hold a free cell of that type, measured "
+            f"as above on a {STEP_UM:.0f} um grid.", 78) + [""]
+        lines += rst_table(["cell type", "sets with a free one", "farthest core point (um)", "at x, y (um)"],
+                           [[master, str(count), f"{value:.1f}", f"{point[0]:,.1f}, {point[1]:,.1f}"]
+                            for master, (value, point, count) in sorted(reaches.items())])
+    else:
+        lines += ["The routed layout of revision 1.1 takes no spare cell.", ""]
 
     lines += ["Metal-only changes", "------------------", ""]
     inverter = min(position for position, (master, _) in pattern.items() if master.startswith("sg13g2_inv"))
@@ -225,20 +309,29 @@ def write(path, image, sets, pattern, differences, reach, farthest, logic_count)
         lines += textwrap.wrap(paragraph.format(inverter=inverter), 78, break_on_hyphens=False) + [""]
 
     lines += ["Cell positions", "--------------", ""]
-    lines += textwrap.wrap("Every spare cell and tie cell with its master and lower-left corner in um.", 78) + ["", "::", ""]
+    lines += textwrap.wrap("Every spare cell and tie cell with its master and lower-left corner in um, and the "
+                           "cells that revision 1.1 takes marked.", 78) + ["", "::", ""]
     for index, entry in sorted(sets.items()):
         for cell in entry["cells"] + entry["ties"]:
-            lines.append(f"    {cell['name']:<22} {cell['master']:<18} {cell['x']:9.2f} {cell['y']:9.2f}")
+            mark = "  taken in 1.1" if cell["name"] in taken else ""
+            lines.append(f"    {cell['name']:<22} {cell['master']:<18} {cell['x']:9.2f} {cell['y']:9.2f}{mark}")
     lines.append("")
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
     print(f"spare_cells: {len(sets)} sets, {spare_count} cells, {tie_count} ties, farthest core point "
-          f"{reach:.1f} um at ({farthest[0]:.1f}, {farthest[1]:.1f}) um, written to {path}")
+          f"{reach:.1f} um at ({farthest[0]:.1f}, {farthest[1]:.1f}) um; revision 1.1 takes {len(taken)}, "
+          f"reach {reaches[worst][0]:.1f} um; written to {path}")
+
+
+def logic_instances(block):
+    return sum(1 for inst in block.getInsts() if inst.getMaster().isCore()
+               and not re.match(r"sg13g2_(fill_|decap_|antennanp)", inst.getMaster().getName()))
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--revision-def", required=True, help="routed layout of revision 1.1")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--out", required=True)
     parser.add_argument("--image", default="images/spare_cells.png")
@@ -251,9 +344,14 @@ def main():
     pattern, differences = composition(sets)
     points = [cell["centre"] for entry in sets.values() for cell in entry["cells"]]
     reach, farthest = farthest_point(block, points)
-    logic_count = sum(1 for inst in block.getInsts() if inst.getMaster().isCore()
-                      and not re.match(r"sg13g2_(fill_|decap_|antennanp)", inst.getMaster().getName()))
-    write(args.out, args.image, sets, pattern, differences, reach, farthest, logic_count)
+    logic_count = logic_instances(block)
+
+    # Revision 1.1 read into a database of its own
+    revision_block = layout_db.load(args.revision_def, args.settings)
+    use = revision_use(revision_block, sets)
+    revision = {"use": use, "logic_count": logic_instances(revision_block),
+                "reaches": revision_reach(block, sets, use)}
+    write(args.out, args.image, sets, pattern, differences, reach, farthest, logic_count, revision)
 
     core, notch = layout_db.core_and_notch(block)
     area = block.getDieArea()
@@ -265,6 +363,8 @@ def main():
         "pads": [[value / dbu for value in layout_db.box(inst)] for inst in block.getInsts()
                  if inst.getMaster().getName().startswith("sg13g2_IOPad")],
         "sets": [list(entry["box"]) for _, entry in sorted(sets.items())],
+        "taken": [list(entry["box"]) for _, entry in sorted(sets.items())
+                  if any(use[cell["name"]] for cell in entry["cells"])],
         "reach": REACH_UM,
         "farthest": list(farthest),
     }

@@ -17,6 +17,7 @@ STYLES = {
     "macros": (0x9fb7d9, 0x2f5597, 0, 1),
     "reach": (0xffffff, 0xe08080, 1, 1),
     "sets": (0xd00000, 0xd00000, 0, 1),
+    "taken": (0xf08c00, 0xf08c00, 0, 1),
     "farthest": (0x000000, 0x000000, 0, 1),
 }
 SET_MARK_UM = 24.0
@@ -54,12 +55,19 @@ def main():
     for box in geometry["macros"]:
         add("macros", db.DBox(*box))
 
-    # Sets, their reach and the farthest point
+    # Sets, their reach, those that revision 1.1 takes from, and the farthest point
+    def centre(box):
+        return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+    half = SET_MARK_UM / 2
     reach = geometry["reach"]
-    for x0, y0, x1, y1 in geometry["sets"]:
-        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+    for box in geometry["sets"]:
+        x, y = centre(box)
         add("reach", db.DPolygon.ellipse(db.DBox(x - reach, y - reach, x + reach, y + reach), 96))
-        add("sets", db.DBox(x - SET_MARK_UM / 2, y - SET_MARK_UM / 2, x + SET_MARK_UM / 2, y + SET_MARK_UM / 2))
+        add("sets", db.DBox(x - half, y - half, x + half, y + half))
+    for box in geometry["taken"]:
+        x, y = centre(box)
+        add("taken", db.DBox(x - half, y - half, x + half, y + half))
     x, y = geometry["farthest"]
     length, width = CROSS_UM
     add("farthest", db.DBox(x - length / 2, y - width / 2, x + length / 2, y + width / 2))
