@@ -113,3 +113,4 @@ include flow/signoff.mk
 include flow/eco.mk
 include flow/docs.mk
 include flow/proofs.mk
+include flow/eco_checks.mk
