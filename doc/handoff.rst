@@ -103,6 +103,20 @@ The constraints of each mode are the mode's SDC as OpenROAD reads it, with
 its place, as the source constraints have, so that one file serves every
 corner.
 
+Revision 1.1
+------------
+
+The views of revision 1.1 come from the same rules, with the 1.1 layout in
+place of the release's. ``make eco-handoff`` writes them into
+``build/eco/handoff/`` from ``build/eco/route/amasya_eco.def`` and
+``build/eco/final/amasya_chip.gds``, with a manifest of their own.
+``make eco-handoff-check`` reads them back against
+``build/signoff/amasya_1_1/report.json``, the report of the 1.1 sign-off run,
+and ``make eco-handoff-check-bad`` runs the bad views of the release's check
+on them. ``make eco-handoff-views`` copies the small text views into
+``views/rev1_1/``, and the 1.1 sign-off configuration holds that folder equal
+to a fresh build as the release's holds ``views/``.
+
 Checks
 ------
 

@@ -127,7 +127,7 @@ Own checks
      - utilization over the L, the empty notch, pads, macros, grid, the rails
        of every row, signal layers and scan chains hold on the final layout
      - ``floorplan-final-bad``: the layout without its first VSS rail, chain 4
-       listed backwards and a spare flop listed in chain 7
+       listed backwards and a free spare flop listed in chain 7
    * - ``decap-check``
      - ``scripts/decap_check.py``
      - decap is at least 4% of the standard-cell area in each region of the
@@ -137,9 +137,10 @@ Own checks
    * - ``spare-check``
      - ``scripts/spare_check.py``
      - every set in ``build/route/spare_cells.txt`` stands in the layout as
-       listed, has gates and a scan flop, and is tied off (clock pins aside),
-       the sets hold 1.5% of the instances, and no point of the L lies more
-       than 250 um from a spare cell (5 um grid)
+       listed and has gates and a scan flop, every cell is free (clock pins
+       aside, its inputs on its set's ties and its output open), the free
+       cells are 1.5% of the instances, and no point of the L lies more than
+       250 um from a set with a free cell of each type (5 um grid)
      - ``spare-check-bad``: a map that names working gates and flops
    * - ``ir-check``
      - ``scripts/ir_check.py``
@@ -314,6 +315,37 @@ time with its own folder, for example::
     signoff run signoff/amasya.toml --only crossings,structure --out build/signoff_work/crossings -j 4
 
 CI's bench step runs lock, design, bench, coverage and mutants.
+
+Revision 1.1
+------------
+
+Revision 1.1 takes a few spare cells in a metal-only change, and the same
+targets check its layout. ``make eco-own-checks`` runs every own check on the
+1.1 routed DEF and netlist (``build/eco/route/``), with its scan chain list
+and the report of its own sign-off run in ``build/signoff/amasya_1_1``, and
+works in ``build/eco/signoff_work``. The spare-cell map stays the release's,
+because 1.1 moves no cell. The spare check then lists each cell that 1.1
+takes, with the nets on its pins, rather than failing on it, and measures the
+share and the reach on the cells left free. A cell is taken when an input has
+left its set's tie nets or its output is on a net, so the check reads the
+layout's connections and needs no list of names. A set counts for the reach of
+a cell type while it holds a free cell of that type. A set that gives up one of
+its two nand2 cells therefore still counts for nand2, and the check prints
+beside it the reach from the sets that lost none. The floorplan check leaves
+only the free spare flops out of the chains, so a flop that 1.1 takes must be
+in exactly one chain of ``build/eco/route/scan_chains.txt``.
+
+``make eco-own-checks-bad`` runs ``scan-shift-bad``, ``reset-xcheck-bad`` and
+``floorplan-final-bad`` on the 1.1 files, and ``eco-spare-check-bad``, in
+which the inverter of every set west of x = 1,000 um is taken, so that the
+inverters' reach misses 250 um, and one nand2 is taken with an input left
+open. ``make eco-pinout-check`` writes the
+pinout from the 1.1 layout into ``build/eco/docs/`` and holds it to the
+release's checks with the pad cells of the 1.1 RTL, and to ``doc/pinout.rst``
+row for row, since 1.1 changes no pad (``eco-pinout-check-bad``: pad 14 half
+a micron north, within the ring plan's tolerance). MBIST on the 1.1 netlist
+runs in the command's gatesim group. The hand-off views of 1.1 are in
+:doc:`handoff`.
 
 Results
 -------
