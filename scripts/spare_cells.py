@@ -146,7 +146,9 @@ def revision_reach(block, sets, use):
         holders = [entry for entry in sets.values()
                    if any(cell["master"] == master and not use[cell["name"]] for cell in entry["cells"])]
         points = [cell["centre"] for entry in holders for cell in entry["cells"]]
-        reaches[master] = (*farthest_point(block, points), len(holders)) if points else (float("inf"), None, 0)
+        if not points:
+            raise RuntimeError(f"revision 1.1 leaves no free {master}")
+        reaches[master] = (*farthest_point(block, points), len(holders))
     return reaches
 
 
@@ -194,8 +196,8 @@ def taken_pins(pins):
 
 def write(path, image, sets, pattern, differences, reach, farthest, logic_count, revision):
     taken = {name: pins for name, pins in revision["use"].items() if pins}
-    reaches = revision["reaches"]
-    worst = max(reaches, key=lambda master: reaches[master][0])
+    reaches, worst = revision["reaches"], revision["worst"]
+    types = "every cell type" if len({value[0] for value in reaches.values()}) == 1 else worst
     spare_count = sum(len(entry["cells"]) for entry in sets.values())
     tie_count = sum(len(entry["ties"]) for entry in sets.values())
     flops = [position for position, (master, _) in pattern.items() if "sdf" in master]
@@ -217,7 +219,6 @@ def write(path, image, sets, pattern, differences, reach, farthest, logic_count,
     if taken:
         free_count = spare_count - len(taken)
         share = 100.0 * free_count / revision["logic_count"]
-        types = "every cell type" if len({value[0] for value in reaches.values()}) == 1 else worst
         paragraph = (
             f"Revision 1.1, a metal-only change, takes {len(taken)} of these cells (section Revision 1.1), so "
             f"{free_count} stay free, {share:.2f}% of the {revision['logic_count']:,} logic instances of its "
@@ -226,8 +227,11 @@ def write(path, image, sets, pattern, differences, reach, farthest, logic_count,
             f"{types}.")
         if share < SHARE_PCT:
             paragraph += f" The free cells miss the specification's {SHARE_PCT}%."
-        if reaches[worst][0] > REACH_UM:
-            paragraph += f" The reach of {worst} misses the specification's {REACH_UM:.0f} um."
+        missed = [f"{master} ({value[0]:.1f} um)" for master, value in sorted(reaches.items()) if value[0] > REACH_UM]
+        if missed:
+            names = missed[0] if len(missed) == 1 else f"{', '.join(missed[:-1])} and {missed[-1]}"
+            paragraph += (f" The {'reach' if len(missed) == 1 else 'reaches'} of {names} "
+                          f"{'misses' if len(missed) == 1 else 'miss'} the specification's {REACH_UM:.0f} um.")
         text.append(paragraph)
     else:
         text.append("Revision 1.1, a metal-only change, takes none of these cells: its routed layout still has "
@@ -241,8 +245,9 @@ def write(path, image, sets, pattern, differences, reach, farthest, logic_count,
               "   :alt: Spare sets as red squares over the floorplan, each with its 250 um reach", ""]
     lines += textwrap.wrap(
         "The picture shows the core's L, the memories and the pad ring, each set as a red square and "
-        f"its {REACH_UM:.0f} um reach as a circle. The cross marks the farthest point."
-        + (" Sets from which revision 1.1 takes a cell are orange." if taken else ""), 78) + [""]
+        f"its {REACH_UM:.0f} um reach as a circle. The black cross marks the farthest point."
+        + (" Sets from which revision 1.1 takes a cell are orange, and the orange cross marks the farthest "
+           f"point of revision 1.1 ({types})." if taken else ""), 78) + [""]
 
     lines += ["Cells of a set", "--------------", ""]
     flop_ties = sorted({tie["name"][len(f"spare_{min(sets):02d}_"):] for tie in example["ties"] if "_flops_" in tie["name"]})
@@ -287,7 +292,8 @@ def write(path, image, sets, pattern, differences, reach, farthest, logic_count,
     lines += ["Revision 1.1", "------------", ""]
     if taken:
         lines += textwrap.wrap(
-            "The routed layout of revision 1.1 takes the cells below. A cell counts as taken when one of its "
+            "The routed layout of revision 1.1 (``make eco-layout``) takes the cells below. A cell counts as "
+            "taken when one of its "
             "inputs has left its set's tie nets or its output drives a net, so the cells are found from the "
             "layout's connections. Inputs that the table does not name stay tied low, and the flops' clock "
             "pins stay on the ``clk`` tree.", 78, break_on_hyphens=False) + [""]
@@ -349,8 +355,9 @@ def main():
     # Revision 1.1 read into a database of its own
     revision_block = layout_db.load(args.revision_def, args.settings)
     use = revision_use(revision_block, sets)
-    revision = {"use": use, "logic_count": logic_instances(revision_block),
-                "reaches": revision_reach(block, sets, use)}
+    reaches = revision_reach(block, sets, use)
+    revision = {"use": use, "logic_count": logic_instances(revision_block), "reaches": reaches,
+                "worst": max(reaches, key=lambda master: reaches[master][0])}
     write(args.out, args.image, sets, pattern, differences, reach, farthest, logic_count, revision)
 
     core, notch = layout_db.core_and_notch(block)
@@ -367,6 +374,7 @@ def main():
                   if any(use[cell["name"]] for cell in entry["cells"])],
         "reach": REACH_UM,
         "farthest": list(farthest),
+        "farthest_revision": revision["reaches"][revision["worst"]][1] if any(use.values()) else None,
     }
     with open(args.geometry, "w") as handle:
         json.dump(geometry, handle, indent=1)

@@ -19,6 +19,7 @@ STYLES = {
     "sets": (0xd00000, 0xd00000, 0, 1),
     "taken": (0xf08c00, 0xf08c00, 0, 1),
     "farthest": (0x000000, 0x000000, 0, 1),
+    "farthest_revision": (0xf08c00, 0xf08c00, 0, 1),
 }
 SET_MARK_UM = 24.0
 CROSS_UM = (60.0, 8.0)
@@ -68,10 +69,13 @@ def main():
     for box in geometry["taken"]:
         x, y = centre(box)
         add("taken", db.DBox(x - half, y - half, x + half, y + half))
-    x, y = geometry["farthest"]
     length, width = CROSS_UM
-    add("farthest", db.DBox(x - length / 2, y - width / 2, x + length / 2, y + width / 2))
-    add("farthest", db.DBox(x - width / 2, y - length / 2, x + width / 2, y + length / 2))
+    for name in ("farthest", "farthest_revision"):
+        if geometry[name] is None:
+            continue
+        x, y = geometry[name]
+        add(name, db.DBox(x - length / 2, y - width / 2, x + length / 2, y + width / 2))
+        add(name, db.DBox(x - width / 2, y - length / 2, x + width / 2, y + length / 2))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
