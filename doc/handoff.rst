@@ -114,8 +114,10 @@ place of the release's. ``make eco-handoff`` writes them into
 ``build/signoff/amasya_1_1/report.json``, the report of the 1.1 sign-off run,
 and ``make eco-handoff-check-bad`` runs the bad views of the release's check
 on them. ``make eco-handoff-views`` copies the small text views into
-``views/rev1_1/``, and the 1.1 sign-off configuration holds that folder equal
-to a fresh build as the release's holds ``views/``.
+``views/rev1_1/``, for the ``rebuilt`` check of the 1.1 sign-off
+configuration. From the first 1.1 layout the abstract and the four constraint
+files come out equal to the release's, and the timing models move by at most
+5.4 ps (slow corner), since the rewired nets change a few delays.
 
 Checks
 ------
