@@ -117,7 +117,7 @@ on them. ``make eco-handoff-views`` copies the small text views into
 ``views/rev1_1/``, for the ``rebuilt`` check of the 1.1 sign-off
 configuration. From the first 1.1 layout the abstract and the four constraint
 files come out equal to the release's, and the timing models move by at most
-5.4 ps (slow corner), since the rewired nets change a few delays.
+4.3 ps (slow corner), since the rewired nets change a few delays.
 
 Checks
 ------
