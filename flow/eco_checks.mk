@@ -17,13 +17,17 @@ ECO_HANDOFF_VARIABLES := HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_SOURCE_DEF=$(ECO
 	HANDOFF_SOURCE_NETLIST=$(ECO_ROUTED_NETLIST) HANDOFF_SOURCE_GDS=$(ECO_FINAL_GDS) \
 	SIGNOFF_REPORT=$(ECO_SIGNOFF_OUT)/report.json COMMITTED_VIEWS=$(ECO_VIEWS)
 
-.PHONY: eco-own-checks eco-own-checks-bad eco-spare-check-bad eco-pinout-check eco-pinout-check-bad \
+.PHONY: eco-own-checks eco-own-checks-bad eco-spare-check eco-spare-check-bad eco-pinout-check eco-pinout-check-bad \
 	eco-handoff eco-handoff-views eco-handoff-check eco-handoff-check-bad
 
 # Scan shift of every chain, reset from X, floorplan, decap, the spare cells
 # left and the IR figure of the 1.1 sign-off run
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARIABLES)
+
+# The spare cells left, alone, while the ECO's choice of cells is worked on
+eco-spare-check:
+	$(MAKE) --no-print-directory spare-check $(ECO_CHECK_VARIABLES)
 
 # The same checks on inputs that must fail them
 eco-own-checks-bad:
