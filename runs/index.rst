@@ -229,3 +229,13 @@ writes it, and it is committed as written.
      - 0 (sign-off deck); top_layer open on 64 ports
      - 31,816
      - 585,483
+   * - :doc:`eco_own_checks_first`
+     - revision 1.1 layout of the ECO patch (21 spare cells taken): own
+       checks, pinout, views; spare reach 385.7 um
+     -
+     -
+     -
+     -
+     -
+     -
+     -
