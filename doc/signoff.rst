@@ -333,7 +333,8 @@ a cell type while it holds a free cell of that type. A set that gives up one of
 its two nand2 cells therefore still counts for nand2, and the check prints
 beside it the reach from the sets that lost none. The floorplan check leaves
 only the free spare flops out of the chains, so a flop that 1.1 takes must be
-in exactly one chain of ``build/eco/route/scan_chains.txt``.
+in exactly one chain of ``build/eco/route/scan_chains.txt``. ``make
+eco-spare-check`` runs the spare check alone, in a few seconds.
 
 ``make eco-own-checks-bad`` runs ``scan-shift-bad``, ``reset-xcheck-bad`` and
 ``floorplan-final-bad`` on the 1.1 files, and ``eco-spare-check-bad``, in
