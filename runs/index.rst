@@ -238,3 +238,13 @@ writes it, and it is committed as written.
      - 
      - 
      - 
+   * - :doc:`eco_own_checks_first`
+     - revision 1.1 layout of the ECO patch (21 spare cells taken): own
+       checks, pinout, views; spare reach 385.7 um
+     -
+     -
+     -
+     -
+     -
+     -
+     -
