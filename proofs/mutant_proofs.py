@@ -13,13 +13,16 @@ import tomllib
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 PROOFS = ROOT / "proofs"
 
+# SymbiYosys calls ABC's PDR with -l, the anytime schedule, which gives each
+# pass a time limit, so the search and its run time follow the machine's load.
+# The second -l toggles it off again, and PDR then repeats itself exactly.
 SBY_TEMPLATE = """[options]
 mode prove
 multiclock {multiclock}
 timeout {timeout}
 
 [engines]
-abc pdr
+abc pdr -l
 
 [script]
 {gold}
@@ -67,7 +70,7 @@ def design_script(name, top, rtl_dir, rtl_files, observe):
                                   files=" ".join(str(f) for f in files))
 
 
-def run_proof(proof, cluster, rtl_files, out_dir, timeout, attempts):
+def run_proof(proof, cluster, rtl_files, out_dir, timeout):
     work = out_dir / proof["name"]
     if work.exists():
         shutil.rmtree(work)
@@ -95,20 +98,23 @@ def run_proof(proof, cluster, rtl_files, out_dir, timeout, attempts):
         environment=cluster["environment"])
     (work / "proof.sby").write_text(script)
 
-    # ABC's PDR takes minutes on some runs of the same model and seconds on
-    # others, so an undecided attempt is tried again; every attempt is logged.
-    for attempt in range(1, attempts + 1):
-        log_path = work / f"sby_{attempt}.log"
-        with open(log_path, "w") as log:
-            subprocess.run(["sby", "-f", "proof.sby"], cwd=work, stdout=log,
-                           stderr=subprocess.STDOUT, timeout=timeout + 120)
-        lines = log_path.read_text().splitlines()
-        done = [line for line in lines if " DONE (" in line]
-        status = done[-1].split("DONE (")[1].split(",")[0] if done else "ERROR"
-        verdict = {"PASS": "equivalent", "FAIL": "different"}.get(status, "undecided")
-        if verdict != "undecided":
-            break
-    excerpt = [f"attempt {attempt} of {attempts}"]
+    log_path = work / "sby.log"
+    with open(log_path, "w") as log:
+        subprocess.run(["sby", "-f", "proof.sby"], cwd=work, stdout=log,
+                       stderr=subprocess.STDOUT, timeout=timeout + 120)
+    lines = log_path.read_text().splitlines()
+    done = [line for line in lines if " DONE (" in line]
+    status = done[-1].split("DONE (")[1].split(",")[0] if done else "ERROR"
+    verdict = {"PASS": "equivalent", "FAIL": "different"}.get(status, "undecided")
+
+    # A time limit inside PDR makes the verdict depend on the load
+    engine_log = work / "proof" / "engine_0" / "logfile.txt"
+    settings = [line for line in engine_log.read_text().splitlines()
+                if line.startswith("VarMax =")] if engine_log.exists() else []
+    excerpt = []
+    if not settings or "TimeMax = 0." not in settings[0]:
+        verdict = "undecided"
+        excerpt.append(f"PDR settings not as required: {settings[0] if settings else 'none'}")
     excerpt += [line for line in lines
                 if "engine_0:" in line and ("Property proved" in line or "failed assertion" in line
                                             or "Status returned" in line or "Output" in line)]
@@ -121,8 +127,7 @@ def main():
     parser.add_argument("--out", default="build/proofs", help="work folder")
     parser.add_argument("--only", nargs="*", help="names of the proofs to run")
     parser.add_argument("--jobs", type=int, default=1)
-    parser.add_argument("--timeout", type=int, default=600, help="seconds for each attempt")
-    parser.add_argument("--attempts", type=int, default=3, help="attempts for each proof")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds for each proof")
     args = parser.parse_args()
 
     table = tomllib.loads((PROOFS / "mutants.toml").read_text())
@@ -134,7 +139,7 @@ def main():
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run_proof, p, clusters[p["cluster"]], rtl_files, out_dir,
-                               args.timeout, args.attempts)
+                               args.timeout)
                     for p in proofs]
         results = [future.result() for future in futures]
 
