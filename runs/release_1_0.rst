@@ -228,7 +228,8 @@ alone, that proof was proved in 12 s::
       | SBY 23:43:28 [proof] DONE (PASS, rc=0)
     1 of 1 proofs as expected
 
-The whole target run at this commit therefore failed. The time that PDR takes
-on this model changes from run to run, so the target can fail on a verdict
-that it reaches at other times. CI (``.ci/run``) passed on a clean
-clone of commit 6eef1d9 with an empty HOME, in 5.4 minutes.
+The whole target run at this commit therefore failed. The time that PDR took
+on this model changed from run to run, because of ABC's anytime schedule. The
+target has run PDR without that schedule since, with repeatable verdicts
+(:doc:`mutant_survivors`, Repeatable verdicts). CI (``.ci/run``) passed on a
+clean clone of commit 6eef1d9 with an empty HOME, in 5.4 minutes.
