@@ -36,7 +36,10 @@ TABLE_READ_KEY = 0x14
 TABLE_READ_HIGH = 0x15
 
 COUNTERS = (ACCEPT_COUNT, RESPONSE_COUNT, DROP_COUNT, FRAMING_COUNT, LOST_COUNT, ERROR_COUNT, HIT_COUNT)
-ID_VALUE = 0x414D5301
+
+# Revisions: 1.0 as released and 1.1, the metal-only change
+REVISIONS = ("1.0", "1.1")
+ID_VALUES = {"1.0": 0x414D5301, "1.1": 0x414D5302}
 
 # CONTROL bits
 CORE_RESET = 0x1
@@ -50,6 +53,8 @@ STATUS_FRAMING = 0x02
 STATUS_CLEAR_BUSY = 0x04
 STATUS_CORE_IN_RESET = 0x08
 STATUS_COMMAND_IN_RESET = 0x10
+STATUS_LOST = 0x20
+STICKY_BITS = {"1.0": STATUS_DROP | STATUS_FRAMING, "1.1": STATUS_DROP | STATUS_FRAMING | STATUS_LOST}
 
 # TABLE_CTRL bits
 ENTRY_WRITE = 0x1
@@ -63,6 +68,7 @@ DEFINED_BITS = {
     TABLE_CTRL: 0xFFFFFFFF, TABLE_READ_KEY: 0xFFFFFFFF, TABLE_READ_HIGH: 0xFFFFFFFF,
     **{counter: 0xFFFFFFFF for counter in COUNTERS},
 }
+STATUS_BITS = {"1.0": 0x1F, "1.1": 0x3F}
 MASK32 = 0xFFFFFFFF
 
 
@@ -245,8 +251,12 @@ class Chip:
     clear), so the tag window sees the in-flight count that the caller sets up.
     """
 
-    def __init__(self, tags=TAGS):
+    def __init__(self, tags=TAGS, revision="1.0"):
+        if revision not in REVISIONS:
+            raise ValueError(f"no revision {revision}")
         self.tags = tags
+        self.revision = revision
+        self.sticky_bits = STICKY_BITS[revision]
         self.tables = Tables()
         self.window = TagWindow(tags)
         self.counters = Counters()
@@ -322,6 +332,8 @@ class Chip:
         responses = [Response(tag, LOST) for tag in skipped]
         responses.append(self.tables.search(command.tag, command.mask, command.key))
         self.counters.add(LOST_COUNT, len(skipped))
+        if skipped:
+            self.sticky |= STATUS_LOST & self.sticky_bits
         self.counters.add(ACCEPT_COUNT)
         for response in responses:
             self.counters.add(RESPONSE_COUNT)
@@ -332,6 +344,12 @@ class Chip:
         return responses
 
     # Register port
+    def defined_bits(self, address):
+        address &= 0x7F
+        if address == STATUS:
+            return STATUS_BITS[self.revision]
+        return DEFINED_BITS.get(address, 0xFFFFFFFF)
+
     def tag_status(self):
         return (self.window.in_flight << 16) | (self.window.head() << 8) | self.window.expected
 
@@ -340,7 +358,7 @@ class Chip:
         if address in COUNTERS:
             return self.counters.values[address]
         return {
-            ID: ID_VALUE,
+            ID: ID_VALUES[self.revision],
             CONFIG: self.tags,
             CONTROL: 0,
             STATUS: self.sticky,
@@ -367,7 +385,7 @@ class Chip:
             if data & CLEAR_TABLES:
                 self.tables.clear()
         elif address == STATUS:
-            self.sticky &= ~(data & (STATUS_DROP | STATUS_FRAMING))
+            self.sticky &= ~(data & self.sticky_bits)
         elif address == TABLE_ADDR:
             self.table_addr = data & 0xFFF
         elif address == TABLE_KEY:

@@ -5,6 +5,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
+import pytest  # noqa: E402
+
 import amasya_model as chip  # noqa: E402
 from amasya_model import Chip, Command, Entry, Response  # noqa: E402
 
@@ -89,8 +91,9 @@ def test_tag_window_skip_and_drop():
     assert window.decide(60)[0] == "drop"
 
 
-def test_framing_and_replaced_beat0():
-    model = Chip()
+@pytest.mark.parametrize("revision", chip.REVISIONS)
+def test_framing_and_replaced_beat0(revision):
+    model = Chip(revision=revision)
     assert model.beat(False, 0x1234) == []
     first = Command(0, 0x0001, 5)
     second = Command(1, 0x0001, 6)
@@ -100,7 +103,8 @@ def test_framing_and_replaced_beat0():
     assert responses == [Response(0, chip.LOST), Response(1, chip.MISS)]
     assert model.read(chip.FRAMING_COUNT) == 2
     assert model.read(chip.LOST_COUNT) == 1
-    assert model.read(chip.STATUS) == chip.STATUS_FRAMING
+    lost = chip.STATUS_LOST if revision == "1.1" else 0
+    assert model.read(chip.STATUS) == chip.STATUS_FRAMING | lost
 
 
 def test_drop_sets_sticky_bit_and_keeps_expected_tag():
@@ -161,7 +165,72 @@ def test_reset_effects():
 def test_register_map():
     model = Chip()
     assert model.read(chip.ID) == 0x414D_5301
+    assert Chip(revision="1.1").read(chip.ID) == 0x414D_5302
     assert model.read(chip.CONFIG) == 64
     assert model.read(0x0D) == 0
     model.write(0x7F, 0xFFFF_FFFF)
     assert model.read(0x7F) == 0
+
+
+def test_revision_names():
+    assert Chip().revision == "1.0"
+    with pytest.raises(ValueError):
+        Chip(revision="1.2")
+
+
+def test_status_bits_checked():
+    assert Chip().defined_bits(chip.STATUS) == 0x1F
+    assert Chip(revision="1.1").defined_bits(chip.STATUS) == 0x3F
+    assert Chip(revision="1.1").defined_bits(chip.ID) == 0xFFFF_FFFF
+
+
+def test_skip_leaves_bit_5_low_in_1_0():
+    model = Chip()
+    model.command(Command(3, 0x0001, 0))
+    assert model.read(chip.LOST_COUNT) == 3
+    assert model.read(chip.STATUS) == 0
+    model.write(chip.STATUS, 0xFFFF_FFFF)
+    assert model.read(chip.STATUS) == 0
+
+
+def test_lost_set_by_any_skip_and_cleared_by_its_own_bit():
+    model = Chip(revision="1.1")
+    model.command(Command(0, 0x0001, 0))
+    assert model.read(chip.STATUS) == 0
+    for distance in (1, 2, 4, 8, 16):
+        responses = model.command(Command((model.window.expected + distance) % chip.TAGS, 0x0001, 0))
+        assert [response.status for response in responses] == [chip.LOST] * distance + [chip.MISS]
+        assert model.read(chip.STATUS) == chip.STATUS_LOST
+        model.write(chip.STATUS, chip.STATUS_DROP | chip.STATUS_FRAMING)
+        assert model.read(chip.STATUS) == chip.STATUS_LOST
+        model.write(chip.STATUS, chip.STATUS_LOST)
+        assert model.read(chip.STATUS) == 0
+
+
+def test_lost_apart_from_drop_and_framing():
+    model = Chip(revision="1.1")
+    model.command(Command(40, 0x0001, 0))
+    model.beat(False, 0x1234)
+    assert model.read(chip.STATUS) == chip.STATUS_DROP | chip.STATUS_FRAMING
+    model.command(Command(2, 0x0001, 0))
+    model.write(chip.STATUS, chip.STATUS_LOST)
+    assert model.read(chip.STATUS) == chip.STATUS_DROP | chip.STATUS_FRAMING
+    model.write(chip.CONTROL, chip.CLEAR_COUNTERS)
+    model.command(Command(4, 0x0001, 0))
+    model.write(chip.CONTROL, chip.CLEAR_COUNTERS)
+    assert model.read(chip.STATUS) & chip.STATUS_LOST
+
+
+def test_lost_over_resets():
+    model = Chip(revision="1.1")
+    model.command(Command(5, 0x0001, 0))
+    model.write(chip.CONTROL, chip.COMMAND_RESET)
+    assert model.read(chip.STATUS) == chip.STATUS_LOST
+    model.write(chip.CONTROL, chip.CORE_RESET)
+    assert model.read(chip.STATUS) == chip.STATUS_LOST
+    assert model.read(chip.TAG_STATUS) == 0
+    model.pin_reset()
+    assert model.read(chip.STATUS) == 0
+    # The first command after a reset may skip, and sets the bit again
+    model.command(Command(1, 0x0001, 0))
+    assert model.read(chip.STATUS) == chip.STATUS_LOST
