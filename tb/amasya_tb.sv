@@ -25,6 +25,8 @@ module amasya_tb;
   localparam logic [7:0] OP_CLEAR_COUNTERS = 8'h12;
   localparam logic [7:0] OP_WAIT_LOW       = 8'h13;
   localparam logic [7:0] OP_THROTTLED      = 8'h14;
+  localparam logic [7:0] OP_ALIGN          = 8'h15;
+  localparam logic [7:0] OP_MEET_CHECK     = 8'h16;
 
   // Flags
   localparam int BEAT_EAGER        = 8'h01;
@@ -35,8 +37,12 @@ module amasya_tb;
   localparam int EXPECT_LATENCY    = 8'h04;
   localparam int SPI_BACKGROUND    = 8'h01;
   localparam int SPI_RANGE         = 8'h02;
+  localparam int SPI_ALIGN         = 8'h04;
+  localparam int SPI_SAMPLE        = 8'h08;
+  localparam int SPI_LOST_SEEN     = 8'h10;
   localparam int RESET_MID_TRAFFIC = 8'h01;
   localparam int RESET_NO_WAIT     = 8'h02;
+  localparam int RESET_STATUS      = 8'h04;
   localparam int SETUP_AGGRESSIVE  = 8'h01;
   localparam int SETUP_THROTTLE    = 8'h02;
   localparam int MBIST_STAY        = 8'h01;
@@ -44,10 +50,12 @@ module amasya_tb;
 
   // Register map
   localparam logic [6:0] REG_CONTROL      = 7'h02;
+  localparam logic [6:0] REG_STATUS       = 7'h03;
   localparam logic [6:0] REG_ACCEPT_COUNT = 7'h05;
   localparam logic [6:0] REG_MBIST_STATUS = 7'h0C;
 
   localparam int STATUS_LOST      = 3;
+  localparam int LOST_BIT         = 5;
   localparam int MOST_OPS         = 1 << 16;
   localparam int MOST_ERRORS      = 20;
   localparam int LATENCY_BOUND    = 16;
@@ -60,7 +68,7 @@ module amasya_tb;
 
   // Pins
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n;
   logic        cmd_clk = 1'b0;
   logic        cmd_valid = 1'b0;
   logic        cmd_first = 1'b0;
@@ -110,6 +118,7 @@ module amasya_tb;
   );
 
   // Run settings
+  string       revision = "1.0";
   string       test_name = "workload";
   int          seed = 1;
   real         period = 10.0;
@@ -139,6 +148,11 @@ module amasya_tb;
     return junk_state;
   endfunction
 
+  // rst_n falls just after time 0 rather than starting low, so that in four states the flops whose clock
+  // does not run in reset (the SPI handshake) see an edge on their asynchronous reset. The host starts
+  // once it is low.
+  initial #0.001 rst_n = 1'b0;
+
   // Clocks
   initial begin : core_clock
     wait (configured);
@@ -163,8 +177,13 @@ module amasya_tb;
   int  reset_low_cycles = 0;
   real reset_fall_time = -1.0e9;
 
-  always @(negedge rst_n)
+  // Lost responses seen since STATUS.lost was last cleared
+  bit  lost_since_clear = 1'b0;
+
+  always @(negedge rst_n) begin
     reset_fall_time = $realtime;
+    lost_since_clear = 1'b0;
+  end
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -298,6 +317,8 @@ module amasya_tb;
     endcase
     if (beat0[7:6] != 2'(STATUS_LOST))
       tally_accept++;
+    else
+      lost_since_clear = 1'b1;
 
     if (head.latency) begin
       cycles = int'($ceil((launch - head.cmd_time) / period)) - 4;
@@ -401,6 +422,9 @@ module amasya_tb;
   bit          ready_was = 1'b0;
   bit          ready_must_rise = 1'b0;
   real         ready_rise_deadline = 0.0;
+  bit          hold_pending = 1'b0;
+  bit          holding = 1'b0;
+  int          hold_serial = 0;
 
   // Reset windows
   bit          pin_window = 1'b1;
@@ -512,8 +536,14 @@ module amasya_tb;
       beat_cancelled = 1'b1;
     end
 
+    // From a reset whose STATUS read follows it, the host waits for that read
+    if (hold_pending && control_fall_seen) begin
+      hold_pending = 1'b0;
+      holding = 1'b1;
+    end
+
     send = 1'b0;
-    if (beat_request) begin
+    if (beat_request && (!holding || beat_rude)) begin
       if (beat_rude)
         send = 1'b1;
       else if (aggressive_host)
@@ -578,6 +608,8 @@ module amasya_tb;
     logic [31:0] mask;
     int          edges;
     bit          range;
+    bit          sample;
+    bit          lost_seen;
     int          serial;
   } spi_request_t;
 
@@ -590,6 +622,18 @@ module amasya_tb;
   int          tally_at_edge8 = 0;
   int          tally_at_edge16 = 0;
 
+  // A command placed against one frame's handover edge (8 of a read, 40 of a write), and the samples of
+  // STATUS.lost around a skip that meets a read or a clear
+  int          spi_started = 0;
+  int          align_serial = 0;
+  int          align_edge = 0;
+  bit          align_write = 1'b0;
+  real         align_start = 0.0;
+  int          align_offset = 0;
+  int          meet_offset [$];
+  bit          meet_write [$];
+  bit          meet_value [$];
+
   task automatic spi_frame(spi_request_t request);
     logic [31:0] value;
     logic [7:0]  header;
@@ -601,6 +645,9 @@ module amasya_tb;
     @(posedge clk);
     #(0.37 * period);
     spi_cs_n = 1'b0;
+    spi_started = request.serial;
+    if (request.serial == align_serial)
+      align_start = $realtime;
     for (int edge_number = 1; edge_number <= request.edges; edge_number++) begin
       if (edge_number <= 8)
         bit_out = header[8 - edge_number];
@@ -624,6 +671,8 @@ module amasya_tb;
         control_edge40_seen = 1'b1;
         control_edge40_time = $realtime;
       end
+      if (request.write && edge_number == 40 && request.address == REG_STATUS && request.data[LOST_BIT])
+        lost_since_clear = 1'b0;
       if (edge_number == 8)
         tally_at_edge8 = tally_response;
       if (edge_number == 16)
@@ -649,6 +698,18 @@ module amasya_tb;
              && ((value & request.mask) != (request.data & request.mask)))
       fail($sformatf("register %02h read %h, expected %h under mask %h", request.address, value, request.data,
                      request.mask));
+    if (!request.write && request.lost_seen && value[LOST_BIT] != lost_since_clear)
+      fail($sformatf("STATUS reads %h, with lost %s since the bit was cleared", value,
+                     lost_since_clear ? "responses seen" : "no lost response"));
+    if (!request.write && request.sample) begin
+      meet_offset.push_back(align_offset);
+      meet_write.push_back(align_write);
+      meet_value.push_back(value[LOST_BIT]);
+    end
+    if (request.serial == hold_serial) begin
+      hold_pending = 1'b0;
+      holding = 1'b0;
+    end
   endtask
 
   initial begin : spi_host
@@ -668,10 +729,17 @@ module amasya_tb;
   end
 
   task automatic spi_enqueue(bit write, logic [6:0] address, logic [31:0] data, logic [31:0] mask, int edges,
-                             output int serial, input bit range = 1'b0);
+                             output int serial, input bit range = 1'b0, input logic [7:0] flags = '0);
     spi_request_t request;
     spi_issued++;
     request.range = range;
+    request.sample = (flags & SPI_SAMPLE) != 0;
+    request.lost_seen = (flags & SPI_LOST_SEEN) != 0;
+    if ((flags & SPI_ALIGN) != 0) begin
+      align_serial = spi_issued;
+      align_write = write;
+      align_edge = write ? 40 : 8;
+    end
     request.write = write;
     request.address = address;
     request.data = data;
@@ -750,9 +818,11 @@ module amasya_tb;
     ready_must_rise = 1'b1;
   endtask
 
-  task automatic control_reset(logic [31:0] bits, logic [7:0] flags);
+  task automatic control_reset(logic [31:0] bits, logic [7:0] flags, logic [31:0] status_mask = '0,
+                               logic [31:0] status_expected = '0);
     int serial;
     spi_sync();
+    hold_pending = 1'b0;
     control_window = 1'b1;
     control_core = bits[0];
     control_mid = (flags & RESET_MID_TRAFFIC) != 0;
@@ -763,6 +833,10 @@ module amasya_tb;
     control_bits = bits;
     reset_group++;
     spi_enqueue(1'b1, REG_CONTROL, bits, '0, 48, serial);
+    if ((flags & RESET_STATUS) != 0) begin
+      spi_enqueue(1'b0, REG_STATUS, status_expected, status_mask, 48, hold_serial);
+      hold_pending = 1'b1;
+    end
     if ((flags & (RESET_MID_TRAFFIC | RESET_NO_WAIT)) == 0) begin
       spi_wait(serial);
       resume();
@@ -873,6 +947,65 @@ module amasya_tb;
     ready_must_rise = 1'b1;
   endtask
 
+  // Beat 1 is sampled at the first cmd_clk edge at or after the aligned frame's handover edge plus offset
+  // core cycles. A request made at a slot goes out at the next one, so beat 1 is sampled 2.8 command
+  // periods after the slot at which the command is requested.
+  task automatic align_command(int offset);
+    real target;
+    wait (spi_started >= align_serial);
+    target = align_start + real'(2 * align_edge - 1) * SPI_HALF_NS + real'(offset) * period;
+    @(slot);
+    if ($realtime + 2.8 * cmd_period > target + period)
+      fail($sformatf("no time left to place a command at offset %0d of frame %0d", offset, align_serial));
+    while ($realtime + 2.8 * cmd_period < target)
+      @(slot);
+    align_offset = offset;
+  endtask
+
+  // Reads see the skip up to some offset and the bit survives clears from some offset on, each a single
+  // step. Since the read and the clear are taken in the same core cycle at the same offset, the clears'
+  // step one offset after the reads' is the skip's event meeting the clear in one cycle, and the event wins.
+  task automatic check_meeting();
+    int read_last;
+    int clear_first;
+    bit read_steps [2];
+    bit clear_steps [2];
+    bit expected;
+    read_last = -1000;
+    clear_first = 1000;
+    read_steps = '{1'b0, 1'b0};
+    clear_steps = '{1'b0, 1'b0};
+    foreach (meet_value[i]) begin
+      if (meet_write[i] && meet_value[i] && meet_offset[i] < clear_first)
+        clear_first = meet_offset[i];
+      if (!meet_write[i] && meet_value[i] && meet_offset[i] > read_last)
+        read_last = meet_offset[i];
+    end
+    foreach (meet_value[i]) begin
+      expected = meet_write[i] ? meet_offset[i] >= clear_first : meet_offset[i] <= read_last;
+      if (meet_value[i] != expected)
+        fail($sformatf("STATUS.lost %0d at offset %0d breaks the single step of the %s", meet_value[i],
+                       meet_offset[i], meet_write[i] ? "clears" : "reads"));
+      if (meet_write[i])
+        clear_steps[meet_value[i]] = 1'b1;
+      else
+        read_steps[meet_value[i]] = 1'b1;
+    end
+    if (!read_steps[0] || !read_steps[1])
+      fail("the reads around a skip found no step");
+    else if (!clear_steps[0] || !clear_steps[1])
+      fail("the clears around a skip found no step");
+    else if (clear_first != read_last + 1)
+      fail($sformatf("reads see the skip up to offset %0d, and lost survives the clear from offset %0d, not %0d",
+                     read_last, clear_first, read_last + 1));
+    else
+      $display("note: at offset %0d the skip met the STATUS clear in one core cycle, and lost stayed set",
+               clear_first);
+    meet_offset.delete();
+    meet_write.delete();
+    meet_value.delete();
+  endtask
+
   task automatic print_figure(int kind);
     real mean;
     if (kind == 1) begin
@@ -944,13 +1077,13 @@ module amasya_tb;
         OP_EXPECT: push_expected(word, cmd_time, beat0_time);
         OP_IDLE: wait_cycles(int'(word[31:0]));
         OP_SPI_WRITE: begin
-          spi_enqueue(1'b1, word[70:64], word[31:0], '0, int'(word[111:96]), serial);
+          spi_enqueue(1'b1, word[70:64], word[31:0], '0, int'(word[111:96]), serial, 1'b0, flags);
           if ((flags & SPI_BACKGROUND) == 0)
             spi_wait(serial);
         end
         OP_SPI_READ: begin
           spi_enqueue(1'b0, word[70:64], word[31:0], word[63:32], int'(word[111:96]), serial,
-                      (flags & SPI_RANGE) != 0);
+                      (flags & SPI_RANGE) != 0, flags);
           if ((flags & SPI_BACKGROUND) == 0)
             spi_wait(serial);
         end
@@ -971,7 +1104,7 @@ module amasya_tb;
           if ((spi_value & word[63:32]) != word[31:0])
             fail($sformatf("register %02h still reads %h after %0d polls", word[70:64], spi_value, tries));
         end
-        OP_CONTROL_RESET: control_reset(word[31:0], flags);
+        OP_CONTROL_RESET: control_reset(word[31:0], flags, word[95:64], word[63:32]);
         OP_RESUME: begin
           resume();
           skipping = 1'b0;
@@ -993,6 +1126,8 @@ module amasya_tb;
         OP_SETUP: ;
         OP_MBIST: run_mbist(word[31:0], int'(word[63:32]), (flags & MBIST_STAY) != 0);
         OP_FIGURE: print_figure(int'(word[31:0]));
+        OP_ALIGN: align_command(int'(signed'(word[111:96])));
+        OP_MEET_CHECK: check_meeting();
         OP_CLEAR_COUNTERS: begin
           spi_access(1'b1, REG_CONTROL, 32'h4, '0);
           clear_tallies();
@@ -1015,6 +1150,8 @@ module amasya_tb;
   initial begin : main
     string path;
     logic [127:0] setup_word;
+    if (!$value$plusargs("revision=%s", revision))
+      revision = "1.0";
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -1023,7 +1160,11 @@ module amasya_tb;
       period = 10.0;
     foreach (ops[i])
       ops[i] = '0;
-    path = $sformatf("tests/cases/%s_%0d.hex", test_name, seed);
+    // Release 1.0 keeps its cases at the top, and a later revision has a folder of its own
+    if (revision == "1.0")
+      path = $sformatf("tests/cases/%s_%0d.hex", test_name, seed);
+    else
+      path = $sformatf("tests/cases/%s/%s_%0d.hex", revision, test_name, seed);
     $readmemh(path, ops);
     if (ops[0][127:120] == OP_END) begin
       $display("BENCH FAIL no case in %s", path);
@@ -1040,6 +1181,7 @@ module amasya_tb;
     $display("amasya_tb: %s, clk %0.3f ns, cmd_clk %0.3f ns", path, period, cmd_period);
     configured = 1'b1;
 
+    wait (rst_n === 1'b0);
     play();
 
     wait_cycles(10);

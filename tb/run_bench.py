@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Builds the testbench with Verilator and runs the runs that design.json lists, from the project's root."""
+"""Builds the testbench with Verilator and runs the runs that design.json lists, from the project's root.
+
+With a simulator command after --, writes the file list FOLDER/files.f instead and runs that command for each
+run, with the run's plusargs added. FOLDER is build/tb for design.json and build/eco/tb for eco/design.json.
+"""
 
 import argparse
 import json
@@ -23,14 +27,18 @@ KIT_MODELS = [
 ]
 
 
+def sources(design):
+    files = [KIT / name for name in KIT_MODELS] + [ROOT / name for name in design["files"]]
+    files += [ROOT / name for name in design["bench"]["files"]]
+    files.append(ROOT / "tb" / "models" / "sg13g2_io_pads.v")
+    return [str(name) for name in files]
+
+
 def build(design, folder, threads):
-    bench = design["bench"]
-    sources = [ROOT / name for name in design["files"]] + [ROOT / name for name in bench["files"]]
-    sources.append(ROOT / "tb" / "models" / "sg13g2_io_pads.v")
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD", "-Wno-MODDUP", "-DFUNCTIONAL", "--top-module", bench["top"],
-               "--Mdir", str(folder / "obj"), "-j", str(threads), "-o", "amasya_tb",
-               *[str(KIT / name) for name in KIT_MODELS], *map(str, sources)]
+               "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD", "-Wno-MODDUP", "-DFUNCTIONAL", "--top-module",
+               design["bench"]["top"], "--Mdir", str(folder / "obj"), "-j", str(threads), "-o", "amasya_tb",
+               *sources(design)]
     started = time.time()
     done = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     (folder / "build.log").write_text(done.stdout + done.stderr)
@@ -38,19 +46,23 @@ def build(design, folder, threads):
         errors = [line for line in (done.stdout + done.stderr).splitlines() if line.startswith("%Error")]
         sys.exit("build failed:\n" + "\n".join(errors[:20]))
     print(f"built in {time.time() - started:.0f} s")
-    return folder / "obj" / "amasya_tb"
+    return [str(folder / "obj" / "amasya_tb")]
 
 
-def run(program, plusargs, period, folder):
+def write_file_list(design, folder):
+    (folder / "files.f").write_text("\n".join(["-DFUNCTIONAL", "--timescale 1ns/1ps", *sources(design)]) + "\n")
+
+
+def run(command, plusargs, period, folder):
     name = plusargs.replace("+", "").replace(" ", ",")
     log = folder / f"run.{name}.log"
     started = time.time()
-    done = subprocess.run([str(program), *plusargs.split(), f"+period_ns={period}"], cwd=ROOT, capture_output=True,
+    done = subprocess.run([*command, *plusargs.split(), f"+period_ns={period}"], cwd=ROOT, capture_output=True,
                           text=True, timeout=600)
     seconds = time.time() - started
     log.write_text(done.stdout + done.stderr)
     lines = [line for line in done.stdout.splitlines() if line.strip() and not line.startswith("- ")]
-    verdict = "PASS" if lines and lines[-1] == "BENCH PASS" else "FAIL"
+    verdict = "PASS" if lines and lines[-1] == "BENCH PASS" and done.returncode == 0 else "FAIL"
     figures = [line for line in lines if line.startswith("FIGURE")]
     return name, verdict, seconds, figures, [line for line in lines if line.startswith(("error", "BENCH FAIL"))][:6]
 
@@ -61,11 +73,20 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--plusargs", default="", help="added to every run, for a bad input such as +pin_fault=scan_en")
+    parser.add_argument("--design", default="design.json", help="eco/design.json for revision 1.1")
+    parser.add_argument("simulator", nargs=argparse.REMAINDER, help="-- and a simulator command that reads files.f")
     arguments = parser.parse_args()
-    design = json.loads((ROOT / "design.json").read_text())
-    folder = ROOT / "build" / "tb"
+    design = json.loads((ROOT / arguments.design).read_text())
+    folder = ROOT / "build" / Path(arguments.design).parent / "tb"
     folder.mkdir(parents=True, exist_ok=True)
-    program = folder / "obj" / "amasya_tb" if arguments.no_build else build(design, folder, arguments.threads)
+    simulator = arguments.simulator[1:] if arguments.simulator[:1] == ["--"] else arguments.simulator
+    if simulator:
+        write_file_list(design, folder)
+        command = simulator
+    elif arguments.no_build:
+        command = [str(folder / "obj" / "amasya_tb")]
+    else:
+        command = build(design, folder, arguments.threads)
     period = design["clocks"][0]["period_ns"]
     runs = design["bench"]["plusargs"]
     if arguments.only:
@@ -74,7 +95,7 @@ def main():
     total = 0.0
     failed = 0
     with ThreadPoolExecutor(arguments.threads) as pool:
-        for name, verdict, seconds, figures, trouble in pool.map(lambda plusargs: run(program, plusargs, period, folder), runs):
+        for name, verdict, seconds, figures, trouble in pool.map(lambda plusargs: run(command, plusargs, period, folder), runs):
             total += seconds
             failed += verdict != "PASS"
             print(f"{verdict}  {seconds:6.1f} s  {name}  {' '.join(figures)}")
