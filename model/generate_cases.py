@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the bench's cases, tests/cases/TEST_SEED.hex, from the reference model."""
+"""Writes the bench's cases from the reference model: tests/cases/TEST_SEED.hex for release 1.0 and
+tests/cases/REVISION/TEST_SEED.hex for each later revision."""
 
 import argparse
 import random
@@ -36,6 +37,8 @@ OP_FIGURE = 0x11
 OP_CLEAR_COUNTERS = 0x12
 OP_WAIT_LOW = 0x13
 OP_THROTTLED = 0x14
+OP_ALIGN = 0x15
+OP_MEET_CHECK = 0x16
 
 # Flags
 BEAT_EAGER = 0x01
@@ -46,8 +49,12 @@ EXPECT_STRETCH = 0x02
 EXPECT_LATENCY = 0x04
 SPI_BACKGROUND = 0x01
 SPI_RANGE = 0x02
+SPI_ALIGN = 0x04
+SPI_SAMPLE = 0x08
+SPI_LOST_SEEN = 0x10
 RESET_MID_TRAFFIC = 0x01
 RESET_NO_WAIT = 0x02
+RESET_STATUS = 0x04
 SETUP_AGGRESSIVE = 0x01
 SETUP_THROTTLE = 0x02
 MBIST_STAY = 0x01
@@ -69,13 +76,13 @@ def op(code, flags=0, a16=0, c32=0, b32=0, d32=0):
 class Script:
     """One run: the host's operations and what the model expects of them."""
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, revision="1.0"):
         self.name = name
         self.seed = seed
+        self.revision = revision
         self.random = random.Random(f"{name}:{seed}")
-        self.model = chip.Chip()
+        self.model = chip.Chip(revision=revision)
         self.ops = []
-        self.notes = []
         self.changing = {}
         self.deferred = 0
 
@@ -144,7 +151,7 @@ class Script:
         self.model.retire_all()
 
     # Register port
-    def write(self, address, data, background=False, edges=48, lands=True):
+    def write(self, address, data, background=False, edges=48, lands=True, align=False):
         """A register write; one that rst_n cuts short does not land."""
         whole = edges >= 40 and lands
         if whole:
@@ -152,17 +159,28 @@ class Script:
                 table, bucket = self.model.table_addr >> 8, self.model.table_addr & 0xFF
                 self.changing.setdefault((table, bucket), self.model.tables.read(table, bucket))
             self.model.write(address, data)
-        flags = SPI_BACKGROUND if background else 0
+        flags = (SPI_BACKGROUND if background else 0) | (SPI_ALIGN if align else 0)
         self.ops.append(op(OP_SPI_WRITE, flags, 0 if edges == 48 else edges, address, 0, data))
 
-    def read(self, address, expected=None, mask=None, background=False, edges=48):
+    def read(self, address, expected=None, mask=None, background=False, edges=48, align=False, sample=False,
+             lost_seen=False):
+        """A register read. A sample or lost_seen read leaves STATUS.lost to the bench: a sample is kept for
+        check_meeting, and lost_seen expects the bit set when a lost response came since the last clear."""
         if expected is None:
             expected = self.model.read(address)
+        elif address == chip.STATUS:
+            # The runs name the STATUS bits of 1.0, and the model gives the bits that a later revision adds
+            added = chip.STATUS_BITS[self.revision] & ~chip.STATUS_BITS["1.0"]
+            assert expected & added in (0, self.model.read(address) & added)
+            expected |= self.model.read(address) & added
         if mask is None:
-            mask = chip.DEFINED_BITS.get(address, 0xFFFFFFFF)
+            mask = self.model.defined_bits(address)
         if edges < 48:
             mask = 0
-        flags = SPI_BACKGROUND if background else 0
+        if sample or lost_seen:
+            mask &= ~chip.STATUS_LOST
+        flags = (SPI_BACKGROUND if background else 0) | (SPI_ALIGN if align else 0) | (SPI_SAMPLE if sample else 0) \
+            | (SPI_LOST_SEEN if lost_seen else 0)
         self.ops.append(op(OP_SPI_READ, flags, 0 if edges == 48 else edges, address, mask, expected & mask))
 
     def spi_sync(self, settle=10):
@@ -174,6 +192,14 @@ class Script:
     def read_in_traffic(self, address):
         """A counter read while responses flow: the bench bounds it by what it saw at edges 8 and 16."""
         self.ops.append(op(OP_SPI_READ, SPI_BACKGROUND | SPI_RANGE, 0, address, 0, 0))
+
+    def align(self, offset):
+        """Beat 1 of the next command is sampled offset core cycles after the handover edge of the last frame
+        marked align (edge 8 of a read, edge 40 of a write)."""
+        self.ops.append(op(OP_ALIGN, 0, offset & 0xFFFF))
+
+    def check_meeting(self):
+        self.ops.append(op(OP_MEET_CHECK))
 
     def poll(self, address, mask, value, tries=40):
         self.ops.append(op(OP_POLL, 0, tries, address, mask, value))
@@ -224,10 +250,14 @@ class Script:
         self.model.pin_reset()
         self.changing = {}
 
-    def control_reset(self, bits, mid_traffic=False, no_wait=False):
-        """A core reset in mid-traffic acts on the model at resume(), since the host sends on until it sees it."""
-        flags = (RESET_MID_TRAFFIC if mid_traffic else 0) | (RESET_NO_WAIT if no_wait else 0)
-        self.ops.append(op(OP_CONTROL_RESET, flags, d32=bits))
+    def control_reset(self, bits, mid_traffic=False, no_wait=False, status_mask=0):
+        """A core reset in mid-traffic acts on the model at resume(), since the host sends on until it sees it.
+        With a status mask, STATUS is read in the next frame, and the host sends nothing from the reset on
+        until that read is done."""
+        flags = (RESET_MID_TRAFFIC if mid_traffic else 0) | (RESET_NO_WAIT if no_wait else 0) \
+            | (RESET_STATUS if status_mask else 0)
+        expected = self.model.read(chip.STATUS) & status_mask
+        self.ops.append(op(OP_CONTROL_RESET, flags, 0, status_mask, expected, bits))
         if mid_traffic and bits & chip.CORE_RESET:
             self.deferred = bits
         else:
@@ -309,9 +339,10 @@ class Script:
         self.ops.append(op(OP_END))
 
     def text(self):
-        lines = [f"// {self.name}, seed {self.seed}: generated by model/generate_cases.py from model/amasya_model.py",
+        revision = "" if self.revision == "1.0" else f", revision {self.revision}"
+        lines = [f"// {self.name}, seed {self.seed}{revision}: generated by model/generate_cases.py from "
+                 "model/amasya_model.py",
                  "// do not edit; rerun the generator instead"]
-        lines += [f"// {note}" for note in self.notes]
         lines += [f"{word:032x}" for word in self.ops]
         return "\n".join(lines) + "\n"
 
@@ -972,6 +1003,178 @@ def mbist_fault(script):
     script.tag_status()
 
 
+# Revision 1.1: STATUS.lost
+
+# The skip's event and the access share a core cycle at offset -5 in this bench; the range leaves the bench
+# room to find the step on either side of it
+MEETING_OFFSETS = range(-8, -1)
+RESET_STATUS_MASK = chip.STATUS_LOST | chip.STATUS_COMMAND_IN_RESET | chip.STATUS_CORE_IN_RESET | chip.STATUS_CLEAR_BUSY
+
+
+def skip(script, distance, **options):
+    """A command that skips distance tags."""
+    tag = (script.model.window.expected + distance) % chip.TAGS
+    return script.command(tag, script.random.choice([0x0001, 0x0030, 0x00FF]), script.random_key(), **options)
+
+
+def lost_bit(script):
+    """Every skip sets lost, drops and framing errors do not, and only its own bit clears it."""
+    script.write(chip.STATUS, chip.STATUS_DROP | chip.STATUS_FRAMING | chip.STATUS_LOST)
+    script.read(chip.STATUS, 0)
+
+    # Each bit of the skip count alone
+    for distance in (1, 2, 4, 8, 16):
+        skip(script, distance)
+        script.drain()
+        script.read(chip.STATUS, chip.STATUS_LOST)
+        script.write(chip.STATUS, chip.STATUS_DROP | chip.STATUS_FRAMING)
+        script.read(chip.STATUS, chip.STATUS_LOST)
+        script.write(chip.STATUS, chip.STATUS_LOST)
+        script.read(chip.STATUS, 0)
+
+    # A drop and a framing error set their own bits alone, and neither clear touches the other's
+    script.command((script.model.window.expected + chip.SKIP_WINDOW + 1) % chip.TAGS, 0x0001, script.random_key())
+    script.beat(False, 0x0BAD_BEA7)
+    script.next_command(0x0002, script.random_key())
+    script.drain()
+    script.read(chip.STATUS, chip.STATUS_DROP | chip.STATUS_FRAMING)
+    skip(script, 3)
+    script.drain()
+    script.write(chip.STATUS, chip.STATUS_LOST)
+    script.read(chip.STATUS, chip.STATUS_DROP | chip.STATUS_FRAMING)
+    skip(script, 5)
+    script.drain()
+    script.write(chip.STATUS, chip.STATUS_DROP | chip.STATUS_FRAMING)
+    script.read(chip.STATUS, chip.STATUS_LOST)
+
+    # Clearing the counters leaves it
+    script.clear_counters()
+    script.read(chip.STATUS, chip.STATUS_LOST)
+    script.write(chip.STATUS, chip.STATUS_LOST)
+    script.read(chip.STATUS, 0)
+    script.counters()
+
+
+def meeting(script):
+    """A skip whose event meets the STATUS clear in one core cycle leaves lost set.
+
+    The bench hands a read at edge 8 and a write at edge 40 to the core over the same toggle, so with the
+    skip placed against that edge, a read and a write are taken in the same cycle at the same offset. The
+    reads find the last offset at which the event comes before the read's cycle; the clears must then keep
+    the bit from the next offset on, which is the one where the event and the clear share a cycle."""
+    for offset in MEETING_OFFSETS:
+        script.write(chip.STATUS, chip.STATUS_LOST)
+        script.read(chip.STATUS, background=True, align=True, sample=True)
+        script.align(offset)
+        skip(script, 1, limit=0, eager=True)
+        script.spi_sync(0)
+    for offset in MEETING_OFFSETS:
+        script.write(chip.STATUS, chip.STATUS_LOST, background=True, align=True)
+        script.align(offset)
+        skip(script, 1, limit=0, eager=True)
+        script.spi_sync(0)
+        script.read(chip.STATUS, sample=True)
+    script.check_meeting()
+    script.drain()
+    script.write(chip.STATUS, chip.STATUS_LOST)
+    script.read(chip.STATUS, 0)
+    script.counters()
+    script.tag_status()
+
+
+def tags_1_1(script):
+    lost_bit(script)
+    meeting(script)
+
+
+def pin_reset_1_1(script):
+    """rst_n in mid-traffic clears lost, STATUS is the first frame after it, and the first command after
+    it sets lost again by skipping tag 0."""
+    keys = script.hot_keys(3)
+    script.spi_sync(0)
+    for first_access in ("status", "skip"):
+        script.traffic(20, keys)
+        skip(script, 2)
+        script.traffic(25, keys)
+        script.pin_reset(20, mid_traffic=True)
+        if first_access == "status":
+            script.read(chip.STATUS)
+            script.traffic(10, keys)
+        else:
+            script.command(1, script.balanced_mask(), script.key_from(keys), eager=True)
+            script.read(chip.STATUS)
+        script.drain()
+        script.read(chip.STATUS)
+        script.counters()
+    script.tag_status()
+
+
+def reset_in_traffic(script, keys, bits, lost_before, sent=160, after=20):
+    """A soft reset in mid-traffic, with lost set or clear before it and STATUS read in the frame after it."""
+    script.write(chip.STATUS, chip.STATUS_LOST)
+    if lost_before:
+        skip(script, 4)
+    script.traffic(12, keys)
+    script.control_reset(bits, mid_traffic=True, status_mask=RESET_STATUS_MASK)
+    script.traffic(sent, keys)
+    script.resume()
+    script.traffic(after, keys)
+    script.drain()
+
+
+def core_reset_1_1(script):
+    """The core reset in mid-traffic keeps lost, and the first command after it may set it."""
+    keys = script.hot_keys(3)
+    script.spi_sync(0)
+    for lost_before in (True, False):
+        reset_in_traffic(script, keys, chip.CORE_RESET, lost_before)
+        script.read(chip.STATUS)
+    script.write(chip.STATUS, chip.STATUS_LOST)
+
+    # The first command after the reset skips tag 0
+    script.traffic(12, keys)
+    script.control_reset(chip.CORE_RESET, mid_traffic=True)
+    script.traffic(160, keys)
+    script.resume()
+    script.command(1, script.balanced_mask(), script.key_from(keys), eager=True)
+    script.drain()
+    script.read(chip.STATUS)
+
+    # With a clear of the counters in the same write
+    script.control_reset(chip.CORE_RESET | chip.CLEAR_COUNTERS, status_mask=RESET_STATUS_MASK)
+    script.read(chip.STATUS)
+    script.write(chip.STATUS, chip.STATUS_LOST)
+    script.read(chip.STATUS)
+    script.traffic(10, keys)
+    script.drain()
+    script.counters()
+    script.tag_status()
+
+
+def command_reset_1_1(script):
+    """The command-port reset in mid-traffic keeps lost, and the skips of what it removed set it."""
+    keys = script.hot_keys(3)
+    script.spi_sync(0)
+    script.clear_counters()
+    for reset_number, lost_before in enumerate((True, False)):
+        reset_in_traffic(script, keys, chip.COMMAND_RESET, lost_before, sent=170, after=30)
+        script.read(chip.STATUS, lost_seen=not lost_before)
+        script.counters(framing_slack=reset_number + 1)
+        script.tag_status()
+    script.write(chip.STATUS, chip.STATUS_LOST)
+    script.read(chip.STATUS)
+
+
+REVISION_SECTIONS = {
+    "1.1": {
+        "tags": tags_1_1,
+        "pin_reset": pin_reset_1_1,
+        "core_reset": core_reset_1_1,
+        "command_reset": command_reset_1_1,
+    },
+}
+
+
 RUNS = {
     "workload": (workload, (1,)),
     "latency": (latency, (1,)),
@@ -987,12 +1190,21 @@ RUNS = {
 }
 
 
-def build(name, seed):
+def build(name, seed, revision="1.0"):
+    """One run for one revision: the 1.0 run with the revision's expectations, then the revision's own checks."""
     builder, _ = RUNS[name]
-    script = Script(name, seed)
+    script = Script(name, seed, revision)
     builder(script)
+    section = REVISION_SECTIONS.get(revision, {}).get(name)
+    if section:
+        section(script)
     script.end()
     return script
+
+
+def case_path(name, seed, revision):
+    folder = CASES if revision == "1.0" else CASES / revision
+    return folder / f"{name}_{seed}.hex"
 
 
 def main():
@@ -1001,16 +1213,17 @@ def main():
     parser.add_argument("names", nargs="*", help="runs to write (default: all)")
     arguments = parser.parse_args()
     stale = []
-    CASES.mkdir(parents=True, exist_ok=True)
-    for name in arguments.names or RUNS:
-        for seed in RUNS[name][1]:
-            path = CASES / f"{name}_{seed}.hex"
-            text = build(name, seed).text()
-            if arguments.check:
-                if not path.exists() or path.read_text() != text:
-                    stale.append(path.name)
-            else:
-                path.write_text(text)
+    for revision in chip.REVISIONS:
+        for name in arguments.names or RUNS:
+            for seed in RUNS[name][1]:
+                path = case_path(name, seed, revision)
+                text = build(name, seed, revision).text()
+                if arguments.check:
+                    if not path.exists() or path.read_text() != text:
+                        stale.append(str(path.relative_to(CASES)))
+                else:
+                    path.parent.mkdir(parents=True, exist_ok=True)
+                    path.write_text(text)
     if stale:
         sys.exit(f"stale cases: {', '.join(stale)}")
 
