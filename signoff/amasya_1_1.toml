@@ -1,0 +1,25 @@
+include = ["signoff/amasya.limits.toml", "signoff/amasya_base.toml"]
+design = "eco/design.json"
+
+[files]
+synth = "build/eco/synth/amasya_chip.v"
+
+# Power on the sustained workload, whose run is the same as release 1.0's
+[power]
+workload = "test=workload,seed=1,revision=1.1"
+# The measured stretch of 600 eight-table commands in that run, from the first
+# to the last retire that the bench times (SPI loading and read-back lie outside).
+from_ns = 275945
+to_ns = 287925
+# Supply enters at the six core VDD and six core VSS pads. Each pad's link to
+# the core ring is cut into strips of at most 24 um (the kit's limit for
+# metal without slits); each point lies on the TopMetal2 of the strip next to
+# the pad's centre line.
+sources.VDD = [
+    ["TopMetal2", 300.0, 1566.96], ["TopMetal2", 863.0, 2731.0], ["TopMetal2", 377.0, 300.0],
+    ["TopMetal2", 989.0, 300.0], ["TopMetal2", 1505.0, 300.0], ["TopMetal2", 1923.0, 300.0],
+]
+sources.VSS = [
+    ["TopMetal2", 310.0, 1667.21], ["TopMetal2", 965.75, 2722.0], ["TopMetal2", 488.33, 309.0],
+    ["TopMetal2", 1084.74, 309.0], ["TopMetal2", 1619.5, 309.0], ["TopMetal2", 2018.83, 309.0],
+]
