@@ -18,8 +18,8 @@ PLACED_DEF ?= build/place/amasya_placed.def
 PLACED_NETLIST ?= build/place/amasya_placed.v
 FINAL_TARGET ?= final
 
-.PHONY: synth equiv early model test ci signoff clean check-tools \
-	test-bench test-synth test-equiv-synth test-early-synth \
+.PHONY: synth equiv early model test ci signoff clean check-tools bench-sim \
+	test-bench test-eco-bench test-synth test-equiv-synth test-early-synth \
 	test-place test-equiv-place test-early-place test-macros test-floorplan
 
 # Synthesis
@@ -42,9 +42,13 @@ early: $(SYNTH_NETLIST)
 model:
 	$(MAKE) -C model/murphi
 
+# Every run of the testbench in the simulator, in four states, outside CI
+bench-sim:
+	$(PYTHON) tb/run_bench.py --threads $(THREADS) -- $(call SIMULATE,build/tb/files.f,amasya_tb,1)
+
 # The checks of CI, each step a target of its own. A failing step does not
 # stop the later ones, and any failure fails the whole.
-TEST_STEPS := bench synth equiv-synth early-synth place equiv-place early-place macros floorplan
+TEST_STEPS := bench eco-bench synth equiv-synth early-synth place equiv-place early-place macros floorplan
 
 test: check-tools
 	@mkdir -p $(CI_DIR)
@@ -66,6 +70,12 @@ ci:
 
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_bench -j $(THREADS)
+
+# Revision 1.1: its cases as the model writes them, then the same checks on its RTL
+test-eco-bench: eco-rtl
+	$(PYTHON) model/generate_cases.py --check
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_eco_bench \
+		-j $(THREADS)
 
 test-synth: synth
 

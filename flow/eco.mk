@@ -26,7 +26,7 @@ ECO_FINAL_DIR := $(ECO_DIR)/final
 ECO_FINAL_GDS := $(ECO_FINAL_DIR)/amasya_chip.gds
 ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 
-.PHONY: eco-rtl eco-synth
+.PHONY: eco-rtl eco-synth eco-bench-sim
 
 # RTL of 1.1: a fresh copy of the 1.0 RTL with every patch applied in order
 eco-rtl: $(ECO_DIR)/rtl.stamp
@@ -50,3 +50,8 @@ $(ECO_SYNTH_NETLIST): $(ECO_DIR)/rtl.stamp $(CONSTRAINTS) $(SYNTH_SCRIPT)
 	$(call SYNTHESIZE_INTO,$(ECO_SYNTH_DIR)) $(ECO_RTL) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
 		|| (tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1)
 	grep -E 'FLOW-040|PROOF-001' $(ECO_SYNTH_DIR)/synth.log
+
+# Every run of the 1.1 testbench in the simulator, outside CI
+eco-bench-sim: $(ECO_DIR)/rtl.stamp
+	$(PYTHON) tb/run_bench.py --design eco/design.json --threads $(THREADS) \
+		-- $(call SIMULATE,$(ECO_DIR)/tb/files.f,amasya_tb,1)
