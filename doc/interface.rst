@@ -11,6 +11,11 @@ everything that can be seen at the pins and in the registers. The plan
 The figures below are for the chip as built, with ``TAGS`` = 64. Where a rule
 depends on ``TAGS`` it is written in terms of it.
 
+Two revisions of the chip exist, release 1.0 and revision 1.1, a change in
+the metal layers. They differ in two registers alone: ID, whose low byte gives
+the revision, and STATUS bit 5 (lost), which only 1.1 has. Everything else
+below holds for both.
+
 Pins
 ----
 
@@ -348,16 +353,19 @@ most significant first, and rising edges are counted from 1 in each frame.
      - ignored
      - host samples ``spi_miso``: data bits 7:0
 
-In a read frame, data bit ``31 - j`` is launched at edge ``16 + j`` and sampled
-by the host at edge ``17 + j``. The register is read once, between edges 8 and
-16, so a value that changes during the frame is never torn. The read needs
-about 5 core cycles, which the 8 turnaround edges cover at any ``spi_sclk`` up
-to 25 MHz; were the clock much faster, the frame would return 0. A write takes
-effect after edge 40, within 10 ``clk`` cycles. A frame that ends early does
-nothing, and one that runs past its last edge ignores the extra edges, so a
-write frame of 40 or more edges writes exactly once. The host
-keeps ``spi_cs_n`` high for at least two ``spi_sclk`` periods between frames.
-Accesses take effect in frame order.
+In a read frame, data bit ``31 - j`` is launched at edge ``16 + j`` and
+sampled by the host at edge ``17 + j``. The register is read once, between
+edges 8 and 16, so a value that changes during the frame is never torn. A read
+frame hands its access to the core at edge 8 and a write frame at edge 40,
+along the same path, so two accesses whose handover edges fall at the same
+point of the ``clk`` period are taken the same number of core cycles after
+that edge. The read needs about 5 core cycles, which the 8 turnaround edges
+cover at any ``spi_sclk`` up to 25 MHz; were the clock much faster, the frame
+would return 0. A write takes effect after edge 40, within 10 ``clk`` cycles.
+A frame that ends early does nothing, and one that runs past its last edge
+ignores the extra edges, so a write frame of 40 or more edges writes exactly
+once. The host keeps ``spi_cs_n`` high for at least two ``spi_sclk`` periods
+between frames. Accesses take effect in frame order.
 
 The host raises ``rst_n`` while ``spi_cs_n`` is high, and the first frame after
 that is whole.
@@ -378,7 +386,8 @@ listed register does not name. All registers are 32 bits.
    * - 0x00
      - ID
      - R
-     - 0x414D_5301
+     - 0x414D_5301 in release 1.0, 0x414D_5302 in revision 1.1; bits 7:0
+       are the revision
    * - 0x01
      - CONFIG
      - R
@@ -392,7 +401,8 @@ listed register does not name. All registers are 32 bits.
      - STATUS
      - R, W1C
      - 0 drop (sticky), 1 framing (sticky), 2 table clear busy, 3 core in
-       reset, 4 command port in reset
+       reset, 4 command port in reset, 5 lost (sticky, revision 1.1 only;
+       reads 0 in 1.0)
    * - 0x04
      - TAG_STATUS
      - R
@@ -458,10 +468,18 @@ listed register does not name. All registers are 32 bits.
      - priority, result index and key bits 39:32 of the last entry read, laid
        out as TABLE_HIGH
 
-Counters are 32 bits and wrap. Writing 1 to a sticky STATUS bit clears it,
-but an event in the same cycle sets it again. An event in the same cycle as a
-clear of the counters is counted after the clear. The counters and sticky bits
-follow their events by a few core cycles.
+Counters are 32 bits and wrap. An event in the same cycle as a clear of the
+counters is counted after the clear.
+
+Bit 0 of STATUS is set by every dropped command and bit 1 by every framing
+error, the events that DROP_COUNT and FRAMING_COUNT count. These bits are
+sticky, and so is bit 5 of revision 1.1, which is set by every accepted
+command that skips one or more tags, the events that LOST_COUNT counts, so the
+host learns of a loss from the STATUS reads that it makes anyway. Writing 1 to
+a sticky bit clears that bit alone, but an event in the same core cycle sets
+it again. Apart from that write, only ``rst_n`` clears a sticky bit. Neither
+soft reset nor a clear of the counters touches them. The counters and sticky
+bits follow their events by a few core cycles.
 Macro numbers in MBIST_STATUS are 0 to 3 for the tables of engines 0 to 3, 4
 to 7 for the gather banks of engines 0 to 3, and 8 for the context memory.
 
@@ -532,6 +550,9 @@ Where requests meet
        that the reset removed
    * - a command-port reset while a response is on the bus
      - the response bus is not reset, and the response completes
+   * - a sticky STATUS event in the same core cycle as a write of 1 to that
+       bit (in 1.1, a skip and a write of 1 to bit 5)
+     - the bit stays set
 
 Resets
 ------
@@ -576,7 +597,7 @@ chip. Each holds its reset for 16 core cycles.
      - stopped
      - kept
      - kept
-   * - registers, counters, sticky bits, MBIST status
+   * - registers, counters, sticky STATUS bits, MBIST status
      - cleared
      - kept
      - kept
@@ -596,6 +617,11 @@ chip. Each holds its reset for 16 core cycles.
      - kept
      - kept
      - kept
+
+The register block is not reset by either soft reset. A soft reset has ended
+before the next frame's access is taken, since at 25 MHz at least 40 core
+cycles pass from one frame's edge 40 to the next frame's edge 8, so a read of
+STATUS in the frame right after the CONTROL frame shows bits 3 and 4 low.
 
 While the command port or the core is in reset, ``cmd_ready`` is low and beats
 are discarded. It falls within 12 core cycles of the CONTROL frame's edge 40,
