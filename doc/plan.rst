@@ -9,9 +9,10 @@ loaded over SPI. The core runs at 100 MHz and retires one eight-table command
 every two core cycles, 50 million commands a second.
 
 This document is the specification of how the chip is built: units, pipeline,
-memories, clocks, output pads, resets, test and floorplan. What is seen at the pins
-and in the registers is specified in the interface specification
-(doc/interface.rst), and the model check of the tag ring in doc/tag_ring.rst.
+memories, clocks, output pads, resets, test, floorplan and revision 1.1. What
+is seen at the pins and in the registers is specified in the interface
+specification (doc/interface.rst), and the model check of the tag ring in
+doc/tag_ring.rst.
 
 The chip is implemented flat, as one sign-off level named ``amasya``. At about
 32,000 cells and nine macros it fits one layout, and a hardened partition
@@ -599,3 +600,71 @@ coverage that the RTL would have to fix. From the freeze on, a change to
 ``rtl/`` needs a reason from a sign-off or timing report, a review finding or a
 failing test, named in its commit message, and is followed by a new whole
 sign-off.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds one status bit and changes ID. STATUS bit 5 (lost) is set
+whenever the parser skips tags, the events that LOST_COUNT counts, and is
+cleared by writing 1 to it. It behaves like the drop and framing bits 0 and 1:
+an event in the same cycle as the clear sets it again, and only ``rst_n``
+resets it. Firmware already polls STATUS for those two bits, and on 1.0 it
+must also read LOST_COUNT to learn that a command-port reset or a framing
+error has cost it tags. ID becomes 0x414D_5302. Its low byte is the revision,
+so every metal revision changes it, and software tells the revisions apart by
+reading it. The interface specification gives the registers of both revisions.
+
+The change is made in the metal layers of the routed 1.0 layout. The 1.0 RTL
+stays as it is, so that make still rebuilds release 1.0, and the RTL of 1.1 is
+the 1.0 RTL with the patch in eco/ (``amasya_regs.patch``), which ``make
+eco-rtl`` applies to a copy under build/eco. Everything that the patch adds
+lies in the register block, on ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - logic
+     - cells
+   * - lost flop
+     - set when the registered skip count (5 bits) is not zero, else cleared
+       by a host write to STATUS with data bit 5 set; reset by the register
+       block's reset, like bits 0 and 1
+     - 1 flop
+   * - set and clear terms
+     - a 5-input OR over the skip count, the clear (the decode of a host
+       write to STATUS that bits 0 and 1 already use, with data bit 5) and the
+       event's priority over the clear
+     - about 7 gates
+   * - read multiplexer
+     - bit 5 at address 0x03 takes the flop instead of 0
+     - about 2 gates
+   * - ID
+     - bits 1:0 of the constant at address 0x00 go from 01 to 10
+     - the terms of those two bits in the read multiplexer, rewired
+
+This fits the spare sets of the 1.0 layout, which :doc:`spare_cells` lists,
+with the rules of a metal-only change. Each set holds two scan flops whose
+clock pins are already on leaves of the ``clk`` tree, so a flop taken into use
+is a ``clk`` flop with its clock balanced, and its RESET_B is cut from its tie
+and joined to the register block's reset, the same clock and reset as the
+flops of bits 0 and 1. A set's eight gates (two NAND2, two NOR2, an inverter,
+a MUX2, an A21OI and a buffer) cover the set and clear terms, and a second set
+near the register block the read multiplexer. The new flop stays out of the
+scan chains, as every spare flop is, so scan does not test it.
+
+The testbench runs every 1.0 run on the 1.1 RTL with 1.1's expectations, from
+the cases of tests/cases/1.1, which the reference model writes for revision
+1.1. Those runs also check bit 5: each bit of the skip count sets it alone,
+only its own write clears it, it survives a skip that meets its clear in one
+core cycle, each reset in mid-traffic keeps it or clears it as the interface
+specification says, and STATUS is read first after each reset.
+``signoff/amasya_1_1.toml`` is the sign-off configuration of 1.1, with the
+same limits as 1.0, and :doc:`../runs/revision_1_1_bench` records its bench,
+coverage and mutation checks.
+
+Spare cells taken
+~~~~~~~~~~~~~~~~~
+
+This part is written from the ECO's edit list. The edit list in the revision
+1.1 release record names the cells that the change takes.
