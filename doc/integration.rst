@@ -72,7 +72,8 @@ board holds ``rst_n`` low until then.
 #. Wait for ``cmd_ready`` to go high. Beats sent while it is low because of a
    reset are discarded.
 #. Clear or load the tables (next section). A read of ID (0x00) returns
-   0x414D_5301 and confirms the SPI link.
+   0x414D_5301 on release 1.0 and 0x414D_5302 on revision 1.1, and confirms
+   the SPI link.
 #. Send commands, with tags starting at 0.
 
 Two register bits reset part of the chip for 16 core cycles: CONTROL bit 0
@@ -287,6 +288,40 @@ the notch are two I/O supply pairs (IOVDD and IOVSS at 68 and 67 on the north
 side, 65 and 66 on the east) and I/O fillers. Because the grid cannot feed
 the core from the notch, the floorplan's sizing estimate puts the worst static
 drop in the east region under it.
+
+Revision 1.1
+------------
+
+Revision 1.1 is a metal-only change of release 1.0 with the same pinout and
+protocol. Software sees two differences, both in the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 1.0
+     - revision 1.1
+   * - ID (0x00)
+     - 0x414D_5301
+     - 0x414D_5302
+   * - STATUS (0x03) bit 5
+     - reads 0, writes ignored
+     - lost: set when a command skips tags, cleared by writing 1 to it
+
+The low byte of ID is the revision, so firmware reads ID once after ``rst_n``
+and picks its way of watching for lost tags from it. On 1.1 it polls STATUS,
+as it does for the drop and framing bits, and a set bit 5 says that tags have
+been skipped, and so come back with status lost, since the bit was last
+cleared. For example, firmware that reads STATUS as 0x0000_0020 writes
+0x0000_0020 back to clear the bit, and may read LOST_COUNT (0x09) if it wants
+the number. A skip in the same cycle as that write sets the bit again, so no
+loss goes unseen. The bit is cleared by ``rst_n`` and kept through both soft
+resets, like bits 0 and 1.
+
+On 1.0 bit 5 never sets, so firmware for both revisions compares LOST_COUNT
+with its last reading there instead. Firmware written for 1.0 runs on 1.1
+unchanged, as long as it does not expect STATUS bit 5 to read 0: it never
+cleared the bit, so bit 5 stays set from the first loss on.
 
 Known limits
 ------------
