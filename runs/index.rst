@@ -229,3 +229,13 @@ writes it, and it is committed as written.
      - 0 (sign-off deck); top_layer open on 64 ports
      - 31,816
      - 585,483
+   * - :doc:`revision_1_1_bench`
+     - revision 1.1 RTL: bench, coverage and mutants of both revisions, the
+       bench in the simulator
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
