@@ -68,7 +68,7 @@ module amasya_tb;
 
   // Pins
   logic        clk = 1'b0;
-  logic        rst_n;
+  logic        rst_n = 1'b0;
   logic        cmd_clk = 1'b0;
   logic        cmd_valid = 1'b0;
   logic        cmd_first = 1'b0;
@@ -148,10 +148,12 @@ module amasya_tb;
     return junk_state;
   endfunction
 
-  // rst_n falls just after time 0 rather than starting low, so that in four states the flops whose clock
-  // does not run in reset (the SPI handshake) see an edge on their asynchronous reset. The host starts
-  // once it is low.
-  initial #0.001 rst_n = 1'b0;
+  // rst_n is unknown for a picosecond after time 0, as at power-up, so that in four states the flops whose
+  // clock does not run in reset (the SPI handshake) see a falling edge on their asynchronous reset
+  initial begin : power_up
+    #0.001 rst_n = 1'bx;
+    #0.001 rst_n = 1'b0;
+  end
 
   // Clocks
   initial begin : core_clock
@@ -1181,7 +1183,6 @@ module amasya_tb;
     $display("amasya_tb: %s, clk %0.3f ns, cmd_clk %0.3f ns", path, period, cmd_period);
     configured = 1'b1;
 
-    wait (rst_n === 1'b0);
     play();
 
     wait_cycles(10);
