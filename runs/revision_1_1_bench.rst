@@ -139,8 +139,8 @@ Sign-off checks
 
 ``signoff run signoff/amasya_1_1.toml --only
 lock,design,bench,coverage,mutants -j 4`` after ``make eco-rtl`` (the CI
-step ``make test-eco-bench THREADS=4``, 153 s), and the same for release 1.0
-with ``signoff/amasya.toml``, at commit 46336c5:
+step ``make test-eco-bench THREADS=4``, 157 s), and the same for release 1.0
+with ``signoff/amasya.toml``, at commit 3eca97f:
 
 .. list-table::
    :header-rows: 1
@@ -180,10 +180,19 @@ Simulator
 The released bench did not run in the simulator: in four states the SPI
 handshake flops, whose clock does not run during reset, never saw an edge of
 their asynchronous reset because ``rst_n`` started low, stayed unknown, and
-every register read returned 0. ``rst_n`` now falls just after time 0 and the
-host starts once it is low. ``make bench-sim`` and ``make eco-bench-sim`` then
-pass 12 of 12 runs each, with the same meeting offset.
+every register read returned 0. ``rst_n`` is now unknown for a picosecond
+after time 0 and then low again. ``make bench-sim`` and ``make eco-bench-sim``
+then pass 12 of 12 runs each, with the same meeting offset. A first version
+left ``rst_n`` unknown from time 0 until it fell, and the gate-level runs of
+the sign-off command failed in every run from a random start that set it high:
+``mbist_en changed to 0 with rst_n high``, from the pin checks at time 0.
+With ``rst_n`` low at time 0 they pass.
 
-Not run here: the gate-level runs of 1.1 on its synthesized netlist and the
-rest of its sign-off, which wait for ``make eco-synth`` and the layout of the
-change.
+Gate-level runs
+---------------
+
+``signoff run --only gatesim`` passes every run from three random starts and
+from all ones on release 1.0's synthesized and routed netlists (``make
+synth`` and ``make route`` from the frozen RTL, 24 of 24 items) and on
+revision 1.1's synthesized netlist (``make eco-synth``, 12 of 12). Its item
+for 1.1's final netlist fails, since 1.1 has no routed layout yet.
