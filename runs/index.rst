@@ -231,6 +231,9 @@ writes it, and it is committed as written.
      - 585,483
    * - :doc:`eco_gds_trial`
      - revision 1.1 final GDS and mask list on stand-ins of the 1.1 layout
+   * - :doc:`revision_1_1_bench`
+     - revision 1.1 RTL: bench, coverage and mutants of both revisions, the
+       bench in the simulator
      - 
      - 
      - 
