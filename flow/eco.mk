@@ -71,6 +71,7 @@ $(ECO_PATCH_DIR)/edits.txt: $(ECO_SYNTH_NETLIST) $(ROUTED_NETLIST) $(ROUTED_DEF)
 	mkdir -p $(ECO_PATCH_DIR)
 	$(PYTHON) scripts/eco_patch.py --layout-netlist $(ROUTED_NETLIST) --layout-def $(ROUTED_DEF) \
 		--new-netlist $(ECO_SYNTH_NETLIST) --liberty $(ECO_LIBERTY) --scan-chains $(SCAN_CHAINS) \
+		--cell-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 		--work $(ECO_PATCH_DIR) --edits $@ > $(ECO_PATCH_DIR)/patch.log 2>&1 \
 		|| (tail -n 20 $(ECO_PATCH_DIR)/patch.log; exit 1)
 	grep '^eco_patch:' $(ECO_PATCH_DIR)/patch.log

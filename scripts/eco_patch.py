@@ -18,6 +18,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+import numpy
+
 from eco_splice import section
 
 WIDTH = 2048
@@ -389,6 +391,65 @@ def free_spares(layout, positions):
     return spares
 
 
+class Reach:
+    """Reach of the spare sets for each master: the farthest core point from the nearest set that
+    still holds a free cell of it. A set is where its cells are, taken or not, and here it is the
+    group of cells that one tie cell holds, which keeps the flops and each half of the gates of a
+    spare set apart."""
+
+    def __init__(self, def_path, lef_path, spares, groups, positions, limit_um, step_um):
+        sizes = dict((name, (float(width), float(height))) for name, width, height in re.findall(
+            r"^MACRO (\S+).*?^\s*SIZE ([0-9.]+) BY ([0-9.]+)", Path(lef_path).read_text(), re.M | re.S))
+        self.limit = limit_um
+        self.master = {name: master for master, names in spares.items() for name in names}
+        centres = {}
+        for name, master in self.master.items():
+            width, height = sizes[master]
+            centres[name] = (positions[name][0] + width / 2, positions[name][1] + height / 2)
+
+        # Sets
+        names = sorted(set(groups.values()))
+        self.set_of = {name: names.index(groups[name]) for name in centres}
+        sets = [[name for name in centres if self.set_of[name] == number] for number in range(len(names))]
+        self.members = sets
+
+        # The L-shaped core from the rows, on a grid with its edges
+        rows = [(int(x) / 1000.0, int(y) / 1000.0, int(x) / 1000.0 + int(count) * int(step) / 1000.0)
+                for x, y, count, step in re.findall(r"^ROW \S+ CoreSite (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0",
+                                                    open(def_path).read(), re.M)]
+        heights = sorted({y for _, y, _ in rows})
+        row_height = min(b - a for a, b in zip(heights, heights[1:]))
+        x0, y0 = min(x for x, _, _ in rows), min(y for _, y, _ in rows)
+        x1, y1 = max(x for _, _, x in rows), max(y for _, y, _ in rows) + row_height
+        notch_x = max(right for _, y, right in rows if abs(y + row_height - y1) < 1e-6)
+        notch_y = max(y + row_height for _, y, right in rows if abs(right - x1) < 1e-6)
+        xs = numpy.unique(numpy.append(numpy.arange(x0, x1, step_um), x1))
+        ys = numpy.unique(numpy.append(numpy.arange(y0, y1, step_um), y1))
+        grid_x, grid_y = numpy.meshgrid(xs, ys)
+        keep = ~((grid_x > notch_x) & (grid_y > notch_y))
+        grid_x, grid_y = grid_x[keep], grid_y[keep]
+        self.distance = []
+        for members in sets:
+            nearest_cell = numpy.full(grid_x.shape, numpy.inf)
+            for name in members:
+                nearest_cell = numpy.minimum(nearest_cell, numpy.hypot(grid_x - centres[name][0], grid_y - centres[name][1]))
+            self.distance.append(nearest_cell)
+        self.cache = {}
+
+    def reach(self, master, taken):
+        holders = tuple(sorted({self.set_of[name] for name, cell_master in self.master.items()
+                                if cell_master == master and name not in taken}))
+        if holders not in self.cache:
+            nearest_set = numpy.min(numpy.stack([self.distance[number] for number in holders]), axis=0) \
+                if holders else numpy.array([numpy.inf])
+            self.cache[holders] = float(numpy.max(nearest_set))
+        return self.cache[holders]
+
+    def keeps(self, spare, taken):
+        """Whether taking the spare keeps its master's reach within the limit."""
+        return self.reach(self.master[spare], taken | {spare}) <= self.limit
+
+
 # Patch
 
 def signature_index(design, nets):
@@ -646,10 +707,12 @@ def mean(points):
     return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
 
-def nearest(candidates, taken, positions, anchors, extra=None):
-    """The free candidate with the least wire to the anchors, each counted as a straight line;
-    extra adds a distance to some of them."""
+def nearest(candidates, taken, positions, anchors, extra=None, reach=None):
+    """The free candidate with the least wire to the anchors, each counted as a straight line,
+    among those whose taking keeps the sets' reach; extra adds a distance to some of them."""
     free = [name for name in candidates if name not in taken]
+    if reach is not None:
+        free = [name for name in free if reach.keeps(name, taken)]
     if not free:
         return None
     extra = extra or {}
@@ -679,6 +742,8 @@ def main():
     parser.add_argument("--scan-clock", default="clk")
     parser.add_argument("--net-prefix", default="eco_")
     parser.add_argument("--max-fanout", type=int, default=8, help="the cell library's fanout limit")
+    parser.add_argument("--cell-lef", required=True, help="the cells' LEF, for their sizes")
+    parser.add_argument("--reach-um", type=float, default=250.0, help="the specification's reach of the spare sets")
     parser.add_argument("--stand-in-um", type=float, default=80.0,
                         help="distance added to a cell that stands in for another master")
     parser.add_argument("--held-layers", nargs="+", default=["Metal5", "TopMetal", "Via4", "TopVia", "via5_", "via6_"],
@@ -795,6 +860,15 @@ def main():
             if pin in new.instances[name].pins:
                 register_output_names[new.instances[name].pins[pin]] = (name, pin)
 
+    # Spare cells are taken only where every master keeps its reach
+    groups = {name: layout.driver[layout.instances[name].pins[[pin for pin in cells[master].inputs
+                                                                  if pin != cells[master].clock][0]]][0]
+              for master, names in spares.items() for name in names}
+    reach = Reach(arguments.layout_def, arguments.cell_lef, spares, groups, positions, arguments.reach_um, 5.0)
+    print(f"eco_patch: {len(reach.members)} groups of spare cells on one tie cell each; before the patch the farthest core point from a "
+          f"free cell of each master is " + ", ".join(f"{master} {reach.reach(master, set()):.1f} um"
+                                                     for master in sorted(spares)))
+
     # New registers take the nearest free spare flop of their master to what they join
     place = {}
     taken = set()
@@ -807,7 +881,7 @@ def main():
                  [positions.get(layout.driver[net][0]) for port in ports if not port.startswith("out")
                   for net in input_nets(port)[:1] if net in layout.driver]
         anchor = mean(joined)
-        spare = nearest(candidates, taken, positions, [anchor])
+        spare = nearest(candidates, taken, positions, [anchor], reach=reach)
         if spare is None:
             fail(f"no free spare flop for {name}")
         taken.add(spare)
@@ -860,9 +934,9 @@ def main():
         candidates = [spare for master, _ in choices for spare in spares.get(master, [])]
         extra = {spare: arguments.stand_in_um for master, _ in choices if master != instance.master
                  for spare in spares.get(master, [])}
-        spare = nearest(candidates, taken, positions, anchors, extra)
+        spare = nearest(candidates, taken, positions, anchors, extra, reach)
         if spare is None:
-            fail(f"no free spare cell for {instance.master}")
+            fail(f"no free spare cell for {instance.master} keeps the sets' reach within {arguments.reach_um} um")
         taken.add(spare)
         moved = cell_of.get(instance.name) != spare
         cell_of[instance.name] = spare
@@ -880,6 +954,8 @@ def main():
         if not moves:
             break
     print(f"eco_patch: cells chosen again in {round_number + 1} rounds, until none moved")
+    print("eco_patch: after the patch the farthest core point from a free cell of each master is "
+          + ", ".join(f"{master} {reach.reach(master, taken):.1f} um" for master in sorted(spares)))
 
     # Edit list
     def net_name(net):
