@@ -101,9 +101,10 @@ test-macros:
 test-floorplan:
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
 
-# Whole sign-off from a clean checkout: the layout to GDS and the hand-off
-# views, the command on them, then the own checks on the routed design and the
-# views read back. Only SIGNOFF PASS with every own check passing succeeds; a
+# Whole sign-off from a clean checkout: release 1.0's layout to GDS and the
+# hand-off views, the command on them, the own checks on the routed design and
+# the views read back; then the same for revision 1.1, the ECO on that layout
+# (flow/eco.mk). Only SIGNOFF PASS with every own check passing succeeds; a
 # miss on the pending list still fails here.
 signoff:
 	$(MAKE) synth
@@ -114,10 +115,11 @@ signoff:
 	tail -n 1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_DEF=$(ROUTED_DEF) CHECK_NETLIST=$(ROUTED_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory handoff-check SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/synth build/ci build/signoff build/signoff_work build/floorplan build/pdn build/place build/handoff
+	rm -rf build/synth build/ci build/signoff build/signoff_work build/floorplan build/pdn build/place build/handoff build/eco
 
 include flow/signoff.mk
 include flow/eco.mk

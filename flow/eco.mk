@@ -127,3 +127,22 @@ eco-paths:
 	    END { if (worst == "") { print "eco-paths: " name ": no timed path"; exit } \
 	      printf "eco-paths: %s: worst %s ns through %s, %d cells untimed\n", name, worst, cell, untimed }' $$report; \
 	done
+
+# Whole sign-off of 1.1: its netlist, layout, final GDS with the mask list and
+# hand-off views, the sign-off command on them, then the own checks, the views
+# read back, the pinout and the timing through the cells taken. As for 1.0,
+# only SIGNOFF PASS with every check passing succeeds.
+.PHONY: eco-signoff
+
+eco-signoff:
+	$(MAKE) eco-synth
+	$(MAKE) eco-layout
+	$(MAKE) eco-final
+	$(MAKE) eco-handoff
+	@mkdir -p $(dir $(ECO_SIGNOFF_OUT)); status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) --record -j $(THREADS) 2>&1 | tee $(ECO_SIGNOFF_OUT).log; \
+	tail -n 1 $(ECO_SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || status=1; \
+	for check in eco-own-checks eco-handoff-check eco-pinout-check eco-paths; do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; status=1; }; \
+	done; \
+	exit $$status
