@@ -625,23 +625,23 @@ lies in the register block, on ``clk``:
 
    * - change
      - logic
-     - cells
+     - cells of the 1.1 layout
    * - lost flop
      - set when the registered skip count (5 bits) is not zero, else cleared
        by a host write to STATUS with data bit 5 set; reset by the register
        block's reset, like bits 0 and 1
-     - 1 flop
+     - 1 scan flop
    * - set and clear terms
      - a 5-input OR over the skip count, the clear (the decode of a host
        write to STATUS that bits 0 and 1 already use, with data bit 5) and the
        event's priority over the clear
-     - about 7 gates
-   * - read multiplexer
-     - bit 5 at address 0x03 takes the flop instead of 0
-     - about 2 gates
-   * - ID
-     - bits 1:0 of the constant at address 0x00 go from 01 to 10
-     - the terms of those two bits in the read multiplexer, rewired
+     - 10 gates
+   * - read multiplexer, bit 5
+     - at address 0x03 the flop is ORed into the bit's old next value
+     - 4 gates
+   * - ID, bits 1:0
+     - at address 0x00 bit 0 is cleared and bit 1 set in the old next values
+     - 6 gates
 
 This fits the spare sets of the 1.0 layout, which :doc:`spare_cells` lists,
 with the rules of a metal-only change. Each set holds two scan flops whose
@@ -649,9 +649,11 @@ clock pins are already on leaves of the ``clk`` tree, so a flop taken into use
 is a ``clk`` flop with its clock balanced, and its RESET_B is cut from its tie
 and joined to the register block's reset, the same clock and reset as the
 flops of bits 0 and 1. A set's eight gates (two NAND2, two NOR2, an inverter,
-a MUX2, an A21OI and a buffer) cover the set and clear terms, and a second set
-near the register block the read multiplexer. The new flop stays out of the
-scan chains, as every spare flop is, so scan does not test it.
+a MUX2, an A21OI and a buffer) can build any of the terms above. The read
+data register and the other registers keep their cells, and only the D pins
+of ``spi_rdata[0]``, ``spi_rdata[1]`` and ``spi_rdata[5]`` move to new nets.
+The new flop joins scan chain 1, so scan tests it like every other register
+(:doc:`scan`).
 
 The testbench runs every 1.0 run on the 1.1 RTL with 1.1's expectations, from
 the cases of tests/cases/1.1, which the reference model writes for revision
@@ -666,5 +668,53 @@ coverage and mutation checks.
 Spare cells taken
 ~~~~~~~~~~~~~~~~~
 
-This part is written from the ECO's edit list. The edit list in the revision
-1.1 release record names the cells that the change takes.
+``make eco-patch`` finds the changed registers by comparing the next-state
+function of every register of the 1.1 netlist with that of the routed 1.0
+layout (``scripts/eco_patch.py``). Three read data bits change and one
+register is new. Each changed bit keeps its old next value and gets one repair
+term, built from nets that the layout already has (``host_read`` and the
+address decodes of 0x00 and 0x03), and the new flop's set and clear terms are
+the part of the 1.1 netlist above the nets that the layout already has. The
+patch is mapped onto the functions of the spare gates, and each cell takes the
+free spare that needs the least wire to what it joins. An inverter may be
+taken from a NAND2 or NOR2 with both inputs on one net, at a cost of 80 um,
+so the sets keep their inverters where they can. A cell is never taken where
+that would leave a core point farther than 250 um from a free cell of its
+master, and a net takes a new load only within the fanout limit of 8.
+
+For 1.1 this takes 21 cells from seven sets. The four sets nearest the
+register block give what they can without a gap in the reach, and the rest
+come from three sets 400 to 650 um away, whose wires the timing allows
+(:doc:`../runs/eco_1_1`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - cells taken
+     - used for
+   * - ``spare_27``
+     - flop 4, NAND2 6, NOR2 7
+     - the lost flop, its next value, set term
+   * - ``spare_09``
+     - NAND2 1, NOR2 2, NOR2 7
+     - set term, clear decode
+   * - ``spare_50``
+     - NAND2 1, NOR2 2, inverter 3, NAND2 6 (as an inverter), A21OI 9
+     - ID bits 0 and 1, read term of bit 5
+   * - ``spare_05``
+     - NOR2 7 (as an inverter)
+     - set term
+   * - ``spare_16``
+     - inverter 3, NOR2 7 (as an inverter), A21OI 9
+     - read term of bit 5
+   * - ``spare_17``
+     - NAND2 1 (as an inverter), NOR2 2
+     - ID bit 0
+   * - ``spare_52``
+     - inverter 3, NAND2 6, NOR2 7 (as an inverter), A21OI 9
+     - clear term, set term, the flop's hold term
+
+The free spare cells are then 519, 1.63% of the instances, and the farthest
+core point from a free cell of each master is at most 249.3 um
+(:doc:`../runs/eco_1_1` gives the edit list, the routes and the checks).

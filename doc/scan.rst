@@ -141,17 +141,17 @@ Revision 1.1
 Revision 1.1 adds one register, the ``lost`` bit of STATUS, on a spare scan
 flop (the plan, section Revision 1.1). The ECO puts that flop into a chain,
 so that the new bit is controlled and observed like every other register.
-The ECO script picks the place in a ``clk`` chain where the flop adds the
-least wire, leaving out any hop whose scan-enable net is already at the
-fanout limit of eight or runs on Metal5. In the 1.1 layout the spare flop
-``spare_27_4`` sits between ``u_core.u_regs.table_step`` and
-``u_core.u_regs.table_address[1]`` in chain 2, 6.0 um of added wire. Its
-``SCD`` takes the net that fed ``table_address[1]``, its ``Q`` now feeds
-``table_address[1]``, and its ``SCE`` joins the scan-enable net of that
-neighbour.
+The ECO script takes a ``clk`` chain shorter than the longest, so that the
+shift stays as long as it was, and there the hop where the flop adds the least
+wire, leaving out any hop whose scan-enable net is already at the fanout limit
+of eight or runs on Metal5. In the 1.1 layout the spare flop ``spare_27_4``
+sits between ``u_core.u_regs.table_address[0]`` and
+``u_core.u_regs.u_framing_count.count[1]`` in chain 1, 33.5 um of added wire.
+Its ``SCD`` takes the output of ``table_address[0]``, its ``Q`` now feeds
+``count[1]``, and its ``SCE`` joins the scan-enable net of that neighbour.
 
-Chain 2 grows from 766 to 767 flops, which is also the new shift length of
-the ``clk`` domain, and the ``clk`` chains still differ by at most two flops.
+Chain 1 grows from 765 to 766 flops, so the ``clk`` chains hold 766 flops in
+chains 0 to 3 and 5 and 765 in chain 4, and the shift length stays 766 cycles.
 The ECO writes the 1.1 chain list to ``build/eco/route/scan_chains.txt``
 (``make eco-layout``), from the 1.0 list and the edit list's ``chain`` line,
 and the shift simulation and the floorplan check of 1.1 read that list.
