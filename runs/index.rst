@@ -231,6 +231,13 @@ writes it, and it is committed as written.
      - 585,483
    * - :doc:`eco_gds_trial`
      - revision 1.1 final GDS and mask list on stand-ins of the 1.1 layout
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - :doc:`revision_1_1_bench`
      - revision 1.1 RTL: bench, coverage and mutants of both revisions, the
        bench in the simulator
@@ -251,3 +258,13 @@ writes it, and it is committed as written.
      -
      -
      -
+   * - :doc:`eco_1_1`
+     - revision 1.1 ECO: four versions of the spare choice on the routed 1.0
+       layout, the last to sign-off
+     - +0.845 (capture)
+     - 0.00
+     - +0.068 (shift, fast)
+     -
+     - 0 router violations
+     - 31,816
+     - 585,483
