@@ -249,7 +249,10 @@ def judged_input(checks, args, name, path, suffix):
     """A file against the checksum of the input that sign-off's report names."""
     with open(args.report) as handle:
         inputs = json.load(handle).get("inputs", {})
-    judged = [key for key in inputs if key.endswith(suffix)]
+    # The input of that name where the report has it (a revision's report also names the layout
+    # that its frozen check starts from), else the one input of that kind
+    relative = os.path.relpath(path)
+    judged = [relative] if relative in inputs else [key for key in inputs if key.endswith(suffix)]
     if len(judged) != 1:
         checks.item(False, name, f"{len(judged)} inputs ending in {suffix} in {args.report}")
         return
