@@ -14,3 +14,18 @@ amasya,setup_slack_ns,0.856291
 amasya,synth_cells,23542
 amasya,timed_endpoints,41821
 amasya,wire_length_um,2.30632e+06
+amasya_1_1,bench_latency_cycles,15
+amasya_1_1,bench_retire_cycles,2
+amasya_1_1,cell_area_um2,585483
+amasya_1_1,core_area_um2,4.22283e+06
+amasya_1_1,die_area_um2,7.94948e+06
+amasya_1_1,excepted_endpoints,13433
+amasya_1_1,exceptions,31
+amasya_1_1,hold_slack_ns,0.067916
+amasya_1_1,max_delays_ns,10
+amasya_1_1,period_ns,10
+amasya_1_1,power_mw,144.016
+amasya_1_1,setup_slack_ns,0.845045
+amasya_1_1,synth_cells,23515
+amasya_1_1,timed_endpoints,41828
+amasya_1_1,wire_length_um,2.31771e+06
