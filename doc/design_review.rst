@@ -5,7 +5,8 @@ The plan was reviewed twice against the statement of work. The first review
 (R1 to R12) worked concrete cases through the plan before any design work, and
 the plan was fixed as stated. The second (S1 to S6) came from reading the plan
 and the requirements again, with nothing run. The model check of the tag ring
-(doc/tag_ring.rst) found three more (M1 to M3). Each row names the test or run
+(doc/tag_ring.rst) found three more (M1 to M3). Revision 1.1 and its ECO plan
+were reviewed the same way on the first ECO layout (E1 to E9). Each row names the test or run
 that covers the case.
 
 .. list-table::
@@ -200,3 +201,81 @@ that covers the case.
      - The host sends at least one more command after a command-port reset
        (interface, Tags).
      - tag ring model (liveness)
+   * - E1
+     - major
+     - The first 1.1 layout adds a load to three nets that already drive
+       eight, the library's fanout limit: ``rebuffer1707`` and
+       ``rebuffer1713`` (terms of the read data bits) and the reset buffer
+       ``rebuffer4127`` (RESET_B of the new flop). Sign-off's fanout items
+       fail in every mode and corner.
+     - The ECO script gives a net a new load only while it has room, and
+       chooses among the nets of equal function.
+     - ``signoff run signoff/amasya_1_1.toml --only electrical`` (37 of 37);
+       runs/eco_1_1.rst
+   * - E2
+     - major
+     - The interface specification gives ID 0x414D_5301 and STATUS bits 0 to
+       4 alone, so nothing states when bit 5 sets, how it clears, what wins
+       when a skip meets its clear, or what resets it.
+     - ID and STATUS rows for both revisions, the rules of bit 5 and the
+       meeting of a skip and a clear in the interface specification.
+     - bench runs of 1.1 that check bit 5 (runs/revision_1_1_bench.rst)
+   * - E3
+     - major
+     - With the 1.0 bench the 1.1 RTL fails ``test=spi`` on the ID read, and
+       the other runs mask STATUS to bits 4:0, so setting, clearing, the
+       same-cycle case, the resets and the soft resets of ``lost`` go
+       untested.
+     - Reference model, cases and bench take the revision; the 1.1 cases
+       check bit 5 in each of those cases.
+     - 1.1 bench, coverage and mutants (12 of 12 runs, 616 lines, 237
+       branches, 28 of 30); CI step ``eco-bench``
+   * - E4
+     - major
+     - On the first 1.1 layout the floorplan check fails on a spare flop in
+       chain 2, and the spare check counts 21 rewired cells as spares with
+       pins not tied off.
+     - Both checks tell a taken spare from a free one by its connections; the
+       floorplan check wants a taken flop in exactly one chain, and the spare
+       check measures share and reach on the free cells.
+     - ``make eco-own-checks`` (floorplan 91 of 91, spares pass) and
+       ``eco-own-checks-bad``
+   * - E5
+     - minor
+     - The new flop joins chain 2 (766 flops), so the longest chain and the
+       shift grow to 767 cycles, while chains 1 and 4 hold 765.
+     - The flop joins a chain shorter than the longest: chain 1, 766 flops.
+     - floorplan check (chains within two flops); scan shift simulation, 8 of
+       8 chains
+   * - E6
+     - minor
+     - The patch cells were placed one by one on the nearest free cell to
+       what was placed before, so one term ran from ``spare_50`` to
+       ``spare_05`` and back, 480 um of wire on ``eco_patch_07_``.
+     - Each cell is chosen for the least wire to everything it joins, and
+       chosen again until none moves.
+     - runs/eco_1_1.rst (routed wire per version)
+   * - E7
+     - minor
+     - Around the register block the free spares thin out: within 250 um of
+       its centre one NAND2, one NOR2, one inverter and no A21OI remain, and
+       three A21OI serve as NOR2. The next layout then missed the 250 um reach
+       by up to 136 um.
+     - A cell is taken only where every master keeps its 250 um reach, and a
+       stand-in master counts 80 um farther.
+     - ``make eco-spare-check`` (519 free, 1.63%, 245.5 um for every master)
+   * - E8
+     - minor
+     - The pending row of the ``top_layer`` item names ``amasya`` only, so a
+       whole 1.1 run ends FAIL instead of OPEN on that item.
+     - A ``tool:`` row for ``amasya_1_1`` with the same reason.
+     - whole 1.1 sign-off (routing OPEN)
+   * - E9
+     - minor
+     - A shift hold figure of the first layout was read from a folder that a
+       later ECO run had overwritten, so it did not belong to the layout it
+       named.
+     - Records name the commit and the sign-off run that made each figure,
+       and the final figures come from the release run.
+     - runs/eco_1_1.rst, runs/release_1_1.rst
+

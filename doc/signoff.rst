@@ -304,9 +304,13 @@ Running
 ``make signoff`` builds the chip from a clean checkout to the final GDS and
 the hand-off views, runs the command into ``build/signoff/amasya`` (its log
 beside it), then runs every own check on the routed design and the hand-off
-check on the command's report. It fails unless the verdict is ``SIGNOFF
-PASS`` and every own check passes, so an open miss on the pending list still
-fails it. ``make own-checks`` runs the own checks alone, on the routed design
+check on the command's report. It then does the same for revision 1.1
+(``make eco-signoff``): the ECO on the routed 1.0 layout, the final GDS with
+its mask list, the views, the command with ``signoff/amasya_1_1.toml`` into
+``build/signoff/amasya_1_1``, the own checks of 1.1, the views read back, the
+pinout and the timing through the cells taken. It fails unless both verdicts
+are ``SIGNOFF PASS`` and every check passes, so an open miss on the pending
+list still fails it. ``make own-checks`` runs the own checks alone, on the routed design
 once it exists and on the placed one until then, and ``make own-checks-bad``
 shows each of them failing on its bad input, the pin checks of the bench and
 of the shift simulation included. While working, run one group at a
