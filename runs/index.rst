@@ -268,3 +268,13 @@ writes it, and it is committed as written.
      - 0 router violations
      - 31,816
      - 585,483
+   * - :doc:`release_1_1`
+     - release 1.1: clean checkout, release 1.0 rebuilt and revision 1.1 by
+       ECO, both whole sign-offs, own checks, hand-off checks, mask list
+     - +0.845 (capture)
+     - 0.00
+     - +0.068 (shift, fast)
+     -
+     - 0 (sign-off deck); top_layer open on 64 ports
+     - 31,816
+     - 585,483
