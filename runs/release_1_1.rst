@@ -298,6 +298,14 @@ and gave every verdict as expected::
 
     18 of 18 proofs as expected
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 2ad8dd8 (this record's commit less
+this paragraph), with an empty HOME, passed all ten steps in 8.3 minutes,
+the bench, coverage and mutant checks of both revisions among them (169 s
+for 1.0, 181 s for 1.1).
+
 Not run in this release
 -----------------------
 
