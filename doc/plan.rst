@@ -568,6 +568,11 @@ the scan outputs only while shifting, so neither mode times a reset, and the
 scan data inputs are timed in shift mode only, and their functional inputs in
 the other modes.
 
+The production test patterns, stuck-at and transition, come from the
+project's own ATPG on each revision's final routed netlist. Their pins,
+cycles, capture rules and fault classes are specified in the scan document,
+section Test program.
+
 In MBIST mode the sequencer starts after reset and runs March C- on all nine
 macros in parallel through their BIST ports at 100 MHz. Each wrapper's collar
 keeps its own address count over its macro's depth, so the 64-word context
