@@ -6,8 +6,10 @@ The plan was reviewed twice against the statement of work. The first review
 the plan was fixed as stated. The second (S1 to S6) came from reading the plan
 and the requirements again, with nothing run. The model check of the tag ring
 (doc/tag_ring.rst) found three more (M1 to M3). Revision 1.1 and its ECO plan
-were reviewed the same way on the first ECO layout (E1 to E9). Each row names the test or run
-that covers the case.
+were reviewed the same way on the first ECO layout (E1 to E9). The production
+test program (the scan document, section Test program) was reviewed from the
+requirements and that section alone, before the ATPG ran (T1 to T8). Each row
+names the test or run that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -278,4 +280,64 @@ that covers the case.
      - Records name the commit and the sign-off run that made each figure,
        and the final figures come from the release run.
      - runs/eco_1_1.rst, runs/release_1_1.rst
-
+   * - T1
+     - major
+     - A slow-to-rise fault at a site that the load sets to 0 and the launch
+       edge drives to 1 was written as a stuck-at fault at the final value
+       (1) in the second frame. The good value is also 1, so no transition
+       would be targeted.
+     - The load sets the initial value, and the fault is a stuck-at fault at
+       the initial value in the second frame.
+     - ATPG case ``transition`` of ``make atpg-test``; transition sets of
+       both revisions simulated from the pads (runs/atpg_first.rst)
+   * - T2
+     - major
+     - ``RESET_B`` stuck at 1 met DT (reset pattern), TI (``rst_n`` held in
+       capture) and RE at once, so test coverage counted it in the numerator
+       and took it out of the denominator. Faults behind a macro or a held pin
+       also met the RE definition, and a testable fault that no pattern
+       detects had no class.
+     - Exclusive classes in a fixed order, TI only for tie cells and for
+       ``test_mode`` and ``mbist_en``, RE with the held pins and macro outputs
+       free, and a class ND for faults left undetected.
+     - ATPG cases of ``make atpg-test``; class counts in runs/atpg_first.rst
+   * - T3
+     - minor
+     - ``spi_sclk`` runs at 40 ns in every mode, so a transition pair 10 ns
+       apart would fail good parts on SPI paths longer than 10 ns.
+     - The capture cycle takes its clock's period: 40 ns for ``spi_sclk``.
+     - STIL capture tables; ``spi_sclk`` transition patterns simulated
+       (runs/atpg_first.rst)
+   * - T4
+     - minor
+     - The reset pattern's load and cycles were not given. A 0 loaded into a
+       flop hides its ``RESET_B`` stuck at 1.
+     - The reset pattern loads all ones and uses a reset cycle of its own.
+     - reset pattern in both pattern sets; planted faults on ``RESET_B``
+   * - T5
+     - minor
+     - ``rsp_clk`` was strobed but not among the pattern's outputs, and the tap
+       flop on the ``rsp_clk`` leaf net was counted as a free spare although
+       its clock pin is connected.
+     - ``rsp_clk`` is strobed at fixed values in every shift and pre cycle,
+       and the tap flop is in the fault list.
+     - pattern simulation from the STIL files (runs/atpg_first.rst)
+   * - T6
+     - minor
+     - The scan-out multiplexers' select was not named, and the two tables
+       disagreed on when ``rsp_data[7:0]`` are strobed before capture.
+     - The select is ``test_mode``, and the outputs are strobed before
+       capture in stuck-at patterns only.
+     - scan document, section Test program
+   * - T7
+     - minor
+     - The section gave no clock for each chain, so a chain could seem to pass
+       a bit between domains at a shift edge.
+     - The section points to the chain table: each chain runs on one clock.
+     - floorplan check (one clock per chain)
+   * - T8
+     - minor
+     - The capture of the last pattern was never unloaded, and a flipped
+       expected bit that is masked would leave the simulation passing.
+     - A last unload follows each set, and the flipped bit is a strobed one.
+     - pattern simulation bad input (runs/atpg_first.rst)

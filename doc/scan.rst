@@ -176,7 +176,7 @@ Pins
      - one clock pulses, see Capture
    * - ``rsp_data[7:0]``
      - scan outputs, strobed
-     - strobed before capture
+     - strobed before capture in stuck-at patterns
    * - ``rsp_data[15:8]``, ``rsp_valid``, ``rsp_first``, ``cmd_ready``, ``spi_miso``
      - not strobed
      - strobed before capture in stuck-at patterns
@@ -184,11 +184,16 @@ Pins
      - strobed high while ``clk`` is high
      - strobed low before capture
 
-The 36 forced inputs and the 20 strobed outputs of the table are the
-pattern's primary inputs and outputs, in the order ``cmd_data[0]`` to
+In test mode ``rsp_data[7:0]`` show the last flop of each chain, because the
+scan-out multiplexers select on ``test_mode``. The 36 forced inputs and the 20
+strobed outputs of the table are the pattern's primary inputs and outputs, in
+the order ``cmd_data[0]`` to
 ``cmd_data[31]``, ``cmd_valid``, ``cmd_first``, ``spi_cs_n``, ``spi_mosi`` and
 ``rsp_data[0]`` to ``rsp_data[15]``, ``rsp_valid``, ``rsp_first``,
-``cmd_ready``, ``spi_miso``. Every clock is low when it does not pulse.
+``cmd_ready``, ``spi_miso``. ``rsp_clk`` is strobed as well, at fixed values
+that do not depend on the pattern. Every clock is low when it does not pulse.
+Each chain runs on one clock (section Chains), so a shift edge never passes a
+bit between domains.
 
 Cycles
 ~~~~~~
@@ -215,28 +220,36 @@ start of the cycle.
      - none
      - outputs and ``rsp_clk`` (low) at 36 ns, stuck-at patterns only
    * - capture
-     - 10 ns
+     - 10 ns (``clk``, ``cmd_clk``), 40 ns (``spi_sclk``)
      - none
-     - the pattern's clock, rising at 2 ns, falling at 7 ns
+     - the pattern's clock, rising at 2 ns, falling at 7 ns (22 ns for
+       ``spi_sclk``)
      - none
    * - post
      - 40 ns
      - 0 ns (``scan_en`` high)
      - none
      - none
+   * - reset
+     - 40 ns
+     - 0 ns (``rst_n``), ``scan_en`` low
+     - none
+     - none
 
 A pattern is a load of 766 shift cycles, one pre cycle, one capture cycle
 (two for a transition pattern), and one post cycle, and the unload of one
-pattern is the load of the next. A scan output strobe at 12 ns lies 36 ns
+pattern is the load of the next. A last unload of 766 cycles follows the last
+pattern of a set. A scan output strobe at 12 ns lies 36 ns
 after the edge of the cycle before, and the first unload strobe lies 60 ns
 after the capture edge, so every strobe keeps the 24 ns of the Operation
-section. The two capture cycles of a transition pattern put the launch and
-capture edges 10 ns apart, at the functional rate that the capture
-constraints time. ``scan_en`` changes only in cycles without a clock edge.
+section. The capture cycle takes the functional period of its clock, so the two
+capture cycles of a transition pattern put the launch and capture edges 10 ns
+apart for ``clk`` and ``cmd_clk`` and 40 ns apart for ``spi_sclk``, the rates
+that the capture constraints time. ``scan_en`` changes only in cycles without a clock edge.
 
 The shorter chains (6, 7, and the 765-flop ``clk`` chain) take their load in
 the last cycles of the shift, so their first bits are padding, and the unload
-strobes of a chain past its length are masked. A stuck-at pattern takes
+strobes of a chain past its length are masked. A ``clk`` stuck-at pattern takes
 766 shift cycles and the pre, capture and post cycles, 30.73 us in all.
 
 Capture
@@ -264,9 +277,10 @@ masks any strobe whose expected value is unknown.
 
 The forwarded clock ``rsp_clk`` comes from ``rsp_clk_driver``, a buffer on a
 ``clk`` leaf net beside the spare flop that marks the tap for the tree
-builder. That flop has tied inputs and drives nothing, so it is counted with
-the free spare cells. The buffer's faults are seen at the ``rsp_clk`` strobes,
-high in shift and low before capture.
+builder. The buffer's faults are seen at the ``rsp_clk`` strobes, high in
+shift and low before capture. The tap flop's clock pin is on the leaf net,
+while its other inputs are tied and its output drives nothing. It is in the
+fault list, and its faults can't be observed.
 
 Special patterns
 ~~~~~~~~~~~~~~~~
@@ -277,9 +291,9 @@ faults on the shift path: scan data inputs, the buffers and hold delay cells
 between flops, the scan-out multiplexers' select and scan sides, the
 scan-enable tree stuck at 0, and clock-tree faults that stop a chain. A
 clock-tree fault freezes the flops below it at an unknown value, and it counts
-as detected only if both frozen values are seen. The reset pattern loads
-every chain, pulls ``rst_n`` low for one cycle with every clock low, releases
-it for one cycle and unloads. Every flop on a test-mode reset then reads 0,
+as detected only if both frozen values are seen. The reset pattern loads 1
+into every flop, pulls ``rst_n`` low for one reset cycle, releases it for
+another and unloads. Every flop on a test-mode reset then reads 0,
 and a flop whose ``RESET_B`` is tied high keeps its bit. This pattern detects
 ``RESET_B`` stuck at 1 and the faults of the reset tree.
 
@@ -294,7 +308,8 @@ counted apart:
 - antenna cells, which have no function,
 - fill, decap and tap cells, which the netlist does not contain,
 - free spare cells, whose inputs are tied and outputs unloaded (the 21 cells
-  that revision 1.1 takes are connected and are in its list),
+  that revision 1.1 takes are connected and are in its list, and so is the
+  tap flop of ``rsp_clk``),
 - the pad cells, by type,
 - the macros' insides. The macro pins are the boundary.
 
@@ -304,10 +319,11 @@ net with one load is equivalent to the input fault of that load. The counts
 before and after collapsing are both given.
 
 Transition faults, slow to rise and slow to fall, sit on the same pins and
-are tested launch on capture. The first capture edge sets the site to its
-initial value and launches the transition, and the second captures the
-result, so a transition fault is a stuck-at fault at the final value in the
-second frame. Clock-tree pins, reset pins and the shift path are not
+are tested launch on capture. The load sets the site's initial value in
+the first frame, the first capture edge launches the transition and the
+second captures it. A slow-to-rise fault needs a 0 at the site in the first
+frame and is then a stuck-at-0 fault in the second, and a slow-to-fall fault
+the reverse. Clock-tree pins, reset pins and the shift path are not
 transition sites in this scheme and are counted apart.
 
 Fault classes
@@ -322,23 +338,29 @@ Fault classes
      - a pattern shows a difference at a strobe with both values known.
        Counted by capture patterns, the chain test and the reset pattern
    * - TI, tied
-     - the site is held at the faulty value by a tie cell or a held pin
-   * - RE, redundant
-     - no test exists under the test constraints even with every macro output
-       free, proved by the ATPG's complete search
+     - the site is held at the faulty value by a tie cell, or by
+       ``test_mode`` or ``mbist_en``, which no pattern moves
    * - UM, behind a macro
      - every observation path of the site ends at a macro input
    * - UH, blocked by a held input
-     - a test exists only if a held pin (``test_mode``, ``scan_en``,
+     - a capture test exists only if a held pin (``test_mode``, ``scan_en``,
        ``mbist_en``, ``rst_n``) were free, such as the functional side of a
        scan-out or reset multiplexer
    * - UX, blocked by an unknown
      - a test exists with the macro outputs as free values but none with them
        unknown
+   * - RE, redundant
+     - no test exists even with the held pins and every macro output free,
+       proved by the ATPG's complete search
    * - AB, aborted
-     - the search stopped at its limit
+     - the search stopped at its limit, or the proof of a redundant fault
+       failed
+   * - ND, not detected
+     - none of the above, and no pattern of the set detects it
 
-Fault coverage is DT over all collapsed faults, and test coverage is DT over
+Each fault takes the first class of the table that applies, so the classes
+are exclusive. A ``RESET_B`` stuck at 1 is DT by the reset pattern, although
+``rst_n`` is high in every capture. Fault coverage is DT over all collapsed faults, and test coverage is DT over
 all collapsed faults less RE and TI. The stuck-at set aims at 95% test
 coverage, the usual floor of a full-scan part, and the transition set at 85%.
 Where a figure falls short, the classes that limit it are named in the run
@@ -354,8 +376,8 @@ the ATPG calls detected, drawn by a fixed seed across cell types and the three
 domains, are each planted in a copy of the netlist, and the simulation must
 fail on each. A sample of at least 20 faults called redundant (all, if fewer)
 is proved redundant under the test constraints by a SAT proof in the open
-tools, and a fault that isn't proved changes class. One expected bit flipped
-in a copy of the STIL file must make the simulation fail.
+tools, and a fault that isn't proved changes class. One expected bit that is
+strobed, flipped in a copy of the STIL file, must make the simulation fail.
 
 Revision 1.1
 ------------
