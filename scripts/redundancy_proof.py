@@ -1,0 +1,653 @@
+#!/usr/bin/env python3
+"""Equivalence proofs, in Yosys and ABC, of the faults that the ATPG classes redundant."""
+
+import argparse
+import concurrent.futures
+import os
+import pathlib
+import random
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+HELD = {"test_mode": "1'b1", "mbist_en": "1'b0"}
+CAPTURE = {"scan_en": "1'b0", "rst_n": "1'b1"}
+CLOCKS = ("clk", "cmd_clk", "spi_sclk")
+FLOPS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2")
+CLOCK_GATE = "sg13g2_slgcp_1"
+FLOP_NEXT_STATE = "(SCE*SCD)+(SCE'*D)"
+FLOP_CLEAR = "RESET_B'"
+STUCK_VALUE = {"sa0": 0, "sa1": 1, "str": 0, "stf": 1}
+
+TOKEN = re.compile(r"\s+|//[^\n]*|/\*.*?\*/|(\\\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bhdoBHDO][0-9a-fA-FxXzZ_]+)"
+                   r"|(\d+)|([()\[\]{}.,;:=#])", re.S)
+
+
+# Netlist reading
+
+def tokenize(text):
+    tokens = []
+    position = 0
+    while position < len(text):
+        match = TOKEN.match(text, position)
+        if not match:
+            raise ValueError(f"netlist: unreadable text at offset {position}: {text[position:position + 40]!r}")
+        if match.lastindex:
+            tokens.append((match.group(match.lastindex), match.start(), match.end()))
+        position = match.end()
+    return tokens
+
+
+def net_name(token):
+    return token[1:] if token.startswith("\\") else token
+
+
+class Netlist:
+    def __init__(self, text):
+        self.text = text
+        self.instances = {}
+        self.cell_spans = {}
+        self.inputs = []
+        self.outputs = []
+        self.header_end = None
+        self.end = None
+        self._parse(tokenize(self.text))
+
+    def _parse(self, tokens):
+        index = 0
+
+        def take(expected=None):
+            nonlocal index
+            token = tokens[index]
+            if expected is not None and token[0] != expected:
+                raise ValueError(f"netlist: expected {expected!r} at offset {token[1]}, found {token[0]!r}")
+            index += 1
+            return token
+
+        def expression():
+            # A net, a bit of a bus, a constant or a concatenation: returns its net names and span
+            start = tokens[index][1]
+            if tokens[index][0] == "{":
+                take("{")
+                nets = []
+                while True:
+                    nets += expression()[0]
+                    if take()[0] == "}":
+                        break
+                return nets, (start, tokens[index - 1][2])
+            name = take()[0]
+            if index < len(tokens) and tokens[index][0] == "[":
+                take("[")
+                bit = take()[0]
+                take("]")
+                name = f"{net_name(name)}[{bit}]"
+            return [net_name(name)], (start, tokens[index - 1][2])
+
+        take("module")
+        take()
+        while take()[0] != ";":
+            pass
+        self.header_end = tokens[index - 1][2]
+        widths = {}
+        while tokens[index][0] != "endmodule":
+            keyword = tokens[index][0]
+            if keyword in ("input", "output", "inout", "wire"):
+                take()
+                width = None
+                if tokens[index][0] == "[":
+                    take("[")
+                    high = int(take()[0])
+                    take(":")
+                    low = int(take()[0])
+                    take("]")
+                    width = (high, low)
+                while True:
+                    name = net_name(take()[0])
+                    widths[name] = width
+                    if keyword == "input":
+                        self.inputs.append(name)
+                    elif keyword == "output":
+                        self.outputs.append(name)
+                    if take()[0] == ";":
+                        break
+            elif keyword == "assign":
+                raise ValueError(f"netlist: assign statement at offset {tokens[index][1]} is not supported")
+            else:
+                cell, cell_start, cell_end = take()
+                name = net_name(take()[0])
+                self.cell_spans[name] = (cell_start, cell_end)
+                take("(")
+                pins = {}
+                while tokens[index][0] != ")":
+                    take(".")
+                    pin = take()[0]
+                    take("(")
+                    if tokens[index][0] == ")":
+                        pins[pin] = ([], None)
+                    else:
+                        pins[pin] = expression()
+                    take(")")
+                    if tokens[index][0] == ",":
+                        take(",")
+                take(")")
+                take(";")
+                if name in self.instances:
+                    raise ValueError(f"netlist: instance {name} given twice")
+                self.instances[name] = (cell, pins)
+        self.end = tokens[index][1]
+        self.widths = widths
+
+
+# Cell library
+
+def liberty_groups(path):
+    """Cell name to its pins' directions and its ff group, from a Liberty file."""
+    text = pathlib.Path(path).read_text()
+    cells = {}
+    stack = []
+    cell = None
+    for match in re.finditer(r'(\w+)\s*\(([^)]*)\)\s*\{|\}|(\w+)\s*:\s*"?([^";]*)"?\s*;', text):
+        if match.group(1):
+            kind, name = match.group(1), match.group(2).strip().strip('"')
+            stack.append((kind, name))
+            if kind == "cell" and len(stack) == 2:
+                cell = cells.setdefault(name, {"pins": {}, "ff": {}})
+        elif match.group(0) == "}":
+            stack.pop()
+        elif cell is not None and len(stack) >= 3 and stack[1][0] == "cell":
+            inner = [kind for kind, _ in stack[2:]]
+            if inner == ["pin"] and match.group(3) == "direction":
+                cell["pins"][stack[2][1]] = match.group(4).strip()
+            elif inner == ["ff"]:
+                cell["ff"][match.group(3)] = match.group(4).strip()
+    return cells
+
+
+def sram_ports(path):
+    """Port declarations of a macro from the kit's Verilog model."""
+    ports = []
+    for match in re.finditer(r"^\s*(input|output)\s*(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(\w+)\s*;",
+                             pathlib.Path(path).read_text(), re.M):
+        width = abs(int(match.group(3)) - int(match.group(4))) + 1 if match.group(2) else 1
+        ports.append((match.group(1), match.group(5), width))
+    return ports
+
+
+# Proof model
+
+def frame_cells(macros, sram_dir):
+    """Capture-frame models of the cells that the Liberty functions do not give."""
+    lines = ["// Capture-frame models written by scripts/redundancy_proof.py", ""]
+    for flop in FLOPS:
+        lines += [
+            f"module {flop} (Q, CLK, D, RESET_B, SCD, SCE);",
+            "  output Q;",
+            "  input CLK, D, RESET_B, SCD, SCE;",
+            "  wire proof_load;",
+            "  (* keep *) wire proof_next;",
+            "  assign Q = RESET_B & proof_load;",
+            "  assign proof_next = RESET_B & (CLK ? (SCE ? SCD : D) : proof_load);",
+            "endmodule", ""]
+    lines += [
+        "module proof_clock_inverter (Y, A);",
+        "  output Y;",
+        "  input A;",
+        "  assign Y = A;",
+        "endmodule", "",
+        f"module {CLOCK_GATE} (GCLK, GATE, CLK, SCE);",
+        "  output GCLK;",
+        "  input GATE, CLK, SCE;",
+        "  assign GCLK = CLK & (GATE | SCE);",
+        "endmodule", ""]
+    for macro in sorted(macros):
+        ports = sram_ports(sram_dir / f"{macro}.v")
+        if not ports:
+            raise ValueError(f"no port list for macro {macro} in {sram_dir}")
+        declarations = [f"  {direction} {f'[{width - 1}:0] ' if width > 1 else ''}{name};"
+                        for direction, name, width in ports]
+        loads = []
+        for direction, name, width in ports:
+            if direction == "output":
+                loads += [f"  wire [{width - 1}:0] proof_load_{name};", f"  assign {name} = proof_load_{name};"]
+        lines += [f"module {macro} ({', '.join(name for _, name, _ in ports)});"] + declarations + loads
+        lines += ["endmodule", ""]
+    return "\n".join(lines)
+
+
+def frame_top(netlist):
+    """The chip in one frame: held pins tied, every clock at its edge, scan_en and rst_n left free."""
+    ports, connections = [], []
+    for name in netlist.inputs + netlist.outputs:
+        width = netlist.widths.get(name)
+        if name in HELD:
+            connections.append(f".{name}({HELD[name]})")
+            continue
+        if name in CLOCKS:
+            connections.append(f".{name}(1'b1)")
+            continue
+        direction = "input" if name in netlist.inputs else "output"
+        ports.append(f"  {direction} {f'[{width[0]}:{width[1]}] ' if width else ''}{name}")
+        connections.append(f".{name}({name})")
+    missing = [name for name in list(HELD) + list(CAPTURE) + list(CLOCKS) if name not in netlist.inputs]
+    if missing:
+        raise ValueError(f"netlist has no input {', '.join(missing)}")
+    return ("module proof_frame (\n" + ",\n".join(ports) + ");\n"
+            "  amasya_chip chip (" + ", ".join(connections) + ");\nendmodule\n")
+
+
+def clock_nets(netlist, liberty):
+    """Nets that carry a clock edge, traced from the clock pads, and the inverters among them."""
+    sinks = {}
+    for name, (cell, pins) in netlist.instances.items():
+        directions = liberty.get(cell, {}).get("pins", {})
+        for pin, (nets, _) in pins.items():
+            if directions.get(pin) != "output":
+                for net in nets:
+                    sinks.setdefault(net, []).append((name, pin))
+    pads = [name for name, (cell, pins) in netlist.instances.items()
+            if cell == "sg13g2_IOPadIn" and pins.get("pad", ([None], None))[0][0] in CLOCKS]
+    if len(pads) != len(CLOCKS):
+        raise ValueError(f"found {len(pads)} clock pads, expected {len(CLOCKS)}")
+    pending = [(netlist.instances[pad][1]["p2c"][0][0], 0) for pad in pads]
+    parity = {}
+    inverters = set()
+    while pending:
+        net, inverted = pending.pop()
+        if net in parity:
+            if parity[net] != inverted:
+                raise ValueError(f"clock net {net} is reached both inverted and not")
+            continue
+        parity[net] = inverted
+        for name, pin in sinks.get(net, []):
+            cell, pins = netlist.instances[name]
+            if cell.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and pin == "A":
+                pending += [(out, inverted) for out in pins.get("X", ([], None))[0]]
+            elif cell.startswith("sg13g2_inv_") and pin == "A":
+                inverters.add(name)
+                pending += [(out, 1 - inverted) for out in pins.get("Y", ([], None))[0]]
+            elif cell.startswith("RM_IHPSG13_"):
+                continue
+            elif (cell == CLOCK_GATE and pin == "CLK") or (cell in FLOPS and pin == "CLK") or \
+                    cell == "sg13g2_IOPadOut16mA":
+                # The frame takes every edge as rising, so a falling one here would be mistaken
+                if inverted:
+                    raise ValueError(f"{cell} {name} pin {pin} is clocked through an odd number of inverters")
+                if cell == CLOCK_GATE:
+                    pending += [(out, 0) for out in pins["GCLK"][0]]
+            else:
+                # A clock into logic would need its value before and after the edge
+                raise ValueError(f"clock net {net} reaches {cell} {name} pin {pin}, which the frame cannot model")
+    return set(parity), inverters
+
+
+def edge_netlist(netlist, inverters):
+    """Netlist text with the clock tree's inverters as buffers, since its nets carry the edge, not a level."""
+    text = netlist.text
+    pieces = []
+    position = 0
+    for start, end in sorted(netlist.cell_spans[name] for name in inverters):
+        pieces += [text[position:start], "proof_clock_inverter"]
+        position = end
+    return "".join(pieces) + text[position:]
+
+
+def plant(netlist, liberty, instance, pin, value, clocks):
+    """Netlist text with one pin tied to its stuck value."""
+    cell, pins = netlist.instances[instance]
+    if pin not in pins:
+        raise ValueError(f"{instance} ({cell}) has no connected pin {pin}")
+    nets, span = pins[pin]
+    if len(nets) != 1 or span is None:
+        raise ValueError(f"{instance} pin {pin} is not a single net")
+    direction = liberty.get(cell, {}).get("pins", {}).get(pin)
+    if direction not in ("input", "output"):
+        raise ValueError(f"{cell} pin {pin} has no direction in the Liberty")
+
+    # A clock pin held at either value gives no edge, so both stuck values plant a 0
+    note = ""
+    if nets[0] in clocks:
+        value = 0
+        note = "clock net, planted as no edge"
+    constant = f"1'b{value}"
+    text = netlist.text
+    original = text[span[0]:span[1]]
+    if direction == "input":
+        planted = text[:span[0]] + constant + text[span[1]:]
+        return planted, note
+    body = text[:span[0]] + "proof_cut" + text[span[1]:netlist.end]
+    planted = (text[:netlist.header_end] + "\n wire proof_cut;" + body[netlist.header_end:]
+               + f" assign {original} = {constant};\n" + text[netlist.end:])
+    return planted, note
+
+
+YOSYS_MODEL = """read_verilog -sv {cells}
+read_liberty -ignore_redef -ignore_miss_func {liberty}
+read_liberty -ignore_redef -ignore_miss_func {io_liberty}
+read_verilog {netlist}
+read_verilog {top}
+hierarchy -check -top proof_frame
+flatten
+expose -input w:*.proof_load w:*.proof_load_*
+expose w:*.proof_next
+setundef -undriven -expose
+opt_clean -purge
+check -assert
+"""
+
+YOSYS_GOOD = YOSYS_MODEL + """rename proof_frame gold
+write_rtlil {out}
+"""
+
+YOSYS_MITER = YOSYS_MODEL + """rename proof_frame gate
+read_rtlil {good}
+miter -equiv -flatten -make_outcmp gold gate miter
+hierarchy -top miter
+techmap
+aigmap
+opt_clean
+write_aiger -map {folder}/frames.map {folder}/frames.aig
+write_aiger -ascii {folder}/frames.aag
+{capture}write_aiger -map {folder}/capture.map {folder}/capture.aig
+write_aiger -ascii {folder}/capture.aag
+"""
+
+
+def check_ports(rtlil, netlist, macro_outputs):
+    """Counts of the good model's pseudo inputs and observation points, against the netlist."""
+    ports = {"input": 0, "output": 0}
+    loads = nexts = 0
+    for match in re.finditer(r"^\s*wire (?:width (\d+) )?(input|output) \d+ (\S+)$", rtlil, re.M):
+        width = int(match.group(1) or 1)
+        ports[match.group(2)] += width
+        loads += width * (match.group(2) == "input" and ".proof_load" in match.group(3))
+        nexts += width * (match.group(2) == "output" and match.group(3).endswith(".proof_next"))
+    flops = sum(cell in FLOPS for cell, _ in netlist.instances.values())
+    expected = flops + sum(macro_outputs[cell] for cell, _ in netlist.instances.values() if cell in macro_outputs)
+    if nexts != flops or loads != expected:
+        raise ValueError(f"good model has {nexts} next states for {flops} flops and {loads} loaded bits "
+                         f"for {expected}")
+    return ports, flops, loads
+
+
+def run_logged(command, log, timeout, cwd=None):
+    env = dict(os.environ, TMPDIR="/tmp", YOSYS_MAX_THREADS="1")
+    start = time.monotonic()
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout,
+                                    env=env, cwd=cwd)
+        code = result.returncode
+    except subprocess.TimeoutExpired:
+        code = None
+    return code, time.monotonic() - start
+
+
+def read_map(map_path):
+    names = {"input": {}, "output": {}}
+    for line in pathlib.Path(map_path).read_text().splitlines():
+        kind, index, bit, name = line.split()
+        if kind in names:
+            names[kind][int(index)] = f"{name}[{bit}]" if bit != "0" else name
+    return names
+
+
+def differences(folder, name):
+    """Observation points that differ under ABC's counterexample, by simulation of the miter, and the
+    values that it gives the capture pins."""
+    assignment = {}
+    for line in (folder / "cex.txt").read_text().splitlines():
+        match = re.fullmatch(r"pi(\d+)@0=([01])", line.strip())
+        if match:
+            assignment[int(match.group(1))] = int(match.group(2))
+    lines = (folder / f"{name}.aag").read_text().splitlines()
+    _, _, inputs, latches, outputs, ands = lines[0].split()
+    inputs, latches, outputs, ands = int(inputs), int(latches), int(outputs), int(ands)
+    if latches:
+        raise ValueError("the miter has latches")
+    value = {0: 0}
+    for index in range(inputs):
+        value[int(lines[1 + index]) // 2] = assignment.get(index, 0)
+    output_literals = [int(line) for line in lines[1 + inputs:1 + inputs + outputs]]
+    for line in lines[1 + inputs + outputs:1 + inputs + outputs + ands]:
+        left, first, second = map(int, line.split())
+        value[left // 2] = (value[first // 2] ^ (first & 1)) & (value[second // 2] ^ (second & 1))
+    names = read_map(folder / f"{name}.map")
+
+    # The map leaves out outputs that Yosys reduced to a constant
+    results = {names["output"].get(index, f"cmp_output {index}"): value[literal // 2] ^ (literal & 1)
+               for index, literal in enumerate(output_literals)}
+    if results.get("trigger") != 1:
+        raise ValueError("the counterexample does not raise the miter's trigger")
+    points = sorted(name[len("cmp_"):] for name, equal in results.items() if name.startswith("cmp_") and not equal)
+    pins = {names["input"][index][len("in_"):]: assignment.get(index, 0) for index in names["input"]
+            if names["input"][index][len("in_"):] in CAPTURE}
+    return points, pins
+
+
+def abc_proof(folder, name, timeout):
+    """ABC on one miter: proved, different (with the points and pins) or undecided (with the reason)."""
+    log = folder / f"abc_{name}.log"
+    (folder / "cex.txt").unlink(missing_ok=True)
+    abc = (f"read_aiger {folder / (name + '.aig')}; cone -O 0 -R 1 -a; strash; iprove; "
+           f"write_cex -n {folder / 'cex.txt'}")
+    code, seconds = run_logged(["yosys-abc", "-c", abc], log, timeout)
+    text = log.read_text() if log.exists() else ""
+    if code is None:
+        return "undecided", f"time limit of {timeout} s", seconds
+    if code != 0:
+        return "undecided", f"abc exit {code}", seconds
+    if re.search(r"^UNSATISFIABLE", text, re.M):
+        return "proved", None, seconds
+    if re.search(r"^UNDECIDED", text, re.M):
+        return "undecided", "ABC reached its conflict limits", seconds
+    if not re.search(r"^SATISFIABLE", text, re.M):
+        return "undecided", "no verdict in the ABC log", seconds
+    try:
+        return "different", differences(folder, name), seconds
+    except (OSError, ValueError, KeyError) as error:
+        return "undecided", f"counterexample not confirmed: {error}", seconds
+
+
+def prove(fault, args, netlist, liberty, clocks, good, work):
+    """One fault: plant it, build the miters and run ABC on them. Returns a result record."""
+    record = dict(fault, note="", detail="", seconds=0.0, model_seconds=0.0, proof_seconds=0.0)
+    folder = work / f"fault_{fault['id']}"
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    start = time.monotonic()
+    try:
+        planted, record["note"] = plant(netlist, liberty, fault["instance"], fault["pin"],
+                                        STUCK_VALUE[fault["model"]], clocks)
+    except ValueError as error:
+        record.update(verdict="undecided", detail=str(error))
+        return record
+    (folder / "planted.v").write_text(planted)
+    capture = "".join(f"delete -port miter/in_{pin}\nconnect -set in_{pin} {value}\n"
+                      for pin, value in CAPTURE.items())
+    script = YOSYS_MITER.format(cells=work / "frame_cells.v", liberty=args.liberty, io_liberty=args.io_liberty,
+                                netlist=folder / "planted.v", top=work / "frame_top.v", good=good,
+                                folder=folder, capture=capture)
+    (folder / "miter.ys").write_text(script)
+    code, record["model_seconds"] = run_logged(["yosys", "-q", "-s", str(folder / "miter.ys")],
+                                               folder / "yosys.log", args.timeout)
+    if code != 0:
+        reason = "time limit" if code is None else f"yosys exit {code}"
+        record.update(verdict="undecided", detail=f"miter not built ({reason}), see {folder / 'yosys.log'}",
+                      seconds=time.monotonic() - start)
+        return record
+    (folder / "planted.v").unlink()
+
+    # The capture frame first, then the same with scan_en and rst_n free, which adds the shift and reset frames
+    for name in ("capture", "frames"):
+        remaining = max(1, int(args.timeout - (time.monotonic() - start)))
+        verdict, detail, seconds = abc_proof(folder, name, remaining)
+        record["proof_seconds"] += seconds
+        record["verdict"] = verdict
+        if verdict == "different":
+            points, pins = detail
+            shown = ", ".join(points[:3]) + (f" and {len(points) - 3} more" if len(points) > 3 else "")
+            frame = "capture" if name == "capture" else "scan_en " + str(pins.get("scan_en")) + \
+                ", rst_n " + str(pins.get("rst_n"))
+            record["frame"] = name
+            record["detail"] = f"difference in the {frame} frame at {shown}"
+        elif verdict == "undecided":
+            record["detail"] = f"{name} frame: {detail}"
+        if verdict != "proved":
+            break
+    record["seconds"] = time.monotonic() - start
+    return record
+
+
+# Faults
+
+def read_faults(path):
+    faults = []
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or line.startswith("#"):
+            continue
+        if len(fields) != 8:
+            raise ValueError(f"{path}:{number}: expected 8 fields, found {len(fields)}")
+        if fields[1] not in STUCK_VALUE:
+            raise ValueError(f"{path}:{number}: unknown fault model {fields[1]}")
+        faults.append(dict(zip(("id", "model", "instance", "pin", "class", "pattern", "domain", "cell"), fields)))
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", required=True, help="standard cells")
+    parser.add_argument("--io-liberty", required=True, help="pad cells")
+    parser.add_argument("--sram-verilog", required=True, help="folder of the kit's SRAM models")
+    parser.add_argument("--faults", required=True, help="faults.txt of the ATPG")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--sample", type=int, default=20, help="redundant faults of each model kind")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds for each fault")
+    parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--expect", help="verdict and frame of each fault, for a test case")
+    args = parser.parse_args()
+
+    out = pathlib.Path(args.out).absolute()
+    work = out / "redundancy"
+    work.mkdir(parents=True, exist_ok=True)
+    started = time.monotonic()
+
+    liberty = liberty_groups(args.liberty)
+    liberty.update(liberty_groups(args.io_liberty))
+    netlist = Netlist(pathlib.Path(args.netlist).read_text())
+    cells = {cell for cell, _ in netlist.instances.values()}
+    macros = {cell for cell in cells if cell.startswith("RM_IHPSG13_")}
+    unknown = sorted(cells - set(liberty) - macros)
+    if unknown:
+        raise ValueError(f"cells with no Liberty: {', '.join(unknown)}")
+    for flop in FLOPS:
+        ff = liberty[flop]["ff"]
+        if ff.get("next_state") != FLOP_NEXT_STATE or ff.get("clear") != FLOP_CLEAR:
+            raise ValueError(f"{flop}: the Liberty's ff group differs from the frame model: {ff}")
+    clocks, inverters = clock_nets(netlist, liberty)
+    netlist = Netlist(edge_netlist(netlist, inverters))
+    liberty["proof_clock_inverter"] = {"pins": {"A": "input", "Y": "output"}, "ff": {}}
+
+    # Sample of each model kind, drawn by the seed
+    faults = read_faults(args.faults)
+    redundant = [fault for fault in faults if fault["class"] == "RE"]
+    sample = []
+    for kinds in (("sa0", "sa1"), ("str", "stf")):
+        pool = sorted((fault for fault in redundant if fault["model"] in kinds), key=lambda fault: fault["id"])
+        sample += random.Random(args.seed).sample(pool, min(args.sample, len(pool)))
+
+    sram_dir = pathlib.Path(args.sram_verilog)
+    (work / "frame_cells.v").write_text(frame_cells(macros, sram_dir))
+    (work / "frame_top.v").write_text(frame_top(netlist))
+    good = work / "good.il"
+    script = YOSYS_GOOD.format(cells=work / "frame_cells.v", liberty=args.liberty, io_liberty=args.io_liberty,
+                               netlist=pathlib.Path(args.netlist).resolve(), top=work / "frame_top.v", out=good)
+    (work / "good.ys").write_text(script)
+    code, good_seconds = run_logged(["yosys", "-q", "-s", str(work / "good.ys")], work / "good.log", args.timeout)
+    if code != 0:
+        print(f"good model not built (exit {code}), see {work / 'good.log'}")
+        print("REDUNDANCY PROOF FAIL: no model")
+        return 1
+    macro_outputs = {macro: sum(width for direction, _, width in sram_ports(sram_dir / f"{macro}.v")
+                                if direction == "output") for macro in macros}
+    ports, flops, loads = check_ports(good.read_text(), netlist, macro_outputs)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
+        results = list(pool.map(lambda fault: prove(fault, args, netlist, liberty, clocks, good, work), sample))
+    results.sort(key=lambda record: (record["model"] in ("str", "stf"), int(record["id"]) if record["id"].isdigit()
+                                     else 0, record["id"]))
+
+    # Report and class changes
+    lines = [f"Redundancy proofs of {args.faults}",
+             f"netlist {args.netlist}, seed {args.seed}, {args.threads} threads, time limit {args.timeout} s a fault",
+             f"{len(redundant)} faults of class RE, {len(sample)} sampled", ""]
+    changes = []
+    for record in results:
+        seconds = record["seconds"]
+        lines.append(f"{record['id']} {record['model']} {record['instance']} {record['pin']} {record['cell']}: "
+                     f"{record['verdict']} in {seconds:.1f} s "
+                     f"(model {record['model_seconds']:.1f} s, proof {record['proof_seconds']:.1f} s)"
+                     + (f", {record['detail']}" if record.get("detail") else "")
+                     + (f", {record['note']}" if record.get("note") else ""))
+        if record["verdict"] == "different":
+            # Only a capture difference of a stuck-at fault is a test; a transition proof is a stuck-at
+            # proof in its second frame, and the shift and reset frames observe more than the patterns
+            new = "AB" if record["model"] in ("sa0", "sa1") and record["frame"] == "capture" else "not-proved"
+            changes.append(f"{record['id']} RE {new} {record['detail']}")
+        elif record["verdict"] != "proved":
+            changes.append(f"{record['id']} RE not-proved {record['detail']}")
+    proved = sum(record["verdict"] == "proved" for record in results)
+    different = sum(record["verdict"] == "different" for record in results)
+    undecided = len(results) - proved - different
+    times = [record["seconds"] for record in results]
+    lines += ["", f"good model in {good_seconds:.1f} s: {ports['input']} inputs ({loads} loaded bits of "
+              f"{flops} flops and the macro outputs), {ports['output']} observed bits ({flops} next states)",
+              f"sampled {len(results)}, proved {proved}, different {different}, undecided {undecided}"]
+    if times:
+        lines.append(f"time a fault: mean {sum(times) / len(times):.1f} s, max {max(times):.1f} s")
+    lines.append(f"total {time.monotonic() - started:.1f} s")
+    (out / "redundancy_changes.txt").write_text("".join(change + "\n" for change in changes))
+    if not results:
+        verdict = "REDUNDANCY PROOF FAIL: no fault of class RE to prove"
+    elif proved == len(results):
+        verdict = f"REDUNDANCY PROOF PASS: {proved} of {len(results)} sampled faults proved redundant"
+    else:
+        verdict = (f"REDUNDANCY PROOF FAIL: {different + undecided} of {len(results)} sampled faults not proved"
+                   f" ({different} with a difference, {undecided} undecided), see {out / 'redundancy_changes.txt'}")
+    lines.append(verdict)
+    if args.expect:
+        lines += compare(results, args.expect)
+    (out / "redundancy_report.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    if args.expect:
+        return 0 if lines[-1].startswith("REDUNDANCY PROOF TEST PASS") else 1
+    return 0 if proved == len(results) and results else 1
+
+
+def compare(results, path):
+    """Lines that set each result against the expected verdict and frame, ending in the test's verdict."""
+    expected = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            number, verdict, frame = line.split()
+            expected[number] = (verdict, frame)
+    found = {record["id"]: (record["verdict"], record.get("frame", "-")) for record in results}
+    lines = [""]
+    for number in sorted(set(expected) | set(found), key=lambda number: (len(number), number)):
+        if expected.get(number) != found.get(number):
+            lines.append(f"fault {number}: expected {expected.get(number, 'no proof')}, found {found.get(number, 'no proof')}")
+    misses = len(lines) - 1
+    if misses:
+        lines.append(f"REDUNDANCY PROOF TEST FAIL: {misses} of {len(expected)} faults not as expected")
+    else:
+        lines.append(f"REDUNDANCY PROOF TEST PASS: {len(expected)} of {len(expected)} faults as expected")
+    return lines
+
+
+if __name__ == "__main__":
+    sys.exit(main())
