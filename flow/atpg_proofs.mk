@@ -6,6 +6,8 @@ REDUNDANCY_TIMEOUT ?= 900
 REDUNDANCY_THREADS ?= 3
 ATPG_FAULTS_1_0 ?= build/atpg/rev1_0/faults.txt
 ATPG_FAULTS_1_1 ?= build/atpg/rev1_1/faults.txt
+ATPG_TRANSITION_FAULTS_1_0 ?= build/atpg/rev1_0/faults_transition.txt
+ATPG_TRANSITION_FAULTS_1_1 ?= build/atpg/rev1_1/faults_transition.txt
 REDUNDANCY_CASE := tests/cases/redundancy
 REDUNDANCY_BAD := build/atpg/rev1_0/redundancy_bad
 
@@ -20,11 +22,11 @@ REDUNDANCY_PROOF = $(PYTHON) scripts/redundancy_proof.py \
 	redundancy-proof-test-bad
 
 # A sample of each revision's redundant faults
-redundancy-proof-1.0: $(ATPG_FAULTS_1_0)
-	$(REDUNDANCY_PROOF) --netlist $(ROUTED_NETLIST) --faults $< --out build/atpg/rev1_0
+redundancy-proof-1.0: $(ATPG_FAULTS_1_0) $(ATPG_TRANSITION_FAULTS_1_0)
+	$(REDUNDANCY_PROOF) --netlist $(ROUTED_NETLIST) --faults $^ --out build/atpg/rev1_0
 
-redundancy-proof-1.1: $(ATPG_FAULTS_1_1)
-	$(REDUNDANCY_PROOF) --netlist $(ECO_ROUTED_NETLIST) --faults $< --out build/atpg/rev1_1
+redundancy-proof-1.1: $(ATPG_FAULTS_1_1) $(ATPG_TRANSITION_FAULTS_1_1)
+	$(REDUNDANCY_PROOF) --netlist $(ECO_ROUTED_NETLIST) --faults $^ --out build/atpg/rev1_1
 
 # A fault that a stuck-at pattern detects, given as redundant: its proof must
 # find the difference in the capture frame
@@ -35,7 +37,7 @@ redundancy-proof-bad: $(ATPG_FAULTS_1_0)
 	test -s $(REDUNDANCY_BAD)/faults.txt
 	! $(REDUNDANCY_PROOF) --netlist $(ROUTED_NETLIST) --faults $(REDUNDANCY_BAD)/faults.txt \
 		--out $(REDUNDANCY_BAD) > $(REDUNDANCY_BAD)/proof.log 2>&1
-	grep "^$$(cut -d' ' -f1 $(REDUNDANCY_BAD)/faults.txt) RE AB difference in the capture frame" \
+	grep "^$$(cut -d' ' -f1,2 $(REDUNDANCY_BAD)/faults.txt) RE AB difference in the capture frame" \
 		$(REDUNDANCY_BAD)/redundancy_changes.txt
 	grep 'REDUNDANCY PROOF FAIL: 1 of 1 sampled faults not proved (1 with a difference' $(REDUNDANCY_BAD)/proof.log
 

@@ -453,7 +453,7 @@ def abc_proof(folder, name, timeout):
 def prove(fault, args, netlist, liberty, clocks, good, work):
     """One fault: plant it, build the miters and run ABC on them. Returns a result record."""
     record = dict(fault, note="", detail="", seconds=0.0, model_seconds=0.0, proof_seconds=0.0)
-    folder = work / f"fault_{fault['id']}"
+    folder = work / f"{fault['model']}_{fault['id']}"
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
@@ -480,8 +480,9 @@ def prove(fault, args, netlist, liberty, clocks, good, work):
         return record
     (folder / "planted.v").unlink()
 
-    # The capture frame first, then the same with scan_en and rst_n free, which adds the shift and reset frames
-    for name in ("capture", "frames"):
+    # The capture frame first, then for a stuck-at fault the same with scan_en and rst_n free, which adds the
+    # shift and reset frames of the chain test and the reset pattern
+    for name in ("capture", "frames") if fault["model"] in ("sa0", "sa1") else ("capture",):
         remaining = max(1, int(args.timeout - (time.monotonic() - start)))
         verdict, detail, seconds = abc_proof(folder, name, remaining)
         record["proof_seconds"] += seconds
@@ -498,6 +499,9 @@ def prove(fault, args, netlist, liberty, clocks, good, work):
         if verdict != "proved":
             break
     record["seconds"] = time.monotonic() - start
+    if record["verdict"] == "proved":
+        for path in folder.glob("*.a[ai]g"):
+            path.unlink()
     return record
 
 
@@ -523,7 +527,7 @@ def main():
     parser.add_argument("--liberty", required=True, help="standard cells")
     parser.add_argument("--io-liberty", required=True, help="pad cells")
     parser.add_argument("--sram-verilog", required=True, help="folder of the kit's SRAM models")
-    parser.add_argument("--faults", required=True, help="faults.txt of the ATPG")
+    parser.add_argument("--faults", required=True, nargs="+", help="fault lists of the ATPG")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--sample", type=int, default=20, help="redundant faults of each model kind")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each fault")
@@ -554,7 +558,7 @@ def main():
     liberty["proof_clock_inverter"] = {"pins": {"A": "input", "Y": "output"}, "ff": {}}
 
     # Sample of each model kind, drawn by the seed
-    faults = read_faults(args.faults)
+    faults = [fault for path in args.faults for fault in read_faults(path)]
     redundant = [fault for fault in faults if fault["class"] == "RE"]
     sample = []
     for kinds in (("sa0", "sa1"), ("str", "stf")):
@@ -578,12 +582,17 @@ def main():
     ports, flops, loads = check_ports(good.read_text(), netlist, macro_outputs)
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
-        results = list(pool.map(lambda fault: prove(fault, args, netlist, liberty, clocks, good, work), sample))
+        futures = [pool.submit(prove, fault, args, netlist, liberty, clocks, good, work) for fault in sample]
+        results = []
+        for future in concurrent.futures.as_completed(futures):
+            results.append(future.result())
+            print(f"{len(results)} of {len(sample)}: fault {results[-1]['id']} {results[-1]['model']} "
+                  f"{results[-1]['verdict']}", flush=True)
     results.sort(key=lambda record: (record["model"] in ("str", "stf"), int(record["id"]) if record["id"].isdigit()
                                      else 0, record["id"]))
 
     # Report and class changes
-    lines = [f"Redundancy proofs of {args.faults}",
+    lines = [f"Redundancy proofs of {', '.join(args.faults)}",
              f"netlist {args.netlist}, seed {args.seed}, {args.threads} threads, time limit {args.timeout} s a fault",
              f"{len(redundant)} faults of class RE, {len(sample)} sampled", ""]
     changes = []
@@ -595,12 +604,12 @@ def main():
                      + (f", {record['detail']}" if record.get("detail") else "")
                      + (f", {record['note']}" if record.get("note") else ""))
         if record["verdict"] == "different":
-            # Only a capture difference of a stuck-at fault is a test; a transition proof is a stuck-at
-            # proof in its second frame, and the shift and reset frames observe more than the patterns
+            # Only a capture difference of a stuck-at fault is a test. A transition proof is a stuck-at proof
+            # in its second frame from any state, and the shift and reset frames observe more than the patterns.
             new = "AB" if record["model"] in ("sa0", "sa1") and record["frame"] == "capture" else "not-proved"
-            changes.append(f"{record['id']} RE {new} {record['detail']}")
+            changes.append(f"{record['id']} {record['model']} RE {new} {record['detail']}")
         elif record["verdict"] != "proved":
-            changes.append(f"{record['id']} RE not-proved {record['detail']}")
+            changes.append(f"{record['id']} {record['model']} RE not-proved {record['detail']}")
     proved = sum(record["verdict"] == "proved" for record in results)
     different = sum(record["verdict"] == "different" for record in results)
     undecided = len(results) - proved - different
