@@ -138,6 +138,8 @@ class Netlist:
                 self.instances[name] = (cell, pins)
         self.end = tokens[index][1]
         self.widths = widths
+        if index + 1 < len(tokens):
+            raise ValueError("netlist: text after the first module, which must be the only one")
 
 
 # Cell library
@@ -427,27 +429,32 @@ def differences(folder, name):
 
 
 def abc_proof(folder, name, timeout):
-    """ABC on one miter: proved, different (with the points and pins) or undecided (with the reason)."""
-    log = folder / f"abc_{name}.log"
-    (folder / "cex.txt").unlink(missing_ok=True)
-    abc = (f"read_aiger {folder / (name + '.aig')}; cone -O 0 -R 1 -a; strash; iprove; "
-           f"write_cex -n {folder / 'cex.txt'}")
-    code, seconds = run_logged(["yosys-abc", "-c", abc], log, timeout)
-    text = log.read_text() if log.exists() else ""
-    if code is None:
-        return "undecided", f"time limit of {timeout} s", seconds
-    if code != 0:
-        return "undecided", f"abc exit {code}", seconds
-    if re.search(r"^UNSATISFIABLE", text, re.M):
-        return "proved", None, seconds
-    if re.search(r"^UNDECIDED", text, re.M):
-        return "undecided", "ABC reached its conflict limits", seconds
-    if not re.search(r"^SATISFIABLE", text, re.M):
-        return "undecided", "no verdict in the ABC log", seconds
-    try:
-        return "different", differences(folder, name), seconds
-    except (OSError, ValueError, KeyError) as error:
-        return "undecided", f"counterexample not confirmed: {error}", seconds
+    """ABC on one miter: proved, different (with the points and pins) or undecided (with the reason).
+    A miter that iprove leaves undecided goes to dsat, which has no conflict limit."""
+    start = time.monotonic()
+    for engine in ("iprove", "dsat"):
+        log = folder / f"abc_{name}_{engine}.log"
+        (folder / "cex.txt").unlink(missing_ok=True)
+        abc = (f"read_aiger {folder / (name + '.aig')}; cone -O 0 -R 1 -a; strash; {engine}; "
+               f"write_cex -n {folder / 'cex.txt'}")
+        remaining = max(1, int(timeout - (time.monotonic() - start)))
+        code, _ = run_logged(["yosys-abc", "-c", abc], log, remaining)
+        seconds = time.monotonic() - start
+        text = log.read_text() if log.exists() else ""
+        if code is None:
+            return "undecided", f"time limit of {timeout} s in {engine}", seconds
+        if code != 0:
+            return "undecided", f"{engine} exit {code}", seconds
+        if re.search(r"^UNSATISFIABLE", text, re.M):
+            return "proved", None, seconds
+        if re.search(r"^SATISFIABLE", text, re.M):
+            try:
+                return "different", differences(folder, name), seconds
+            except (OSError, ValueError, KeyError) as error:
+                return "undecided", f"counterexample not confirmed: {error}", seconds
+        if not re.search(r"^UNDECIDED", text, re.M):
+            return "undecided", f"no verdict in the {engine} log", seconds
+    return "undecided", "both engines undecided", time.monotonic() - start
 
 
 def prove(fault, args, netlist, liberty, clocks, good, work):
