@@ -23,10 +23,10 @@ REDUNDANCY_PROOF = $(PYTHON) scripts/redundancy_proof.py \
 
 # A sample of each revision's redundant faults
 redundancy-proof-1.0: $(ATPG_FAULTS_1_0) $(ATPG_TRANSITION_FAULTS_1_0)
-	$(REDUNDANCY_PROOF) --netlist $(ROUTED_NETLIST) --faults $^ --out build/atpg/rev1_0
+	$(REDUNDANCY_PROOF) --netlist $(ROUTED_NETLIST) --chains $(SCAN_CHAINS) --faults $^ --out build/atpg/rev1_0
 
 redundancy-proof-1.1: $(ATPG_FAULTS_1_1) $(ATPG_TRANSITION_FAULTS_1_1)
-	$(REDUNDANCY_PROOF) --netlist $(ECO_ROUTED_NETLIST) --faults $^ --out build/atpg/rev1_1
+	$(REDUNDANCY_PROOF) --netlist $(ECO_ROUTED_NETLIST) --chains $(ECO_SCAN_CHAINS) --faults $^ --out build/atpg/rev1_1
 
 # A fault that a stuck-at pattern detects, given as redundant: its proof must
 # find the difference in the capture frame
@@ -35,23 +35,24 @@ redundancy-proof-bad: $(ATPG_FAULTS_1_0)
 	awk '$$5 == "DT" && $$2 ~ /^sa/ && $$6 ~ /^[0-9]+$$/ && $$6 > 1 { $$5 = "RE"; print; exit }' $< \
 		> $(REDUNDANCY_BAD)/faults.txt
 	test -s $(REDUNDANCY_BAD)/faults.txt
-	! $(REDUNDANCY_PROOF) --netlist $(ROUTED_NETLIST) --faults $(REDUNDANCY_BAD)/faults.txt \
-		--out $(REDUNDANCY_BAD) > $(REDUNDANCY_BAD)/proof.log 2>&1
+	! $(REDUNDANCY_PROOF) --netlist $(ROUTED_NETLIST) --chains $(SCAN_CHAINS) \
+		--faults $(REDUNDANCY_BAD)/faults.txt --out $(REDUNDANCY_BAD) > $(REDUNDANCY_BAD)/proof.log 2>&1
 	grep "^$$(cut -d' ' -f1,2 $(REDUNDANCY_BAD)/faults.txt) RE AB difference in the capture frame" \
 		$(REDUNDANCY_BAD)/redundancy_changes.txt
 	grep 'REDUNDANCY PROOF FAIL: 1 of 1 sampled faults not proved (1 with a difference' $(REDUNDANCY_BAD)/proof.log
 
 # The small chip of the test case, each fault with its known verdict
 redundancy-proof-test:
-	$(REDUNDANCY_PROOF) --netlist $(REDUNDANCY_CASE)/chip.v --faults $(REDUNDANCY_CASE)/faults.txt \
-		--expect $(REDUNDANCY_CASE)/expected.txt --out build/redundancy_case
+	$(REDUNDANCY_PROOF) --netlist $(REDUNDANCY_CASE)/chip.v --chains $(REDUNDANCY_CASE)/scan_chains.txt \
+		--faults $(REDUNDANCY_CASE)/faults.txt --expect $(REDUNDANCY_CASE)/expected.txt --out build/redundancy_case
 
 # The same with one verdict given wrongly, which the test must report
 redundancy-proof-test-bad:
 	mkdir -p build/redundancy_case/bad
 	sed 's/^1 proved -$$/1 different capture/' $(REDUNDANCY_CASE)/expected.txt > build/redundancy_case/bad/expected.txt
 	! cmp -s $(REDUNDANCY_CASE)/expected.txt build/redundancy_case/bad/expected.txt
-	! $(REDUNDANCY_PROOF) --netlist $(REDUNDANCY_CASE)/chip.v --faults $(REDUNDANCY_CASE)/faults.txt \
-		--expect build/redundancy_case/bad/expected.txt --out build/redundancy_case/bad > build/redundancy_case/bad/proof.log 2>&1
+	! $(REDUNDANCY_PROOF) --netlist $(REDUNDANCY_CASE)/chip.v --chains $(REDUNDANCY_CASE)/scan_chains.txt \
+		--faults $(REDUNDANCY_CASE)/faults.txt --expect build/redundancy_case/bad/expected.txt \
+		--out build/redundancy_case/bad > build/redundancy_case/bad/proof.log 2>&1
 	grep "fault 1: expected ('different', 'capture'), found ('proved', '-')" build/redundancy_case/bad/proof.log
-	grep 'REDUNDANCY PROOF TEST FAIL: 1 of 14 faults not as expected' build/redundancy_case/bad/proof.log
+	grep 'REDUNDANCY PROOF TEST FAIL: 1 of 16 faults not as expected' build/redundancy_case/bad/proof.log

@@ -192,7 +192,14 @@ def frame_cells(macros, sram_dir):
             "  assign Q = RESET_B & proof_load;",
             "  assign proof_next = RESET_B & (CLK ? (SCE ? SCD : D) : proof_load);",
             "endmodule", ""]
+    # A flop outside the chains can be neither loaded nor unloaded, so only its output is kept
     lines += [
+        "module proof_unscanned_flop (Q, CLK, D, RESET_B, SCD, SCE);",
+        "  output Q;",
+        "  input CLK, D, RESET_B, SCD, SCE;",
+        "  wire proof_load;",
+        "  assign Q = RESET_B & proof_load;",
+        "endmodule", "",
         "module proof_clock_inverter (Y, A);",
         "  output Y;",
         "  input A;",
@@ -284,15 +291,40 @@ def clock_nets(netlist, liberty):
     return set(parity), inverters
 
 
-def edge_netlist(netlist, inverters):
-    """Netlist text with the clock tree's inverters as buffers, since its nets carry the edge, not a level."""
+def retype(netlist, types):
+    """Netlist text with the given instances changed to other cell types."""
     text = netlist.text
     pieces = []
     position = 0
-    for start, end in sorted(netlist.cell_spans[name] for name in inverters):
-        pieces += [text[position:start], "proof_clock_inverter"]
+    for (start, end), cell in sorted((netlist.cell_spans[name], cell) for name, cell in types.items()):
+        pieces += [text[position:start], cell]
         position = end
     return "".join(pieces) + text[position:]
+
+
+def read_chains(path, netlist):
+    """Flops of the chain list, checked against the netlist."""
+    flops = set()
+    chain = None
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if fields[0] == "chain":
+            if chain and chain[1] != chain[2]:
+                raise ValueError(f"{path}: chain {chain[0]} lists {chain[2]} flops, not {chain[1]}")
+            chain = [fields[1], int(fields[fields.index("length") + 1]), 0]
+            continue
+        if chain is None or len(fields) != 2 or int(fields[0]) != chain[2]:
+            raise ValueError(f"{path}:{number}: unreadable chain line")
+        name = fields[1].replace("\\[", "[").replace("\\]", "]")
+        if netlist.instances.get(name, ("",))[0] not in FLOPS or name in flops:
+            raise ValueError(f"{path}:{number}: {name} is no scan flop of the netlist, or is listed twice")
+        flops.add(name)
+        chain[2] += 1
+    if chain is None or chain[1] != chain[2]:
+        raise ValueError(f"{path}: no chains, or the last one is short")
+    return flops
 
 
 def plant(netlist, liberty, instance, pin, value, clocks):
@@ -366,11 +398,13 @@ def check_ports(rtlil, netlist, macro_outputs):
         loads += width * (match.group(2) == "input" and ".proof_load" in match.group(3))
         nexts += width * (match.group(2) == "output" and match.group(3).endswith(".proof_next"))
     flops = sum(cell in FLOPS for cell, _ in netlist.instances.values())
-    expected = flops + sum(macro_outputs[cell] for cell, _ in netlist.instances.values() if cell in macro_outputs)
+    unscanned = sum(cell == "proof_unscanned_flop" for cell, _ in netlist.instances.values())
+    expected = flops + unscanned + sum(macro_outputs[cell] for cell, _ in netlist.instances.values()
+                                       if cell in macro_outputs)
     if nexts != flops or loads != expected:
-        raise ValueError(f"good model has {nexts} next states for {flops} flops and {loads} loaded bits "
+        raise ValueError(f"good model has {nexts} next states for {flops} flops in chains and {loads} loaded bits "
                          f"for {expected}")
-    return ports, flops, loads
+    return ports, flops, unscanned, loads
 
 
 def run_logged(command, log, timeout, cwd=None):
@@ -531,6 +565,7 @@ def read_faults(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chains", required=True, help="chain list")
     parser.add_argument("--liberty", required=True, help="standard cells")
     parser.add_argument("--io-liberty", required=True, help="pad cells")
     parser.add_argument("--sram-verilog", required=True, help="folder of the kit's SRAM models")
@@ -561,8 +596,13 @@ def main():
         if ff.get("next_state") != FLOP_NEXT_STATE or ff.get("clear") != FLOP_CLEAR:
             raise ValueError(f"{flop}: the Liberty's ff group differs from the frame model: {ff}")
     clocks, inverters = clock_nets(netlist, liberty)
-    netlist = Netlist(edge_netlist(netlist, inverters))
+    chained = read_chains(args.chains, netlist)
+    unscanned = {name for name, (cell, _) in netlist.instances.items() if cell in FLOPS and name not in chained}
+    types = {name: "proof_clock_inverter" for name in inverters}
+    types.update({name: "proof_unscanned_flop" for name in unscanned})
+    netlist = Netlist(retype(netlist, types))
     liberty["proof_clock_inverter"] = {"pins": {"A": "input", "Y": "output"}, "ff": {}}
+    liberty["proof_unscanned_flop"] = liberty[FLOPS[0]]
 
     # Sample of each model kind, drawn by the seed
     faults = [fault for path in args.faults for fault in read_faults(path)]
@@ -576,8 +616,9 @@ def main():
     (work / "frame_cells.v").write_text(frame_cells(macros, sram_dir))
     (work / "frame_top.v").write_text(frame_top(netlist))
     good = work / "good.il"
+    (work / "frame_netlist.v").write_text(netlist.text)
     script = YOSYS_GOOD.format(cells=work / "frame_cells.v", liberty=args.liberty, io_liberty=args.io_liberty,
-                               netlist=pathlib.Path(args.netlist).resolve(), top=work / "frame_top.v", out=good)
+                               netlist=work / "frame_netlist.v", top=work / "frame_top.v", out=good)
     (work / "good.ys").write_text(script)
     code, good_seconds = run_logged(["yosys", "-q", "-s", str(work / "good.ys")], work / "good.log", args.timeout)
     if code != 0:
@@ -586,7 +627,7 @@ def main():
         return 1
     macro_outputs = {macro: sum(width for direction, _, width in sram_ports(sram_dir / f"{macro}.v")
                                 if direction == "output") for macro in macros}
-    ports, flops, loads = check_ports(good.read_text(), netlist, macro_outputs)
+    ports, flops, unscanned, loads = check_ports(good.read_text(), netlist, macro_outputs)
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
         futures = [pool.submit(prove, fault, args, netlist, liberty, clocks, good, work) for fault in sample]
@@ -622,7 +663,8 @@ def main():
     undecided = len(results) - proved - different
     times = [record["seconds"] for record in results]
     lines += ["", f"good model in {good_seconds:.1f} s: {ports['input']} inputs ({loads} loaded bits of "
-              f"{flops} flops and the macro outputs), {ports['output']} observed bits ({flops} next states)",
+              f"{flops} flops in chains, {unscanned} outside them and the macro outputs), "
+              f"{ports['output']} observed bits ({flops} next states)",
               f"sampled {len(results)}, proved {proved}, different {different}, undecided {undecided}"]
     if times:
         lines.append(f"time a fault: mean {sum(times) / len(times):.1f} s, max {max(times):.1f} s")

@@ -1,5 +1,5 @@
-// Small chip for the redundancy proofs: three flops in one chain on clk,
-// one behind a clock gate, and a memory whose output is unknown
+// Small chip for the redundancy proofs: three flops in one chain on clk, one
+// behind a clock gate, a flop outside the chain and a memory whose output is unknown
 module amasya_chip (clk, cmd_clk, spi_sclk, test_mode, mbist_en, scan_en, rst_n, cmd_data, rsp_data);
  input clk;
  input cmd_clk;
@@ -38,6 +38,9 @@ module amasya_chip (clk, cmd_clk, spi_sclk, test_mode, mbist_en, scan_en, rst_n,
  wire out_1;
  wire tie_high;
  wire sram_enable;
+ wire clk_spare;
+ wire spare_data;
+ wire spare_q;
  wire sram_dout_0;
 
  sg13g2_IOPadIn pad_clk (.p2c(clk_core), .pad(clk));
@@ -61,6 +64,10 @@ module amasya_chip (clk, cmd_clk, spi_sclk, test_mode, mbist_en, scan_en, rst_n,
  sg13g2_sdfrbpq_1 flop_0 (.Q(q0), .CLK(clk_leaf), .RESET_B(reset_b), .SCD(data_0), .D(d0), .SCE(scan_core));
  sg13g2_sdfrbpq_1 flop_1 (.Q(q1), .CLK(clk_leaf), .RESET_B(reset_b), .SCD(q0), .D(d1), .SCE(scan_core));
  sg13g2_sdfrbpq_1 flop_2 (.Q(q2), .CLK(clk_gated), .RESET_B(reset_b), .SCD(q1), .D(d2), .SCE(scan_core));
+ sg13g2_buf_4 clkbuf_spare (.A(clk_leaf), .X(clk_spare));
+ sg13g2_sdfrbpq_1 spare_00_0 (.Q(spare_q), .CLK(clk_spare), .RESET_B(reset_b), .SCD(tie_high), .D(spare_data),
+    .SCE(tie_high));
+ sg13g2_nand2_1 spare_00_1 (.A(q0), .B(q1), .Y(spare_data));
 
  sg13g2_inv_1 invert_q0 (.A(q0), .Y(q0_n));
  sg13g2_and2_1 never (.A(q0), .B(q0_n), .X(zero));
