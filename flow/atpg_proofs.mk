@@ -55,4 +55,4 @@ redundancy-proof-test-bad:
 		--faults $(REDUNDANCY_CASE)/faults.txt --expect build/redundancy_case/bad/expected.txt \
 		--out build/redundancy_case/bad > build/redundancy_case/bad/proof.log 2>&1
 	grep "fault 1: expected ('different', 'capture'), found ('proved', '-')" build/redundancy_case/bad/proof.log
-	grep 'REDUNDANCY PROOF TEST FAIL: 1 of 16 faults not as expected' build/redundancy_case/bad/proof.log
+	grep 'REDUNDANCY PROOF TEST FAIL: 1 of 17 faults not as expected' build/redundancy_case/bad/proof.log

@@ -491,9 +491,13 @@ def abc_proof(folder, name, timeout):
     return "undecided", "both engines undecided", time.monotonic() - start
 
 
-def prove(fault, args, netlist, liberty, clocks, good, work):
+def prove(fault, args, netlist, liberty, clocks, good, work, cells):
     """One fault: plant it, build the miters and run ABC on them. Returns a result record."""
     record = dict(fault, note="", detail="", seconds=0.0, model_seconds=0.0, proof_seconds=0.0)
+    if cells.get(fault["instance"]) != fault["cell"]:
+        record.update(verdict="undecided", detail=f"the netlist has {cells.get(fault['instance'], 'no instance')} "
+                                                  f"for {fault['instance']}, the fault list {fault['cell']}")
+        return record
     folder = work / f"{fault['model']}_{fault['id']}"
     if folder.exists():
         shutil.rmtree(folder)
@@ -597,6 +601,7 @@ def main():
             raise ValueError(f"{flop}: the Liberty's ff group differs from the frame model: {ff}")
     clocks, inverters = clock_nets(netlist, liberty)
     chained = read_chains(args.chains, netlist)
+    cells = {name: cell for name, (cell, _) in netlist.instances.items()}
     unscanned = {name for name, (cell, _) in netlist.instances.items() if cell in FLOPS and name not in chained}
     types = {name: "proof_clock_inverter" for name in inverters}
     types.update({name: "proof_unscanned_flop" for name in unscanned})
@@ -630,7 +635,7 @@ def main():
     ports, flops, unscanned, loads = check_ports(good.read_text(), netlist, macro_outputs)
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
-        futures = [pool.submit(prove, fault, args, netlist, liberty, clocks, good, work) for fault in sample]
+        futures = [pool.submit(prove, fault, args, netlist, liberty, clocks, good, work, cells) for fault in sample]
         results = []
         for future in concurrent.futures.as_completed(futures):
             results.append(future.result())
