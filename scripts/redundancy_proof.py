@@ -407,13 +407,12 @@ def check_ports(rtlil, netlist, macro_outputs):
     return ports, flops, unscanned, loads
 
 
-def run_logged(command, log, timeout, cwd=None):
+def run_logged(command, log, timeout):
     env = dict(os.environ, TMPDIR="/tmp", YOSYS_MAX_THREADS="1")
     start = time.monotonic()
     try:
         with open(log, "w") as handle:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout,
-                                    env=env, cwd=cwd)
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout, env=env)
         code = result.returncode
     except subprocess.TimeoutExpired:
         code = None
@@ -540,7 +539,7 @@ def prove(fault, args, netlist, liberty, clocks, good, work, cells):
             record["frame"] = name
             record["detail"] = f"difference in the {frame} frame at {shown}"
         elif verdict == "undecided":
-            record["detail"] = f"{name} frame: {detail}"
+            record["detail"] = f"{'capture frame' if name == 'capture' else 'shift and reset frames'}: {detail}"
         if verdict != "proved":
             break
     record["seconds"] = time.monotonic() - start
@@ -567,6 +566,15 @@ def read_faults(path):
 
 
 def main():
+    try:
+        return run()
+    except (OSError, ValueError, KeyError) as error:
+        print(f"{type(error).__name__}: {error}")
+        print("REDUNDANCY PROOF FAIL: no proof run")
+        return 1
+
+
+def run():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chain list")
@@ -590,9 +598,9 @@ def main():
     liberty = liberty_groups(args.liberty)
     liberty.update(liberty_groups(args.io_liberty))
     netlist = Netlist(pathlib.Path(args.netlist).read_text())
-    cells = {cell for cell, _ in netlist.instances.values()}
-    macros = {cell for cell in cells if cell.startswith("RM_IHPSG13_")}
-    unknown = sorted(cells - set(liberty) - macros)
+    cell_types = {cell for cell, _ in netlist.instances.values()}
+    macros = {cell for cell in cell_types if cell.startswith("RM_IHPSG13_")}
+    unknown = sorted(cell_types - set(liberty) - macros)
     if unknown:
         raise ValueError(f"cells with no Liberty: {', '.join(unknown)}")
     for flop in FLOPS:
@@ -703,7 +711,8 @@ def compare(results, path):
     lines = [""]
     for number in sorted(set(expected) | set(found), key=lambda number: (len(number), number)):
         if expected.get(number) != found.get(number):
-            lines.append(f"fault {number}: expected {expected.get(number, 'no proof')}, found {found.get(number, 'no proof')}")
+            lines.append(f"fault {number}: expected {expected.get(number, 'no proof')}, "
+                         f"found {found.get(number, 'no proof')}")
     misses = len(lines) - 1
     if misses:
         lines.append(f"REDUNDANCY PROOF TEST FAIL: {misses} of {len(expected)} faults not as expected")
