@@ -19,7 +19,7 @@ REDUNDANCY_PROOF = $(PYTHON) scripts/redundancy_proof.py \
 	--threads $(REDUNDANCY_THREADS)
 
 .PHONY: redundancy-proof-1.0 redundancy-proof-1.1 redundancy-proof-bad redundancy-proof-test \
-	redundancy-proof-test-bad
+	redundancy-proof-test-bad test-redundancy-proof
 
 # A sample of each revision's redundant faults
 redundancy-proof-1.0: $(ATPG_FAULTS_1_0) $(ATPG_TRANSITION_FAULTS_1_0)
@@ -56,3 +56,6 @@ redundancy-proof-test-bad:
 		--out build/redundancy_case/bad > build/redundancy_case/bad/proof.log 2>&1
 	grep "fault 1: expected ('different', 'capture'), found ('proved', '-')" build/redundancy_case/bad/proof.log
 	grep 'REDUNDANCY PROOF TEST FAIL: 1 of 17 faults not as expected' build/redundancy_case/bad/proof.log
+
+# The step of make test: the small chip, and the same with the wrong verdict
+test-redundancy-proof: redundancy-proof-test redundancy-proof-test-bad

@@ -498,9 +498,7 @@ def prove(fault, args, netlist, liberty, clocks, good, work, cells):
                                                   f"for {fault['instance']}, the fault list {fault['cell']}")
         return record
     folder = work / f"{fault['model']}_{fault['id']}"
-    if folder.exists():
-        shutil.rmtree(folder)
-    folder.mkdir(parents=True)
+    folder.mkdir()
     start = time.monotonic()
     try:
         planted, record["note"] = plant(netlist, liberty, fault["instance"], fault["pin"],
@@ -592,7 +590,9 @@ def run():
 
     out = pathlib.Path(args.out).absolute()
     work = out / "redundancy"
-    work.mkdir(parents=True, exist_ok=True)
+    if work.exists():
+        shutil.rmtree(work)
+    work.mkdir(parents=True)
     started = time.monotonic()
 
     liberty = liberty_groups(args.liberty)
