@@ -550,17 +550,24 @@ def prove(fault, args, netlist, liberty, clocks, good, work, cells):
 # Faults
 
 def read_faults(path):
-    faults = []
+    """Faults of an ATPG list, each with the count of the equivalent faults that it stands for."""
+    faults = {}
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         fields = line.split()
         if not fields or line.startswith("#"):
             continue
+        if fields[0] == "=":
+            if len(fields) != 5 or fields[1] not in faults or fields[2] not in STUCK_VALUE:
+                raise ValueError(f"{path}:{number}: unreadable equivalent fault")
+            faults[fields[1]]["members"] += 1
+            continue
         if len(fields) != 8:
             raise ValueError(f"{path}:{number}: expected 8 fields, found {len(fields)}")
-        if fields[1] not in STUCK_VALUE:
-            raise ValueError(f"{path}:{number}: unknown fault model {fields[1]}")
-        faults.append(dict(zip(("id", "model", "instance", "pin", "class", "pattern", "domain", "cell"), fields)))
-    return faults
+        if fields[1] not in STUCK_VALUE or fields[0] in faults:
+            raise ValueError(f"{path}:{number}: unknown fault model {fields[1]}, or id {fields[0]} given twice")
+        faults[fields[0]] = dict(zip(("id", "model", "instance", "pin", "class", "pattern", "domain", "cell"),
+                                     fields), members=0)
+    return list(faults.values())
 
 
 def main():
@@ -655,7 +662,8 @@ def run():
     # Report and class changes
     lines = [f"Redundancy proofs of {', '.join(args.faults)}",
              f"netlist {args.netlist}, seed {args.seed}, {args.threads} threads, time limit {args.timeout} s a fault",
-             f"{len(redundant)} faults of class RE, {len(sample)} sampled", ""]
+             f"{len(redundant)} faults of class RE, standing for {sum(fault['members'] for fault in redundant)} "
+             f"equivalent ones more, {len(sample)} sampled", ""]
     changes = []
     for record in results:
         seconds = record["seconds"]
