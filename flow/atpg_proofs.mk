@@ -8,6 +8,8 @@ ATPG_FAULTS_1_0 ?= build/atpg/rev1_0/faults.txt
 ATPG_FAULTS_1_1 ?= build/atpg/rev1_1/faults.txt
 ATPG_TRANSITION_FAULTS_1_0 ?= build/atpg/rev1_0/faults_transition.txt
 ATPG_TRANSITION_FAULTS_1_1 ?= build/atpg/rev1_1/faults_transition.txt
+ATPG_REPORT_1_0 ?= build/atpg/rev1_0/report.txt
+ATPG_REPORT_1_1 ?= build/atpg/rev1_1/report.txt
 REDUNDANCY_CASE := tests/cases/redundancy
 REDUNDANCY_BAD := build/atpg/rev1_0/redundancy_bad
 
@@ -20,6 +22,10 @@ REDUNDANCY_PROOF = $(PYTHON) scripts/redundancy_proof.py \
 
 .PHONY: redundancy-proof-1.0 redundancy-proof-1.1 redundancy-proof-bad redundancy-proof-test \
 	redundancy-proof-test-bad test-redundancy-proof
+
+# The ATPG's run writes the fault lists beside its report
+$(ATPG_FAULTS_1_0) $(ATPG_TRANSITION_FAULTS_1_0): $(ATPG_REPORT_1_0)
+$(ATPG_FAULTS_1_1) $(ATPG_TRANSITION_FAULTS_1_1): $(ATPG_REPORT_1_1)
 
 # A sample of each revision's redundant faults
 redundancy-proof-1.0: $(ATPG_FAULTS_1_0) $(ATPG_TRANSITION_FAULTS_1_0)
