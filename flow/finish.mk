@@ -125,7 +125,7 @@ final-lvs: $(FINAL_GDS) $(FINAL_DIR)/amasya_chip.cdl
 
 # The kit's LVS on the kit's cells alone, a few minutes in all: each memory
 # of the design on its own GDS against its own CDL, and each pad master of
-# the ring on the pad library's GDS against the pads' part of our CDL.
+# the ring on the pad library's GDS against the rewritten pad CDL.
 LVS_CELLS_DIR := $(FINAL_DIR)/lvs_cells
 PAD_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds
 RING_MASTERS = $(shell grep -o 'sg13g2_\(IOPad[A-Za-z0-9]*\|Corner\|Filler[0-9]*\)' $(FINAL_DEF) | sort -u)

@@ -238,7 +238,7 @@ def main():
     zone = seal.holes().sized(-um(SEAL_SPACE))
 
     # No fill of any layer near the pad openings. The kit's pad rules keep
-    # Activ 11.2 um from them (Pad.d1R), and we keep the metals out too, so
+    # Activ 11.2 um from them (Pad.d1R). The metals are kept out as well, so
     # that bonding stress meets no fill.
     openings = region_of([(PASSIV, 0)], top.bbox()) & region_of([(DFPAD, 0)], top.bbox())
     if openings.is_empty():
