@@ -6,7 +6,7 @@ ECO_REFILLS := Metal1 Metal2 Metal3 Metal4
 ECO_MASK_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
 ECO_BAD_DIR := $(ECO_FINAL_DIR)/bad
 
-.PHONY: eco-gds eco-final eco-masks eco-masks-bad
+.PHONY: eco-gds eco-final eco-masks eco-masks-bad eco-final-drc eco-final-lvs
 
 eco-gds: $(ECO_MERGED_GDS)
 
@@ -54,3 +54,14 @@ eco-masks-bad: $(ECO_FINAL_GDS) scripts/mask_list.py
 		echo "eco-masks-bad: an added Activ box passed the mask list"; exit 1; \
 	fi
 	grep -F 'mask_list: FAIL, fixed layers changed: Activ.drawing 1/0' $(ECO_BAD_DIR)/masks.log
+
+# The kit's DRC and LVS on the 1.1 GDS, for information. The kit's cells are
+# those of 1.0, so final-lvs-cells covers both revisions.
+eco-final-drc: $(ECO_FINAL_GDS)
+	$(call KIT_DRC_RUN,$<,$(ECO_FINAL_DIR))
+
+$(ECO_FINAL_DIR)/amasya_chip.cdl: $(ECO_ROUTED_DEF) flow/final_cdl.tcl
+	$(call WRITE_CDL,$<,$(ECO_FINAL_DIR))
+
+eco-final-lvs: $(ECO_FINAL_GDS) $(ECO_FINAL_DIR)/amasya_chip.cdl
+	$(call KIT_LVS_RUN,$<,$(ECO_FINAL_DIR))

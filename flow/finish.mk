@@ -76,14 +76,19 @@ final-density: $(FINAL_GDS)
 # written beside the run. The density thread count is the one thread setting
 # that the kit's script passes to every part, so it holds each of the
 # processes to one thread.
+# $(call KIT_DRC_RUN,GDS,folder of the run)
+define KIT_DRC_RUN
+rm -rf $(2)/drc
+start=$$(date +%s); \
+$(KIT_DRC) --path=$(1) --topcell=amasya_chip --run_dir=$(2)/drc --mp=$(DRC_PROCESSES) --density_thr=1 \
+	> $(2)/drc.log 2>&1; \
+status=$$?; echo "$@: exit $$status in $$(( $$(date +%s) - start )) s"; \
+$(PYTHON_EXE) scripts/rdb_counts.py $(2)/drc/*.lyrdb | tee $(2)/drc_counts.txt; \
+exit $$status
+endef
+
 final-drc: $(FINAL_GDS)
-	rm -rf $(FINAL_DIR)/drc
-	start=$$(date +%s); \
-	$(KIT_DRC) --path=$< --topcell=amasya_chip --run_dir=$(FINAL_DIR)/drc --mp=$(DRC_PROCESSES) --density_thr=1 \
-		> $(FINAL_DIR)/drc.log 2>&1; \
-	status=$$?; echo "final-drc: exit $$status in $$(( $$(date +%s) - start )) s"; \
-	$(PYTHON_EXE) scripts/rdb_counts.py $(FINAL_DIR)/drc/*.lyrdb | tee $(FINAL_DIR)/drc_counts.txt; \
-	exit $$status
+	$(call KIT_DRC_RUN,$<,$(FINAL_DIR))
 
 # CDL of the routed layout, with a bond pad that is metal alone. The pads come
 # from the kit's CDL, the one pad netlist with their substrate taps. The kit's
@@ -93,18 +98,24 @@ final-drc: $(FINAL_GDS)
 # the poly resistor's cell name res_rppd becomes its device name rppd, and
 # the taps, called as a subcircuit ptap1, become ptap1 resistors.
 PAD_CDL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl
-DESIGN_MACROS = $(shell grep -o 'RM_IHPSG13_[A-Za-z0-9_]*' $(FINAL_DEF) | sort -u)
+MACROS_OF = $(shell grep -o 'RM_IHPSG13_[A-Za-z0-9_]*' $(1) | sort -u)
+DESIGN_MACROS = $(call MACROS_OF,$(FINAL_DEF))
+
+# $(call WRITE_CDL,routed DEF,folder of the CDL)
+define WRITE_CDL
+mkdir -p $(2)
+printf '.SUBCKT bondpad_70x70 pad\n.ENDS\n' > $(2)/bondpad_70x70.cdl
+sed -E -e 's/\$$\[res_rppd\]/$$[rppd]/' -e 's|^X([^ ]+) ([^ ]+) ([^ ]+) / ptap1 |R\1 \2 \3 ptap1 |' \
+	$(PAD_CDL) > $(2)/sg13g2_io.cdl
+DEF=$(1) CDL=$(2)/amasya_chip.cdl MASTERS="$(PLATFORM_DIR)/cdl/sg13g2_stdcell.cdl $(2)/sg13g2_io.cdl \
+	$(patsubst %,$(SRAM_VIEWS)/cdl/%.cdl,$(call MACROS_OF,$(1))) \
+	$(2)/bondpad_70x70.cdl" \
+	$(OPENROAD) -exit flow/final_cdl.tcl > $(2)/cdl.log 2>&1 || (tail -n 20 $(2)/cdl.log; exit 1)
+grep '^final_cdl:' $(2)/cdl.log
+endef
 
 $(FINAL_DIR)/amasya_chip.cdl: $(FINAL_DEF) flow/final_cdl.tcl
-	mkdir -p $(FINAL_DIR)
-	printf '.SUBCKT bondpad_70x70 pad\n.ENDS\n' > $(FINAL_DIR)/bondpad_70x70.cdl
-	sed -E -e 's/\$$\[res_rppd\]/$$[rppd]/' -e 's|^X([^ ]+) ([^ ]+) ([^ ]+) / ptap1 |R\1 \2 \3 ptap1 |' \
-		$(PAD_CDL) > $(FINAL_DIR)/sg13g2_io.cdl
-	DEF=$< CDL=$@ MASTERS="$(PLATFORM_DIR)/cdl/sg13g2_stdcell.cdl $(FINAL_DIR)/sg13g2_io.cdl \
-		$(patsubst %,$(SRAM_VIEWS)/cdl/%.cdl,$(DESIGN_MACROS)) \
-		$(FINAL_DIR)/bondpad_70x70.cdl" \
-		$(OPENROAD) -exit flow/final_cdl.tcl > $(FINAL_DIR)/cdl.log 2>&1 || (tail -n 20 $(FINAL_DIR)/cdl.log; exit 1)
-	grep '^final_cdl:' $(FINAL_DIR)/cdl.log
+	$(call WRITE_CDL,$<,$(FINAL_DIR))
 
 # The kit's LVS, for information as well. Its script exits 0 on netlists that
 # don't match, and reports PASS when KLayout itself fails, so only a PASS
@@ -113,15 +124,20 @@ $(FINAL_DIR)/amasya_chip.cdl: $(FINAL_DEF) flow/final_cdl.tcl
 # are joined by name in every cell.
 KIT_LVS_OPTIONS := --run_mode=deep '--implicit_nets=VDD!'
 
+# $(call KIT_LVS_RUN,GDS,folder of the CDL and the run)
+define KIT_LVS_RUN
+rm -rf $(2)/lvs
+start=$$(date +%s); \
+$(KIT_LVS) --layout=$(1) --netlist=$(2)/amasya_chip.cdl --topcell=amasya_chip \
+	--run_dir=$(2)/lvs $(KIT_LVS_OPTIONS) > $(2)/lvs.log 2>&1; \
+status=$$?; echo "$@: exit $$status in $$(( $$(date +%s) - start )) s"; \
+grep -E 'Status|Outcome|ERROR' $(2)/lvs.log | tail -n 5; \
+grep -Eq '\| Status +\| PASS ' $(2)/lvs.log && ! grep -q '| ERROR ' $(2)/lvs.log || status=1; \
+exit $$status
+endef
+
 final-lvs: $(FINAL_GDS) $(FINAL_DIR)/amasya_chip.cdl
-	rm -rf $(FINAL_DIR)/lvs
-	start=$$(date +%s); \
-	$(KIT_LVS) --layout=$< --netlist=$(FINAL_DIR)/amasya_chip.cdl --topcell=amasya_chip \
-		--run_dir=$(FINAL_DIR)/lvs $(KIT_LVS_OPTIONS) > $(FINAL_DIR)/lvs.log 2>&1; \
-	status=$$?; echo "final-lvs: exit $$status in $$(( $$(date +%s) - start )) s"; \
-	grep -E 'Status|Outcome|ERROR' $(FINAL_DIR)/lvs.log | tail -n 5; \
-	grep -Eq '\| Status +\| PASS ' $(FINAL_DIR)/lvs.log && ! grep -q '| ERROR ' $(FINAL_DIR)/lvs.log || status=1; \
-	exit $$status
+	$(call KIT_LVS_RUN,$<,$(FINAL_DIR))
 
 # The kit's LVS on the kit's cells alone, a few minutes in all: each memory
 # of the design on its own GDS against its own CDL, and each pad master of
