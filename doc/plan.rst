@@ -718,3 +718,55 @@ come from three sets 400 to 650 um away, whose wires the timing allows
 The free spare cells are then 519, 1.63% of the instances, and the farthest
 core point from a free cell of each master is at most 249.3 um
 (:doc:`../runs/eco_1_1` gives the edit list, the routes and the checks).
+
+Next full-layer revision
+------------------------
+
+Revision 1.1 changed the metals alone. The changes below move, resize or add
+cells, or move the pad ring, so they wait for a revision that opens every
+layer. Each comes from a run record or from this plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - where it is recorded
+   * - Drive each scan-out multiplexer from its chain's last flop without a
+       ``sg13g2_buf_1``, by a stronger buffer or by ending the chain on a flop
+       next to its scan-out pad
+     - The worst setup path of capture mode is +0.845 ns at the slow corner in
+       1.1 (+0.856 ns in 1.0). It runs from ``rsp_data[12]`` through the
+       repair buffer ``rebuffer5993`` (``sg13g2_buf_1``) to ``scan_out_mux_3``
+       and ``rsp_data[3]``. That buffer drives 138 fF of wire with a 0.87 ns
+       slew and takes 0.72 ns.
+     - Release 1.1, section Timing of 1.1; Worst paths, section Setup at the
+       slow corner (capture)
+   * - Tap ``rsp_clk`` later on the ``clk`` tree, so that repair needs fewer
+       hold delay cells on the response outputs
+     - The forwarded clock leaves the tree 1.9 ns before the response
+       registers' clock, and their outputs carry about 1.1 ns of hold delay
+       cells for the host's hold (+0.671 ns at the fast corner). The cells lie
+       in the setup path of every response output (0.91 ns of the capture
+       path above).
+     - section Response window above; Worst paths, section Setup at the slow
+       corner
+   * - Move every bond pad 3.06 um outward
+     - The kit's recommended rule ``Pad.d1R`` asks for 11.2 um from a pad
+       opening to Activ. The openings end 137.86 um from the die's edge and
+       the pad cells' own Activ begins at 146 um, which gives 136 markers over
+       all 84 pads. The seal ring's metal ends 36.4 um from the die's edge, so
+       there is room.
+     - The kit's DRC and LVS on the final GDS, section DRC markers by rule
+       family
+   * - More spare sets around the register block
+     - 1.1 took 21 cells from seven sets. The four sets nearest the register
+       block gave only what kept every master within 250 um of every core
+       point, and 1.0 had already left the farthest point at 245.5 um. Three
+       sets 400 to 650 um away gave the rest, and the 50 patch nets carry
+       12.6 mm of wire, against 8.1 mm for the first layout, which took its
+       cells from four sets.
+     - Revision 1.1 ECO on the routed 1.0 layout, section Four versions of
+       the spare choice
+
+ATPG: to be completed
