@@ -278,3 +278,13 @@ writes it, and it is committed as written.
      - 0 (sign-off deck); top_layer open on 64 ports
      - 31,816
      - 585,483
+   * - :doc:`kit_decks_1_1`
+     - revision 1.1 final GDS: the kit's DRC markers and LVS circuits against
+       1.0's
+     -
+     -
+     -
+     -
+     - 6,821 (kit's full deck), the same markers as 1.0; none new
+     -
+     -
