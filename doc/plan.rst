@@ -755,10 +755,11 @@ layer. Each comes from a run record or from this plan.
      - The kit's recommended rule ``Pad.d1R`` asks for 11.2 um from a pad
        opening to Activ. The openings end 137.86 um from the die's edge and
        the pad cells' own Activ begins at 146 um, which gives 136 markers over
-       all 84 pads. The seal ring's metal ends 36.4 um from the die's edge, so
-       there is room.
+       all 84 pads, the same on 1.0 and 1.1. The seal ring's metal ends
+       36.4 um from the die's edge, so there is room.
      - The kit's DRC and LVS on the final GDS, section DRC markers by rule
-       family
+       family; The kit's DRC and LVS on the 1.1 GDS, section DRC markers by
+       rule
    * - More spare sets around the register block
      - 1.1 took 21 cells from seven sets. The four sets nearest the register
        block gave only what kept every master within 250 um of every core
