@@ -355,7 +355,7 @@ def workload(script):
     keys = script.hot_keys(12)
     script.spi_sync(0)
 
-    # Warm-up with both orientations of the uneven pairs, so that their one-time shift is behind us
+    # Warm-up with both orientations of the uneven pairs, so that their one-time shift is over
     for step in range(120):
         if step % 10 in (3, 7):
             first, second = script.random.choice(UNEVEN_PAIRS)

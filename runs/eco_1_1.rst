@@ -185,6 +185,7 @@ through a cell taken, and the new wires are the only change near them.
 What was not run
 ----------------
 
-The kit's own DRC and LVS were not run on the 1.1 GDS. The hold margin in
+The kit's own DRC and LVS were not run on the 1.1 GDS in this run. They ran
+later on the same GDS and gave 1.0's results (:doc:`kit_decks_1_1`). The hold margin in
 shift (+0.068 ns) is the smallest of the design, and the ECO script has no
 bound on the length of a patch net.

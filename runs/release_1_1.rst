@@ -310,4 +310,5 @@ Not run in this release
 -----------------------
 
 The kit's own DRC and LVS were not run on either GDS of this run; for 1.0
-they are in :doc:`kit_decks`. ``make model`` was not run.
+they are in :doc:`kit_decks`, and for the 1.1 GDS, which hashes the same with
+its date stamps zeroed, in :doc:`kit_decks_1_1`. ``make model`` was not run.
