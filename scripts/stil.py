@@ -100,8 +100,11 @@ def quoted(names):
 
 def data(values):
     """WFC string with runs of eight or more written as repeats."""
-    runs = [match.group(0) for match in re.finditer(r"(.)\1*", values)]
-    return " ".join(f"\\r{len(run)} {run[0]}" if len(run) >= 8 else run for run in runs)
+    words = []
+    for match in re.finditer(r"(.)\1{7,}|(?:(.)(?!\2{7}))+", values):
+        run = match.group(0)
+        words.append(f"\\r{len(run)} {run[0]}" if match.group(1) else run)
+    return " ".join(words)
 
 
 def shift_data(load, unload, shift):
@@ -179,8 +182,10 @@ def stil_text(header, chains, patterns, pads, source):
 
 def timing_text():
     # (clock pulse rise and fall, scan-out strobe, other-output strobe, rsp_clk strobe) per table, in ns
+    # spi_sclk captures at its own functional period of 40 ns
     tables = [("shift", 40, (16, 32), 12, None, 26), ("pre", 40, None, 36, 36, 36),
-              ("capture", 10, (2, 7), None, None, None), ("post", 40, None, None, None, None)]
+              ("capture", 10, (2, 7), None, None, None), ("capture_spi", 40, (2, 22), None, None, None),
+              ("post", 40, None, None, None, None), ("reset", 40, None, None, None, None)]
     lines = ["Timing {"]
     for name, period, pulse, scan_strobe, functional_strobe, clock_strobe in tables:
         lines += [f'  WaveformTable "{name}" {{', f"    Period '{period}ns';", "    Waveforms {",
@@ -224,11 +229,12 @@ def procedure_text(model):
                       "    V { \"control\" = 1100; \"clocks\" = 000; \"forced\" = \\r36 #; \"strobed\" = \\r20 X; "
                       "\"rsp_clk\" = L; }"]
             captures = 2
-        lines += ['    W "capture";'] + [f'    V {{ "clocks" = {pulse}; "all_outputs" = \\r21 X; }}'] * captures
+        table = "capture_spi" if domain == "spi_sclk" else "capture"
+        lines += [f'    W "{table}";'] + [f'    V {{ "clocks" = {pulse}; "all_outputs" = \\r21 X; }}'] * captures
         lines += ['    W "post";', '    V { "control" = 1110; "clocks" = 000; }', "  }"]
     lines += [
         '  "reset" {',
-        '    W "post";',
+        '    W "reset";',
         '    V { "control" = 0100; "clocks" = 000; "all_outputs" = \\r21 X; }',
         '    V { "control" = 1100; }',
         "  }",
@@ -426,6 +432,10 @@ class Stil:
                     item.fail(f"scan chain statement {' '.join(item.words)} is not understood")
                 chain[item.words[0]] = item.words[1] if item.words[0] == "ScanLength" else \
                     unquote(item.words[1], item)
+            if set(chain) != {"ScanLength", "ScanIn", "ScanOut", "ScanMasterClock"} or \
+                    not chain["ScanLength"].isdigit() or self.signals.get(chain["ScanIn"]) != "In" or \
+                    self.signals.get(chain["ScanOut"]) != "Out" or self.signals.get(chain["ScanMasterClock"]) != "In":
+                statement.fail("scan chain without a length, or with pins that are not its signals")
             self.chains[unquote(statement.words[1], statement)] = chain
 
     def sigref(self, word, node):

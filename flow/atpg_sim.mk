@@ -1,0 +1,61 @@
+# STIL of the ATPG's pattern sets and their simulation at the pads of each revision's routed netlist
+
+ATPG_DIR ?= build/atpg
+PINOUT_DOC ?= doc/pinout.rst
+PATTERN_SIM_TIMEOUT ?= 5400
+PLANTED_FAULTS ?= 30
+PLANTED_SEED ?= 1
+
+# The pattern files carry their netlist's digest, which the STIL writer
+# checks, so the netlist is not a prerequisite here and a stale set fails
+# instead of starting the layout again.
+# $(call ATPG_SIM_RULES,REVISION,FOLDER,NETLIST)
+define ATPG_SIM_RULES
+.PHONY: stil-$(1) stil-bad-$(1) pattern-sim-$(1) pattern-faults-$(1) pattern-sim-bad-$(1)
+
+stil-$(1): $(2)/stuck_at.stil $(2)/transition.stil
+
+$(2)/stuck_at.stil: $(2)/patterns.jsonl scripts/stil.py
+	$$(PYTHON) scripts/stil.py write $$< --out $$@ --netlist $(3) --revision $(1) --pinout $(PINOUT_DOC)
+
+$(2)/transition.stil: $(2)/transition.jsonl scripts/stil.py
+	$$(PYTHON) scripts/stil.py write $$< --out $$@ --netlist $(3) --revision $(1) --pinout $(PINOUT_DOC)
+
+# The reader on three broken copies of the stuck-at STIL, each of which must stop it with its own error
+stil-bad-$(1): $(2)/stuck_at.stil
+	mkdir -p $(2)/bad
+	sed '0,/    W "shift";/s//    W "shift";\n    Loop 2 { V { "clocks" = 000; } }/' $$< > $(2)/bad/loop.stil
+	! $$(PYTHON) scripts/stil.py expand $(2)/bad/loop.stil --out $(2)/bad/loop.txt 2> $(2)/bad/loop.log
+	grep "statement 'Loop 2' is not understood here" $(2)/bad/loop.log
+	sed 's/"rsp_clk" = H;/"rsp_clk" = T;/' $$< > $(2)/bad/code.stil
+	! $$(PYTHON) scripts/stil.py expand $(2)/bad/code.stil --out $(2)/bad/code.txt 2> $(2)/bad/code.log
+	grep "table shift has no waveform T for rsp_clk" $(2)/bad/code.log
+	sed '0,/^    "cmd_data\[0\]" = /{/^    "cmd_data\[0\]" = /s/;/ 1;/}' $$< > $(2)/bad/length.stil
+	! $$(PYTHON) scripts/stil.py expand $(2)/bad/length.stil --out $(2)/bad/length.txt 2> $(2)/bad/length.log
+	grep "shift parameters of unequal length" $(2)/bad/length.log
+
+# Both whole sets, every strobe compared
+pattern-sim-$(1): $(2)/stuck_at.stil $(2)/transition.stil
+	$$(PYTHON) scripts/pattern_sim.py --stil $(2)/stuck_at.stil --netlist $(3) --work $(2)/sim_stuck_at \
+		--timeout $$(PATTERN_SIM_TIMEOUT) -- $$(call SIMULATE,files.f,pattern_tb,1)
+	$$(PYTHON) scripts/pattern_sim.py --stil $(2)/transition.stil --netlist $(3) --work $(2)/sim_transition \
+		--timeout $$(PATTERN_SIM_TIMEOUT) -- $$(call SIMULATE,files.f,pattern_tb,1)
+
+# Detected stuck-at faults planted one at a time, each in its own copy of the netlist
+pattern-faults-$(1): $(2)/stuck_at.stil $(2)/faults.txt $(2)/patterns.jsonl
+	$$(PYTHON) scripts/pattern_sim.py --stil $(2)/stuck_at.stil --netlist $(3) --work $(2)/planted \
+		--faults $(2)/faults.txt --patterns $(2)/patterns.jsonl --count $$(PLANTED_FAULTS) \
+		--seed $$(PLANTED_SEED) --jobs $$(THREADS) --timeout $$(PATTERN_SIM_TIMEOUT) \
+		-- $$(call SIMULATE,files.f,pattern_tb,1)
+
+# One expected bit of the stuck-at STIL flipped: the run must fail on that strobe
+pattern-sim-bad-$(1): $(2)/stuck_at.stil
+	mkdir -p $(2)/bad
+	! $$(PYTHON) scripts/pattern_sim.py --stil $(2)/stuck_at.stil --netlist $(3) --work $(2)/bad --flip \
+		--timeout $$(PATTERN_SIM_TIMEOUT) -- $$(call SIMULATE,files.f,pattern_tb,1) > $(2)/bad/pattern_sim.log 2>&1
+	grep -F "mismatch: $$$$(sed -n 's/^flipped: //p' $(2)/bad/pattern_sim.log), seen" $(2)/bad/pattern_sim.log
+	grep '^PATTERN SIM FAIL: .* 1 mismatches$$$$' $(2)/bad/pattern_sim.log
+endef
+
+$(eval $(call ATPG_SIM_RULES,1.0,$(ATPG_DIR)/rev1_0,$(ROUTED_NETLIST)))
+$(eval $(call ATPG_SIM_RULES,1.1,$(ATPG_DIR)/rev1_1,$(ECO_ROUTED_NETLIST)))
