@@ -66,10 +66,6 @@ def simulate(command, folder, timeout):
     return verdicts[0], output
 
 
-def expand(stil_path, vectors):
-    stil.expand(argparse.Namespace(stil=stil_path, out=vectors))
-
-
 # Bad input: one expected bit of the STIL flipped
 
 def flip(stil_path, copy):
@@ -207,7 +203,7 @@ def plant(netlist_text, fault, outputs, copy):
         handle.write(text[:tail] + extra + text[tail:])
 
 
-def run_faults(args, command, vectors):
+def run_faults(args, command, expansion, vectors):
     with open(args.patterns) as handle:
         kinds = {entry["pattern"]: entry["kind"] for entry in map(json.loads, list(handle)[1:])}
     faults = read_faults(args.faults)
@@ -223,12 +219,19 @@ def run_faults(args, command, vectors):
         os.makedirs(folder, exist_ok=True)
         copy = os.path.join(folder, "netlist.v")
         plant(netlist_text, fault, outputs, copy)
-        file_list(copy, vectors, folder, ["+stop=1", "+report=1"])
+        window = vectors
+        if args.window >= 0:
+            window = os.path.join(folder, "vectors.txt")
+            last = int(fault["pattern"])
+            stil.vector_file(expansion, window, max(0, last - args.window), last)
+        file_list(copy, window, folder, ["+stop=1", "+report=1"])
         verdict, output = simulate(command, folder, args.timeout)
         stopped = [STOPPED.match(line) for line in output.splitlines() if STOPPED.match(line)]
         first = [line for line in output.splitlines() if line.startswith("mismatch: ")]
         if verdict == "FAIL" and stopped:
             os.remove(copy)
+            if window != vectors:
+                os.remove(window)
             return fault, "caught", int(stopped[0].group(1)), first[0] if first else ""
         return fault, "PASSED" if verdict == "PASS" else verdict, None, ""
 
@@ -248,8 +251,9 @@ def run_faults(args, command, vectors):
     with open(report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    scope = "whole set" if args.window < 0 else f"window of {args.window} patterns before the ATPG's"
     print(f"PLANTED FAULTS {'PASS' if missed == 0 else 'FAIL'}: {len(results) - missed} of {len(results)} caught, "
-          f"{later} later than the ATPG's pattern, seed {args.seed}")
+          f"{later} later than the ATPG's pattern, seed {args.seed}, {scope}")
     return missed == 0
 
 
@@ -265,6 +269,9 @@ def main():
     parser.add_argument("--count", type=int, default=30)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--window", type=int, default=-1,
+                        help="simulate each planted fault from this many patterns before the ATPG's detecting "
+                             "pattern to its unload (default: the whole set)")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
@@ -276,14 +283,14 @@ def main():
 
     try:
         vectors = os.path.join(args.work, "vectors.txt")
-        expand(args.stil, vectors)
+        expansion = stil.expand(args.stil, vectors)
         if args.faults:
-            sys.exit(0 if run_faults(args, command, vectors) else "planted faults: some were not caught")
+            sys.exit(0 if run_faults(args, command, expansion, vectors) else "planted faults: some were not caught")
         if args.flip:
             copy = os.path.join(args.work, "flipped.stil")
             flip(args.stil, copy)
             original, vectors = vectors, os.path.join(args.work, "flipped_vectors.txt")
-            expand(copy, vectors)
+            stil.expand(copy, vectors)
             print(f"flipped: {flipped_strobe(original, vectors)}")
         folder = os.path.join(args.work, "run")
         file_list(args.netlist, vectors, folder)

@@ -530,12 +530,24 @@ class Expansion:
 
     def __init__(self, stil):
         self.stil = stil
-        self.state = {}
+        self.order = BENCH_INPUTS + BENCH_OUTPUTS
+        if sorted(stil.signals) != sorted(self.order) or \
+                any((stil.signals[name] == "In") != (name in BENCH_INPUTS) for name in stil.signals):
+            raise StilError("the signals differ from the bench's pads")
+        self.position = {name: index for index, name in enumerate(self.order)}
+        self.tables = bench_tables(stil)
+        self.index = {name: number for number, (name, *_rest) in enumerate(self.tables)}
+        self.letters = {name: [{code: bench_value(stil, name, signal, code)
+                                for (owner, code) in stil.tables[name]["waveforms"] if owner == signal}
+                               for signal in self.order] for name in stil.tables}
+        self.state = [None] * len(self.order)
+        self.compiled = {}
         self.table = None
         self.cycles = []
         self.pattern = -1
         self.previous = -1
         self.labels = []
+        self.starts = []
         name, node = stil.execute
         if name not in stil.bursts:
             node.fail(f"unknown pattern burst {name}")
@@ -546,6 +558,22 @@ class Expansion:
 
     def assign(self, node, parameters, cursors):
         """Apply 'sigref = data' statements of a V or C block."""
+        if id(node) not in self.compiled:
+            self.compiled[id(node)] = self.compile(node)
+        for name, positions, values, statement in self.compiled[id(node)]:
+            for position, value in zip(positions, values):
+                if value == "#":
+                    if parameters is None or name not in parameters:
+                        statement.fail(f"'#' for {name} with no such parameter")
+                    text = parameters[name]
+                    if cursors[name] >= len(text):
+                        statement.fail(f"parameter {name} has run out of data")
+                    value = text[cursors[name]]
+                    cursors[name] += 1
+                self.state[position] = value
+
+    def compile(self, node):
+        assignments = []
         for statement in node.block:
             words = statement.words
             if words[:1] == ["Ann"]:
@@ -557,16 +585,8 @@ class Expansion:
             values = self.expand_data(words[2:], statement)
             if len(values) != len(signals):
                 statement.fail(f"{len(values)} values for {len(signals)} signals of {name}")
-            for signal, value in zip(signals, values):
-                if value == "#":
-                    if parameters is None or name not in parameters:
-                        statement.fail(f"'#' for {name} with no such parameter")
-                    text = parameters[name]
-                    if cursors[name] >= len(text):
-                        statement.fail(f"parameter {name} has run out of data")
-                    value = text[cursors[name]]
-                    cursors[name] += 1
-                self.state[signal] = value
+            assignments.append((name, [self.position[signal] for signal in signals], values, statement))
+        return assignments
 
     def expand_data(self, words, node):
         values = []
@@ -586,17 +606,20 @@ class Expansion:
         return values
 
     def emit(self, node, shifting):
+        """One cycle: its table, the pattern it belongs to, and the bench's letter for every pad."""
         if self.table is None:
             node.fail("V before any W")
-        waveforms = self.stil.tables[self.table]["waveforms"]
-        for signal in self.stil.signals:
-            code = self.state.get(signal)
-            if code is None:
-                node.fail(f"{signal} has no value yet")
-            if (signal, code) not in waveforms:
-                node.fail(f"table {self.table} has no waveform {code} for {signal}")
+        letters = self.letters[self.table]
+        try:
+            text = "".join([letters[position][code] for position, code in enumerate(self.state)])
+        except KeyError:
+            for position, code in enumerate(self.state):
+                if code not in letters[position]:
+                    signal = self.order[position]
+                    node.fail(f"{signal} has no value yet" if code is None else
+                              f"table {self.table} has no waveform {code} for {signal}")
         owner = self.previous if shifting and self.previous >= 0 else self.pattern
-        self.cycles.append((self.table, owner, dict(self.state)))
+        self.cycles.append((self.index[self.table], owner, text))
 
     def run(self, statements, parameters, in_pattern=False, shifting=False):
         cursors = {name: 0 for name in parameters or {}}
@@ -677,8 +700,10 @@ class Expansion:
             if number != len(self.labels):
                 node.fail(f"pattern {number} out of order")
             self.labels.append(number)
+            self.starts.append(len(self.cycles))
             self.previous, self.pattern = self.pattern, number
-        elif text == "unload":
+        elif text == "unload" and len(self.starts) == len(self.labels):
+            self.starts.append(len(self.cycles))
             self.previous, self.pattern = self.pattern, -1
         else:
             node.fail(f"label {text} is not understood")
@@ -726,34 +751,41 @@ def bench_value(stil, table, signal, code):
     return marks[0] if marks else "X"
 
 
-def expand(args):
-    with open(args.stil) as handle:
-        stil = Stil(handle.read())
-    if sorted(stil.signals) != sorted(BENCH_INPUTS + BENCH_OUTPUTS) or \
-            any((stil.signals[name] == "In") != (name in BENCH_INPUTS) for name in stil.signals):
-        raise StilError("the signals differ from the bench's pads")
-    expansion = Expansion(stil)
-    tables = bench_tables(stil)
-    index = {name: number for number, (name, *_rest) in enumerate(tables)}
-    codes = {}
-    with open(args.out, "w") as handle:
+def vector_file(expansion, path, first=None, last=None):
+    """The bench's cycle file: every cycle, or the set-up cycles and a window from the load of pattern
+    first to the unload of pattern last, with the unload of the pattern before the window masked."""
+    cycles = expansion.cycles
+    window = range(len(cycles))
+    masked = 0
+    if first is not None:
+        begin = expansion.starts[first]
+        masked = next((index for index in range(begin, len(cycles)) if cycles[index][1] >= first), len(cycles))
+        end = next((index for index in range(expansion.starts[last + 1], len(cycles)) if cycles[index][1] != last),
+                   len(cycles))
+        window = list(range(expansion.starts[0])) + list(range(begin, end))
+    inputs = len(BENCH_INPUTS)
+    patterns = len({cycles[index][1] for index in window if cycles[index][1] >= 0})
+    with open(path, "w") as handle:
         handle.write("amasya-vectors 1\n")
-        handle.write(f"inputs {len(BENCH_INPUTS)} {' '.join(BENCH_INPUTS)}\n")
+        handle.write(f"inputs {inputs} {' '.join(BENCH_INPUTS)}\n")
         handle.write(f"outputs {len(BENCH_OUTPUTS)} {' '.join(BENCH_OUTPUTS)}\n")
-        handle.write(f"tables {len(tables)}\n")
-        for name, period, pulse, strobes in tables:
-            handle.write(f"table {index[name]} {period} {pulse[0]} {pulse[1]} {' '.join(map(str, strobes))} {name}\n")
-        handle.write(f"patterns {len(expansion.labels)}\ncycles {len(expansion.cycles)}\n")
-        for table, owner, state in expansion.cycles:
-            letters = []
-            for signal in BENCH_INPUTS + BENCH_OUTPUTS:
-                key = (table, signal, state[signal])
-                if key not in codes:
-                    codes[key] = bench_value(stil, *key)
-                letters.append(codes[key])
-            handle.write(f"v {index[table]} {owner} {''.join(letters[:len(BENCH_INPUTS)])} "
-                         f"{''.join(letters[len(BENCH_INPUTS):])}\n")
-    print(f"{args.out}: {len(expansion.labels)} patterns, {len(expansion.cycles)} cycles")
+        handle.write(f"tables {len(expansion.tables)}\n")
+        for number, (name, period, pulse, strobes) in enumerate(expansion.tables):
+            handle.write(f"table {number} {period} {pulse[0]} {pulse[1]} {' '.join(map(str, strobes))} {name}\n")
+        handle.write(f"patterns {patterns}\ncycles {len(window)}\n")
+        for index in window:
+            table, owner, text = cycles[index]
+            expected = "X" * len(BENCH_OUTPUTS) if first is not None and index < masked else text[inputs:]
+            handle.write(f"v {table} {owner} {text[:inputs]} {expected}\n")
+    return patterns, len(window)
+
+
+def expand(stil_path, out):
+    with open(stil_path) as handle:
+        expansion = Expansion(Stil(handle.read()))
+    patterns, cycles = vector_file(expansion, out)
+    print(f"{out}: {patterns} patterns, {cycles} cycles")
+    return expansion
 
 
 def main():
@@ -770,7 +802,7 @@ def main():
     reader.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
-        write(args) if args.command == "write" else expand(args)
+        write(args) if args.command == "write" else expand(args.stil, args.out)
     except (OSError, KeyError, ValueError, StilError) as error:
         sys.exit(f"stil {args.command}: {error}")
 

@@ -177,6 +177,8 @@ module pattern_tb;
         if (pattern > last_pattern) begin
           last_pattern = pattern;
           seen_patterns++;
+          if (pattern % 100 == 0)
+            $display("pattern %0d from vector %0d, %0d mismatches so far", pattern, vector, mismatches);
         end
       end
       apply(table_index, drive, expected, pattern, cycle, vector);
