@@ -5,6 +5,7 @@ PINOUT_DOC ?= doc/pinout.rst
 PATTERN_SIM_TIMEOUT ?= 5400
 PLANTED_FAULTS ?= 30
 PLANTED_SEED ?= 1
+PLANTED_WINDOW ?= 0
 
 # The pattern files carry their netlist's digest, which the STIL writer
 # checks, so the netlist is not a prerequisite here and a stale set fails
@@ -41,20 +42,24 @@ pattern-sim-$(1): $(2)/stuck_at.stil $(2)/transition.stil
 	$$(PYTHON) scripts/pattern_sim.py --stil $(2)/transition.stil --netlist $(3) --work $(2)/sim_transition \
 		--timeout $$(PATTERN_SIM_TIMEOUT) -- $$(call SIMULATE,files.f,pattern_tb,1)
 
-# Detected stuck-at faults planted one at a time, each in its own copy of the netlist
+# Detected stuck-at faults planted one at a time, each in its own copy of the
+# netlist. Each copy runs from the load of the pattern that faults.txt names
+# (PLANTED_WINDOW patterns earlier, or the whole set at -1) to its unload,
+# because a late pattern would otherwise cost most of a whole set per fault.
 pattern-faults-$(1): $(2)/stuck_at.stil $(2)/faults.txt $(2)/patterns.jsonl
 	$$(PYTHON) scripts/pattern_sim.py --stil $(2)/stuck_at.stil --netlist $(3) --work $(2)/planted \
 		--faults $(2)/faults.txt --patterns $(2)/patterns.jsonl --count $$(PLANTED_FAULTS) \
-		--seed $$(PLANTED_SEED) --jobs $$(THREADS) --timeout $$(PATTERN_SIM_TIMEOUT) \
+		--seed $$(PLANTED_SEED) --window $$(PLANTED_WINDOW) --jobs $$(THREADS) --timeout $$(PATTERN_SIM_TIMEOUT) \
 		-- $$(call SIMULATE,files.f,pattern_tb,1)
 
-# One expected bit of the stuck-at STIL flipped: the run must fail on that strobe
+# One expected bit of the stuck-at STIL flipped, in the unload of pattern 2: the
+# run from the start must stop on that strobe and on no other before it
 pattern-sim-bad-$(1): $(2)/stuck_at.stil
 	mkdir -p $(2)/bad
-	! $$(PYTHON) scripts/pattern_sim.py --stil $(2)/stuck_at.stil --netlist $(3) --work $(2)/bad --flip \
+	! $$(PYTHON) scripts/pattern_sim.py --stil $(2)/stuck_at.stil --netlist $(3) --work $(2)/bad --flip --stop 1 \
 		--timeout $$(PATTERN_SIM_TIMEOUT) -- $$(call SIMULATE,files.f,pattern_tb,1) > $(2)/bad/pattern_sim.log 2>&1
 	grep -F "mismatch: $$$$(sed -n 's/^flipped: //p' $(2)/bad/pattern_sim.log), seen" $(2)/bad/pattern_sim.log
-	grep '^PATTERN SIM FAIL: .* 1 mismatches$$$$' $(2)/bad/pattern_sim.log
+	grep '^PATTERN SIM FAIL: stopped in pattern 2 of .* after 1 mismatches' $(2)/bad/pattern_sim.log
 endef
 
 $(eval $(call ATPG_SIM_RULES,1.0,$(ATPG_DIR)/rev1_0,$(ROUTED_NETLIST)))

@@ -69,13 +69,15 @@ def simulate(command, folder, timeout):
 # Bad input: one expected bit of the STIL flipped
 
 def flip(stil_path, copy):
-    """Flip the first plain L or H of the scan-out data in the middle load_unload call."""
+    """Flip the first plain L or H of the scan-out data in the fourth load_unload call, the unload of
+    pattern 2 (the first capture of a stuck-at set), or in the last call of a shorter set."""
     with open(stil_path) as handle:
         lines = handle.read().split("\n")
-    calls = [index for index, line in enumerate(lines) if re.match(r'\s*"pattern \d+": Call "load_unload"', line)]
-    if len(calls) < 3:
-        raise SimError(f"{stil_path}: too few patterns to flip a bit in")
-    start = calls[len(calls) // 2]
+    calls = [index for index, line in enumerate(lines)
+             if re.match(r'\s*"(pattern \d+|unload)": Call "load_unload"', line)]
+    if len(calls) < 2:
+        raise SimError(f"{stil_path}: no unload to flip a bit in")
+    start = calls[min(3, len(calls) - 1)]
     for index in range(start, len(lines)):
         match = re.match(r'(\s*"rsp_data\[\d\]" = )(.*);$', lines[index])
         if match:
@@ -264,6 +266,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for one simulation")
     parser.add_argument("--flip", action="store_true", help="bad input: one expected bit of the STIL flipped")
+    parser.add_argument("--stop", type=int, default=0, help="end the run after this many mismatches")
     parser.add_argument("--faults", help="faults.txt: plant detected faults, one netlist copy each")
     parser.add_argument("--patterns", help="patterns.jsonl of the faults, for the kind of each pattern")
     parser.add_argument("--count", type=int, default=30)
@@ -293,7 +296,7 @@ def main():
             stil.expand(copy, vectors)
             print(f"flipped: {flipped_strobe(original, vectors)}")
         folder = os.path.join(args.work, "run")
-        file_list(args.netlist, vectors, folder)
+        file_list(args.netlist, vectors, folder, [f"+stop={args.stop}"] if args.stop else [])
         verdict, output = simulate(command, folder, args.timeout)
     except (OSError, SimError, stil.StilError) as error:
         sys.exit(f"pattern sim: {error}")
