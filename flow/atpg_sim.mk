@@ -10,17 +10,19 @@ PLANTED_WINDOW ?= 0
 # The pattern files carry their netlist's digest, which the STIL writer
 # checks, so the netlist is not a prerequisite here and a stale set fails
 # instead of starting the layout again.
-# $(call ATPG_SIM_RULES,REVISION,FOLDER,NETLIST)
+# $(call ATPG_SIM_RULES,REVISION,FOLDER,NETLIST,CHAIN_LIST)
 define ATPG_SIM_RULES
 .PHONY: stil-$(1) stil-bad-$(1) pattern-sim-$(1) pattern-faults-$(1) pattern-sim-bad-$(1)
 
 stil-$(1): $(2)/stuck_at.stil $(2)/transition.stil
 
 $(2)/stuck_at.stil: $(2)/patterns.jsonl scripts/stil.py
-	$$(PYTHON) scripts/stil.py write $$< --out $$@ --netlist $(3) --revision $(1) --pinout $(PINOUT_DOC)
+	$$(PYTHON) scripts/stil.py write $$< --out $$@ --netlist $(3) --chains $(4) --revision $(1) \
+		--pinout $(PINOUT_DOC)
 
 $(2)/transition.stil: $(2)/transition.jsonl scripts/stil.py
-	$$(PYTHON) scripts/stil.py write $$< --out $$@ --netlist $(3) --revision $(1) --pinout $(PINOUT_DOC)
+	$$(PYTHON) scripts/stil.py write $$< --out $$@ --netlist $(3) --chains $(4) --revision $(1) \
+		--pinout $(PINOUT_DOC)
 
 # The reader on three broken copies of the stuck-at STIL, each of which must stop it with its own error
 stil-bad-$(1): $(2)/stuck_at.stil
@@ -62,5 +64,5 @@ pattern-sim-bad-$(1): $(2)/stuck_at.stil
 	grep '^PATTERN SIM FAIL: stopped in pattern 2 of .* after 1 mismatches' $(2)/bad/pattern_sim.log
 endef
 
-$(eval $(call ATPG_SIM_RULES,1.0,$(ATPG_DIR)/rev1_0,$(ROUTED_NETLIST)))
-$(eval $(call ATPG_SIM_RULES,1.1,$(ATPG_DIR)/rev1_1,$(ECO_ROUTED_NETLIST)))
+$(eval $(call ATPG_SIM_RULES,1.0,$(ATPG_DIR)/rev1_0,$(ROUTED_NETLIST),$(SCAN_CHAINS)))
+$(eval $(call ATPG_SIM_RULES,1.1,$(ATPG_DIR)/rev1_1,$(ECO_ROUTED_NETLIST),$(ECO_SCAN_CHAINS)))

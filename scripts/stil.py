@@ -258,6 +258,13 @@ def write(args):
         if digest != header["netlist_sha256"]:
             raise StilError(f"{args.patterns} was made for netlist sha256 {header['netlist_sha256']}, "
                             f"{args.netlist} has {digest}")
+    if args.chains:
+        with open(args.chains) as handle:
+            listed = re.findall(r"^chain (\d+) clock (\S+) in (\S+) out (\S+) length (\d+)$", handle.read(), re.M)
+        if sorted((int(number), clock, scan_in, scan_out, int(length))
+                  for number, clock, scan_in, scan_out, length in listed) != \
+                [(chain["number"], chain["clock"], chain["in"], chain["out"], chain["length"]) for chain in chains]:
+            raise StilError(f"the chains of {args.patterns} differ from those of {args.chains}")
     if args.revision and args.revision != header["revision"]:
         raise StilError(f"{args.patterns} is revision {header['revision']}, not {args.revision}")
     text = stil_text(header, chains, patterns, read_pinout(args.pinout), args.patterns)
@@ -797,6 +804,7 @@ def main():
     writer.add_argument("--pinout", default="doc/pinout.rst")
     writer.add_argument("--netlist", help="check the pattern file's netlist digest against this file")
     writer.add_argument("--revision", help="check the pattern file's revision")
+    writer.add_argument("--chains", help="check the pattern file's chains against this chain list")
     reader = commands.add_parser("expand", help="cycle file of a STIL file for tests/pattern_tb.sv")
     reader.add_argument("stil")
     reader.add_argument("--out", required=True)
