@@ -37,12 +37,12 @@ stil-bad-$(1): $(2)/stuck_at.stil
 	! $$(PYTHON) scripts/stil.py expand $(2)/bad/length.stil --out $(2)/bad/length.txt 2> $(2)/bad/length.log
 	grep "shift parameters of unequal length" $(2)/bad/length.log
 
-# Both whole sets, every strobe compared
+# Both whole sets, every strobe compared, each in THREADS parts side by side
 pattern-sim-$(1): $(2)/stuck_at.stil $(2)/transition.stil
 	$$(PYTHON) scripts/pattern_sim.py --stil $(2)/stuck_at.stil --netlist $(3) --work $(2)/sim_stuck_at \
-		--timeout $$(PATTERN_SIM_TIMEOUT) -- $$(call SIMULATE,files.f,pattern_tb,1)
+		--parts $$(THREADS) --timeout $$(PATTERN_SIM_TIMEOUT) -- $$(call SIMULATE,files.f,pattern_tb,1)
 	$$(PYTHON) scripts/pattern_sim.py --stil $(2)/transition.stil --netlist $(3) --work $(2)/sim_transition \
-		--timeout $$(PATTERN_SIM_TIMEOUT) -- $$(call SIMULATE,files.f,pattern_tb,1)
+		--parts $$(THREADS) --timeout $$(PATTERN_SIM_TIMEOUT) -- $$(call SIMULATE,files.f,pattern_tb,1)
 
 # Detected stuck-at faults planted one at a time, each in its own copy of the
 # netlist. Each copy runs from the load of the pattern that faults.txt names

@@ -267,6 +267,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for one simulation")
     parser.add_argument("--flip", action="store_true", help="bad input: one expected bit of the STIL flipped")
     parser.add_argument("--stop", type=int, default=0, help="end the run after this many mismatches")
+    parser.add_argument("--parts", type=int, default=1, help="split the set into this many runs side by side")
     parser.add_argument("--faults", help="faults.txt: plant detected faults, one netlist copy each")
     parser.add_argument("--patterns", help="patterns.jsonl of the faults, for the kind of each pattern")
     parser.add_argument("--count", type=int, default=30)
@@ -295,6 +296,8 @@ def main():
             original, vectors = vectors, os.path.join(args.work, "flipped_vectors.txt")
             stil.expand(copy, vectors)
             print(f"flipped: {flipped_strobe(original, vectors)}")
+        if args.parts > 1:
+            sys.exit(0 if run_parts(args, command, expansion) else "pattern sim failed in some part")
         folder = os.path.join(args.work, "run")
         file_list(args.netlist, vectors, folder, [f"+stop={args.stop}"] if args.stop else [])
         verdict, output = simulate(command, folder, args.timeout)
@@ -303,6 +306,39 @@ def main():
     print("\n".join(line for line in output.splitlines() if not line.startswith("- ")))
     if verdict != "PASS":
         sys.exit(f"pattern sim failed ({verdict.lower()}), see {folder}/run.log")
+
+
+def run_parts(args, command, expansion):
+    """The set in consecutive parts side by side. Each part loads its first pattern itself and masks the
+    unload of the pattern before, which the part before compares, so every strobe is compared once."""
+    count = len(expansion.labels)
+    bounds = [round(count * part / args.parts) for part in range(args.parts + 1)]
+
+    def one(part):
+        folder = os.path.join(args.work, f"part_{part}")
+        os.makedirs(folder, exist_ok=True)
+        vectors = os.path.join(folder, "vectors.txt")
+        stil.vector_file(expansion, vectors, bounds[part], bounds[part + 1] - 1)
+        file_list(args.netlist, vectors, folder, [f"+stop={args.stop}"] if args.stop else [])
+        verdict, output = simulate(command, folder, args.timeout)
+        lines = [line for line in output.splitlines() if line.startswith(("mismatch: ", "PATTERN SIM "))]
+        strobes = re.search(r"(\d+) strobes compared", lines[-1]) if lines else None
+        return part, verdict, int(strobes.group(1)) if strobes else 0, lines
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.parts) as pool:
+        results = list(pool.map(one, range(args.parts)))
+    compared = 0
+    for part, verdict, strobes, lines in results:
+        compared += strobes
+        print(f"part {part}, patterns {bounds[part]} to {bounds[part + 1] - 1}: {verdict}")
+        print("\n".join(f"  {line}" for line in lines))
+    failed = [part for part, verdict, _, _ in results if verdict != "PASS"]
+    if failed:
+        print(f"PATTERN SIM FAIL: {count} patterns in {args.parts} parts, {compared} strobes compared, "
+              f"parts {' '.join(map(str, failed))} failed")
+        return False
+    print(f"PATTERN SIM PASS: {count} patterns in {args.parts} parts, {compared} strobes compared, 0 mismatches")
+    return True
 
 
 if __name__ == "__main__":
