@@ -136,16 +136,24 @@ def cell_outputs():
 
 
 def read_faults(path):
+    """Collapsed faults; the members of each one's equivalence class ('= ID MODEL INSTANCE PIN') are read
+    and checked, but only the representatives are planted."""
     faults = []
+    ids = set()
     with open(path) as handle:
         for number, text in enumerate(handle, 1):
             text = text.strip()
             if not text or text.startswith("#"):
                 continue
             fields = text.split()
+            if len(fields) == 5 and fields[0] == "=" and fields[2] in ("sa0", "sa1", "str", "stf"):
+                if fields[1] not in ids:
+                    raise SimError(f"{path}:{number}: equivalent of unknown fault {fields[1]}")
+                continue
             if len(fields) != 8 or fields[1] not in ("sa0", "sa1", "str", "stf"):
                 raise SimError(f"{path}:{number}: cannot read '{text}'")
             faults.append(dict(zip(("id", "model", "instance", "pin", "class", "pattern", "domain", "cell"), fields)))
+            ids.add(fields[0])
     return faults
 
 
@@ -154,7 +162,8 @@ def choose(faults, kinds, count, seed):
     capture domain, the rest spread over the cell types."""
     detected = [fault for fault in faults if fault["class"] == "DT" and fault["model"] in ("sa0", "sa1")
                 and fault["pattern"] != "-"]
-    random.Random(seed).shuffle(detected)
+    generator = random.Random(seed)
+    generator.shuffle(detected)
     chosen = []
 
     def take(candidates, number):
@@ -167,6 +176,7 @@ def choose(faults, kinds, count, seed):
         take([fault for fault in detected if fault["domain"] == domain
               and kinds.get(int(fault["pattern"])) == "stuck"], 4)
     cells = sorted({fault["cell"] for fault in detected})
+    generator.shuffle(cells)
     while len(chosen) < count and len(chosen) < len(detected):
         used = {cell: sum(fault["cell"] == cell for fault in chosen) for cell in cells}
         for cell in sorted(cells, key=lambda cell: used[cell]):
@@ -253,7 +263,8 @@ def run_faults(args, command, expansion, vectors):
     with open(report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    scope = "whole set" if args.window < 0 else f"window of {args.window} patterns before the ATPG's"
+    scope = "each run over the whole set" if args.window < 0 else \
+        f"each run from the load of the ATPG's pattern less {args.window}"
     print(f"PLANTED FAULTS {'PASS' if missed == 0 else 'FAIL'}: {len(results) - missed} of {len(results)} caught, "
           f"{later} later than the ATPG's pattern, seed {args.seed}, {scope}")
     return missed == 0
