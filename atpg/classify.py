@@ -1,0 +1,207 @@
+"""Classes of the faults that random patterns leave: structural checks and the SAT top-up."""
+
+import numpy
+
+from . import model as models
+
+ALL = numpy.uint64(0xFFFFFFFFFFFFFFFF)
+
+
+def constants(model, simulator):
+    """Node values with only the held pins and the tie cells known."""
+    inputs = len(model.inputs)
+    one = numpy.zeros(inputs, dtype=numpy.uint64)
+    zero = numpy.zeros(inputs, dtype=numpy.uint64)
+    for position, name in enumerate(model.inputs):
+        if name in models.HELD:
+            if models.HELD[name]:
+                one[position] = ALL
+            else:
+                zero[position] = ALL
+    states = numpy.zeros(len(model.flops), dtype=numpy.uint64)
+    node_one, node_zero = simulator.values(-1, one, zero, states, states)
+    return node_one != 0, node_zero != 0
+
+
+def observable(model, mode):
+    """Per node: 2 if it reaches a flop or a strobed output, 1 if only a macro input, 0 if nothing."""
+    count = len(model.kind)
+    reach = numpy.zeros(count, dtype=numpy.int8)
+    targets = set(model.next_nodes)
+    if mode == 0:
+        strobed = {port for port in models.STROBED_OUTPUTS} | {models.FORWARDED_CLOCK}
+        targets |= {node for (port, _), node in zip(model.outputs, model.output_nodes) if port in strobed}
+    macro = set(model.macro_input_nodes)
+    for node in range(count - 1, -1, -1):
+        if node in targets:
+            reach[node] = 2
+            continue
+        best = 1 if node in macro else 0
+        for target in model.fanout[node]:
+            if reach[target] > best:
+                best = reach[target]
+        reach[node] = best
+    return reach
+
+
+def structural(model, simulator, faults, mode):
+    """TI from constants, UM and unobservable sites; returns the faults left open."""
+    known_one, known_zero = constants(model, simulator)
+    reach = observable(model, mode)
+    left = []
+    for fault in faults:
+        node = fault.node
+        if mode == 0:
+            tied = known_one[node] if fault.value else known_zero[node]
+        else:
+            tied = known_one[node] or known_zero[node]
+        if tied:
+            fault.status = 'TI'
+        elif reach[node] == 1:
+            fault.status = 'UM'
+        elif reach[node] == 0:
+            fault.status = 'RE'
+        else:
+            left.append(fault)
+    return left
+
+
+# Deterministic top-up. Workers are forked with the model in this global.
+_MODEL = None
+CHUNKS = 32
+BATCH = 1024
+
+
+def _domains(model, cone, observe_outputs):
+    counts = [0] * len(model.domains)
+    for node in cone:
+        if model.kind[node] == models.NEXT:
+            counts[model.aux[node]] += 1
+    if observe_outputs and cone & model.observed_outputs:
+        counts = [count + 1 for count in counts]
+    return [domain for domain in sorted(range(len(counts)), key=lambda d: -counts[d]) if counts[domain]]
+
+
+def _target(task):
+    from . import sat
+    faults, mode, conflicts = task
+    model = _MODEL
+    observe_outputs = mode == 0
+    open_patterns = {}
+    patterns = []
+    results = []
+    for fault_id, site, value in faults:
+        cone = sat.forward_cone(model, site)
+        domains = _domains(model, cone, observe_outputs)
+        outcome = None
+        limited = False
+        for domain in domains:
+            problem = sat.Problem(model, site, value, mode, domain, 'x', observe_outputs, cone)
+            if problem.empty:
+                continue
+            current = open_patterns.get(domain)
+            if current is not None:
+                answer = problem.solve(conflicts, patterns[current][1])
+                if answer:
+                    patterns[current][1].update(problem.cube)
+                    outcome = ('test', current)
+                    break
+            answer = problem.solve(conflicts)
+            if answer:
+                open_patterns[domain] = len(patterns)
+                patterns.append((domain, dict(problem.cube)))
+                outcome = ('test', len(patterns) - 1)
+                break
+            if answer is None:
+                limited = True
+        if outcome is None:
+            outcome = ('class', 'AB') if limited else ('class', _prove(model, site, value, mode, domains, cone,
+                                                                         conflicts, observe_outputs))
+        results.append((fault_id, outcome))
+    return patterns, results
+
+
+def _prove(model, site, value, mode, domains, cone, conflicts, observe_outputs):
+    from . import sat
+    for variant, found in (('free', 'UX'), ('held free', 'UH')):
+        limited = False
+        for domain in domains:
+            problem = sat.Problem(model, site, value, mode, domain, variant, observe_outputs, cone)
+            if problem.empty:
+                continue
+            answer = problem.solve(conflicts)
+            if answer:
+                return found
+            if answer is None:
+                limited = True
+        if limited:
+            return 'AB'
+    return 'RE'
+
+
+def top_up(model, simulator, inputs, faults, mode, rng, args, log):
+    """Classify what structure can, then SAT tests with dynamic compaction, fault-simulated
+    in batches so that each batch's patterns drop the faults they detect by chance."""
+    import multiprocessing
+    from . import patterns as pattern_sets
+    global _MODEL
+    strobed = set(models.STROBED_OUTPUTS) | {models.FORWARDED_CLOCK}
+    model.observed_outputs = {node for (port, _), node in zip(model.outputs, model.output_nodes) if port in strobed}
+    left = structural(model, simulator, faults, mode)
+    log.write('structural: %d of %d faults classified, %d for SAT' % (len(faults) - len(left), len(faults),
+                                                                       len(left)))
+    _MODEL = model
+    context = multiprocessing.get_context('fork')
+    generated = []
+    pending = list(left)
+    mismatches = 0
+    kind = 'stuck' if mode == 0 else 'transition'
+    states = len(model.flops)
+    with context.Pool(args.threads) as pool:
+        while pending:
+            batch, pending = pending[:BATCH], pending[BATCH:]
+            tasks = []
+            size = -(-len(batch) // CHUNKS)
+            for start in range(0, len(batch), size):
+                chunk = batch[start:start + size]
+                tasks.append(([(fault.id, fault.node, fault.value) for fault in chunk], mode, args.conflicts))
+            by_id = {fault.id: fault for fault in batch}
+            new = []
+            targeted = []
+            for chunk_patterns, results in pool.map(_target, tasks, chunksize=1):
+                offset = len(new)
+                for domain, cube in chunk_patterns:
+                    forced = rng.integers(0, 2, len(models.FORCED_INPUTS), dtype=numpy.uint8)
+                    state = rng.integers(0, 2, states, dtype=numpy.uint8)
+                    for (group, index), bit in cube.items():
+                        if group == 'state':
+                            state[index] = bit
+                        else:
+                            name = model.inputs[index]
+                            forced[models.FORCED_INPUTS.index(name)] = bit
+                    new.append(pattern_sets.Pattern(kind, domain, forced, state))
+                for fault_id, (what, detail) in results:
+                    if what == 'class':
+                        by_id[fault_id].status = detail
+                    else:
+                        targeted.append(by_id[fault_id])
+            new.sort(key=lambda pattern: pattern.domain)
+            check = targeted + [fault for fault in pending if fault.status is None]
+            detect = numpy.full(len(check), -1, dtype=numpy.int32)
+            nodes = numpy.array([fault.node for fault in check], dtype=numpy.int32)
+            values = numpy.array([fault.value for fault in check], dtype=numpy.int32)
+            pattern_sets.simulate(simulator, inputs, new, mode, nodes, values, detect, observe_outputs=mode == 0)
+            for position, fault in enumerate(check):
+                if detect[position] >= 0:
+                    fault.status = 'DT'
+                elif position < len(targeted):
+                    fault.status = 'AB'
+                    mismatches += 1
+            pending = [fault for fault in pending if fault.status is None]
+            generated.extend(new)
+            log.write('SAT batch: %d faults, %d patterns, %d tests not confirmed, %d open'
+                      % (len(batch), len(new), mismatches, len(pending)))
+    if mismatches:
+        log.write('ERROR: %d SAT tests not confirmed by fault simulation' % mismatches)
+    top_up.mismatches = mismatches
+    return generated

@@ -1,0 +1,250 @@
+"""SAT instances of single faults in the dual-rail three-valued encoding of the simulator.
+
+Each node has two variables, one (the node is 1) and zero (the node is 0);
+neither set is X. The gate clauses are the simulator's formulas, so a test
+found here gives the same detection in fault simulation.
+"""
+
+from pysat.solvers import Solver
+
+from . import model as models
+
+SOLVER = 'glucose4'
+
+
+class Encoder:
+    """Clause writer with its own variable counter."""
+
+    def __init__(self, first):
+        self.next = first
+        self.clauses = []
+
+    def new(self):
+        self.next += 1
+        return self.next
+
+    def equal(self, a, b):
+        self.clauses += [[-a, b], [a, -b]]
+
+    def conjunction(self, out, literals):
+        for literal in literals:
+            self.clauses.append([-out, literal])
+        self.clauses.append([out] + [-literal for literal in literals])
+
+    def disjunction(self, out, literals):
+        for literal in literals:
+            self.clauses.append([out, -literal])
+        self.clauses.append([-out] + list(literals))
+
+    def product(self, literals):
+        out = self.new()
+        self.conjunction(out, literals)
+        return out
+
+    def mux(self, out, select, low, high):
+        """out pair from (one, zero) pairs, as the simulator's mux."""
+        for rail in (0, 1):
+            terms = [self.product([select[1], low[rail]]), self.product([select[0], high[rail]]),
+                     self.product([low[rail], high[rail]])]
+            self.disjunction(out[rail], terms)
+
+    def gate(self, kind, out, ins, aux, domain):
+        one, zero = out
+        if kind == models.CONST0:
+            self.clauses += [[-one], [zero]]
+        elif kind == models.CONST1:
+            self.clauses += [[one], [-zero]]
+        elif kind == models.BUF:
+            self.equal(one, ins[0][0])
+            self.equal(zero, ins[0][1])
+        elif kind == models.NOT:
+            self.equal(one, ins[0][1])
+            self.equal(zero, ins[0][0])
+        elif kind in (models.AND, models.NAND):
+            high, low = (one, zero) if kind == models.AND else (zero, one)
+            self.conjunction(high, [pair[0] for pair in ins])
+            self.disjunction(low, [pair[1] for pair in ins])
+        elif kind in (models.OR, models.NOR):
+            high, low = (one, zero) if kind == models.OR else (zero, one)
+            self.disjunction(high, [pair[0] for pair in ins])
+            self.conjunction(low, [pair[1] for pair in ins])
+        elif kind in (models.XOR, models.XNOR):
+            a, b = ins
+            differ = [self.product([a[0], b[1]]), self.product([a[1], b[0]])]
+            same = [self.product([a[0], b[0]]), self.product([a[1], b[1]])]
+            high, low = (one, zero) if kind == models.XOR else (zero, one)
+            self.disjunction(high, differ)
+            self.disjunction(low, same)
+        elif kind == models.MUX:
+            self.mux(out, ins[0], ins[1], ins[2])
+        elif kind == models.NEXT:
+            q, d, scd, sce, reset, gate_open = ins
+            if aux != domain:
+                self.equal(one, q[0])
+                self.equal(zero, q[1])
+                return
+            data = (self.new(), self.new())
+            self.mux(data, sce, d, scd)
+            held = (self.new(), self.new())
+            self.mux(held, gate_open, q, data)
+            self.conjunction(one, [held[0], reset[0]])
+            self.disjunction(zero, [held[1], reset[1]])
+        else:
+            raise ValueError('no gate clauses for node kind %d' % kind)
+
+
+class Frame:
+    """Variables of one time frame: node n has one = base + 2n + 1, zero = base + 2n + 2."""
+
+    def __init__(self, base):
+        self.base = base
+
+    def pair(self, node):
+        return (self.base + 2 * node + 1, self.base + 2 * node + 2)
+
+
+def _backward(model, roots, seen):
+    stack = [node for node in roots if node not in seen]
+    seen.update(stack)
+    while stack:
+        node = stack.pop()
+        for source in model.fanin[node]:
+            if source not in seen:
+                seen.add(source)
+                stack.append(source)
+    return seen
+
+
+def forward_cone(model, site):
+    cone = {site}
+    stack = [site]
+    while stack:
+        node = stack.pop()
+        for target in model.fanout[node]:
+            if target not in cone:
+                cone.add(target)
+                stack.append(target)
+    return cone
+
+
+class Problem:
+    """One fault, one domain and one set of constraints, as a SAT instance."""
+
+    def __init__(self, model, site, value, mode, domain, variant, observe_outputs, cone=None):
+        self.model = model
+        count = len(model.kind)
+        cone = cone if cone is not None else forward_cone(model, site)
+        observed = [node for node in cone
+                    if (model.kind[node] == models.NEXT and model.aux[node] == domain)
+                    or (observe_outputs and node in model.observed_outputs)]
+        self.empty = not observed
+        if self.empty:
+            return
+        frames = 2 if mode == 1 else 1
+        self.frames = [Frame(2 * count * index) for index in range(frames)]
+        encoder = Encoder(2 * count * frames + 2 * count)
+        faulty_base = 2 * count * frames
+        last = self.frames[-1]
+
+        # Good machine of the last frame: the cone of the observed nodes and the site
+        needed = _backward(model, observed + [site], set())
+        self.controls = {}
+        self._good(encoder, last, needed, domain, variant, frames == 2)
+
+        # First frame of a transition: the launch state and the site's initial value
+        if frames == 2:
+            first = self.frames[0]
+            states = [node for node in needed if model.kind[node] == models.STATE]
+            roots = [model.next_nodes[model.aux[node]] for node in states] + [site]
+            early = _backward(model, roots, set())
+            self._good(encoder, first, early, domain, variant, False)
+            for node in states:
+                source = first.pair(model.next_nodes[model.aux[node]])
+                target = last.pair(node)
+                encoder.equal(target[0], source[0])
+                encoder.equal(target[1], source[1])
+            for node in needed:
+                if model.kind[node] in (models.INPUT,) and node in early:
+                    encoder.equal(last.pair(node)[0], first.pair(node)[0])
+                    encoder.equal(last.pair(node)[1], first.pair(node)[1])
+            initial = first.pair(site)
+            final = last.pair(site)
+            encoder.clauses += [[initial[1] if value else initial[0]], [final[0] if value else final[1]]]
+            stuck = 1 - value
+        else:
+            stuck = value
+
+        # Faulty machine over the forward cone
+        faulty = {}
+
+        def pair(node):
+            if node in faulty:
+                return (faulty_base + 2 * faulty[node] + 1, faulty_base + 2 * faulty[node] + 2)
+            return last.pair(node)
+
+        ordered = sorted(node for node in cone if node in needed)
+        for position, node in enumerate(ordered):
+            faulty[node] = position
+        site_pair = pair(site)
+        encoder.clauses += [[site_pair[0] if stuck else -site_pair[0]], [-site_pair[1] if stuck else site_pair[1]]]
+        for node in ordered:
+            if node == site:
+                continue
+            encoder.gate(model.kind[node], pair(node), [pair(source) for source in model.fanin[node]],
+                         model.aux[node], domain)
+
+        # Detection at an observed node
+        terms = []
+        for node in observed:
+            if node not in faulty:
+                continue
+            good, bad = last.pair(node), pair(node)
+            terms.append(encoder.product([good[0], bad[1]]))
+            terms.append(encoder.product([good[1], bad[0]]))
+        encoder.clauses.append(terms)
+        self.clauses = encoder.clauses
+
+    def _good(self, encoder, frame, needed, domain, variant, transition_last):
+        model = self.model
+        for node in sorted(needed):
+            kind = model.kind[node]
+            out = frame.pair(node)
+            encoder.clauses.append([-out[0], -out[1]])
+            if kind == models.INPUT:
+                name = model.inputs[model.aux[node]]
+                if name in models.HELD and variant != 'held free':
+                    encoder.clauses.append([out[0]] if models.HELD[name] else [out[1]])
+                elif name in models.CLOCKS or name == models.SCAN_ENABLE:
+                    encoder.clauses.append([out[1]])
+                else:
+                    encoder.clauses.append([out[0], out[1]])
+                    self.controls[('input', model.aux[node])] = out[0]
+            elif kind == models.STATE:
+                if not transition_last:
+                    encoder.clauses.append([out[0], out[1]])
+                    self.controls[('state', model.aux[node])] = out[0]
+            elif kind == models.XSOURCE:
+                if variant == 'x':
+                    encoder.clauses.append([-out[0]])
+                    encoder.clauses.append([-out[1]])
+                else:
+                    encoder.clauses.append([out[0], out[1]])
+            else:
+                encoder.gate(kind, out, [frame.pair(source) for source in model.fanin[node]], model.aux[node],
+                             domain)
+
+    def solve(self, conflicts, assumptions=None):
+        """True (test), False (none) or None (limit). A test leaves self.cube: {control: bit}."""
+        with Solver(name=SOLVER, bootstrap_with=self.clauses) as solver:
+            solver.conf_budget(conflicts)
+            literals = []
+            if assumptions:
+                for control, bit in assumptions.items():
+                    variable = self.controls.get(control)
+                    if variable is not None:
+                        literals.append(variable if bit else -variable)
+            result = solver.solve_limited(assumptions=literals)
+            if result:
+                values = set(literal for literal in solver.get_model() if literal > 0)
+                self.cube = {control: int(variable in values) for control, variable in self.controls.items()}
+            return result
