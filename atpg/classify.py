@@ -7,17 +7,20 @@ from . import model as models
 ALL = numpy.uint64(0xFFFFFFFFFFFFFFFF)
 
 
-def constants(model, simulator):
-    """Node values with only the held pins and the tie cells known."""
+def constants(model, simulator, held=True, clocks=False, scan_enable=False):
+    """Known node values with the tie cells and, as asked, the held pins, the clocks at 0 and
+    scan_en at 0 (its capture value); everything else X."""
     inputs = len(model.inputs)
     one = numpy.zeros(inputs, dtype=numpy.uint64)
     zero = numpy.zeros(inputs, dtype=numpy.uint64)
     for position, name in enumerate(model.inputs):
-        if name in models.HELD:
+        if held and name in models.HELD:
             if models.HELD[name]:
                 one[position] = ALL
             else:
                 zero[position] = ALL
+        if (clocks and name in models.CLOCKS) or (scan_enable and name == models.SCAN_ENABLE):
+            zero[position] = ALL
     states = numpy.zeros(len(model.flops), dtype=numpy.uint64)
     node_one, node_zero = simulator.values(-1, one, zero, states, states)
     return node_one != 0, node_zero != 0
@@ -45,18 +48,31 @@ def observable(model, mode):
 
 
 def structural(model, simulator, faults, mode):
-    """TI from constants, UM and unobservable sites; returns the faults left open."""
-    known_one, known_zero = constants(model, simulator)
+    """Classes that need no search. TI: the held pins and tie cells hold the site at the faulty
+    value. RE (UH where the held pins take part): the clocks' off state holds it there in capture
+    too. A site that only scan_en = 0 holds there can be seen in shift alone; the chain test and
+    reset pattern did not see it with the other inputs X, so it is UX. Then UM and sites that
+    reach nothing. Returns the faults left open."""
+    tied = constants(model, simulator)
+    clocked = constants(model, simulator, clocks=True)
+    free = constants(model, simulator, held=False, clocks=True)
+    captured = constants(model, simulator, clocks=True, scan_enable=True)
     reach = observable(model, mode)
     left = []
     for fault in faults:
         node = fault.node
-        if mode == 0:
-            tied = known_one[node] if fault.value else known_zero[node]
-        else:
-            tied = known_one[node] or known_zero[node]
-        if tied:
+
+        def stuck(values):
+            known_one, known_zero = values
+            if mode == 0:
+                return known_one[node] if fault.value else known_zero[node]
+            return known_one[node] or known_zero[node]
+        if stuck(tied):
             fault.status = 'TI'
+        elif stuck(clocked):
+            fault.status = 'RE' if stuck(free) else 'UH'
+        elif stuck(captured):
+            fault.status = 'UX'
         elif reach[node] == 1:
             fault.status = 'UM'
         elif reach[node] == 0:
@@ -68,8 +84,10 @@ def structural(model, simulator, faults, mode):
 
 # Deterministic top-up. Workers are forked with the model in this global.
 _MODEL = None
-CHUNKS = 32
-BATCH = 1024
+BATCH = 512
+TASK = 16
+NEAREST = 48
+LARGEST = 30000
 
 
 def _domains(model, cone, observe_outputs):
@@ -77,12 +95,14 @@ def _domains(model, cone, observe_outputs):
     for node in cone:
         if model.kind[node] == models.NEXT:
             counts[model.aux[node]] += 1
-    if observe_outputs and cone & model.observed_outputs:
+    if observe_outputs and not model.observed_outputs.isdisjoint(cone):
         counts = [count + 1 for count in counts]
     return [domain for domain in sorted(range(len(counts)), key=lambda d: -counts[d]) if counts[domain]]
 
 
 def _target(task):
+    """Tests for a few faults, each merged into the open pattern of its domain where the
+    pattern's assignments allow it (dynamic compaction)."""
     from . import sat
     faults, mode, conflicts = task
     model = _MODEL
@@ -91,50 +111,54 @@ def _target(task):
     patterns = []
     results = []
     for fault_id, site, value in faults:
-        cone = sat.forward_cone(model, site)
+        cone = sat.breadth_first(model, site)
         domains = _domains(model, cone, observe_outputs)
         outcome = None
-        limited = False
+        undecided = False
         for domain in domains:
-            problem = sat.Problem(model, site, value, mode, domain, 'x', observe_outputs, cone)
+            problem = sat.Problem(model, site, value, mode, domain, 'x', observe_outputs, cone, limit=NEAREST)
             if problem.empty:
                 continue
             current = open_patterns.get(domain)
-            if current is not None:
-                answer = problem.solve(conflicts, patterns[current][1])
-                if answer:
-                    patterns[current][1].update(problem.cube)
-                    outcome = ('test', current)
-                    break
+            if current is not None and problem.solve(conflicts, patterns[current][1]):
+                patterns[current][1].update(problem.cube)
+                outcome = ('test', current)
+                break
             answer = problem.solve(conflicts)
+            if answer is False and problem.partial:
+                problem = sat.Problem(model, site, value, mode, domain, 'x', observe_outputs, cone, largest=LARGEST)
+                answer = None if problem.too_large else problem.solve(conflicts)
             if answer:
                 open_patterns[domain] = len(patterns)
                 patterns.append((domain, dict(problem.cube)))
                 outcome = ('test', len(patterns) - 1)
                 break
             if answer is None:
-                limited = True
+                undecided = True
         if outcome is None:
-            outcome = ('class', 'AB') if limited else ('class', _prove(model, site, value, mode, domains, cone,
-                                                                         conflicts, observe_outputs))
+            outcome = ('class', 'AB' if undecided else _prove(model, site, value, mode, domains, cone, conflicts,
+                                                               observe_outputs))
         results.append((fault_id, outcome))
     return patterns, results
 
 
 def _prove(model, site, value, mode, domains, cone, conflicts, observe_outputs):
+    """UX if a test exists with the macro outputs free, else UH if one exists with the held
+    pins free too, else RE. Any search limit makes it AB."""
     from . import sat
     for variant, found in (('free', 'UX'), ('held free', 'UH')):
-        limited = False
+        undecided = False
         for domain in domains:
-            problem = sat.Problem(model, site, value, mode, domain, variant, observe_outputs, cone)
+            problem = sat.Problem(model, site, value, mode, domain, variant, observe_outputs, cone,
+                                  largest=LARGEST)
             if problem.empty:
                 continue
-            answer = problem.solve(conflicts)
+            answer = None if problem.too_large else problem.solve(conflicts)
             if answer:
                 return found
             if answer is None:
-                limited = True
-        if limited:
+                undecided = True
+        if undecided:
             return 'AB'
     return 'RE'
 
@@ -160,16 +184,12 @@ def top_up(model, simulator, inputs, faults, mode, rng, args, log):
     with context.Pool(args.threads) as pool:
         while pending:
             batch, pending = pending[:BATCH], pending[BATCH:]
-            tasks = []
-            size = -(-len(batch) // CHUNKS)
-            for start in range(0, len(batch), size):
-                chunk = batch[start:start + size]
-                tasks.append(([(fault.id, fault.node, fault.value) for fault in chunk], mode, args.conflicts))
+            tasks = [([(fault.id, fault.node, fault.value) for fault in batch[start:start + TASK]], mode,
+                      args.conflicts) for start in range(0, len(batch), TASK)]
             by_id = {fault.id: fault for fault in batch}
             new = []
             targeted = []
-            for chunk_patterns, results in pool.map(_target, tasks, chunksize=1):
-                offset = len(new)
+            for chunk_patterns, results in pool.imap(_target, tasks, chunksize=1):
                 for domain, cube in chunk_patterns:
                     forced = rng.integers(0, 2, len(models.FORCED_INPUTS), dtype=numpy.uint8)
                     state = rng.integers(0, 2, states, dtype=numpy.uint8)

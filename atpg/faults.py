@@ -11,7 +11,7 @@ TRANSITION = ('str', 'stf')
 
 class Fault:
     __slots__ = ('id', 'model', 'instance', 'pin', 'value', 'node', 'cell', 'members', 'status', 'pattern',
-                 'domain')
+                 'domain', 'equivalent')
 
     def __init__(self, model, instance, pin, value, node, cell):
         self.model = model
@@ -21,6 +21,7 @@ class Fault:
         self.node = node
         self.cell = cell
         self.members = 1
+        self.equivalent = []
         self.status = None
         self.pattern = None
         self.domain = None
@@ -122,12 +123,13 @@ def site_groups(model):
         while changed:
             changed = False
             for name, output in cell_output.items():
-                if output in found or model.instances[name].cell in models.FLOP_CELLS:
+                if output in found:
                     continue
                 sinks = output_sinks.get(output)
                 if sinks and all(sink in found for sink in sinks):
                     found.add(output)
-                    found.update(cell_inputs[name])
+                    if model.instances[name].cell not in models.FLOP_CELLS:
+                        found.update(cell_inputs[name])
                     changed = True
         return found
 
@@ -218,4 +220,5 @@ def build_faults(model, kind):
             collapsed.append(fault)
         else:
             representative[root].members += 1
+            representative[root].equivalent.append((fault.instance, fault.pin, fault.model))
     return collapsed, len(faults), dict(excluded)

@@ -328,7 +328,10 @@ void simulate_sequence(void *handle, int cycles, const char *cycle_inputs, const
             }
         };
         std::vector<Value> clock_low(m.states);
+        word everyone = ((last - first) >= 63 ? ALL : ((word(1) << (last - first + 1)) - 1)) & ~word(1);
         for (int c = 0; c < cycles; c++) {
+            // A word stops once each of its faults is detected; word 0 also gives the good machine.
+            if (w > 0 && (hit & everyone) == everyone) break;
             cycle_now = c;
             const char *inputs = cycle_inputs + (size_t)c * m.inputs;
             for (int i = 0; i < m.inputs; i++) {

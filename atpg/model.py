@@ -68,6 +68,20 @@ def read_chains(path):
 class Model:
     """Nodes in topological order; fault sites are pins mapped to nodes."""
 
+    def cone(self, roots, forward=False, through=None):
+        """Nodes reachable from roots against (or with) the signal flow, the roots included;
+        through(node) can stop the walk at a node."""
+        edges = self.fanout if forward else self.fanin
+        found = set(roots)
+        stack = list(found)
+        while stack:
+            node = stack.pop()
+            for other in edges[node]:
+                if other not in found and (through is None or through(other)):
+                    found.add(other)
+                    stack.append(other)
+        return found
+
     def __init__(self):
         self.kind = []
         self.fanin = []

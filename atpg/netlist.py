@@ -25,6 +25,7 @@ class Netlist:
         self.outputs = []
         self.instances = []
         self.assigns = []
+        self.black_boxes = {}
 
 
 def _tokens(text):
@@ -40,117 +41,137 @@ def _constant(token):
         raise NetlistError('unsupported constant %s' % token)
     width = int(match.group(1) or 32)
     value = int(match.group(3).replace('_', ''), {'b': 2, 'h': 16, 'd': 10}[match.group(2).lower()])
-    return ['1\'b%d' % ((value >> bit) & 1) for bit in reversed(range(width))]
+    return ["1'b%d" % ((value >> bit) & 1) for bit in reversed(range(width))]
 
 
-def read_verilog(path):
-    """Read the first module of a flat netlist. Nets are strings; constants are 1'b0 and 1'b1."""
-    tokens = list(_tokens(open(path).read()))
-    position = 0
-    widths = {}
+class _Parser:
+    def __init__(self, tokens):
+        self.tokens = tokens
+        self.position = 0
+        self.widths = {}
 
-    def expect(value):
-        nonlocal position
-        if tokens[position] != value:
-            raise NetlistError('expected "%s" near token %d ("%s")' % (value, position, tokens[position]))
-        position += 1
+    def peek(self):
+        return self.tokens[self.position]
 
-    def take():
-        nonlocal position
-        position += 1
-        return tokens[position - 1]
+    def take(self):
+        self.position += 1
+        return self.tokens[self.position - 1]
 
-    def bus_range():
-        expect('[')
-        high = int(take())
-        expect(':')
-        low = int(take())
-        expect(']')
+    def expect(self, value):
+        if self.tokens[self.position] != value:
+            raise NetlistError('expected "%s" near token %d ("%s")' % (value, self.position, self.peek()))
+        self.position += 1
+
+    def bus_range(self):
+        self.expect('[')
+        high = int(self.take())
+        self.expect(':')
+        low = int(self.take())
+        self.expect(']')
         return high, low
 
-    def bits(name):
-        if name in widths:
-            high, low = widths[name]
+    def bits(self, name):
+        if name in self.widths:
+            high, low = self.widths[name]
             step = -1 if high >= low else 1
             return ['%s[%d]' % (name, index) for index in range(high, low + step, step)]
         return [name]
 
-    def expression():
-        token = tokens[position]
+    def expression(self):
+        token = self.take()
         if token == '{':
-            take()
             result = []
             while True:
-                result.extend(expression())
-                if take() == '}':
+                result.extend(self.expression())
+                if self.take() == '}':
                     return result
-        take()
         if re.match(r"\d*'", token):
             return _constant(token)
-        if tokens[position] == '[':
-            take()
-            index = int(take())
-            if tokens[position] == ':':
-                take()
-                low = int(take())
-                expect(']')
+        if self.peek() == '[':
+            self.take()
+            index = int(self.take())
+            if self.peek() == ':':
+                self.take()
+                low = int(self.take())
+                self.expect(']')
                 step = -1 if index >= low else 1
                 return ['%s[%d]' % (token, bit) for bit in range(index, low + step, step)]
-            expect(']')
+            self.expect(']')
             return ['%s[%d]' % (token, index)]
-        return bits(token)
+        return self.bits(token)
 
-    while tokens[position] != 'module':
-        position += 1
-    take()
-    netlist = Netlist(take())
-    while take() != ';':
-        pass
-    while True:
-        token = take()
-        if token == 'endmodule':
-            break
-        if token in ('input', 'output', 'inout', 'wire'):
-            span = bus_range() if tokens[position] == '[' else None
-            names = []
-            while True:
-                names.append(take())
-                if take() == ';':
-                    break
-            for name in names:
-                if span:
-                    widths[name] = span
-                if token == 'input':
-                    netlist.inputs.extend(bits(name))
-                elif token == 'output':
-                    netlist.outputs.extend(bits(name))
-                elif token == 'inout':
-                    raise NetlistError('inout port %s is not supported' % name)
-        elif token == 'assign':
-            left = expression()
-            expect('=')
-            right = expression()
-            expect(';')
-            if len(left) != len(right):
-                raise NetlistError('assign of unequal widths near %s' % left[0])
-            netlist.assigns.extend(zip(left, right))
-        else:
-            instance = Instance(take(), token)
-            expect('(')
-            while tokens[position] != ')':
-                expect('.')
-                pin = take()
-                expect('(')
-                connection = expression() if tokens[position] != ')' else []
-                expect(')')
-                if len(connection) == 1:
-                    instance.pins[pin] = connection[0]
-                else:
-                    for offset, net in enumerate(connection):
-                        instance.pins['%s[%d]' % (pin, len(connection) - 1 - offset)] = net
-                if tokens[position] == ',':
-                    take()
-            expect(')')
-            expect(';')
-            netlist.instances.append(instance)
-    return netlist
+    def module(self):
+        self.widths = {}
+        netlist = Netlist(self.take())
+        while self.take() != ';':
+            pass
+        while True:
+            token = self.take()
+            if token == 'endmodule':
+                return netlist
+            if token in ('input', 'output', 'inout', 'wire'):
+                self.declaration(netlist, token)
+            elif token == 'assign':
+                left = self.expression()
+                self.expect('=')
+                right = self.expression()
+                self.expect(';')
+                if len(left) != len(right):
+                    raise NetlistError('assign of unequal widths near %s' % left[0])
+                netlist.assigns.extend(zip(left, right))
+            else:
+                netlist.instances.append(self.instance(token))
+
+    def declaration(self, netlist, kind):
+        span = self.bus_range() if self.peek() == '[' else None
+        names = []
+        while True:
+            names.append(self.take())
+            if self.take() == ';':
+                break
+        for name in names:
+            if span:
+                self.widths[name] = span
+            if kind == 'input':
+                netlist.inputs.extend(self.bits(name))
+            elif kind == 'output':
+                netlist.outputs.extend(self.bits(name))
+            elif kind == 'inout':
+                raise NetlistError('inout port %s is not supported' % name)
+
+    def instance(self, cell):
+        instance = Instance(self.take(), cell)
+        self.expect('(')
+        while self.peek() != ')':
+            self.expect('.')
+            pin = self.take()
+            self.expect('(')
+            connection = self.expression() if self.peek() != ')' else []
+            self.expect(')')
+            if len(connection) == 1:
+                instance.pins[pin] = connection[0]
+            else:
+                for offset, net in enumerate(connection):
+                    instance.pins['%s[%d]' % (pin, len(connection) - 1 - offset)] = net
+            if self.peek() == ',':
+                self.take()
+        self.expect(')')
+        self.expect(';')
+        return instance
+
+
+def read_verilog(path):
+    """Read a flat netlist. Nets are strings; constants are 1'b0 and 1'b1. Modules of the file
+    without instances are black boxes (test macros), known by their port directions."""
+    parser = _Parser(list(_tokens(open(path).read())))
+    modules = []
+    while parser.position < len(parser.tokens):
+        if parser.take() == 'module':
+            modules.append(parser.module())
+    used = {instance.cell for module in modules for instance in module.instances}
+    tops = [module for module in modules if module.name not in used and module.instances]
+    if len(tops) != 1:
+        raise NetlistError('expected one top module in %s, found %d' % (path, len(tops)))
+    top = tops[0]
+    top.black_boxes = {module.name: module for module in modules if not module.instances}
+    return top

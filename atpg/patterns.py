@@ -46,11 +46,9 @@ class InputMap:
 
     def __init__(self, model):
         self.index = {name: position for position, name in enumerate(model.inputs)}
-        missing = [name for name in models.FORCED_INPUTS + list(models.HELD) + models.CLOCKS +
-                   [models.SCAN_ENABLE] if name not in self.index]
-        if missing:
-            raise models.ModelError('input pads missing: %s' % ' '.join(missing))
-        self.forced = [self.index[name] for name in models.FORCED_INPUTS]
+        if models.SCAN_ENABLE not in self.index:
+            raise models.ModelError('no %s input pad' % models.SCAN_ENABLE)
+        self.forced = [self.index.get(name) for name in models.FORCED_INPUTS]
         self.count = len(model.inputs)
 
     def capture_words(self, forced_bits):
@@ -59,10 +57,12 @@ class InputMap:
         zero = numpy.full(self.count, ALL, dtype=numpy.uint64)
         packed = pack(forced_bits)
         for position, pad in enumerate(self.forced):
+            if pad is None:
+                continue
             one[pad] = packed[position]
             zero[pad] = ~packed[position]
         for name, value in models.HELD.items():
-            if value:
+            if value and name in self.index:
                 one[self.index[name]], zero[self.index[name]] = ALL, 0
         return one, zero
 
@@ -121,11 +121,8 @@ def simulate(simulator, inputs, patterns, mode, faults_nodes, faults_values, det
 
 
 def sha256(path):
-    digest = hashlib.sha256()
     with open(path, 'rb') as handle:
-        for block in iter(lambda: handle.read(1 << 20), b''):
-            digest.update(block)
-    return digest.hexdigest()
+        return hashlib.file_digest(handle, 'sha256').hexdigest()
 
 
 def header(model, revision, kind, netlist_path):
@@ -158,5 +155,5 @@ def record(model, number, pattern, output_positions):
     if pattern.kind in ('stuck', 'transition'):
         entry['pi'] = ''.join('1' if bit else '0' for bit in pattern.inputs)
     if pattern.kind == 'stuck':
-        entry['po'] = ''.join(chr(pattern.outputs[p]) for p in output_positions)
+        entry['po'] = ''.join('X' if p is None else chr(pattern.outputs[p]) for p in output_positions)
     return entry

@@ -66,6 +66,10 @@ class Summary:
                 pattern = fault.pattern if fault.pattern is not None else '-'
                 handle.write('%d %s %s %s %s %s %s %s\n' % (fault.id, fault.model, fault.instance, fault.pin,
                                                            fault.status or 'NC', pattern, domain, fault.cell))
+            handle.write('# equivalent faults: id model instance pin of the representative above\n')
+            for fault in faults:
+                for instance, pin, label in fault.equivalent:
+                    handle.write('= %d %s %s %s\n' % (fault.id, label, instance, pin))
             handle.write('# excluded sites by reason\n')
             for reason, count in sorted(excluded.items()):
                 handle.write('# excluded %s: %d\n' % (reason, count))

@@ -20,11 +20,19 @@ def load_cells(netlist, liberty_path, extra_paths):
     cells = liberty.read_liberty(liberty_path, used)
     for path in extra_paths:
         cells.update(liberty.read_liberty(path, used))
+    for name, module in netlist.black_boxes.items():
+        if not name.startswith(models.MACRO_PREFIX):
+            raise models.ModelError('module %s without instances is not a macro' % name)
+        cell = liberty.Cell(name)
+        cell.inputs = sorted({pin.split('[')[0] for pin in module.inputs})
+        cell.outputs = sorted({pin.split('[')[0] for pin in module.outputs})
+        cells[name] = cell
     return cells
 
 
 def macro_libraries(netlist, directory):
-    names = {instance.cell for instance in netlist.instances if instance.cell.startswith(models.MACRO_PREFIX)}
+    names = {instance.cell for instance in netlist.instances if instance.cell.startswith(models.MACRO_PREFIX)
+             and instance.cell not in netlist.black_boxes}
     paths = []
     for name in sorted(names):
         found = glob.glob(os.path.join(directory, name + '_typ_*.lib'))
@@ -82,6 +90,21 @@ def compact(simulator, inputs, faults, patterns, mode, observe_outputs):
     return kept
 
 
+def deterministic(args, model, simulator, inputs, remaining, mode, rng, summary, log):
+    """SAT patterns for the faults that random patterns left, or only the structural classes."""
+    from . import classify
+    name = 'stuck-at' if mode == STUCK_MODE else 'transition'
+    if args.sat != 'on':
+        classify.structural(model, simulator, remaining, mode)
+        return []
+    phase = time.time()
+    generated = classify.top_up(model, simulator, inputs, remaining, mode, rng, args, log)
+    if classify.top_up.mismatches:
+        summary.error('%d %s SAT tests not confirmed by fault simulation' % (classify.top_up.mismatches, name))
+    log.write('deterministic %s: %d patterns (%.0f s)' % (name, len(generated), time.time() - phase))
+    return generated
+
+
 def final_simulation(simulator, inputs, faults, patterns, mode, observe_outputs, base):
     nodes = numpy.array([fault.node for fault in faults], dtype=numpy.int32)
     values = numpy.array([fault.value for fault in faults], dtype=numpy.int32)
@@ -124,7 +147,8 @@ def main(argv=None):
         log.write('note: %s' % note)
     simulator = Simulator(model, args.threads, **({'library': args.library} if args.library else {}))
     inputs = pattern_sets.InputMap(model)
-    output_positions = [[port for port, _ in model.outputs].index(name) for name in models.STROBED_OUTPUTS]
+    ports = [port for port, _ in model.outputs]
+    output_positions = [ports.index(name) if name in ports else None for name in models.STROBED_OUTPUTS]
     flop_counts = [model.flop_domain.count(domain) for domain in range(len(models.CLOCKS))]
     weights = [max(1, round(4 * count / max(flop_counts))) for count in flop_counts]
     summary = report.Summary(args, model, log)
@@ -138,7 +162,6 @@ def main(argv=None):
 
 
 def run_stuck(args, model, simulator, inputs, output_positions, weights, summary, log):
-    from . import classify
     phase = time.time()
     faults, uncollapsed, _ = fault_lists.build_faults(model, 'stuck')
     log.write('stuck-at faults: %d, collapsed %d' % (uncollapsed, len(faults)))
@@ -181,13 +204,7 @@ def run_stuck(args, model, simulator, inputs, output_positions, weights, summary
 
     # Deterministic top-up and the proofs of the rest
     remaining = [fault for position, fault in enumerate(open_faults) if detect[position] < 0]
-    generated = []
-    if args.sat == 'on':
-        phase = time.time()
-        generated = classify.top_up(model, simulator, inputs, remaining, STUCK_MODE, rng, args, log)
-        log.write('deterministic stuck-at: %d patterns (%.0f s)' % (len(generated), time.time() - phase))
-    else:
-        classify.structural(model, simulator, remaining, STUCK_MODE)
+    generated = deterministic(args, model, simulator, inputs, remaining, STUCK_MODE, rng, summary, log)
     compacted = compact(simulator, inputs, [f for f in faults if f.status not in ('DT',) or f.pattern not in
                                             (0, 1)], random_patterns + generated, STUCK_MODE, True)
     write_stuck(args, model, simulator, inputs, faults, special, compacted, output_positions, summary, log,
@@ -214,7 +231,6 @@ def write_stuck(args, model, simulator, inputs, faults, special, capture, output
 
 
 def run_transition(args, model, simulator, inputs, weights, summary, log):
-    from . import classify
     phase = time.time()
     faults, uncollapsed, excluded = fault_lists.build_faults(model, 'transition')
     log.write('transition faults: %d, collapsed %d, excluded %s' % (uncollapsed, len(faults), excluded))
@@ -226,13 +242,7 @@ def run_transition(args, model, simulator, inputs, weights, summary, log):
     log.write('random transition: %d tried, %d kept, %d detected (%.0f s)'
               % (tried, len(random_patterns), int((detect >= 0).sum()), time.time() - phase))
     remaining = [fault for position, fault in enumerate(faults) if detect[position] < 0]
-    generated = []
-    if args.sat == 'on':
-        phase = time.time()
-        generated = classify.top_up(model, simulator, inputs, remaining, TRANSITION_MODE, rng, args, log)
-        log.write('deterministic transition: %d patterns (%.0f s)' % (len(generated), time.time() - phase))
-    else:
-        classify.structural(model, simulator, remaining, TRANSITION_MODE)
+    generated = deterministic(args, model, simulator, inputs, remaining, TRANSITION_MODE, rng, summary, log)
     capture = compact(simulator, inputs, faults, random_patterns + generated, TRANSITION_MODE, False)
     detect = final_simulation(simulator, inputs, faults, capture, TRANSITION_MODE, False, base=0)
     for position, fault in enumerate(faults):

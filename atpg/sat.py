@@ -10,6 +10,18 @@ from pysat.solvers import Solver
 from . import model as models
 
 SOLVER = 'glucose4'
+PROPAGATIONS = 20000000
+
+
+def breadth_first(model, site):
+    order = [site]
+    seen = {site}
+    for node in order:
+        for target in model.fanout[node]:
+            if target not in seen:
+                seen.add(target)
+                order.append(target)
+    return order
 
 
 class Encoder:
@@ -94,60 +106,48 @@ class Encoder:
 
 
 class Frame:
-    """Variables of one time frame: node n has one = base + 2n + 1, zero = base + 2n + 2."""
+    """Variables of one copy of the circuit, numbered as they are first used."""
 
-    def __init__(self, base):
-        self.base = base
+    def __init__(self, encoder):
+        self.encoder = encoder
+        self.variables = {}
 
     def pair(self, node):
-        return (self.base + 2 * node + 1, self.base + 2 * node + 2)
-
-
-def _backward(model, roots, seen):
-    stack = [node for node in roots if node not in seen]
-    seen.update(stack)
-    while stack:
-        node = stack.pop()
-        for source in model.fanin[node]:
-            if source not in seen:
-                seen.add(source)
-                stack.append(source)
-    return seen
-
-
-def forward_cone(model, site):
-    cone = {site}
-    stack = [site]
-    while stack:
-        node = stack.pop()
-        for target in model.fanout[node]:
-            if target not in cone:
-                cone.add(target)
-                stack.append(target)
-    return cone
+        pair = self.variables.get(node)
+        if pair is None:
+            pair = self.variables[node] = (self.encoder.new(), self.encoder.new())
+        return pair
 
 
 class Problem:
     """One fault, one domain and one set of constraints, as a SAT instance."""
 
-    def __init__(self, model, site, value, mode, domain, variant, observe_outputs, cone=None):
+    def __init__(self, model, site, value, mode, domain, variant, observe_outputs, cone, limit=None,
+                 largest=None):
+        """cone: the site's forward cone in breadth-first order. With limit, only that many of the
+        nearest observation points are used (a partial instance: UNSAT then proves nothing).
+        With largest, an instance whose good machine needs more nodes is not built (too_large)."""
         self.model = model
-        count = len(model.kind)
-        cone = cone if cone is not None else forward_cone(model, site)
         observed = [node for node in cone
                     if (model.kind[node] == models.NEXT and model.aux[node] == domain)
                     or (observe_outputs and node in model.observed_outputs)]
         self.empty = not observed
+        self.partial = limit is not None and len(observed) > limit
+        self.too_large = False
         if self.empty:
             return
+        observed = observed[:limit] if self.partial else observed
+        cone = set(cone)
         frames = 2 if mode == 1 else 1
-        self.frames = [Frame(2 * count * index) for index in range(frames)]
-        encoder = Encoder(2 * count * frames + 2 * count)
-        faulty_base = 2 * count * frames
+        encoder = Encoder(0)
+        self.frames = [Frame(encoder) for _ in range(frames)]
         last = self.frames[-1]
 
         # Good machine of the last frame: the cone of the observed nodes and the site
-        needed = _backward(model, observed + [site], set())
+        needed = model.cone(observed + [site])
+        if largest is not None and len(needed) > largest:
+            self.too_large = True
+            return
         self.controls = {}
         self._good(encoder, last, needed, domain, variant, frames == 2)
 
@@ -156,7 +156,7 @@ class Problem:
             first = self.frames[0]
             states = [node for node in needed if model.kind[node] == models.STATE]
             roots = [model.next_nodes[model.aux[node]] for node in states] + [site]
-            early = _backward(model, roots, set())
+            early = model.cone(roots)
             self._good(encoder, first, early, domain, variant, False)
             for node in states:
                 source = first.pair(model.next_nodes[model.aux[node]])
@@ -175,16 +175,13 @@ class Problem:
             stuck = value
 
         # Faulty machine over the forward cone
-        faulty = {}
+        faulty = Frame(encoder)
+        inside = {node for node in cone if node in needed}
 
         def pair(node):
-            if node in faulty:
-                return (faulty_base + 2 * faulty[node] + 1, faulty_base + 2 * faulty[node] + 2)
-            return last.pair(node)
+            return faulty.pair(node) if node in inside else last.pair(node)
 
-        ordered = sorted(node for node in cone if node in needed)
-        for position, node in enumerate(ordered):
-            faulty[node] = position
+        ordered = sorted(inside)
         site_pair = pair(site)
         encoder.clauses += [[site_pair[0] if stuck else -site_pair[0]], [-site_pair[1] if stuck else site_pair[1]]]
         for node in ordered:
@@ -196,7 +193,7 @@ class Problem:
         # Detection at an observed node
         terms = []
         for node in observed:
-            if node not in faulty:
+            if node not in inside:
                 continue
             good, bad = last.pair(node), pair(node)
             terms.append(encoder.product([good[0], bad[1]]))
@@ -237,6 +234,7 @@ class Problem:
         """True (test), False (none) or None (limit). A test leaves self.cube: {control: bit}."""
         with Solver(name=SOLVER, bootstrap_with=self.clauses) as solver:
             solver.conf_budget(conflicts)
+            solver.prop_budget(PROPAGATIONS)
             literals = []
             if assumptions:
                 for control, bit in assumptions.items():

@@ -21,44 +21,18 @@ def _cones(model):
         if model.instances[site[0]].cell in models.CLOCK_GATE_CELLS and site[1] in ('CLK', 'SCE', 'GCLK'):
             roots.append(node)
     roots.extend(model.output_nodes)
-    cone = set(roots)
-    stack = list(roots)
-    while stack:
-        node = stack.pop()
-        for source in model.fanin[node]:
-            if source not in cone:
-                cone.add(source)
-                stack.append(source)
+    cone = model.cone(roots)
     clock_inputs = [node for node, kind in enumerate(model.kind)
                     if kind == models.INPUT and model.inputs[model.aux[node]] in models.CLOCKS]
-    clock = set(clock_inputs)
-    stack = list(clock_inputs)
-    while stack:
-        node = stack.pop()
-        for target in model.fanout[node]:
-            if target not in clock and model.kind[target] != models.NEXT:
-                clock.add(target)
-                stack.append(target)
+    clock = model.cone(clock_inputs, forward=True, through=lambda node: model.kind[node] != models.NEXT)
     cone |= clock
     return sorted(cone), sorted(clock)
 
 
 def _reaches_scan_enable(model):
-    targets = set()
-    for name in model.flops:
-        targets.add(model.flop_nodes[name]['SCE'])
-    for site, node in model.sites.items():
-        if site[1] == 'SCE':
-            targets.add(node)
-    reach = set(targets)
-    stack = list(targets)
-    while stack:
-        node = stack.pop()
-        for source in model.fanin[node]:
-            if source not in reach:
-                reach.add(source)
-                stack.append(source)
-    return reach
+    targets = [model.flop_nodes[name]['SCE'] for name in model.flops]
+    targets += [node for site, node in model.sites.items() if site[1] == 'SCE']
+    return model.cone(targets)
 
 
 def build_sequence(model, load_bits, unload_expected):
@@ -71,20 +45,20 @@ def build_sequence(model, load_bits, unload_expected):
 
     def cycle(scan_enable, reset, scan_in, pulse, strobe):
         inputs = numpy.full(len(model.inputs), 2, dtype=numpy.int8)
-        for name, value in models.HELD.items():
-            inputs[index[name]] = value
-        inputs[index['rst_n']] = reset
-        inputs[index[models.SCAN_ENABLE]] = scan_enable
-        for clock in models.CLOCKS:
-            inputs[index[clock]] = 0
+        for name, value in list(models.HELD.items()) + [('rst_n', reset), (models.SCAN_ENABLE, scan_enable)] + \
+                [(clock, 0) for clock in models.CLOCKS]:
+            if name in index:
+                inputs[index[name]] = value
         for chain in model.chains:
             inputs[index[chain.scan_in]] = scan_in.get(chain.number, 2)
         pulses = numpy.zeros(len(model.inputs), dtype=numpy.int8)
         high = numpy.zeros(len(outputs), dtype=numpy.int8)
         if pulse:
             for clock in models.CLOCKS:
-                pulses[index[clock]] = 1
-            high[outputs.index(models.FORWARDED_CLOCK)] = 1
+                if clock in index:
+                    pulses[index[clock]] = 1
+            if models.FORWARDED_CLOCK in outputs:
+                high[outputs.index(models.FORWARDED_CLOCK)] = 1
         low = numpy.zeros(len(outputs), dtype=numpy.int8)
         for number in strobe:
             low[outputs.index(model.chains[number].scan_out)] = 1
@@ -125,13 +99,25 @@ def run(model, simulator, faults):
     ones = {chain.number: [1] * chain.length for chain in model.chains}
     (inputs, pulse, low, high), starts, length = build_sequence(model, [chain_bits, ones], None)
 
+    # A fault that holds a scan-enable node at its shift value changes nothing in shift mode
+    index = {name: position for position, name in enumerate(model.inputs)}
+    one = numpy.zeros(len(model.inputs), dtype=numpy.uint64)
+    zero = numpy.zeros(len(model.inputs), dtype=numpy.uint64)
+    for name, value in list(models.HELD.items()) + [(models.SCAN_ENABLE, 1)] + [(c, 0) for c in models.CLOCKS]:
+        if name in index:
+            (one if value else zero)[index[name]] = numpy.uint64(1)
+    blank = numpy.zeros(len(model.flops), dtype=numpy.uint64)
+    shift_one, shift_zero = simulator.values(-1, one, zero, blank, blank)
+
     entries = []
     owners = []
     for fault in faults:
         if fault.node not in cone_set:
             continue
         full = fault.node in scan_enable
-        if fault.node in clock_nodes:
+        if full and (shift_one if fault.value else shift_zero)[fault.node] & 1:
+            continue
+        if fault.node in clock_nodes or full:
             entries.append((fault.node, fault.value, 0, full))
             entries.append((fault.node, fault.value, 1, full))
             owners.extend([fault, fault])
@@ -152,8 +138,9 @@ def run(model, simulator, faults):
             if seen != expected:
                 raise models.ModelError('chain %d: good machine unloads %s at shift %d, flush bit %d'
                                         % (chain.number, seen, step, expected))
-    clock_column = outputs.index(models.FORWARDED_CLOCK)
-    if not all(good_high[c, clock_column] == 1 for c in range(chain_cycles) if high[c, clock_column]):
+    clock_column = outputs.index(models.FORWARDED_CLOCK) if models.FORWARDED_CLOCK in outputs else None
+    if clock_column is not None and not all(good_high[c, clock_column] == 1 for c in range(chain_cycles)
+                                            if high[c, clock_column]):
         raise models.ModelError('forwarded clock is not high in every shift cycle of the good machine')
     reset_unload = {}
     for chain in model.chains:

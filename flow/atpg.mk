@@ -1,0 +1,61 @@
+# Scan test patterns of both revisions from the project's ATPG (atpg/)
+
+ATPG_DIR := build/atpg
+ATPG_VENV := $(ATPG_DIR)/venv
+ATPG_PYTHON := $(ATPG_VENV)/bin/python
+ATPG_LIBRARY := $(ATPG_DIR)/libfaultsim.so
+ATPG_THREADS ?= 8
+ATPG_SEED ?= 1
+ATPG_SOURCES := $(wildcard atpg/*.py)
+ATPG_KIT := --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	--pad-liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	--macro-liberty-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+ATPG_CASES := basic gated
+ATPG_CASE_DIR := tests/cases/atpg
+
+.PHONY: atpg-tool atpg-test atpg-test-bad test-atpg atpg-1.0 atpg-1.1
+
+# Tool: the fault simulator library and a virtual environment with the SAT solver
+atpg-tool: $(ATPG_LIBRARY) $(ATPG_VENV)/installed
+
+$(ATPG_LIBRARY): atpg/faultsim.cpp
+	mkdir -p $(dir $@)
+	g++ -O2 -std=c++17 -Wall -shared -fPIC -pthread -o $@.new $<
+	mv $@.new $@
+
+$(ATPG_VENV)/installed: atpg/requirements.txt
+	python3 -m venv $(ATPG_VENV)
+	$(ATPG_VENV)/bin/pip install --quiet --no-cache-dir -r atpg/requirements.txt
+	touch $@
+
+# Small netlists with known fault classes
+atpg-test: atpg-tool
+	$(ATPG_PYTHON) -m atpg.check_cases \
+		$(foreach case,$(ATPG_CASES),--case $(ATPG_CASE_DIR)/$(case).v,$(ATPG_CASE_DIR)/$(case)_chains.txt,$(ATPG_CASE_DIR)/$(case).expected) \
+		--out $(ATPG_DIR)/cases -- $(ATPG_KIT)
+
+# The basic case with one expected class wrong must fail
+atpg-test-bad: atpg-tool
+	mkdir -p $(ATPG_DIR)/cases_bad
+	! $(ATPG_PYTHON) -m atpg.check_cases \
+		--case $(ATPG_CASE_DIR)/basic.v,$(ATPG_CASE_DIR)/basic_chains.txt,$(ATPG_CASE_DIR)/basic_wrong.expected \
+		--out $(ATPG_DIR)/cases_bad -- $(ATPG_KIT) > $(ATPG_DIR)/cases_bad/check.log 2>&1
+	grep 'redundant X sa0 is RE, expected DT' $(ATPG_DIR)/cases_bad/check.log
+
+test-atpg: atpg-test atpg-test-bad
+
+# Pattern sets of release 1.0 and revision 1.1
+ATPG_RUN = $(ATPG_PYTHON) -m atpg.run $(ATPG_KIT) --threads $(ATPG_THREADS) --seed $(ATPG_SEED)
+
+atpg-1.0: $(ATPG_DIR)/rev1_0/report.txt
+atpg-1.1: $(ATPG_DIR)/rev1_1/report.txt
+
+$(ATPG_DIR)/rev1_0/report.txt: $(ROUTED_NETLIST) $(SCAN_CHAINS) $(ATPG_SOURCES) | atpg-tool
+	$(ATPG_RUN) --netlist $(ROUTED_NETLIST) --chains $(SCAN_CHAINS) --revision 1.0 --out $(dir $@) \
+		> $(dir $@)run.log 2>&1 || (tail -n 20 $(dir $@)run.log; exit 1)
+	grep '^ATPG-VERDICT PASS' $@
+
+$(ATPG_DIR)/rev1_1/report.txt: $(ECO_ROUTED_NETLIST) $(ECO_SCAN_CHAINS) $(ATPG_SOURCES) | atpg-tool
+	$(ATPG_RUN) --netlist $(ECO_ROUTED_NETLIST) --chains $(ECO_SCAN_CHAINS) --revision 1.1 --out $(dir $@) \
+		> $(dir $@)run.log 2>&1 || (tail -n 20 $(dir $@)run.log; exit 1)
+	grep '^ATPG-VERDICT PASS' $@
