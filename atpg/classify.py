@@ -1,5 +1,7 @@
 """Classes of the faults that random patterns leave: structural checks and the SAT top-up."""
 
+import time
+
 import numpy
 
 from . import model as models
@@ -47,17 +49,45 @@ def observable(model, mode):
     return reach
 
 
+def domain_masks(model):
+    """Per node, bit d set in support if a flop of domain d is in its fanin cone, and in
+    observed if its fanout reaches a flop of domain d."""
+    count = len(model.kind)
+    support = [0] * count
+    for node in range(count):
+        if model.kind[node] == models.STATE:
+            support[node] = 1 << model.flop_domain[model.aux[node]]
+        else:
+            mask = 0
+            for source in model.fanin[node]:
+                mask |= support[source]
+            support[node] = mask
+    observed = [0] * count
+    for node in range(count - 1, -1, -1):
+        if model.kind[node] == models.NEXT:
+            observed[node] = 1 << model.aux[node]
+        else:
+            mask = 0
+            for target in model.fanout[node]:
+                mask |= observed[target]
+            observed[node] = mask
+    return support, observed
+
+
 def structural(model, simulator, faults, mode):
     """Classes that need no search. TI: the held pins and tie cells hold the site at the faulty
     value. RE (UH where the held pins take part): the clocks' off state holds it there in capture
     too. A site that only scan_en = 0 holds there can be seen in shift alone; the chain test and
     reset pattern did not see it with the other inputs X, so it is UX. Then UM and sites that
-    reach nothing. Returns the faults left open."""
+    reach nothing, and, for transitions, sites whose fanin has no flop of a domain that their
+    fanout captures in. Returns the faults left open."""
     tied = constants(model, simulator)
     clocked = constants(model, simulator, clocks=True)
     free = constants(model, simulator, held=False, clocks=True)
     captured = constants(model, simulator, clocks=True, scan_enable=True)
     reach = observable(model, mode)
+    support, observed = domain_masks(model)
+    model.support_domains = support
     left = []
     for fault in faults:
         node = fault.node
@@ -77,6 +107,9 @@ def structural(model, simulator, faults, mode):
             fault.status = 'UM'
         elif reach[node] == 0:
             fault.status = 'RE'
+        elif mode == 1 and not support[node] & observed[node]:
+            # one domain launches and captures, and the inputs hold still
+            fault.status = 'RE'
         else:
             left.append(fault)
     return left
@@ -85,18 +118,21 @@ def structural(model, simulator, faults, mode):
 # Deterministic top-up. Workers are forked with the model in this global.
 _MODEL = None
 BATCH = 512
-TASK = 16
+TASK = 32
+OPEN = 4
 NEAREST = 48
 LARGEST = 30000
 
 
-def _domains(model, cone, observe_outputs):
+def _domains(model, site, cone, mode):
     counts = [0] * len(model.domains)
     for node in cone:
         if model.kind[node] == models.NEXT:
             counts[model.aux[node]] += 1
-    if observe_outputs and not model.observed_outputs.isdisjoint(cone):
+    if mode == 0 and not model.observed_outputs.isdisjoint(cone):
         counts = [count + 1 for count in counts]
+    if mode == 1:
+        counts = [count if model.support_domains[site] >> domain & 1 else 0 for domain, count in enumerate(counts)]
     return [domain for domain in sorted(range(len(counts)), key=lambda d: -counts[d]) if counts[domain]]
 
 
@@ -112,24 +148,26 @@ def _target(task):
     results = []
     for fault_id, site, value in faults:
         cone = sat.breadth_first(model, site)
-        domains = _domains(model, cone, observe_outputs)
+        domains = _domains(model, site, cone, mode)
         outcome = None
         undecided = False
         for domain in domains:
             problem = sat.Problem(model, site, value, mode, domain, 'x', observe_outputs, cone, limit=NEAREST)
             if problem.empty:
                 continue
-            current = open_patterns.get(domain)
-            if current is not None and problem.solve(conflicts, patterns[current][1]):
-                patterns[current][1].update(problem.cube)
-                outcome = ('test', current)
+            for current in reversed(open_patterns.get(domain, [])):
+                if problem.solve(conflicts, patterns[current][1]):
+                    patterns[current][1].update(problem.cube)
+                    outcome = ('test', current)
+                    break
+            if outcome:
                 break
             answer = problem.solve(conflicts)
             if answer is False and problem.partial:
                 problem = sat.Problem(model, site, value, mode, domain, 'x', observe_outputs, cone, largest=LARGEST)
                 answer = None if problem.too_large else problem.solve(conflicts)
             if answer:
-                open_patterns[domain] = len(patterns)
+                open_patterns[domain] = (open_patterns.get(domain, []) + [len(patterns)])[-OPEN:]
                 patterns.append((domain, dict(problem.cube)))
                 outcome = ('test', len(patterns) - 1)
                 break
@@ -182,7 +220,13 @@ def top_up(model, simulator, inputs, faults, mode, rng, args, log):
     kind = 'stuck' if mode == 0 else 'transition'
     states = len(model.flops)
     with context.Pool(args.threads) as pool:
+        started = time.time()
         while pending:
+            if time.time() - started > args.sat_seconds:
+                for fault in pending:
+                    fault.status = 'AB'
+                log.write('SAT time limit of %d s reached: %d faults left AB' % (args.sat_seconds, len(pending)))
+                break
             batch, pending = pending[:BATCH], pending[BATCH:]
             tasks = [([(fault.id, fault.node, fault.value) for fault in batch[start:start + TASK]], mode,
                       args.conflicts) for start in range(0, len(batch), TASK)]

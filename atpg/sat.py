@@ -192,13 +192,17 @@ class Problem:
 
         # Detection at an observed node
         terms = []
+        self.detectors = []
         for node in observed:
             if node not in inside:
                 continue
             good, bad = last.pair(node), pair(node)
-            terms.append(encoder.product([good[0], bad[1]]))
-            terms.append(encoder.product([good[1], bad[0]]))
+            for term in (encoder.product([good[0], bad[1]]), encoder.product([good[1], bad[0]])):
+                terms.append(term)
+                self.detectors.append((term, node))
         encoder.clauses.append(terms)
+        self.site = site
+        self.mode = mode
         self.clauses = encoder.clauses
 
     def _good(self, encoder, frame, needed, domain, variant, transition_last):
@@ -244,5 +248,31 @@ class Problem:
             result = solver.solve_limited(assumptions=literals)
             if result:
                 values = set(literal for literal in solver.get_model() if literal > 0)
-                self.cube = {control: int(variable in values) for control, variable in self.controls.items()}
+                kept = self._support(next(node for term, node in self.detectors if term in values))
+                self.cube = {control: int(variable in values) for control, variable in self.controls.items()
+                             if control in kept}
             return result
+
+    def _support(self, observed):
+        """Controls that decide the good and faulty values at one detecting node: any fill of
+        the others keeps the detection, so only these go into the pattern's cube."""
+        model = self.model
+        last = model.cone([observed, self.site])
+        controls = set()
+        roots = [self.site]
+        for node in last:
+            kind = model.kind[node]
+            if kind == models.INPUT:
+                controls.add(('input', model.aux[node]))
+            elif kind == models.STATE:
+                if self.mode == 1:
+                    roots.append(model.next_nodes[model.aux[node]])
+                else:
+                    controls.add(('state', model.aux[node]))
+        if self.mode == 1:
+            for node in model.cone(roots):
+                if model.kind[node] == models.INPUT:
+                    controls.add(('input', model.aux[node]))
+                elif model.kind[node] == models.STATE:
+                    controls.add(('state', model.aux[node]))
+        return controls
