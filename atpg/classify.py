@@ -151,6 +151,7 @@ def _target(task):
         domains = _domains(model, site, cone, mode)
         outcome = None
         undecided = False
+        unknown = held = False
         for domain in domains:
             problem = sat.Problem(model, site, value, mode, domain, 'x', observe_outputs, cone, limit=NEAREST)
             if problem.empty:
@@ -166,6 +167,9 @@ def _target(task):
             if answer is False and problem.partial:
                 problem = sat.Problem(model, site, value, mode, domain, 'x', observe_outputs, cone, largest=LARGEST)
                 answer = None if problem.too_large else problem.solve(conflicts)
+            if not problem.too_large:
+                unknown |= problem.has_unknown
+                held |= problem.has_held
             if answer:
                 open_patterns[domain] = (open_patterns.get(domain, []) + [len(patterns)])[-OPEN:]
                 patterns.append((domain, dict(problem.cube)))
@@ -175,16 +179,19 @@ def _target(task):
                 undecided = True
         if outcome is None:
             outcome = ('class', 'AB' if undecided else _prove(model, site, value, mode, domains, cone, conflicts,
-                                                               observe_outputs))
+                                                               observe_outputs, unknown, held))
         results.append((fault_id, outcome))
     return patterns, results
 
 
-def _prove(model, site, value, mode, domains, cone, conflicts, observe_outputs):
+def _prove(model, site, value, mode, domains, cone, conflicts, observe_outputs, unknown, held):
     """UX if a test exists with the macro outputs free, else UH if one exists with the held
-    pins free too, else RE. Any search limit makes it AB."""
+    pins free too, else RE. Any search limit makes it AB. A search whose instances hold no
+    macro output (or no held pin) would repeat the one that failed, so it is skipped."""
     from . import sat
-    for variant, found in (('free', 'UX'), ('held free', 'UH')):
+    for variant, found, needed in (('free', 'UX', unknown), ('held free', 'UH', held)):
+        if not needed:
+            continue
         undecided = False
         for domain in domains:
             problem = sat.Problem(model, site, value, mode, domain, variant, observe_outputs, cone,

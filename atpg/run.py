@@ -126,7 +126,7 @@ def main(argv=None):
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--out', required=True)
     parser.add_argument('--random-limit', type=int, default=64 * 160)
-    parser.add_argument('--transition-random-limit', type=int, default=64 * 240)
+    parser.add_argument('--transition-random-limit', type=int, default=64 * 640)
     parser.add_argument('--sat', choices=('on', 'off'), default='on')
     parser.add_argument('--conflicts', type=int, default=2000)
     parser.add_argument('--sat-seconds', type=int, default=1200)

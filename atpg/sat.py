@@ -148,6 +148,9 @@ class Problem:
         if largest is not None and len(needed) > largest:
             self.too_large = True
             return
+        self.has_unknown = any(model.kind[node] == models.XSOURCE for node in needed)
+        self.has_held = any(model.kind[node] == models.INPUT and model.inputs[model.aux[node]] in models.HELD
+                            for node in needed)
         self.controls = {}
         self._good(encoder, last, needed, domain, variant, frames == 2)
 
@@ -157,6 +160,9 @@ class Problem:
             states = [node for node in needed if model.kind[node] == models.STATE]
             roots = [model.next_nodes[model.aux[node]] for node in states] + [site]
             early = model.cone(roots)
+            self.has_unknown |= any(model.kind[node] == models.XSOURCE for node in early)
+            self.has_held |= any(model.kind[node] == models.INPUT and model.inputs[model.aux[node]] in models.HELD
+                                 for node in early)
             self._good(encoder, first, early, domain, variant, False)
             for node in states:
                 source = first.pair(model.next_nodes[model.aux[node]])
