@@ -1,7 +1,5 @@
 """Classes of the faults that random patterns leave: structural checks and the SAT top-up."""
 
-import time
-
 import numpy
 
 from . import model as models
@@ -227,14 +225,17 @@ def top_up(model, simulator, inputs, faults, mode, rng, args, log):
     kind = 'stuck' if mode == 0 else 'transition'
     states = len(model.flops)
     with context.Pool(args.threads) as pool:
-        started = time.time()
+        # The budget counts faults, not seconds, so that a run repeats exactly on a loaded machine
+        budget = args.sat_faults if mode == 0 else args.transition_sat_faults
+        targeted = 0
         while pending:
-            if time.time() - started > args.sat_seconds:
+            if targeted >= budget:
                 for fault in pending:
                     fault.status = 'AB'
-                log.write('SAT time limit of %d s reached: %d faults left AB' % (args.sat_seconds, len(pending)))
+                log.write('SAT budget of %d faults reached: %d faults left AB' % (budget, len(pending)))
                 break
             batch, pending = pending[:BATCH], pending[BATCH:]
+            targeted += len(batch)
             tasks = [([(fault.id, fault.node, fault.value) for fault in batch[start:start + TASK]], mode,
                       args.conflicts) for start in range(0, len(batch), TASK)]
             by_id = {fault.id: fault for fault in batch}

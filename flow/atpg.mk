@@ -6,14 +6,14 @@ ATPG_PYTHON := $(ATPG_VENV)/bin/python
 ATPG_LIBRARY := $(ATPG_DIR)/libfaultsim.so
 ATPG_THREADS ?= 8
 ATPG_SEED ?= 1
-ATPG_SOURCES := $(wildcard atpg/*.py)
+ATPG_SOURCES := $(filter-out atpg/check_%.py,$(wildcard atpg/*.py))
 ATPG_KIT := --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	--pad-liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
 	--macro-liberty-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 ATPG_CASES := basic gated
 ATPG_CASE_DIR := tests/cases/atpg
 
-.PHONY: atpg-tool atpg-test atpg-test-bad test-atpg atpg-1.0 atpg-1.1
+.PHONY: atpg-tool atpg-test atpg-test-bad test-atpg atpg-1.0 atpg-1.1 atpg-check-1.0 atpg-check-bad
 
 # Tool: the fault simulator library and a virtual environment with the SAT solver
 atpg-tool: $(ATPG_LIBRARY) $(ATPG_VENV)/installed
@@ -51,11 +51,29 @@ atpg-1.0: $(ATPG_DIR)/rev1_0/report.txt
 atpg-1.1: $(ATPG_DIR)/rev1_1/report.txt
 
 $(ATPG_DIR)/rev1_0/report.txt: $(ROUTED_NETLIST) $(SCAN_CHAINS) $(ATPG_SOURCES) | atpg-tool
+	mkdir -p $(dir $@)
 	$(ATPG_RUN) --netlist $(ROUTED_NETLIST) --chains $(SCAN_CHAINS) --revision 1.0 --out $(dir $@) \
 		> $(dir $@)run.log 2>&1 || (tail -n 20 $(dir $@)run.log; exit 1)
 	grep '^ATPG-VERDICT PASS' $@
 
 $(ATPG_DIR)/rev1_1/report.txt: $(ECO_ROUTED_NETLIST) $(ECO_SCAN_CHAINS) $(ATPG_SOURCES) | atpg-tool
+	mkdir -p $(dir $@)
 	$(ATPG_RUN) --netlist $(ECO_ROUTED_NETLIST) --chains $(ECO_SCAN_CHAINS) --revision 1.1 --out $(dir $@) \
 		> $(dir $@)run.log 2>&1 || (tail -n 20 $(dir $@)run.log; exit 1)
 	grep '^ATPG-VERDICT PASS' $@
+
+# Stuck-at patterns of 1.0 against a direct evaluation of the cell functions, and a copy
+# with the expected unload of chain 1, position 0 inverted in pattern 2 that must fail
+ATPG_CHECK = $(ATPG_PYTHON) -m atpg.check_patterns $(ATPG_KIT)
+
+atpg-check-1.0: $(ATPG_DIR)/rev1_0/report.txt
+	$(ATPG_CHECK) --patterns $(ATPG_DIR)/rev1_0/patterns.jsonl --chains $(SCAN_CHAINS) \
+		> $(ATPG_DIR)/rev1_0/check.log 2>&1 || (tail -n 20 $(ATPG_DIR)/rev1_0/check.log; exit 1)
+	grep '^PATTERN CHECK PASS' $(ATPG_DIR)/rev1_0/check.log
+
+atpg-check-bad: $(ATPG_DIR)/rev1_0/report.txt
+	mkdir -p $(ATPG_DIR)/check_bad
+	sed -E '4 s/("unload": \["[^"]*", ")0/\11/' $(ATPG_DIR)/rev1_0/patterns.jsonl > $(ATPG_DIR)/check_bad/patterns.jsonl
+	! $(ATPG_CHECK) --patterns $(ATPG_DIR)/check_bad/patterns.jsonl --chains $(SCAN_CHAINS) --count 1 \
+		> $(ATPG_DIR)/check_bad/check.log 2>&1
+	grep '^pattern 2 chain 1 position 0 .*: expected 1, evaluated 0' $(ATPG_DIR)/check_bad/check.log
