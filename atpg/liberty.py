@@ -150,19 +150,24 @@ def parse_function(text):
     return tree
 
 
+X = 2
+
+
 def evaluate(tree, values):
+    """Value of a function tree for 0, 1 or X (2) at each input."""
     kind = tree[0]
     if kind == 'var':
         return values[tree[1]]
     if kind == 'const':
         return tree[1]
     if kind == 'not':
-        return 1 - evaluate(tree[1], values)
+        value = evaluate(tree[1], values)
+        return X if value == X else 1 - value
     results = [evaluate(argument, values) for argument in tree[1:]]
     if kind == 'and':
-        return int(all(results))
+        return 0 if 0 in results else X if X in results else 1
     if kind == 'or':
-        return int(any(results))
+        return 1 if 1 in results else X if X in results else 0
     if kind == 'xor':
-        return results[0] ^ results[1]
+        return X if X in results else results[0] ^ results[1]
     raise LibertyError('unknown operator %s' % kind)

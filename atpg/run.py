@@ -15,6 +15,12 @@ from .simulator import Simulator
 STUCK_MODE, TRANSITION_MODE = 0, 1
 
 
+def add_kit_arguments(parser):
+    parser.add_argument('--liberty', required=True)
+    parser.add_argument('--pad-liberty', required=True)
+    parser.add_argument('--macro-liberty-dir', required=True)
+
+
 def load_cells(netlist, liberty_path, extra_paths):
     used = {instance.cell for instance in netlist.instances}
     cells = liberty.read_liberty(liberty_path, used)
@@ -118,9 +124,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--chains', required=True)
-    parser.add_argument('--liberty', required=True)
-    parser.add_argument('--pad-liberty', required=True)
-    parser.add_argument('--macro-liberty-dir', required=True)
+    add_kit_arguments(parser)
     parser.add_argument('--revision', required=True)
     parser.add_argument('--threads', type=int, required=True)
     parser.add_argument('--seed', type=int, default=1)
