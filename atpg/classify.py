@@ -1,0 +1,279 @@
+"""Classes of the faults that random patterns leave: structural checks and the SAT top-up."""
+
+import numpy
+
+from . import model as models
+
+ALL = numpy.uint64(0xFFFFFFFFFFFFFFFF)
+
+
+def constants(model, simulator, held=True, clocks=False, scan_enable=False):
+    """Known node values with the tie cells and, as asked, the held pins, the clocks at 0 and
+    scan_en at 0 (its capture value); everything else X."""
+    inputs = len(model.inputs)
+    one = numpy.zeros(inputs, dtype=numpy.uint64)
+    zero = numpy.zeros(inputs, dtype=numpy.uint64)
+    for position, name in enumerate(model.inputs):
+        if held and name in models.HELD:
+            if models.HELD[name]:
+                one[position] = ALL
+            else:
+                zero[position] = ALL
+        if (clocks and name in models.CLOCKS) or (scan_enable and name == models.SCAN_ENABLE):
+            zero[position] = ALL
+    states = numpy.zeros(len(model.flops), dtype=numpy.uint64)
+    node_one, node_zero = simulator.values(-1, one, zero, states, states)
+    return node_one != 0, node_zero != 0
+
+
+def observable(model, mode):
+    """Per node: 2 if it reaches a flop or a strobed output, 1 if only a macro input, 0 if nothing."""
+    count = len(model.kind)
+    reach = numpy.zeros(count, dtype=numpy.int8)
+    targets = set(model.next_nodes)
+    if mode == 0:
+        strobed = {port for port in models.STROBED_OUTPUTS} | {models.FORWARDED_CLOCK}
+        targets |= {node for (port, _), node in zip(model.outputs, model.output_nodes) if port in strobed}
+    macro = set(model.macro_input_nodes)
+    for node in range(count - 1, -1, -1):
+        if node in targets:
+            reach[node] = 2
+            continue
+        best = 1 if node in macro else 0
+        for target in model.fanout[node]:
+            if reach[target] > best:
+                best = reach[target]
+        reach[node] = best
+    return reach
+
+
+def domain_masks(model):
+    """Per node, bit d set in support if a flop of domain d is in its fanin cone, and in
+    observed if its fanout reaches a flop of domain d."""
+    count = len(model.kind)
+    support = [0] * count
+    for node in range(count):
+        if model.kind[node] == models.STATE:
+            support[node] = 1 << model.flop_domain[model.aux[node]]
+        else:
+            mask = 0
+            for source in model.fanin[node]:
+                mask |= support[source]
+            support[node] = mask
+    observed = [0] * count
+    for node in range(count - 1, -1, -1):
+        if model.kind[node] == models.NEXT:
+            observed[node] = 1 << model.aux[node]
+        else:
+            mask = 0
+            for target in model.fanout[node]:
+                mask |= observed[target]
+            observed[node] = mask
+    return support, observed
+
+
+def structural(model, simulator, faults, mode):
+    """Classes that need no search. TI: the held pins and tie cells hold the site at the faulty
+    value. RE (UH where the held pins take part): the clocks' off state holds it there in capture
+    too. A site that only scan_en = 0 holds there can be seen in shift alone; the chain test and
+    reset pattern did not see it with the other inputs X, so it is UX. Then UM and sites that
+    reach nothing, and, for transitions, sites whose fanin has no flop of a domain that their
+    fanout captures in. Returns the faults left open."""
+    tied = constants(model, simulator)
+    clocked = constants(model, simulator, clocks=True)
+    free = constants(model, simulator, held=False, clocks=True)
+    captured = constants(model, simulator, clocks=True, scan_enable=True)
+    reach = observable(model, mode)
+    support, observed = domain_masks(model)
+    model.support_domains = support
+    left = []
+    for fault in faults:
+        node = fault.node
+
+        def stuck(values):
+            known_one, known_zero = values
+            if mode == 0:
+                return known_one[node] if fault.value else known_zero[node]
+            return known_one[node] or known_zero[node]
+        if stuck(tied):
+            fault.status = 'TI'
+        elif stuck(clocked):
+            fault.status = 'RE' if stuck(free) else 'UH'
+        elif stuck(captured):
+            fault.status = 'UX'
+        elif reach[node] == 1:
+            fault.status = 'UM'
+        elif reach[node] == 0:
+            fault.status = 'RE'
+        elif mode == 1 and not support[node] & observed[node]:
+            # one domain launches and captures, and the inputs hold still
+            fault.status = 'RE'
+        else:
+            left.append(fault)
+    return left
+
+
+# Deterministic top-up. Workers are forked with the model in this global.
+_MODEL = None
+BATCH = 512
+TASK = 32
+OPEN = 4
+NEAREST = 48
+LARGEST = 30000
+
+
+def _domains(model, site, cone, mode):
+    counts = [0] * len(model.domains)
+    for node in cone:
+        if model.kind[node] == models.NEXT:
+            counts[model.aux[node]] += 1
+    if mode == 0 and not model.observed_outputs.isdisjoint(cone):
+        counts = [count + 1 for count in counts]
+    if mode == 1:
+        counts = [count if model.support_domains[site] >> domain & 1 else 0 for domain, count in enumerate(counts)]
+    return [domain for domain in sorted(range(len(counts)), key=lambda d: -counts[d]) if counts[domain]]
+
+
+def _target(task):
+    """Tests for a few faults, each merged into the open pattern of its domain where the
+    pattern's assignments allow it (dynamic compaction)."""
+    from . import sat
+    faults, mode, conflicts = task
+    model = _MODEL
+    observe_outputs = mode == 0
+    open_patterns = {}
+    patterns = []
+    results = []
+    for fault_id, site, value in faults:
+        cone = sat.breadth_first(model, site)
+        domains = _domains(model, site, cone, mode)
+        outcome = None
+        undecided = False
+        unknown = held = False
+        for domain in domains:
+            problem = sat.Problem(model, site, value, mode, domain, 'x', observe_outputs, cone, limit=NEAREST)
+            if problem.empty:
+                continue
+            for current in reversed(open_patterns.get(domain, [])):
+                if problem.solve(conflicts, patterns[current][1]):
+                    patterns[current][1].update(problem.cube)
+                    outcome = ('test', current)
+                    break
+            if outcome:
+                break
+            answer = problem.solve(conflicts)
+            if answer is False and problem.partial:
+                problem = sat.Problem(model, site, value, mode, domain, 'x', observe_outputs, cone, largest=LARGEST)
+                answer = None if problem.too_large else problem.solve(conflicts)
+            if not problem.too_large:
+                unknown |= problem.has_unknown
+                held |= problem.has_held
+            if answer:
+                open_patterns[domain] = (open_patterns.get(domain, []) + [len(patterns)])[-OPEN:]
+                patterns.append((domain, dict(problem.cube)))
+                outcome = ('test', len(patterns) - 1)
+                break
+            if answer is None:
+                undecided = True
+        if outcome is None:
+            outcome = ('class', 'AB' if undecided else _prove(model, site, value, mode, domains, cone, conflicts,
+                                                               observe_outputs, unknown, held))
+        results.append((fault_id, outcome))
+    return patterns, results
+
+
+def _prove(model, site, value, mode, domains, cone, conflicts, observe_outputs, unknown, held):
+    """UX if a test exists with the macro outputs free, else UH if one exists with the held
+    pins free too, else RE. Any search limit makes it AB. A search whose instances hold no
+    macro output (or no held pin) would repeat the one that failed, so it is skipped."""
+    from . import sat
+    for variant, found, needed in (('free', 'UX', unknown), ('held free', 'UH', held)):
+        if not needed:
+            continue
+        undecided = False
+        for domain in domains:
+            problem = sat.Problem(model, site, value, mode, domain, variant, observe_outputs, cone,
+                                  largest=LARGEST)
+            if problem.empty:
+                continue
+            answer = None if problem.too_large else problem.solve(conflicts)
+            if answer:
+                return found
+            if answer is None:
+                undecided = True
+        if undecided:
+            return 'AB'
+    return 'RE'
+
+
+def top_up(model, simulator, inputs, faults, mode, rng, args, log):
+    """Classify what structure can, then SAT tests with dynamic compaction, fault-simulated
+    in batches so that each batch's patterns drop the faults they detect by chance."""
+    import multiprocessing
+    from . import patterns as pattern_sets
+    global _MODEL
+    strobed = set(models.STROBED_OUTPUTS) | {models.FORWARDED_CLOCK}
+    model.observed_outputs = {node for (port, _), node in zip(model.outputs, model.output_nodes) if port in strobed}
+    left = structural(model, simulator, faults, mode)
+    log.write('structural: %d of %d faults classified, %d for SAT' % (len(faults) - len(left), len(faults),
+                                                                       len(left)))
+    _MODEL = model
+    context = multiprocessing.get_context('fork')
+    generated = []
+    pending = list(left)
+    mismatches = 0
+    kind = 'stuck' if mode == 0 else 'transition'
+    states = len(model.flops)
+    with context.Pool(args.threads) as pool:
+        # The budget counts faults, not seconds, so that a run repeats exactly on a loaded machine
+        budget = args.sat_faults if mode == 0 else args.transition_sat_faults
+        targeted = 0
+        while pending:
+            if targeted >= budget:
+                for fault in pending:
+                    fault.status = 'AB'
+                log.write('SAT budget of %d faults reached: %d faults left AB' % (budget, len(pending)))
+                break
+            batch, pending = pending[:BATCH], pending[BATCH:]
+            targeted += len(batch)
+            tasks = [([(fault.id, fault.node, fault.value) for fault in batch[start:start + TASK]], mode,
+                      args.conflicts) for start in range(0, len(batch), TASK)]
+            by_id = {fault.id: fault for fault in batch}
+            new = []
+            targeted = []
+            for chunk_patterns, results in pool.imap(_target, tasks, chunksize=1):
+                for domain, cube in chunk_patterns:
+                    forced = rng.integers(0, 2, len(models.FORCED_INPUTS), dtype=numpy.uint8)
+                    state = rng.integers(0, 2, states, dtype=numpy.uint8)
+                    for (group, index), bit in cube.items():
+                        if group == 'state':
+                            state[index] = bit
+                        else:
+                            name = model.inputs[index]
+                            forced[models.FORCED_INPUTS.index(name)] = bit
+                    new.append(pattern_sets.Pattern(kind, domain, forced, state))
+                for fault_id, (what, detail) in results:
+                    if what == 'class':
+                        by_id[fault_id].status = detail
+                    else:
+                        targeted.append(by_id[fault_id])
+            new.sort(key=lambda pattern: pattern.domain)
+            check = targeted + [fault for fault in pending if fault.status is None]
+            detect = numpy.full(len(check), -1, dtype=numpy.int32)
+            nodes = numpy.array([fault.node for fault in check], dtype=numpy.int32)
+            values = numpy.array([fault.value for fault in check], dtype=numpy.int32)
+            pattern_sets.simulate(simulator, inputs, new, mode, nodes, values, detect, observe_outputs=mode == 0)
+            for position, fault in enumerate(check):
+                if detect[position] >= 0:
+                    fault.status = 'DT'
+                elif position < len(targeted):
+                    fault.status = 'AB'
+                    mismatches += 1
+            pending = [fault for fault in pending if fault.status is None]
+            generated.extend(new)
+            log.write('SAT batch: %d faults, %d patterns, %d tests not confirmed, %d open'
+                      % (len(batch), len(new), mismatches, len(pending)))
+    if mismatches:
+        log.write('ERROR: %d SAT tests not confirmed by fault simulation' % mismatches)
+    top_up.mismatches = mismatches
+    return generated
