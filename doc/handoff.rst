@@ -3,7 +3,8 @@ Hand-off views
 
 The chip goes to package and board integration as its final GDS with a set
 of views written from the same routed layout: an abstract, timing models,
-logical and physical netlists, parasitics and the constraints of each mode.
+logical and physical netlists, parasitics, the constraints of each mode, and
+the scan test patterns with their fault lists.
 ``make handoff`` writes them into ``build/handoff/`` in about a minute on
 three threads, with ``manifest.tsv`` beside them. The manifest gives each
 file's size and SHA-256 checksum, the step and command that wrote it, the
@@ -48,6 +49,15 @@ new ones into ``views/`` for the commit.
      - ``amasya_chip_MODE.sdc``
      - ``flow/handoff_sdc.tcl``
      - ``views/``
+   * - scan test patterns, stuck-at and transition (STIL)
+     - ``amasya_chip_stuck_at.stil``, ``amasya_chip_transition.stil``
+     - the ATPG (``atpg/``) and ``scripts/stil.py`` from the routed netlist
+     - no
+   * - fault lists with their classes, and the ATPG's report
+     - ``amasya_chip_faults_stuck_at.txt``, ``amasya_chip_faults_transition.txt``,
+       ``amasya_chip_atpg_report.txt``
+     - the ATPG
+     - no
 
 The corners are sign-off's (``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``), and the modes are ``func``, ``capture``, ``shift`` and
@@ -95,6 +105,13 @@ count it into every arc from an input. Note these points about the models:
 - A model holds no timing exceptions as such. The one-period bounds on
   ``rst_n``, ``scan_en`` and ``mbist_en`` appear as setup arcs, and a pin
   whose hold check is a false path has no hold arc.
+
+The scan test patterns follow the test program of the scan document
+(section Test program). Each STIL file holds one pattern set with its
+signals, the tester cycles, the load, capture and reset procedures and every
+pattern, and it names the digest of the netlist that it was generated from.
+A fault list gives every collapsed fault with its class, the pattern that
+detects it and the faults equivalent to it.
 
 The constraints of each mode are the mode's SDC as OpenROAD reads it, with
 ``set_propagated_clock`` on every clock, as written by ``write_sdc``.
@@ -153,11 +170,17 @@ report is given as ``SIGNOFF_REPORT=PATH/report.json``.
        only the kit's Liberty of the corner, a netlist, the corner's SPEF and
        the mode's SDC gives the report's worst setup and hold slack within
        10 ps
+   * - scan patterns
+     - each STIL file parses, its signals are the pinout's pads with their
+       directions, it names the routed netlist's digest, its pattern count is
+       the ATPG report's, and its digest is the manifest's; each fault list
+       has the report's count of every class
 
 ``make handoff-check-bad`` corrupts a copy of a view for each part and must
 see the check fail: ``cmd_ready`` as an input in the abstract, ``spi_miso``
 taken out of the fast model, an abstract 10 um taller with ``clk`` on the
-next bond pad, and 0.2 ns more setup uncertainty on ``clk`` in the func SDC.
+next bond pad, 0.2 ns more setup uncertainty on ``clk`` in the func SDC,
+and ``spi_miso`` renamed throughout the stuck-at STIL file.
 
 Results
 -------

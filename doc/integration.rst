@@ -261,14 +261,18 @@ The longest chain sets the shift length at 766 clocks, about 31 us at
    input settles within 16 ns of its clock's rising edge, and the tester
    strobes the scan outputs with 16 ns of output delay against the same
    clock.
-#. Capture with ``scan_en`` low for one edge at the functional rate, 100 MHz.
+#. Capture with ``scan_en`` low, pulsing one clock: one edge for a stuck-at
+   pattern and two for a transition pattern, at the clock's functional rate.
 #. Strobe the scan outputs only while shifting. The chain 6 output is timed
    at the shift rate alone.
 
 The scan outputs pass a multiplexer on ``test_mode`` ahead of their pads, so
-in functional mode the pads carry the response bits. The repository holds no
-test patterns. Shifting through every chain of the final netlist is simulated
-by the project's scan shift check.
+in functional mode the pads carry the response bits. The hand-off holds the
+stuck-at and transition patterns of each revision as STIL files, with their
+fault lists (doc/handoff.rst). Their tester cycles, the pins that each cycle
+forces and strobes, and the fault classes are given in the scan document,
+section Test program. Every pattern set is simulated from the pads on the
+final netlist before it is handed off.
 
 The north-east notch
 --------------------
@@ -346,8 +350,9 @@ is SIGNOFF OPEN, with one item open.
   (Pad.d1R) asks 11.2 um from a pad opening to Activ, and the pad cells' own
   Activ lies 8.14 um from it. For wire bonding this is a recommendation, and
   the assembly house should confirm it.
-* The repository holds no scan test patterns. The scan shift simulation
-  checks the chains alone.
+* The scan test patterns take every macro output as unknown, so the logic
+  seen only at the macros' inputs is not tested by scan. MBIST tests the
+  macros themselves.
 
 Figures
 -------

@@ -308,7 +308,13 @@ check on the command's report. It then does the same for revision 1.1
 (``make eco-signoff``): the ECO on the routed 1.0 layout, the final GDS with
 its mask list, the views, the command with ``signoff/amasya_1_1.toml`` into
 ``build/signoff/amasya_1_1``, the own checks of 1.1, the views read back, the
-pinout and the timing through the cells taken. It fails unless both verdicts
+pinout and the timing through the cells taken. The scan test patterns of
+each revision are generated with its hand-off views, and their checks
+(``make atpg-checks-1.0`` beside the 1.1 run, and ``make atpg-checks-1.1``
+after it) evaluate the 1.0 stuck-at set cell by cell, simulate both whole
+sets of each revision from the pads, plant detected faults, prove a sample of
+the redundant ones, and run the inputs that must fail them (the scan
+document, section Test program). It fails unless both verdicts
 are ``SIGNOFF PASS`` and every check passes, so an open miss on the pending
 list still fails it. ``make own-checks`` runs the own checks alone, on the routed design
 once it exists and on the placed one until then, and ``make own-checks-bad``
