@@ -6,7 +6,7 @@ ATPG_PYTHON := $(ATPG_VENV)/bin/python
 ATPG_LIBRARY := $(ATPG_DIR)/libfaultsim.so
 ATPG_THREADS ?= 8
 ATPG_SEED ?= 1
-ATPG_SOURCES := $(filter-out atpg/check_%.py,$(wildcard atpg/*.py))
+ATPG_SOURCES := $(filter-out atpg/check_%.py,$(wildcard atpg/*.py)) atpg/faultsim.cpp
 ATPG_KIT := --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	--pad-liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
 	--macro-liberty-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -49,6 +49,10 @@ ATPG_RUN = $(ATPG_PYTHON) -m atpg.run $(ATPG_KIT) --threads $(ATPG_THREADS) --se
 
 atpg-1.0: $(ATPG_DIR)/rev1_0/report.txt
 atpg-1.1: $(ATPG_DIR)/rev1_1/report.txt
+
+# Each run writes its pattern sets beside its report
+$(ATPG_DIR)/rev1_0/patterns.jsonl $(ATPG_DIR)/rev1_0/transition.jsonl: $(ATPG_DIR)/rev1_0/report.txt
+$(ATPG_DIR)/rev1_1/patterns.jsonl $(ATPG_DIR)/rev1_1/transition.jsonl: $(ATPG_DIR)/rev1_1/report.txt
 
 $(ATPG_DIR)/rev1_0/report.txt: $(ROUTED_NETLIST) $(SCAN_CHAINS) $(ATPG_SOURCES) | atpg-tool
 	mkdir -p $(dir $@)
