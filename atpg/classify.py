@@ -7,14 +7,14 @@ from . import model as models
 ALL = numpy.uint64(0xFFFFFFFFFFFFFFFF)
 
 
-def constants(model, simulator, held=True, clocks=False, scan_enable=False):
-    """Known node values with the tie cells and, as asked, the held pins, the clocks at 0 and
-    scan_en at 0 (its capture value); everything else X."""
+def constants(model, simulator, pins=(), clocks=False, scan_enable=False):
+    """Known node values with the tie cells, the given held pins at their values and, as asked,
+    the clocks at 0 and scan_en at 0 (its capture value); everything else X."""
     inputs = len(model.inputs)
     one = numpy.zeros(inputs, dtype=numpy.uint64)
     zero = numpy.zeros(inputs, dtype=numpy.uint64)
     for position, name in enumerate(model.inputs):
-        if held and name in models.HELD:
+        if name in pins:
             if models.HELD[name]:
                 one[position] = ALL
             else:
@@ -73,16 +73,15 @@ def domain_masks(model):
 
 
 def structural(model, simulator, faults, mode):
-    """Classes that need no search. TI: the held pins and tie cells hold the site at the faulty
-    value. RE (UH where the held pins take part): the clocks' off state holds it there in capture
-    too. A site that only scan_en = 0 holds there can be seen in shift alone; the chain test and
-    reset pattern did not see it with the other inputs X, so it is UX. Then UM and sites that
-    reach nothing, and, for transitions, sites whose fanin has no flop of a domain that their
-    fanout captures in. Returns the faults left open."""
-    tied = constants(model, simulator)
-    clocked = constants(model, simulator, clocks=True)
-    free = constants(model, simulator, held=False, clocks=True)
-    captured = constants(model, simulator, clocks=True, scan_enable=True)
+    """Classes that need no search, in the order of their priority. TI: a tie cell or a pin held
+    through the whole test holds the site at the faulty value. UM: every observation path ends
+    at a macro input. RE: the clocks' off state alone holds the site at the faulty value, the
+    site reaches nothing or, for transitions, its fanin has no flop of a domain that its fanout
+    captures in. A site that only the capture values of the constrained pins hold is left to
+    the search, which tells UH from RE. Returns the faults left open."""
+    tied = constants(model, simulator, pins=models.WHOLE_TEST)
+    captured = constants(model, simulator, pins=tuple(models.HELD), clocks=True, scan_enable=True)
+    free = constants(model, simulator, clocks=True)
     reach = observable(model, mode)
     support, observed = domain_masks(model)
     model.support_domains = support
@@ -97,12 +96,10 @@ def structural(model, simulator, faults, mode):
             return known_one[node] or known_zero[node]
         if stuck(tied):
             fault.status = 'TI'
-        elif stuck(clocked):
-            fault.status = 'RE' if stuck(free) else 'UH'
-        elif stuck(captured):
-            fault.status = 'UX'
         elif reach[node] == 1:
             fault.status = 'UM'
+        elif stuck(captured) and stuck(free):
+            fault.status = 'RE'
         elif reach[node] == 0:
             fault.status = 'RE'
         elif mode == 1 and not support[node] & observed[node]:
@@ -183,8 +180,8 @@ def _target(task):
 
 
 def _prove(model, site, value, mode, domains, cone, conflicts, observe_outputs, unknown, held):
-    """UX if a test exists with the macro outputs free, else UH if one exists with the held
-    pins free too, else RE. Any search limit makes it AB. A search whose instances hold no
+    """UX if a test exists with the macro outputs free, else UH if one exists with test_mode,
+    mbist_en, rst_n and scan_en free too, else RE. Any search limit makes it AB. A search whose instances hold no
     macro output (or no held pin) would repeat the one that failed, so it is skipped."""
     from . import sat
     for variant, found, needed in (('free', 'UX', unknown), ('held free', 'UH', held)):

@@ -22,6 +22,10 @@ SPARE_NAME = re.compile(r'spare_\d+_\d+$')
 
 CLOCKS = ['clk', 'cmd_clk', 'spi_sclk']
 HELD = {'test_mode': 1, 'mbist_en': 0, 'rst_n': 1}
+# Pins held through the whole test, so the only ones that make a fault TI
+WHOLE_TEST = ('test_mode', 'mbist_en')
+# Pins that a UH test may free in capture
+CONSTRAINED = ('test_mode', 'mbist_en', 'rst_n', 'scan_en')
 SCAN_ENABLE = 'scan_en'
 FORCED_INPUTS = ['cmd_data[%d]' % bit for bit in range(32)] + ['cmd_valid', 'cmd_first', 'spi_cs_n', 'spi_mosi']
 STROBED_OUTPUTS = ['rsp_data[%d]' % bit for bit in range(16)] + ['rsp_valid', 'rsp_first', 'cmd_ready', 'spi_miso']
@@ -147,22 +151,27 @@ def build(netlist, cells, chains):
     tie_nets = {net for net, (instance, _) in drivers.items() if instance.cell in TIE_CELLS}
     free = set()
     for instance in netlist.instances:
-        if not SPARE_NAME.match(instance.name) and instance.cell not in FLOP_CELLS:
-            continue
         cell = cells.get(instance.cell)
-        if cell is None:
+        if not SPARE_NAME.match(instance.name) or cell is None:
             continue
         loads = [net for pin, net in instance.pins.items() if pin in cell.outputs and sinks.get(net)]
         data = [net for pin, net in instance.pins.items() if pin in cell.inputs and pin != 'CLK']
-        if loads:
-            continue
-        if instance.cell in FLOP_CELLS and not data:
-            free.add(instance.name)
-            model.excluded['clock tap flop (with the free spares)'] += 1
-            model.notes.append('clock tap flop %s' % instance.name)
-        elif SPARE_NAME.match(instance.name) and all(net in tie_nets for net in data):
+        if not loads and all(net in tie_nets for net in data):
             free.add(instance.name)
             model.excluded['free spare cell'] += 1
+
+    # The spare flop on the forwarded clock's leaf net is a fault site like any connected cell
+    forwarded = dict((instance.pins.get('pad'), instance.pins.get('c2p')) for instance in netlist.instances
+                     if instance.cell == PAD_OUTPUT).get(FORWARDED_CLOCK)
+    source = drivers.get(forwarded, (None, None))[0]
+    leaf = next(iter(source.pins[pin] for pin in cells[source.cell].inputs if pin in source.pins), None) \
+        if source is not None else None
+    model.tap_flops = sorted(name for name in free if instances[name].cell in FLOP_CELLS
+                             and instances[name].pins.get('CLK') == leaf)
+    for name in model.tap_flops:
+        free.discard(name)
+        model.excluded['free spare cell'] -= 1
+        model.notes.append('clock tap flop %s (on the leaf net of the forwarded clock) is in the fault list' % name)
 
     # Node construction with fanins as nets, resolved below
     kinds, fanins, auxes = [], [], []
@@ -236,6 +245,13 @@ def build(netlist, cells, chains):
                 model.excluded['macro pin'] += 1
             continue
         cell = cells[cell_name]
+        if name in model.tap_flops:
+            for pin in ('CLK', 'D', 'SCD', 'SCE', 'RESET_B'):
+                if pin in instance.pins:
+                    pin_node(instance, pin)
+            model.sites[(name, 'Q')] = add(BUF, [add(XSOURCE, [])])
+            model.site_cell[(name, 'Q')] = cell_name
+            continue
         if cell_name in FLOP_CELLS:
             pins = {pin: pin_node(instance, pin) for pin in ('CLK', 'D', 'SCD', 'SCE', 'RESET_B')}
             index = len(model.flops)
@@ -350,6 +366,7 @@ def build(netlist, cells, chains):
                 if source.pins[inner[0]] in clock_nets:
                     break
                 source, pin = driver_of(source.pins[inner[0]])
+    clock_sites.update((name, 'CLK') for name in model.tap_flops)
     model.clock_sites = clock_sites
 
     # Next-state nodes

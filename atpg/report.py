@@ -7,9 +7,10 @@ from collections import Counter
 
 from . import model as models
 
-CLASSES = ['DT', 'TI', 'RE', 'UM', 'UH', 'UX', 'AB', 'NC']
+CLASSES = ['DT', 'TI', 'UM', 'UH', 'UX', 'RE', 'AB', 'ND']
 SHIFT_PERIOD = 40e-9
 CAPTURE_PERIOD = 10e-9
+SLOW_CLOCK = 'spi_sclk'
 AIMS = {'stuck-at': 95.0, 'transition': 85.0}
 
 
@@ -26,7 +27,7 @@ class Log:
 
 
 def coverage(faults):
-    counts = Counter(fault.status or 'NC' for fault in faults)
+    counts = Counter(fault.status or 'ND' for fault in faults)
     total = len(faults)
     detected = counts['DT']
     testable = total - counts['RE'] - counts['TI']
@@ -34,18 +35,22 @@ def coverage(faults):
 
 
 def tester_cycles(model, patterns, captures):
-    """Shift, slow (40 ns, no shift) and capture cycles of a pattern set applied from the start."""
+    """Shift cycles (one more unload after the last pattern), slow cycles (pre, post and reset,
+    40 ns) and capture cycles at 10 ns (clk, cmd_clk) and 40 ns (spi_sclk) of a pattern set."""
     length = max(chain.length for chain in model.chains)
     shift = length * (len(patterns) + 1)
-    slow = capture = 0
+    slow = fast = spi = 0
     for pattern in patterns:
         if pattern.kind == 'reset':
             slow += 2
         elif pattern.kind in ('stuck', 'transition'):
             slow += 2
-            capture += captures
-    seconds = (shift + slow) * SHIFT_PERIOD + capture * CAPTURE_PERIOD
-    return shift, slow, capture, seconds
+            if models.CLOCKS[pattern.domain] == SLOW_CLOCK:
+                spi += captures
+            else:
+                fast += captures
+    seconds = (shift + slow + spi) * SHIFT_PERIOD + fast * CAPTURE_PERIOD
+    return shift, slow, fast, spi, seconds
 
 
 class Summary:
@@ -65,7 +70,7 @@ class Summary:
                 domain = models.CLOCKS[fault.domain] if fault.domain is not None else '-'
                 pattern = fault.pattern if fault.pattern is not None else '-'
                 handle.write('%d %s %s %s %s %s %s %s\n' % (fault.id, fault.model, fault.instance, fault.pin,
-                                                           fault.status or 'NC', pattern, domain, fault.cell))
+                                                           fault.status or 'ND', pattern, domain, fault.cell))
             handle.write('# equivalent faults: id model instance pin of the representative above\n')
             for fault in faults:
                 for instance, pin, label in fault.equivalent:
@@ -83,7 +88,7 @@ class Summary:
             lines.append('excluded, %s: %d' % (reason, count))
         lines.append('')
         for name in CLASSES:
-            if counts.get(name) or name != 'NC':
+            if counts.get(name) or name != 'ND':
                 lines.append('class %s: %d' % (name, counts.get(name, 0)))
         if title == 'stuck-at':
             by = Counter(fault.pattern if fault.pattern in (0, 1) else 2 for fault in faults if fault.status == 'DT')
@@ -98,10 +103,10 @@ class Summary:
         lines.append('patterns: %d' % len(patterns))
         for (kind, domain), count in sorted(kinds.items()):
             lines.append('  %s %s: %d' % (kind, domain, count))
-        shift, slow, capture, seconds = tester_cycles(self.model, patterns, captures)
+        shift, slow, fast, spi, seconds = tester_cycles(self.model, patterns, captures)
         lines.append('shift cycles: %d' % shift)
         lines.append('pre, post and reset cycles (40 ns): %d' % slow)
-        lines.append('capture cycles (10 ns): %d' % capture)
+        lines.append('capture cycles: %d of 10 ns (clk, cmd_clk), %d of 40 ns (spi_sclk)' % (fast, spi))
         lines.append('tester time at 25 MHz shift: %.3f ms' % (seconds * 1e3))
         lines.append(runtime_note)
         aim = AIMS[title]

@@ -149,7 +149,7 @@ class Problem:
             self.too_large = True
             return
         self.has_unknown = any(model.kind[node] == models.XSOURCE for node in needed)
-        self.has_held = any(model.kind[node] == models.INPUT and model.inputs[model.aux[node]] in models.HELD
+        self.has_held = any(model.kind[node] == models.INPUT and model.inputs[model.aux[node]] in models.CONSTRAINED
                             for node in needed)
         self.controls = {}
         self._good(encoder, last, needed, domain, variant, frames == 2)
@@ -161,7 +161,7 @@ class Problem:
             roots = [model.next_nodes[model.aux[node]] for node in states] + [site]
             early = model.cone(roots)
             self.has_unknown |= any(model.kind[node] == models.XSOURCE for node in early)
-            self.has_held |= any(model.kind[node] == models.INPUT and model.inputs[model.aux[node]] in models.HELD
+            self.has_held |= any(model.kind[node] == models.INPUT and model.inputs[model.aux[node]] in models.CONSTRAINED
                                  for node in early)
             self._good(encoder, first, early, domain, variant, False)
             for node in states:
@@ -219,7 +219,9 @@ class Problem:
             encoder.clauses.append([-out[0], -out[1]])
             if kind == models.INPUT:
                 name = model.inputs[model.aux[node]]
-                if name in models.HELD and variant != 'held free':
+                if name in models.CONSTRAINED and variant == 'held free':
+                    encoder.clauses.append([out[0], out[1]])
+                elif name in models.HELD:
                     encoder.clauses.append([out[0]] if models.HELD[name] else [out[1]])
                 elif name in models.CLOCKS or name == models.SCAN_ENABLE:
                     encoder.clauses.append([out[1]])
