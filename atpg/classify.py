@@ -224,15 +224,15 @@ def top_up(model, simulator, inputs, faults, mode, rng, args, log):
     with context.Pool(args.threads) as pool:
         # The budget counts faults, not seconds, so that a run repeats exactly on a loaded machine
         budget = args.sat_faults if mode == 0 else args.transition_sat_faults
-        targeted = 0
+        spent = 0
         while pending:
-            if targeted >= budget:
+            if spent >= budget:
                 for fault in pending:
                     fault.status = 'AB'
                 log.write('SAT budget of %d faults reached: %d faults left AB' % (budget, len(pending)))
                 break
             batch, pending = pending[:BATCH], pending[BATCH:]
-            targeted += len(batch)
+            spent += len(batch)
             tasks = [([(fault.id, fault.node, fault.value) for fault in batch[start:start + TASK]], mode,
                       args.conflicts) for start in range(0, len(batch), TASK)]
             by_id = {fault.id: fault for fault in batch}
