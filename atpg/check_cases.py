@@ -24,7 +24,7 @@ def read_classes(path):
 
 def check(case, chains, expected, out, tool_arguments):
     command = [sys.executable, '-m', 'atpg.run', '--netlist', case, '--chains', chains, '--revision', 'case',
-               '--threads', '2', '--seed', '1', '--out', out] + tool_arguments
+               '--threads', '2', '--seed', '1', '--out', out, '--sat-batch', '2'] + tool_arguments
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout[-2000:] + result.stderr[-2000:])

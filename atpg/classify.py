@@ -112,7 +112,6 @@ def structural(model, simulator, faults, mode):
 
 # Deterministic top-up. Workers are forked with the model in this global.
 _MODEL = None
-BATCH = 512
 TASK = 32
 OPEN = 4
 NEAREST = 48
@@ -231,7 +230,7 @@ def top_up(model, simulator, inputs, faults, mode, rng, args, log):
                     fault.status = 'AB'
                 log.write('SAT budget of %d faults reached: %d faults left AB' % (budget, len(pending)))
                 break
-            batch, pending = pending[:BATCH], pending[BATCH:]
+            batch, pending = pending[:args.sat_batch], pending[args.sat_batch:]
             spent += len(batch)
             tasks = [([(fault.id, fault.node, fault.value) for fault in batch[start:start + TASK]], mode,
                       args.conflicts) for start in range(0, len(batch), TASK)]

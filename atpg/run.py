@@ -133,6 +133,7 @@ def main(argv=None):
     parser.add_argument('--transition-random-limit', type=int, default=64 * 640)
     parser.add_argument('--sat', choices=('on', 'off'), default='on')
     parser.add_argument('--conflicts', type=int, default=2000)
+    parser.add_argument('--sat-batch', type=int, default=512, help='faults between fault simulations of SAT tests')
     parser.add_argument('--sat-faults', type=int, default=20000)
     parser.add_argument('--transition-sat-faults', type=int, default=12000)
     parser.add_argument('--models', default='stuck,transition')
