@@ -118,7 +118,7 @@ def main():
     parser.add_argument('--patterns', required=True)
     parser.add_argument('--chains', required=True)
     add_kit_arguments(parser)
-    parser.add_argument('--count', type=int, default=8, help='stuck-at patterns to check, spread over the file')
+    parser.add_argument('--count', type=int, default=8, help='stuck-at patterns to check, spread over the file, besides the first and last of each domain')
     args = parser.parse_args()
 
     lines = open(args.patterns).read().splitlines()
@@ -132,7 +132,12 @@ def main():
         print('PATTERN CHECK FAIL: no stuck-at pattern in %s' % args.patterns)
         return 1
     step = max(1, len(capture) // args.count)
-    chosen = capture[::step][:args.count] + [capture[-1]]
+    chosen = capture[::step][:args.count]
+    domains = {}
+    for index in capture:
+        domains.setdefault(json.loads(lines[index])['domain'], []).append(index)
+    for indices in domains.values():
+        chosen += [indices[0], indices[-1]]
     compared = mismatches = 0
     for index in sorted(set(chosen)):
         pattern = json.loads(lines[index])
