@@ -48,7 +48,8 @@ bench-sim:
 
 # The checks of CI, each step a target of its own. A failing step does not
 # stop the later ones, and any failure fails the whole.
-TEST_STEPS := bench eco-bench synth equiv-synth early-synth place equiv-place early-place macros floorplan
+TEST_STEPS := bench eco-bench synth equiv-synth early-synth place equiv-place early-place macros floorplan \
+	atpg redundancy-proof
 
 test: check-tools
 	@mkdir -p $(CI_DIR)
@@ -102,24 +103,39 @@ test-floorplan:
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
 
 # Whole sign-off from a clean checkout: release 1.0's layout to GDS and the
-# hand-off views, the command on them, the own checks on the routed design and
-# the views read back; then the same for revision 1.1, the ECO on that layout
-# (flow/eco.mk). Only SIGNOFF PASS with every own check passing succeeds; a
-# miss on the pending list still fails here.
+# hand-off views with the scan patterns, the command on them, the own checks
+# on the routed design and the views read back; then the same for revision
+# 1.1, the ECO on that layout (flow/eco.mk), while the patterns of 1.0 are
+# checked beside it. Only SIGNOFF PASS with every own check passing succeeds;
+# a miss on the pending list still fails here.
 signoff:
 	$(MAKE) synth
 	$(MAKE) $(FINAL_TARGET)
-	$(MAKE) handoff
+	$(MAKE) -j2 handoff
 	@mkdir -p $(dir $(SIGNOFF_OUT)); status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) --record -j $(THREADS) 2>&1 | tee $(SIGNOFF_OUT).log; \
 	tail -n 1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_DEF=$(ROUTED_DEF) CHECK_NETLIST=$(ROUTED_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory handoff-check SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory -j2 atpg-checks-1.0 eco-signoff || status=1; \
 	exit $$status
 
+# The scan patterns of a revision checked outside the ATPG: a direct evaluation
+# of the cell functions (1.0), both whole sets simulated from the pads, planted
+# faults, the redundancy proofs, and the inputs that must fail them
+ATPG_CHECKS_1.0 := atpg-check-1.0 atpg-check-bad pattern-sim-1.0 pattern-faults-1.0 pattern-sim-bad-1.0 \
+	stil-bad-1.0 redundancy-proof-1.0 redundancy-proof-bad
+ATPG_CHECKS_1.1 := pattern-sim-1.1 pattern-faults-1.1 pattern-sim-bad-1.1 stil-bad-1.1 redundancy-proof-1.1
+
+.PHONY: atpg-checks-1.0 atpg-checks-1.1
+atpg-checks-1.0 atpg-checks-1.1: atpg-checks-%:
+	@status=0; for check in $(ATPG_CHECKS_$*); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; status=1; }; \
+	done; exit $$status
+
 clean:
-	rm -rf build/synth build/ci build/signoff build/signoff_work build/floorplan build/pdn build/place build/handoff build/eco
+	rm -rf build/synth build/ci build/signoff build/signoff_work build/floorplan build/pdn build/place build/handoff build/eco \
+		build/atpg
 
 include flow/signoff.mk
 include flow/eco.mk
@@ -127,3 +143,6 @@ include flow/docs.mk
 include flow/proofs.mk
 include flow/eco_finish.mk
 include flow/eco_checks.mk
+include flow/atpg.mk
+include flow/atpg_sim.mk
+include flow/atpg_proofs.mk

@@ -129,16 +129,20 @@ eco-paths:
 	done
 
 # Whole sign-off of 1.1: its netlist, layout, final GDS with the mask list and
-# hand-off views, the sign-off command on them, then the own checks, the views
-# read back, the pinout and the timing through the cells taken. As for 1.0,
-# only SIGNOFF PASS with every check passing succeeds.
-.PHONY: eco-signoff
+# hand-off views with the scan patterns, then the sign-off command, the own
+# checks, the views read back, the pinout and the timing through the cells
+# taken, while the patterns are checked beside them. As for 1.0, only SIGNOFF
+# PASS with every check passing succeeds.
+.PHONY: eco-signoff eco-signoff-checks
 
 eco-signoff:
 	$(MAKE) eco-synth
 	$(MAKE) eco-layout
 	$(MAKE) eco-final
-	$(MAKE) eco-handoff
+	$(MAKE) -j2 eco-handoff
+	$(MAKE) --no-print-directory -j2 eco-signoff-checks atpg-checks-1.1
+
+eco-signoff-checks:
 	@mkdir -p $(dir $(ECO_SIGNOFF_OUT)); status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) --record -j $(THREADS) 2>&1 | tee $(ECO_SIGNOFF_OUT).log; \
 	tail -n 1 $(ECO_SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || status=1; \

@@ -15,7 +15,7 @@ ECO_PINOUT_VARIABLES := DOCS_DIR=$(ECO_DOCS_DIR) PINOUT=$(ECO_PINOUT) PINOUT_DEF
 	PINOUT_CHAINS=$(ECO_SCAN_CHAINS) PINOUT_RTL=$(ECO_RTL_DIR)/amasya_chip.sv PINOUT_REFERENCE=$(PINOUT)
 ECO_HANDOFF_VARIABLES := HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_SOURCE_DEF=$(ECO_ROUTED_DEF) \
 	HANDOFF_SOURCE_NETLIST=$(ECO_ROUTED_NETLIST) HANDOFF_SOURCE_GDS=$(ECO_FINAL_GDS) \
-	SIGNOFF_REPORT=$(ECO_SIGNOFF_OUT)/report.json COMMITTED_VIEWS=$(ECO_VIEWS)
+	SIGNOFF_REPORT=$(ECO_SIGNOFF_OUT)/report.json COMMITTED_VIEWS=$(ECO_VIEWS) HANDOFF_PATTERNS=build/atpg/rev1_1
 
 .PHONY: eco-own-checks eco-own-checks-bad eco-spare-check eco-spare-check-bad eco-pinout-check eco-pinout-check-bad \
 	eco-handoff eco-handoff-views eco-handoff-check eco-handoff-check-bad

@@ -13,6 +13,7 @@ SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 HANDOFF_SOURCE_DEF ?= $(ROUTED_DEF)
 HANDOFF_SOURCE_NETLIST ?= $(ROUTED_NETLIST)
 HANDOFF_SOURCE_GDS ?= $(FINAL_GDS)
+HANDOFF_PATTERNS ?= build/atpg/rev1_0
 
 HANDOFF_GDS := $(HANDOFF_DIR)/amasya_chip.gds
 HANDOFF_LEF := $(HANDOFF_DIR)/amasya_chip.lef
@@ -21,8 +22,10 @@ HANDOFF_PG_NETLIST := $(HANDOFF_DIR)/amasya_chip.pg.v
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/amasya_chip_$(corner).spef)
 HANDOFF_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/amasya_chip_$(corner).lib)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/amasya_chip_$(mode).sdc)
+HANDOFF_TEST := $(foreach set,stuck_at transition,$(HANDOFF_DIR)/amasya_chip_$(set).stil \
+	$(HANDOFF_DIR)/amasya_chip_faults_$(set).txt) $(HANDOFF_DIR)/amasya_chip_atpg_report.txt
 HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) \
-	$(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
+	$(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC) $(HANDOFF_TEST)
 HANDOFF_CHECK = $(PYTHON_EXE) scripts/handoff_check.py --views $(HANDOFF_DIR) --routed-netlist $(HANDOFF_SOURCE_NETLIST) \
 	--def $(HANDOFF_SOURCE_DEF) --report $(SIGNOFF_REPORT) --openroad $(OPENROAD) --jobs 3
 
@@ -61,6 +64,15 @@ $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) $(HANDOFF_SPEF) &: \
 	$(call HANDOFF_STEP,layout,DEF=$(HANDOFF_SOURCE_DEF) VIEWS=$(HANDOFF_DIR) $(OPENROAD) -no_splash -threads 3 -exit flow/handoff_views.tcl,\
 		$(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) $(HANDOFF_SPEF))
 	grep '^handoff_views:' $(HANDOFF_STEPS)/layout.log
+
+# Scan test patterns, their fault lists with classes and the ATPG's report
+$(HANDOFF_TEST) &: $(HANDOFF_PATTERNS)/stuck_at.stil $(HANDOFF_PATTERNS)/transition.stil \
+		$(HANDOFF_PATTERNS)/faults.txt $(HANDOFF_PATTERNS)/faults_transition.txt $(HANDOFF_PATTERNS)/report.txt
+	$(call HANDOFF_STEP,patterns,cp $(HANDOFF_PATTERNS)/stuck_at.stil $(HANDOFF_DIR)/amasya_chip_stuck_at.stil && \
+		cp $(HANDOFF_PATTERNS)/transition.stil $(HANDOFF_DIR)/amasya_chip_transition.stil && \
+		cp $(HANDOFF_PATTERNS)/faults.txt $(HANDOFF_DIR)/amasya_chip_faults_stuck_at.txt && \
+		cp $(HANDOFF_PATTERNS)/faults_transition.txt $(HANDOFF_DIR)/amasya_chip_faults_transition.txt && \
+		cp $(HANDOFF_PATTERNS)/report.txt $(HANDOFF_DIR)/amasya_chip_atpg_report.txt,$(HANDOFF_TEST))
 
 # Timing model in functional mode, one corner a session
 $(HANDOFF_DIR)/amasya_chip_%.lib: $(HANDOFF_DIR)/amasya_chip_%.spef $(HANDOFF_SOURCE_DEF) $(wildcard constraints/*.sdc) \
@@ -113,3 +125,12 @@ handoff-check-bad: $(HANDOFF_VIEWS)
 	! $(HANDOFF_CHECK) --only timing --modes func --corners slow_1p08V_125C --sdc-dir $(HANDOFF_DIR)/bad \
 		--work $(HANDOFF_DIR)/bad/check > $(HANDOFF_DIR)/bad/timing.log 2>&1
 	grep 'FAIL  func slow_1p08V_125C logical: setup' $(HANDOFF_DIR)/bad/timing.log
+
+	# spi_miso renamed throughout the stuck-at STIL
+	mkdir -p $(HANDOFF_DIR)/bad/patterns
+	sed 's/"spi_miso"/"spi_miso_n"/g' $(HANDOFF_DIR)/amasya_chip_stuck_at.stil > $(HANDOFF_DIR)/bad/patterns/amasya_chip_stuck_at.stil
+	cp $(HANDOFF_DIR)/amasya_chip_transition.stil $(HANDOFF_DIR)/bad/patterns/
+	! $(HANDOFF_CHECK) --only patterns --stil-dir $(HANDOFF_DIR)/bad/patterns > $(HANDOFF_DIR)/bad/patterns.log 2>&1
+	grep "FAIL  stuck_at STIL signals against the pinout: missing \['spi_miso'\], extra \['spi_miso_n'\]" \
+		$(HANDOFF_DIR)/bad/patterns.log
+	grep 'pass  transition STIL signals against the pinout' $(HANDOFF_DIR)/bad/patterns.log

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Hand-off views read back: ports of the abstract and the timing models, the GDS against the abstract,
-and sign-off's worst slack from the netlists, parasitics and constraints."""
+sign-off's worst slack from the netlists, parasitics and constraints, and the scan patterns."""
 
 import argparse
 import concurrent.futures
@@ -20,6 +20,7 @@ TOLERANCE_NS = 0.010
 SUPPLY_USES = ("POWER", "GROUND")
 TIMING_SCRIPT = Path(__file__).with_name("handoff_timing.tcl")
 READ_SCRIPT = Path(__file__).with_name("handoff_read.tcl")
+PATTERN_SETS = {"stuck_at": "stuck-at", "transition": "transition"}
 
 
 class Checks:
@@ -359,6 +360,84 @@ def check_timing(checks, args):
         checks.item(ok, name, ", ".join(parts))
 
 
+def atpg_report(path):
+    """Pattern count and class counts of each fault model in the ATPG's report."""
+    sections = {}
+    figures = None
+    for line in Path(path).read_text().splitlines():
+        if line in ("stuck-at faults", "transition faults"):
+            figures = sections.setdefault(line.split()[0], {})
+            continue
+        found = re.fullmatch(r"(?:class (\w+)|(patterns)): (\d+)", line)
+        if found and figures is not None:
+            figures[found.group(1) or found.group(2)] = int(found.group(3))
+    if set(sections) != set(PATTERN_SETS.values()):
+        raise ValueError(f"{path}: models {sorted(sections)}")
+    return sections
+
+
+def fault_classes(path):
+    """Faults of each class in a fault list, equivalent faults left out."""
+    counts = {}
+    for line in Path(path).read_text().splitlines():
+        if not line or line.startswith(("#", "= ")):
+            continue
+        fields = line.split()
+        if len(fields) != 8:
+            raise ValueError(f"{path}: cannot read '{line}'")
+        counts[fields[4]] = counts.get(fields[4], 0) + 1
+    return counts
+
+
+def check_patterns(checks, args):
+    sys.path.insert(0, str(Path(__file__).parent))
+    import stil
+
+    views = Path(args.views)
+    try:
+        pads = dict(stil.read_pinout(args.pinout))
+    except stil.StilError as error:
+        raise ValueError(str(error)) from error
+    manifest = {}
+    for line in (views / "manifest.tsv").read_text().splitlines()[1:]:
+        fields = line.split("\t")
+        manifest[fields[0]] = fields[2]
+    netlist_digest = hashlib.sha256(Path(args.routed_netlist).read_bytes()).hexdigest()
+    report = atpg_report(views / f"{TOP}_atpg_report.txt")
+
+    for name, model in PATTERN_SETS.items():
+        path = Path(args.stil_dir or views) / f"{TOP}_{name}.stil"
+        text = path.read_text()
+        try:
+            parsed = stil.Stil(text)
+        except stil.StilError as error:
+            checks.item(False, f"{name} STIL", f"does not parse: {error}")
+            continue
+        checks.item(True, f"{name} STIL", "parses")
+        missing = sorted(set(pads) - set(parsed.signals))
+        extra = sorted(set(parsed.signals) - set(pads))
+        turned = sorted(pad for pad in set(pads) & set(parsed.signals) if pads[pad] != parsed.signals[pad])
+        checks.item(not (missing or extra or turned), f"{name} STIL signals against the pinout",
+                    f"missing {missing}, extra {extra}, direction {turned}" if missing or extra or turned
+                    else f"{len(pads)} pads")
+        found = re.search(r"netlist sha256 ([0-9a-f]{64})", text)
+        checks.item(bool(found) and found.group(1) == netlist_digest, f"{name} STIL netlist digest",
+                    found.group(1)[:12] if found else "none given")
+        numbers = [int(number) for number in re.findall(r'^\s*"pattern (\d+)":', text, re.M)]
+        expected = report[model].get("patterns", -1)
+        checks.item(numbers == list(range(expected)), f"{name} STIL pattern count",
+                    f"{len(numbers)} patterns, the ATPG report gives {expected}")
+        digest = hashlib.sha256(path.read_bytes()).hexdigest()
+        checks.item(manifest.get(str(views / path.name)) == digest, f"{name} STIL digest against the manifest",
+                    digest[:12])
+
+        faults = views / f"{TOP}_faults_{name}.txt"
+        counts = fault_classes(faults)
+        figures = {key: value for key, value in report[model].items() if key != "patterns"}
+        checks.item(counts == figures, f"{name} fault list classes against the ATPG report",
+                    ", ".join(f"{key} {value}" for key, value in sorted(counts.items())))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", default="build/handoff")
@@ -370,7 +449,10 @@ def main():
     parser.add_argument("--gds", help="final GDS, by default the one among the views")
     parser.add_argument("--map", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map"))
     parser.add_argument("--report", default="build/signoff/amasya/report.json", help="sign-off's report.json")
-    parser.add_argument("--only", nargs="+", choices=("ports", "gds", "timing"), default=("ports", "gds", "timing"))
+    parser.add_argument("--pinout", default="doc/pinout.rst")
+    parser.add_argument("--stil-dir", help="folder of the STIL files, by default the views")
+    parser.add_argument("--only", nargs="+", choices=("ports", "gds", "timing", "patterns"),
+                        default=("ports", "gds", "timing", "patterns"))
     parser.add_argument("--modes", nargs="+", choices=MODES, default=MODES)
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=CORNERS)
     parser.add_argument("--netlists", nargs="+", choices=tuple(NETLISTS), default=tuple(NETLISTS))
@@ -385,13 +467,14 @@ def main():
     args.gds = args.gds or str(Path(args.views) / f"{TOP}.gds")
 
     checks = Checks()
-    for part, check in (("ports", check_ports), ("gds", check_gds), ("timing", check_timing)):
+    for part, check in (("ports", check_ports), ("gds", check_gds), ("timing", check_timing),
+                        ("patterns", check_patterns)):
         if part not in args.only:
             print(f"note  {part} left out (--only)")
             continue
         try:
             check(checks, args)
-        except (OSError, ValueError, KeyError, IndexError, subprocess.TimeoutExpired) as error:
+        except (OSError, ValueError, KeyError, IndexError, ImportError, subprocess.TimeoutExpired) as error:
             checks.item(False, part, f"could not be read: {error}")
     print(f"{checks.passed} passed, {checks.failed} failed")
     verdict = "PASS" if checks.failed == 0 and checks.passed > 0 else "FAIL"
