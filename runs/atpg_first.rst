@@ -103,6 +103,38 @@ unload bit of pattern 2 inverted failed on exactly that bit. This evaluation
 shares the chain list reader and the clock tracing with the ATPG, so it does
 not check those.
 
+Pattern simulation and proofs
+-----------------------------
+
+The pattern sets of this run went through the STIL writer and the gate-level
+simulation from the pads (``make pattern-sim-1.0``, four-state, the kit's
+cell and memory models, zero delay, four parts side by side). The stuck-at
+set of 2,928 patterns passed with 16,588,084 strobes compared and 0
+mismatches in 19.4 minutes, and the 2,845-pattern transition set of the first
+target run passed with 15,861,290 strobes and 0 mismatches in 18.7 minutes.
+The simulator ran about 600 cycles a second on the 31,909-instance netlist,
+four-state; more threads in one run barely helped, so a set is split into
+parts, each loading its own first pattern. On an earlier 1,176-pattern
+snapshot the four parts compared the same 6,705,828 strobes as one whole run.
+
+``make pattern-faults-1.0`` planted 30 detected stuck-at faults, drawn by
+seed 1 across 23 cell types, each in its own copy of the netlist: 8 detected
+by the chain test (clock-tree, clock-gate and hold-cell pins among them), 3 by
+the reset pattern, 4 in ``cmd_clk`` captures, 4 in ``spi_sclk`` captures and
+the rest in ``clk`` captures. The simulation failed on all 30, each at the
+pattern that the fault list names, in 2.6 minutes. Each copy runs from the
+load of that pattern, so a detection by an earlier pattern is not looked for.
+One expected bit flipped in a copy of the STIL file stopped the simulation on
+exactly that strobe, and three broken STIL copies were each refused by the
+reader with their own error.
+
+``make redundancy-proof-1.0`` drew 20 of the 320 RE faults by seed 1 and
+another 20 by seed 2, with no fault in common, and proved each in Yosys and
+ABC to give the same value as the good netlist at every strobed output and
+every chain flop's next state, with the macro outputs free: 40 of 40 proved,
+about 40 s each. A detected fault given to the proof as redundant showed its
+difference in the capture frame and failed the target.
+
 What is approximated or not simulated
 -------------------------------------
 
