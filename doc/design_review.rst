@@ -288,8 +288,9 @@ names the test or run that covers the case.
        would be targeted.
      - The load sets the initial value, and the fault is a stuck-at fault at
        the initial value in the second frame.
-     - ATPG case ``transition`` of ``make atpg-test``; transition sets of
-       both revisions simulated from the pads (runs/atpg_first.rst)
+     - transition cases of the ATPG's test netlist ``gated``
+       (``make test-atpg``); transition sets of both revisions simulated from
+       the pads (runs/release_1_2.rst)
    * - T2
      - major
      - ``RESET_B`` stuck at 1 met DT (reset pattern), TI (``rst_n`` held in
@@ -300,14 +301,15 @@ names the test or run that covers the case.
      - Exclusive classes in a fixed order, TI only for tie cells and for
        ``test_mode`` and ``mbist_en``, RE with the held pins and macro outputs
        free, and a class ND for faults left undetected.
-     - ATPG cases of ``make atpg-test``; class counts in runs/atpg_first.rst
+     - the ATPG's test netlists (``make test-atpg``); class counts in
+       runs/release_1_2.rst
    * - T3
      - minor
      - ``spi_sclk`` runs at 40 ns in every mode, so a transition pair 10 ns
        apart would fail good parts on SPI paths longer than 10 ns.
      - The capture cycle takes its clock's period: 40 ns for ``spi_sclk``.
      - STIL capture tables; ``spi_sclk`` transition patterns simulated
-       (runs/atpg_first.rst)
+       (runs/release_1_2.rst)
    * - T4
      - minor
      - The reset pattern's load and cycles were not given. A 0 loaded into a
@@ -321,7 +323,7 @@ names the test or run that covers the case.
        its clock pin is connected.
      - ``rsp_clk`` is strobed at fixed values in every shift and pre cycle,
        and the tap flop is in the fault list.
-     - pattern simulation from the STIL files (runs/atpg_first.rst)
+     - pattern simulation from the STIL files (runs/release_1_2.rst)
    * - T6
      - minor
      - The scan-out multiplexers' select was not named, and the two tables
@@ -340,4 +342,5 @@ names the test or run that covers the case.
      - The capture of the last pattern was never unloaded, and a flipped
        expected bit that is masked would leave the simulation passing.
      - A last unload follows each set, and the flipped bit is a strobed one.
-     - pattern simulation bad input (runs/atpg_first.rst)
+     - ``make pattern-sim-bad-1.0`` and ``pattern-sim-bad-1.1``
+       (runs/release_1_2.rst)

@@ -288,3 +288,14 @@ writes it, and it is committed as written.
      - 6,821 (kit's full deck), the same markers as 1.0; none new
      -
      -
+   * - :doc:`atpg_first`
+     - release 1.0 routed netlist: first stuck-at and transition pattern
+       sets (96.78% and 73.79% test coverage), simulated from the pads with 0
+       mismatches, 30 planted faults caught, 40 redundant faults proved
+     -
+     -
+     -
+     -
+     -
+     - 31,816
+     -
