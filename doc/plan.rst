@@ -774,5 +774,22 @@ layer. Each comes from a run record or from this plan.
        cells from four sets.
      - Revision 1.1 ECO on the routed 1.0 layout, section Four versions of
        the spare choice
-
-ATPG: to be completed
+   * - Observe flops on the macros' address, data and enable pins, and a
+       test-mode path from each macro's write data to its read data
+     - The scan patterns take every macro output as unknown, since the
+       macros may write in shift and capture. In release 1.0, 2,318 stuck-at
+       faults are seen only at a macro input and 1,366 are blocked by a macro
+       output, 2.7% of the collapsed faults, of the 3.5% that the stuck-at set
+       leaves undetected. The transition set loses 2,642 and 5,984 faults the same
+       way.
+     - Release 1.2, section Scan test patterns
+   * - Control points on the logic that the forced inputs alone feed, and on
+       the paths between clock domains
+     - Launch on capture cannot switch a site whose inputs hold still between
+       the two edges: 6,808 transition faults of release 1.0 are redundant in
+       that scheme, on logic that the forced inputs alone feed and on paths
+       between domains. With
+       the 20,027 faults that the ATPG's search budget leaves aborted, the
+       transition set reaches 72.9% test coverage against the aim of 85%. The
+       aborted faults need a larger search, not a new revision.
+     - Release 1.2, section Scan test patterns
