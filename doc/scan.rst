@@ -379,6 +379,13 @@ is proved redundant under the test constraints by a SAT proof in the open
 tools, and a fault that isn't proved changes class. One expected bit that is
 strobed, flipped in a copy of the STIL file, must make the simulation fail.
 
+The make targets are ``atpg-1.0`` and ``atpg-1.1`` for the pattern sets,
+``stil-1.0`` and ``stil-1.1`` for the STIL files, and ``atpg-checks-1.0`` and
+``atpg-checks-1.1`` for every check above with its bad input. In release 1.2
+the stuck-at sets reach 96.81% test coverage in both revisions and the
+transition sets 72.89% (1.0) and 73.46% (1.1), short of their aim
+(:doc:`../runs/release_1_2`).
+
 Revision 1.1
 ------------
 

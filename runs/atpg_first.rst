@@ -16,7 +16,9 @@ That commit predates the amendments of the test program. It still counts
 can excite UX, leaves the ``rsp_clk`` tap flop out of the fault list and
 counts every capture at 10 ns. Commit 1a52dca applies the amendments, and its
 classes were checked on the test netlists only; the figures below will move
-when the targets run again. Revision 1.1 has no complete run yet.
+when the targets run again. Revision 1.1 had no complete run then. The sets
+of both revisions made with the amended classes, and every check of them,
+are in :doc:`release_1_2`.
 
 Stuck-at, release 1.0
 ---------------------
