@@ -58,7 +58,8 @@ eco-spare-check-bad:
 # 1.1 changes no pad: its pinout, written from its layout, must equal the
 # release's row for row and pass the same checks
 eco-pinout-check: $(ECO_DIR)/rtl.stamp
-	$(MAKE) --no-print-directory pinout pinout-check $(ECO_PINOUT_VARIABLES)
+	$(MAKE) --no-print-directory pinout $(ECO_PINOUT_VARIABLES)
+	$(MAKE) --no-print-directory pinout-check $(ECO_PINOUT_VARIABLES)
 
 # The 1.1 pinout with pad 14 half a micron north, within the ring plan's tolerance
 eco-pinout-check-bad: $(ECO_DIR)/rtl.stamp
