@@ -299,3 +299,14 @@ writes it, and it is committed as written.
      -
      - 31,816
      -
+   * - :doc:`release_1_2`
+     - release 1.2: clean checkout, 1.0 and 1.1 rebuilt as released with
+       their sign-offs, own checks and hand-off checks, and the stuck-at and
+       transition pattern sets of both, simulated from the pads and checked
+     - +0.845 (capture, 1.1)
+     - 0.00
+     - +0.068 (shift, fast, 1.1)
+     -
+     - 0 (sign-off deck); top_layer open on 64 ports
+     - 31,816
+     - 585,483
