@@ -224,7 +224,9 @@ CI
 
 ``.ci/run`` on a clean clone of commit 6e1eb93 with an empty HOME passed all
 twelve steps in 8.7 minutes, the ATPG's test netlists (13 s, the python-sat
-install included) and the redundancy proofs' small chip (5 s) among them.
+install included) and the redundancy proofs' small chip (5 s) among them. On
+commit a913744, with the pinout fix and this record less this sentence, it
+passed the same twelve steps in 6.5 minutes.
 
 Not run in this release
 -----------------------
