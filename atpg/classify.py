@@ -47,28 +47,60 @@ def observable(model, mode):
     return reach
 
 
-def domain_masks(model):
-    """Per node, bit d set in support if a flop of domain d is in its fanin cone, and in
-    observed if its fanout reaches a flop of domain d."""
+def domain_masks(model, known=None):
+    """Per node, bit d set in support if the node can change when domain d is pulsed, and in
+    observed if its fanout reaches a flop of domain d. A flop of domain d changes at the launch,
+    and so does every macro output, which is a new unknown in each frame. A node that the known
+    values hold is in no mask, and a multiplexer with a known select passes only its selected side."""
     count = len(model.kind)
+    every = (1 << len(model.domains)) - 1
+    one, zero = known if known is not None else (numpy.zeros(count, bool), numpy.zeros(count, bool))
+    fixed = one | zero
     support = [0] * count
     for node in range(count):
-        if model.kind[node] == models.STATE:
+        kind = model.kind[node]
+        fanin = model.fanin[node]
+        if fixed[node]:
+            continue
+        if kind == models.STATE:
             support[node] = 1 << model.flop_domain[model.aux[node]]
+        elif kind == models.XSOURCE:
+            support[node] = every
+        elif kind == models.MUX and fixed[fanin[0]]:
+            support[node] = support[fanin[2] if one[fanin[0]] else fanin[1]]
         else:
             mask = 0
-            for source in model.fanin[node]:
+            for source in fanin:
                 mask |= support[source]
             support[node] = mask
+
     observed = [0] * count
     for node in range(count - 1, -1, -1):
         if model.kind[node] == models.NEXT:
             observed[node] = 1 << model.aux[node]
-        else:
-            mask = 0
-            for target in model.fanout[node]:
-                mask |= observed[target]
-            observed[node] = mask
+            continue
+        mask = 0
+        for target in model.fanout[node]:
+            if fixed[target]:
+                continue
+            fanin = model.fanin[target]
+            kind = model.kind[target]
+            if kind == models.MUX and fixed[fanin[0]]:
+                if node != fanin[2 if one[fanin[0]] else 1]:
+                    continue
+            elif kind == models.NEXT:
+                scan, gate = fanin[3], fanin[5]
+                paths = [position for position, source in enumerate(fanin) if source == node]
+                if one[gate]:
+                    paths = [position for position in paths if position != 0]
+                if zero[scan]:
+                    paths = [position for position in paths if position != 2]
+                if one[scan]:
+                    paths = [position for position in paths if position != 1]
+                if not paths:
+                    continue
+            mask |= observed[target]
+        observed[node] = mask
     return support, observed
 
 
@@ -76,15 +108,22 @@ def structural(model, simulator, faults, mode):
     """Classes that need no search, in the order of their priority. TI: a tie cell or a pin held
     through the whole test holds the site at the faulty value. UM: every observation path ends
     at a macro input. RE: the clocks' off state alone holds the site at the faulty value, the
-    site reaches nothing or, for transitions, its fanin has no flop of a domain that its fanout
-    captures in. A site that only the capture values of the constrained pins hold is left to
-    the search, which tells UH from RE. Returns the faults left open."""
+    site reaches nothing or, for transitions, nothing that can change at the launch (a flop of
+    the pulsed domain or a macro output) reaches the site and a flop of that domain behind it,
+    with only the tie cells and the clocks' off state known. A site that only the capture values
+    of the constrained pins hold is left to the search, which tells UH from RE. Returns the faults
+    left open."""
     tied = constants(model, simulator, pins=models.WHOLE_TEST)
     captured = constants(model, simulator, pins=tuple(models.HELD), clocks=True, scan_enable=True)
     free = constants(model, simulator, clocks=True)
+    model.captured_known = captured
+    model.free_known = free
     reach = observable(model, mode)
-    support, observed = domain_masks(model)
-    model.support_domains = support
+    if mode == 1:
+        support, observed = domain_masks(model, free)
+        model.free_domains = [a & b for a, b in zip(support, observed)]
+        support, observed = domain_masks(model, captured)
+        model.capture_domains = [a & b for a, b in zip(support, observed)]
     left = []
     for fault in faults:
         node = fault.node
@@ -102,8 +141,7 @@ def structural(model, simulator, faults, mode):
             fault.status = 'RE'
         elif reach[node] == 0:
             fault.status = 'RE'
-        elif mode == 1 and not support[node] & observed[node]:
-            # one domain launches and captures, and the inputs hold still
+        elif mode == 1 and not model.free_domains[node]:
             fault.status = 'RE'
         else:
             left.append(fault)
@@ -118,7 +156,9 @@ NEAREST = 48
 LARGEST = 30000
 
 
-def _domains(model, site, cone, mode):
+def _domains(model, site, cone, mode, masks=None):
+    """Domains whose flops the site's cone reaches, most first; for transitions only those
+    that masks (per node) allows."""
     counts = [0] * len(model.domains)
     for node in cone:
         if model.kind[node] == models.NEXT:
@@ -126,7 +166,7 @@ def _domains(model, site, cone, mode):
     if mode == 0 and not model.observed_outputs.isdisjoint(cone):
         counts = [count + 1 for count in counts]
     if mode == 1:
-        counts = [count if model.support_domains[site] >> domain & 1 else 0 for domain, count in enumerate(counts)]
+        counts = [count if masks[site] >> domain & 1 else 0 for domain, count in enumerate(counts)]
     return [domain for domain in sorted(range(len(counts)), key=lambda d: -counts[d]) if counts[domain]]
 
 
@@ -142,10 +182,12 @@ def _target(task):
     results = []
     for fault_id, site, value in faults:
         cone = sat.breadth_first(model, site)
-        domains = _domains(model, site, cone, mode)
+        domains = _domains(model, site, cone, mode, getattr(model, 'capture_domains', None))
         outcome = None
         undecided = False
-        unknown = held = False
+        unknown = False
+        # no capture test with the held pins at their values: only the search with them free is left
+        held = mode == 1 and not domains
         for domain in domains:
             problem = sat.Problem(model, site, value, mode, domain, 'x', observe_outputs, cone, limit=NEAREST)
             if problem.empty:
@@ -172,22 +214,23 @@ def _target(task):
             if answer is None:
                 undecided = True
         if outcome is None:
-            outcome = ('class', 'AB' if undecided else _prove(model, site, value, mode, domains, cone, conflicts,
+            outcome = ('class', 'AB' if undecided else _prove(model, site, value, mode, cone, conflicts,
                                                                observe_outputs, unknown, held))
         results.append((fault_id, outcome))
     return patterns, results
 
 
-def _prove(model, site, value, mode, domains, cone, conflicts, observe_outputs, unknown, held):
+def _prove(model, site, value, mode, cone, conflicts, observe_outputs, unknown, held):
     """UX if a test exists with the macro outputs free, else UH if one exists with test_mode,
     mbist_en, rst_n and scan_en free too, else RE. Any search limit makes it AB. A search whose instances hold no
     macro output (or no held pin) would repeat the one that failed, so it is skipped."""
     from . import sat
-    for variant, found, needed in (('free', 'UX', unknown), ('held free', 'UH', held)):
+    for variant, found, needed, masks in (('free', 'UX', unknown, getattr(model, 'capture_domains', None)),
+                                          ('held free', 'UH', held, getattr(model, 'free_domains', None))):
         if not needed:
             continue
         undecided = False
-        for domain in domains:
+        for domain in _domains(model, site, cone, mode, masks):
             problem = sat.Problem(model, site, value, mode, domain, variant, observe_outputs, cone,
                                   largest=LARGEST)
             if problem.empty:

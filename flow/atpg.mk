@@ -10,7 +10,7 @@ ATPG_SOURCES := $(filter-out atpg/check_%.py,$(wildcard atpg/*.py)) atpg/faultsi
 ATPG_KIT := --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	--pad-liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
 	--macro-liberty-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-ATPG_CASES := basic gated
+ATPG_CASES := basic gated launch
 ATPG_CASE_DIR := tests/cases/atpg
 
 .PHONY: atpg-tool atpg-test atpg-test-bad test-atpg atpg-1.0 atpg-1.1 atpg-check-1.0 atpg-check-bad
