@@ -9,7 +9,8 @@ THREADS ?= 4
 TAGS ?= 64
 
 # Synthesis
-SYNTH_DIR := build/synth
+BUILD ?= build
+SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/amasya_chip.v
 SYNTH_SDC := $(SYNTH_DIR)/amasya_chip.sdc
 SYNTH_STAGES := $(SYNTH_DIR)/stages
