@@ -5,7 +5,8 @@ include flow/layout.mk
 .DEFAULT_GOAL := synth
 
 PYTHON ?= python3
-RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN ?= design.json
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SIGNOFF_CONFIG := signoff/amasya.toml
 CI_DIR := build/ci
@@ -14,8 +15,8 @@ CI_DIR := build/ci
 # these names and the targets that CI and sign-off make.
 PLACE_TARGET ?= place
 FLOORPLAN_CHECK_TARGET ?= check_floorplan
-PLACED_DEF ?= build/place/amasya_placed.def
-PLACED_NETLIST ?= build/place/amasya_placed.v
+PLACED_DEF ?= $(BUILD)/place/amasya_placed.def
+PLACED_NETLIST ?= $(BUILD)/place/amasya_placed.v
 FINAL_TARGET ?= final
 
 .PHONY: synth equiv early model test ci signoff clean check-tools bench-sim \
@@ -25,7 +26,7 @@ FINAL_TARGET ?= final
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPT) design.json
+$(SYNTH_NETLIST): $(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(DESIGN)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -n 30 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
@@ -146,3 +147,4 @@ include flow/eco_checks.mk
 include flow/atpg.mk
 include flow/atpg_sim.mk
 include flow/atpg_proofs.mk
+include flow/tags128.mk

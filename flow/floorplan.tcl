@@ -205,7 +205,8 @@ set io_pads {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} { lappend io_pads [$inst getName] }
 }
-place_bondpad -bond bondpad_70x70 -offset [list [expr {($pad_width_um - $bond_pad_um) / 2}] -$bond_pad_um] $io_pads
+set bond_pad_height [microns [[[ord::get_db] findMaster $bond_pad_cell] getHeight]]
+place_bondpad -bond $bond_pad_cell -offset [list [expr {($pad_width_um - $bond_pad_um) / 2}] -$bond_pad_height] $io_pads
 remove_io_rows
 
 # Macros
@@ -235,18 +236,37 @@ cut_rows
 # blockage, so pdngen drops it east of the notch's west edge, and a row
 # below it there would have one rail only. Such a row ends at that edge.
 set site_step [$core_site getWidth]
-foreach row [$block getRows] {
+proc cut_row {row x_end reason} {
+  global block core_site site_step
   set box [$row getBBox]
-  if {[$box yMax] != [dbu $yn] || [$box xMax] <= [dbu $xn]} continue
   set name [$row getName]
   set orient [$row getOrient]
-  set sites [expr {max(0, ([dbu $xn] - [$box xMin]) / $site_step)}]
+  set sites [expr {max(0, ([dbu $x_end] - [$box xMin]) / $site_step)}]
   odb::dbRow_destroy $row
   if {$sites > 0} {
     odb::dbRow_create $block $name $core_site [$box xMin] [$box yMin] $orient HORIZONTAL $sites $site_step
   }
-  puts [format "floorplan: %s cut from x %.2f to %.2f um along the notch line" $name \
-    [microns [expr {[$box xMin] + $sites * $site_step}]] [microns [$box xMax]]]
+  puts [format "floorplan: %s cut from x %.2f to %.2f um %s" $name \
+    [microns [expr {[$box xMin] + $sites * $site_step}]] [microns [$box xMax]] $reason]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] != [dbu $yn] || [$box xMax] <= [dbu $xn]} continue
+  cut_row $row $xn "along the notch line"
+}
+
+# Global routing leaves the cells of its grid along the notch's edges without
+# tracks across them, so the rows stop short of the notch by a strip.
+if {$notch_keepout_um > 0} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [dbu $yn] && [$box xMax] > [dbu [expr {$xn - $notch_keepout_um}]]} {
+      cut_row $row [expr {$xn - $notch_keepout_um}] "beside the notch"
+    } elseif {[$box yMax] > [dbu [expr {$yn - $notch_keepout_um}]] && [$box yMax] <= [dbu $yn] \
+        && [$box xMax] > [dbu $xn]} {
+      cut_row $row $xn "below the notch"
+    }
+  }
 }
 
 # Spare rows

@@ -1,11 +1,11 @@
 # Hand-off views of amasya_chip: GDS, LEF, Liberty, netlists, SPEF and SDC
 
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_STEPS := $(HANDOFF_DIR)/steps
 COMMITTED_VIEWS := views
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func capture shift mbist
-HANDOFF_SCRIPTS := flow/settings.tcl flow/handoff_settings.tcl
+HANDOFF_SCRIPTS := $(LAYOUT_SETTINGS) flow/handoff_settings.tcl
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 
 # The layout that the views are written from. A later revision names its own

@@ -83,7 +83,7 @@ report_step abstract $start
 # Physical-only cells: masters without a signal pin (fill, decap, pad fillers,
 # corners and supply pads), the antenna diode and the bond pad
 set start [clock milliseconds]
-set physical [list $diode_cell bondpad_70x70]
+set physical [list $diode_cell $bond_pad_cell]
 foreach master [lsort -unique [lmap inst [$block getInsts] { $inst getMaster }]] {
   set signals 0
   foreach term [$master getMTerms] { if {[$term getSigType] ni {POWER GROUND}} { incr signals } }

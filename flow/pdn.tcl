@@ -54,17 +54,64 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Macro grids
 # Metal5 straps cross the macros' upright Metal4 supply pins. The offset
-# counts from the macro's south edge in either orientation, and with it a
-# VDD strap falls into the band of short VDD! pins beside the pin edge of
-# every memory used here, whether that edge faces south or north.
-foreach orientation {R0 MX} {
-  define_pdn_grid -name macro_$orientation -macro -cells {RM_IHPSG13_.*} -orient $orientation \
-    -halo $ring_spacing_um -voltage_domains CORE
-  add_pdn_stripe -grid macro_$orientation -layer Metal5 -width $macro_strap_width_um \
-    -pitch $macro_strap_pitch_um -offset $macro_strap_offset_um -starts_with POWER
-  add_pdn_connect -grid macro_$orientation -layers {Metal4 Metal5}
-  add_pdn_connect -grid macro_$orientation -layers {Metal5 TopMetal1}
+# counts from the macro's south edge in either orientation, and a VDD strap
+# must fall into the band of short VDD! pins beside the pin edge. The common
+# offset does that for the 64-tag memories whichever way their pin edge
+# faces. A memory that faces north with its band between two VDD straps gets
+# a grid of its own, whose first VDD strap is centred in the band.
+proc short_supply_band {master} {
+  set band 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getName] != "VDD!"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set height [expr {[$box yMax] - [$box yMin]}]
+        if {$height < [$master getHeight]} { set band [expr {max($band, [$box yMax])}] }
+      }
+    }
+  }
+  return [microns $band]
 }
+proc north_offset {master} {
+  global macro_strap_width_um macro_strap_pitch_um macro_strap_offset_um
+  set height [microns [$master getHeight]]
+  set low [expr {$height - [short_supply_band $master]}]
+  set step [expr {2 * $macro_strap_pitch_um}]
+  for {set y $macro_strap_offset_um} {$y + $macro_strap_width_um <= $height} {set y [expr {$y + $step}]} {
+    if {$y >= $low} { return $macro_strap_offset_um }
+  }
+  set centre [expr {($low + $height - $macro_strap_width_um) / 2}]
+  return [expr {round(fmod($centre, $step) / 0.01) * 0.01}]
+}
+set macro_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [lsearch $macro_masters [$master getName]] < 0} { lappend macro_masters [$master getName] }
+}
+set own_grids {}
+foreach name [lsort $macro_masters] {
+  set offset [north_offset [[ord::get_db] findMaster $name]]
+  if {$offset != $macro_strap_offset_um} { lappend own_grids $name $offset }
+}
+proc macro_grid {name cells orientation offset} {
+  global ring_spacing_um macro_strap_width_um macro_strap_pitch_um
+  define_pdn_grid -name $name -macro -cells $cells -orient $orientation -halo $ring_spacing_um -voltage_domains CORE
+  add_pdn_stripe -grid $name -layer Metal5 -width $macro_strap_width_um \
+    -pitch $macro_strap_pitch_um -offset $offset -starts_with POWER
+  add_pdn_connect -grid $name -layers {Metal4 Metal5}
+  add_pdn_connect -grid $name -layers {Metal5 TopMetal1}
+}
+foreach {name offset} $own_grids {
+  puts [format "pdn: %s facing north, first VDD strap %.2f um from its south edge" $name $offset]
+  macro_grid macro_MX_$name [list $name] MX $offset
+}
+set north_cells {RM_IHPSG13_.*}
+if {$own_grids != {}} {
+  set north_cells {}
+  foreach name $macro_masters { if {[lsearch $own_grids $name] < 0} { lappend north_cells $name } }
+}
+macro_grid macro_R0 {RM_IHPSG13_.*} R0 $macro_strap_offset_um
+if {$north_cells != {}} { macro_grid macro_MX $north_cells MX $macro_strap_offset_um }
 
 pdngen
 global_connect

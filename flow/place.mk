@@ -1,8 +1,8 @@
 # Placement of amasya_chip, with scan replacement and stitching
 
-PLACE_DIR := build/place
-PLACE_GRID ?= build/pdn/pdn.odb
-PLACE_SCRIPTS := flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/settings.tcl
+PLACE_DIR := $(BUILD)/place
+PLACE_GRID ?= $(BUILD)/pdn/pdn.odb
+PLACE_SCRIPTS := flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS)
 
 .PHONY: place place-picture place-early
 

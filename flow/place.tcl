@@ -82,7 +82,7 @@ save_stage 5_detail
 write_def $results/amasya_placed.def
 
 # Netlist without the pad ring's corners, fillers and bond pads, which carry no logic
-write_verilog -remove_cells [concat $pad_fillers sg13g2_Corner bondpad_70x70] $results/amasya_placed.v
+write_verilog -remove_cells [concat $pad_fillers sg13g2_Corner $bond_pad_cell] $results/amasya_placed.v
 
 # Reports
 estimate_parasitics -placement

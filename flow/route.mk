@@ -1,9 +1,9 @@
 # Clock trees and routing of amasya_chip
 
-CTS_DIR := build/cts
-ROUTE_DIR := build/route
-CTS_SCRIPTS := flow/cts.tcl flow/spares.tcl flow/forwarded_clock.tcl flow/settings.tcl
-ROUTE_SCRIPTS := flow/route.tcl flow/decap.tcl flow/spare_map.tcl flow/forwarded_clock.tcl flow/settings.tcl
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+CTS_SCRIPTS := flow/cts.tcl flow/spares.tcl flow/forwarded_clock.tcl $(LAYOUT_SETTINGS)
+ROUTE_SCRIPTS := flow/route.tcl flow/decap.tcl flow/spare_map.tcl flow/forwarded_clock.tcl $(LAYOUT_SETTINGS)
 ROUTED_DEF := $(ROUTE_DIR)/amasya_routed.def
 
 .PHONY: cts route cts-picture route-picture

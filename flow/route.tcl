@@ -66,7 +66,7 @@ foreach net {VDD VSS} { check_power_grid -net $net }
 # Results, before extraction, which drops the router's patches
 write_db $results/amasya_routed.odb
 write_def $results/amasya_routed.def
-write_verilog -remove_cells [concat $pad_fillers sg13g2_Corner bondpad_70x70 $fill_cells $decap_cells] \
+write_verilog -remove_cells [concat $pad_fillers sg13g2_Corner $bond_pad_cell $fill_cells $decap_cells] \
   $results/amasya_routed.v
 
 # Reports

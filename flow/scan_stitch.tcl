@@ -490,6 +490,16 @@ for {set bit 0} {$bit < $scan_chain_count} {incr bit} {
   $pin disconnect
   $pin connect $out_net
   [$mux findITerm A0] connect $function_net
+  if {$scan_out_buffer ne ""} {
+    set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] scan_out_buffer_$bit]
+    set buffered [odb::dbNet_create $block scan_out_buffered_$bit]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $buffered
+    $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    set previous $buffered
+  }
   [$mux findITerm A1] connect $previous
   [$mux findITerm S] connect $test_mode_net
   [$mux findITerm X] connect $out_net

@@ -46,6 +46,7 @@ set dont_use_cells {
 set site CoreSite
 set core_utilization 0.52
 set notch_fraction 0.30
+set notch_keepout_um 0.0
 set scan_growth_um2 15.0
 set physical_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp}
 
@@ -54,6 +55,7 @@ set physical_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp}
 # to the core that holds the core ring.
 set seal_ring_um 70.0
 set bond_pad_um 70.0
+set bond_pad_cell bondpad_70x70
 set pad_depth_um 180.0
 set pad_width_um 80.0
 set core_gap_um 60.0
@@ -131,6 +133,11 @@ set forwarded_clock_lead_ns 1.9
 set hold_margin_ns 0.1
 set setup_margin_ns 0.2
 
+# Scan
+# A chain's last flop drives its scan-out multiplexer straight, or through
+# this buffer placed beside it, which repair may not resize.
+set scan_out_buffer ""
+
 # Spare sets
 # The reach sets the number of sets, and the count the size of each: a set
 # takes the first cells of this list.
@@ -144,6 +151,9 @@ set spare_set {
 set spare_fraction 0.017
 set spare_share_limit 0.015
 set spare_reach_um 250.0
+# Blocks that get sets within a shorter reach, and that reach
+set spare_dense_modules {}
+set spare_dense_reach_um 125.0
 set spare_tie_cell sg13g2_tielo
 
 # Decap, in every placement region
@@ -154,3 +164,8 @@ set decap_fraction 0.05
 set layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Revision 2.0 at 128 tags: what differs from the 64-tag layout
+if {[info exists ::env(LAYOUT_VARIANT)] && $::env(LAYOUT_VARIANT) ne ""} {
+  source [file join [file dirname [info script]] settings_$::env(LAYOUT_VARIANT).tcl]
+}

@@ -1,11 +1,11 @@
 # Own sign-off checks: scan shift, reset from X, floorplan, decap, spares and the IR figure
 
-SIGNOFF_WORK := build/signoff_work
+SIGNOFF_WORK := $(BUILD)/signoff_work
 SIGNOFF_OUT ?= build/signoff/amasya
-ROUTED_DEF ?= build/route/amasya_routed.def
-ROUTED_NETLIST ?= build/route/amasya_routed.v
-SPARE_MAP ?= build/route/spare_cells.txt
-SCAN_CHAINS ?= build/place/scan_chains.txt
+ROUTED_DEF ?= $(BUILD)/route/amasya_routed.def
+ROUTED_NETLIST ?= $(BUILD)/route/amasya_routed.v
+SPARE_MAP ?= $(BUILD)/route/spare_cells.txt
+SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
 SPARE_CHECK_OPTIONS ?=
 
 # The checks read the routed design once it exists and the placed one until

@@ -163,6 +163,49 @@ set sites {}
 set reach [dict map {key point} $points { expr {1e12} }]
 foreach site [lreverse $kept] { add_site $site }
 
+# Denser sets over the blocks that a metal revision is likeliest to change:
+# every point of the box that holds the middle 80% of the block's cells each
+# way, and that a place can reach, within the shorter reach
+proc middle {values} {
+  set values [lsort -integer $values]
+  set count [llength $values]
+  list [lindex $values [expr {$count / 10}]] [lindex $values [expr {$count - 1 - $count / 10}]]
+}
+foreach module $spare_dense_modules {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {![string match "${module}.*" [$inst getName]] || ![$inst isPlaced]} continue
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$xs eq ""} { error "spares: no placed cell in $module" }
+  lassign [middle $xs] x0 x1
+  lassign [middle $ys] y0 y1
+  set dense_radius [expr {($spare_dense_reach_um - $margin_um) * $dbu}]
+  set open [dict filter $reach script {key distance} {
+    lassign [dict get $points $key] px py
+    expr {$distance > $dense_radius && $px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1}
+  }]
+  set added 0
+  while {[dict size $open]} {
+    set best 0
+    foreach place $places {
+      set fresh 0
+      foreach key [covered_by $place $dense_radius] { if {[dict exists $open $key]} { incr fresh } }
+      if {$fresh > $best} { set best $fresh; set chosen $place }
+    }
+    if {$best == 0} break
+    add_site $chosen
+    incr added
+    foreach key [covered_by $chosen $dense_radius] { dict unset open $key }
+  }
+  puts [format "spares: %d sets more over %s (%.0f x %.0f um), %d points of it beyond %.0f um of any place" \
+    $added $module [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}] [dict size $open] \
+    $spare_dense_reach_um]
+}
+
 # Each set takes the first cells of the list, as many as the count asks for
 set set_size [expr {int(ceil($spare_count / [llength $sites]))}]
 if {$set_size > [llength $spare_set]} { error "spares: sets of $set_size cells, but the list has [llength $spare_set]" }

@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_db  # noqa: E402
 
 SETTINGS = (
-    "core_utilization notch_fraction scan_growth_um2 pinless_halo_um spare_rows signal_layers "
+    "core_utilization notch_fraction notch_keepout_um scan_growth_um2 pinless_halo_um spare_rows signal_layers "
     "tech_lef cell_lefs physical_cells"
 ).split()
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -158,14 +158,17 @@ def check_notch(checks, block, settings, core, notch):
     checks.expect("no cells or macros in the notch", not insts, ", ".join(insts[:5]))
 
     # Rows of the north arm end at the notch's west edge. Those of the east strip end at its south
-    # edge, or one row below it, where the row along the notch line is cut.
+    # edge, or one row below it, where the row along the notch line is cut. A keep-out strip beside
+    # the notch moves both ends back by its width.
     dbu = block.getDbUnitsPerMicron()
+    keepout = round(float(settings["notch_keepout_um"]) * dbu)
     core_rows = [bbox(row) for row in block.getRows() if row.getSite().getClass() != "PAD"]
     row_height = core_rows[0].dy()
     arm_end = max(box.xMax() for box in core_rows if box.yMax() == core.yMax())
     strip_top = max(box.yMax() for box in core_rows if box.xMax() == core.xMax())
     checks.expect("rows meet the notch's hard placement blockage",
-                  arm_end == notch.xMin() and notch.yMin() - row_height <= strip_top <= notch.yMin(),
+                  arm_end == notch.xMin() - keepout
+                  and notch.yMin() - keepout - row_height <= strip_top <= notch.yMin() - keepout,
                   f"north arm rows end at x {arm_end / dbu:.2f} um, east strip rows at y {strip_top / dbu:.2f} um, "
                   f"blockage from ({notch.xMin() / dbu:.2f}, {notch.yMin() / dbu:.2f}) um")
 

@@ -6,6 +6,13 @@ import subprocess
 import odb
 
 
+def setting(name, settings="flow/settings.tcl"):
+    """One value of the flow's settings."""
+    result = subprocess.run(["tclsh"], input=f"source {settings}\nputs ${name}\n", capture_output=True, text=True,
+                            check=True)
+    return result.stdout.strip()
+
+
 def lefs(settings="flow/settings.tcl"):
     """The technology LEF and the cell and macro LEFs that the flow reads."""
     script = f"source {settings}\nputs $tech_lef\nputs $cell_lefs\n"
@@ -34,11 +41,13 @@ def box(item):
 
 
 def core_and_notch(block):
-    """The L's bounding box and its empty north-east corner, which no row reaches."""
+    """The L's bounding box and its empty north-east corner, which no row reaches but for the
+    keep-out strip beside it."""
     core = block.getCoreArea()
+    keepout = round(float(setting("notch_keepout_um")) * block.getDbUnitsPerMicron())
     rows = [box(row) for row in block.getRows() if row.getSite().getClass() != "PAD"]
-    notch_x = max(x1 for x0, y0, x1, y1 in rows if y1 == core.yMax())
-    notch_y = max(y1 for x0, y0, x1, y1 in rows if x1 == core.xMax())
+    notch_x = max(x1 for x0, y0, x1, y1 in rows if y1 == core.yMax()) + keepout
+    notch_y = max(y1 for x0, y0, x1, y1 in rows if x1 == core.xMax()) + keepout
     return (core.xMin(), core.yMin(), core.xMax(), core.yMax()), (notch_x, notch_y, core.xMax(), core.yMax())
 
 

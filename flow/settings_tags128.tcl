@@ -1,0 +1,29 @@
+# Layout settings of revision 2.0 (128 tags) over the 64-tag ones
+
+# Floorplan: core
+# A spare set beside the notch's west edge overflowed global routing, since
+# the notch's blockage leaves the routing cells along it without tracks.
+set notch_keepout_um 14.4
+
+# Floorplan: pad ring
+# The bond pad's metal reaches 3.06 um further towards its pad cell, so that
+# the opening keeps the kit's 11.2 um from the pad cells' Activ (Pad.d1R),
+# which the 64-tag ring missed by that much. The layout flow makes the cell.
+set bond_pad_cell amasya_bondpad
+lappend cell_lefs $::env(LAYOUT_CELLS)/amasya_bondpad.lef
+
+# Scan
+# With a buf_1 from repair, the scan-out path of a chain whose last flop lies
+# far from its pad was the worst capture path of the 64-tag layout.
+set scan_out_buffer sg13g2_buf_4
+
+# Spare sets
+# Revision 1.1 took most of its cells from sets 400 to 650 um from the
+# register block, so the register block gets sets within half the reach.
+set spare_dense_modules {u_core.u_regs}
+
+# Clock tree
+# The response outputs carried 24 hold delay cells with rsp_clk tapped 1.9 ns
+# ahead of the response registers. Tapped as early as the tree allows (it
+# gives 2.1 ns of the 2.5 asked at the slow corner), they carry 10.
+set forwarded_clock_lead_ns 2.5
