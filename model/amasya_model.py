@@ -2,6 +2,7 @@
 
 from dataclasses import dataclass, field
 
+# Tags of release 1.0, the default
 TAGS = 64
 SKIP_WINDOW = 16
 TABLES = 16
@@ -37,9 +38,10 @@ TABLE_READ_HIGH = 0x15
 
 COUNTERS = (ACCEPT_COUNT, RESPONSE_COUNT, DROP_COUNT, FRAMING_COUNT, LOST_COUNT, ERROR_COUNT, HIT_COUNT)
 
-# Revisions: 1.0 as released and 1.1, the metal-only change
-REVISIONS = ("1.0", "1.1")
-ID_VALUES = {"1.0": 0x414D5301, "1.1": 0x414D5302}
+# Revisions: 1.0 as released, 1.1 the metal-only change, and 2.0 the 128-tag part with the function of 1.1
+REVISIONS = ("1.0", "1.1", "2.0")
+ID_VALUES = {"1.0": 0x414D5301, "1.1": 0x414D5302, "2.0": 0x414D5303}
+REVISION_TAGS = {"1.0": 64, "1.1": 64, "2.0": 128}
 
 # CONTROL bits
 CORE_RESET = 0x1
@@ -54,7 +56,8 @@ STATUS_CLEAR_BUSY = 0x04
 STATUS_CORE_IN_RESET = 0x08
 STATUS_COMMAND_IN_RESET = 0x10
 STATUS_LOST = 0x20
-STICKY_BITS = {"1.0": STATUS_DROP | STATUS_FRAMING, "1.1": STATUS_DROP | STATUS_FRAMING | STATUS_LOST}
+STICKY_BITS = {"1.0": STATUS_DROP | STATUS_FRAMING, "1.1": STATUS_DROP | STATUS_FRAMING | STATUS_LOST,
+               "2.0": STATUS_DROP | STATUS_FRAMING | STATUS_LOST}
 
 # TABLE_CTRL bits
 ENTRY_WRITE = 0x1
@@ -68,7 +71,7 @@ DEFINED_BITS = {
     TABLE_CTRL: 0xFFFFFFFF, TABLE_READ_KEY: 0xFFFFFFFF, TABLE_READ_HIGH: 0xFFFFFFFF,
     **{counter: 0xFFFFFFFF for counter in COUNTERS},
 }
-STATUS_BITS = {"1.0": 0x1F, "1.1": 0x3F}
+STATUS_BITS = {"1.0": 0x1F, "1.1": 0x3F, "2.0": 0x3F}
 MASK32 = 0xFFFFFFFF
 
 
@@ -251,14 +254,14 @@ class Chip:
     clear), so the tag window sees the in-flight count that the caller sets up.
     """
 
-    def __init__(self, tags=TAGS, revision="1.0"):
+    def __init__(self, tags=None, revision="1.0"):
         if revision not in REVISIONS:
             raise ValueError(f"no revision {revision}")
-        self.tags = tags
+        self.tags = REVISION_TAGS[revision] if tags is None else tags
         self.revision = revision
         self.sticky_bits = STICKY_BITS[revision]
         self.tables = Tables()
-        self.window = TagWindow(tags)
+        self.window = TagWindow(self.tags)
         self.counters = Counters()
         self.held_beat = None
         self.holding = False

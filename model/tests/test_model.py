@@ -103,7 +103,7 @@ def test_framing_and_replaced_beat0(revision):
     assert responses == [Response(0, chip.LOST), Response(1, chip.MISS)]
     assert model.read(chip.FRAMING_COUNT) == 2
     assert model.read(chip.LOST_COUNT) == 1
-    lost = chip.STATUS_LOST if revision == "1.1" else 0
+    lost = chip.STICKY_BITS[revision] & chip.STATUS_LOST
     assert model.read(chip.STATUS) == chip.STATUS_FRAMING | lost
 
 
@@ -170,6 +170,31 @@ def test_register_map():
     assert model.read(0x0D) == 0
     model.write(0x7F, 0xFFFF_FFFF)
     assert model.read(0x7F) == 0
+
+
+def test_revision_2_0_registers():
+    model = Chip(revision="2.0")
+    assert model.read(chip.ID) == 0x414D_5303
+    assert model.read(chip.CONFIG) == 128
+    assert model.defined_bits(chip.STATUS) == 0x3F
+
+
+def test_window_wrap_at_128_tags():
+    # The specification's example: the widest skip across the wrap fills the ring
+    model = Chip(revision="2.0")
+    model.hold()
+    for tag in range(120):
+        model.command(Command(tag, 0x0001, 0))
+    model.window.retire(9)
+    assert model.window.in_flight == 111 and model.window.expected == 120
+    responses = model.command(Command(8, 0x0001, 0))
+    assert [response.tag for response in responses] == list(range(120, 128)) + list(range(9))
+    assert [response.status for response in responses] == [chip.LOST] * 16 + [chip.MISS]
+    assert model.read(chip.TAG_STATUS) == (128 << 16) | (9 << 8) | 9
+    assert model.command(Command(9, 0x0001, 0)) is None
+    assert model.read(chip.STATUS) == chip.STATUS_DROP | chip.STATUS_LOST
+    assert model.window.decide(64) == ("drop", None)
+    assert model.window.decide(0x80 | 9) == ("drop", None)
 
 
 def test_revision_names():
