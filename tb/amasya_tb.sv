@@ -49,6 +49,7 @@ module amasya_tb;
   localparam int MBIST_CYCLES      = 10250;
 
   // Register map
+  localparam logic [6:0] REG_CONFIG       = 7'h01;
   localparam logic [6:0] REG_CONTROL      = 7'h02;
   localparam logic [6:0] REG_STATUS       = 7'h03;
   localparam logic [6:0] REG_ACCEPT_COUNT = 7'h05;
@@ -182,9 +183,14 @@ module amasya_tb;
   // Lost responses seen since STATUS.lost was last cleared
   bit  lost_since_clear = 1'b0;
 
+  // Tags as CONFIG gives them, and the tag that the next response must carry
+  int  tags = 0;
+  int  next_tag = 0;
+
   always @(negedge rst_n) begin
     reset_fall_time = $realtime;
     lost_since_clear = 1'b0;
+    next_tag = 0;
   end
 
   always @(posedge clk) begin
@@ -276,6 +282,10 @@ module amasya_tb;
       return;
     end
     head = due.pop_front();
+    if (int'(beat0[15:8]) != next_tag)
+      fail($sformatf("response for tag %0d, expected tag %0d next in order of %0d tags", beat0[15:8], next_tag,
+                     tags));
+    next_tag = (int'(beat0[15:8]) + 1) % tags;
     if (beat0[5:4] != 2'b00)
       fail($sformatf("response beat 0 %h has bits 5:4 set", beat0));
     primary = beat0 == head.beat0;
@@ -487,6 +497,7 @@ module amasya_tb;
           fail($sformatf("cmd_ready low for only %0.1f ns in a CONTROL reset", now - control_fall_time));
         if (control_core) begin
           flush_due("core reset");
+          next_tag = 0;
           cut_allowed = 1'b0;
         end
         control_window = 1'b0;
@@ -592,6 +603,8 @@ module amasya_tb;
     waited = 0;
     if (limit == 0)
       return;
+    if (limit > tags)
+      fail($sformatf("the case lets %0d commands be in flight, more than the %0d tags", limit, tags));
     while (due.size() + need > limit) begin
       @(slot);
       waited++;
@@ -1148,6 +1161,19 @@ module amasya_tb;
       fail($sformatf("%0d responses still due at the end", due.size()));
   endtask
 
+  // TAGS from CONFIG, read in a reset of its own before the case starts with one
+  task automatic learn_tags();
+    int serial;
+    pin_reset(20, 1'b0);
+    spi_enqueue(1'b0, REG_CONFIG, '0, '0, 48, serial);
+    spi_wait(serial);
+    tags = int'(spi_value);
+    if (tags != 32 && tags != 64 && tags != 128) begin
+      fail($sformatf("CONFIG reads %h, not 32, 64 or 128 tags", spi_value));
+      tags = 256;
+    end
+  endtask
+
   // Main
   initial begin : main
     string path;
@@ -1180,8 +1206,9 @@ module amasya_tb;
       aggressive_host = (setup_word[119:112] & SETUP_AGGRESSIVE) != 0;
       throttle_allowed = (setup_word[119:112] & SETUP_THROTTLE) != 0;
     end
-    $display("amasya_tb: %s, clk %0.3f ns, cmd_clk %0.3f ns", path, period, cmd_period);
     configured = 1'b1;
+    learn_tags();
+    $display("amasya_tb: %s, clk %0.3f ns, cmd_clk %0.3f ns, %0d tags", path, period, cmd_period, tags);
 
     play();
 

@@ -2,7 +2,8 @@
 """Builds the testbench with Verilator and runs the runs that design.json lists, from the project's root.
 
 With a simulator command after --, writes the file list FOLDER/files.f instead and runs that command for each
-run, with the run's plusargs added. FOLDER is build/tb for design.json and build/eco/tb for eco/design.json.
+run, with the run's plusargs added. FOLDER is build/tb for design.json, build/eco/tb for eco/design.json and
+build/tags128/tb for tags128/design.json, and the design file's own folder with tb added for one under build.
 """
 
 import argparse
@@ -17,18 +18,17 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 
-# Kit views of the memory macros and the clock-gate cell, which signoff brings in on its own
-KIT_MODELS = [
+# Kit views of the clock-gate cell and of the design's memory macros, which signoff brings in on its own
+KIT_CELLS = [
     "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
     "sg13g2_stdcell/verilog/sg13g2_udp.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
 ]
 
 
 def sources(design):
-    files = [KIT / name for name in KIT_MODELS] + [ROOT / name for name in design["files"]]
+    files = [KIT / name for name in KIT_CELLS]
+    files += [KIT / "sg13g2_sram" / "verilog" / f"{macro}.v" for macro in design["macros"]]
+    files += [ROOT / name for name in design["files"]]
     files += [ROOT / name for name in design["bench"]["files"]]
     files.append(ROOT / "tb" / "models" / "sg13g2_io_pads.v")
     return [str(name) for name in files]
@@ -73,11 +73,13 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--plusargs", default="", help="added to every run, for a bad input such as +pin_fault=scan_en")
-    parser.add_argument("--design", default="design.json", help="eco/design.json for revision 1.1")
+    parser.add_argument("--design", default="design.json",
+                        help="eco/design.json for revision 1.1, tags128/design.json for revision 2.0")
     parser.add_argument("simulator", nargs=argparse.REMAINDER, help="-- and a simulator command that reads files.f")
     arguments = parser.parse_args()
     design = json.loads((ROOT / arguments.design).read_text())
-    folder = ROOT / "build" / Path(arguments.design).parent / "tb"
+    place = Path(arguments.design).parent
+    folder = ROOT / (place if place.parts[:1] == ("build",) else "build" / place) / "tb"
     folder.mkdir(parents=True, exist_ok=True)
     simulator = arguments.simulator[1:] if arguments.simulator[:1] == ["--"] else arguments.simulator
     if simulator:
