@@ -8,13 +8,15 @@ and configuration are loaded over an SPI register port. This document gives
 everything that can be seen at the pins and in the registers. The plan
 (doc/plan.rst) covers how it is built.
 
-The figures below are for the chip as built, with ``TAGS`` = 64. Where a rule
-depends on ``TAGS`` it is written in terms of it.
+The figures below are for the chip as built, with ``TAGS`` = 64 in release
+1.0 and revision 1.1 and ``TAGS`` = 128 in revision 2.0. Where a rule depends
+on ``TAGS`` it is written in terms of it, and CONFIG gives the value.
 
-Two revisions of the chip exist, release 1.0 and revision 1.1, a change in
-the metal layers. They differ in two registers alone: ID, whose low byte gives
-the revision, and STATUS bit 5 (lost), which only 1.1 has. Everything else
-below holds for both.
+Three revisions of the chip exist. Revision 1.1 is a change of release 1.0 in
+the metal layers that adds STATUS bit 5 (lost). Revision 2.0 is a part of its
+own with the function of 1.1 at 128 tags. The revisions differ in three
+registers alone: ID, whose low byte gives the revision, CONFIG, and STATUS
+bit 5, which 1.0 does not have. Everything else below holds for all three.
 
 Pins
 ----
@@ -195,10 +197,10 @@ command with tag ``T``, let ``d = (T - E) mod TAGS``.
    * - condition
      - outcome
    * - ``T < TAGS``, ``d = 0``, ``F + 1 <= TAGS``
-     - accepted; ``E`` becomes ``T + 1``
+     - accepted; ``E`` becomes ``(T + 1) mod TAGS``
    * - ``T < TAGS``, ``1 <= d <= 16``, ``F + d + 1 <= TAGS``
-     - accepted; tags ``E`` to ``T - 1`` are skipped and retire with status
-       lost; ``E`` becomes ``T + 1``
+     - accepted; tags ``E`` to ``T - 1`` (mod ``TAGS``) are skipped and
+       retire with status lost; ``E`` becomes ``(T + 1) mod TAGS``
    * - any other
      - dropped: no response, DROP_COUNT counts it and STATUS.drop is set
 
@@ -208,6 +210,11 @@ that the host may send after ``cmd_ready`` falls, and a beat 1 whose beat 0 was
 removed, which arrives after the reset as a framing error. That is 25 beats, or
 at most 13 commands. A skipped tag is never searched and its context is never
 read, even if the context memory still holds an older command under that tag.
+
+For example, at 128 tags with ``E`` = 120 and ``F`` = 111, a command with
+tag 8 has ``d`` = 16 and is accepted. Tags 120 to 127 and 0 to 7 retire lost,
+``E`` becomes 9 and ``F`` becomes 128, so every tag is in flight and the next
+command is dropped, whatever its tag, until the oldest tag has retired.
 
 A lost response is given only when a later tag is accepted, since until then
 the chip can't tell a removed command from one not yet sent. Two rules of the
@@ -386,12 +393,12 @@ listed register does not name. All registers are 32 bits.
    * - 0x00
      - ID
      - R
-     - 0x414D_5301 in release 1.0, 0x414D_5302 in revision 1.1; bits 7:0
-       are the revision
+     - 0x414D_5301 in release 1.0, 0x414D_5302 in revision 1.1, 0x414D_5303
+       in revision 2.0; bits 7:0 are the revision
    * - 0x01
      - CONFIG
      - R
-     - 8:0 ``TAGS``
+     - 8:0 ``TAGS`` (64, or 128 in revision 2.0)
    * - 0x02
      - CONTROL
      - W
@@ -401,8 +408,8 @@ listed register does not name. All registers are 32 bits.
      - STATUS
      - R, W1C
      - 0 drop (sticky), 1 framing (sticky), 2 table clear busy, 3 core in
-       reset, 4 command port in reset, 5 lost (sticky, revision 1.1 only;
-       reads 0 in 1.0)
+       reset, 4 command port in reset, 5 lost (sticky, revisions 1.1 and
+       2.0; reads 0 in 1.0)
    * - 0x04
      - TAG_STATUS
      - R
@@ -473,11 +480,11 @@ counters is counted after the clear.
 
 Bit 0 of STATUS is set by every dropped command and bit 1 by every framing
 error, the events that DROP_COUNT and FRAMING_COUNT count. These bits are
-sticky, and so is bit 5 of revision 1.1, which is set by every accepted
-command that skips one or more tags, the events that LOST_COUNT counts, so the
-host learns of a loss from the STATUS reads that it makes anyway. Writing 1 to
-a sticky bit clears that bit alone, but an event in the same core cycle sets
-it again. Apart from that write, only ``rst_n`` clears a sticky bit. Neither
+sticky, and so is bit 5 of revisions 1.1 and 2.0, which is set by every
+accepted command that skips one or more tags, the events that LOST_COUNT
+counts, so the host learns of a loss from the STATUS reads that it makes
+anyway. Writing 1 to a sticky bit clears that bit alone, but an event in the
+same core cycle sets it again. Apart from that write, only ``rst_n`` clears a sticky bit. Neither
 soft reset nor a clear of the counters touches them. The counters and sticky
 bits follow their events by a few core cycles.
 Macro numbers in MBIST_STATUS are 0 to 3 for the tables of engines 0 to 3, 4
@@ -551,7 +558,7 @@ Where requests meet
    * - a command-port reset while a response is on the bus
      - the response bus is not reset, and the response completes
    * - a sticky STATUS event in the same core cycle as a write of 1 to that
-       bit (in 1.1, a skip and a write of 1 to bit 5)
+       bit (in 1.1 and 2.0, a skip and a write of 1 to bit 5)
      - the bit stays set
 
 Resets
@@ -662,8 +669,9 @@ Test modes
 
 ``mbist_en`` is synchronized into the core clock, and the test runs once after
 each ``rst_n``. Each macro is tested over its whole depth, in 10 operations a
-word, so ``rsp_data[0]`` rises 10,250 core cycles after ``rst_n`` rises. The test
-leaves every macro holding zeros. Once every done bit in MBIST_STATUS is set,
-the macros are back on their functional ports, and with ``mbist_en`` still high
-the table registers write and read entries as in functional mode. Commands are
-still not taken.
+word. The 1,024-word tables take longest in every revision, so ``rsp_data[0]``
+rises 10,250 core cycles after ``rst_n`` rises. The test leaves every macro
+holding zeros. Once every done bit in MBIST_STATUS is set, the macros are back
+on their functional ports, and with ``mbist_en`` still high the table
+registers write and read entries as in functional mode. Commands are still not
+taken.
