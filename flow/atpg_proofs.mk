@@ -12,6 +12,7 @@ ATPG_REPORT_1_0 ?= build/atpg/rev1_0/report.txt
 ATPG_REPORT_1_1 ?= build/atpg/rev1_1/report.txt
 REDUNDANCY_CASE := tests/cases/redundancy
 REDUNDANCY_BAD := build/atpg/rev1_0/redundancy_bad
+REDUNDANCY_CASE_FAULTS := $(shell grep -c '^[0-9]' $(REDUNDANCY_CASE)/expected.txt)
 
 REDUNDANCY_PROOF = $(PYTHON) scripts/redundancy_proof.py \
 	--liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -27,41 +28,67 @@ REDUNDANCY_PROOF = $(PYTHON) scripts/redundancy_proof.py \
 $(ATPG_FAULTS_1_0) $(ATPG_TRANSITION_FAULTS_1_0): $(ATPG_REPORT_1_0)
 $(ATPG_FAULTS_1_1) $(ATPG_TRANSITION_FAULTS_1_1): $(ATPG_REPORT_1_1)
 
-# A sample of each revision's redundant faults
-redundancy-proof-1.0: $(ATPG_FAULTS_1_0) $(ATPG_TRANSITION_FAULTS_1_0)
-	$(REDUNDANCY_PROOF) --netlist $(ROUTED_NETLIST) --chains $(SCAN_CHAINS) --faults $^ --out build/atpg/rev1_0
+# A sample of each revision's redundant faults, stuck-at in the capture and shift frames and transition
+# in the launch and capture frames. The class changes are a result that the hand-off takes, so exit 1 (some
+# faults not proved) still writes them; only a proof that could not run (exit 2) stops here.
+# $(call REDUNDANCY_CHANGES,NETLIST,CHAIN_LIST,FAULT_LISTS,FOLDER)
+define REDUNDANCY_CHANGES
+$(REDUNDANCY_PROOF) --netlist $(1) --chains $(2) --faults $(3) --out $(4) > $(4)/redundancy_proof.log 2>&1; \
+	status=$$?; tail -n 6 $(4)/redundancy_proof.log; test $$status -le 1
+endef
 
-redundancy-proof-1.1: $(ATPG_FAULTS_1_1) $(ATPG_TRANSITION_FAULTS_1_1)
-	$(REDUNDANCY_PROOF) --netlist $(ECO_ROUTED_NETLIST) --chains $(ECO_SCAN_CHAINS) --faults $^ --out build/atpg/rev1_1
+$(dir $(ATPG_REPORT_1_0))redundancy_changes.txt: $(ATPG_FAULTS_1_0) $(ATPG_TRANSITION_FAULTS_1_0) \
+		scripts/redundancy_proof.py
+	$(call REDUNDANCY_CHANGES,$(ROUTED_NETLIST),$(SCAN_CHAINS),$(ATPG_FAULTS_1_0) $(ATPG_TRANSITION_FAULTS_1_0),$(@D))
 
-# A fault that a stuck-at pattern detects, given as redundant: its proof must
-# find the difference in the capture frame
-redundancy-proof-bad: $(ATPG_FAULTS_1_0)
+$(dir $(ATPG_REPORT_1_1))redundancy_changes.txt: $(ATPG_FAULTS_1_1) $(ATPG_TRANSITION_FAULTS_1_1) \
+		scripts/redundancy_proof.py
+	$(call REDUNDANCY_CHANGES,$(ECO_ROUTED_NETLIST),$(ECO_SCAN_CHAINS),$(ATPG_FAULTS_1_1) $(ATPG_TRANSITION_FAULTS_1_1),$(@D))
+
+redundancy-proof-1.0: $(dir $(ATPG_REPORT_1_0))redundancy_changes.txt
+	grep '^REDUNDANCY PROOF PASS' $(<D)/redundancy_report.txt
+
+redundancy-proof-1.1: $(dir $(ATPG_REPORT_1_1))redundancy_changes.txt
+	grep '^REDUNDANCY PROOF PASS' $(<D)/redundancy_report.txt
+
+# A fault that a stuck-at pattern detects and one that a transition pattern
+# detects, given as redundant: each proof must find the difference, the first
+# in the capture frame and the second in the launch and capture of the
+# domain of its pattern
+redundancy-proof-bad: $(ATPG_FAULTS_1_0) $(ATPG_TRANSITION_FAULTS_1_0)
 	mkdir -p $(REDUNDANCY_BAD)
-	awk '$$5 == "DT" && $$2 ~ /^sa/ && $$6 ~ /^[0-9]+$$/ && $$6 > 1 { $$5 = "RE"; print; exit }' $< \
-		> $(REDUNDANCY_BAD)/faults.txt
-	test -s $(REDUNDANCY_BAD)/faults.txt
+	awk '$$5 == "DT" && $$2 ~ /^sa/ && $$6 ~ /^[0-9]+$$/ && $$6 > 1 { $$5 = "RE"; print; exit }' \
+		$(ATPG_FAULTS_1_0) > $(REDUNDANCY_BAD)/faults.txt
+	awk '$$5 == "DT" && $$7 == "cmd_clk" { $$5 = "RE"; print; exit }' \
+		$(ATPG_TRANSITION_FAULTS_1_0) > $(REDUNDANCY_BAD)/faults_transition.txt
+	test -s $(REDUNDANCY_BAD)/faults.txt && test -s $(REDUNDANCY_BAD)/faults_transition.txt
 	! $(REDUNDANCY_PROOF) --netlist $(ROUTED_NETLIST) --chains $(SCAN_CHAINS) \
-		--faults $(REDUNDANCY_BAD)/faults.txt --out $(REDUNDANCY_BAD) > $(REDUNDANCY_BAD)/proof.log 2>&1
+		--faults $(REDUNDANCY_BAD)/faults.txt $(REDUNDANCY_BAD)/faults_transition.txt --out $(REDUNDANCY_BAD) \
+		> $(REDUNDANCY_BAD)/proof.log 2>&1
 	grep "^$$(cut -d' ' -f1,2 $(REDUNDANCY_BAD)/faults.txt) RE AB difference in the capture frame" \
 		$(REDUNDANCY_BAD)/redundancy_changes.txt
-	grep 'REDUNDANCY PROOF FAIL: 1 of 1 sampled faults not proved (1 with a difference' $(REDUNDANCY_BAD)/proof.log
+	grep "^$$(cut -d' ' -f1,2 $(REDUNDANCY_BAD)/faults_transition.txt) RE AB difference after the cmd_clk launch" \
+		$(REDUNDANCY_BAD)/redundancy_changes.txt
+	grep 'REDUNDANCY PROOF FAIL: 2 of 2 sampled faults not proved (2 with a difference' $(REDUNDANCY_BAD)/proof.log
 
 # The small chip of the test case, each fault with its known verdict
 redundancy-proof-test:
 	$(REDUNDANCY_PROOF) --netlist $(REDUNDANCY_CASE)/chip.v --chains $(REDUNDANCY_CASE)/scan_chains.txt \
 		--faults $(REDUNDANCY_CASE)/faults.txt --expect $(REDUNDANCY_CASE)/expected.txt --out build/redundancy_case
 
-# The same with one verdict given wrongly, which the test must report
+# The same with two verdicts given wrongly, a stuck-at and a transition one, which the test must report
 redundancy-proof-test-bad:
 	mkdir -p build/redundancy_case/bad
-	sed 's/^1 proved -$$/1 different capture/' $(REDUNDANCY_CASE)/expected.txt > build/redundancy_case/bad/expected.txt
+	sed -e 's/^1 proved -$$/1 different capture/' -e 's/^19 proved -$$/19 different clk/' \
+		$(REDUNDANCY_CASE)/expected.txt > build/redundancy_case/bad/expected.txt
 	! cmp -s $(REDUNDANCY_CASE)/expected.txt build/redundancy_case/bad/expected.txt
 	! $(REDUNDANCY_PROOF) --netlist $(REDUNDANCY_CASE)/chip.v --chains $(REDUNDANCY_CASE)/scan_chains.txt \
 		--faults $(REDUNDANCY_CASE)/faults.txt --expect build/redundancy_case/bad/expected.txt \
 		--out build/redundancy_case/bad > build/redundancy_case/bad/proof.log 2>&1
 	grep "fault 1: expected ('different', 'capture'), found ('proved', '-')" build/redundancy_case/bad/proof.log
-	grep 'REDUNDANCY PROOF TEST FAIL: 1 of 17 faults not as expected' build/redundancy_case/bad/proof.log
+	grep "fault 19: expected ('different', 'clk'), found ('proved', '-')" build/redundancy_case/bad/proof.log
+	grep 'REDUNDANCY PROOF TEST FAIL: 2 of $(REDUNDANCY_CASE_FAULTS) faults not as expected' \
+		build/redundancy_case/bad/proof.log
 
 # The step of make test: the small chip, and the same with the wrong verdict
 test-redundancy-proof: redundancy-proof-test redundancy-proof-test-bad

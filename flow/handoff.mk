@@ -65,14 +65,18 @@ $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) $(HANDOFF_SPEF) &: \
 		$(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) $(HANDOFF_SPEF))
 	grep '^handoff_views:' $(HANDOFF_STEPS)/layout.log
 
-# Scan test patterns, their fault lists with classes and the ATPG's report
+# Scan test patterns, their fault lists with classes and the ATPG's report. The
+# lists and the report carry the classes after the redundancy proofs, which
+# turn a sampled RE fault that is not proved into AB.
 $(HANDOFF_TEST) &: $(HANDOFF_PATTERNS)/stuck_at.stil $(HANDOFF_PATTERNS)/transition.stil \
-		$(HANDOFF_PATTERNS)/faults.txt $(HANDOFF_PATTERNS)/faults_transition.txt $(HANDOFF_PATTERNS)/report.txt
+		$(HANDOFF_PATTERNS)/faults.txt $(HANDOFF_PATTERNS)/faults_transition.txt $(HANDOFF_PATTERNS)/report.txt \
+		$(HANDOFF_PATTERNS)/redundancy_changes.txt scripts/proof_classes.py
 	$(call HANDOFF_STEP,patterns,cp $(HANDOFF_PATTERNS)/stuck_at.stil $(HANDOFF_DIR)/amasya_chip_stuck_at.stil && \
 		cp $(HANDOFF_PATTERNS)/transition.stil $(HANDOFF_DIR)/amasya_chip_transition.stil && \
-		cp $(HANDOFF_PATTERNS)/faults.txt $(HANDOFF_DIR)/amasya_chip_faults_stuck_at.txt && \
-		cp $(HANDOFF_PATTERNS)/faults_transition.txt $(HANDOFF_DIR)/amasya_chip_faults_transition.txt && \
-		cp $(HANDOFF_PATTERNS)/report.txt $(HANDOFF_DIR)/amasya_chip_atpg_report.txt,$(HANDOFF_TEST))
+		$(PYTHON) scripts/proof_classes.py --changes $(HANDOFF_PATTERNS)/redundancy_changes.txt \
+		--faults $(HANDOFF_PATTERNS)/faults.txt $(HANDOFF_DIR)/amasya_chip_faults_stuck_at.txt \
+		--faults $(HANDOFF_PATTERNS)/faults_transition.txt $(HANDOFF_DIR)/amasya_chip_faults_transition.txt \
+		--report $(HANDOFF_PATTERNS)/report.txt $(HANDOFF_DIR)/amasya_chip_atpg_report.txt,$(HANDOFF_TEST))
 
 # Timing model in functional mode, one corner a session
 $(HANDOFF_DIR)/amasya_chip_%.lib: $(HANDOFF_DIR)/amasya_chip_%.spef $(HANDOFF_SOURCE_DEF) $(wildcard constraints/*.sdc) \

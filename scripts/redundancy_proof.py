@@ -225,15 +225,18 @@ def frame_cells(macros, sram_dir):
     return "\n".join(lines)
 
 
-def frame_top(netlist):
-    """The chip in one frame: held pins tied, every clock at its edge, scan_en and rst_n left free."""
+def frame_top(netlist, transition=False):
+    """The chip in one frame: held pins tied, every clock at its edge, scan_en and rst_n left free. For the
+    two-frame transition proof scan_en and rst_n are tied at their capture values and the clocks are left as
+    inputs, since each domain pulses alone."""
+    tied = dict(HELD, **CAPTURE) if transition else HELD
     ports, connections = [], []
     for name in netlist.inputs + netlist.outputs:
         width = netlist.widths.get(name)
-        if name in HELD:
-            connections.append(f".{name}({HELD[name]})")
+        if name in tied:
+            connections.append(f".{name}({tied[name]})")
             continue
-        if name in CLOCKS:
+        if name in CLOCKS and not transition:
             connections.append(f".{name}(1'b1)")
             continue
         direction = "input" if name in netlist.inputs else "output"
@@ -327,8 +330,8 @@ def read_chains(path, netlist):
     return flops
 
 
-def plant(netlist, liberty, instance, pin, value, clocks):
-    """Netlist text with one pin tied to its stuck value."""
+def site_pin(netlist, liberty, instance, pin):
+    """Net, text span and direction of a fault site."""
     cell, pins = netlist.instances[instance]
     if pin not in pins:
         raise ValueError(f"{instance} ({cell}) has no connected pin {pin}")
@@ -338,10 +341,16 @@ def plant(netlist, liberty, instance, pin, value, clocks):
     direction = liberty.get(cell, {}).get("pins", {}).get(pin)
     if direction not in ("input", "output"):
         raise ValueError(f"{cell} pin {pin} has no direction in the Liberty")
+    return nets[0], span, direction
+
+
+def plant(netlist, liberty, instance, pin, value, clocks):
+    """Netlist text with one pin tied to its stuck value."""
+    net, span, direction = site_pin(netlist, liberty, instance, pin)
 
     # A clock pin held at either value gives no edge, so both stuck values plant a 0
     note = ""
-    if nets[0] in clocks:
+    if net in clocks:
         value = 0
         note = "clock net, planted as no edge"
     constant = f"1'b{value}"
@@ -356,14 +365,31 @@ def plant(netlist, liberty, instance, pin, value, clocks):
     return planted, note
 
 
-YOSYS_MODEL = """read_verilog -sv {cells}
+def plant_site(netlist, liberty, instance, pin, clocks):
+    """Netlist text with one pin cut: the value that the site should have leaves on proof_site_out, and the
+    site takes proof_site_in, which the two-frame model ties to the good value or to the stuck one."""
+    net, span, direction = site_pin(netlist, liberty, instance, pin)
+    if net in clocks:
+        raise ValueError(f"{instance} pin {pin} is on the clock net {net}, which is no transition site")
+    text = netlist.text
+    original = text[span[0]:span[1]]
+    driven, driver = ("proof_site_in", original) if direction == "input" else ("proof_site_out", "proof_site_in")
+    body = text[:span[0]] + driven + text[span[1]:netlist.end]
+    target = "proof_site_out" if direction == "input" else original
+    return (text[:netlist.header_end] + "\n wire proof_site_in;\n (* keep *) wire proof_site_out;"
+            + body[netlist.header_end:] + f" assign {target} = {driver} ;\n" + text[netlist.end:])
+
+
+YOSYS_READ = """read_verilog -sv {cells}
 read_liberty -ignore_redef -ignore_miss_func {liberty}
 read_liberty -ignore_redef -ignore_miss_func {io_liberty}
 read_verilog {netlist}
 read_verilog {top}
 hierarchy -check -top proof_frame
 flatten
-expose -input w:*.proof_load w:*.proof_load_*
+"""
+
+YOSYS_MODEL = YOSYS_READ + """expose -input w:*.proof_load w:*.proof_load_*
 expose w:*.proof_next
 setundef -undriven -expose
 opt_clean -purge
@@ -385,6 +411,18 @@ write_aiger -map {folder}/frames.map {folder}/frames.aig
 write_aiger -ascii {folder}/frames.aag
 {capture}write_aiger -map {folder}/capture.map {folder}/capture.aig
 write_aiger -ascii {folder}/capture.aag
+"""
+
+
+YOSYS_SITE = YOSYS_READ + """expose -input w:*.proof_load w:*.proof_load_* w:*.proof_site_in
+expose w:*.proof_next w:*.proof_site_out
+setundef -undriven -expose
+opt_clean -purge
+check -assert
+techmap
+aigmap
+opt_clean
+write_aiger -ascii -map {folder}/site.map {folder}/site.aag
 """
 
 
@@ -431,11 +469,7 @@ def read_map(map_path):
 def differences(folder, name):
     """Observation points that differ under ABC's counterexample, by simulation of the miter, and the
     values that it gives the capture pins."""
-    assignment = {}
-    for line in (folder / "cex.txt").read_text().splitlines():
-        match = re.fullmatch(r"pi(\d+)@0=([01])", line.strip())
-        if match:
-            assignment[int(match.group(1))] = int(match.group(2))
+    assignment = read_cex(folder / "cex.txt")
     lines = (folder / f"{name}.aag").read_text().splitlines()
     _, _, inputs, latches, outputs, ands = lines[0].split()
     inputs, latches, outputs, ands = int(inputs), int(latches), int(outputs), int(ands)
@@ -461,9 +495,9 @@ def differences(folder, name):
     return points, pins
 
 
-def abc_proof(folder, name, timeout):
-    """ABC on one miter: proved, different (with the points and pins) or undecided (with the reason).
-    A miter that iprove leaves undecided goes to dsat, which has no conflict limit."""
+def abc_proof(folder, name, timeout, confirm=True):
+    """ABC on one miter: proved, different (with the points and pins, if confirm asks for them) or undecided
+    (with the reason). A miter that iprove leaves undecided goes to dsat, which has no conflict limit."""
     start = time.monotonic()
     for engine in ("iprove", "dsat"):
         log = folder / f"abc_{name}_{engine}.log"
@@ -481,6 +515,8 @@ def abc_proof(folder, name, timeout):
         if re.search(r"^UNSATISFIABLE", text, re.M):
             return "proved", None, seconds
         if re.search(r"^SATISFIABLE", text, re.M):
+            if not confirm:
+                return "different", None, seconds
             try:
                 return "different", differences(folder, name), seconds
             except (OSError, ValueError, KeyError) as error:
@@ -490,8 +526,300 @@ def abc_proof(folder, name, timeout):
     return "undecided", "both engines undecided", time.monotonic() - start
 
 
-def prove(fault, args, netlist, liberty, clocks, good, work, cells):
-    """One fault: plant it, build the miters and run ABC on them. Returns a result record."""
+# Two-frame transition proof
+
+class Aig:
+    """An ASCII AIGER file from Yosys with its port map."""
+
+    def __init__(self, path, map_path):
+        lines = pathlib.Path(path).read_text().splitlines()
+        header = lines[0].split()
+        if header[0] != "aag" or header[3] != "0":
+            raise ValueError(f"{path}: not a combinational ASCII AIGER file")
+        inputs, outputs, ands = int(header[2]), int(header[4]), int(header[5])
+        self.inputs = [int(line) >> 1 for line in lines[1:1 + inputs]]
+        self.outputs = [int(line) for line in lines[1 + inputs:1 + inputs + outputs]]
+        self.ands = {}
+        for line in lines[1 + inputs + outputs:1 + inputs + outputs + ands]:
+            left, first, second = map(int, line.split())
+            self.ands[left >> 1] = (first, second)
+        names = read_map(map_path)
+        self.input_names = [names["input"].get(index, f"input {index}") for index in range(inputs)]
+        self.output_names = [names["output"].get(index, f"output {index}") for index in range(outputs)]
+
+    def fanout_closure(self, variable):
+        """AND variables that depend on the given variable."""
+        fanout = {}
+        for left, pair in self.ands.items():
+            for literal in pair:
+                fanout.setdefault(literal >> 1, []).append(left)
+        reached = set()
+        pending = [variable]
+        while pending:
+            for left in fanout.get(pending.pop(), []):
+                if left not in reached:
+                    reached.add(left)
+                    pending.append(left)
+        return reached
+
+    def support(self, literals):
+        """Input variables in the cone of the given literals."""
+        seen = set()
+        found = set()
+        pending = [literal >> 1 for literal in literals]
+        while pending:
+            variable = pending.pop()
+            if variable in seen or variable == 0:
+                continue
+            seen.add(variable)
+            if variable in self.ands:
+                pending += [literal >> 1 for literal in self.ands[variable]]
+            else:
+                found.add(variable)
+        return found
+
+
+class Builder:
+    """A new AIG with constant folding and structural hashing. Node 0 is false, and every node is made after
+    its fanins, so creation order is a topological order."""
+
+    def __init__(self):
+        self.nodes = [None]
+        self.names = {}
+        self.table = {}
+
+    def input(self, name):
+        self.nodes.append(None)
+        self.names[len(self.nodes) - 1] = name
+        return 2 * (len(self.nodes) - 1)
+
+    def conjunction(self, first, second):
+        first, second = min(first, second), max(first, second)
+        if first == 0 or first == second ^ 1:
+            return 0
+        if first == 1 or first == second:
+            return second
+        key = (first, second)
+        if key not in self.table:
+            self.nodes.append(key)
+            self.table[key] = 2 * (len(self.nodes) - 1)
+        return self.table[key]
+
+    def disjunction(self, first, second):
+        return self.conjunction(first ^ 1, second ^ 1) ^ 1
+
+    def difference(self, first, second):
+        return self.disjunction(self.conjunction(first, second ^ 1), self.conjunction(first ^ 1, second))
+
+    def copy(self, aig, memo, roots, keep=None):
+        """Builder literals of the AIG literals in roots. memo maps AIG variables to builder literals and
+        holds every input needed. keep, if given, answers for AIG variables outside its set."""
+        pending = [literal >> 1 for literal in roots]
+        while pending:
+            variable = pending[-1]
+            if variable in memo or variable == 0:
+                pending.pop()
+                continue
+            if keep is not None and variable not in keep[0]:
+                memo[variable] = keep[1][variable]
+                pending.pop()
+                continue
+            if variable not in aig.ands:
+                raise ValueError(f"AIG input {variable} has no value in this frame")
+            first, second = aig.ands[variable]
+            missing = [literal >> 1 for literal in (first, second) if literal >> 1 not in memo and literal > 1]
+            if missing:
+                pending += missing
+                continue
+            pending.pop()
+            memo[variable] = self.conjunction(self.literal(memo, first), self.literal(memo, second))
+        return [self.literal(memo, literal) for literal in roots]
+
+    @staticmethod
+    def literal(memo, literal):
+        return literal & 1 if literal < 2 else memo[literal >> 1] ^ (literal & 1)
+
+    def evaluate(self, values):
+        """Node values from input values (0, 1 or None for unknown), three-valued."""
+        result = [0]
+        for index, node in enumerate(self.nodes[1:], 1):
+            if node is None:
+                result.append(values.get(self.names[index]))
+                continue
+            first, second = (None if result[literal >> 1] is None else result[literal >> 1] ^ (literal & 1)
+                             for literal in node)
+            result.append(0 if 0 in (first, second) else None if None in (first, second) else 1)
+        return result
+
+    def write(self, path, output):
+        """Binary AIGER with one output: inputs first, then the ANDs in creation order."""
+        inputs = sorted(self.names)
+        gates = [index for index, node in enumerate(self.nodes) if node is not None]
+        number = {0: 0}
+        for index in inputs + gates:
+            number[index] = len(number)
+
+        def renamed(literal):
+            return 2 * number[literal >> 1] + (literal & 1)
+
+        body = bytearray()
+        for index in gates:
+            left = 2 * number[index]
+            first, second = sorted((renamed(literal) for literal in self.nodes[index]), reverse=True)
+            for delta in (left - first, first - second):
+                while delta >= 0x80:
+                    body.append(delta & 0x7F | 0x80)
+                    delta >>= 7
+                body.append(delta)
+        header = f"aig {len(number) - 1} {len(inputs)} 0 1 {len(gates)}\n{renamed(output)}\n"
+        pathlib.Path(path).write_bytes(header.encode() + bytes(body))
+        return [self.names[index] for index in inputs]
+
+
+def site_model(aig, chained, ports):
+    """Roles of the site model's ports: the chip's inputs (constant across both frames), the scan flops' loads
+    and next states, the inputs that are free in every frame (macro outputs, flops outside the chains,
+    undriven nets) and the site's cut."""
+    roles = {"pins": {}, "loads": {}, "free": [], "nexts": {}}
+    for index, name in enumerate(aig.input_names):
+        variable = aig.inputs[index]
+        base = name.split("[")[0]
+        if name.endswith(".proof_site_in"):
+            roles["site_in"] = variable
+        elif name.endswith(".proof_load") and name[len("chip."):-len(".proof_load")] in chained:
+            roles["loads"][name[len("chip."):-len(".proof_load")]] = variable
+        elif "." in base or base not in ports:
+            roles["free"].append((name, variable))
+        else:
+            roles["pins"][name] = variable
+    for index, name in enumerate(aig.output_names):
+        if name.endswith(".proof_site_out"):
+            roles["site_out"] = aig.outputs[index]
+        elif name.endswith(".proof_next"):
+            roles["nexts"][name[len("chip."):-len(".proof_next")]] = aig.outputs[index]
+    if "site_in" not in roles or "site_out" not in roles:
+        raise ValueError("the site model has no proof_site_in or proof_site_out")
+    if set(roles["loads"]) != set(chained) or set(roles["nexts"]) != set(chained):
+        raise ValueError(f"the site model has {len(roles['loads'])} loads and {len(roles['nexts'])} next states "
+                         f"for {len(chained)} flops in chains")
+    return roles
+
+
+def two_frames(aig, roles, domain, value):
+    """The miter of one domain: launch and capture edges of its clock, the other clocks still. Returns the
+    builder, the trigger literal, the compared flops with their good and faulty literals, and the literal of
+    the launch condition."""
+    builder = Builder()
+    pins = {}
+    for name, variable in roles["pins"].items():
+        if name in CLOCKS:
+            pins[variable] = int(name == domain)
+        else:
+            pins[variable] = builder.input(("pin", name))
+
+    # Capture: the next states that the site can reach, and the site itself
+    affected = aig.fanout_closure(roles["site_in"])
+    compared = {flop: literal for flop, literal in roles["nexts"].items() if literal >> 1 in affected}
+    roots = list(compared.values()) + [roles["site_out"]]
+    loads = {variable: flop for flop, variable in roles["loads"].items()}
+    launched = [loads[variable] for variable in aig.support(roots) if variable in loads]
+
+    # Launch: the loaded state and the first set of free inputs
+    first = dict(pins)
+    for flop, variable in roles["loads"].items():
+        first[variable] = builder.input(("load", flop))
+    for name, variable in roles["free"]:
+        first[variable] = builder.input(("free 1", name))
+    site_1, = builder.copy(aig, first, [roles["site_out"]])
+    first[roles["site_in"]] = site_1
+    states = dict(zip(launched, builder.copy(aig, first, [roles["nexts"][flop] for flop in launched])))
+
+    # Capture, good and with the site stuck at its initial value
+    second = dict(pins)
+    for flop, variable in roles["loads"].items():
+        if flop in states:
+            second[variable] = states[flop]
+    for name, variable in roles["free"]:
+        second[variable] = builder.input(("free 2", name))
+    site_2, = builder.copy(aig, second, [roles["site_out"]])
+    second[roles["site_in"]] = site_2
+    good = builder.copy(aig, second, list(compared.values()))
+    faulty_memo = {roles["site_in"]: value}
+    faulty = builder.copy(aig, faulty_memo, list(compared.values()), keep=(affected, second))
+
+    points = {}
+    seen = 0
+    for flop, good_literal, faulty_literal in zip(compared, good, faulty):
+        term = builder.difference(good_literal, faulty_literal)
+        if term:
+            points[flop] = (good_literal, faulty_literal)
+            seen = builder.disjunction(seen, term)
+    launch = builder.conjunction(site_1 ^ (1 - value), site_2 ^ value)
+    return builder, builder.conjunction(launch, seen), points, launch
+
+
+def transition_proof(folder, aig, roles, value, timeout):
+    """Each domain in turn: proved, different (with the domain, the differing flops and whether the test holds
+    with the free inputs unknown) or undecided. A fault is redundant only if no domain detects it."""
+    start = time.monotonic()
+    notes = []
+    for domain in CLOCKS:
+        builder, trigger, points, launch = two_frames(aig, roles, domain, value)
+        if trigger == 0:
+            notes.append(f"site fixed across the {domain} edges" if launch == 0 else
+                         f"no difference at a {domain} flop")
+            continue
+        name = f"transition_{domain}"
+        inputs = builder.write(folder / f"{name}.aig", trigger)
+        remaining = max(1, int(timeout - (time.monotonic() - start)))
+        verdict, reason, _ = abc_proof(folder, name, remaining, confirm=False)
+        if verdict == "proved":
+            notes.append(f"{domain} proved")
+            continue
+        if verdict != "different":
+            return "undecided", f"{domain}: {reason}", None, time.monotonic() - start
+        assignment = read_cex(folder / "cex.txt")
+        values = {node: assignment.get(index, 0) for index, node in enumerate(inputs)}
+        result = builder.evaluate(values)
+        if result[trigger >> 1] ^ (trigger & 1) != 1:
+            return "undecided", f"{domain}: counterexample not confirmed", None, time.monotonic() - start
+        differing = sorted(flop for flop, (good, bad) in points.items()
+                           if result[good >> 1] ^ (good & 1) != result[bad >> 1] ^ (bad & 1))
+        unknown = builder.evaluate({node: bit for node, bit in values.items() if node[0] == "pin"
+                                    or node[0] == "load"})
+        robust = unknown[trigger >> 1] is not None and unknown[trigger >> 1] ^ (trigger & 1) == 1
+        shown = ", ".join(differing[:3]) + (f" and {len(differing) - 3} more" if len(differing) > 3 else "")
+        detail = (f"difference after the {domain} launch and capture at {shown}, "
+                  + ("a test with the macro outputs unknown" if robust else "only with the macro outputs free"))
+        return "different", detail, domain if robust else f"{domain}+macros", time.monotonic() - start
+    return "proved", "; ".join(notes), None, time.monotonic() - start
+
+
+def read_cex(path):
+    assignment = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        match = re.fullmatch(r"pi(\d+)@0=([01])", line.strip())
+        if match:
+            assignment[int(match.group(1))] = int(match.group(2))
+    return assignment
+
+
+def build(script, folder, args, start, record):
+    """Yosys on one fault's script; False, with the record made undecided, if it fails."""
+    (folder / "model.ys").write_text(script)
+    code, record["model_seconds"] = run_logged(["yosys", "-q", "-s", str(folder / "model.ys")],
+                                               folder / "yosys.log", args.timeout)
+    if code == 0:
+        (folder / "planted.v").unlink()
+        return True
+    reason = "time limit" if code is None else f"yosys exit {code}"
+    record.update(verdict="undecided", detail=f"model not built ({reason}), see {folder / 'yosys.log'}",
+                  seconds=time.monotonic() - start)
+    return False
+
+
+def prove(fault, args, netlist, liberty, clocks, good, work, cells, chained):
+    """One fault: plant it, build its model and run ABC on it. Returns a result record."""
     record = dict(fault, note="", detail="", seconds=0.0, model_seconds=0.0, proof_seconds=0.0)
     if cells.get(fault["instance"]) != fault["cell"]:
         record.update(verdict="undecided", detail=f"the netlist has {cells.get(fault['instance'], 'no instance')} "
@@ -500,31 +828,63 @@ def prove(fault, args, netlist, liberty, clocks, good, work, cells):
     folder = work / f"{fault['model']}_{fault['id']}"
     folder.mkdir()
     start = time.monotonic()
+    if fault["model"] in ("str", "stf"):
+        prove_transition(fault, args, netlist, liberty, clocks, work, chained, folder, start, record)
+    else:
+        prove_stuck(fault, args, netlist, liberty, clocks, good, work, folder, start, record)
+    record["seconds"] = time.monotonic() - start
+    if record["verdict"] == "proved":
+        for path in folder.glob("*.a[ai]g"):
+            path.unlink()
+    return record
+
+
+def prove_transition(fault, args, netlist, liberty, clocks, work, chained, folder, start, record):
+    try:
+        planted = plant_site(netlist, liberty, fault["instance"], fault["pin"], clocks)
+    except ValueError as error:
+        record.update(verdict="undecided", detail=str(error))
+        return
+    (folder / "planted.v").write_text(planted)
+    script = YOSYS_SITE.format(cells=work / "frame_cells.v", liberty=args.liberty, io_liberty=args.io_liberty,
+                               netlist=folder / "planted.v", top=work / "transition_top.v", folder=folder)
+    if not build(script, folder, args, start, record):
+        return
+    try:
+        aig = Aig(folder / "site.aag", folder / "site.map")
+        roles = site_model(aig, chained, set(netlist.inputs))
+    except (OSError, ValueError) as error:
+        record.update(verdict="undecided", detail=f"site model: {error}")
+        return
+    remaining = max(1, int(args.timeout - (time.monotonic() - start)))
+    verdict, detail, frame, record["proof_seconds"] = transition_proof(folder, aig, roles,
+                                                                       STUCK_VALUE[fault["model"]], remaining)
+    record.update(verdict=verdict, detail=detail)
+    if frame:
+        record["frame"] = frame
+    if verdict == "proved":
+        (folder / "site.aag").unlink()
+
+
+def prove_stuck(fault, args, netlist, liberty, clocks, good, work, folder, start, record):
     try:
         planted, record["note"] = plant(netlist, liberty, fault["instance"], fault["pin"],
                                         STUCK_VALUE[fault["model"]], clocks)
     except ValueError as error:
         record.update(verdict="undecided", detail=str(error))
-        return record
+        return
     (folder / "planted.v").write_text(planted)
     capture = "".join(f"delete -port miter/in_{pin}\nconnect -set in_{pin} {value}\n"
                       for pin, value in CAPTURE.items())
     script = YOSYS_MITER.format(cells=work / "frame_cells.v", liberty=args.liberty, io_liberty=args.io_liberty,
                                 netlist=folder / "planted.v", top=work / "frame_top.v", good=good,
                                 folder=folder, capture=capture)
-    (folder / "miter.ys").write_text(script)
-    code, record["model_seconds"] = run_logged(["yosys", "-q", "-s", str(folder / "miter.ys")],
-                                               folder / "yosys.log", args.timeout)
-    if code != 0:
-        reason = "time limit" if code is None else f"yosys exit {code}"
-        record.update(verdict="undecided", detail=f"miter not built ({reason}), see {folder / 'yosys.log'}",
-                      seconds=time.monotonic() - start)
-        return record
-    (folder / "planted.v").unlink()
+    if not build(script, folder, args, start, record):
+        return
 
-    # The capture frame first, then for a stuck-at fault the same with scan_en and rst_n free, which adds the
-    # shift and reset frames of the chain test and the reset pattern
-    for name in ("capture", "frames") if fault["model"] in ("sa0", "sa1") else ("capture",):
+    # The capture frame first, then the same with scan_en and rst_n free, which adds the shift and reset frames
+    # of the chain test and the reset pattern
+    for name in ("capture", "frames"):
         remaining = max(1, int(args.timeout - (time.monotonic() - start)))
         verdict, detail, seconds = abc_proof(folder, name, remaining)
         record["proof_seconds"] += seconds
@@ -540,11 +900,6 @@ def prove(fault, args, netlist, liberty, clocks, good, work, cells):
             record["detail"] = f"{'capture frame' if name == 'capture' else 'shift and reset frames'}: {detail}"
         if verdict != "proved":
             break
-    record["seconds"] = time.monotonic() - start
-    if record["verdict"] == "proved":
-        for path in folder.glob("*.a[ai]g"):
-            path.unlink()
-    return record
 
 
 # Faults
@@ -576,7 +931,7 @@ def main():
     except (OSError, ValueError, KeyError) as error:
         print(f"{type(error).__name__}: {error}")
         print("REDUNDANCY PROOF FAIL: no proof run")
-        return 1
+        return 2
 
 
 def run():
@@ -596,6 +951,7 @@ def run():
     args = parser.parse_args()
 
     out = pathlib.Path(args.out).absolute()
+    (out / "redundancy_changes.txt").unlink(missing_ok=True)
     work = out / "redundancy"
     if work.exists():
         shutil.rmtree(work)
@@ -635,6 +991,7 @@ def run():
     sram_dir = pathlib.Path(args.sram_verilog)
     (work / "frame_cells.v").write_text(frame_cells(macros, sram_dir))
     (work / "frame_top.v").write_text(frame_top(netlist))
+    (work / "transition_top.v").write_text(frame_top(netlist, transition=True))
     good = work / "good.il"
     (work / "frame_netlist.v").write_text(netlist.text)
     script = YOSYS_GOOD.format(cells=work / "frame_cells.v", liberty=args.liberty, io_liberty=args.io_liberty,
@@ -644,13 +1001,14 @@ def run():
     if code != 0:
         print(f"good model not built (exit {code}), see {work / 'good.log'}")
         print("REDUNDANCY PROOF FAIL: no model")
-        return 1
+        return 2
     macro_outputs = {macro: sum(width for direction, _, width in sram_ports(sram_dir / f"{macro}.v")
                                 if direction == "output") for macro in macros}
     ports, flops, unscanned, loads = check_ports(good.read_text(), netlist, macro_outputs)
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
-        futures = [pool.submit(prove, fault, args, netlist, liberty, clocks, good, work, cells) for fault in sample]
+        futures = [pool.submit(prove, fault, args, netlist, liberty, clocks, good, work, cells, chained)
+                   for fault in sample]
         results = []
         for future in concurrent.futures.as_completed(futures):
             results.append(future.result())
@@ -672,21 +1030,21 @@ def run():
                      f"(model {record['model_seconds']:.1f} s, proof {record['proof_seconds']:.1f} s)"
                      + (f", {record['detail']}" if record.get("detail") else "")
                      + (f", {record['note']}" if record.get("note") else ""))
-        if record["verdict"] == "different":
-            # Only a capture difference of a stuck-at fault is a test. A transition proof is a stuck-at proof
-            # in its second frame from any state, and the shift and reset frames observe more than the patterns.
-            new = "AB" if record["model"] in ("sa0", "sa1") and record["frame"] == "capture" else "not-proved"
-            changes.append(f"{record['id']} {record['model']} RE {new} {record['detail']}")
-        elif record["verdict"] != "proved":
-            changes.append(f"{record['id']} {record['model']} RE not-proved {record['detail']}")
+        # A fault whose proof fails is AB by the test program, whether a difference was found or not
+        if record["verdict"] != "proved":
+            changes.append(f"{record['id']} {record['model']} RE AB {record['detail']}")
     proved = sum(record["verdict"] == "proved" for record in results)
     different = sum(record["verdict"] == "different" for record in results)
     undecided = len(results) - proved - different
     times = [record["seconds"] for record in results]
     lines += ["", f"good model in {good_seconds:.1f} s: {ports['input']} inputs ({loads} loaded bits of "
               f"{flops} flops in chains, {unscanned} outside them and the macro outputs), "
-              f"{ports['output']} observed bits ({flops} next states)",
-              f"sampled {len(results)}, proved {proved}, different {different}, undecided {undecided}"]
+              f"{ports['output']} observed bits ({flops} next states)"]
+    for title, kinds in (("stuck-at, capture and shift frames", ("sa0", "sa1")),
+                         ("transition, launch and capture frames", ("str", "stf"))):
+        kind = [record["verdict"] for record in results if record["model"] in kinds]
+        lines.append(f"{title}: sampled {len(kind)}, proved {kind.count('proved')}, "
+                     f"different {kind.count('different')}, undecided {kind.count('undecided')}")
     if times:
         lines.append(f"time a fault: mean {sum(times) / len(times):.1f} s, max {max(times):.1f} s")
     lines.append(f"total {time.monotonic() - started:.1f} s")

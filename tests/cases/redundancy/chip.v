@@ -1,5 +1,6 @@
-// Small chip for the redundancy proofs: three flops in one chain on clk, one
-// behind a clock gate, a flop outside the chain and a memory whose output is unknown
+// Small chip for the redundancy proofs: six flops in two chains on clk, one
+// behind a clock gate, one chain on cmd_clk, a flop outside the chains and a
+// memory whose output is unknown
 module amasya_chip (clk, cmd_clk, spi_sclk, test_mode, mbist_en, scan_en, rst_n, cmd_data, rsp_data);
  input clk;
  input cmd_clk;
@@ -8,8 +9,8 @@ module amasya_chip (clk, cmd_clk, spi_sclk, test_mode, mbist_en, scan_en, rst_n,
  input mbist_en;
  input scan_en;
  input rst_n;
- input [1:0] cmd_data;
- output [1:0] rsp_data;
+ input [3:0] cmd_data;
+ output [3:0] rsp_data;
 
  wire clk_core;
  wire cmd_clk_core;
@@ -42,6 +43,21 @@ module amasya_chip (clk, cmd_clk, spi_sclk, test_mode, mbist_en, scan_en, rst_n,
  wire spare_data;
  wire spare_q;
  wire sram_dout_0;
+ wire data_2;
+ wire data_3;
+ wire cmd_clk_leaf;
+ wire q4;
+ wire q5;
+ wire q6;
+ wire q7;
+ wire d4;
+ wire d5;
+ wire d6;
+ wire d7;
+ wire sticky;
+ wire held;
+ wire out_2;
+ wire out_3;
 
  sg13g2_IOPadIn pad_clk (.p2c(clk_core), .pad(clk));
  sg13g2_IOPadIn pad_cmd_clk (.p2c(cmd_clk_core), .pad(cmd_clk));
@@ -53,6 +69,10 @@ module amasya_chip (clk, cmd_clk, spi_sclk, test_mode, mbist_en, scan_en, rst_n,
  sg13g2_IOPadIn pad_cmd_data_1 (.p2c(data_1), .pad(cmd_data[1]));
  sg13g2_IOPadOut16mA pad_rsp_data_0 (.c2p(out_0), .pad(rsp_data[0]));
  sg13g2_IOPadOut16mA pad_rsp_data_1 (.c2p(out_1), .pad(rsp_data[1]));
+ sg13g2_IOPadIn pad_cmd_data_2 (.p2c(data_2), .pad(cmd_data[2]));
+ sg13g2_IOPadIn pad_cmd_data_3 (.p2c(data_3), .pad(cmd_data[3]));
+ sg13g2_IOPadOut16mA pad_rsp_data_2 (.c2p(out_2), .pad(rsp_data[2]));
+ sg13g2_IOPadOut16mA pad_rsp_data_3 (.c2p(out_3), .pad(rsp_data[3]));
 
  sg13g2_buf_4 clkbuf_root (.A(clk_core), .X(clk_buffered));
  sg13g2_inv_4 clkbuf_inverted (.A(clk_buffered), .Y(clk_inverted));
@@ -79,6 +99,22 @@ module amasya_chip (clk, cmd_clk, spi_sclk, test_mode, mbist_en, scan_en, rst_n,
  sg13g2_and2_1 response (.A(q1), .B(data_1), .X(functional));
  sg13g2_mux2_1 scan_out_mux_0 (.A0(functional), .A1(q2), .S(test_core), .X(out_0));
  sg13g2_buf_4 response_buffer (.A(q0), .X(out_1));
+
+ // Launch cases: q4 can fall but never rise, the flop on cmd_clk holds in a clk
+ // capture, and the forced inputs hold across both edges
+ sg13g2_buf_4 cmd_clk_buffer (.A(cmd_clk_core), .X(cmd_clk_leaf));
+ sg13g2_sdfrbpq_1 flop_4 (.Q(q4), .CLK(clk_leaf), .RESET_B(reset_b), .SCD(data_2), .D(d4), .SCE(scan_core));
+ sg13g2_sdfrbpq_1 flop_5 (.Q(q5), .CLK(clk_leaf), .RESET_B(reset_b), .SCD(q4), .D(d5), .SCE(scan_core));
+ sg13g2_sdfrbpq_1 flop_6 (.Q(q6), .CLK(clk_leaf), .RESET_B(reset_b), .SCD(q5), .D(d6), .SCE(scan_core));
+ sg13g2_sdfrbpq_1 flop_7 (.Q(q7), .CLK(cmd_clk_leaf), .RESET_B(reset_b), .SCD(data_3), .D(d7), .SCE(scan_core));
+ sg13g2_and2_1 sticky_and (.A(q4), .B(q5), .X(d4));
+ sg13g2_buf_1 sticky_buffer (.A(q4), .X(sticky));
+ sg13g2_buf_1 input_buffer (.A(data_2), .X(held));
+ sg13g2_xor2_1 held_mix (.A(sticky), .B(held), .X(d5));
+ sg13g2_buf_1 cross_buffer (.A(q7), .X(d6));
+ sg13g2_inv_1 toggle_inverter (.A(q7), .Y(d7));
+ sg13g2_buf_4 response_buffer_2 (.A(q6), .X(out_2));
+ sg13g2_buf_4 response_buffer_3 (.A(q7), .X(out_3));
 
  RM_IHPSG13_1P_64x64_c2_bm_bist u_sram (.A_CLK(clk_leaf), .A_MEN(sram_enable),
     .A_DOUT({sram_dout_63, sram_dout_62, sram_dout_61, sram_dout_60, sram_dout_59, sram_dout_58, sram_dout_57, sram_dout_56,
