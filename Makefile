@@ -6,7 +6,9 @@ include flow/layout.mk
 
 PYTHON ?= python3
 DESIGN ?= design.json
-RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+FILES_OF = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+RTL := $(call FILES_OF,$(DESIGN))
+RELEASE_RTL := $(call FILES_OF,design.json)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SIGNOFF_CONFIG := signoff/amasya.toml
 CI_DIR := build/ci
@@ -49,8 +51,8 @@ bench-sim:
 
 # The checks of CI, each step a target of its own. A failing step does not
 # stop the later ones, and any failure fails the whole.
-TEST_STEPS := bench eco-bench tags128-bench synth equiv-synth early-synth place equiv-place early-place macros \
-	floorplan atpg redundancy-proof
+TEST_STEPS := bench eco-bench synth equiv-synth early-synth place equiv-place early-place macros floorplan \
+	atpg redundancy-proof
 
 test: check-tools
 	@mkdir -p $(CI_DIR)
@@ -140,7 +142,6 @@ clean:
 
 include flow/signoff.mk
 include flow/eco.mk
-include flow/tags128_rtl.mk
 include flow/docs.mk
 include flow/proofs.mk
 include flow/eco_finish.mk

@@ -7,7 +7,7 @@
 ECO_DIR := build/eco
 ECO_RTL_DIR := $(ECO_DIR)/rtl
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL))
+ECO_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RELEASE_RTL))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/amasya_chip.v
 ECO_SIGNOFF_CONFIG := signoff/amasya_1_1.toml
@@ -31,10 +31,10 @@ ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 # RTL of 1.1: a fresh copy of the 1.0 RTL with every patch applied in order
 eco-rtl: $(ECO_DIR)/rtl.stamp
 
-$(ECO_DIR)/rtl.stamp: $(RTL) $(ECO_PATCHES)
+$(ECO_DIR)/rtl.stamp: $(RELEASE_RTL) $(ECO_PATCHES)
 	rm -rf $(ECO_RTL_DIR)
 	mkdir -p $(ECO_RTL_DIR)
-	cp $(RTL) $(ECO_RTL_DIR)
+	cp $(RELEASE_RTL) $(ECO_RTL_DIR)
 	for patch in $(ECO_PATCHES); do \
 	  patch --no-backup-if-mismatch -s -p1 -d $(ECO_DIR) < $$patch || exit 1; \
 	done
