@@ -126,9 +126,10 @@ signoff:
 # The scan patterns of a revision checked outside the ATPG: a direct evaluation
 # of the cell functions (1.0), both whole sets simulated from the pads, planted
 # faults, the redundancy proofs, and the inputs that must fail them
-ATPG_CHECKS_1.0 := atpg-check-1.0 atpg-check-bad pattern-sim-1.0 pattern-faults-1.0 pattern-sim-bad-1.0 \
-	stil-bad-1.0 redundancy-proof-1.0 redundancy-proof-bad
-ATPG_CHECKS_1.1 := pattern-sim-1.1 pattern-faults-1.1 pattern-sim-bad-1.1 stil-bad-1.1 redundancy-proof-1.1
+ATPG_CHECKS_1.0 := atpg-check-1.0 atpg-check-bad pattern-sim-1.0 pattern-faults-1.0 pattern-faults-transition-1.0 \
+	pattern-faults-transition-bad-1.0 pattern-sim-bad-1.0 stil-bad-1.0 redundancy-proof-1.0 redundancy-proof-bad
+ATPG_CHECKS_1.1 := pattern-sim-1.1 pattern-faults-1.1 pattern-faults-transition-1.1 pattern-sim-bad-1.1 stil-bad-1.1 \
+	redundancy-proof-1.1
 
 .PHONY: atpg-checks-1.0 atpg-checks-1.1
 atpg-checks-1.0 atpg-checks-1.1: atpg-checks-%:

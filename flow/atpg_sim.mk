@@ -12,7 +12,8 @@ PLANTED_WINDOW ?= 0
 # instead of starting the layout again.
 # $(call ATPG_SIM_RULES,REVISION,FOLDER,NETLIST,CHAIN_LIST)
 define ATPG_SIM_RULES
-.PHONY: stil-$(1) stil-bad-$(1) pattern-sim-$(1) pattern-faults-$(1) pattern-sim-bad-$(1)
+.PHONY: stil-$(1) stil-bad-$(1) pattern-sim-$(1) pattern-faults-$(1) pattern-sim-bad-$(1) \
+	pattern-faults-transition-$(1) pattern-faults-transition-bad-$(1)
 
 stil-$(1): $(2)/stuck_at.stil $(2)/transition.stil
 
@@ -53,6 +54,25 @@ pattern-faults-$(1): $(2)/stuck_at.stil $(2)/faults.txt $(2)/patterns.jsonl
 		--faults $(2)/faults.txt --patterns $(2)/patterns.jsonl --count $$(PLANTED_FAULTS) \
 		--seed $$(PLANTED_SEED) --window $$(PLANTED_WINDOW) --jobs $$(THREADS) --timeout $$(PATTERN_SIM_TIMEOUT) \
 		-- $$(call SIMULATE,files.f,pattern_tb,1)
+
+# Detected transition faults planted the same way, each as a transition that
+# reaches its site one capture edge late: between the launch and capture edges
+# of its domain the site keeps its value from before the launch
+pattern-faults-transition-$(1): $(2)/transition.stil $(2)/faults_transition.txt $(2)/transition.jsonl
+	$$(PYTHON) scripts/pattern_sim.py --stil $(2)/transition.stil --netlist $(3) --work $(2)/planted_transition \
+		--faults $(2)/faults_transition.txt --patterns $(2)/transition.jsonl --transition \
+		--count $$(PLANTED_FAULTS) --seed $$(PLANTED_SEED) --window $$(PLANTED_WINDOW) --jobs $$(THREADS) \
+		--timeout $$(PATTERN_SIM_TIMEOUT) -- $$(call SIMULATE,files.f,pattern_tb,1)
+
+# The first of them planted without its delay, which the simulation must report as not caught
+pattern-faults-transition-bad-$(1): $(2)/transition.stil $(2)/faults_transition.txt $(2)/transition.jsonl
+	mkdir -p $(2)/planted_transition_bad
+	! $$(PYTHON) scripts/pattern_sim.py --stil $(2)/transition.stil --netlist $(3) \
+		--work $(2)/planted_transition_bad --faults $(2)/faults_transition.txt --patterns $(2)/transition.jsonl \
+		--transition --inert --count 1 --seed $$(PLANTED_SEED) --window $$(PLANTED_WINDOW) \
+		--timeout $$(PATTERN_SIM_TIMEOUT) -- $$(call SIMULATE,files.f,pattern_tb,1) \
+		> $(2)/planted_transition_bad/pattern_sim.log 2>&1
+	grep '^PLANTED FAULTS FAIL: 0 of 1 caught' $(2)/planted_transition_bad/pattern_sim.log
 
 # One expected bit of the stuck-at STIL flipped, in the unload of pattern 2: the
 # run from the start must stop on that strobe and on no other before it

@@ -157,10 +157,12 @@ def read_faults(path):
     return faults
 
 
-def choose(faults, kinds, count, seed):
-    """Detected stuck-at faults by a fixed seed: some of the chain test's and the reset's, some of each
-    capture domain, the rest spread over the cell types."""
-    detected = [fault for fault in faults if fault["class"] == "DT" and fault["model"] in ("sa0", "sa1")
+def choose(faults, kinds, count, seed, transition=False):
+    """Detected faults by a fixed seed. Stuck-at: some of the chain test's and the reset's, some of each capture
+    domain. Transition: some of each domain, slow to rise and slow to fall in turn. The rest are spread over the
+    cell types."""
+    models = ("str", "stf") if transition else ("sa0", "sa1")
+    detected = [fault for fault in faults if fault["class"] == "DT" and fault["model"] in models
                 and fault["pattern"] != "-"]
     generator = random.Random(seed)
     generator.shuffle(detected)
@@ -170,11 +172,17 @@ def choose(faults, kinds, count, seed):
         for fault in [fault for fault in candidates if fault not in chosen][:number]:
             chosen.append(fault)
 
-    take([fault for fault in detected if kinds.get(int(fault["pattern"])) == "chain"], 3)
-    take([fault for fault in detected if kinds.get(int(fault["pattern"])) == "reset"], 3)
-    for domain in stil.CLOCKS:
-        take([fault for fault in detected if fault["domain"] == domain
-              and kinds.get(int(fault["pattern"])) == "stuck"], 4)
+    if transition:
+        for domain in stil.CLOCKS:
+            for model in models * max(1, count // 10):
+                take([fault for fault in detected if fault["domain"] == domain and fault["model"] == model
+                      and kinds.get(int(fault["pattern"])) == "transition"], 1)
+    else:
+        take([fault for fault in detected if kinds.get(int(fault["pattern"])) == "chain"], 3)
+        take([fault for fault in detected if kinds.get(int(fault["pattern"])) == "reset"], 3)
+        for domain in stil.CLOCKS:
+            take([fault for fault in detected if fault["domain"] == domain
+                  and kinds.get(int(fault["pattern"])) == "stuck"], 4)
     cells = sorted({fault["cell"] for fault in detected})
     generator.shuffle(cells)
     while len(chosen) < count and len(chosen) < len(detected):
@@ -184,12 +192,38 @@ def choose(faults, kinds, count, seed):
             if candidates:
                 chosen.append(candidates[0])
                 break
-    return chosen
+    return chosen[:count]
 
 
-def plant(netlist_text, fault, outputs, copy):
-    """The netlist with the fault's pin tied to its stuck value."""
-    value = "1'b0" if fault["model"] == "sa0" else "1'b1"
+def late_site(fault, good, site, inert, declare_good):
+    """Declarations and logic of a transition that reaches the site one capture edge late: from the launch
+    edge to the capture edge of the fault's domain the site keeps its value from before the launch where the
+    good value has made the fault's transition. The value is latched while the clock is low, so that the
+    launch edge's own changes are never sampled. inert leaves the delay out, for the bad input."""
+    clock = fault["domain"]
+    if clock not in stil.CLOCKS:
+        raise SimError(f"fault {fault['id']}: domain {clock} is no capture clock")
+    late = "1'b0" if inert else "planted_armed"
+    if fault["model"] == "str":
+        value = f"{good} & ~({late} & ~planted_late)"
+    else:
+        value = f"{good} | ({late} & planted_late)"
+    declarations = ((f"\n wire {good};" if declare_good else "") + f"\n wire {site};\n reg planted_before;\n"
+                    f" reg planted_late;\n reg planted_armed = 1'b0;")
+    logic = (f" always @* if (!{clock}) planted_before = {good};\n"
+             f" always @(posedge {clock}) begin\n"
+             f"  planted_late <= planted_before;\n"
+             f"  planted_armed <= !scan_en && !planted_armed;\n"
+             f" end\n"
+             f" assign {site} = {value};\n")
+    return declarations, logic
+
+
+def plant(netlist_text, fault, outputs, copy, inert=False):
+    """The netlist with the fault's pin tied to its stuck value, or for a transition fault with the pin behind
+    the late transition of late_site."""
+    transition = fault["model"] in ("str", "stf")
+    value = "planted_site" if transition else "1'b0" if fault["model"] == "sa0" else "1'b1"
     name = re.escape(fault["instance"])
     match = re.search(rf"^\s*(\w+)\s+(?:\\{name}\s|{name}\s*\()", netlist_text, re.M)
     if not match:
@@ -200,16 +234,24 @@ def plant(netlist_text, fault, outputs, copy):
     if match.group(1) not in outputs:
         raise SimError(f"fault {fault['id']}: no model of cell {match.group(1)}")
     extra = ""
+    good = None
     if fault["pin"] in outputs[match.group(1)]:
         if not pin or not pin.group(1).strip():
             raise SimError(f"fault {fault['id']}: output {fault['pin']} of {fault['instance']} drives nothing")
-        cell = cell[:pin.start()] + f".{fault['pin']}()" + cell[pin.end():]
+        good = "planted_good"
+        cell = cell[:pin.start()] + f".{fault['pin']}({good if transition else ''})" + cell[pin.end():]
         extra = f" assign {pin.group(1).strip()} = {value};\n"
     elif pin:
+        good = f"{pin.group(1).strip()} "
         cell = cell[:pin.start()] + f".{fault['pin']}({value})" + cell[pin.end():]
     else:
         raise SimError(f"fault {fault['id']}: no pin {fault['pin']} on {fault['instance']}")
     text = netlist_text[:match.start()] + cell + netlist_text[end:]
+    if transition:
+        declarations, logic = late_site(fault, good, "planted_site", inert, good == "planted_good")
+        header = text.index(");", text.index("module ")) + 2
+        text = text[:header] + declarations + text[header:]
+        extra += logic
     tail = text.rindex("endmodule")
     with open(copy, "w") as handle:
         handle.write(text[:tail] + extra + text[tail:])
@@ -219,9 +261,10 @@ def run_faults(args, command, expansion, vectors):
     with open(args.patterns) as handle:
         kinds = {entry["pattern"]: entry["kind"] for entry in map(json.loads, list(handle)[1:])}
     faults = read_faults(args.faults)
-    chosen = choose(faults, kinds, args.count, args.seed)
+    chosen = choose(faults, kinds, args.count, args.seed, args.transition)
     if len(chosen) < args.count:
-        raise SimError(f"only {len(chosen)} detected stuck-at faults to plant, {args.count} asked")
+        raise SimError(f"only {len(chosen)} detected {'transition' if args.transition else 'stuck-at'} faults "
+                       f"to plant, {args.count} asked")
     outputs = cell_outputs()
     with open(args.netlist) as handle:
         netlist_text = handle.read()
@@ -230,7 +273,7 @@ def run_faults(args, command, expansion, vectors):
         folder = os.path.join(args.work, f"fault_{fault['id']}")
         os.makedirs(folder, exist_ok=True)
         copy = os.path.join(folder, "netlist.v")
-        plant(netlist_text, fault, outputs, copy)
+        plant(netlist_text, fault, outputs, copy, args.inert)
         window = vectors
         if args.window >= 0:
             window = os.path.join(folder, "vectors.txt")
@@ -241,10 +284,14 @@ def run_faults(args, command, expansion, vectors):
         stopped = [STOPPED.match(line) for line in output.splitlines() if STOPPED.match(line)]
         first = [line for line in output.splitlines() if line.startswith("mismatch: ")]
         if verdict == "FAIL" and stopped:
+            # A first mismatch after the ATPG's pattern does not confirm its claim
+            pattern = int(stopped[0].group(1))
+            if pattern > int(fault["pattern"]):
+                return fault, "LATE", pattern, first[0] if first else ""
             os.remove(copy)
             if window != vectors:
                 os.remove(window)
-            return fault, "caught", int(stopped[0].group(1)), first[0] if first else ""
+            return fault, "caught", pattern, first[0] if first else ""
         return fault, "PASSED" if verdict == "PASS" else verdict, None, ""
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -258,7 +305,7 @@ def run_faults(args, command, expansion, vectors):
         lines.append(f"{fault['id']} {fault['model']} {fault['instance']} {fault['pin']} {fault['cell']} "
                      f"{fault['domain']} {fault['pattern']}({kind}) {result} "
                      f"{pattern if pattern is not None else '-'} {first or '-'}")
-    later = sum(1 for fault, result, pattern, _ in results if result == "caught" and pattern > int(fault["pattern"]))
+    later = sum(1 for _, result, _, _ in results if result == "LATE")
     report = os.path.join(args.work, "planted.txt")
     with open(report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -282,6 +329,9 @@ def main():
     parser.add_argument("--faults", help="faults.txt: plant detected faults, one netlist copy each")
     parser.add_argument("--patterns", help="patterns.jsonl of the faults, for the kind of each pattern")
     parser.add_argument("--count", type=int, default=30)
+    parser.add_argument("--transition", action="store_true", help="plant detected transition faults")
+    parser.add_argument("--inert", action="store_true",
+                        help="bad input: transition faults planted without their delay, which no pattern can see")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--window", type=int, default=-1,
