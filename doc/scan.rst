@@ -371,13 +371,26 @@ Checks of the patterns
 
 The ATPG's claims are checked outside it. The whole pattern set of each
 revision is simulated at gate level on the final routed netlist from the
-pads, from the STIL file, with every strobe compared. At least 30 faults that
-the ATPG calls detected, drawn by a fixed seed across cell types and the three
-domains, are each planted in a copy of the netlist, and the simulation must
-fail on each. A sample of at least 20 faults called redundant (all, if fewer)
-is proved redundant under the test constraints by a SAT proof in the open
-tools, and a fault that isn't proved changes class. One expected bit that is
-strobed, flipped in a copy of the STIL file, must make the simulation fail.
+pads, from the STIL file, with every strobe compared. At least 30 stuck-at
+and 30 transition faults that the ATPG calls detected, drawn by a fixed seed
+across cell types and the three domains, are each planted in a copy of the
+netlist, and the simulation must fail on each at the pattern that the ATPG
+names for it. A planted transition fault reaches its site one capture edge
+late: between the launch and capture edges of its domain the site keeps its
+value from before the launch. Outside that interval the site is good, so the
+shift and the unload see no delay.
+
+A sample of at least 20 stuck-at and 20 transition faults called redundant
+(all, if fewer) is proved redundant under the test constraints by a SAT proof
+in the open tools. A stuck-at fault is proved in the capture frame and in the
+shift and reset frames. A transition fault is proved in the two frames of
+launch on capture, for each domain alone, with the forced inputs held across
+both edges and the macro outputs free and independent in each frame. It is
+redundant only if no domain shows a difference at a flop of the pulsed domain
+after a launch that switches the site. A sampled fault that isn't proved
+becomes AB, and the hand-off's fault lists and report carry the classes after
+the proofs. One expected bit that is strobed, flipped in a copy of the STIL
+file, must make the simulation fail.
 
 The make targets are ``atpg-1.0`` and ``atpg-1.1`` for the pattern sets,
 ``stil-1.0`` and ``stil-1.1`` for the STIL files, and ``atpg-checks-1.0`` and
