@@ -1228,6 +1228,28 @@ def latency_every_tag(script):
             script.drain(8)
 
 
+# Offsets around the cycle in which the table access meets the second lookup
+STALL_OFFSETS = range(-9, -2)
+
+
+def stall_between_lookups(script):
+    """A table read that stalls an engine between the two lookups of a command on it. Each engine's command
+    hits in its first table alone, and the read is placed against the command's beat 1 at each offset."""
+    for engine in range(4):
+        first, second = engine, engine + 4
+        key = script.random_key()
+        script.load(first, chip.bucket_of(key), Entry(key, 0x5700 | engine, 7))
+        script.spi_sync(0)
+        for offset in STALL_OFFSETS:
+            script.write(chip.TABLE_CTRL, chip.ENTRY_READ, background=True, align=True)
+            script.align(offset)
+            script.next_command((1 << first) | (1 << second), key, limit=0, eager=True)
+            script.spi_sync(0)
+        script.drain()
+    script.counters()
+    script.tag_status()
+
+
 def tags_2_0(script):
     tags_1_1(script)
     window_wrap(script)
@@ -1245,6 +1267,7 @@ REVISION_SECTIONS = {
     },
     "2.0": {
         "latency": latency_every_tag,
+        "spi": stall_between_lookups,
         "tags": tags_2_0,
         "pin_reset": pin_reset_1_1,
         "core_reset": core_reset_1_1,
