@@ -47,7 +47,7 @@ def observable(model, mode):
     return reach
 
 
-def domain_masks(model, known=None):
+def domain_masks(model, known=None, macros=True):
     """Per node, bit d set in support if the node can change when domain d is pulsed, and in
     observed if its fanout reaches a flop of domain d. A flop of domain d changes at the launch,
     and so does every macro output, which is a new unknown in each frame. A node that the known
@@ -65,7 +65,7 @@ def domain_masks(model, known=None):
         if kind == models.STATE:
             support[node] = 1 << model.flop_domain[model.aux[node]]
         elif kind == models.XSOURCE:
-            support[node] = every
+            support[node] = every if macros else 0
         elif kind == models.MUX and fixed[fanin[0]]:
             support[node] = support[fanin[2] if one[fanin[0]] else fanin[1]]
         else:
@@ -124,6 +124,8 @@ def structural(model, simulator, faults, mode):
         model.free_domains = [a & b for a, b in zip(support, observed)]
         support, observed = domain_masks(model, captured)
         model.capture_domains = [a & b for a, b in zip(support, observed)]
+        support, observed = domain_masks(model, captured, macros=False)
+        model.flop_launch_domains = [a & b for a, b in zip(support, observed)]
     left = []
     for fault in faults:
         node = fault.node
@@ -170,6 +172,14 @@ def _domains(model, site, cone, mode, masks=None):
     return [domain for domain in sorted(range(len(counts)), key=lambda d: -counts[d]) if counts[domain]]
 
 
+def _instance(model, site, value, mode, domain, variant, observe_outputs, cone, **limits):
+    from . import sat
+    if mode == 1:
+        known = model.free_known if variant == 'held free' else model.captured_known
+        return sat.Folded(model, site, value, domain, known, model.free_known, observe_outputs, cone, **limits)
+    return sat.Problem(model, site, value, mode, domain, variant, observe_outputs, cone, **limits)
+
+
 def _target(task):
     """Tests for a few faults, each merged into the open pattern of its domain where the
     pattern's assignments allow it (dynamic compaction)."""
@@ -184,12 +194,13 @@ def _target(task):
         cone = sat.breadth_first(model, site)
         domains = _domains(model, site, cone, mode, getattr(model, 'capture_domains', None))
         outcome = None
-        undecided = False
+        undecided = None
         unknown = False
         # no capture test with the held pins at their values: only the search with them free is left
         held = mode == 1 and not domains
+        searched = []
         for domain in domains:
-            problem = sat.Problem(model, site, value, mode, domain, 'x', observe_outputs, cone, limit=NEAREST)
+            problem = _instance(model, site, value, mode, domain, 'x', observe_outputs, cone, limit=NEAREST)
             if problem.empty:
                 continue
             for current in reversed(open_patterns.get(domain, [])):
@@ -198,10 +209,12 @@ def _target(task):
                     outcome = ('test', current)
                     break
             if outcome:
+                problem.close()
                 break
             answer = problem.solve(conflicts)
             if answer is False and problem.partial:
-                problem = sat.Problem(model, site, value, mode, domain, 'x', observe_outputs, cone, largest=LARGEST)
+                problem.close()
+                problem = _instance(model, site, value, mode, domain, 'x', observe_outputs, cone, largest=LARGEST)
                 answer = None if problem.too_large else problem.solve(conflicts)
             if not problem.too_large:
                 unknown |= problem.has_unknown
@@ -210,39 +223,52 @@ def _target(task):
                 open_patterns[domain] = (open_patterns.get(domain, []) + [len(patterns)])[-OPEN:]
                 patterns.append((domain, dict(problem.cube)))
                 outcome = ('test', len(patterns) - 1)
+                problem.close()
                 break
             if answer is None:
-                undecided = True
+                undecided = 'size' if problem.too_large else 'conflicts'
+            searched.append(problem)
         if outcome is None:
-            outcome = ('class', 'AB' if undecided else _prove(model, site, value, mode, cone, conflicts,
-                                                               observe_outputs, unknown, held))
+            outcome = ('class', ('AB', undecided) if undecided else _prove(model, site, value, mode, cone, conflicts,
+                                                                            observe_outputs, unknown, held, searched))
+        for problem in searched:
+            problem.close()
         results.append((fault_id, outcome))
     return patterns, results
 
 
-def _prove(model, site, value, mode, cone, conflicts, observe_outputs, unknown, held):
+def _prove(model, site, value, mode, cone, conflicts, observe_outputs, unknown, held, searched):
     """UX if a test exists with the macro outputs free, else UH if one exists with test_mode,
-    mbist_en, rst_n and scan_en free too, else RE. Any search limit makes it AB. A search whose instances hold no
-    macro output (or no held pin) would repeat the one that failed, so it is skipped."""
-    from . import sat
+    mbist_en, rst_n and scan_en free too, else RE. Any search limit makes it AB. A search whose
+    instances hold no macro output (or no held pin) would repeat the one that failed, so it is
+    skipped. A transition instance of the first search is asked again with its macro outputs
+    free instead of being built anew. Returns the class and, for AB, the limit that stopped it."""
     for variant, found, needed, masks in (('free', 'UX', unknown, getattr(model, 'capture_domains', None)),
                                           ('held free', 'UH', held, getattr(model, 'free_domains', None))):
         if not needed:
             continue
-        undecided = False
-        for domain in _domains(model, site, cone, mode, masks):
-            problem = sat.Problem(model, site, value, mode, domain, variant, observe_outputs, cone,
-                                  largest=LARGEST)
-            if problem.empty:
-                continue
-            answer = None if problem.too_large else problem.solve(conflicts)
-            if answer:
-                return found
-            if answer is None:
-                undecided = True
+        undecided = None
+        if mode == 1 and variant == 'free':
+            answers = [problem.solve(conflicts, unknown=False) for problem in searched]
+            if any(answers):
+                return found, None
+            undecided = 'conflicts' if None in answers else None
+        else:
+            for domain in _domains(model, site, cone, mode, masks):
+                problem = _instance(model, site, value, mode, domain, variant, observe_outputs, cone,
+                                    largest=LARGEST)
+                if problem.empty:
+                    continue
+                answer = None if problem.too_large else problem.solve(conflicts, unknown=False) if mode == 1 \
+                    else problem.solve(conflicts)
+                problem.close()
+                if answer:
+                    return found, None
+                if answer is None:
+                    undecided = 'size' if problem.too_large else 'conflicts'
         if undecided:
-            return 'AB'
-    return 'RE'
+            return 'AB', undecided
+    return 'RE', None
 
 
 def top_up(model, simulator, inputs, faults, mode, rng, args, log):
@@ -270,7 +296,7 @@ def top_up(model, simulator, inputs, faults, mode, rng, args, log):
         while pending:
             if spent >= budget:
                 for fault in pending:
-                    fault.status = 'AB'
+                    fault.status, fault.abort = 'AB', 'budget'
                 log.write('SAT budget of %d faults reached: %d faults left AB' % (budget, len(pending)))
                 break
             batch, pending = pending[:args.sat_batch], pending[args.sat_batch:]
@@ -293,7 +319,7 @@ def top_up(model, simulator, inputs, faults, mode, rng, args, log):
                     new.append(pattern_sets.Pattern(kind, domain, forced, state))
                 for fault_id, (what, detail) in results:
                     if what == 'class':
-                        by_id[fault_id].status = detail
+                        by_id[fault_id].status, by_id[fault_id].abort = detail
                     else:
                         targeted.append(by_id[fault_id])
             new.sort(key=lambda pattern: pattern.domain)
@@ -306,7 +332,7 @@ def top_up(model, simulator, inputs, faults, mode, rng, args, log):
                 if detect[position] >= 0:
                     fault.status = 'DT'
                 elif position < len(targeted):
-                    fault.status = 'AB'
+                    fault.status, fault.abort = 'AB', 'unconfirmed'
                     mismatches += 1
             pending = [fault for fault in pending if fault.status is None]
             generated.extend(new)

@@ -11,7 +11,7 @@ TRANSITION = ('str', 'stf')
 
 class Fault:
     __slots__ = ('id', 'model', 'instance', 'pin', 'value', 'node', 'cell', 'members', 'status', 'pattern',
-                 'domain', 'equivalent')
+                 'domain', 'equivalent', 'abort')
 
     def __init__(self, model, instance, pin, value, node, cell):
         self.model = model
@@ -25,6 +25,7 @@ class Fault:
         self.status = None
         self.pattern = None
         self.domain = None
+        self.abort = None
 
 
 class UnionFind:

@@ -8,6 +8,8 @@ from collections import Counter
 from . import model as models
 
 CLASSES = ['DT', 'TI', 'UM', 'UH', 'UX', 'RE', 'AB', 'ND']
+ABORTS = [('budget', 'SAT budget reached before its search'), ('conflicts', 'conflict or propagation limit'),
+          ('size', 'instance over the node limit'), ('unconfirmed', 'test not confirmed by fault simulation')]
 SHIFT_PERIOD = 40e-9
 CAPTURE_PERIOD = 10e-9
 SLOW_CLOCK = 'spi_sclk'
@@ -90,6 +92,19 @@ class Summary:
         for name in CLASSES:
             if counts.get(name) or name != 'ND':
                 lines.append('class %s: %d' % (name, counts.get(name, 0)))
+        aborted = [fault for fault in faults if fault.status == 'AB']
+        causes = Counter(fault.abort for fault in aborted)
+        for cause, text in ABORTS:
+            lines.append('  AB, %s: %d' % (text, causes.get(cause, 0)))
+        if len(aborted) != sum(causes.get(cause, 0) for cause, _ in ABORTS):
+            self.error('%s: %d AB faults without a recorded cause' % (title, len(aborted) - sum(
+                causes.get(cause, 0) for cause, _ in ABORTS)))
+        if title == 'transition' and hasattr(self.model, 'capture_domains'):
+            launch = Counter('flop' if self.model.flop_launch_domains[fault.node] else
+                             'macro' if self.model.capture_domains[fault.node] else 'none' for fault in aborted)
+            lines.append('  AB launched from a flop of the pulsed domain: %d' % launch.get('flop', 0))
+            lines.append('  AB launched only through a macro output: %d' % launch.get('macro', 0))
+            lines.append('  AB with no launch at the held pins\' capture values: %d' % launch.get('none', 0))
         if title == 'stuck-at':
             by = Counter(fault.pattern if fault.pattern in (0, 1) else 2 for fault in faults if fault.status == 'DT')
             lines.append('  DT by the chain test: %d' % by.get(0, 0))

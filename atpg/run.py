@@ -135,7 +135,7 @@ def main(argv=None):
     parser.add_argument('--conflicts', type=int, default=2000)
     parser.add_argument('--sat-batch', type=int, default=512, help='faults between fault simulations of SAT tests')
     parser.add_argument('--sat-faults', type=int, default=20000)
-    parser.add_argument('--transition-sat-faults', type=int, default=12000)
+    parser.add_argument('--transition-sat-faults', type=int, default=48000)
     parser.add_argument('--models', default='stuck,transition')
     parser.add_argument('--library', default=None)
     args = parser.parse_args(argv)

@@ -119,6 +119,23 @@ class Frame:
         return pair
 
 
+def controls_in(model, nodes):
+    """The forced inputs and loaded flops among nodes."""
+    controls = set()
+    for node in nodes:
+        if model.kind[node] == models.INPUT:
+            controls.add(('input', model.aux[node]))
+        elif model.kind[node] == models.STATE:
+            controls.add(('state', model.aux[node]))
+    return controls
+
+
+def observation_points(model, cone, domain, observe_outputs):
+    return [node for node in cone
+            if (model.kind[node] == models.NEXT and model.aux[node] == domain)
+            or (observe_outputs and node in model.observed_outputs)]
+
+
 class Problem:
     """One fault, one domain and one set of constraints, as a SAT instance."""
 
@@ -128,15 +145,9 @@ class Problem:
         nearest observation points are used (a partial instance: UNSAT then proves nothing).
         With largest, an instance whose good machine needs more nodes is not built (too_large)."""
         self.model = model
-        observed = [node for node in cone
-                    if (model.kind[node] == models.NEXT and model.aux[node] == domain)
-                    or (observe_outputs and node in model.observed_outputs)]
-        self.empty = not observed
-        self.partial = limit is not None and len(observed) > limit
-        self.too_large = False
+        observed = self._points(cone, domain, observe_outputs, limit)
         if self.empty:
             return
-        observed = observed[:limit] if self.partial else observed
         cone = set(cone)
         frames = 2 if mode == 1 else 1
         encoder = Encoder(0)
@@ -197,16 +208,7 @@ class Problem:
                          model.aux[node], domain)
 
         # Detection at an observed node
-        terms = []
-        self.detectors = []
-        for node in observed:
-            if node not in inside:
-                continue
-            good, bad = last.pair(node), pair(node)
-            for term in (encoder.product([good[0], bad[1]]), encoder.product([good[1], bad[0]])):
-                terms.append(term)
-                self.detectors.append((term, node))
-        encoder.clauses.append(terms)
+        self._detection(encoder, observed, last.pair, {node: pair(node) for node in observed if node in inside})
         self.site = site
         self.mode = mode
         self.clauses = encoder.clauses
@@ -242,24 +244,50 @@ class Problem:
                 encoder.gate(kind, out, [frame.pair(source) for source in model.fanin[node]], model.aux[node],
                              domain)
 
+    def _points(self, cone, domain, observe_outputs, limit):
+        """The observation points of the instance, the nearest first."""
+        observed = observation_points(self.model, cone, domain, observe_outputs)
+        self.empty = not observed
+        self.partial = limit is not None and len(observed) > limit
+        self.too_large = False
+        return observed[:limit] if self.partial else observed
+
+    def _detection(self, encoder, observed, good, bad):
+        """A clause that some observed node differs between the good and the faulty machine."""
+        terms = []
+        self.detectors = []
+        for node in observed:
+            if node not in bad:
+                continue
+            good_pair, bad_pair = good(node), bad[node]
+            for term in (encoder.product([good_pair[0], bad_pair[1]]), encoder.product([good_pair[1], bad_pair[0]])):
+                terms.append(term)
+                self.detectors.append((term, node))
+        encoder.clauses.append(terms)
+
     def solve(self, conflicts, assumptions=None):
         """True (test), False (none) or None (limit). A test leaves self.cube: {control: bit}."""
         with Solver(name=SOLVER, bootstrap_with=self.clauses) as solver:
-            solver.conf_budget(conflicts)
-            solver.prop_budget(PROPAGATIONS)
-            literals = []
-            if assumptions:
-                for control, bit in assumptions.items():
-                    variable = self.controls.get(control)
-                    if variable is not None:
-                        literals.append(variable if bit else -variable)
-            result = solver.solve_limited(assumptions=literals)
-            if result:
-                values = set(literal for literal in solver.get_model() if literal > 0)
-                kept = self._support(next(node for term, node in self.detectors if term in values))
-                self.cube = {control: int(variable in values) for control, variable in self.controls.items()
-                             if control in kept}
-            return result
+            return self._run(solver, conflicts, assumptions, [])
+
+    def close(self):
+        pass
+
+    def _run(self, solver, conflicts, assumptions, literals):
+        solver.conf_budget(conflicts)
+        solver.prop_budget(PROPAGATIONS)
+        if assumptions:
+            for control, bit in assumptions.items():
+                variable = self.controls.get(control)
+                if variable is not None:
+                    literals.append(variable if bit else -variable)
+        result = solver.solve_limited(assumptions=literals)
+        if result:
+            values = set(literal for literal in solver.get_model() if literal > 0)
+            kept = self._support(next(node for term, node in self.detectors if term in values))
+            self.cube = {control: int(variable in values) for control, variable in self.controls.items()
+                         if control in kept}
+        return result
 
     def _support(self, observed):
         """Controls that decide the good and faulty values at one detecting node: any fill of
@@ -278,9 +306,213 @@ class Problem:
                 else:
                     controls.add(('state', model.aux[node]))
         if self.mode == 1:
-            for node in model.cone(roots):
-                if model.kind[node] == models.INPUT:
-                    controls.add(('input', model.aux[node]))
-                elif model.kind[node] == models.STATE:
-                    controls.add(('state', model.aux[node]))
+            controls |= controls_in(model, model.cone(roots))
         return controls
+
+
+class Folded(Problem):
+    """A transition fault in one domain on the circuit that the known node values reduce: a
+    known node is a constant, buffers, inverters and multiplexers with a known select share
+    their input's variables, and a flop of another domain keeps its Q. The macro outputs are
+    unknown while the literal self.unknown is assumed and free otherwise, so one instance
+    serves the search and the proof of UX. One solver serves every call."""
+
+    def __init__(self, model, site, value, domain, known, relaxed, observe_outputs, cone, limit=None, largest=None):
+        """known: (one, zero) per node, the values fixed in this search; relaxed: the same with the
+        held pins free, to tell whether a held pin was needed."""
+        self.model = model
+        self.known = known
+        self.domain = domain
+        self.mode = 1
+        self.site = site
+        self.solver = None
+        observed = self._points(cone, domain, observe_outputs, limit)
+        if self.empty:
+            return
+        if known[0][site] or known[1][site]:
+            raise ValueError('site %d is held at a known value' % site)
+        encoder = Encoder(0)
+        self.true = encoder.new()
+        self.unknown = encoder.new()
+        encoder.clauses.append([self.true])
+        self.controls = {}
+        self.inputs = {}
+
+        # Last frame, then the launch frame that loads its flops
+        needed = self._reach(observed + [site])
+        if largest is not None and len(needed) > largest:
+            self.too_large = True
+            return
+        states = [node for node in needed if model.kind[node] == models.STATE]
+        early = self._reach([model.next_nodes[model.aux[node]] for node in states] + [site])
+        first = {}
+        self._frame(encoder, first, early, None)
+        last = {}
+        self._frame(encoder, last, needed, first)
+        both = needed + early
+        self.has_unknown = any(model.kind[node] == models.XSOURCE for node in both)
+        self.has_held = any((known[0][node] or known[1][node]) and not (relaxed[0][node] or relaxed[1][node])
+                            for node in both)
+        encoder.clauses += [[first[site][1] if value else first[site][0]], [last[site][0] if value else last[site][1]]]
+
+        # Faulty machine: a known node keeps its value, since the site is not known
+        chosen = set(needed)
+        inside = sorted(node for node in cone if node in chosen and (node == site or not self._fixed(node)))
+        faulty = {}
+
+        def pair(node):
+            return faulty[node] if node in faulty else last[node]
+
+        bad = (encoder.new(), encoder.new())
+        encoder.clauses += [[bad[0] if value == 0 else -bad[0]], [-bad[1] if value == 0 else bad[1]]]
+        faulty[site] = bad
+        for node in inside:
+            if node != site:
+                faulty[node] = self._node(encoder, node, pair, None)
+
+        self._detection(encoder, observed, last.__getitem__, faulty)
+        self.clauses = encoder.clauses
+
+    def _fixed(self, node):
+        return self.known[0][node] or self.known[1][node]
+
+    def _reads(self, node):
+        """Fanins that the reduced encoding of a node uses."""
+        model = self.model
+        fanin = model.fanin[node]
+        kind = model.kind[node]
+        if kind == models.MUX and self._fixed(fanin[0]):
+            return [fanin[2] if self.known[0][fanin[0]] else fanin[1]]
+        if kind == models.NEXT:
+            q, d, scd, scan, reset, gate = fanin
+            if model.aux[node] != self.domain:
+                return [q]
+            reads = [scan, reset, gate]
+            if not self.known[0][gate]:
+                reads.append(q)
+            if not self.known[0][scan]:
+                reads.append(d)
+            if not self.known[1][scan]:
+                reads.append(scd)
+            return reads
+        return fanin
+
+    def _reach(self, roots):
+        found = set()
+        stack = list(roots)
+        while stack:
+            node = stack.pop()
+            if node in found:
+                continue
+            found.add(node)
+            if not self._fixed(node):
+                stack.extend(self._reads(node))
+        return sorted(found)
+
+    def _frame(self, encoder, pairs, nodes, launch):
+        """Good values of one frame; launch is the first frame's pairs when this is the second."""
+        model = self.model
+        for node in nodes:
+            kind = model.kind[node]
+            if kind == models.STATE and launch is not None and not self._fixed(node):
+                pairs[node] = launch[model.next_nodes[model.aux[node]]]
+            else:
+                pairs[node] = self._node(encoder, node, pairs.__getitem__, launch)
+
+    @staticmethod
+    def _pair(encoder):
+        """A node's two variables; never both 1, which the gate clauses imply but the solver finds
+        sooner when it is stated."""
+        out = (encoder.new(), encoder.new())
+        encoder.clauses.append([-out[0], -out[1]])
+        return out
+
+    def _source(self, encoder, consistent=True):
+        out = self._pair(encoder)
+        if consistent:
+            encoder.clauses.append([out[0], out[1]])
+        return out
+
+    def _node(self, encoder, node, pair, launch):
+        model = self.model
+        kind = model.kind[node]
+        fanin = model.fanin[node]
+        one, zero = self.known
+        if one[node] or zero[node]:
+            return (self.true, -self.true) if one[node] else (-self.true, self.true)
+        if kind == models.INPUT:
+            # inputs hold still across the launch, so both frames share them
+            if node not in self.inputs:
+                out = self._source(encoder)
+                if model.inputs[model.aux[node]] not in models.CONSTRAINED:
+                    self.controls[('input', model.aux[node])] = out[0]
+                self.inputs[node] = out
+            return self.inputs[node]
+        if kind == models.STATE:
+            out = self._source(encoder)
+            self.controls[('state', model.aux[node])] = out[0]
+            return out
+        if kind == models.XSOURCE:
+            out = self._source(encoder, consistent=False)
+            encoder.clauses += [[-self.unknown, -out[0]], [-self.unknown, -out[1]], [self.unknown, out[0], out[1]]]
+            return out
+        if kind == models.BUF:
+            return pair(fanin[0])
+        if kind == models.NOT:
+            inner = pair(fanin[0])
+            return (inner[1], inner[0])
+        if kind == models.MUX and self._fixed(fanin[0]):
+            return pair(self._reads(node)[0])
+        if kind == models.NEXT:
+            q, d, scd, scan, reset, gate = fanin
+            if model.aux[node] != self.domain:
+                return pair(q)
+            data = pair(d) if zero[scan] else pair(scd) if one[scan] else self._mux(encoder, scan, d, scd, pair)
+            held = data if one[gate] else pair(q) if zero[gate] else self._mux(encoder, gate, q, None, pair, data)
+            if one[reset]:
+                return held
+            out = self._pair(encoder)
+            encoder.conjunction(out[0], [held[0], pair(reset)[0]])
+            encoder.disjunction(out[1], [held[1], pair(reset)[1]])
+            return out
+        if kind in (models.AND, models.NAND, models.OR, models.NOR):
+            # a known input of an unknown gate does not control it
+            inputs = [pair(source) for source in fanin if not self._fixed(source)]
+            if len(inputs) == 1:
+                return inputs[0] if kind in (models.AND, models.OR) else (inputs[0][1], inputs[0][0])
+            out = self._pair(encoder)
+            encoder.gate(kind, out, inputs, -1, self.domain)
+            return out
+        if kind in (models.XOR, models.XNOR):
+            fixed = [source for source in fanin if self._fixed(source)]
+            if fixed:
+                other = pair(next(source for source in fanin if source != fixed[0]))
+                invert = bool(one[fixed[0]]) != (kind == models.XNOR)
+                return (other[1], other[0]) if invert else other
+        out = self._pair(encoder)
+        encoder.gate(kind, out, [pair(source) for source in fanin], model.aux[node], self.domain)
+        return out
+
+    def _mux(self, encoder, select, low, high, pair, high_pair=None):
+        out = self._pair(encoder)
+        encoder.mux(out, pair(select), pair(low), high_pair if high_pair is not None else pair(high))
+        return out
+
+    def solve(self, conflicts, assumptions=None, unknown=True):
+        if self.solver is None:
+            self.solver = Solver(name=SOLVER, bootstrap_with=self.clauses)
+            self.clauses = None
+        return self._run(self.solver, conflicts, assumptions, [self.unknown if unknown else -self.unknown])
+
+    def close(self):
+        if self.solver is not None:
+            self.solver.delete()
+            self.solver = None
+
+    def _support(self, observed):
+        """Controls in the reduced cones of one detecting node and the site, in both frames."""
+        model = self.model
+        last = self._reach([observed, self.site])
+        roots = [self.site] + [model.next_nodes[model.aux[node]] for node in last if model.kind[node] == models.STATE]
+        inputs = {('input', model.aux[node]) for node in last if model.kind[node] == models.INPUT}
+        return inputs | controls_in(model, self._reach(roots))
