@@ -8,13 +8,11 @@ order, over a 16-bit source-synchronous bus. Tables and configuration are
 loaded over SPI. The core runs at 100 MHz and retires one eight-table command
 every two core cycles, 50 million commands a second.
 
-This document is the specification of how the chip is built: units, pipeline,
-memories, clocks, output pads, resets, test, floorplan and revision 1.1. What
-is seen at the pins and in the registers is specified in the interface
-specification (doc/interface.rst), and the model check of the tag ring in
-doc/tag_ring.rst.
+This document specifies how the chip is built. What is seen at the pins and
+in the registers is specified in the interface specification, and the model
+check of the tag ring in :doc:`tag_ring`.
 
-The chip is implemented flat, as one sign-off level named ``amasya``. At about
+We implement the chip flat, as one sign-off level named ``amasya``. At about
 32,000 cells and nine macros it fits one layout, and a hardened partition
 would only add boundary budgets and abstracts. The L-shaped core would also
 make a rectangular partition awkward.
@@ -104,16 +102,18 @@ or error, and to lost for every tag it skips. The dispatcher takes commands in
 tag order. When it is caught up, it takes the parser's registered command
 directly; when it is behind, it reads the context memory at its own pointer.
 For each engine with tables in the mask it pushes one queue entry that
-carries the tag, the full key and the engine's four-bit sub-mask, so an engine
-never goes back to the context memory (review R3).
+carries the tag, the full key and the engine's four-bit sub-mask. We put the
+whole key into the entry so that an engine never goes back to the context
+memory (review R3).
 
 Table ``t`` lives in engine ``t[1:0]`` at bucket index ``{t[3:2], hash}``. An
 engine does one lookup a cycle: it reads the entry, compares the key, and
 keeps a running best (hit, priority, table, result index) over the lookups of
 one command. After every lookup it writes that running best into its gather
 bank at ``{tag, slot}``, where ``slot`` counts the engine's lookups for the
-command (0 to 3). The last slot written therefore holds the engine's result,
-and the merge needs one read per bank (review R1).
+command (0 to 3). We write the running best rather than each lookup's own
+result, so the last slot written holds the engine's result and the merge needs
+one read per bank (review R1).
 
 The scoreboard keeps, for each tag, a pending bit and an expected and a done
 count for each engine. The dispatcher sets pending and the expected counts in
@@ -221,7 +221,7 @@ A table entry is 64 bits: key in bits 39:0, result index in 55:40, priority in
 priority in 23:16 and result index in 15:0. A context word holds the key in
 bits 39:0 and the mask in 55:40.
 
-``TAGS`` is a power of two, so that the tag ring wraps without a modulo
+We keep ``TAGS`` a power of two, so that the tag ring wraps without a modulo
 circuit. The macros come in the same steps (64 or 256 context words, 256 or
 512 gather words), so a value between the powers of two would save no macro
 area. The choice is therefore among 32, 64 and 128.
@@ -229,9 +229,9 @@ area. The choice is therefore among 32, 64 and 128.
 The table read is the critical macro path. The slow-corner Liberty gives a
 clock-to-output of 7.27 to 7.41 ns (RM_IHPSG13_1P_1024x64_c2_bm_bist,
 slow_1p08V_125C). With the 5% late derate that is about 7.7 ns, and with 0.3 ns
-of uncertainty about 1.8 ns is left for wire, skew and the flop's setup. The
-64 read-data flops therefore sit in a row along the macro's pin edge with no
-logic before them, and the compare comes one cycle later. The gather read
+of uncertainty about 1.8 ns is left for wire, skew and the flop's setup. We
+therefore put the 64 read-data flops in a row along the macro's pin edge with
+no logic before them, and compare one cycle later. The gather read
 (5.25 to 5.39 ns, 6.56 to 6.70 ns at 128 tags) and the context read (5.15 to
 5.29 ns) are registered at the pins the same way.
 
@@ -264,9 +264,9 @@ Each power of two was then taken through floorplan and placement
      - 33,009
      - 39,629
 
-64 tags come nearest the estimate, so ``TAGS`` is 64. The placed count
-includes the repair buffers and tie cells that placement adds, but not the
-clock tree, decap, spares or fill.
+64 tags come nearest the estimate, so we build releases 1.0 and 1.1 with
+``TAGS`` = 64. The placed count includes the repair buffers and tie cells that
+placement adds, but not the clock tree, decap, spares or fill.
 
 Clocks
 ------
@@ -395,9 +395,9 @@ is that of :doc:`../runs/signoff_full` to the picosecond.
 The 30 mA pad switches the load faster but is hardly faster in delay, by
 0.14 to 0.16 ns at the slow corner and 0.01 to 0.04 ns at the fast one,
 because most of the delay is already there at the smallest load in its
-table. It does not meet the Liberty limit either. The sign-off configuration
-therefore lists the output pads' pins, so that the board load is held to the
-range of the pad's tables instead of that limit.
+table. It does not meet the Liberty limit either. We therefore list the
+output pads' pins in the sign-off configuration, so that the board load is
+held to the range of the pad's tables instead of that limit.
 
 Response window
 ~~~~~~~~~~~~~~~
@@ -510,7 +510,7 @@ wire and package lead may have.
 The fast corner binds. With the 16 mA pad each near IOVSS pad takes 170 mA
 over 1.6 ns, so the package must keep each I/O supply bond at 3.8 nH or
 less, or 7.6 nH if the north pairs carry their share. The 30 mA pad would
-halve both limits and gain no window, which is a second reason to keep the
+halve both limits and gain no window, which is our second reason to keep the
 16 mA pad. The package is not chosen in this plan, so the 3.8 nH bound
 stands as an integration requirement. A package with longer I/O supply bonds
 needs another I/O supply pair inside the response group, and the east side
@@ -556,10 +556,11 @@ edge after the write side leaves reset. In MBIST mode no beat enters the FIFO.
 Test
 ----
 
-The design has full scan with 8 chains. Flops are swapped for scan flops after
-the floorplan and stitched by location after the first global placement. Each
-domain shifts on its own clock pin, so a chain never mixes domains and no
-lockup latch is needed, and no chain ends on a synchronizer's first stage.
+The design has full scan with 8 chains. We swap the flops for scan flops
+after the floorplan and stitch them by location after the first global
+placement, so the chains follow the placement. Each domain shifts on its own
+clock pin, so a chain never mixes domains and no lockup latch is needed, and
+no chain ends on a synchronizer's first stage.
 Scan inputs share ``cmd_data[7:0]`` and scan outputs ``rsp_data[7:0]``, through
 a multiplexer on ``test_mode`` that the stitching adds. Scan capture is timed at
 100 MHz. The tester holds ``rst_n`` high through shift and capture and strobes
@@ -582,17 +583,17 @@ to MBIST_STATUS, and all done and any fail to ``rsp_data[1:0]``.
 Floorplan
 ---------
 
-The data flows from west to east. The four table SRAMs form a column west of
-centre, in two facing pairs, and each pair's pin edges face an engine channel
-that runs east to west through the column. Commands enter the channels from
-the west, and results leave them on the east towards the gather banks, the
-merge and the response pads. The gather banks lie flat in the east region in
+The data flows from west to east, and we lay the chip out along it. The four
+table SRAMs form a column west of centre, in two facing pairs, and each pair's
+pin edges face an engine channel that runs east to west through the column.
+Commands enter the channels from the west, and results leave them on the east
+towards the gather banks, the merge and the response pads. The gather banks lie flat in the east region in
 two facing pairs, each pair around a merge channel level with its engine
 channel. The context SRAM lies flat at the top of the north arm with its pins
 facing the parser. The northeast notch, 30% of the core's width by 30% of its
 height, holds fill only: no cells, macros, grid or routing.
 
-doc/floorplan.rst derives the core size, the column height, the channel widths
+:doc:`floorplan` derives the core size, the column height, the channel widths
 and the pad ring from the synthesized cell area, and gives the grid.
 
 RTL freeze
@@ -619,7 +620,7 @@ error has cost it tags. ID becomes 0x414D_5302. Its low byte is the revision,
 so every metal revision changes it, and software tells the revisions apart by
 reading it. The interface specification gives the registers of both revisions.
 
-The change is made in the metal layers of the routed 1.0 layout. The 1.0 RTL
+We make the change in the metal layers of the routed 1.0 layout. The 1.0 RTL
 stays as it is, so that make still rebuilds release 1.0, and the RTL of 1.1 is
 the 1.0 RTL with the patch in eco/ (``amasya_regs.patch``), which ``make
 eco-rtl`` applies to a copy under build/eco. Everything that the patch adds
@@ -679,9 +680,9 @@ layout (``scripts/eco_patch.py``). Three read data bits change and one
 register is new. Each changed bit keeps its old next value and gets one repair
 term, built from nets that the layout already has (``host_read`` and the
 address decodes of 0x00 and 0x03), and the new flop's set and clear terms are
-the part of the 1.1 netlist above the nets that the layout already has. The
-patch is mapped onto the functions of the spare gates, and each cell takes the
-free spare that needs the least wire to what it joins. An inverter may be
+the part of the 1.1 netlist above the nets that the layout already has. We map
+the patch onto the functions of the spare gates, and each cell takes the free
+spare that needs the least wire to what it joins. An inverter may be
 taken from a NAND2 or NOR2 with both inputs on one net, at a cost of 80 um,
 so the sets keep their inverters where they can. A cell is never taken where
 that would leave a core point farther than 250 um from a free cell of its
