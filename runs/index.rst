@@ -310,3 +310,14 @@ writes it, and it is committed as written.
      - 0 (sign-off deck); top_layer open on 64 ports
      - 31,816
      - 585,483
+   * - :doc:`bench_tags128`
+     - revision 2.0 RTL at 128 tags: bench, coverage and mutants (retire
+       2.0 cycles, latency 15, lines and branches 100%, mutants 28 of 30
+       and 20 of 20), the bench in the four-state simulator
+     -
+     -
+     -
+     -
+     -
+     -
+     -
