@@ -7,19 +7,18 @@ TAGS128_RTL_DIR := $(TAGS128_DIR)/rtl
 TAGS128_CI_DIR := build/ci_tags128
 TAGS128_SIGNOFF_CONFIG := signoff/amasya_tags128.toml
 
-# The release's files by name, since a make for 2.0 sets DESIGN and with it RTL
-TAGS128_SOURCES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# From the release's files, since a make for 2.0 sets DESIGN and with it RTL
 TAGS128_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard tags128/*.patch))
-TAGS128_RTL := $(patsubst rtl/%,$(TAGS128_RTL_DIR)/%,$(TAGS128_SOURCES))
+TAGS128_RTL := $(patsubst rtl/%,$(TAGS128_RTL_DIR)/%,$(RELEASE_RTL))
 
 .PHONY: tags128-rtl tags128-bench-sim test-tags128-bench
 
 tags128-rtl: $(TAGS128_DIR)/rtl.stamp
 
-$(TAGS128_DIR)/rtl.stamp: $(TAGS128_SOURCES) $(TAGS128_PATCHES)
+$(TAGS128_DIR)/rtl.stamp: $(RELEASE_RTL) $(TAGS128_PATCHES)
 	rm -rf $(TAGS128_RTL_DIR)
 	mkdir -p $(TAGS128_RTL_DIR)
-	cp $(TAGS128_SOURCES) $(TAGS128_RTL_DIR)
+	cp $(RELEASE_RTL) $(TAGS128_RTL_DIR)
 	cat $(TAGS128_PATCHES) | patch --no-backup-if-mismatch -s -p1 -d $(TAGS128_DIR)
 	touch $@
 
