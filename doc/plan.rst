@@ -794,3 +794,311 @@ layer. Each comes from a run record or from this plan.
        transition set reaches 72.9% test coverage against the aim of 85%. The
        aborted faults need a larger search, not a new revision.
      - Release 1.2, section Scan test patterns
+
+Revision 2.0 (128 tags)
+-----------------------
+
+Revision 2.0 is the 128-tag part. It is the same chip, with the same pads,
+clocks, modes, port names and targets, and with the function of revision 1.1
+at ``TAGS`` = 128. Unlike 1.1 it opens every layer, so we build it as a layout
+of its own beside releases 1.0 and 1.1, which stay buildable and unchanged.
+Its sign-off level is ``amasya_tags128`` (``signoff/amasya_tags128.toml``,
+with the specification's locked limits), and ``make tags128-TARGET`` runs any
+target of the flow for it in ``build/tags128``.
+
+The layout figures in this section and in the floorplan document's section
+Floorplan of revision 2.0 come from the 2.0 trial layout run, which took the
+2.0 RTL from synthesis through routing to a filled GDS (``make tags128-final``,
+logs under ``build/tags128``). They are the flow's own figures, not
+sign-off's.
+
+What a host sees
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 1.1
+     - revision 2.0
+   * - ID (0x00)
+     - 0x414D_5302
+     - 0x414D_5303
+   * - CONFIG (0x01), ``TAGS``
+     - 64
+     - 128
+   * - tag in command beat 0, bits 31:24
+     - 0 to 63 accepted, 64 to 255 dropped
+     - 0 to 127 accepted, 128 to 255 dropped
+   * - tags in flight ``F``
+     - at most 64
+     - at most 128
+   * - skip window, ``d`` ahead of ``E``
+     - 1 to 16
+     - 1 to 16
+   * - tag in response beat 0, bits 15:8
+     - 0 to 63
+     - 0 to 127
+   * - TAG_STATUS (0x04)
+     - ``E`` and head 0 to 63, ``F`` 0 to 64
+     - ``E`` and head 0 to 127, ``F`` 0 to 128
+
+Everything else is 1.1's: STATUS bit 5 (lost) and the other registers, the
+formats of commands and responses, the rate, the 16-cycle latency bound, the
+resets and the test modes. MBIST takes 10,250 core cycles in both, because
+the 1,024-word tables still take longest. The interface specification writes
+the tag rules in terms of ``TAGS`` (section Tags), and the reference model
+has 2.0 as a revision of its own.
+
+The low byte of ID counts the revisions: 01 is release 1.0, 02 revision 1.1
+and 03 revision 2.0. Software reads ID to learn which part it drives and
+CONFIG to learn how many tags it has, and counts its tags modulo CONFIG's
+value. A host that wrapped at 64 on 2.0 would go from tag 63 to tag 0 while
+the chip expects 64. Tag 0 then lies 64 ahead of ``E``, beyond the window, and
+is dropped, as is every later command until the host resumes from the
+expected tag in TAG_STATUS. A host may keep fewer commands in flight than
+``TAGS``.
+
+RTL of 2.0
+~~~~~~~~~~
+
+We keep ``rtl/`` as the release's RTL, as for 1.1. The 2.0 RTL is a copy of
+the release's files with the 1.1 patch (``eco/amasya_regs.patch``) applied
+first and then the two patches in ``tags128/``: ``amasya_chip.patch`` sets
+``TAGS`` to 128 at the top, and ``amasya_regs.patch`` changes ID from
+0x414D_5302 to 0x414D_5303. ``make tags128-rtl`` writes the copy to
+``build/tags128/rtl``. Since 2.0 starts from the 1.1 patch, it takes in the
+lost bit, and any later change of 1.1, without a copy of its own, and 1.0's
+RTL, netlists and layout are not touched. Every size that depends on the tag
+count follows ``TAGS``: the 7-bit tags, the scoreboard's entries, and the
+wrappers, which pick the 512-word gather bank and the 256-word context memory
+above 64 tags.
+
+Memories of 2.0
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - instances
+     - macro
+     - size (um)
+     - area (um2)
+   * - table
+     - ``u_table0`` to ``u_table3``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 784.48 x 336.46
+     - 4 x 263,946.14
+   * - gather bank
+     - ``u_gather0`` to ``u_gather3``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - 4 x 150,650.14
+   * - context
+     - ``u_context``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 93,180.53
+
+The nine macros cover 1,751,565.65 um2, or 1.75 mm2, against 1,491,340 um2
+at 64 tags. A gather bank holds 128 tags of four slots, so all 512 words are
+used. The context memory needs one word per tag, and since the kit has no
+64-bit memory between 64 and 256 words, half of it stays unused.
+
+The 2P 512x32 read is slower than the 256x32 one, and this costs the gather
+read 1.36 ns of its margin. The table below takes each read into its read-data
+flop at the slow corner (slow_1p08V_125C). Clock to output is the larger of
+rise and fall in the macro's Liberty at a 0.1 ns clock slew into 5 fF, the
+flop's D pin and a few microns of wire, and it carries sign-off's 5% late
+derate. From the 10 ns period we take 0.3 ns of setup uncertainty, the
+derated clock to output and the setup time of the flop (``sg13g2_sdfrbpq_1``,
+0.33 ns at a 0.07 ns data slew and a 0.1 ns clock slew). What is left pays for
+the wire and the skew between the macro's clock pin and the flop's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read
+     - macro
+     - clock to output (ns)
+     - derated (ns)
+     - left for wire and skew (ns)
+   * - table
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 7.33
+     - 7.70
+     - 1.67
+   * - gather, 2.0
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 6.60
+     - 6.93
+     - 2.44
+   * - gather, 64 tags
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 5.31
+     - 5.57
+     - 3.80
+   * - context, 64 and 128 tags
+     - RM_IHPSG13_1P_64x64_c2_bm_bist and RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 5.20
+     - 5.46
+     - 3.91
+
+So at 128 tags the gather read has the least budget of the reads after the
+table read. The layout builds the memories' clock pins 1.0 ns early for their
+hold times (layout settings, clock tree), which helps every read but is not
+counted here. We treat the gather banks like the
+tables: the 32 read-data flops of a bank sit in a row at its pin edge with no
+logic before them, so the wire from pin to flop is a few tens of microns, and
+the banks sit in facing pairs around the merge channels, next to the merge
+logic that takes the four registered words in the next cycle. In the 2.0
+trial layout run, after routing and extraction, the worst ``clk`` path in
+func mode at the slow corner had +2.20 ns of setup slack and the worst table
+read +2.33 ns, and no gather read was among the ten worst paths of ``clk``.
+
+Size and floorplan of 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scoreboard doubles and the gather banks grow 60% in height, so we derive
+the floorplan again from the real cell area rather than scale the 64-tag one.
+The floorplan stage does this from the netlist and the layout settings, as it
+does at 64 tags, and keeps the 64-tag data flow: the table column west of
+centre, the gather pairs east of it level with the engine channels, the
+context memory at the top of the north arm, and the notch at 30% by 30% of the
+new core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - 2.0 trial layout run
+   * - standard cells after synthesis
+     - 427,215 um2, 5,299 flops
+     - 586,523 um2, 7,073 flops
+   * - standard cells after scan replacement, estimated
+     - 506,700 um2
+     - 692,618 um2
+   * - macros
+     - 1,491,340 um2
+     - 1,751,566 um2
+   * - L at 52%
+     - 3,842,385 um2
+     - 4,700,353 um2
+   * - core box
+     - 1,861.92 x 2,268.00 um
+     - 2,162.40 x 2,388.96 um
+   * - die (``DIEAREA`` of the routed DEF)
+     - 2,622.24 x 3,031.56 um
+     - 2,922.72 x 3,152.52 um
+   * - utilization after placement
+     - 51.9%
+     - 51.9%
+
+Most of the growth is the scoreboard, 3,485 flops at 128 tags against 1,755
+at 64. The column does not change, since the tables do not: four tables and
+two 140 um engine channels stacked over four spare rows and their halos, with
+T3's top at 1,787.98 um in the core. The merge channels stay level with the
+engine channels, 60 um wide around centres at 464.96 and 1,379.72 um, so the
+upper gather pair, now 219.77 um tall, ends at 1,629.71 um, and its 40 um halo
+at 1,669.71 um. That must stay below the notch line at 70% of the core's
+height, which asks for 1,669.71 / 0.7 = 2,385 um. The other needs are lower:
+2,143 um for the 19 response pads below the notch line, 2,070 um for the 26
+pads of the west side, and 2,047 um for the north arm (T3's halo, the 100 um
+parser band and the context memory). Rounded up to whole rows the core is
+2,388.96 um tall, and the L's area then sets the width, 4,700,353 / (0.91 x
+2,388.96) = 2,162.12 um, or 2,162.40 um on the site grid. The pad ring adds
+380.16 um on each side in x and 381.78 um in y, as at 64 tags, which gives the
+die of 2,922.72 x 3,152.52 um.
+
+The gather banks stand where they stood at 64 tags, at x = 1,034.88 um in the
+core (the 170.40 um west strip, the 784.48 um column and two 40 um halos). The
+east strip beyond them is what the width leaves, 2,162.40 - 1,034.88 - 685.49
+= 442.03 um, against 124.21 um at 64 tags, and this is where we get the room
+for the larger scoreboard. In the 2.0 trial layout run 87% of the
+scoreboard's flops were placed in that strip and 11% between the two gather
+pairs. The floorplan document (section Floorplan of revision 2.0) gives the
+macro positions and the pad ring.
+
+Layout of 2.0
+~~~~~~~~~~~~~
+
+Besides the sizes, the 2.0 layout takes in four changes that the section Next
+full-layer revision lists, and three that the larger chip asks for. The
+settings of 2.0 (``flow/settings_tags128.tcl``) set them over the common
+ones. A new setting left at its default gives the 64-tag layout, and the grid
+rule below finds no 64-tag memory that needs it, so the release and 1.1
+still build as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - what the flow does
+     - in the 2.0 trial layout run
+   * - bond pads 3.06 um further out
+     - The flow makes its own bond pad cell, the kit's 70 x 70 um bond pad with
+       a 3.06 um strip of each of its metals on the pad cell's side, 70 x
+       73.06 um in all. Placed against the pad cell, its opening lies 3.06 um
+       further from the pad cell than the kit's, and keeps the 11.2 um that
+       the kit's rule ``Pad.d1R`` asks between an opening and the pad cells'
+       Activ.
+     - 84 bond pads, each starting 66.94 um from the die's edge, 30.5 um
+       clear of the seal ring's metal.
+   * - own Metal5 offset for some macros
+     - The straps keep their widths and pitches. A memory that faces north
+       and whose band of short VDD! pins falls between two VDD straps of the
+       common offset gets a grid of its own, whose first VDD strap is
+       centred in that band. Of the four masters of 2.0 only the 512x32 bank
+       needs it.
+     - ``u_gather0`` and ``u_gather2`` (MX) have their first VDD strap
+       35.45 um above their south edge, which puts one at 195.45 um, in the
+       middle of their band from 172.73 to 219.77 um.
+   * - rows end 14.4 um short of the notch
+     - Global routing gave the routing cells along the notch's edges no
+       tracks, and a spare set beside its west edge overflowed. Rows in the
+       north arm stop 14.4 um west of the notch, and rows that end within
+       14.4 um below the notch line stop at its west edge.
+     - 69 rows cut short beside the notch, and three removed east of the
+       upper gather bank's halo.
+   * - scan chains rebalanced
+     - The chains of one clock stay within two flops of each other. We keep
+       one chain for each small domain, so six chains carry all the flops of
+       ``clk``.
+     - Chains 0 to 5 on ``clk`` with 1,061 or 1,062 flops, 6 on ``cmd_clk``
+       with 585 and 7 on ``spi_sclk`` with 120. A pattern load takes 1,062
+       shift cycles, 42.5 us at 25 MHz (766 cycles and 30.6 us at 64 tags).
+   * - scan-out buffer
+     - A ``sg13g2_buf_4``, placed beside each chain's last flop, drives the
+       chain's scan-out multiplexer, and repair may not resize it.
+     - Eight buffers. The worst capture setup at the slow corner is
+       +1.310 ns, from a scoreboard flop at the end of chain 3 (+0.856 ns at
+       sign-off of 1.0).
+   * - spare sets denser around the register block
+     - The register block's box (the middle 80% of its cells each way) gets
+       sets within 125 um, and the rest of the core within 250 um as
+       before.
+     - 20 sets more over a box of 390 x 401 um, in which 172 points of the
+       20 um grid stay more than 125 um from any place that a set can take.
+       In all 86 sets of 8 cells, 1.59% of the routed instances, with the
+       farthest core point 242.3 um from a set.
+   * - ``rsp_clk`` tapped earlier
+     - The forwarded clock is asked to leave the tree 2.5 ns ahead of the
+       response registers, against 1.9 ns in 1.0, so that the data trails it
+       without hold delay cells.
+     - 2.18 ns ahead at the slow corner after routing, and +0.517 ns of hold
+       at the host at the fast corner. No response output carries a delay
+       cell (27 in the routed 1.0 layout of ``build/route``).
+
+The observe flops and control points of the section Next full-layer revision
+are not in 2.0. They change the RTL, and 2.0 keeps 1.1's function.
+
+In the 2.0 trial layout run, placement ended at 51.9%, global routing with 2
+tracks of overflow on 2 gcell edges, and detailed routing with no violation.
+After extraction the worst setup slack at the slow corner was +2.113 ns in
+func and mbist mode and +1.310 ns in capture mode, and the worst hold slack
++0.025 ns, in shift mode at the fast corner. The fill of every layer stayed
+within its global density limits. The delay cells on the response outputs
+were counted by tracing each response pad's input back to its register in
+the routed netlists of both layouts.
