@@ -51,8 +51,8 @@ bench-sim:
 
 # The checks of CI, each step a target of its own. A failing step does not
 # stop the later ones, and any failure fails the whole.
-TEST_STEPS := bench eco-bench synth equiv-synth early-synth place equiv-place early-place macros floorplan \
-	atpg redundancy-proof
+TEST_STEPS := bench eco-bench tags128-bench synth equiv-synth early-synth place equiv-place early-place macros \
+	floorplan atpg redundancy-proof
 
 test: check-tools
 	@mkdir -p $(CI_DIR)
@@ -143,6 +143,7 @@ clean:
 
 include flow/signoff.mk
 include flow/eco.mk
+include flow/tags128_rtl.mk
 include flow/docs.mk
 include flow/proofs.mk
 include flow/eco_finish.mk
