@@ -67,9 +67,10 @@ B, which sits high in the column, and the pair must end below the notch line.
 Rounded up to whole rows the core is 2,268.00 um tall, and the L's area then
 sets the width at 1,861.92 um. The square core of about 2.1 mm on a side that
 the plan expected had too little height below the notch for the upper gather
-pair, so the core is taller and narrower at the same 52%. The notch runs from
-(1,303.68, 1,587.60) um in the core to its north-east corner, which is 30.0% of
-the width by 30.0% of the height on the row grid. The L then holds 51.99%.
+pair, so we make the core taller and narrower at the same 52%. The notch runs
+from (1,303.68, 1,587.60) um in the core to its north-east corner, which is
+30.0% of the width by 30.0% of the height on the row grid. The L then holds
+51.99%.
 
 Each side of the die keeps, from its edge, 70 um for the seal ring, 70 um for
 the bond pads, 180 um for the pad cells and a 60 um gap to the core for the
@@ -127,37 +128,37 @@ The notch line lies at 1,587.60 um, so T3 and the context memory stand in the
 north arm, and the column's east edge is 348 um west of the notch.
 
 An engine channel holds two engines and the read-data rows of two tables. In
-the netlist of 23,506 instances, from which the channels were sized, that is 28,841 and 28,839 um2 for engines 0 and 1 and 10,690 and
-9,757 um2 for the wrappers of T0 and T1, 78,127 um2 in all (cells are counted
-to the unit of the registers that they feed). The settings give each channel
-140 um between the facing pin edges, 143.60 um after rounding. Less the 5 um
-pin-edge halos that is 104,000 um2 of rows across the column, so the channel
-would be 75% full with all of both engines in it. The engines' hash and queue
-logic spreads into the channel's west mouth, where the dispatcher is, and
-their result logic into the east mouth. Each extra 10 um of both channels
-costs about 21 um of core height and 18 um of width, which comes off the east
-strip.
+the netlist of 23,506 instances, from which the channels were sized, that is
+28,841 and 28,839 um2 for engines 0 and 1 and 10,690 and 9,757 um2 for the
+wrappers of T0 and T1, 78,127 um2 in all (cells are counted to the unit of the
+registers that they feed). The settings give each channel 140 um between the
+facing pin edges, 143.60 um after rounding. Less the 5 um pin-edge halos that
+is 104,000 um2 of rows across the column, so the channel would be 75% full with
+all of both engines in it. The engines' hash and queue logic spreads into the
+channel's west mouth, where the dispatcher is, and their result logic into the
+east mouth. Each extra 10 um of both channels costs about 21 um of core height
+and 18 um of width, which comes off the east strip.
 
-The gather banks stand 80 um east of the column, so each keeps its own 40 um
-halo, at x = 1,034.88 um. G0 (MX) and G1 (R0) face merge channel A, 63.37 um
-between their pin edges, from 431.81 to 495.18 um, around the engine channel's
-centre at 465 um. G2 (MX) and G3 (R0) face merge channel B from 1,346.57 to
-1,409.94 um around 1,379.7 um. A merge channel holds two gather wrappers of
-about 4,800 um2 each and the merge's bank-side logic. The top of G3 is 40.69 um
-below the notch line. Between G1 and G2 the east region has 577 um of height
-for the scoreboard (183,399 um2 in the netlist of 23,506 instances), and the
-east strip beyond the gather banks is 124.21 um wide, 40 um of it halo, for the
-response interface and the final merge. The west strip of 170.40 um, 40 um of
-it halo, holds the command interface (58,302 um2 in that netlist) and the
-dispatcher.
+We stand the gather banks 80 um east of the column, at x = 1,034.88 um, so that
+the column and the banks each keep their own 40 um halo. G0 (MX) and G1 (R0)
+face merge channel A, 63.37 um between their pin edges, from 431.81 to 495.18
+um, around the engine channel's centre at 465 um. G2 (MX) and G3 (R0) face
+merge channel B from 1,346.57 to 1,409.94 um around 1,379.7 um. A merge channel
+holds two gather wrappers of about 4,800 um2 each and the merge's bank-side
+logic. The top of G3 is 40.69 um below the notch line. Between G1 and G2 the
+east region has 577 um of height for the scoreboard (183,399 um2 in the netlist
+of 23,506 instances), and the east strip beyond the gather banks is 124.21 um
+wide, 40 um of it halo, for the response interface and the final merge. The
+west strip of 170.40 um, 40 um of it halo, holds the command interface (58,302
+um2 in that netlist) and the dispatcher.
 
-Macros have a 40 um halo on every pinless edge and 5 um on the pin edge, so
-that the read-data flops can sit at the pins. The halos are instance halos,
-and the rows under them are cut.
+We give the macros a 40 um halo on every pinless edge but only 5 um on the pin
+edge, so that the read-data flops can sit at the pins. The halos are instance
+halos, and the rows under them are cut.
 
-Rows that run along the notch line end at the notch's west edge. The Metal1
-rail on that line lies half inside the notch's routing blockage, and pdngen
-drops it there, so such a row would have one rail only. In this floorplan
+We end the rows that run along the notch line at the notch's west edge. The
+Metal1 rail on that line lies half inside the notch's routing blockage, and
+pdngen drops it there, so such a row would have one rail only. In this floorplan
 that takes 84 um off the top row of the east strip (``ROW_419_3``). The grid
 stage then checks that every row has its VSS and VDD rails along both edges,
 and stops if one is missing.
@@ -165,7 +166,7 @@ and stops if one is missing.
 Spare rows
 ----------
 
-Two strips of four powered rows across the column are kept for spare sets:
+We keep two strips of four powered rows across the column for spare sets:
 under T0 at the core's south edge, and between T1 and T2, outside both halos.
 Away from the column every placement row can take a spare set, but these two
 strips are the only rows near the middle of the tables. Soft placement
@@ -175,17 +176,17 @@ TopMetal1 strap that crosses the column.
 
 With sets no more than 350 um apart along each strip and along each engine
 channel, staggered by half a pitch between a strip and the channel beside it,
-the farthest point inside a table is about 247 um from a set (217 um from
-the table's centre line to the strip's, and 240 um to the channel's). The spare-cell target asks
-for 250 um.
+the farthest point inside a table is about 247 um from a set (217 um from the
+table's centre line to the strip's, and 240 um to the channel's). The
+spare-cell target asks for 250 um.
 
 Pad ring
 --------
 
 Pads are sg13g2_IOPad cells, 80 x 180 um, with corner cells, I/O fillers in
-every gap and a 70 um bond pad outside each pad. Every supply pad has at least
-10 um of filler on each side, because some of the kit's supply pads break its
-rules where they abut another pad. Positions are the pad's lower edge along
+every gap and a 70 um bond pad outside each pad. We give every supply pad at
+least 10 um of filler on each side, because some of the kit's supply pads break
+its rules where they abut another pad. Positions are the pad's lower edge along
 its side, in die coordinates.
 
 .. list-table::
@@ -227,11 +228,11 @@ the command pads on the north, where the ring table leaves room.
 Macros
 ------
 
-All nine macros lie flat, because their Metal4 supply pins run north to south
-and only horizontal Metal5 straps can cross them. The floorplan stage finds
-each memory by its master and tells the four of a kind apart by the wrapper in
-its instance name. Positions are the lower-left corner in die coordinates, on
-the site grid in x and the row grid in y.
+We lay all nine macros flat, because their Metal4 supply pins run north to
+south and only horizontal Metal5 straps can cross them. The floorplan stage
+finds each memory by its master and tells the four of a kind apart by the
+wrapper in its instance name. Positions are the lower-left corner in die
+coordinates, on the site grid in x and the row grid in y.
 
 .. list-table::
    :header-rows: 1
@@ -323,32 +324,34 @@ Power grid
      - 40 for each net
 
 The Metal1 rails reach TopMetal1 through via stacks of four cuts across the
-strap. A rail carries only a few microamperes into each stack, and the narrow
-stacks leave Metal2 to Metal5 almost all their tracks under the straps.
+strap. A rail carries only a few microamperes into each stack, so we keep the
+stacks narrow and leave Metal2 to Metal5 almost all their tracks under the
+straps.
 
 The Metal5 straps start 12 um (strap centre) above a macro's south edge in
 either orientation. That puts a VDD strap 12 um from the pin edge of an R0
 macro, inside the 39 um band of short VDD! pins there, and for all three
 masters it also puts one in the band of an MX macro, 4.5 um (table), 12.4 um
-(context) or 5 um (gather) below its pin edge. The straps and their spacing take about a tenth of the Metal5 tracks over
-the macros, the only signal layer that crosses them.
+(context) or 5 um (gather) below its pin edge. The straps and their spacing
+take about a tenth of the Metal5 tracks over the macros, the only signal layer
+that crosses them.
 
 pdngen draws its ring around the core's bounding box. The routing blockage of
 the notch reaches out to the pad rows, so pdngen cuts the ring where it would
-pass the notch, and cuts every strap at the notch. A pair of ring-wide straps
-just inside the notch's west and south edges, 5 um from it, closes the ring
-into an L. Each of these runs on across the whole core as a strap, so the
+pass the notch, and cuts every strap at the notch. We close the ring into an L
+with a pair of ring-wide straps just inside the notch's west and south edges, 5
+um from it. Each of these runs on across the whole core as a strap, so the
 ring's inner corner is fed from two sides. No grid shape lies in the notch.
 
-pdngen joins a ring only to the pad rails on the west and east sides, and
-there to the rails of every pad, so the flow links each core supply pad to the
-ring itself. A link spans 65 um of the pad, cut into strips of at most 24 um
-with 5 um between them, because the kit allows no wider metal without slits
-(30 um). It runs from the pad's own rail to its net's ring. It stays on
-TopMetal2 where it can cross the other ring on TopMetal1, and drops to
-TopMetal1 where the other ring is on TopMetal2, cut back 5 um from any strap
-of the other net. Its TopMetal2 over the pad is the net's pin, so the supply
-enters at the twelve core supply pads alone.
+pdngen joins a ring only to the pad rails on the west and east sides, and there
+to the rails of every pad, so we link each core supply pad to the ring in the
+flow instead. A link spans 65 um of the pad, cut into strips of at most 24 um
+with 5 um between them, because the kit allows no wider metal without slits (30
+um). It runs from the pad's own rail to its net's ring. It stays on TopMetal2
+where it can cross the other ring on TopMetal1, and drops to TopMetal1 where
+the other ring is on TopMetal2, cut back 5 um from any strap of the other net.
+Its TopMetal2 over the pad is the net's pin, so the supply enters at the twelve
+core supply pads alone.
 
 A link's TopVia2 arrays keep the cut spacing from every array already in the
 grid. Where a strap meets the ring, pdngen has put its own array on its own
