@@ -18,7 +18,8 @@ pdn``. Both take their sizes from the synthesized netlist and the layout
 settings, so a new netlist gives a new floorplan. The figures below are from
 those stages in the clean build of :doc:`../runs/final_first`, on the netlist
 of 23,571 instances (23,478 of them core cells), unless they name another
-netlist.
+netlist. Revision 2.0, at 128 tags, gets a floorplan of its own from the same
+stages (section Floorplan of revision 2.0).
 
 Core size
 ---------
@@ -289,8 +290,7 @@ coordinates, on the site grid in x and the row grid in y.
      - the parser, south
 
 At 128 tags the stage picks up the larger gather and context masters by their
-names and sizes. That case ran once, through placement, in the trial of
-:doc:`../runs/tags_trial` (core 2,162 x 2,389 um), and not since.
+names and sizes (section Floorplan of revision 2.0).
 
 Power grid
 ----------
@@ -423,6 +423,290 @@ floorplan-final-bad`` shows the rail and chain items failing
 It gave SIGNOFF PARTIAL with lock, exceptions, constrained and sdc passed and
 no tap rule for this kit.
 
+Floorplan of revision 2.0
+-------------------------
+
+Revision 2.0 runs the same floorplan and grid stages on its 128-tag netlist,
+with the settings of 2.0 over the common ones (the plan, section Revision 2.0
+(128 tags)). The figures below are from the 2.0 trial layout run: sizes from
+its floorplan log, positions from its routed DEF (``make tags128-final``,
+under ``build/tags128``).
+
+Core size of 2.0
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells in the netlist
+     - 586,523 um2
+   * - flops to be swapped for scan flops
+     - 7,073, so 106,095 um2 more
+   * - standard cells after scan replacement
+     - 692,618 um2
+   * - nine macros
+     - 1,751,566 um2
+   * - L area at 52%
+     - 4,700,353 um2
+
+The height comes from the same four needs as at 64 tags. The table column is
+the 64-tag one, since the tables have not changed, and the merge channels lie
+at the same heights. Only the gather banks, 219.77 um tall against 136.97 um,
+and the context memory, 118.78 um against 64.36 um, grow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - need
+     - core height
+   * - upper gather pair and its 40 um halo below the notch line, (1,409.94 +
+       219.77 + 40) / 0.7
+     - 2,385 um
+   * - 19 response pads on the east side below the notch line
+     - 2,143 um
+   * - 26 pads on the west side
+     - 2,070 um
+   * - table column, parser band and context memory in the north arm,
+       1,787.98 + 40 + 100 + 118.78
+     - 2,047 um
+
+The gather pair binds again. Rounded up to whole rows the core is 2,388.96 um
+tall, and the L's area sets the width at 2,162.40 um on the site grid. The
+notch runs from (1,513.92, 1,674.54) um in the core to its north-east corner,
+29.99% of the width by 29.90% of the height once both edges are rounded up to
+the grids, and the L then holds 4,702,600 um2, or 51.98% with the estimated
+scan cells. The margin from each die edge to the core is the 64-tag one, 380.16
+um in x and 381.78 um in y, so the die is 2,922.72 x 3,152.52 um (the routed
+DEF's ``DIEAREA``), and the notch runs from (1,894.08, 2,056.32) um to
+(2,542.56, 2,770.74) um in die coordinates, 648.48 x 714.42 um.
+
+Column, banks and east region of 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The column stacks as in the table of the section Column and channels up to
+T3's top at 1,787.98 um. Above it the halo and the parser band run to
+2,268.00 um, 480 um against 412 um at 64 tags, and the context memory stands
+from 2,268.00 to 2,386.78 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - contents, east of the column (core coordinates)
+   * - 0
+     - 211.68
+     - east region below G0, 40 um of it halo
+   * - 211.68
+     - 431.45
+     - G0 (``u_gather0``), MX, pins north
+   * - 431.45
+     - 495.18
+     - merge channel A, 63.73 um between the pin edges, around engine
+       channel A's centre at 464.96 um
+   * - 495.18
+     - 714.95
+     - G1 (``u_gather1``), R0, pins south
+   * - 714.95
+     - 1,126.44
+     - east region between the pairs, 331.49 um of it outside the halos
+   * - 1,126.44
+     - 1,346.21
+     - G2 (``u_gather2``), MX, pins north
+   * - 1,346.21
+     - 1,409.94
+     - merge channel B, 63.73 um, around engine channel B's centre at
+       1,379.72 um
+   * - 1,409.94
+     - 1,629.71
+     - G3 (``u_gather3``), R0, pins south
+   * - 1,629.71
+     - 1,674.54
+     - G3's halo, then 4.83 um up to the notch line
+
+The east strip beyond the banks is 2,162.40 - 1,034.88 - 685.49 = 442.03 um
+wide, 40 um of it halo, against 124.21 um at 64 tags. The width that the L's
+area gives beyond the 64-tag core goes there, and we let the scoreboard, at
+twice its 64-tag size, take it. In the 2.0 trial layout run 87% of its flops
+stand in the east strip and 11% between the two pairs, beside the banks that
+the merge reads and the response pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - master
+     - orientation
+     - position (um)
+     - pin edge faces
+   * - ``u_table0``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - MX
+     - 550.56, 438.48
+     - engine channel A
+   * - ``u_table1``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - R0
+     - 550.56, 918.54
+     - engine channel A
+   * - ``u_table2``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - MX
+     - 550.56, 1,353.24
+     - engine channel B
+   * - ``u_table3``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - R0
+     - 550.56, 1,833.30
+     - engine channel B
+   * - ``u_gather0``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - MX
+     - 1,415.04, 593.46
+     - merge channel A
+   * - ``u_gather1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - R0
+     - 1,415.04, 876.96
+     - merge channel A
+   * - ``u_gather2``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - MX
+     - 1,415.04, 1,508.22
+     - merge channel B
+   * - ``u_gather3``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - R0
+     - 1,415.04, 1,791.72
+     - merge channel B
+   * - ``u_context``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - R0
+     - 550.56, 2,649.78
+     - the parser, south
+
+Positions are the lower-left corner in die coordinates, as in the section
+Macros. The tables stand where they stood at 64 tags, because the die margin
+and the column have not changed.
+
+Pad ring of 2.0
+~~~~~~~~~~~~~~~
+
+The ring holds the same 84 pads on the same sides and in the same order as
+at 64 tags: 64 signal pads, 6 VDD, 6 VSS, 4 IOVDD and 4 IOVSS. Only the
+positions change with the die. The floorplan stage spreads the pads of each
+segment evenly between its ends, keeping 10 um more beside each supply pad,
+and the gap between two pads is the segment's length, less the pads and
+those extra gaps, over the number of pads plus one. The positions below were
+read from the routed DEF of the 2.0 trial layout run, each the pad's lower
+edge along its side, rounded down to the micron as the stage places it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - from, to (um)
+     - pads
+     - gap (um)
+     - pitch (um)
+   * - west
+     - 320.00, 2,832.52
+     - 26
+     - 14.91
+     - 94.91, and 104.91 beside a supply pad
+   * - north, west of the notch
+     - 320.00, 1,894.08
+     - 16
+     - 14.36
+     - 94.36, and 104.36 beside a supply pad
+   * - north, facing the notch
+     - 1,894.08, 2,602.72
+     - 2
+     - 179.55
+     - 269.55
+   * - east, below the notch line
+     - 320.00, 2,056.32
+     - 19
+     - 10.82
+     - 90.82
+   * - east, facing the notch
+     - 2,056.32, 2,306.32
+     - 2
+     - 26.67
+     - 116.67
+   * - south
+     - 320.00, 2,602.72
+     - 19
+     - 32.14
+     - 112.14, and 122.14 beside a supply pad
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pads, in order, revision 2.0
+   * - west, south to north
+     - ``cmd_data[9:0]`` (334 to 1,189 um), ``cmd_valid`` (1,283),
+       ``cmd_first`` (1,378), ``cmd_clk`` (1,473), VDD 0 and VSS 0 (1,578
+       and 1,683), ``cmd_ready`` (1,788), ``cmd_data[19:10]`` (1,883 to
+       2,737)
+   * - north, facing the north arm, west to east
+     - ``cmd_data[25:20]`` (334 to 806), VDD 1 and VSS 1 (910 and 1,014),
+       ``cmd_data[31:26]`` (1,119 to 1,591), IOVDD 0 and IOVSS 0 (1,695 and
+       1,799)
+   * - north, facing the notch
+     - IOVDD 1 and IOVSS 1 (2,073 and 2,343), filler
+   * - east, facing the core below the notch line, south to north
+     - exactly the 19 response pads: ``rsp_data[7:0]`` (330 to 966),
+       ``rsp_valid`` (1,057), ``rsp_clk`` (1,148), ``rsp_first`` (1,238),
+       ``rsp_data[15:8]`` (1,329 to 1,965)
+   * - east, facing the notch
+     - IOVDD 2 and IOVSS 2 (2,082 and 2,199) at the top of the response
+       group, filler
+   * - south, west to east
+     - VDD 2 (352), VSS 2 (474), ``test_mode`` (596), ``scan_en`` (708),
+       ``mbist_en`` (820), ``rst_n`` (932), VDD 3 (1,054), VSS 3 (1,177),
+       ``spi_sclk`` (1,299), ``clk`` (1,411), ``spi_cs_n`` (1,523), VDD 4
+       (1,645), VSS 4 (1,767), ``spi_mosi`` (1,889), ``spi_miso`` (2,002),
+       VDD 5 (2,124), VSS 5 (2,246), IOVDD 3 (2,368), IOVSS 3 (2,490)
+
+The response group ends 11.32 um below the notch line, at 2,045.00 um, and
+keeps its I/O supply pairs at both ends. The clock pad's centre is 10.36 um
+west of the die's centre, so the tree's root stays south of the middle of the
+core.
+
+Each bond pad is the flow's own cell, 70 x 73.06 um, the kit's bond pad with
+3.06 um more of each metal of its pin on the pad cell's side. It still ends at the pad
+cell, 140 um from the die's edge, and starts 66.94 um from it, so its opening
+lies 3.06 um further out than at 64 tags and keeps 11.2 um from the pad
+cells' Activ (``Pad.d1R``), which the 64-tag ring misses by that much. The
+seal ring's metal ends 36.4 um from the die's edge, 30.5 um short of the bond
+pads.
+
+Grid and rows of 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+The grid has the straps, rings and pad links of the section Power grid. One
+rule is new. The Metal5 straps start 12 um above a macro's south edge in
+either orientation, which puts a VDD strap into the band of short VDD! pins
+of every 64-tag memory. A memory facing north whose band falls between two
+VDD straps of that offset gets a grid of its own, whose first VDD strap is
+centred in the band. Of the masters of 2.0 the grid stage finds this for the
+512x32 bank alone. Its band is 47.05 um deep, and in a bank facing north (MX)
+it runs from 172.73 to 219.77 um above the south edge. For ``u_gather0`` and
+``u_gather2`` the offset is 35.45 um, which puts a VDD strap at 195.45 um. The
+banks facing south (R0) and the other masters keep the 12 um offset.
+
+In the north arm the rows stop 14.4 um west of the notch, and rows that end
+within 14.4 um below the notch line stop at its west edge. Global routing
+gave the routing cells along the notch's edges no tracks, because the notch's
+routing blockage covers them, and a spare set placed beside the notch's west
+edge overflowed. In the 2.0 trial layout run this cut 69 rows short beside
+the notch, removed three rows east of G3's halo below the notch line, and
+cut the row along the notch line at the notch's west edge as at 64 tags.
+
 Open items
 ----------
 
@@ -439,5 +723,7 @@ Open items
 * Engine channel A would be 75% full with both engines in it. If placement
   crowds the channel, wider channels make the core taller and the east strip
   narrower.
-* The 128-tag floorplan has been built only in the trial of
-  :doc:`../runs/tags_trial`, on the RTL of commit dae49a1, and was not routed.
+* The figures of revision 2.0 are those of its trial layout run. The
+  floorplan check, the static drop and the kit's DRC on the bond pads have
+  not been run on a 2.0 layout in a recorded run, so the 11.2 um from the
+  openings to Activ is derived from the cells, not measured.

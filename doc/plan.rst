@@ -290,11 +290,12 @@ Clocks
      - 10 ns
      - ``clk`` forwarded to an output pad
 
-The response outputs are launched by ``clk`` and leave through the same
-16 mA pads as ``rsp_clk``, so the data trails the forwarded clock by the output
-register's clock-to-output, its hold delay cells and the difference of the
-two branches of the tree (section Output pads gives the window). That is the hold margin at the host; setup has the rest of the period
-less the 4.0 ns output delay.
+The response outputs are launched by ``clk`` and leave through the same 16 mA
+pads as ``rsp_clk``, so the data trails the forwarded clock by the output
+register's clock-to-output, its hold delay cells and the difference of the two
+branches of the tree (section Output pads gives the window). That is the hold
+margin at the host; setup has the rest of the period less the 4.0 ns output
+delay.
 
 Clock gates (``amasya_clock_gate`` around ``sg13g2_slgcp_1``) gate each
 engine, the merge, the register block and each memory's BIST collar. Their
@@ -587,11 +588,12 @@ The data flows from west to east, and we lay the chip out along it. The four
 table SRAMs form a column west of centre, in two facing pairs, and each pair's
 pin edges face an engine channel that runs east to west through the column.
 Commands enter the channels from the west, and results leave them on the east
-towards the gather banks, the merge and the response pads. The gather banks lie flat in the east region in
-two facing pairs, each pair around a merge channel level with its engine
-channel. The context SRAM lies flat at the top of the north arm with its pins
-facing the parser. The northeast notch, 30% of the core's width by 30% of its
-height, holds fill only: no cells, macros, grid or routing.
+towards the gather banks, the merge and the response pads. The gather banks lie
+flat in the east region in two facing pairs, each pair around a merge channel
+level with its engine channel. The context SRAM lies flat at the top of the
+north arm with its pins facing the parser. The northeast notch, 30% of the
+core's width by 30% of its height, holds fill only: no cells, macros, grid or
+routing.
 
 :doc:`floorplan` derives the core size, the column height, the channel widths
 and the pad ring from the synthesized cell area, and gives the grid.
@@ -1050,8 +1052,8 @@ still build as before.
      - The straps keep their widths and pitches. A memory that faces north
        and whose band of short VDD! pins falls between two VDD straps of the
        common offset gets a grid of its own, whose first VDD strap is
-       centred in that band. Of the four masters of 2.0 only the 512x32 bank
-       needs it.
+       centred in that band. Of the masters of 2.0 the grid stage finds this
+       for the 512x32 bank alone.
      - ``u_gather0`` and ``u_gather2`` (MX) have their first VDD strap
        35.45 um above their south edge, which puts one at 195.45 um, in the
        middle of their band from 172.73 to 219.77 um.
