@@ -5,7 +5,7 @@ The final GDS, ``build/final/amasya_chip.gds``, is built by ``make final``
 from the routed DEF in three steps: the DEF is streamed with the layouts of
 every cell, memory, pad and bond pad, the kit's seal ring is added on the
 die's edge, and density fill is drawn on every layer that has a density rule.
-Seal ring and fill are plain shapes in the design's own top cell,
+We draw seal ring and fill as plain shapes in the design's own top cell,
 ``amasya_chip``, with no wrapper above it, so the GDS still holds exactly the
 cells and wires of the routed database. The same target draws a picture of
 the result, ``build/final/amasya_chip.png``, 1,000 pixels wide.
@@ -49,8 +49,8 @@ standard cells, pads, bond pad and memories, all by absolute path. The
 memories' views come from the kit's SRAM folder, as in the layout stages.
 Each master's LEF geometry is then replaced by the master's own GDS, and the
 library cells that the design does not use are dropped. Two memory GDS files
-share the names of some subcells, so those are read under new names rather
-than merged. The memories' bit-cell frame cells are empty in the kit's GDS;
+share the names of some subcells, so we read those under new names rather
+than merge them. The memories' bit-cell frame cells are empty in the kit's GDS;
 every cell that the top instantiates has a layout, and the merge stops if one
 has none.
 
@@ -60,9 +60,9 @@ LVS deck and Magic look for them. The chip's pins are on TopMetal2 (``134/2``
 with labels on ``134/25``). The GDS of :doc:`../runs/final_first` has 118 of
 them, of 68 nets: the 64 signal nets and the four supplies.
 
-KLayout drops a via whose name it cannot resolve with a warning only. The
-merge therefore counts the vias it has placed against the via references in
-the DEF's wiring and stops on any difference. On the layout of
+KLayout drops a via whose name it cannot resolve with a warning only. We
+therefore have the merge count the vias it has placed against the via
+references in the DEF's wiring and stop on any difference. On the layout of
 :doc:`../runs/final_first` both counts are 274,491 (65 kinds of via); a copy
 of the first routed DEF with one via renamed stopped the merge.
 
@@ -82,7 +82,7 @@ Fill
 ----
 
 Fill is drawn on datatype 22 inside the seal ring, 5 um clear of its inner
-edge. No layer is filled within 11.3 um of a pad opening, which keeps Activ
+edge. We fill no layer within 11.3 um of a pad opening, which keeps Activ
 fill beyond the kit's recommended 11.2 um (Pad.d1R) and keeps bonding stress
 off the metal fill. The die is cut into tiles of 400 um, which are also the
 steps of the kit's 800 um density windows, and each row of tiles of each layer
@@ -101,9 +101,9 @@ each layer in the tile and drops both shapes of every pair that breaks it.
 
 Activ and GatPoly fill share one cell: an Activ box of 2.6 x 4.2 um and a
 GatPoly bar of 1.8 x 4.2 um beside it, 0.3 um apart, on a step of 5.0 x
-4.65 um with every other row shifted by 2.5 um. They never cross, because
-GatPoly fill over Activ fill would extract as a floating transistor in the
-kit's LVS. The shift puts Activ above and below every GatPoly bar, so the
+4.65 um with every other row shifted by 2.5 um. We never let them cross,
+because GatPoly fill over Activ fill would extract as a floating transistor in
+the kit's LVS. The shift puts Activ above and below every GatPoly bar, so the
 rows can close up to the Activ fill space. This fill keeps 1.5 um (AFil.i,
 the largest of its spaces) from the outline of every cell, macro and pad,
 since no front-end shape may lie over a cell.
@@ -151,9 +151,9 @@ over them. The notch holds no cell, macro or wire, so it holds fill alone.
 Fill shapes of one layer keep the kit's fill-to-fill spaces (AFil.b and
 M1Fil.b to M5Fil.b 0.42 um, GFil.c 0.8 um, TM1Fil.b and TM2Fil.b 3.0 um),
 and the spaces to ``TRANS`` (M1Fil.d to M5Fil.d 1.0 um, TM1Fil.d and TM2Fil.d
-4.9 um). The wider 1 um around wires for the
-large squares keeps their coupling to the routes small; fill is not in the
-database, so no timing or parasitic figure includes it. The script also fills
+4.9 um). We keep the large squares 1 um from wires, wider than the rule, so
+that their coupling to the routes stays small. Fill is not in the database,
+so no timing or parasitic figure includes it. The script also fills
 around the ``nofill`` layers, ``NoMetFiller`` and ``TRANS``, none of which the
 design draws.
 
@@ -242,9 +242,10 @@ a subcircuit, which the reader keeps as an empty black box, so every pad
 would read as empty and be dropped. Two forms of the CDL are rewritten for
 the reader: the poly resistor's cell name ``res_rppd`` becomes its device
 name ``rppd``, and the taps, called as a subcircuit ``ptap1``, become
-``ptap1`` resistors. The LVS joins the pieces of a net labelled ``VDD!`` by
-name in every cell (``--implicit_nets``), because the dual-port memory's
-input flop draws its supply in two pieces that only the memory joins. The
+``ptap1`` resistors. We have the LVS join the pieces of a net labelled
+``VDD!`` by name in every cell (``--implicit_nets``), because the dual-port
+memory's input flop draws its supply in two pieces that only the memory
+joins. The
 kit's LVS script exits 0 on netlists that do not match, and its summary
 reads PASS when KLayout itself has stopped, so the target passes only on a
 PASS with no error line. ``make final-lvs-cells`` runs the same LVS on each
@@ -298,11 +299,12 @@ its picture and writes the mask list.
      - ``scripts/mask_list.py`` on a copy with one Activ box added
 
 Only Metal1 to Metal4 are filled again, with the passes and spaces given
-above (``fill.py --fill``). The fill of Activ, GatPoly, Metal5, TopMetal1 and
-TopMetal2 is copied shape for shape from the top cell of the 1.0 final GDS,
-``build/final/amasya_chip.gds`` (``fill.py --keep-fill``). The drawn shapes
-of those layers are the same in both revisions, and copying their fill keeps
-the masks those of 1.0 even if the fill script or KLayout has changed since.
+above (``fill.py --fill``). We copy the fill of Activ, GatPoly, Metal5,
+TopMetal1 and TopMetal2 shape for shape from the top cell of the 1.0 final
+GDS, ``build/final/amasya_chip.gds`` (``fill.py --keep-fill``). The drawn
+shapes of those layers are the same in both revisions, and copying their fill
+keeps the masks those of 1.0 even if the fill script or KLayout has changed
+since.
 The fill log gives the density estimate of the four refilled metals and the
 number of fill shapes copied on each other layer.
 

@@ -9,9 +9,9 @@ the scan test patterns with their fault lists.
 three threads, with ``manifest.tsv`` beside them. The manifest gives each
 file's size and SHA-256 checksum, the step and command that wrote it, the
 step's time and the commit it was built from (marked ``+changes`` when the
-checkout had uncommitted changes). The small text views are committed under
-``views/`` as well, and sign-off's ``rebuilt`` check holds them equal to a
-fresh build. After a change that moves them, ``make handoff-views`` copies the
+checkout had uncommitted changes). We commit the small text views under
+``views/`` as well, so that sign-off's ``rebuilt`` check can hold them equal
+to a fresh build. After a change that moves them, ``make handoff-views`` copies the
 new ones into ``views/`` for the commit.
 
 .. list-table::
@@ -72,7 +72,7 @@ reads.
 
 The abstract is the die, 2,622.24 x 3,031.56 um, with 68 pins on the bond
 pads' TopMetal2: the 64 signal ports, and IOVDD, IOVSS, VDD and VSS with
-several pads each. Metal1 to TopMetal2 are blocked over the whole die, because
+several pads each. We block Metal1 to TopMetal2 over the whole die, because
 the seal ring, which the DEF does not hold, runs in every metal between the
 die's edge and the bond pads. On TopMetal2 the pins are left open.
 
@@ -85,12 +85,13 @@ connected.
 The parasitics come from one extraction with the kit's rules
 (``rcx_patterns.rules`` of the platform). Ground and coupling capacitance are
 scaled by 1.12 at the slow corner and by 0.88 at the fast one, the spread
-that sign-off times at, and resistance stays nominal. The router's own SPEF in
-``build/route/`` is not handed off: with it, func setup at the slow corner
-reads 1.741 ns, where OpenROAD's extraction and sign-off read 1.828 ns.
+that sign-off times at, and resistance stays nominal. We do not hand off the
+router's own SPEF in ``build/route/``, because with it func setup at the slow
+corner reads 1.741 ns, where OpenROAD's extraction and sign-off read
+1.828 ns.
 
 The timing models describe the chip in functional mode, with propagated
-clocks and the parasitics of their corner. Each corner is written in a session
+clocks and the parasitics of their corner. We write each corner in a session
 of its own, because with several corners loaded the fast model takes the slow
 corner's delays and hides hold misses. The functional constraints set no
 driving cell, and the script stops if one is added, since the model would

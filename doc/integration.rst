@@ -44,8 +44,9 @@ pad cells at 3.0 V and 3.6 V.
      - as IOVDD
 
 Each core supply pad is linked to its net's core ring, and current enters the
-core grid at these twelve pads alone. No core supply pad faces the north-east
-notch, because the grid cannot reach the core from there. The I/O supply
+core grid at these twelve pads alone. We put no core supply pad on the sides
+that face the north-east notch, because the grid cannot reach the core from
+there. The I/O supply
 pairs stand at both ends of the response pads (65 and 66 above them, 44 and
 45 round the south-east corner) and on the north side. Every signal pad
 drives and receives at the IOVDD level.
@@ -72,8 +73,10 @@ board holds ``rst_n`` low until then.
 #. Wait for ``cmd_ready`` to go high. Beats sent while it is low because of a
    reset are discarded.
 #. Clear or load the tables (next section). A read of ID (0x00) returns
-   0x414D_5301 on release 1.0 and 0x414D_5302 on revision 1.1, and confirms
-   the SPI link.
+   0x414D_5301 on release 1.0, 0x414D_5302 on revision 1.1 and 0x414D_5303
+   on revision 2.0, and confirms the SPI link. CONFIG (0x01) gives the number
+   of tags, 64, or 128 on revision 2.0, and the host counts its tags modulo
+   that number.
 #. Send commands, with tags starting at 0.
 
 Two register bits reset part of the chip for 16 core cycles: CONTROL bit 0
@@ -285,8 +288,8 @@ rows, cells, memories, grid or routing, only the density fill of the final
 GDS. A hard placement blockage covers it, and a routing blockage on Metal1 to
 TopMetal2 reaches from it to just short of the pad rows.
 
-The core ring closes around the notch as an L, with a VDD and a VSS strap
-5 um inside its west and south edges, so a block placed there in the next
+We close the core ring around the notch as an L, with a VDD and a VSS strap
+5 um inside its west and south edges, so that a block placed there in a later
 revision finds both core supplies along those two edges. The pads that face
 the notch are two I/O supply pairs (IOVDD and IOVSS at 68 and 67 on the north
 side, 65 and 66 on the east) and I/O fillers. Because the grid cannot feed
@@ -312,8 +315,8 @@ protocol. Software sees two differences, both in the registers:
      - reads 0, writes ignored
      - lost: set when a command skips tags, cleared by writing 1 to it
 
-The low byte of ID is the revision, so firmware reads ID once after ``rst_n``
-and picks its way of watching for lost tags from it. On 1.1 it polls STATUS,
+We use the low byte of ID for the revision, so firmware reads ID once after
+``rst_n`` and picks its way of watching for lost tags from it. On 1.1 it polls STATUS,
 as it does for the drop and framing bits, and a set bit 5 says that tags have
 been skipped, and so come back with status lost, since the bit was last
 cleared. For example, firmware that reads STATUS as 0x0000_0020 writes

@@ -52,7 +52,7 @@ the routed DEF by default. CI points it at the placed design with ``-D
 layout=build/place/amasya_placed.def``. The GDS is
 ``build/final/amasya_chip.gds``.
 
-Power comes from the bench's workload run (``test=workload,seed=1``) on the
+We take power from the bench's workload run (``test=workload,seed=1``) on the
 final netlist, over its measured stretch of 600 eight-table commands, from
 275,945 to 287,925 ns. Outside that window the run loads tables and reads
 counters over SPI for about 95% of its time, which would dilute the sustained
@@ -62,12 +62,12 @@ fed at the twelve core supply pads, on the TopMetal2 strip of each pad's link
 to the core ring that lies next to the pad's centre line, and not over every
 top strap.
 
-The single-port memories are read with the kit's own Liberty views, as the
-flow reads them. The platform's copies state the read data's
+We read the single-port memories with the kit's own Liberty views, as the
+flow does. The platform's copies state the read data's
 ``max_capacitance`` as ``"6.4e-14"`` pF, which no load can meet, and differ
 from the kit's views in nothing else. The output pads drive the 10 pF board
 load, which is above their Liberty limit (2.1 pF at the slow corner) but inside
-their timing tables, so their outside pins are listed under
+their timing tables, so we list their outside pins under
 ``[[timing.macro_pin]]``.
 
 Scan is added by the layout, so ``[[inserted]]`` holds ``scan_en`` and
@@ -79,8 +79,9 @@ in func and mbist), the SPI frame logic's reset by ``rst_n`` alone (scheme
 pointers and the SPI request and acknowledge toggles (synchronizers), the FIFO
 words and the SPI frame's held data (qualified), and the static test pins.
 
-One branch is left out of coverage by a ``[[coverage.exclude]]`` entry: the
-``test_mode`` arm of the SPI frame reset (``rtl/amasya_spi_if.sv`` line 39).
+We leave one branch out of coverage with a ``[[coverage.exclude]]`` entry,
+the ``test_mode`` arm of the SPI frame reset (``rtl/amasya_spi_if.sv`` line
+39).
 The interface specification keeps ``test_mode`` static and low in functional
 and MBIST use, so the host never frames an SPI access around a change of it,
 and no specified stimulus of the bench reaches the arm. The arm serves scan
@@ -167,8 +168,8 @@ pattern generator predicts it. The unload compares only the pattern shifted
 in behind it. The reset check runs in the simulator, in four states, on the
 kit's cell, pad and memory models with delays and timing checks off.
 
-The drop at 1.25 times the power is sign-off's measured drop scaled, rather
-than a second run of the grid analysis. The analysis is a linear resistive
+We get the drop at 1.25 times the power by scaling sign-off's measured drop,
+rather than by a second run of the grid analysis. The analysis is a linear resistive
 solve with the sources fixed, so 1.25 times every cell's current gives exactly
 1.25 times every node's drop, and the scaled figure stays tied to the run that
 signed off.
@@ -178,7 +179,7 @@ Exceptions inside one clock
 
 An exception between two clocks rests on a synchronizer, which sign-off's
 crossings group finds in the netlist. An exception inside one clock rests on
-how the chip is driven in its mode instead, so each one has a proof or an
+how the chip is driven in its mode instead, so we give each one a proof or an
 assertion in a simulation that drives the pins as the mode does. All of them
 depend on the test pins and on when the tester strobes the scan outputs.
 

@@ -11,7 +11,7 @@ oldest tag once it is complete, and the merge reads the gather banks and sends
 the response. Resets can remove commands anywhere in front of the parser, and a
 tag comes back into use as soon as its response has started.
 
-These ordering and replay rules are checked by two Murphi models in
+We check these ordering and replay rules with two Murphi models in
 ``model/murphi``, which were run before the scoreboard RTL was written.
 ``make model`` runs both checked models and every seeded variant
 (``make -C model/murphi``). It needs rumur (Debian package ``rumur``,
@@ -19,9 +19,9 @@ These ordering and replay rules are checked by two Murphi models in
 ``-O2 -mcx16``, runs each verifier with 2 threads and a five-minute limit,
 writes everything under ``build/murphi`` and exits non-zero on any failure.
 
-Both models leave every idle field undefined: the context word, status, counts
-and gather words of a retired tag, unused FIFO and queue entries, and the
-response when none is on the bus. The verifier stops on any read of an
+Both models leave every idle field undefined (the context word, status,
+counts and gather words of a retired tag, unused FIFO and queue entries, and
+the response when none is on the bus). The verifier stops on any read of an
 undefined value, so a read of an entry that belongs to an earlier use of a tag
 is an error by itself. Every ``cover`` line in a model must be hit, or the run
 fails, so that no check passes only because its case never occurs.
@@ -57,8 +57,8 @@ one message or step of one agent, and the agents interleave freely.
      - retires the head tag when it is complete, reads the banks whose
        expected count is not 0, and sends the response
 
-The key of a command is modelled as its own tag, so a response whose data
-does not equal its tag carries another command's key. A drop never happens to
+We model the key of a command as its own tag, so a response whose data does
+not equal its tag carries another command's key. A drop never happens to
 a host that keeps the rules below, so the model treats one as an error.
 
 .. list-table::
@@ -88,9 +88,9 @@ The core reset returns host and chip to the power-up state, and the model
 allows it once. Liveness asks for a state with no tag in flight after that
 reset, so it must be reached without another one. A reset in the first step
 leads to a copy of every state, so the states before it are checked through
-their copies. Rumur's deadlock search is off for this model, because a host
-that has sent its last command stops there legitimately, and the liveness
-property covers a ring that stalls.
+their copies. We turn rumur's deadlock search off for this model, because a
+host that has sent its last command stops there legitimately, and the
+liveness property covers a ring that stalls.
 
 Pipeline model
 --------------
@@ -228,10 +228,11 @@ What the models leave out
   model carries only the slot of each gather word.
 * In the pipeline model, the engine latency (at least 1 cycle instead of 4),
   the parser and the context memory, and the pipeline stages after the winner.
-* Size. The chip has 64 tags, four engines and four slots. The message model
-  has 4 tags, the pipeline model 3 tags, both two engines, and the pipeline
-  model two slots. A run of the pipeline model at 4 tags passed, with 4,504,320
-  states in 639 s, over the five-minute limit, so ``make model`` runs 3 tags.
+* Size. The chip has 64 tags (128 in revision 2.0), four engines and four
+  slots. The message model has 4 tags, the pipeline model 3 tags, both two
+  engines, and the pipeline model two slots. A run of the pipeline model at 4
+  tags passed, with 4,504,320 states in 639 s, over the five-minute limit, so
+  we run 3 tags in ``make model``.
 
 Results
 -------
