@@ -195,19 +195,25 @@ them.
 Open against the interface specification
 ----------------------------------------
 
-Rules 4 to 6 are not covered by the interface specification as it stands.
-Its section Tags gives a window of 8 for the 16 beats of the command FIFO, but
-rule 4 with ``B`` = 16 needs 9. The worst case is the parser holding beat 0 of
-tag k while the FIFO holds its beat 1, seven whole commands and the beat 0 of
-tag k + 8, so nine tags are lost and the host's next tag lies 9 ahead of ``E``.
-``B`` also counts any beat in the command port's input registers and every
-beat that the host sends during the reset, so the bound has to come from the
-command port's design and the host's slack together. Either the window grows
-to cover ``B``, or the host keeps ``B`` within 15 beats. The interface also
-says nothing about a second command-port reset before an accept (rule 5), or
-about a host that stops sending after one (rule 6). Until these are settled the
-model runs with ``PORT_BEATS = 3`` against a window of 2, the largest port
-that the window covers, which is the interface's ratio less one beat.
+When the models were first run, the interface specification did not cover
+rules 4 to 6. Its section Tags gave a window of 8 for the 16 beats of the
+command FIFO, but rule 4 with ``B`` = 16 needs 9. The worst case is the parser
+holding beat 0 of tag k while the FIFO holds its beat 1, seven whole commands
+and the beat 0 of tag k + 8, so nine tags are lost and the host's next tag
+lies 9 ahead of ``E``. ``B`` also counts any beat in the command port's input
+registers and every beat that the host sends during the reset.
+
+The specification now states all three (section Tags, and design review M1
+to M3), for 64 and 128 tags alike. Its window of 16 covers what one
+command-port reset can remove: the held beat 0 and ``B`` = 24 (the FIFO's 16
+beats, the input register, the 6 beats that the host may send after
+``cmd_ready`` falls and a beat 1 whose beat 0 was removed), which rule 4 turns
+into 13 commands. The host requests a second command-port reset only after a
+command sent after the first has been answered (rule 5), and sends at least
+one more command after a reset (rule 6). The model keeps ``PORT_BEATS = 3``
+against a window of 2, the largest port that its window covers, because a
+window of 16 needs more than 16 tags, far more than the model can check within
+its five minutes.
 
 What the models leave out
 -------------------------
