@@ -32,24 +32,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# Cells and pads as the layout reads them
-[platform]
-lef = [
-    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
-    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
-    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
-    "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
-]
-gds = [
-    "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
-    "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
-    "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds",
-]
-netlist = [
-    "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
-    "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl",
-]
-
 # Board load on the output pads
 [[timing.macro_pin]]
 name = ["pad_cmd_ready/pad", "pad_rsp_*/pad", "pad_spi_miso/pad"]
