@@ -343,7 +343,7 @@ Every output of the chip leaves through an ``sg13g2_IOPadOut16mA`` pad: the
 ``rsp_clk``, ``cmd_ready`` and ``spi_miso``. The board puts 10 pF on each
 (the interface specification, section Response bus). That is more than the
 Liberty ``max_capacitance`` of either output pad in the kit at any corner, so
-the pad is chosen from the timing tables, which reach 15 pF for the 16 mA pad
+we choose the pad from the timing tables, which reach 15 pF for the 16 mA pad
 and 30 pF for the 30 mA pad. 10 pF lies between two load points of both
 tables, so every figure below is interpolated in load and in input slew, and
 none is extrapolated. The input slew is that of the response driver in the
@@ -732,7 +732,9 @@ Next full-layer revision
 
 Revision 1.1 changed the metals alone. The changes below move, resize or add
 cells, or move the pad ring, so they wait for a revision that opens every
-layer. Each comes from a run record or from this plan.
+layer. Each comes from a run record or from this plan. Revision 2.0 takes in
+the first four (section Revision 2.0 (128 tags)), and the last two wait for a
+change of the RTL.
 
 .. list-table::
    :header-rows: 1
