@@ -89,7 +89,8 @@ Results
 
 The CI step took 164 s at four threads, and 178 s with the ``spi`` section
 below on a loaded machine (load average 8 to 13), against 127 s and 131 s for
-the 1.0 and 1.1 steps. ``make tags128-bench-sim`` passed all twelve runs in the
+the 1.0 and 1.1 steps. On a clean clone of commit 1396ba9 it passed in 172 s,
+with the lock check not applicable outside the project's folder. ``make tags128-bench-sim`` passed all twelve runs in the
 four-state simulator as well (15.1 s of runs).
 
 Releases 1.0 and 1.1 keep their cases byte for byte (``generate_cases.py
