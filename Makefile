@@ -21,7 +21,7 @@ PLACED_DEF ?= $(BUILD)/place/amasya_placed.def
 PLACED_NETLIST ?= $(BUILD)/place/amasya_placed.v
 FINAL_TARGET ?= final
 
-.PHONY: synth equiv early model test ci signoff clean check-tools bench-sim \
+.PHONY: synth equiv early model test ci signoff signoff-level clean check-tools bench-sim \
 	test-bench test-eco-bench test-synth test-equiv-synth test-early-synth \
 	test-place test-equiv-place test-early-place test-macros test-floorplan
 
@@ -109,9 +109,18 @@ test-floorplan:
 # hand-off views with the scan patterns, the command on them, the own checks
 # on the routed design and the views read back; then the same for revision
 # 1.1, the ECO on that layout (flow/eco.mk), while the patterns of 1.0 are
-# checked beside it. Only SIGNOFF PASS with every own check passing succeeds;
+# checked beside it; then revision 2.0 in its own build folder
+# (flow/tags128.mk). Only SIGNOFF PASS with every own check passing succeeds;
 # a miss on the pending list still fails here.
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-level LEVEL_CHECKS="atpg-checks-1.0 eco-signoff" || status=1; \
+	$(MAKE) --no-print-directory signoff-2.0 || status=1; \
+	exit $$status
+
+# One level: layout, views, the sign-off run, own checks and the views read
+# back, then the checks that LEVEL_CHECKS names, two at a time
+signoff-level:
 	$(MAKE) synth
 	$(MAKE) $(FINAL_TARGET)
 	$(MAKE) -j2 handoff
@@ -120,7 +129,7 @@ signoff:
 	tail -n 1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_DEF=$(ROUTED_DEF) CHECK_NETLIST=$(ROUTED_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory handoff-check SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
-	$(MAKE) --no-print-directory -j2 atpg-checks-1.0 eco-signoff || status=1; \
+	$(MAKE) --no-print-directory -j2 $(LEVEL_CHECKS) || status=1; \
 	exit $$status
 
 # The scan patterns of a revision checked outside the ATPG: a direct evaluation

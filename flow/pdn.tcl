@@ -57,8 +57,9 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # counts from the macro's south edge in either orientation, and a VDD strap
 # must fall into the band of short VDD! pins beside the pin edge. The common
 # offset does that for the 64-tag memories whichever way their pin edge
-# faces. A memory that faces north with its band between two VDD straps gets
-# a grid of its own, whose first VDD strap is centred in the band.
+# faces. On the 512x32 bank facing north, a VDD strap straddles the band's
+# lower end, which gets no via there (66 PDN-0110 warnings), so a memory like
+# that gets a grid of its own with a VDD strap centred in the band.
 proc short_supply_band {master} {
   set band 0
   foreach mterm [$master getMTerms] {
@@ -76,12 +77,15 @@ proc north_offset {master} {
   global macro_strap_width_um macro_strap_pitch_um macro_strap_offset_um
   set height [microns [$master getHeight]]
   set low [expr {$height - [short_supply_band $master]}]
-  set step [expr {2 * $macro_strap_pitch_um}]
-  for {set y $macro_strap_offset_um} {$y + $macro_strap_width_um <= $height} {set y [expr {$y + $step}]} {
-    if {$y >= $low} { return $macro_strap_offset_um }
+  set inside 0
+  set straddles 0
+  for {set y $macro_strap_offset_um} {$y + $macro_strap_width_um <= $height} {set y [expr {$y + $macro_strap_pitch_um}]} {
+    if {$y >= $low} { set inside 1 }
+    if {$y < $low && $y + $macro_strap_width_um > $low} { set straddles 1 }
   }
+  if {$inside && !$straddles} { return $macro_strap_offset_um }
   set centre [expr {($low + $height - $macro_strap_width_um) / 2}]
-  return [expr {round(fmod($centre, $step) / 0.01) * 0.01}]
+  return [expr {round(fmod($centre, $macro_strap_pitch_um) / 0.01) * 0.01}]
 }
 set macro_masters {}
 foreach inst [$block getInsts] {

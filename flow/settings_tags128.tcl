@@ -23,7 +23,7 @@ set scan_out_buffer sg13g2_buf_4
 set spare_dense_modules {u_core.u_regs}
 
 # Clock tree
-# The response outputs carried 24 hold delay cells with rsp_clk tapped 1.9 ns
-# ahead of the response registers. Tapped as early as the tree allows (it
-# gives 2.1 ns of the 2.5 asked at the slow corner), they carry 10.
+# With rsp_clk tapped 1.9 ns ahead of the response registers, repair gave the
+# response outputs 26 hold delay cells. Tapped as early as the tree allows
+# (about 2.2 ns of the 2.5 asked, at the slow corner), they need none.
 set forwarded_clock_lead_ns 2.5

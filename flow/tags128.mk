@@ -2,11 +2,20 @@
 
 TAGS128_BUILD := build/tags128
 TAGS128_MAKE = $(MAKE) --no-print-directory BUILD=$(TAGS128_BUILD) TAGS=128 DESIGN=tags128/design.json \
-	SIGNOFF_CONFIG=signoff/amasya_tags128.toml SIGNOFF_OUT=build/signoff/amasya_tags128 LAYOUT_VARIANT=tags128
+	SIGNOFF_CONFIG=signoff/amasya_tags128.toml SIGNOFF_OUT=build/signoff/amasya_tags128 LAYOUT_VARIANT=tags128 \
+	COMMITTED_VIEWS=views/rev2_0 HANDOFF_PATTERNS=build/atpg/rev2_0
 
 # The layout scripts read the variant's settings from the environment
 export LAYOUT_VARIANT
 
+# The checks of 2.0 beside its sign-off run
+TAGS128_LEVEL_CHECKS := atpg-checks-2.0
+
 # Any target of the flow for 2.0: make tags128-place, tags128-route, ...
 tags128-%:
 	$(TAGS128_MAKE) $*
+
+# Whole sign-off of 2.0, as make signoff runs it after 1.0 and 1.1
+.PHONY: signoff-2.0
+signoff-2.0:
+	$(TAGS128_MAKE) signoff-level LEVEL_CHECKS="$(TAGS128_LEVEL_CHECKS)"
