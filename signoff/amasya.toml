@@ -17,9 +17,10 @@ gds = "$final_gds"
 [power]
 workload = "test=workload,seed=1"
 # The measured stretch of 600 eight-table commands in that run, from the first
-# to the last retire that the bench times (SPI loading and read-back lie outside).
-from_ns = 275945
-to_ns = 287925
+# to the last retire that the bench times (SPI loading and read-back lie outside),
+# as its note line gives it.
+from_ns = 278205
+to_ns = 290185
 # Supply enters at the six core VDD and six core VSS pads. Each pad's link to
 # the core ring is cut into strips of at most 24 um (the kit's limit for
 # metal without slits); each point lies on the TopMetal2 of the strip next to

@@ -10,3 +10,22 @@ final_gds = "build/tags128/final/amasya_chip.gds"
 synth = "build/tags128/synth/amasya_chip.v"
 def = "$layout"
 gds = "$final_gds"
+
+# Power on the sustained workload at 128 tags
+[power]
+workload = "test=workload,seed=1,revision=2.0"
+# The measured stretch of 600 eight-table commands in that run, from the first
+# to the last retire that the bench times, as its note line gives it.
+from_ns = 278205
+to_ns = 290185
+# Supply enters at the six core VDD and six core VSS pads, as in the 64-tag
+# chip: each point lies on the TopMetal2 of the pad's link strip next to its
+# centre line, 20 um in from the pad cell's inner edge.
+sources.VDD = [
+    ["TopMetal2", 300.0, 1613.63], ["TopMetal2", 950.0, 2852.0], ["TopMetal2", 392.0, 300.0],
+    ["TopMetal2", 1094.0, 300.0], ["TopMetal2", 1685.0, 300.0], ["TopMetal2", 2164.0, 300.0],
+]
+sources.VSS = [
+    ["TopMetal2", 300.0, 1718.03], ["TopMetal2", 1065.5, 2852.0], ["TopMetal2", 516.41, 300.0],
+    ["TopMetal2", 1216.41, 300.0], ["TopMetal2", 1816.14, 300.0], ["TopMetal2", 2266.0, 309.0],
+]

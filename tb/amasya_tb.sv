@@ -1030,6 +1030,8 @@ module amasya_tb;
       end
       mean = (stretch_last - stretch_first) / period / (stretch_count - 1);
       $display("FIGURE retire_cycles %0.4f", mean);
+      $display("note: measured stretch of %0d retires from %0.0f to %0.0f ns", stretch_count, stretch_first,
+               stretch_last);
     end else begin
       if (latency_count == 0) begin
         fail("no command measured for the latency figure");
