@@ -20,9 +20,10 @@ SYNTHESIZE = $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(TAGS) $(THREADS)
 SYNTHESIZE_INTO = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(TAGS) $(THREADS)
 
 # Equivalence of a netlist with the RTL, guided by the synthesis stages:
-# $(call PROVE_EQUIVALENT,NETLIST,FOLDER) before scan, PROVE_EQUIVALENT_SCAN after it
-PROVE_EQUIVALENT = tools/eqcheck/prove.sh $(1) $(2) $(SYNTH_STAGES) $(TAGS) $(THREADS)
-PROVE_EQUIVALENT_SCAN = tools/eqcheck/prove.sh $(1) $(2) $(SYNTH_STAGES) $(TAGS) $(THREADS) scan
+# $(call PROVE_EQUIVALENT,NETLIST,FOLDER) before scan, PROVE_EQUIVALENT_SCAN after it, against the
+# RTL of the design file DESIGN
+PROVE_EQUIVALENT = DESIGN_FILE=$(DESIGN) tools/eqcheck/prove.sh $(1) $(2) $(SYNTH_STAGES) $(TAGS) $(THREADS)
+PROVE_EQUIVALENT_SCAN = DESIGN_FILE=$(DESIGN) tools/eqcheck/prove.sh $(1) $(2) $(SYNTH_STAGES) $(TAGS) $(THREADS) scan
 
 # Simulation of a file list with its top module: $(call SIMULATE,LIST,TOP,SEED)
 SIMULATE = $(SIM) sim -f $(1) --top $(2) --seed $(3)

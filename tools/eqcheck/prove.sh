@@ -1,5 +1,6 @@
 #!/bin/bash
 # Equivalence of a netlist with the RTL: prove.sh NETLIST FOLDER STAGES TAGS THREADS [scan]
+# The RTL is the files of the design file DESIGN_FILE (design.json if unset).
 set -euo pipefail
 netlist=$1
 folder=$2
@@ -41,7 +42,7 @@ for library in $libraries; do
 done
 gatesyn ref --top amasya_chip -G TAGS="$tags" "${reference_options[@]}" \
   -o "$work/in/ref.v" --findings "$work/in/ref.findings" \
-  $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+  $(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_FILE:-design.json}")
 cp "$netlist" "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
 
