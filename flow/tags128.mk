@@ -19,3 +19,14 @@ tags128-%:
 .PHONY: signoff-2.0
 signoff-2.0:
 	$(TAGS128_MAKE) signoff-level LEVEL_CHECKS="$(TAGS128_LEVEL_CHECKS)"
+
+# CI steps of 2.0: synthesis with equivalence, then the flow through global
+# placement with the early sign-off and the floorplan check
+TAGS128_CI_MAKE = $(TAGS128_MAKE) CI_DIR=build/ci_tags128
+
+.PHONY: test-tags128-synth test-tags128-equiv-synth test-tags128-place test-tags128-early-place \
+	test-tags128-floorplan
+
+test-tags128-synth test-tags128-equiv-synth test-tags128-place test-tags128-early-place test-tags128-floorplan: \
+		test-tags128-%:
+	$(TAGS128_CI_MAKE) test-$*
