@@ -321,3 +321,14 @@ writes it, and it is committed as written.
      -
      -
      -
+   * - :doc:`layout_2_0_first`
+     - revision 2.0 at 128 tags: synthesis to filled GDS with the 64-tag
+       flow, the macro grid of the north-facing banks, rows short of the
+       notch, the rsp_clk tap, the scan-out buffer and denser spare sets
+     - +1.310 (capture, extracted)
+     - 0.00
+     - +0.025 (shift, fast)
+     - 2 tracks
+     - 0 (router)
+     - 43,320
+     - 792,711
