@@ -192,7 +192,12 @@ proc place_pad_group {row from to pads} {
 }
 set east_notch_length [expr {[pad_group_length $pads_east_notch] + $pad_width_um}]
 place_pad_group IO_WEST $pad_inner [expr {$die_height - $pad_inner}] $pads_west
-place_pad_group IO_NORTH $pad_inner $xn $pads_north
+if {$pads_north_middle eq ""} {
+  place_pad_group IO_NORTH $pad_inner $xn $pads_north
+} else {
+  place_pad_group IO_NORTH $pad_inner [expr {$die_width / 2}] $pads_north
+  place_pad_group IO_NORTH [expr {$die_width / 2}] $xn $pads_north_middle
+}
 place_pad_group IO_NORTH $xn [expr {$die_width - $pad_inner}] $pads_north_notch
 place_pad_group IO_EAST $pad_inner $yn $pads_east
 place_pad_group IO_EAST $yn [expr {$yn + $east_notch_length}] $pads_east_notch

@@ -72,6 +72,9 @@ lappend pads_north pad_vdd_1 pad_vss_1
 for {set bit 26} {$bit < 32} {incr bit} { lappend pads_north pad_cmd_data_$bit }
 lappend pads_north pad_iovdd_0 pad_iovss_0
 set pads_north_notch {pad_iovdd_1 pad_iovss_1}
+# A second group between the die's middle and the notch, which keeps the
+# first group in the west half when it is given
+set pads_north_middle {}
 set pads_east {}
 for {set bit 0} {$bit < 8} {incr bit} { lappend pads_east pad_rsp_data_$bit }
 lappend pads_east pad_rsp_valid pad_rsp_clk pad_rsp_first

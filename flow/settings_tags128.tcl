@@ -12,6 +12,15 @@ set notch_keepout_um 14.4
 set bond_pad_cell amasya_bondpad
 lappend cell_lefs $::env(LAYOUT_CELLS)/amasya_bondpad.lef
 
+# Floorplan: north pads
+# On the wider die, 16 pads spread up to the notch put cmd_data[31:29] east
+# of the die's middle, where the specification has no command pads. The
+# command pads keep to the west half, and the supply pads of that row go
+# between the middle and the notch.
+set pads_north {}
+for {set bit 20} {$bit < 32} {incr bit} { lappend pads_north pad_cmd_data_$bit }
+set pads_north_middle {pad_vdd_1 pad_vss_1 pad_iovdd_0 pad_iovss_0}
+
 # Scan
 # With a buf_1 from repair, the scan-out path of a chain whose last flop lies
 # far from its pad was the worst capture path of the 64-tag layout.
@@ -27,3 +36,4 @@ set spare_dense_modules {u_core.u_regs}
 # response outputs 26 hold delay cells. Tapped as early as the tree allows
 # (about 2.2 ns of the 2.5 asked, at the slow corner), they need none.
 set forwarded_clock_lead_ns 2.5
+

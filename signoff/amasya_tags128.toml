@@ -22,10 +22,10 @@ to_ns = 290185
 # chip: each point lies on the TopMetal2 of the pad's link strip next to its
 # centre line, 20 um in from the pad cell's inner edge.
 sources.VDD = [
-    ["TopMetal2", 300.0, 1613.63], ["TopMetal2", 950.0, 2852.0], ["TopMetal2", 392.0, 300.0],
+    ["TopMetal2", 300.0, 1613.63], ["TopMetal2", 1517.0, 2852.0], ["TopMetal2", 392.0, 300.0],
     ["TopMetal2", 1094.0, 300.0], ["TopMetal2", 1685.0, 300.0], ["TopMetal2", 2164.0, 300.0],
 ]
 sources.VSS = [
-    ["TopMetal2", 300.0, 1718.03], ["TopMetal2", 1065.5, 2852.0], ["TopMetal2", 516.41, 300.0],
+    ["TopMetal2", 300.0, 1718.03], ["TopMetal2", 1616.41, 2852.0], ["TopMetal2", 516.41, 300.0],
     ["TopMetal2", 1216.41, 300.0], ["TopMetal2", 1816.14, 300.0], ["TopMetal2", 2266.0, 309.0],
 ]
