@@ -430,7 +430,9 @@ Revision 2.0 runs the same floorplan and grid stages on its 128-tag netlist,
 with the settings of 2.0 over the common ones (the plan, section Revision 2.0
 (128 tags)). The figures below are from the 2.0 trial layout run: sizes from
 its floorplan log, positions from its routed DEF (``make tags128-final``,
-under ``build/tags128``).
+under ``build/tags128``). The north row was moved after that run, and its
+positions come from the routed DEF of a later run of the same flow with the
+moved row.
 
 Core size of 2.0
 ~~~~~~~~~~~~~~~~
@@ -477,10 +479,15 @@ tall, and the L's area sets the width at 2,162.40 um on the site grid. The
 notch runs from (1,513.92, 1,674.54) um in the core to its north-east corner,
 29.99% of the width by 29.90% of the height once both edges are rounded up to
 the grids, and the L then holds 4,702,600 um2, or 51.98% with the estimated
-scan cells. The margin from each die edge to the core is the 64-tag one, 380.16
-um in x and 381.78 um in y, so the die is 2,922.72 x 3,152.52 um (the routed
-DEF's ``DIEAREA``), and the notch runs from (1,894.08, 2,056.32) um to
-(2,542.56, 2,770.74) um in die coordinates, 648.48 x 714.42 um.
+scan cells. As in 1.0, the notch's edges lie on the site and row grids and are
+rounded into the notch, so it is 0.24 um narrower and 2.27 um shorter than 30%
+by 30%, well within the floorplan check's 0.5 points. The strips of 0.24 and
+2.27 um beside the notch hold no cells anyway, since the rows stop 14.4 um
+short of the notch (section Grid and rows of 2.0). The margin from each die
+edge to the core is the 64-tag one, 380.16 um in x and 381.78 um in y, so the
+die is 2,922.72 x 3,152.52 um (the routed DEF's ``DIEAREA``), and the notch
+runs from (1,894.08, 2,056.32) um to (2,542.56, 2,770.74) um in die
+coordinates, 648.48 x 714.42 um.
 
 Column, banks and east region of 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -504,8 +511,8 @@ from 2,268.00 to 2,386.78 um.
      - G0 (``u_gather0``), MX, pins north
    * - 431.45
      - 495.18
-     - merge channel A, 63.73 um between the pin edges, around engine
-       channel A's centre at 464.96 um
+     - merge channel A, 63.73 um between the pin edges, centred at
+       463.32 um (engine channel A at 464.96 um)
    * - 495.18
      - 714.95
      - G1 (``u_gather1``), R0, pins south
@@ -517,8 +524,8 @@ from 2,268.00 to 2,386.78 um.
      - G2 (``u_gather2``), MX, pins north
    * - 1,346.21
      - 1,409.94
-     - merge channel B, 63.73 um, around engine channel B's centre at
-       1,379.72 um
+     - merge channel B, 63.73 um, centred at 1,378.08 um (engine channel B
+       at 1,379.72 um)
    * - 1,409.94
      - 1,629.71
      - G3 (``u_gather3``), R0, pins south
@@ -526,6 +533,8 @@ from 2,268.00 to 2,386.78 um.
      - 1,674.54
      - G3's halo, then 4.83 um up to the notch line
 
+The banks keep the 64-tag halos, 40 um on the pinless edges and 5 um on the
+pin edges, so each merge channel has 53.73 um of rows between its two banks.
 The east strip beyond the banks is 2,162.40 - 1,034.88 - 685.49 = 442.03 um
 wide, 40 um of it halo, against 124.21 um at 64 tags. The width that the L's
 area gives beyond the 64-tag core goes there, and we let the scoreboard, at
@@ -594,14 +603,25 @@ and the column have not changed.
 Pad ring of 2.0
 ~~~~~~~~~~~~~~~
 
-The ring holds the same 84 pads on the same sides and in the same order as
-at 64 tags: 64 signal pads, 6 VDD, 6 VSS, 4 IOVDD and 4 IOVSS. Only the
-positions change with the die. The floorplan stage spreads the pads of each
-segment evenly between its ends, keeping 10 um more beside each supply pad,
-and the gap between two pads is the segment's length, less the pads and
-those extra gaps, over the number of pads plus one. The positions below were
-read from the routed DEF of the 2.0 trial layout run, each the pad's lower
-edge along its side, rounded down to the micron as the stage places it.
+The ring holds the same 84 pads on the same sides as at 64 tags: 64 signal
+pads, 6 VDD, 6 VSS, 4 IOVDD and 4 IOVSS. The west, east and south sides keep
+the 64-tag order. On the north side the 12 command pads keep to the west half
+of the die, as the specification asks. Spread up to the notch as at 64 tags,
+the 16 pads of that row had put ``cmd_data[29]`` across the die's middle
+(1,461.36 um) and ``cmd_data[31:30]`` east of it. The row's VDD, VSS and I/O
+supply pairs now stand between the middle and the notch (``pads_north_middle``
+in the settings of 2.0).
+
+The floorplan stage places the pads of each segment in order between its
+ends, with equal gaps and 10 um more between a supply pad and its neighbour
+in the segment. The gap is the segment's length, less the pads and those
+extra gaps, over the number of pads plus one, and the stage stops if a
+segment's pads do not fit. In this ring every supply pad has at least 10 um
+of filler on each side, and the smallest gap of the ring is the east side's
+10.82 um, between response pads. The positions below were read from the
+routed DEF of the 2.0 trial layout run, and those of the north row from the
+routed DEF of the run with the moved row, each the pad's lower edge along its
+side, rounded down to the micron as the stage places it.
 
 .. list-table::
    :header-rows: 1
@@ -616,11 +636,16 @@ edge along its side, rounded down to the micron as the stage places it.
      - 26
      - 14.91
      - 94.91, and 104.91 beside a supply pad
-   * - north, west of the notch
-     - 320.00, 1,894.08
-     - 16
-     - 14.36
-     - 94.36, and 104.36 beside a supply pad
+   * - north, west half
+     - 320.00, 1,461.36
+     - 12
+     - 13.95
+     - 93.95
+   * - north, middle to the notch
+     - 1,461.36, 1,894.08
+     - 4
+     - 16.54
+     - 106.54, all supply pads
    * - north, facing the notch
      - 1,894.08, 2,602.72
      - 2
@@ -636,6 +661,11 @@ edge along its side, rounded down to the micron as the stage places it.
      - 2
      - 26.67
      - 116.67
+   * - east, above the I/O supply pair
+     - 2,306.32, 2,832.52
+     - 0, filler only
+     - none
+     - none
    * - south
      - 320.00, 2,602.72
      - 19
@@ -652,10 +682,11 @@ edge along its side, rounded down to the micron as the stage places it.
        ``cmd_first`` (1,378), ``cmd_clk`` (1,473), VDD 0 and VSS 0 (1,578
        and 1,683), ``cmd_ready`` (1,788), ``cmd_data[19:10]`` (1,883 to
        2,737)
-   * - north, facing the north arm, west to east
-     - ``cmd_data[25:20]`` (334 to 806), VDD 1 and VSS 1 (910 and 1,014),
-       ``cmd_data[31:26]`` (1,119 to 1,591), IOVDD 0 and IOVSS 0 (1,695 and
-       1,799)
+   * - north, west half of the die, west to east
+     - ``cmd_data[31:20]`` (333 to 1,367)
+   * - north, from the die's middle to the notch
+     - VDD 1 and VSS 1 (1,477 and 1,584), IOVDD 0 and IOVSS 0 (1,690 and
+       1,797)
    * - north, facing the notch
      - IOVDD 1 and IOVSS 1 (2,073 and 2,343), filler
    * - east, facing the core below the notch line, south to north
@@ -672,10 +703,19 @@ edge along its side, rounded down to the micron as the stage places it.
        (1,645), VSS 4 (1,767), ``spi_mosi`` (1,889), ``spi_miso`` (2,002),
        VDD 5 (2,124), VSS 5 (2,246), IOVDD 3 (2,368), IOVSS 3 (2,490)
 
-The response group ends 11.32 um below the notch line, at 2,045.00 um, and
-keeps its I/O supply pairs at both ends. The clock pad's centre is 10.36 um
-west of the die's centre, so the tree's root stays south of the middle of the
-core.
+The east side runs from 320.00 to 2,832.52 um. The response group ends
+11.32 um below the notch line, at 2,045.00 um, and has an I/O supply pair at
+each end: IOVDD 2 and IOVSS 2 just above the notch line, and IOVDD 3 and
+IOVSS 3, the last two pads of the south side, round the south-east corner.
+Above IOVSS 2 the east side holds filler only, up to the north-east
+corner.
+The clock pad's centre is 10.36 um west of the die's centre, so the tree's
+root stays south of the middle of the core.
+
+Releases 1.0 and 1.1 keep their ring. There the die's middle is at
+1,311.12 um, ``cmd_data[29]`` (1,253 um) reaches across it and
+``cmd_data[31:30]`` lie east of it. This difference from the specification's
+pad sides stays in the released parts.
 
 Each bond pad is the flow's own cell, 70 x 73.06 um, the kit's bond pad with
 3.06 um more of each metal of its pin on the pad cell's side. It still ends at the pad
