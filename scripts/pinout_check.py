@@ -108,11 +108,13 @@ def read_rtl_pads(path):
     return cells
 
 
-def read_ring(path):
-    """{side: [(pad, lower edge or None), ...]} in the floorplan's order along each side."""
+def read_ring(path, revision=None):
+    """{side: [(pad, lower edge or None), ...]} in the floorplan's order along each side. A revision
+    with a ring of its own has a table headed with its name."""
     token = re.compile(r"``([a-z_]+)(?:\[(\d+)(?::(\d+))?\])?``|\b(IOVDD|IOVSS|VDD|VSS) (\d+)\b|\(([^)]*)\)|\bfiller\b")
     ring = {}
-    for side_text, pads_text in table_with(path, ("side", "pads, in order")):
+    header = ("side", "pads, in order" + (f", revision {revision}" if revision else ""))
+    for side_text, pads_text in table_with(path, header):
         side = side_text.split(",")[0]
         if side not in ALONG:
             raise RuntimeError(f"{path}: unknown side '{side_text}'")
@@ -148,11 +150,12 @@ def main():
     parser.add_argument("--floorplan", default="doc/floorplan.rst")
     parser.add_argument("--rtl", default="rtl/amasya_chip.sv")
     parser.add_argument("--same-as", help="a pinout that this one must equal row for row, such as the release's")
+    parser.add_argument("--revision", help="a revision with a ring plan of its own, such as 2.0")
     args = parser.parse_args()
 
     pads = read_pinout(args.pinout)
     pins, uses = read_interface(args.interface)
-    ring = read_ring(args.floorplan)
+    ring = read_ring(args.floorplan, args.revision)
     rtl_cells = read_rtl_pads(args.rtl)
     results = []
 

@@ -3,7 +3,9 @@
 
 import argparse
 import json
+import struct
 import sys
+import zlib
 
 import klayout.db as db
 import klayout.lay as lay
@@ -25,11 +27,25 @@ SET_MARK_UM = 24.0
 CROSS_UM = (60.0, 8.0)
 
 
+def add_comment(path, text):
+    """A PNG text chunk before the image's end, as the picture's own note of its generator."""
+    with open(path, "rb") as handle:
+        data = handle.read()
+    end = data.rfind(b"IEND") - 4
+    if end < 8:
+        raise RuntimeError(f"{path} has no IEND chunk")
+    body = b"Comment\0" + text.encode("latin-1")
+    chunk = struct.pack(">I", len(body)) + b"tEXt" + body + struct.pack(">I", zlib.crc32(b"tEXt" + body))
+    with open(path, "wb") as handle:
+        handle.write(data[:end] + chunk + data[end:])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--geometry", required=True)
     parser.add_argument("--image", required=True)
     parser.add_argument("--width", type=int, default=700)
+    parser.add_argument("--comment", help="a note written into the PNG, such as its generator")
     args = parser.parse_args()
     with open(args.geometry) as handle:
         geometry = json.load(handle)
@@ -96,6 +112,8 @@ def main():
     die_height = geometry["die"][3] - geometry["die"][1]
     height = int(round(args.width * (die_height + 40) / (die_width + 40)))
     view.save_image(args.image, args.width, height)
+    if args.comment:
+        add_comment(args.image, args.comment)
     print(f"spare_picture: {len(geometry['sets'])} sets, {args.image}, {args.width} x {height} px")
 
 
