@@ -813,8 +813,10 @@ target of the flow for it in ``build/tags128``.
 The layout figures in this section and in the floorplan document's section
 Floorplan of revision 2.0 come from the 2.0 trial layout run, which took the
 2.0 RTL from synthesis through routing to a filled GDS (``make tags128-final``,
-logs under ``build/tags128``). They are the flow's own figures, not
-sign-off's.
+logs under ``build/tags128``). The north row of pads was moved after that run
+(section Layout of 2.0), and the figures of the moved row come from a later
+run of the same flow. They are the flow's own figures, not sign-off's, and
+those of the release run of 2.0 will replace them.
 
 What a host sees
 ~~~~~~~~~~~~~~~~
@@ -849,10 +851,36 @@ What a host sees
 
 Everything else is 1.1's: STATUS bit 5 (lost) and the other registers, the
 formats of commands and responses, the rate, the 16-cycle latency bound, the
-resets and the test modes. MBIST takes 10,250 core cycles in both, because
-the 1,024-word tables still take longest. The interface specification writes
-the tag rules in terms of ``TAGS`` (section Tags), and the reference model
-has 2.0 as a revision of its own.
+resets and the test modes. The interface specification writes the tag rules
+in terms of ``TAGS`` (section Tags), and the reference model has 2.0 as a
+revision of its own.
+
+The skip window wraps with the ring. A tag of ``TAGS`` or more is dropped
+before anything else is looked at. For any other tag the distance is
+``d = (tag - E) mod TAGS``, and a tag with ``d`` from 1 to 16 is accepted only
+if ``F + d + 1 <= TAGS``, so a skip never reaches a tag that is still in
+flight. For example, with ``E`` = 120 a command with tag 8 has
+``d`` = (8 - 120) mod 128 = 16. It is accepted while at most 111 tags are in
+flight, tags 120 to 127 and 0 to 7 retire lost, and ``E`` becomes 9. The
+register fields hold the larger values: CONFIG bits 8:0 read 128, and
+TAG_STATUS gives ``E`` in bits 7:0, the head in 15:8 and ``F``, which reaches
+128, in 23:16.
+
+The resets are those of the interface specification (section Resets). Its
+table of what each reset clears and keeps, the behaviour of ``cmd_ready`` and
+the host's steps after each reset hold for 2.0 unchanged. A core reset with
+128 commands in flight clears ``E``, the head, ``F``, the queues and the
+scoreboard, and since it includes a command-port reset it empties the command
+FIFO too, so no queued command reaches the cleared ring. The commands in
+flight get no response, and the host restarts at tag 0. A command-port reset
+keeps ``E`` and everything behind the parser, so up to 128 commands stay in
+flight and retire, and the removed ones come back lost once a later tag is
+accepted.
+
+MBIST tests all nine macros in parallel, each over its own depth, so the
+1,024-word tables set its length. March C- takes 10 x 1,024 = 10,240 cycles on
+them, and the self-test ends 10,250 core cycles after reset, 102.5 us at
+100 MHz, in both revisions.
 
 The low byte of ID counts the revisions: 01 is release 1.0, 02 revision 1.1
 and 03 revision 2.0. Software reads ID to learn which part it drives and
@@ -918,7 +946,9 @@ flop's D pin and a few microns of wire, and it carries sign-off's 5% late
 derate. From the 10 ns period we take 0.3 ns of setup uncertainty, the
 derated clock to output and the setup time of the flop (``sg13g2_sdfrbpq_1``,
 0.33 ns at a 0.07 ns data slew and a 0.1 ns clock slew). What is left pays for
-the wire and the skew between the macro's clock pin and the flop's.
+the wire and the skew between the macro's clock pin and the flop's. Sign-off's
+early derate on the read flop's clock path, about 0.1 ns, comes out of that
+skew share.
 
 .. list-table::
    :header-rows: 1
@@ -957,9 +987,10 @@ tables: the 32 read-data flops of a bank sit in a row at its pin edge with no
 logic before them, so the wire from pin to flop is a few tens of microns, and
 the banks sit in facing pairs around the merge channels, next to the merge
 logic that takes the four registered words in the next cycle. In the 2.0
-trial layout run, after routing and extraction, the worst ``clk`` path in
-func mode at the slow corner had +2.20 ns of setup slack and the worst table
-read +2.33 ns, and no gather read was among the ten worst paths of ``clk``.
+trial layout run, after routing and extraction, the worst path of the ``clk``
+group (paths that ``clk`` captures) in func mode at the slow corner had a
+setup slack of +2.20 ns and the worst table read +2.33 ns, and no gather read
+was among the ten worst paths of that group.
 
 Size and floorplan of 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -996,25 +1027,37 @@ new core.
    * - die (``DIEAREA`` of the routed DEF)
      - 2,622.24 x 3,031.56 um
      - 2,922.72 x 3,152.52 um
-   * - utilization after placement
+   * - utilization after placement, before decap
      - 51.9%
      - 51.9%
 
-Most of the growth is the scoreboard, 3,485 flops at 128 tags against 1,755
-at 64. The column does not change, since the tables do not: four tables and
-two 140 um engine channels stacked over four spare rows and their halos, with
-T3's top at 1,787.98 um in the core. The merge channels stay level with the
-engine channels, 60 um wide around centres at 464.96 and 1,379.72 um, so the
-upper gather pair, now 219.77 um tall, ends at 1,629.71 um, and its 40 um halo
-at 1,669.71 um. That must stay below the notch line at 70% of the core's
-height, which asks for 1,669.71 / 0.7 = 2,385 um. The other needs are lower:
-2,143 um for the 19 response pads below the notch line, 2,070 um for the 26
-pads of the west side, and 2,047 um for the north arm (T3's halo, the 100 um
-parser band and the context memory). Rounded up to whole rows the core is
-2,388.96 um tall, and the L's area then sets the width, 4,700,353 / (0.91 x
-2,388.96) = 2,162.12 um, or 2,162.40 um on the site grid. The pad ring adds
-380.16 um on each side in x and 381.78 um in y, as at 64 tags, which gives the
-die of 2,922.72 x 3,152.52 um.
+Utilization is the specification's: the standard cells after scan replacement,
+before buffering, the clock tree and fill, with the macros, over the L, and
+decap counts as fill. The placed figure is therefore taken before decap, spares
+and repair buffers. It lies below the estimate of 51.98% mainly because the
+kit's scan flop (``sg13g2_sdfrbpq_1``) is 14.52 um2 larger than its plain one,
+where the floorplan stage counts 15 um2. Decap is placed in every region: in
+the 2.0 trial layout run the decap check found 5.0% of the standard-cell area
+in every placement region and 5.00% over the core, against the 4% asked.
+
+Most of the growth is the scoreboard, 3,485 flops at 128 tags against 1,755 at
+64. The column does not change, since the tables do not: four tables and two
+engine channels of 143.60 um between the tables' pin edges, stacked over four
+spare rows and their halos, with T3's top at 1,787.98 um in the core. The
+macros keep a 40 um halo on their pinless edges and 5 um on their pin edges.
+The merge channels stay level with the engine channels: 63.73 um between the
+banks' pin edges, so 53.73 um of rows between the halos, centred at 463.32 and
+1,378.08 um, within 1.7 um of the engine channels' centres. The upper gather
+pair, now 219.77 um tall, therefore ends at 1,629.71 um, and its 40 um halo at
+1,669.71 um. That must stay below the notch line at 70% of the core's height,
+which asks for 1,669.71 / 0.7 = 2,385 um. The other needs are lower: 2,143 um
+for the 19 response pads below the notch line, 2,070 um for the 26 pads of the
+west side, and 2,047 um for the north arm (T3's halo, the 100 um parser band
+and the context memory). Rounded up to whole rows the core is 2,388.96 um tall,
+and the L's area then sets the width, 4,700,353 / (0.91 x 2,388.96) = 2,162.12
+um, or 2,162.40 um on the site grid. The pad ring adds 380.16 um on each side
+in x and 381.78 um in y, as at 64 tags, which gives the die of 2,922.72 x
+3,152.52 um.
 
 The gather banks stand where they stood at 64 tags, at x = 1,034.88 um in the
 core (the 170.40 um west strip, the 784.48 um column and two 40 um halos). The
@@ -1029,7 +1072,8 @@ Layout of 2.0
 ~~~~~~~~~~~~~
 
 Besides the sizes, the 2.0 layout takes in four changes that the section Next
-full-layer revision lists, and three that the larger chip asks for. The
+full-layer revision lists, three that the larger chip asks for, and the north
+row of pads, which keeps the command pads in the west half of the die. The
 settings of 2.0 (``flow/settings_tags128.tcl``) set them over the common
 ones. A new setting left at its default gives the 64-tag layout, and the grid
 rule below finds no 64-tag memory that needs it, so the release and 1.1
@@ -1071,8 +1115,11 @@ still build as before.
        one chain for each small domain, so six chains carry all the flops of
        ``clk``.
      - Chains 0 to 5 on ``clk`` with 1,061 or 1,062 flops, 6 on ``cmd_clk``
-       with 585 and 7 on ``spi_sclk`` with 120. A pattern load takes 1,062
-       shift cycles, 42.5 us at 25 MHz (766 cycles and 30.6 us at 64 tags).
+       with 585 and 7 on ``spi_sclk`` with 120. The free spare flops are not
+       stitched, and the floorplan check lists them apart. A pattern load
+       takes 1,062 shift cycles of 40 ns, 42.5 us (766 cycles and 30.6 us at
+       64 tags). The pattern count and the tester time are left to the
+       ATPG record of 2.0.
    * - scan-out buffer
      - A ``sg13g2_buf_4``, placed beside each chain's last flop, drives the
        chain's scan-out multiplexer, and repair may not resize it.
@@ -1080,29 +1127,65 @@ still build as before.
        +1.310 ns, from a scoreboard flop at the end of chain 3 (+0.856 ns at
        sign-off of 1.0).
    * - spare sets denser around the register block
-     - The register block's box (the middle 80% of its cells each way) gets
-       sets within 125 um, and the rest of the core within 250 um as
-       before.
-     - 20 sets more over a box of 390 x 401 um, in which 172 points of the
-       20 um grid stay more than 125 um from any place that a set can take.
-       In all 86 sets of 8 cells, 1.59% of the routed instances, with the
-       farthest core point 242.3 um from a set.
+     - The register block's box holds the middle 80% of its cells each way.
+       Every point of that box that a set can reach, that is within 125 um
+       of a place that a set can take (rows outside the macros and their
+       halos), gets a set within 125 um. Every point of the core gets one
+       within 250 um as before, and the notch is not core for that rule.
+       The 1.5% counts the spare cells against the logic instances, the
+       standard cells other than fill, decap and antenna diodes.
+     - 20 sets more over a box of 390 x 401 um. Of its 20 um grid, 172 of
+       about 420 points lie under macros or their halos more than 125 um
+       from any place that a set can take, and all the others are within
+       125 um of a set. In all 86 sets of 8 cells, 688 cells or 1.59% of
+       the logic instances of the routed layout, with the farthest core
+       point 242.3 um from a set.
    * - ``rsp_clk`` tapped earlier
      - The forwarded clock is asked to leave the tree 2.5 ns ahead of the
        response registers, against 1.9 ns in 1.0, so that the data trails it
        without hold delay cells.
      - 2.18 ns ahead at the slow corner after routing, and +0.517 ns of hold
        at the host at the fast corner. No response output carries a delay
-       cell (27 in the routed 1.0 layout of ``build/route``).
+       cell (27 in the routed 1.0 layout of ``build/route``). With the north
+       row moved, the response port has +2.067 ns of setup at the host at the
+       slow corner on extracted wires.
+   * - command pads in the west half of the north side
+     - The north row is placed as two groups: ``cmd_data[31:20]`` between
+       the west corner and the die's middle, and VDD 1, VSS 1, IOVDD 0 and
+       IOVSS 0 between the middle and the notch (``pads_north_middle``).
+       The 64-tag ring keeps one group.
+     - Die middle at 1,461.36 um. ``cmd_data[20]`` at 333 um to
+       ``cmd_data[31]`` at 1,367 um (pitch 93.95 um), VDD 1 at 1,477, VSS 1
+       at 1,584, IOVDD 0 at 1,690 and IOVSS 0 at 1,797 um, lower-left x of
+       each pad cell in the routed DEF of the run with the moved row.
 
 The observe flops and control points of the section Next full-layer revision
 are not in 2.0. They change the RTL, and 2.0 keeps 1.1's function.
 
+Releases 1.0 and 1.1 keep their bond pads and their north row. Sign-off's DRC
+passes on both, since it does not count the markers where a kit bond pad meets
+its pad cell, while the kit's own deck finds 136 ``Pad.d1R`` markers on each,
+as the records of the kit's decks on 1.0 and 1.1 show. Revision 2.0 moves its
+openings 3.06 um further out. In the north row of 1.0 and 1.1 ``cmd_data[29]``
+reaches across the die's middle and ``cmd_data[31:30]`` lie east of it. Both
+stay as differences of the released parts.
+
+The east strip holds 87% of the scoreboard's flops and has no core supply pad
+on its side of the die, since the east side below the notch line holds the
+response group and no core supply pad faces the notch. The strip under the
+notch is fed from the ring's south side through the TopMetal straps, and with
+the north row moved the north VDD and VSS pads stand between the die's middle
+and the notch, about 300 um west of it. The static drop there is measured by
+sign-off's ir group at the workload's power and by our IR check at 1.25 times
+that power, on the 2.0 layout. The figures are in the release 2.0 record.
+
 In the 2.0 trial layout run, placement ended at 51.9%, global routing with 2
 tracks of overflow on 2 gcell edges, and detailed routing with no violation.
-After extraction the worst setup slack at the slow corner was +2.113 ns in
-func and mbist mode and +1.310 ns in capture mode, and the worst hold slack
-+0.025 ns, in shift mode at the fast corner. The fill of every layer stayed
-within its global density limits. The delay cells on the response outputs
-were counted by tracing each response pad's input back to its register in
-the routed netlists of both layouts.
+After extraction the worst setup slack at the slow corner in func and mbist
+mode was +2.113 ns, on a response output against ``rsp_clk``, and in capture
+mode +1.310 ns, from the scoreboard flop at the end of chain 3. The worst hold
+slack was +0.025 ns, in shift mode at the fast corner. That figure is the
+flow's own timing, and shift hold is judged by sign-off with its 5% OCV. The
+fill of every layer stayed within its global density limits. We counted the
+delay cells on the response outputs in the routed netlists of both layouts,
+tracing each response pad's input back to its register.
