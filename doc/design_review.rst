@@ -344,3 +344,249 @@ names the test or run that covers the case.
      - A last unload follows each set, and the flipped bit is a strobed one.
      - ``make pattern-sim-bad-1.0`` and ``pattern-sim-bad-1.1``
        (runs/release_1_2.rst)
+
+Revision 2.0 was reviewed the same way (D1 to D18), by one reviewer who had
+only the requirements and the plan's section Revision 2.0 (128 tags), with
+figures looked up in the kit's views: the memories' LEF sizes and slow
+Liberty, the scan flop's setup and area, the site, the sheet resistance of
+TopMetal1 and TopMetal2, the pad and corner cells and the pad rules. The
+review recomputed the fit of the L, the gather read budget, the pad pitch of
+every segment, the pad sides, the supply paths to the east strip, the spare
+reach, the scan shift and the tag wrap, and worked the resets with 128 tags in
+flight. Sign-off, the IR check and the kit's decks had not run on a 2.0
+layout when the plan was fixed, so the rows that name them are settled by the
+release run of 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - none
+     - No failing case. The core of 2,162.40 x 2,388.96 um (5,165,887 um2)
+       less the notch of 648.48 x 714.42 um (463,287 um2) leaves an L of
+       4,702,600 um2, and (692,618 + 1,751,566) / 4,702,600 = 51.98%. The
+       memory areas agree with the LEF, no macro reaches the notch and G3's
+       halo ends 4.83 um under it. The east strip has about 0.67 mm2 of rows
+       for about 3,030 scoreboard flops (about 193,000 um2).
+     - The plan holds.
+     - floorplan check on the 2.0 layout (utilization over the L); sign-off's
+       placement group
+   * - D2
+     - minor
+     - The plan gave 51.9% after placement, under the 51.98% estimate,
+       although placement adds decap (about 27,700 um2, 0.59 points), 688
+       spare cells, ties and repair buffers, about 52.7% in all. Where the 4%
+       decap lies, and whether every region has it, was not said.
+     - Utilization is the specification's (cells after scan replacement,
+       before buffering, tree and fill, decap counted as fill), so the placed
+       figure is taken before decap. The plan says so and gives decap per
+       region: 5.0% in every region and 5.00% over the core in the trial
+       layout run.
+     - ``make tags128-decap-check``, an own check of the 2.0 sign-off
+   * - D3
+     - minor
+     - The notch is 29.99% x 29.90% of the core. At 30% x 30% it would be
+       648.72 x 716.69 um, so it is 0.24 um narrow and 2.27 um short, and the
+       strip from 1,672.27 to 1,674.54 um lies outside it. The review
+       proposed the notch line at row 442 (1,670.76 um) and a core one site
+       wider, for 30.00% x 30.06%.
+     - Kept. The notch's edges lie on the site and row grids, rounded into
+       the notch as in 1.0, and 29.99% x 29.90% is within the floorplan
+       check's 0.5 points. The rows stop 14.4 um short of the notch, since
+       routing cells along its edge have no tracks, so the strip holds no
+       cells.
+     - floorplan check (notch size)
+   * - D4
+     - minor
+     - The 2P_512x32 clock to output is 6.603 ns rise and 6.490 ns fall, 6.933
+       ns with the 5% derate, and the flop's setup 0.332 ns, which leaves
+       10 - 0.3 - 6.933 - 0.332 = 2.435 ns for wire and skew. The table read
+       (1.67 ns), the 256x32 read (3.80 ns) and the context read (3.91 ns)
+       agree. The early derate on the read flop's clock path, about 0.1 ns,
+       was not itemized.
+     - The budget holds. The plan adds that the clock path's derate is part
+       of the skew share.
+     - sign-off's slack group on 2.0 (gather read paths)
+   * - D5
+     - minor
+     - West side 2,512.52 um for 26 pads (gap 14.91 um), north west of the
+       notch 1,574.08 um for 16 (14.36 um), east below the notch line
+       1,736.32 um for 19 (10.82 um, pitch 90.82 um), south 2,282.72 um for
+       19 (32.14 um), 84 pads. Bond pads 20.8 um apart (``Pad.bR`` 8.4 um) and
+       30.5 um from the seal ring (``Pad.dR`` 25 um) pass. But the east
+       segment facing the notch ended at 2,306.32 um on a side that runs to
+       2,832.52 um, no minimum gap was stated, and the I/O supply pairs at
+       both ends of the response group were not shown.
+     - The floorplan document (section Pad ring of 2.0) gives the gap rule
+       (equal gaps in a segment, 10 um more beside a supply pad, the
+       floorplan stage's ``place_pad_group`` stopping when a segment does not
+       fit) and the whole east side: the response group below the notch
+       line, its I/O supply pair above it, and filler to the corner.
+     - pinout check of 2.0
+   * - D6
+     - major
+     - The specification puts the command pads on the west half of the north
+       side. With the die's middle at 1,461.36 um and 16 pads spread up to
+       the notch, ``cmd_data[29]`` straddled the middle and
+       ``cmd_data[31:30]`` lay east of it. The west half of the north side,
+       1,141 um, takes at most 14 abutted pads, not 16.
+     - Fixed in the layout. ``cmd_data[31:20]`` keep to the west half (333
+       to 1,367 um, pitch 94 um), and the row's VDD and VSS pair and I/O
+       supply pair stand between the middle and the notch (1,477 to
+       1,797 um), in the routed DEF of the run with the moved row. The ring
+       plan of 2.0 gives the new row. Releases 1.0 and 1.1 keep their ring,
+       where ``cmd_data[29]`` also reaches across the middle and
+       ``cmd_data[31:30]`` lie east of it, and this is listed as a difference
+       that stays in the released parts.
+     - pinout check of 2.0 against the ring plan of 2.0 (passes on the
+       moved ring). The floorplan check's pad-side item holds the command
+       pads west of the notch only, not of the die's middle.
+   * - D7
+     - critical
+     - No core VDD or VSS pad faces the east side or the notch. The worst
+       point is the top of the east strip under the notch line, about
+       (2,160, 1,670) um in the core, some 2,110 um of ring from VDD 5 and
+       VSS 5, 2,360 um from VDD 1 and VSS 1 round the notch and 2,650 um from
+       VDD 0 and VSS 0. The strip is 442 um wide (124 um at 64 tags) and
+       holds about 87% of the 3,485 scoreboard flops, and its straps end at
+       the notch line. A 10 um TopMetal2 strap 1,736 um long is 2.5 ohm, so
+       24 mV allows about 10 mA lumped, or 19 mA spread, per strap. The plan
+       gave no IR figure for 2.0.
+     - The north VDD and VSS pads now stand between the die's middle and the
+       notch (D6), and the strip under the notch is fed from the ring's south
+       side through the TopMetal straps. The drop is measured on the 2.0
+       layout. Figures in the release 2.0 record.
+     - sign-off's ir group at the workload's power; the IR check at 1.25
+       times that power on the 2.0 layout
+   * - D8
+     - major
+     - The 250 um reach holds (farthest point 242.3 um), and 86 x 8 = 688
+       cells are 1.59% of about 43,300 instances. The denser rule does not:
+       172 of about 420 points of the 20 um grid over the register block's
+       box of 390 x 401 um lie beyond 125 um of any place that a set can
+       take, so "gets sets within 125 um" was false. Whether the notch is
+       core for the 250 um rule, and what the 1.5% counts, was not said.
+     - The rule is restated: every point of the box that a set can reach
+       (rows, not macros or halos) has a set within 125 um. In the trial
+       layout run the 172 points lie under macros or their halos, and all
+       the others are within 125 um. The notch is not core for the 250 um
+       rule, and the 1.5% counts spare cells against the logic instances
+       (standard cells other than fill, decap and antenna diodes).
+     - ``make tags128-spare-check``; the spares stage's report (points of
+       the box beyond 125 um of any place)
+   * - D9
+     - minor
+     - 7,073 - 585 - 120 = 6,368 flops of ``clk`` in chains of 4 x 1,061 and
+       2 x 1,062, so a load takes 1,062 x 40 ns = 42.48 us and a pattern
+       about 1,063 cycles, 42.5 us (766 cycles and 30.64 us at 64 tags).
+       Whether the spare flops are stitched, the pattern count and the test
+       time were not given, and the shift hold of +0.025 ns is the flow's
+       figure, not sign-off's.
+     - The plan says that the free spare flops are not stitched (the
+       floorplan check lists them apart), gives the shift time per pattern
+       (1,062 cycles at 40 ns, 42.5 us) and leaves the pattern count and
+       tester time to the ATPG record of 2.0. Shift hold is judged by
+       sign-off with OCV.
+     - scan shift check; sign-off's slack group (shift mode)
+   * - D10
+     - major
+     - Across the wrap the window works only if ``d = (tag - E) mod 128`` is
+       taken after the check for tags of 128 and above (``E`` = 120 and tag 8
+       give ``d`` = 16). The plan stated neither the modular compare nor the
+       order of the checks, nor what a skip into tags still in flight does
+       (``E`` = 120, ``F`` = 127, tag 8 would overwrite tag 8 in flight), nor
+       the field widths for ``TAGS`` = 128 and ``F`` = 128.
+     - The rule is the interface specification's: a tag of ``TAGS`` or more
+       is dropped first, and a tag at ``d = (tag - E) mod TAGS``,
+       1 <= ``d`` <= 16, is accepted only if ``F + d + 1 <= TAGS``, so the
+       case with ``F`` = 127 is dropped. The plan states it with the example
+       ``E`` = 120, tag 8, ``d`` = 16, and gives the field widths (CONFIG 8:0
+       holds 128, TAG_STATUS has ``F`` in 23:16).
+     - bench run ``test=tags`` at revision 2.0 (a 16-tag skip across the wrap
+       that fills the ring to 128 in flight); reference model
+   * - D11
+     - major
+     - The plan said only that the resets are 1.1's. With 128 tags in flight
+       a core reset clears ``E``, the head, ``F`` and the scoreboard but not
+       the gather and context memories. If the command FIFO kept its beats,
+       queued commands would reach ``E`` = 0 as skips, and a two-beat
+       response could be cut after beat 0. A command-port reset alone keeps
+       up to 128 in flight and loses a half-received command, and after
+       ``rst_n`` the tables' state was not given.
+     - The interface specification's reset table (what each reset clears and
+       keeps, ``cmd_ready``, the host's steps) holds for 2.0 unchanged, and
+       the plan points to it. The core reset includes a command-port reset,
+       which empties both halves of the FIFO, and after ``rst_n`` the tables
+       must be cleared or loaded.
+     - bench runs ``test=pin_reset``, ``test=core_reset`` and
+       ``test=command_reset`` at revision 2.0, each in mid-traffic with an
+       access in the first cycle after it
+   * - D12
+     - minor
+     - The func setup slack at the slow corner was given as +2.20 ns in one
+       place and +2.113 ns in another.
+     - Each figure names its path: +2.20 ns is the worst path of the ``clk``
+       group, and +2.113 ns the worst in func and mbist mode, on a response
+       output against ``rsp_clk``.
+     - sign-off's slack group on 2.0
+   * - D13
+     - minor
+     - A sentence on the response outputs' delay cells read as cut off
+       ("... back to its register in").
+     - The sentence is written again so that it reads whole.
+     - plan, section Layout of 2.0
+   * - D14
+     - minor
+     - The text gave merge channels of 60 um around 464.96 and 1,379.72 um
+       where the table has 63.73 um around 463.32 and 1,378.08 um, and
+       engine channels of 140 um that are 143.60 um. A 63.73 um channel is
+       narrower than two 40 um halos, so the pin edges must have smaller
+       halos, which was not said.
+     - The channel figures come from the table, and the plan says that halos
+       are 40 um on pinless edges and 5 um on pin edges (53.73 um of rows in
+       a merge channel).
+     - floorplan check (no cell within 40 um of a pinless edge, merge
+       channels level with the engine channels)
+   * - D15
+     - major
+     - The plan said that the 64-tag ring misses the kit's 11.2 um
+       (``Pad.d1R``) by 3.06 um while 1.0 and 1.1 stay unchanged, which
+       conflicts with clean DRC without waivers.
+     - 1.0 and 1.1 stay as released. Sign-off's DRC of 1.0 and 1.1 passes,
+       since it does not count the markers where a kit bond pad meets its
+       pad cell. The kit's own deck finds 136 ``Pad.d1R`` markers on each, as
+       the records of the kit's decks on 1.0 and 1.1 show. Revision 2.0 moves
+       its openings 3.06 um further out.
+     - the kit's decks on the 2.0 GDS (``Pad.d1R`` count), in the release
+       2.0 record
+   * - D16
+     - minor
+     - The ``rsp_clk`` tap was asked 2.5 ns ahead and reached 2.18 ns, and
+       the plan gave only the hold at the host (+0.517 ns), not the setup at
+       the slow corner.
+     - The plan gives the response port's setup at the slow corner beside
+       the hold: +2.067 ns at the host on extracted wires, in the run with the
+       moved north row.
+     - sign-off's slack group on 2.0 (response outputs)
+   * - D17
+     - minor
+     - 10,250 MBIST cycles hold only if the macros are tested in parallel:
+       March C- on a 1,024-word table takes 10 x 1,024 = 10,240 cycles, with
+       10 to spare.
+     - The plan states that MBIST tests the nine macros in parallel, so the
+       tables set its length, and that the self-test ends 10,250 core cycles
+       after reset, 102.5 us at 100 MHz.
+     - bench runs ``test=mbist`` and ``test=mbist_fault`` at revision 2.0
+   * - D18
+     - none
+     - No failing case. The kit has no 64-bit memory between 64 and 256
+       words, so half of the 256x64 context memory stays unused, as the plan
+       says.
+     - The plan holds.
+     - no test needed (the kit's SRAM library)
