@@ -49,7 +49,7 @@ floorplan-early: $(PDN_DIR)/pdn.def
 # Floorplan targets on the floorplan with its grid, and on the placed design
 floorplan-check: $(PDN_DIR)/pdn.def $(FLOORPLAN_DIR)/floorplan.def
 	$(OPENROAD) -python -exit scripts/floorplan_check.py --def $< --floorplan $(FLOORPLAN_DIR)/floorplan.def \
-		--chains $(PLACE_DIR)/scan_chains.txt
+		--chains $(PLACE_DIR)/scan_chains.txt $(FLOORPLAN_CHECK_OPTIONS)
 
 include flow/place.mk
 include flow/route.mk
@@ -59,4 +59,4 @@ PLACED_DEF := $(PLACE_DIR)/amasya_placed.def
 
 check_floorplan: $(PLACED_DEF) $(FLOORPLAN_DIR)/floorplan.def
 	$(OPENROAD) -python -exit scripts/floorplan_check.py --def $< --floorplan $(FLOORPLAN_DIR)/floorplan.def \
-		--chains $(PLACE_DIR)/scan_chains.txt
+		--chains $(PLACE_DIR)/scan_chains.txt $(FLOORPLAN_CHECK_OPTIONS)

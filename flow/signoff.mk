@@ -38,7 +38,8 @@ reset-xcheck:
 
 # Utilization over the L, the empty notch, pads, macros, grid, layers and chains on the final layout
 floorplan-final: $(FLOORPLAN_DIR)/floorplan.def
-	$(OPENROAD) -python -exit scripts/floorplan_check.py --def $(CHECK_DEF) --floorplan $< --chains $(SCAN_CHAINS)
+	$(OPENROAD) -python -exit scripts/floorplan_check.py --def $(CHECK_DEF) --floorplan $< --chains $(SCAN_CHAINS) \
+		$(FLOORPLAN_CHECK_OPTIONS)
 
 decap-check:
 	$(OPENROAD) -python -exit scripts/decap_check.py --def $(CHECK_DEF)

@@ -3,7 +3,7 @@
 TAGS128_BUILD := build/tags128
 TAGS128_MAKE = $(MAKE) --no-print-directory BUILD=$(TAGS128_BUILD) TAGS=128 DESIGN=tags128/design.json \
 	SIGNOFF_CONFIG=signoff/amasya_tags128.toml SIGNOFF_OUT=build/signoff/amasya_tags128 LAYOUT_VARIANT=tags128 \
-	COMMITTED_VIEWS=views/rev2_0 HANDOFF_PATTERNS=build/atpg/rev2_0
+	COMMITTED_VIEWS=views/rev2_0 HANDOFF_PATTERNS=build/atpg/rev2_0 FLOORPLAN_CHECK_OPTIONS=--command-pads-west-half
 
 # The layout scripts read the variant's settings from the environment
 export LAYOUT_VARIANT
@@ -30,3 +30,13 @@ TAGS128_CI_MAKE = $(TAGS128_MAKE) CI_DIR=build/ci_tags128
 test-tags128-synth test-tags128-equiv-synth test-tags128-place test-tags128-early-place test-tags128-floorplan: \
 		test-tags128-%:
 	$(TAGS128_CI_MAKE) test-$*
+
+# The 64-tag ring, whose north row runs past the die's middle, must fail the
+# west-half item that 2.0 is held to
+.PHONY: floorplan-west-half-bad
+floorplan-west-half-bad:
+	mkdir -p $(SIGNOFF_WORK)/bad
+	! $(OPENROAD) -python -exit scripts/floorplan_check.py --def build/route/amasya_routed.def \
+		--floorplan build/floorplan/floorplan.def --chains build/place/scan_chains.txt --command-pads-west-half \
+		> $(SIGNOFF_WORK)/bad/west_half.log 2>&1
+	grep 'FAIL  north command pads in the west half of the die: pad_cmd_data_29' $(SIGNOFF_WORK)/bad/west_half.log

@@ -199,7 +199,7 @@ def pad_side(box, die):
     return "north"
 
 
-def check_pads(checks, block, core, notch):
+def check_pads(checks, block, core, notch, west_half=False):
     die = block.getDieArea()
     pads = {}
     for inst in block.getInsts():
@@ -227,6 +227,11 @@ def check_pads(checks, block, core, notch):
         if not ok:
             wrong.append(f"{name} on the {side}")
     checks.expect("pad sides", not wrong, ", ".join(wrong[:6]))
+    if west_half:
+        middle = (die.xMin() + die.xMax()) / 2
+        east = [name for name, (inst, side) in sorted(pads.items())
+                if name.startswith("pad_cmd_") and side == "north" and bbox(inst).xMax() > middle]
+        checks.expect("north command pads in the west half of the die", not east, ", ".join(east[:6]))
     for kind in ("vdd", "vss", "iovdd", "iovss"):
         count = sum(1 for name in pads if re.fullmatch(rf"pad_{kind}_\d", name))
         checks.expect(f"{kind} pads", count == (6 if kind in ("vdd", "vss") else 4), f"{count}")
@@ -592,6 +597,8 @@ def main():
     parser.add_argument("--floorplan", help="the floorplan's DEF, whose cells are the netlist's; "
                         "without it every placed cell counts towards utilization")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--command-pads-west-half", action="store_true",
+                        help="hold the north command pads to the die's west half, as a new ring must")
     parser.add_argument("--chains", default="build/place/scan_chains.txt",
                         help="chain list of the scan stitching, checked where the layout has scan flops")
     args = parser.parse_args()
@@ -606,7 +613,7 @@ def main():
         netlist = netlist_cells(settings, args.floorplan) if args.floorplan else None
         check_utilization(checks, block, settings, dbu, core, notch, netlist)
         check_notch(checks, block, settings, core, notch)
-        check_pads(checks, block, core, notch)
+        check_pads(checks, block, core, notch, args.command_pads_west_half)
         check_macros(checks, block, dbu, core, notch, settings)
         check_grid(checks, block, dbu, settings)
         check_layers(checks, block, settings)
