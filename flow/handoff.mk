@@ -24,10 +24,30 @@ HANDOFF_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/amasya_chip_$(
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/amasya_chip_$(mode).sdc)
 HANDOFF_TEST := $(foreach set,stuck_at transition,$(HANDOFF_DIR)/amasya_chip_$(set).stil \
 	$(HANDOFF_DIR)/amasya_chip_faults_$(set).txt) $(HANDOFF_DIR)/amasya_chip_atpg_report.txt
+HANDOFF_PINOUT := doc/pinout.rst
+HANDOFF_CHECK_PARTS := ports gds timing patterns
+HANDOFF_CHECK_JOBS := 3
+HANDOFF_BAD_CLOCK := clk
+
+# Revision 2.0 (flow/tags128.mk) has a pinout of its own, and its scan
+# patterns are made after its views. Until the ATPG's report is there, its
+# hand-off holds the views alone, and the check fails on the missing test
+# part. The report, not the folder, decides, so that a hand-off never starts
+# an ATPG run of its own beside one that is writing the folder.
+ifeq ($(LAYOUT_VARIANT),tags128)
+HANDOFF_PINOUT := doc/pinout_2_0.rst
+# The worst func setup path of 2.0 at the slow corner ends at a response
+# output, 0.28 ns below the worst clk path, so more uncertainty on clk alone
+# leaves the worst slack as it is. The bad constraints take it from rsp_clk.
+HANDOFF_BAD_CLOCK := rsp_clk
+ifeq ($(wildcard $(HANDOFF_PATTERNS)/report.txt),)
+HANDOFF_TEST :=
+endif
+endif
 HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) \
 	$(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC) $(HANDOFF_TEST)
 HANDOFF_CHECK = $(PYTHON_EXE) scripts/handoff_check.py --views $(HANDOFF_DIR) --routed-netlist $(HANDOFF_SOURCE_NETLIST) \
-	--def $(HANDOFF_SOURCE_DEF) --report $(SIGNOFF_REPORT) --openroad $(OPENROAD) --jobs 3
+	--def $(HANDOFF_SOURCE_DEF) --report $(SIGNOFF_REPORT) --pinout $(HANDOFF_PINOUT) --openroad $(OPENROAD) --jobs $(HANDOFF_CHECK_JOBS)
 
 .PHONY: handoff handoff-views handoff-check handoff-check-bad
 
@@ -98,7 +118,7 @@ handoff-views: $(HANDOFF_LEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
 # netlist, the GDS against the LEF, and sign-off's slack in every mode and
 # corner from the netlists, SPEF and SDC
 handoff-check: $(HANDOFF_VIEWS)
-	$(HANDOFF_CHECK) --work $(HANDOFF_DIR)/check
+	$(HANDOFF_CHECK) --only $(HANDOFF_CHECK_PARTS) --work $(HANDOFF_DIR)/check
 
 # Views that must fail the check, each a corrupted copy of one view
 handoff-check-bad: $(HANDOFF_VIEWS)
@@ -116,20 +136,22 @@ handoff-check-bad: $(HANDOFF_VIEWS)
 	! $(HANDOFF_CHECK) --only ports --corners fast_1p32V_m40C --lib-dir $(HANDOFF_DIR)/bad > $(HANDOFF_DIR)/bad/models.log 2>&1
 	grep 'FAIL  fast_1p32V_m40C model ports: spi_miso missing' $(HANDOFF_DIR)/bad/models.log
 
-	# An abstract 10 um taller than the die, with clk on the next bond pad
-	sed -e 's/^  SIZE .*/  SIZE 2622.24 BY 3041.56 ;/' -e 's/RECT  1266 70 1336 140 ;/RECT  1366 70 1436 140 ;/' \
+	# An abstract 10 um taller than the die, with clk 100 um east, on the next bond pad
+	awk '/^  SIZE / { $$4 += 10; print "  " $$0; next } /^  PIN clk$$/ { clk = 1 } \
+		clk && /^ *RECT / { $$2 += 100; $$4 += 100; print "        " $$0; clk = 0; next } { print }' \
 		$(HANDOFF_LEF) > $(HANDOFF_DIR)/bad/moved.lef
 	! $(HANDOFF_CHECK) --only gds --lef $(HANDOFF_DIR)/bad/moved.lef > $(HANDOFF_DIR)/bad/gds.log 2>&1
 	grep 'FAIL  GDS outline' $(HANDOFF_DIR)/bad/gds.log
 	grep 'FAIL  GDS port labels: clk: 1 of 1 shapes without a label' $(HANDOFF_DIR)/bad/gds.log
 
-	# 0.2 ns more setup uncertainty on clk in func
-	sed 's/set_clock_uncertainty -setup 0.3000 clk$$/set_clock_uncertainty -setup 0.5000 clk/' \
+	# 0.2 ns more setup uncertainty in func on the clock of the worst path
+	sed 's/set_clock_uncertainty -setup 0.3000 $(HANDOFF_BAD_CLOCK)$$/set_clock_uncertainty -setup 0.5000 $(HANDOFF_BAD_CLOCK)/' \
 		$(HANDOFF_DIR)/amasya_chip_func.sdc > $(HANDOFF_DIR)/bad/amasya_chip_func.sdc
 	! $(HANDOFF_CHECK) --only timing --modes func --corners slow_1p08V_125C --sdc-dir $(HANDOFF_DIR)/bad \
 		--work $(HANDOFF_DIR)/bad/check > $(HANDOFF_DIR)/bad/timing.log 2>&1
 	grep 'FAIL  func slow_1p08V_125C logical: setup' $(HANDOFF_DIR)/bad/timing.log
 
+ifneq ($(HANDOFF_TEST),)
 	# spi_miso renamed throughout the stuck-at STIL
 	mkdir -p $(HANDOFF_DIR)/bad/patterns
 	sed 's/"spi_miso"/"spi_miso_n"/g' $(HANDOFF_DIR)/amasya_chip_stuck_at.stil > $(HANDOFF_DIR)/bad/patterns/amasya_chip_stuck_at.stil
@@ -138,3 +160,6 @@ handoff-check-bad: $(HANDOFF_VIEWS)
 	grep "FAIL  stuck_at STIL signals against the pinout: missing \['spi_miso'\], extra \['spi_miso_n'\]" \
 		$(HANDOFF_DIR)/bad/patterns.log
 	grep 'pass  transition STIL signals against the pinout' $(HANDOFF_DIR)/bad/patterns.log
+else
+	@echo "handoff-check-bad: no test part among the views, so the STIL case was not run"
+endif

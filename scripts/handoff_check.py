@@ -394,6 +394,11 @@ def check_patterns(checks, args):
     import stil
 
     views = Path(args.views)
+    test_part = [views / f"{TOP}_atpg_report.txt"] + [views / f"{TOP}_faults_{name}.txt" for name in PATTERN_SETS] + \
+        [Path(args.stil_dir or views) / f"{TOP}_{name}.stil" for name in PATTERN_SETS]
+    missing = [path.name for path in test_part if not path.exists()]
+    if len(missing) == len(test_part):
+        raise ValueError(f"no test part in {views} (STIL, fault lists and ATPG report)")
     try:
         pads = dict(stil.read_pinout(args.pinout))
     except stil.StilError as error:

@@ -29,3 +29,16 @@ sources.VSS = [
     ["TopMetal2", 300.0, 1718.03], ["TopMetal2", 1616.41, 2852.0], ["TopMetal2", 516.41, 300.0],
     ["TopMetal2", 1216.41, 300.0], ["TopMetal2", 1816.14, 300.0], ["TopMetal2", 2266.0, 309.0],
 ]
+
+# Hand-off views of 2.0 in the repository, as make tags128-handoff writes them
+[[rebuilt]]
+committed = "views/rev2_0/*.lef"
+built = "build/tags128/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/rev2_0/*.lib"
+built = "build/tags128/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/rev2_0/*.sdc"
+built = "build/tags128/handoff/*.sdc"
