@@ -330,6 +330,82 @@ with its last reading there instead. Firmware written for 1.0 runs on 1.1
 unchanged, as long as it does not expect STATUS bit 5 to read 0: it never
 cleared the bit, so bit 5 stays set from the first loss on.
 
+Revision 2.0 (128 tags)
+-----------------------
+
+Revision 2.0 is the 128-tag part. It has the function of revision 1.1 with
+twice the tags, the same 84 pads in the same order on each side, and the
+same clocks, modes, timing at the pins and protocol. It is a new layout on a
+larger die, so the board and the package need their own drawings, while
+firmware only has to read the tag count. Everything in this document holds
+for 2.0 unless this section says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 1.1
+     - revision 2.0
+   * - ID (0x00)
+     - 0x414D_5302
+     - 0x414D_5303
+   * - CONFIG (0x01)
+     - 64
+     - 128
+   * - tags accepted in command beat 0
+     - 0 to 63
+     - 0 to 127
+   * - tags in flight at most
+     - 64
+     - 128
+   * - die with seal ring
+     - 2,622.24 x 3,031.56 um
+     - 2,922.72 x 3,152.52 um
+   * - scan chains on ``clk``
+     - 765 or 766 flops
+     - 1,061 or 1,062 flops
+
+Firmware reads ID once after ``rst_n``, as for 1.1, and then CONFIG, and
+counts its tags modulo CONFIG's value. The skip window stays at 16 tags ahead
+of the expected tag, and STATUS bit 5 and LOST_COUNT work as on 1.1. We ask
+firmware never to assume 64. A host that wrapped at 64 on 2.0 would send tag
+0 while the chip expects tag 64, so tag 0 lies 64 ahead, beyond the window,
+and the chip drops it and every later command until the host resumes from
+the expected tag in TAG_STATUS (0x04). A host may keep fewer than 128
+commands in flight, but its tags still count modulo 128, and so do the tags
+in responses (beat 0, bits 15:8).
+
+Pad positions and pad numbers come from the Amasya-SCP pinout of revision
+2.0, never from the release's pinout. Every pad sits at a new position,
+because every side of the ring is longer. On the north side the command pads
+stay in the west half of the die, and the core and I/O supply pads of that
+side now stand east of them, so eight pads
+change their number: ``cmd_data[31:26]`` move from pads 71 to 76 to pads 73
+to 78, VSS 1 from pad 77 to 71 and VDD 1 from pad 78 to 72. The north-side
+I/O supply pads keep 67 to 70, and every other pad keeps its number, so the
+pad numbers given elsewhere in this document hold for 2.0, apart from the
+north VDD and VSS pads in the section Supplies.
+
+The bond pad of 2.0 is the kit's 70 x 70 um bond pad with 3.06 um more metal
+on the pad cell's side. Its opening therefore lies 3.06 um further out than
+on 1.0. The bond pads start 66.94 um from the die's edge, and the pinout gives
+the centre of the kit's 70 x 70 um part, 101.94 um from the edge (105 um on
+1.0). We have not chosen a package. The cavity, the bond diagram and the
+lead frame of a package drawn for 1.0 do not fit 2.0, whose die is 300.48 um
+wider and 120.96 um taller. The bound of 3.8 nH on each I/O supply bond
+(the plan, section Switching outputs) holds for 2.0 as well, since the
+response pads and their I/O supply pairs are the same.
+
+The north-east notch of 2.0 runs from (1,894.08, 2,056.32) um to (2,542.56,
+2,770.74) um in die coordinates, 648.48 x 714.42 um, and holds fill alone as
+on 1.0. The scan test takes 1,062 shift clocks for a pattern load, 42.5 us at
+25 MHz, and the chains keep the pins of the table in the section Scan test.
+MBIST takes 10,250 core cycles as on 1.0.
+
+The power, the static drop and the timing of 2.0 are those of its own
+sign-off run, as its run record gives them. The figures in the section
+Figures below are those of release 1.0 and are not to be taken for 2.0.
+
 Known limits
 ------------
 
