@@ -332,3 +332,15 @@ writes it, and it is committed as written.
      - 0 (router)
      - 43,320
      - 792,711
+   * - :doc:`handoff_2_0`
+     - revision 2.0 hand-off views of the layout at 50e60dd, read back
+       against a slack run of that layout (37 of 39 items, GDS and
+       patterns open), pinout 18 of 18 against the ring plan of 2.0,
+       spare-cell map of 88 sets
+     - +1.315 (capture, sign-off slack run)
+     - 0.00
+     - +0.096 (shift, fast)
+     -
+     -
+     -
+     -
