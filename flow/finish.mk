@@ -39,9 +39,7 @@ define MERGE_GDS
 $(PYTHON_EXE) scripts/gds_merge.py --def $(1) --top amasya_chip --seal $(SEAL_RING) \
 	--map $(PLATFORM_DIR)/sg13g2.map --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	--lef $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
-		$(filter %.lef,$(LAYOUT_CELL_VIEWS)) \
 	--gds $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds) \
-		$(filter %.gds,$(LAYOUT_CELL_VIEWS)) \
 	--macro-views $(SRAM_VIEWS) --out $(2) > $(3)/merge.log 2>&1 \
 	|| (tail -n 20 $(3)/merge.log; exit 1)
 grep '^gds_merge:' $(3)/merge.log
@@ -106,7 +104,7 @@ DESIGN_MACROS = $(call MACROS_OF,$(FINAL_DEF))
 # $(call WRITE_CDL,routed DEF,folder of the CDL)
 define WRITE_CDL
 mkdir -p $(2)
-printf '.SUBCKT bondpad_70x70 pad\n.ENDS\n$(if $(LAYOUT_CELL_VIEWS),.SUBCKT amasya_bondpad pad\n.ENDS\n)' > $(2)/bondpad_70x70.cdl
+printf '.SUBCKT bondpad_70x70 pad\n.ENDS\n' > $(2)/bondpad_70x70.cdl
 sed -E -e 's/\$$\[res_rppd\]/$$[rppd]/' -e 's|^X([^ ]+) ([^ ]+) ([^ ]+) / ptap1 |R\1 \2 \3 ptap1 |' \
 	$(PAD_CDL) > $(2)/sg13g2_io.cdl
 DEF=$(1) CDL=$(2)/amasya_chip.cdl MASTERS="$(PLATFORM_DIR)/cdl/sg13g2_stdcell.cdl $(2)/sg13g2_io.cdl \

@@ -4,11 +4,6 @@ FLOORPLAN_DIR := $(BUILD)/floorplan
 PDN_DIR := $(BUILD)/pdn
 LAYOUT_SETTINGS := flow/settings.tcl $(if $(LAYOUT_VARIANT),flow/settings_$(LAYOUT_VARIANT).tcl)
 
-# Cells that the layout makes for itself: revision 2.0's bond pad, whose
-# metal reaches BOND_PAD_EXTENSION_UM further towards its pad cell
-export LAYOUT_CELLS := $(BUILD)/cells
-BOND_PAD_EXTENSION_UM := 3.06
-LAYOUT_CELL_VIEWS := $(if $(filter tags128,$(LAYOUT_VARIANT)),$(addprefix $(LAYOUT_CELLS)/amasya_bondpad.,lef gds))
 OPENROAD ?= openroad
 
 .PHONY: floorplan pdn floorplan-picture floorplan-early floorplan-check check_floorplan
@@ -17,15 +12,11 @@ OPENROAD ?= openroad
 floorplan: $(FLOORPLAN_DIR)/floorplan.def
 
 $(FLOORPLAN_DIR)/floorplan.odb $(FLOORPLAN_DIR)/floorplan.def &: \
-		$(SYNTH_NETLIST) flow/floorplan.tcl $(LAYOUT_SETTINGS) $(LAYOUT_CELL_VIEWS)
+		$(SYNTH_NETLIST) flow/floorplan.tcl $(LAYOUT_SETTINGS)
 	mkdir -p $(FLOORPLAN_DIR)
 	NETLIST=$(SYNTH_NETLIST) RESULTS=$(FLOORPLAN_DIR) THREADS=$(THREADS) $(PNR) -exit flow/floorplan.tcl \
 		> $(FLOORPLAN_DIR)/floorplan.log 2>&1 || (tail -n 30 $(FLOORPLAN_DIR)/floorplan.log; exit 1)
 	grep '^floorplan:' $(FLOORPLAN_DIR)/floorplan.log
-
-$(LAYOUT_CELLS)/amasya_bondpad.lef $(LAYOUT_CELLS)/amasya_bondpad.gds &: scripts/bondpad.py
-	$(PYTHON_EXE) scripts/bondpad.py --gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds \
-		--extend $(BOND_PAD_EXTENSION_UM) --out $(LAYOUT_CELLS)
 
 # Power grid
 pdn: $(PDN_DIR)/pdn.def

@@ -5,13 +5,6 @@
 # the notch's blockage leaves the routing cells along it without tracks.
 set notch_keepout_um 14.4
 
-# Floorplan: pad ring
-# The bond pad's metal reaches 3.06 um further towards its pad cell, so that
-# the opening keeps the kit's 11.2 um from the pad cells' Activ (Pad.d1R),
-# which the 64-tag ring missed by that much. The layout flow makes the cell.
-set bond_pad_cell amasya_bondpad
-lappend cell_lefs $::env(LAYOUT_CELLS)/amasya_bondpad.lef
-
 # Floorplan: north pads
 # On the wider die, 16 pads spread up to the notch put cmd_data[31:29] east
 # of the die's middle, where the specification has no command pads. The

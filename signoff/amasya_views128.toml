@@ -1,20 +1,17 @@
 # Cells, pads and memories of the 128-tag chip (revision 2.0)
 
-# Cells and pads as the layout reads them, with the bond pad that the
-# layout flow makes
+# Cells and pads as the layout reads them
 [platform]
 lef = [
     "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
     "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
     "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
     "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
-    "build/tags128/cells/amasya_bondpad.lef",
 ]
 gds = [
     "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
     "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
     "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds",
-    "build/tags128/cells/amasya_bondpad.gds",
 ]
 netlist = [
     "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
