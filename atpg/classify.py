@@ -271,6 +271,31 @@ def _prove(model, site, value, mode, cone, conflicts, observe_outputs, unknown, 
     return 'RE', None
 
 
+def merge_cubes(model, cubes):
+    """The tests of one batch, merged first-fit into an earlier cube of their domain that assigns
+    no control the other way. Any fill of a cube keeps its detections, so a union keeps those of
+    every cube in it."""
+    states = len(model.flops)
+    size = states + len(model.inputs)
+    merged = []
+    for domain, cube in cubes:
+        care = numpy.zeros(size, dtype=bool)
+        value = numpy.zeros(size, dtype=bool)
+        for (group, index), bit in cube.items():
+            position = index if group == 'state' else states + index
+            care[position] = True
+            value[position] = bit
+        for entry in merged:
+            if entry[0] == domain and not (entry[1] & care & (entry[2] ^ value)).any():
+                entry[1] |= care
+                entry[2] |= value
+                entry[3].update(cube)
+                break
+        else:
+            merged.append([domain, care, value, dict(cube)])
+    return [(domain, cube) for domain, _, _, cube in merged]
+
+
 def top_up(model, simulator, inputs, faults, mode, rng, args, log):
     """Classify what structure can, then SAT tests with dynamic compaction, fault-simulated
     in batches so that each batch's patterns drop the faults they detect by chance."""
@@ -286,6 +311,12 @@ def top_up(model, simulator, inputs, faults, mode, rng, args, log):
     context = multiprocessing.get_context('fork')
     generated = []
     pending = list(left)
+    if mode == 1:
+        # Neighbours in the list tend to need opposite values of the same flops, a table's read
+        # multiplexer for instance, so each task takes faults from across the whole list instead,
+        # which lets dynamic compaction put more of them into one pattern
+        stride = max(1, -(-len(pending) // TASK))
+        pending = [pending[position] for start in range(stride) for position in range(start, len(pending), stride)]
     mismatches = 0
     kind = 'stuck' if mode == 0 else 'transition'
     states = len(model.flops)
@@ -304,24 +335,28 @@ def top_up(model, simulator, inputs, faults, mode, rng, args, log):
             tasks = [([(fault.id, fault.node, fault.value) for fault in batch[start:start + TASK]], mode,
                       args.conflicts) for start in range(0, len(batch), TASK)]
             by_id = {fault.id: fault for fault in batch}
-            new = []
+            cubes = []
             targeted = []
             for chunk_patterns, results in pool.imap(_target, tasks, chunksize=1):
-                for domain, cube in chunk_patterns:
-                    forced = rng.integers(0, 2, len(models.FORCED_INPUTS), dtype=numpy.uint8)
-                    state = rng.integers(0, 2, states, dtype=numpy.uint8)
-                    for (group, index), bit in cube.items():
-                        if group == 'state':
-                            state[index] = bit
-                        else:
-                            name = model.inputs[index]
-                            forced[models.FORCED_INPUTS.index(name)] = bit
-                    new.append(pattern_sets.Pattern(kind, domain, forced, state))
+                cubes.extend(chunk_patterns)
                 for fault_id, (what, detail) in results:
                     if what == 'class':
                         by_id[fault_id].status, by_id[fault_id].abort = detail
                     else:
                         targeted.append(by_id[fault_id])
+            if mode == 1:
+                cubes = merge_cubes(model, cubes)
+            new = []
+            for domain, cube in cubes:
+                forced = rng.integers(0, 2, len(models.FORCED_INPUTS), dtype=numpy.uint8)
+                state = rng.integers(0, 2, states, dtype=numpy.uint8)
+                for (group, index), bit in cube.items():
+                    if group == 'state':
+                        state[index] = bit
+                    else:
+                        name = model.inputs[index]
+                        forced[models.FORCED_INPUTS.index(name)] = bit
+                new.append(pattern_sets.Pattern(kind, domain, forced, state))
             new.sort(key=lambda pattern: pattern.domain)
             check = targeted + [fault for fault in pending if fault.status is None]
             detect = numpy.full(len(check), -1, dtype=numpy.int32)

@@ -284,10 +284,13 @@ class Problem:
         result = solver.solve_limited(assumptions=literals)
         if result:
             values = set(literal for literal in solver.get_model() if literal > 0)
-            kept = self._support(next(node for term, node in self.detectors if term in values))
+            kept = self._kept(values, next(node for term, node in self.detectors if term in values))
             self.cube = {control: int(variable in values) for control, variable in self.controls.items()
                          if control in kept}
         return result
+
+    def _kept(self, values, observed):
+        return self._support(observed)
 
     def _support(self, observed):
         """Controls that decide the good and faulty values at one detecting node: any fill of
@@ -345,9 +348,9 @@ class Folded(Problem):
             return
         states = [node for node in needed if model.kind[node] == models.STATE]
         early = self._reach([model.next_nodes[model.aux[node]] for node in states] + [site])
-        first = {}
+        first = self.first = {}
         self._frame(encoder, first, early, None)
-        last = {}
+        last = self.last = {}
         self._frame(encoder, last, needed, first)
         both = needed + early
         self.has_unknown = any(model.kind[node] == models.XSOURCE for node in both)
@@ -358,7 +361,7 @@ class Folded(Problem):
         # Faulty machine: a known node keeps its value, since the site is not known
         chosen = set(needed)
         inside = sorted(node for node in cone if node in chosen and (node == site or not self._fixed(node)))
-        faulty = {}
+        faulty = self.faulty = {}
 
         def pair(node):
             return faulty[node] if node in faulty else last[node]
@@ -509,10 +512,86 @@ class Folded(Problem):
             self.solver.delete()
             self.solver = None
 
-    def _support(self, observed):
-        """Controls in the reduced cones of one detecting node and the site, in both frames."""
+    def _kept(self, values, observed):
+        """Controls that the test's values at the detecting node and the site rest on, traced back
+        from those values: a gate at its controlling value needs one input that has it, a
+        multiplexer its select and selected side, anything else all of its inputs. Any fill of the
+        other controls keeps every traced value in three-valued simulation, so the cube stays a
+        test while leaving the flops that the solver happened to set free for other faults."""
         model = self.model
-        last = self._reach([observed, self.site])
-        roots = [self.site] + [model.next_nodes[model.aux[node]] for node in last if model.kind[node] == models.STATE]
-        inputs = {('input', model.aux[node]) for node in last if model.kind[node] == models.INPUT}
-        return inputs | controls_in(model, self._reach(roots))
+        frames = {'first': self.first, 'last': self.last, 'faulty': self.faulty}
+
+        def truth(literal):
+            return (literal in values) if literal > 0 else (-literal not in values)
+
+        def value(frame, node):
+            pair = frames[frame][node] if frame != 'faulty' or node in self.faulty else self.last[node]
+            return 1 if truth(pair[0]) else 0 if truth(pair[1]) else None
+
+        def where(frame, node):
+            return 'last' if frame == 'faulty' and node not in self.faulty else frame
+
+        controls = set()
+        seen = set()
+        stack = [('last', observed), ('faulty', observed), ('first', self.site), ('last', self.site)]
+        while stack:
+            frame, node = stack.pop()
+            frame = where(frame, node)
+            if (frame, node) in seen or self._fixed(node) or (frame == 'faulty' and node == self.site):
+                continue
+            seen.add((frame, node))
+            bit = value(frame, node)
+            if bit is None:
+                continue
+            kind = model.kind[node]
+            if kind == models.INPUT:
+                if model.inputs[model.aux[node]] not in models.CONSTRAINED:
+                    controls.add(('input', model.aux[node]))
+                continue
+            if kind == models.STATE:
+                if frame == 'first':
+                    controls.add(('state', model.aux[node]))
+                else:
+                    stack.append(('first', model.next_nodes[model.aux[node]]))
+                continue
+            stack.extend((frame, source) for source in self._needs(frame, node, bit, value))
+        return controls
+
+    def _needs(self, frame, node, bit, value):
+        """Inputs of a node that fix its value bit in one frame."""
+        model = self.model
+        kind = model.kind[node]
+        fanin = model.fanin[node]
+        free = [source for source in fanin if not self._fixed(source)]
+        if kind in (models.AND, models.NAND, models.OR, models.NOR):
+            controlling = 0 if kind in (models.AND, models.NAND) else 1
+            output = controlling ^ (kind in (models.NAND, models.NOR))
+            if bit == output:
+                return [next(source for source in free if value(frame, source) == controlling)]
+            return free
+        if kind == models.MUX:
+            return self._select(frame, fanin[0], fanin[1], fanin[2], value)
+        if kind == models.NEXT:
+            q, d, scd, scan, reset, gate = fanin
+            if model.aux[node] != self.domain:
+                return [q]
+            if not self._fixed(reset) and bit == 0 and value(frame, reset) == 0:
+                return [reset]
+            needs = [] if self._fixed(reset) else [reset]
+            data = self._select(frame, scan, d, scd, value)
+            if self._fixed(gate):
+                return needs + (data if self.known[0][gate] else [q])
+            opened = value(frame, gate)
+            if opened is None:
+                return needs + [q] + data
+            return needs + [gate] + (data if opened else [q])
+        return free
+
+    def _select(self, frame, select, low, high, value):
+        """Inputs that fix a multiplexer's output: the select and its side, or both sides."""
+        if self._fixed(select):
+            return [high if self.known[0][select] else low]
+        chosen = value(frame, select)
+        if chosen is None:
+            return [low, high]
+        return [select, high if chosen else low]
