@@ -25,8 +25,8 @@ set scan_out_buffer sg13g2_buf_4
 set spare_dense_modules {u_core.u_regs}
 
 # Clock tree
-# With rsp_clk tapped 1.9 ns ahead of the response registers, repair gave the
-# response outputs 26 hold delay cells. Tapped as early as the tree allows
-# (about 2.2 ns of the 2.5 asked, at the slow corner), they need none.
+# rsp_clk taps the tree as early as it allows (about 2.1 ns of the 2.5 asked,
+# at the slow corner), which leaves the response outputs the most hold margin
+# at the host before repair adds delay cells.
 set forwarded_clock_lead_ns 2.5
 
