@@ -324,14 +324,16 @@ writes it, and it is committed as written.
    * - :doc:`layout_2_0_first`
      - revision 2.0 at 128 tags: synthesis to filled GDS with the 64-tag
        flow, the macro grid of the north-facing banks, rows short of the
-       notch, the rsp_clk tap, the scan-out buffer and denser spare sets
-     - +1.310 (capture, extracted)
+       notch, the north row in the die's west half, the rsp_clk tap, the
+       scan-out buffer, denser spare sets, and the extended bond pad given
+       up for sign-off's DRC
+     - +0.944 (capture, extracted)
      - 0.00
-     - +0.025 (shift, fast)
+     - +0.087 (shift, fast)
      - 2 tracks
      - 0 (router)
-     - 43,320
-     - 792,711
+     - 42,962
+     - 792,241
    * - :doc:`handoff_2_0`
      - revision 2.0 hand-off views of the layout at 50e60dd, read back
        against a slack run of that layout (37 of 39 items, GDS and

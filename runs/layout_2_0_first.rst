@@ -86,13 +86,42 @@ the per-corner response-port check):
      - 0
 
 Beyond about 2.2 ns the tree lengthens itself instead of tapping earlier,
-so 2.5 ns is kept. The 1.0 layout carries 27 such cells (425 um2). With none,
-the response port keeps +0.517 ns of hold at the host at the fast corner
-and +2.113 ns of setup at the slow one on extracted wires.
+so 2.5 ns is kept. The gain depends on the layout: on the final 2.0 layout
+(with the north row moved, below) the tree stage gives 18 cells at either
+lead (294 and 283 um2), one on each response output, against 27 (425 um2)
+on the 1.0 layout. The response port there keeps +0.729 ns of hold at the
+host at the fast corner and +1.659 ns of setup at the slow one on extracted
+wires.
 
 **Scan-out.** With a ``sg13g2_buf_4`` beside each chain's last flop driving
 its scan-out multiplexer, the worst capture setup after the tree went from
 +0.283 ns to +0.922 ns on the trial (+1.310 ns on 2.0 after extraction).
+
+**North row.** Spread up to the notch on the wider die, the north row put
+``cmd_data[29]`` across the die's middle and ``cmd_data[31:30]`` east of it,
+where the specification has no command pads. The command pads now keep to
+the west half (``cmd_data[20]`` at 333 um to ``cmd_data[31]`` at 1,367 um,
+the middle at 1,461.36 um), and the row's VDD, VSS and I/O supply pairs
+stand between the middle and the notch. The floorplan check's new item
+holds 2.0 to it (92 of 92); the 1.0 ring fails it, a difference that stays
+in the released parts.
+
+**Bond pads.** The flow first made a bond pad cell of its own, the kit's
+70 x 70 um bond pad with 3.06 um more of each pin metal on the pad cell's
+side, so that the openings would keep the kit's 11.2 um from the pad cells'
+Activ (``Pad.d1R``, a recommended rule of the kit's deck). Sign-off's DRC
+then no longer took the kit's bond pad inside it for the kit's black box::
+
+    fail rule/Pad.kR: 12096 of 'TopVia2 under Pad not allowed ...'
+    fail rule/Pad.fR_M2: 535 of '6.9. Pad.fR_M2 : Min. recommended M2 exit length is 7.0 um'
+
+The 12,096 are the kit cell's own 144 TopVia2 under its opening on each of
+the 84 pads, and the 985 Pad.fR markers are those that release 1.0's run
+finds where the bond pad meets its I/O cell and does not count. With the
+kit's cell kept under its own name inside the flow's cell, the Pad.fR
+markers stayed (run in a scratch folder). 2.0 therefore keeps the kit's
+bond pads against their pad cells, as 1.0 does, and the move of the
+openings stays open.
 
 **Spare sets.** 20 sets more go over the middle 80% of the register
 block's cells (390 x 401 um), each point within 125 um where a set can be
@@ -101,6 +130,9 @@ any place. In all 86 sets of 8 cells, 1.72% of the logic instances.
 
 Result on the 2.0 RTL
 ---------------------
+
+The final 2.0 layout, with the north row moved and the kit's bond pads
+(``make tags128-final``):
 
 .. list-table::
    :header-rows: 1
@@ -111,28 +143,30 @@ Result on the 2.0 RTL
      - shift hold, fast
      - func hold, fast
    * - clock tree
-     - +1.985
-     - +0.857
+     - +1.430
+     - +0.278
      - +0.100
-     - +0.105
+     - +0.104
    * - global route
-     - +1.984
-     - +1.100
-     - +0.095
-     - +0.130
+     - +1.581
+     - +0.706
+     - +0.096
+     - +0.121
    * - extracted
-     - +2.113
-     - +1.310
-     - +0.025
-     - +0.128
+     - +1.659
+     - +0.944
+     - +0.087
+     - +0.115
 
-Placed utilization 51.9% over the L, 43,320 placed cells with 792,711 um2
-(fill and decap apart), decap 5.0% in every region, 0 antenna violations,
-scan chains of 1,061 or 1,062 flops on ``clk`` (six), 585 on ``cmd_clk``
-and 120 on ``spi_sclk``. The own floorplan, decap and spare checks pass
-(91 of 91, 5.00%, 0 faults).
+The scan-out buffer's gain on the trial does not show in the capture figure
+after the tree here, whose worst path is another one. Placed utilization
+51.9% over the L, 42,962 placed cells with 792,241 um2 (fill and decap
+apart), decap 5.0% in every region, 0 antenna violations, global routing 2
+tracks over on 2 gcell edges, 0 violations after detailed routing, scan
+chains of 1,061 or 1,062 flops on ``clk`` (six), 585 on ``cmd_clk`` and 120
+on ``spi_sclk``.
 
 With every new setting at its default, the release rebuilds to the same
 routed DEF (sha256 4c806e5511bb), checked with ``make route`` in a scratch
-build folder at 8 threads. Not run here: the sign-off command on the whole
-2.0 layout, IR, the kit's decks.
+build folder at 8 threads. The sign-off command's whole run on 2.0, the
+own checks and the kit's decks are in the release 2.0 record.
