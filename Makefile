@@ -161,3 +161,4 @@ include flow/atpg.mk
 include flow/atpg_sim.mk
 include flow/atpg_proofs.mk
 include flow/tags128.mk
+include flow/atpg_tags128.mk
