@@ -146,8 +146,8 @@ views with the same rules into ``build/tags128/handoff/``, from
 ``build/tags128/final/amasya_chip.gds``. ``make tags128-handoff-views``
 copies the small text views into ``views/rev2_0/``, which the ``rebuilt``
 entries of the 2.0 sign-off configuration hold equal to a fresh build. The
-abstract is the 2.0 die, 2,922.72 x 3,152.52 um, with its pins on the whole
-metal of the 70 x 73.06 um bond pads, 66.94 to 140 um from the die's edge.
+abstract is the 2.0 die, 2,922.72 x 3,152.52 um, with its pins on the bond
+pads' TopMetal2 as for 1.0.
 The four constraint files come out byte for byte as the release's, because
 the modes, ports and clocks have not changed.
 
@@ -173,9 +173,9 @@ the release on the 2.0 views. The abstract case moves ``clk`` 100 um east,
 read from the abstract itself, so it holds for any die, and the STIL case
 runs only when the test part is among the views. The constraints case adds
 its 0.2 ns of setup uncertainty to ``rsp_clk`` on 2.0. The worst func setup
-path of 2.0 at the slow corner ends at a response output, 0.28 ns below the
-worst ``clk`` path, so 0.2 ns more on ``clk`` leaves every worst slack as it
-is and the check passes. That is a limit of the timing item, which compares
+path of 2.0 at the slow corner ends at a response output, with about 0.5 ns
+less slack than the worst ``clk`` path, so 0.2 ns more on ``clk`` leaves
+every worst slack as it is and the check passes. That is a limit of the timing item, which compares
 worst slack alone: a changed constraint that moves no worst path of any mode
 and corner goes unseen.
 

@@ -386,13 +386,13 @@ I/O supply pads keep 67 to 70, and every other pad keeps its number, so the
 pad numbers given elsewhere in this document hold for 2.0, apart from the
 north VDD and VSS pads in the section Supplies.
 
-The bond pad of 2.0 is the kit's 70 x 70 um bond pad with 3.06 um more metal
-on the pad cell's side. Its opening therefore lies 3.06 um further out than
-on 1.0. The bond pads start 66.94 um from the die's edge, and the pinout gives
-the centre of the kit's 70 x 70 um part, 101.94 um from the edge (105 um on
-1.0). We have not chosen a package. The cavity, the bond diagram and the
-lead frame of a package drawn for 1.0 do not fit 2.0, whose die is 300.48 um
-wider and 120.96 um taller. The bound of 3.8 nH on each I/O supply bond
+The bond pads are the kit's 70 x 70 um pads against the pad cells, as on
+1.0, and the pinout gives their centres, 105 um from the die's edge. Each
+opening is therefore 8.14 um from the pad cell's Activ, as on 1.0, and the
+note on Pad.d1R in the section Known limits applies to 2.0 too. We have not
+chosen a package. The cavity, the bond diagram and the lead frame of a
+package drawn for 1.0 do not fit 2.0, whose die is 300.48 um wider and
+120.96 um taller. The bound of 3.8 nH on each I/O supply bond
 (the plan, section Switching outputs) holds for 2.0 as well, since the
 response pads and their I/O supply pairs are the same.
 

@@ -37,7 +37,7 @@ HANDOFF_BAD_CLOCK := clk
 ifeq ($(LAYOUT_VARIANT),tags128)
 HANDOFF_PINOUT := doc/pinout_2_0.rst
 # The worst func setup path of 2.0 at the slow corner ends at a response
-# output, 0.28 ns below the worst clk path, so more uncertainty on clk alone
+# output, with less slack than any clk path, so more uncertainty on clk alone
 # leaves the worst slack as it is. The bad constraints take it from rsp_clk.
 HANDOFF_BAD_CLOCK := rsp_clk
 ifeq ($(wildcard $(HANDOFF_PATTERNS)/report.txt),)
