@@ -335,13 +335,13 @@ writes it, and it is committed as written.
      - 42,962
      - 792,241
    * - :doc:`handoff_2_0`
-     - revision 2.0 hand-off views of the layout at 50e60dd, read back
-       against a slack run of that layout (37 of 39 items, GDS and
-       patterns open), pinout 18 of 18 against the ring plan of 2.0,
-       spare-cell map of 88 sets
-     - +1.315 (capture, sign-off slack run)
+     - revision 2.0 hand-off views of the layouts at 50e60dd and f4be5b8,
+       each read back against a slack run of its layout (37 of 39 items,
+       GDS and patterns open), pinout 18 of 18 against the ring plan of
+       2.0, spare-cell map of 86 sets (f4be5b8)
+     - +0.677 (capture, f4be5b8, sign-off slack run)
      - 0.00
-     - +0.096 (shift, fast)
+     - +0.083 (func, capture, mbist, fast)
      -
      -
      -
