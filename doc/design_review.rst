@@ -561,8 +561,10 @@ release run of 2.0.
      - 1.0 and 1.1 stay as released. Sign-off's DRC of 1.0 and 1.1 passes,
        since it does not count the markers where a kit bond pad meets its
        pad cell. The kit's own deck finds 136 ``Pad.d1R`` markers on each, as
-       the records of the kit's decks on 1.0 and 1.1 show. Revision 2.0 moves
-       its openings 3.06 um further out.
+       the records of the kit's decks on 1.0 and 1.1 show. Revision 2.0 keeps
+       the kit's bond pads too: a bond pad cell of the flow's own, 3.06 um
+       longer on the pad cell's side, made sign-off's DRC count the kit bond
+       pad's own geometry inside it, so the move stays open.
      - the kit's decks on the 2.0 GDS (``Pad.d1R`` count), in the release
        2.0 record
    * - D16

@@ -717,13 +717,14 @@ Releases 1.0 and 1.1 keep their ring. There the die's middle is at
 ``cmd_data[31:30]`` lie east of it. This difference from the specification's
 pad sides stays in the released parts.
 
-Each bond pad is the flow's own cell, 70 x 73.06 um, the kit's bond pad with
-3.06 um more of each metal of its pin on the pad cell's side. It still ends at the pad
-cell, 140 um from the die's edge, and starts 66.94 um from it, so its opening
-lies 3.06 um further out than at 64 tags and keeps 11.2 um from the pad
-cells' Activ (``Pad.d1R``), which the 64-tag ring misses by that much. The
-seal ring's metal ends 36.4 um from the die's edge, 30.5 um short of the bond
-pads.
+The bond pads are the kit's 70 x 70 um cell against their pad cells, from 70
+to 140 um from the die's edge, as at 64 tags. We tried a bond pad of our own,
+3.06 um longer on the pad cell's side, so that the opening would keep the
+kit's recommended 11.2 um from the pad cells' Activ (``Pad.d1R``). Sign-off's
+DRC then counted the kit bond pad's own geometry inside our cell (TopVia2
+under its opening and the metal exits where it meets the pad cell), which it
+leaves out for the kit's cell alone, so we went back to the kit's cell and
+the move stays open.
 
 Grid and rows of 2.0
 ~~~~~~~~~~~~~~~~~~~~

@@ -769,7 +769,10 @@ change of the RTL.
        36.4 um from the die's edge, so there is room.
      - The kit's DRC and LVS on the final GDS, section DRC markers by rule
        family; The kit's DRC and LVS on the 1.1 GDS, section DRC markers by
-       rule
+       rule. Revision 2.0 tried a longer bond pad cell of its own and kept
+       the kit's (section Revision 2.0 (128 tags)), so it stays on this list:
+       it needs a bond pad from the kit with its opening further out, or a
+       bridge beside the kit's cell that sign-off can judge apart.
    * - More spare sets around the register block
      - 1.1 took 21 cells from seven sets. The four sets nearest the register
        block gave only what kept every master within 250 um of every core
@@ -1085,15 +1088,14 @@ still build as before.
    * - change
      - what the flow does
      - in the 2.0 trial layout run
-   * - bond pads 3.06 um further out
-     - The flow makes its own bond pad cell, the kit's 70 x 70 um bond pad with
-       a 3.06 um strip of each of its metals on the pad cell's side, 70 x
-       73.06 um in all. Placed against the pad cell, its opening lies 3.06 um
-       further from the pad cell than the kit's, and keeps the 11.2 um that
-       the kit's rule ``Pad.d1R`` asks between an opening and the pad cells'
-       Activ.
-     - 84 bond pads, each starting 66.94 um from the die's edge, 30.5 um
-       clear of the seal ring's metal.
+   * - bond pads 3.06 um further out (tried, not kept)
+     - A bond pad cell of our own, the kit's 70 x 70 um bond pad with a 3.06 um
+       strip of each of its metals on the pad cell's side, would keep the
+       11.2 um that the kit's rule ``Pad.d1R`` asks between an opening and the
+       pad cells' Activ. Sign-off's DRC counted the kit bond pad's geometry
+       inside it (12,096 ``Pad.kR`` and 985 ``Pad.fR`` markers), which it
+       leaves out for the kit's own cell, so 2.0 keeps the kit's bond pads.
+     - the kit's bond pads against their pad cells, as in 1.0
    * - own Metal5 offset for some macros
      - The straps keep their widths and pitches. A memory that faces north
        and whose band of short VDD! pins falls between two VDD straps of the
@@ -1165,8 +1167,8 @@ are not in 2.0. They change the RTL, and 2.0 keeps 1.1's function.
 Releases 1.0 and 1.1 keep their bond pads and their north row. Sign-off's DRC
 passes on both, since it does not count the markers where a kit bond pad meets
 its pad cell, while the kit's own deck finds 136 ``Pad.d1R`` markers on each,
-as the records of the kit's decks on 1.0 and 1.1 show. Revision 2.0 moves its
-openings 3.06 um further out. In the north row of 1.0 and 1.1 ``cmd_data[29]``
+as the records of the kit's decks on 1.0 and 1.1 show. Revision 2.0 keeps the
+kit's bond pads as well (the table above). In the north row of 1.0 and 1.1 ``cmd_data[29]``
 reaches across the die's middle and ``cmd_data[31:30]`` lie east of it. Both
 stay as differences of the released parts.
 
