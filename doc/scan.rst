@@ -347,14 +347,14 @@ Fault classes
        ``mbist_en``, ``rst_n``) were free, such as the functional side of a
        scan-out or reset multiplexer
    * - UX, blocked by an unknown
-     - a test exists with the macro outputs as free values but none with them
-       unknown
+     - a test exists with the macro outputs as free values, each frame of a
+       transition taking its own, but none with them unknown
    * - RE, redundant
      - no test exists even with the held pins and every macro output free,
-       proved by the ATPG's complete search
+       proved by the ATPG's complete search or by the structure (below)
    * - AB, aborted
-     - the search stopped at its limit, or the proof of a redundant fault
-       failed
+     - the search stopped at one of its limits, or the proof of a redundant
+       fault failed
    * - ND, not detected
      - none of the above, and no pattern of the set detects it
 
@@ -365,6 +365,32 @@ all collapsed faults less RE and TI. The stuck-at set aims at 95% test
 coverage, the usual floor of a full-scan part, and the transition set at 85%.
 Where a figure falls short, the classes that limit it are named in the run
 record.
+
+A transition fault needs its site to switch between the launch and the
+capture frame, and only two things can switch it: a flop of the pulsed
+domain, which takes a new value at the launch edge, and a macro output. The
+launch edge can clock a macro, so we take each macro output as a new unknown
+in each frame, never as the value it had before the edge. The forced inputs
+and the held pins keep their values across both edges, and the flops of the
+other domains get no edge. A site that no launch source reaches, on a path to
+a flop of the pulsed domain behind it, is RE without a search. Only the tie
+cells and the clocks' off state count as known for this rule, so a site that
+the held pins alone block is left to the search for UH. For example an
+inverter fed only by ``cmd_valid`` is RE, and so is logic between a
+``cmd_clk`` flop and a ``clk`` flop. The D pin of a table's ``rdata`` flop,
+fed straight from a macro output, is UX: a test needs the macro output to
+differ between the frames, and the ATPG can't know it. When the launch
+sources reach a site only through paths that the held pins close at their
+capture values, such as the functional side of a reset multiplexer, the
+search with the held pins at those values is skipped and only UH is tried.
+
+The search stops at 2,000 conflicts or 20 million propagations per instance,
+builds no instance of more than 30,000 nodes, and takes at most 20,000
+stuck-at and 48,000 transition faults per run. The budget counts faults
+rather than seconds, so a run repeats exactly on a loaded machine, and the
+transition budget is larger than the number of faults that either revision
+leaves to the search. The report counts the AB faults by the limit that
+stopped them.
 
 Checks of the patterns
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -397,7 +423,9 @@ The make targets are ``atpg-1.0`` and ``atpg-1.1`` for the pattern sets,
 ``atpg-checks-1.1`` for every check above with its bad input. In release 1.2
 the stuck-at sets reach 96.81% test coverage in both revisions and the
 transition sets 72.89% (1.0) and 73.46% (1.1), short of their aim
-(:doc:`../runs/release_1_2`).
+(:doc:`../runs/release_1_2`). With the transition search of
+:doc:`../runs/atpg_transition` the 1.0 transition set reaches 85.86% with
+3,806 patterns, and its stuck-at set is unchanged.
 
 Revision 1.1
 ------------
