@@ -179,17 +179,16 @@ capture values, so it does not tell RE from UH.
 
 ``make pattern-sim-1.0 THREADS=6`` simulated both 1.0 sets from the pads. The
 stuck-at set passed: 3,015 patterns, 17,079,038 strobes, 0 mismatches. The
-transition set of 3,806 patterns was still running when this record was
-written.
+transition set passed: 3,806 patterns, 21,145,083 strobes, 0 mismatches. Both
+took 33 minutes together.
 
 Not run or still open
 ---------------------
 
 - ``make atpg-1.1`` with this code, and so the 1.1 transition set, its
   simulation and its figures.
-- The simulation of the new 1.0 transition set had not finished, the planted
-  transition faults were not run on it, and the redundancy proof was not run
-  on the final sets.
+- The planted transition faults and the redundancy proof were not run on the
+  final 1.0 set.
 - ``make atpg-check-1.0`` was not run again, since the stuck-at file did not
   change.
 - 65 faults stay AB at the conflict or size limit.
