@@ -180,7 +180,7 @@ capture values, so it does not tell RE from UH.
 ``make pattern-sim-1.0 THREADS=6`` simulated both 1.0 sets from the pads. The
 stuck-at set passed: 3,015 patterns, 17,079,038 strobes, 0 mismatches. The
 transition set passed: 3,806 patterns, 21,145,083 strobes, 0 mismatches. Both
-took 33 minutes together.
+took 25.6 minutes together.
 
 Not run or still open
 ---------------------
