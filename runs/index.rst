@@ -346,3 +346,14 @@ writes it, and it is committed as written.
      -
      -
      -
+   * - :doc:`atpg_transition`
+     - transition ATPG of 1.0: macro outputs a new unknown in each frame,
+       the RE rule, a search that reaches every fault, and three attempts
+       at the 85% aim (85.86% test coverage, 3,806 patterns, 65 aborted)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
