@@ -357,3 +357,14 @@ writes it, and it is committed as written.
      -
      -
      -
+   * - :doc:`atpg_proofs_two_frame`
+     - transition redundancy proved in the launch and capture frames (1.0:
+       20 of 20 and 20 of 20 by two seeds, release 1.2's set 18 of 20) and 30
+       planted transition faults caught; 1.1 not checked
+     -
+     -
+     -
+     -
+     -
+     -
+     -
