@@ -425,7 +425,9 @@ the stuck-at sets reach 96.81% test coverage in both revisions and the
 transition sets 72.89% (1.0) and 73.46% (1.1), short of their aim
 (:doc:`../runs/release_1_2`). With the transition search of
 :doc:`../runs/atpg_transition` the 1.0 transition set reaches 85.86% with
-3,806 patterns, and its stuck-at set is unchanged.
+3,806 patterns, and its stuck-at set is unchanged. On that set 20 of 20
+sampled transition RE faults are proved in two frames and 30 of 30 planted
+transition faults are caught (:doc:`../runs/atpg_proofs_two_frame`).
 
 Revision 1.1
 ------------
