@@ -368,3 +368,15 @@ writes it, and it is committed as written.
      -
      -
      -
+   * - :doc:`atpg_2_0`
+     - revision 2.0 scan patterns on the layout of f4be5b8: stuck-at 97.66%
+       and transition 89.17% test coverage (4,536 and 7,866 patterns, 528 ms
+       at 25 MHz), both sets simulated from the pads with 0 mismatches, 30
+       and 30 planted faults caught, 40 of 40 redundant faults proved
+     -
+     -
+     -
+     -
+     -
+     -
+     -
