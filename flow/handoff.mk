@@ -29,20 +29,14 @@ HANDOFF_CHECK_PARTS := ports gds timing patterns
 HANDOFF_CHECK_JOBS := 3
 HANDOFF_BAD_CLOCK := clk
 
-# Revision 2.0 (flow/tags128.mk) has a pinout of its own, and its scan
-# patterns are made after its views. Until the ATPG's report is there, its
-# hand-off holds the views alone, and the check fails on the missing test
-# part. The report, not the folder, decides, so that a hand-off never starts
-# an ATPG run of its own beside one that is writing the folder.
+# Revision 2.0 (flow/tags128.mk) has a pinout of its own. Its scan patterns
+# come from flow/atpg_tags128.mk, so its hand-off makes them as 1.0's does.
 ifeq ($(LAYOUT_VARIANT),tags128)
 HANDOFF_PINOUT := doc/pinout_2_0.rst
 # The worst func setup path of 2.0 at the slow corner ends at a response
 # output, with less slack than any clk path, so more uncertainty on clk alone
 # leaves the worst slack as it is. The bad constraints take it from rsp_clk.
 HANDOFF_BAD_CLOCK := rsp_clk
-ifeq ($(wildcard $(HANDOFF_PATTERNS)/report.txt),)
-HANDOFF_TEST :=
-endif
 endif
 HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) \
 	$(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC) $(HANDOFF_TEST)
