@@ -49,6 +49,13 @@ READINGS = [
                 "else in the core would move it.",
     },
     {
+        "check": "hold", "modes": MODES, "start": r"^spi_mosi$",
+        "text": "spi_mosi has no minimum input delay against the spi_sclk pin, while the SPI flops' "
+                "clock arrives through the spi_clk tree, so the input pad and one hold delay cell "
+                "that repair put before the shift register's first flop must cover the tree's "
+                "insertion delay at the fast corner. A shallower spi_clk tree would need less of it.",
+    },
+    {
         "check": "hold", "modes": MODES, "end_pin": r"/SCD$", "direct": True,
         "text": "A scan hop from one flop's output straight into the next flop's scan input, with no "
                 "cell between, and the capturing flop on a later clock leaf, on another gated branch "
@@ -240,6 +247,7 @@ def main():
     parser.add_argument("signoff", help="sign-off's out folder")
     parser.add_argument("--run", required=True, help="the run that made the folder, as the record names it")
     parser.add_argument("--out", default="runs/worst_paths.rst")
+    parser.add_argument("--title", default="Worst paths")
     parser.add_argument("--work", default="build/signoff_work/worst_paths")
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
@@ -247,15 +255,16 @@ def main():
     with open(os.path.join(args.signoff, "report.json")) as handle:
         report = json.load(handle)
     figures = report["figures"]
-    routed = report.get("inputs", {}).get("build/route/amasya_routed.def")
+    routed = next((digest for path, digest in report.get("inputs", {}).items()
+                   if path.endswith("route/amasya_routed.def")), None)
     if not routed:
         raise ValueError("report.json names no routed layout")
 
     lines = [
         ".. Written by scripts/worst_paths.py; edit the script, not this file.",
         "",
-        "Worst paths",
-        "===========",
+        args.title,
+        "=" * len(args.title),
         "",
         f"These are the worst paths of {args.run}, read from its sign-off folder "
         f"``{args.signoff}`` (verdict SIGNOFF {report['verdict']}, routed layout sha256 {routed[:12]}). "
