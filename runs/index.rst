@@ -380,3 +380,15 @@ writes it, and it is committed as written.
      -
      -
      -
+   * - :doc:`release_2_0`
+     - release 2.0 in progress: the release run of c42552f rebuilt 1.0 and
+       1.1 as released with the new transition sets (85.86% and 85.87%);
+       revision 2.0's whole sign-off on the layout of f4be5b8 (29 passed,
+       routing's top_layer open, no record row yet) and its own checks
+     - +0.677 (capture, 2.0)
+     - 0.00
+     - +0.083 (2.0)
+     -
+     - 0 (sign-off deck)
+     - 42,962
+     - 792,241
