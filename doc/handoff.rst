@@ -143,41 +143,28 @@ Revision 2.0
 Revision 2.0 is a layout of its own, and ``make tags128-handoff`` writes its
 views with the same rules into ``build/tags128/handoff/``, from
 ``build/tags128/route/amasya_routed.def`` and
-``build/tags128/final/amasya_chip.gds``. ``make tags128-handoff-views``
-copies the small text views into ``views/rev2_0/``, which the ``rebuilt``
-entries of the 2.0 sign-off configuration hold equal to a fresh build. The
-abstract is the 2.0 die, 2,922.72 x 3,152.52 um, with its pins on the bond
-pads' TopMetal2 as for 1.0.
-The four constraint files come out byte for byte as the release's, because
-the modes, ports and clocks have not changed.
-
-The scan patterns of 2.0 are made after its layout, in
-``build/atpg/rev2_0``. Until the ATPG's report (``report.txt``) is there,
-``make tags128-handoff`` writes the views and the manifest without the test
-part, so a sign-off run of 2.0 is not held up by them. The hand-off check
-then fails its patterns part, so a hand-off without patterns cannot pass.
-Once the report is there, the same target writes the STIL files and the
-redundancy proofs where they are missing, and copies the patterns, fault
-lists and report as for 1.0. We test for the report rather than the folder,
-because the folder exists from the start of an ATPG run, and a hand-off that
-saw it would start a second run beside the first.
-The check reads the pad names of the STIL files from the pinout of 2.0
-(``doc/pinout_2_0.rst``).
+``build/tags128/final/amasya_chip.gds``, and its scan patterns from
+``build/atpg/rev2_0``. ``make tags128-handoff-views`` copies the small text
+views into ``views/rev2_0/``, which the ``rebuilt`` entries of the 2.0
+sign-off configuration hold equal to a fresh build. The abstract is the 2.0
+die, 2,922.72 x 3,152.52 um, with its pins on the bond pads' TopMetal2 as for
+1.0. The four constraint files come out byte for byte as the release's,
+because the modes, ports and clocks have not changed. The check reads the
+pad names of the STIL files from the pinout of 2.0 (``doc/pinout_2_0.rst``).
 
 ``make tags128-handoff-check`` compares the views with
 ``build/signoff/amasya_tags128/report.json``, the report of the whole 2.0
 sign-off run. ``HANDOFF_CHECK_PARTS`` names the parts to run (``ports``,
-``gds``, ``timing`` and ``patterns``, all by default), and each part left out
-is printed as a note. ``make tags128-handoff-check-bad`` runs the bad views of
-the release on the 2.0 views. The abstract case moves ``clk`` 100 um east,
-read from the abstract itself, so it holds for any die, and the STIL case
-runs only when the test part is among the views. The constraints case adds
-its 0.2 ns of setup uncertainty to ``rsp_clk`` on 2.0. The worst func setup
-path of 2.0 at the slow corner ends at a response output, with about 0.5 ns
-less slack than the worst ``clk`` path, so 0.2 ns more on ``clk`` leaves
-every worst slack as it is and the check passes. That is a limit of the timing item, which compares
-worst slack alone: a changed constraint that moves no worst path of any mode
-and corner goes unseen.
+``gds``, ``timing`` and ``patterns``, all by default), and each part left
+out is printed as a note. ``make tags128-handoff-check-bad`` runs the bad
+views of the release on the 2.0 views. The abstract case moves ``clk`` 100
+um east, read from the abstract itself, so it holds for any die. The
+constraints case adds its 0.2 ns of setup uncertainty to ``rsp_clk`` on 2.0.
+The worst func setup path of 2.0 at the slow corner ends at a response
+output, with about 0.5 ns less slack than the worst ``clk`` path, so 0.2 ns
+more on ``clk`` leaves every worst slack as it is and the check passes. That
+is a limit of the timing item, which compares worst slack alone: a changed
+constraint that moves no worst path of any mode and corner goes unseen.
 
 Checks
 ------

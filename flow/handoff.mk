@@ -145,7 +145,6 @@ handoff-check-bad: $(HANDOFF_VIEWS)
 		--work $(HANDOFF_DIR)/bad/check > $(HANDOFF_DIR)/bad/timing.log 2>&1
 	grep 'FAIL  func slow_1p08V_125C logical: setup' $(HANDOFF_DIR)/bad/timing.log
 
-ifneq ($(HANDOFF_TEST),)
 	# spi_miso renamed throughout the stuck-at STIL
 	mkdir -p $(HANDOFF_DIR)/bad/patterns
 	sed 's/"spi_miso"/"spi_miso_n"/g' $(HANDOFF_DIR)/amasya_chip_stuck_at.stil > $(HANDOFF_DIR)/bad/patterns/amasya_chip_stuck_at.stil
@@ -154,6 +153,3 @@ ifneq ($(HANDOFF_TEST),)
 	grep "FAIL  stuck_at STIL signals against the pinout: missing \['spi_miso'\], extra \['spi_miso_n'\]" \
 		$(HANDOFF_DIR)/bad/patterns.log
 	grep 'pass  transition STIL signals against the pinout' $(HANDOFF_DIR)/bad/patterns.log
-else
-	@echo "handoff-check-bad: no test part among the views, so the STIL case was not run"
-endif
