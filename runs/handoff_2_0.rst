@@ -3,10 +3,11 @@ Hand-off views of revision 2.0
 
 The views of 2.0 come from the rules of 1.0 in a make call of 2.0 (``make
 tags128-handoff``), written into ``build/tags128/handoff`` from the routed
-DEF and the final GDS of ``build/tags128``. The scan patterns of 2.0 did not
-exist yet, so the hand-off holds the views alone (Hand-off views, section
-Revision 2.0). The checks of this record ran as one job each, beside the
-kit's decks of :doc:`kit_decks_2_0`.
+DEF and the final GDS of ``build/tags128``. At first the scan patterns of
+2.0 did not exist, so the hand-off held the views alone, and the checks ran
+as one job each beside the kit's decks of :doc:`kit_decks_2_0`. The last
+check, against the whole 2.0 sign-off run with the patterns among the views,
+ran at three jobs after the decks.
 
 The layout changed twice while the views were made, and the views were
 written and checked on two layouts:
@@ -54,8 +55,8 @@ the final GDS, so that the GDS of f4be5b8 stayed as the decks read it.
 Which sign-off report
 ---------------------
 
-The whole sign-off run of 2.0 (``build/signoff/amasya_tags128``) had not
-been made. The probe run ``build/signoff/t128_probe`` had judged the layout
+The whole sign-off run of 2.0 came last, in ``build/signoff/t128_pre`` on the
+layout of f4be5b8 (:doc:`release_2_0`). Until then it had not been made. The probe run ``build/signoff/t128_probe`` had judged the layout
 before 50e60dd (DEF 42d02ac38a1f), and against it the check of the 50e60dd
 views failed on the changed layout, as it should::
 
@@ -145,15 +146,26 @@ Check results
    * - f4be5b8, its slack run
      - 37 of 39
      - GDS, patterns
+   * - f4be5b8 with its patterns, the whole 2.0 sign-off run
+     - 50 of 50
+     -
 
-The two items that fail against a slack run of the views' own layout are
-open::
+Against a slack run the GDS item fails, since such a run reads no GDS
+(``0 inputs ending in .gds``), and the patterns part failed while 2.0 had
+none (``no test part in build/tags128/handoff``). Once the ATPG of 2.0 had
+written ``build/atpg/rev2_0`` (:doc:`atpg_2_0`), ``make tags128-handoff``
+copied its STIL files, fault lists and report beside the views, and the
+check against ``build/signoff/t128_pre/report.json`` passed every item::
 
-    FAIL  GDS as sign-off judged it: 0 inputs ending in .gds in build/signoff/h6_slack_f4be5b8/report.json
-    FAIL  patterns: could not be read: no test part in build/tags128/handoff (STIL, fault lists and ATPG report)
+    pass  GDS as sign-off judged it: build/tags128/handoff/amasya_chip.gds equals the build/tags128/final/amasya_chip.gds of build/signoff/t128_pre/report.json
+    pass  stuck_at STIL pattern count: 4536 patterns, the ATPG report gives 4536
+    pass  transition STIL pattern count: 7866 patterns, the ATPG report gives 7866
+    50 passed, 0 failed
+    HANDOFF CHECK PASS
 
-A slack run reads no GDS, so the GDS item waits for the whole 2.0 run. The
-patterns wait for the ATPG's report of 2.0 in ``build/atpg/rev2_0``.
+Its 24 timing cases gave the figures of the slack run of f4be5b8 above,
+within 2.3 ps, and the SPEF files, written again in the meantime, differ
+from the earlier ones in their date line.
 
 Bad views
 ---------
@@ -166,7 +178,11 @@ saw every case fail on f4be5b8::
     FAIL  GDS outline: (0.000, 0.000, 2922.720, 3152.520), the LEF has (0.000, 0.000, 2922.720, 3162.520)
     FAIL  GDS port labels: clk: 1 of 1 shapes without a label; clk: label at (1451.00, 105.00) outside its shapes
     FAIL  func slow_1p08V_125C logical: setup 1.2432 ns against 1.4432 (-200.0 ps), ...
-    handoff-check-bad: no test part among the views, so the STIL case was not run
+    FAIL  stuck_at STIL signals against the pinout: missing ['spi_miso'], extra ['spi_miso_n'], direction []
+
+The STIL case ran once the patterns were among the views. Before that the
+target left it out with a line that said so, and that branch was taken out
+with the guard that held the test part back.
 
 The release's bad abstract named the 1.0 die and clk's 1.0 bond pad, so it
 would not have fitted 2.0. It is now made from the abstract itself (10 um
@@ -238,9 +254,11 @@ Times
 Not checked
 -----------
 
-The patterns part did not run, since 2.0 has no patterns yet, and neither
-did the STIL case of the bad views. The GDS has not been held to a sign-off
-run that judged it, and the check has not run against the whole 2.0 run's
-report, which is the one that ``make tags128-handoff-check`` reads by
-default. As at 1.0 the models' delays are compared with nothing, and the
-SPEF files are checked only through the slack that they give.
+The whole 2.0 run wrote its report into ``build/signoff/t128_pre``, not
+into ``build/signoff/amasya_tags128``, which ``make tags128-handoff-check``
+reads by default, so the check named that report. The checks ran through the
+inner make call of 2.0 with ``-o`` on the routed DEF and the final GDS, not
+through the ``tags128-`` targets themselves, to keep the GDS that the decks
+and the sign-off run read. As at 1.0 the models' delays are compared with
+nothing, and the SPEF files are checked only through the slack that they
+give.

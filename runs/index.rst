@@ -336,9 +336,10 @@ writes it, and it is committed as written.
      - 792,241
    * - :doc:`handoff_2_0`
      - revision 2.0 hand-off views of the layouts at 50e60dd and f4be5b8,
-       each read back against a slack run of its layout (37 of 39 items,
-       GDS and patterns open), pinout 18 of 18 against the ring plan of
-       2.0, spare-cell map of 86 sets (f4be5b8)
+       each read back against a slack run of its layout (37 of 39 items),
+       then f4be5b8 with its patterns against the whole 2.0 sign-off run
+       (50 of 50), pinout 18 of 18 against the ring plan of 2.0, spare-cell
+       map of 86 sets (f4be5b8)
      - +0.677 (capture, f4be5b8, sign-off slack run)
      - 0.00
      - +0.083 (func, capture, mbist, fast)
@@ -392,3 +393,15 @@ writes it, and it is committed as written.
      - 0 (sign-off deck)
      - 42,962
      - 792,241
+   * - :doc:`kit_decks_2_0`
+     - revision 2.0 final GDS: the kit's DRC markers against 1.0's, with the
+       bond pads 3.06 um further out (50e60dd, Pad.d1R 0) and with the
+       kit's bond pads (f4be5b8, Pad.d1R 99); the kit's LVS on f4be5b8
+       (84 match, 17 no match, 12 skipped, the top not compared)
+     -
+     -
+     -
+     -
+     - 6,685 (50e60dd), 6,784 (f4be5b8), kit's full deck
+     -
+     -
