@@ -96,6 +96,12 @@ worst point in the east strip under the notch. The worst paths are in
 (stuck-at 97.66%, transition 89.17%, every check passed), and the hand-off
 views and their check in :doc:`handoff_2_0`.
 
+The hand-off check of 2.0 against that sign-off run passed 50 of 50 items,
+scan patterns included, and its bad views failed it. The kit's decks on the
+2.0 GDS, for information (:doc:`kit_decks_2_0`): 6,784 DRC markers against
+1.0's 6,821, the same families but ``Pad.d1R`` at 99 against 136 (0 on the
+layout with the longer bond pads, which 2.0 gave up); LVS fails as 1.0's
+does, on the same kit cells.
+
 Not run yet: the release run's 2.0 part (``make signoff-2.0``: its sign-off
-with ``--record``, hand-off with the test part, the checks beside it), and
-the kit's DRC and LVS on the final 2.0 GDS, which were still running.
+with ``--record``, hand-off with the test part, the checks beside it).
