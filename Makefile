@@ -105,18 +105,29 @@ test-macros:
 test-floorplan:
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
 
-# Whole sign-off from a clean checkout: release 1.0's layout to GDS and the
-# hand-off views with the scan patterns, the command on them, the own checks
-# on the routed design and the views read back; then the same for revision
-# 1.1, the ECO on that layout (flow/eco.mk), while the patterns of 1.0 are
-# checked beside it; then revision 2.0 in its own build folder
-# (flow/tags128.mk). Only SIGNOFF PASS with every own check passing succeeds;
+# Whole sign-off from a clean checkout, one revision after the other, each
+# with a target of its own: release 1.0's layout to GDS and the hand-off views
+# with the scan patterns, the command on them, the own checks on the routed
+# design and the views read back (signoff-1.0); revision 1.1, the ECO on that
+# layout (flow/eco.mk), with its scan patterns checked beside its sign-off
+# (signoff-1.1); then revision 2.0 in its own build folder (signoff-2.0,
+# flow/tags128.mk). Only SIGNOFF PASS with every own check passing succeeds;
 # a miss on the pending list still fails here.
+.PHONY: signoff signoff-1.0 signoff-1.1
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-level LEVEL_CHECKS="atpg-checks-1.0 eco-signoff" || status=1; \
+	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-2.0 || status=1; \
 	exit $$status
+
+signoff-1.0:
+	$(MAKE) --no-print-directory signoff-level LEVEL_CHECKS="atpg-checks-1.0"
+
+# The ECO starts from release 1.0's routed layout, which make builds first
+# where it is missing
+signoff-1.1:
+	$(MAKE) --no-print-directory eco-signoff
 
 # One level: layout, views, the sign-off run, own checks and the views read
 # back, then the checks that LEVEL_CHECKS names, two at a time

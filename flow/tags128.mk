@@ -17,8 +17,15 @@ tags128-%:
 
 # Whole sign-off of 2.0, as make signoff runs it after 1.0 and 1.1
 .PHONY: signoff-2.0
+# The pinout checks come after the level's checks, one after the other: they
+# write the pinout from the routed layout, which must not be rebuilt beside
+# the scan pattern checks.
 signoff-2.0:
-	$(TAGS128_MAKE) signoff-level LEVEL_CHECKS="$(TAGS128_LEVEL_CHECKS)"
+	@status=0; \
+	$(TAGS128_MAKE) signoff-level LEVEL_CHECKS="$(TAGS128_LEVEL_CHECKS)" || status=1; \
+	$(MAKE) --no-print-directory pinout-check-2.0 || status=1; \
+	$(MAKE) --no-print-directory pinout-check-bad-2.0 || status=1; \
+	exit $$status
 
 # CI steps of 2.0: synthesis with equivalence, then the flow through global
 # placement with the early sign-off and the floorplan check
