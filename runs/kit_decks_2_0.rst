@@ -185,13 +185,52 @@ Run times
 The extra rules of ``sg13g2_maximal`` run as one process and take most of
 the time (9,502 s of the 50e60dd run).
 
+Kit cells alone
+---------------
+
+``make final-lvs-cells`` checks each memory and pad master of a final layout
+alone against the kit's own netlist. It ran on the routed DEF and GDS of the
+2.0 release run of commit 160f884 (routed DEF sha256 4d7fcf577fb5, the same
+as f4be5b8's), copied into a folder of their own::
+
+    make BUILD=build/decks_2_0_rel TAGS=128 DESIGN=tags128/design.json LAYOUT_VARIANT=tags128 \
+        -o build/decks_2_0_rel/final/amasya_chip.gds -o build/decks_2_0_rel/route/amasya_routed.def \
+        final-lvs-cells THREADS=2
+
+It took 7.5 minutes (210 s of it the 1024x64 memory) and fails, as on 1.0:
+none of the 16 masters matches. ``scripts/lvsdb_summary.py`` on the three
+memories' databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - circuit pairs
+     - no match
+   * - ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (tables, as on 1.0)
+     - 23 match, 2 no match, top skipped
+     - ``RSC_IHPSG13_CDLYX1_DUMMY``, ``RSC_IHPSG13_WLDRVX8``
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (context)
+     - 23 match, 2 no match, top skipped
+     - ``RSC_IHPSG13_CDLYX1_DUMMY``, ``RSC_IHPSG13_WLDRVX8``
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (gather banks)
+     - 27 match, 1 no match, top skipped
+     - ``RSC_IHPSG13_CDLYX1_DUMMY``
+
+The new memories fail on the subcells that :doc:`kit_decks` traced on 1.0:
+the dummy delay cell's Metal1 resistor against ``lvsres`` in the CDL, and
+the word line driver whose NMOS are not found inside the cell. The 512x32
+memory drives its word lines with ``RSC_IHPSG13_WLDRVX4`` (514 in its
+extracted netlist), which matches, so only the dummy delay cell keeps it
+from being compared. The pad masters and fillers fail alone as on 1.0, on
+the taps' parameters and split supplies.
+
 What was not checked
 --------------------
 
 The LVS of the 50e60dd GDS was stopped after 25 minutes, when f4be5b8 had
 replaced its bond pads, so only the f4be5b8 GDS has an LVS result. The top
-was not compared on either revision. ``make final-lvs-cells`` was not run
-for 2.0, which has no target of its own for it, so the 512x32 and 256x64
-memories were not checked alone against their own netlists. Neither GDS is
-the one that a whole sign-off run of 2.0 has judged, since none had been
-made.
+was not compared on either revision, and no memory top was compared alone,
+since each holds a subcell that does not match. The kit's DRC and full LVS
+ran on the GDS of the working build of f4be5b8, not on the release run's;
+the two come from the same routed DEF.
