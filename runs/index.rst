@@ -382,22 +382,24 @@ writes it, and it is committed as written.
      -
      -
    * - :doc:`release_2_0`
-     - release 2.0 in progress: the release run of c42552f rebuilt 1.0 and
-       1.1 as released with the new transition sets (85.86% and 85.87%);
-       revision 2.0's whole sign-off on the layout of f4be5b8 (29 passed,
-       routing's top_layer open, no record row yet) and its own checks
+     - release 2.0: clean clones of 160f884, each revision its own target;
+       1.0, 1.1 and 2.0 rebuilt to the same routed DEFs, signed off (each
+       SIGNOFF OPEN on routing's top_layer alone), every own, hand-off and
+       pattern check passed; transition 85.86%, 85.87%, 89.17%
      - +0.677 (capture, 2.0)
      - 0.00
      - +0.083 (2.0)
      -
-     - 0 (sign-off deck)
+     - 0 (sign-off deck); top_layer open on 64 ports
      - 42,962
      - 792,241
    * - :doc:`kit_decks_2_0`
      - revision 2.0 final GDS: the kit's DRC markers against 1.0's, with the
        bond pads 3.06 um further out (50e60dd, Pad.d1R 0) and with the
        kit's bond pads (f4be5b8, Pad.d1R 99); the kit's LVS on f4be5b8
-       (84 match, 17 no match, 12 skipped, the top not compared)
+       (84 match, 17 no match, 12 skipped, the top not compared); the 2.0
+       memories and pads alone on the release run's GDS (none matches; the
+       512x32 memory fails on the dummy delay cell alone)
      -
      -
      -

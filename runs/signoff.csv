@@ -24,8 +24,23 @@ amasya_1_1,exceptions,31
 amasya_1_1,hold_slack_ns,0.067916
 amasya_1_1,max_delays_ns,10
 amasya_1_1,period_ns,10
-amasya_1_1,power_mw,144.016
+amasya_1_1,power_mw,144.017
 amasya_1_1,setup_slack_ns,0.845045
 amasya_1_1,synth_cells,23515
 amasya_1_1,timed_endpoints,41828
 amasya_1_1,wire_length_um,2.31771e+06
+amasya_tags128,bench_latency_cycles,15
+amasya_tags128,bench_retire_cycles,2
+amasya_tags128,cell_area_um2,792241
+amasya_tags128,core_area_um2,5.16589e+06
+amasya_tags128,die_area_um2,9.21393e+06
+amasya_tags128,excepted_endpoints,16979
+amasya_tags128,exceptions,31
+amasya_tags128,hold_slack_ns,0.082863
+amasya_tags128,max_delays_ns,10
+amasya_tags128,period_ns,10
+amasya_tags128,power_mw,163.098
+amasya_tags128,setup_slack_ns,0.676979
+amasya_tags128,synth_cells,32975
+amasya_tags128,timed_endpoints,54315
+amasya_tags128,wire_length_um,3.07259e+06
