@@ -403,8 +403,12 @@ on 1.0. The scan test takes 1,062 shift clocks for a pattern load, 42.5 us at
 MBIST takes 10,250 core cycles as on 1.0.
 
 The power, the static drop and the timing of 2.0 are those of its own
-sign-off run, as its run record gives them. The figures in the section
-Figures below are those of release 1.0 and are not to be taken for 2.0.
+sign-off run in the release run of 2.0 (commit 160f884): 163.1 mW at the
+sustained workload of 128 tags, 5.56 mV of static drop at that power (6.95 mV
+at 1.25 times), setup +1.443 ns in functional mode and +0.677 ns in capture
+at the slow corner, and hold +0.083 ns at the fast corner. The figures in the
+section Figures below are those of release 1.0 and are not to be taken for
+2.0.
 
 Known limits
 ------------

@@ -818,8 +818,9 @@ Floorplan of revision 2.0 come from the 2.0 trial layout run, which took the
 2.0 RTL from synthesis through routing to a filled GDS (``make tags128-final``,
 logs under ``build/tags128``). The north row of pads was moved after that run
 (section Layout of 2.0), and the figures of the moved row come from a later
-run of the same flow. They are the flow's own figures, not sign-off's, and
-those of the release run of 2.0 will replace them.
+run of the same flow. They are the flow's own figures, not sign-off's;
+sign-off's figures of 2.0 are those of the release run of 2.0, in its run
+record, from the same routed layout.
 
 What a host sees
 ~~~~~~~~~~~~~~~~
