@@ -43,7 +43,10 @@ set_design_rules -same_polarity -keep_macros
 
 # Design
 read_rtl -top amasya_chip -parameter TAGS=$tags $rtl
-read_sdc constraints/func.sdc
+# Functional constraints of the grade: constraints for 100 MHz, constraints/grade_2_1 for 120 MHz
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
+# A grade's files read the shared mode files one folder up
+read_sdc -read_dir constraints $constraints_dir/func.sdc
 
 # Instantiated clock gates stay, the always-enabled ones too
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
@@ -63,8 +66,8 @@ proc inline_sdc {path} {
     set channel [open $path]
     set text ""
     foreach line [split [read -nonewline $channel] \n] {
-        if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> name]} {
-            append text [inline_sdc [file join [file dirname $path] $name]]
+        if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+( \S+)*)\]$} $line -> names]} {
+            append text [inline_sdc [file join [file dirname $path] {*}$names]]
         } else {
             append text $line \n
         }
@@ -73,5 +76,5 @@ proc inline_sdc {path} {
     return $text
 }
 set channel [open $out_dir/amasya_chip.sdc w]
-puts -nonewline $channel [inline_sdc constraints/func.sdc]
+puts -nonewline $channel [inline_sdc $constraints_dir/func.sdc]
 close $channel
