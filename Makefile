@@ -1,5 +1,11 @@
 # Amasya-SCP build: synthesis, layout, checks and sign-off
 
+# Constraints of every grade, which the synthesis and layout stages depend on
+CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*/*.sdc)
+# The grade's mode files, which the scripts read: constraints for 100 MHz
+CONSTRAINTS_DIR ?= constraints
+export CONSTRAINTS_DIR
+
 include tools/tools.mk
 include flow/layout.mk
 .DEFAULT_GOAL := synth
@@ -9,7 +15,6 @@ DESIGN ?= design.json
 FILES_OF = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
 RTL := $(call FILES_OF,$(DESIGN))
 RELEASE_RTL := $(call FILES_OF,design.json)
-CONSTRAINTS := $(wildcard constraints/*.sdc)
 SIGNOFF_CONFIG := signoff/amasya.toml
 CI_DIR := build/ci
 
@@ -173,3 +178,4 @@ include flow/atpg_sim.mk
 include flow/atpg_proofs.mk
 include flow/tags128.mk
 include flow/atpg_tags128.mk
+include flow/rev2_1.mk

@@ -1,23 +1,6 @@
-# Functional mode
+# Functional mode of the 100 MHz grade (revisions 1.0, 1.1 and 2.0)
 set core_period 10.0
 set command_period 10.0
-source [file join [file dirname [info script]] common.sdc]
-source [file join [file dirname [info script]] ports.sdc]
-
-# Test pins
-# test_mode is low in functional use. Holding it here keeps the scan-out muxes
-# and the reset bypasses out of the functional paths.
-set_case_analysis 0 [get_ports test_mode]
-# scan_en and mbist_en are static and low here. They are left free so that
-# the paths from them are timed and repaired with the rest, and one core
-# period bounds them.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {scan_en mbist_en}]
-# Static pins need no hold check.
-set_false_path -hold -from [get_ports {scan_en mbist_en}]
-
-# Scan data
-# No flop takes SCD while scan_en is low, but the kit's scan flops check SCD
-# whatever SCE holds. Those checks are disabled here and timed in shift mode.
-# Left in, they would put the scan inputs on cmd_data[5:0], which reach the
-# heads of chains 0 to 5, under the 10 ns cmd_clk to clk crossing bound.
-set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
+# Longest bound on a crossing or an asynchronous port
+set crossing_bound 10.0
+source [file join [file dirname [info script]] modes func.sdc]

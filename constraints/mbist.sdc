@@ -1,16 +1,6 @@
-# Memory self-test mode
+# Memory self-test mode of the 100 MHz grade (revisions 1.0, 1.1 and 2.0)
 set core_period 10.0
 set command_period 10.0
-source [file join [file dirname [info script]] common.sdc]
-source [file join [file dirname [info script]] ports.sdc]
-
-# Test pins
-# The self-test runs with the functional resets and clocks.
-set_case_analysis 0 [get_ports test_mode]
-# Scan is idle during the self-test.
-set_case_analysis 0 [get_ports scan_en]
-# With scan_en low no flop takes SCD, which the kit's scan flops check all
-# the same. Shift mode times those checks.
-set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
-# mbist_en is set before rst_n rises and held for the whole test.
-set_case_analysis 1 [get_ports mbist_en]
+# Longest bound on a crossing or an asynchronous port
+set crossing_bound 10.0
+source [file join [file dirname [info script]] modes mbist.sdc]

@@ -7,7 +7,7 @@ set corner $::env(CORNER)
 read_db $::env(LAYOUT)
 foreach library [expr {$corner eq "slow" ? $liberty_files : $fast_liberty_files}] { read_liberty $library }
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $constraints_dir/func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 if {[info exists ::env(SPEF)]} {

@@ -93,13 +93,13 @@ $(HANDOFF_TEST) &: $(HANDOFF_PATTERNS)/stuck_at.stil $(HANDOFF_PATTERNS)/transit
 		--report $(HANDOFF_PATTERNS)/report.txt $(HANDOFF_DIR)/amasya_chip_atpg_report.txt,$(HANDOFF_TEST))
 
 # Timing model in functional mode, one corner a session
-$(HANDOFF_DIR)/amasya_chip_%.lib: $(HANDOFF_DIR)/amasya_chip_%.spef $(HANDOFF_SOURCE_DEF) $(wildcard constraints/*.sdc) \
+$(HANDOFF_DIR)/amasya_chip_%.lib: $(HANDOFF_DIR)/amasya_chip_%.spef $(HANDOFF_SOURCE_DEF) $(CONSTRAINTS) \
 		flow/handoff_model.tcl $(HANDOFF_SCRIPTS)
 	$(call HANDOFF_STEP,model_$*,CORNER=$* DEF=$(HANDOFF_SOURCE_DEF) SPEF=$< MODEL=$@ $(OPENROAD) -no_splash -threads 3 -exit flow/handoff_model.tcl,$@)
 	grep '^handoff_model:' $(HANDOFF_STEPS)/model_$*.log
 
 # Constraints of each mode with propagated clocks
-$(HANDOFF_DIR)/amasya_chip_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) $(HANDOFF_SOURCE_DEF) \
+$(HANDOFF_DIR)/amasya_chip_%.sdc: $(CONSTRAINTS_DIR)/%.sdc $(CONSTRAINTS) $(HANDOFF_SOURCE_DEF) \
 		flow/handoff_sdc.tcl $(HANDOFF_SCRIPTS)
 	$(call HANDOFF_STEP,sdc_$*,MODE=$* DEF=$(HANDOFF_SOURCE_DEF) SDC=$@ $(OPENROAD) -no_splash -threads 3 -exit flow/handoff_sdc.tcl,$@)
 

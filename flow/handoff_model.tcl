@@ -11,14 +11,14 @@ read_spef $::env(SPEF)
 
 # A driving cell would go into every arc from an input, so constraints that
 # set one are refused.
-read_sdc constraints/func.sdc
+read_sdc $constraints_dir/func.sdc
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(MODEL).sdc
 set input [open $::env(MODEL).sdc]
 set constraints [read $input]
 close $input
 file delete $::env(MODEL).sdc
-if {[string match *set_driving_cell* $constraints]} { error "handoff_model: constraints/func.sdc sets a driving cell" }
+if {[string match *set_driving_cell* $constraints]} { error "handoff_model: $constraints_dir/func.sdc sets a driving cell" }
 puts [format "handoff_model: %s, func setup %.3f ns, hold %.3f ns" $corner [worst_slack -max] [worst_slack -min]]
 
 # rsp_clk is a generated clock on its own output port, and the model would

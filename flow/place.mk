@@ -9,7 +9,7 @@ PLACE_SCRIPTS := flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(LAYOUT
 place: $(PLACE_DIR)/amasya_placed.def
 
 $(PLACE_DIR)/amasya_placed.def $(PLACE_DIR)/amasya_placed.v $(PLACE_DIR)/scan_chains.txt &: \
-		$(PLACE_GRID) $(PLACE_SCRIPTS) $(wildcard constraints/*.sdc)
+		$(PLACE_GRID) $(PLACE_SCRIPTS) $(CONSTRAINTS)
 	mkdir -p $(PLACE_DIR)
 	PDN=$(PLACE_GRID) RESULTS=$(PLACE_DIR) THREADS=$(THREADS) $(PNR) -exit flow/place.tcl \
 		> $(PLACE_DIR)/place.log 2>&1 || (tail -n 30 $(PLACE_DIR)/place.log; exit 1)

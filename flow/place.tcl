@@ -18,7 +18,7 @@ read_db $grid_database
 foreach library $liberty_files {
   read_liberty $library
 }
-read_sdc constraints/func.sdc
+read_sdc $constraints_dir/func.sdc
 source $platform/setRC.tcl
 
 # Scan flops in place of the functional ones

@@ -12,7 +12,7 @@ ROUTED_DEF := $(ROUTE_DIR)/amasya_routed.def
 # forwarded clock is then read at each corner alone.
 cts: $(CTS_DIR)/amasya_cts.def
 
-$(CTS_DIR)/amasya_cts.odb $(CTS_DIR)/amasya_cts.def &: $(PLACE_DIR)/amasya_placed.def $(CTS_SCRIPTS) $(wildcard constraints/*.sdc)
+$(CTS_DIR)/amasya_cts.odb $(CTS_DIR)/amasya_cts.def &: $(PLACE_DIR)/amasya_placed.def $(CTS_SCRIPTS) $(CONSTRAINTS)
 	mkdir -p $(CTS_DIR)
 	PLACED=$(PLACE_DIR)/5_detail.odb RESULTS=$(CTS_DIR) THREADS=$(THREADS) $(PNR) -exit flow/cts.tcl \
 		> $(CTS_DIR)/cts.log 2>&1 || (tail -n 30 $(CTS_DIR)/cts.log; exit 1)
@@ -28,7 +28,7 @@ $(CTS_DIR)/amasya_cts.odb $(CTS_DIR)/amasya_cts.def &: $(PLACE_DIR)/amasya_place
 route: $(ROUTED_DEF)
 
 $(ROUTE_DIR)/amasya_routed.odb $(ROUTED_DEF) $(ROUTE_DIR)/amasya_routed.v $(ROUTE_DIR)/amasya_routed.spef $(ROUTE_DIR)/spare_cells.txt &: \
-		$(CTS_DIR)/amasya_cts.odb $(ROUTE_SCRIPTS) $(wildcard constraints/*.sdc)
+		$(CTS_DIR)/amasya_cts.odb $(ROUTE_SCRIPTS) $(CONSTRAINTS)
 	mkdir -p $(ROUTE_DIR)
 	TREE=$(CTS_DIR)/amasya_cts.odb RESULTS=$(ROUTE_DIR) THREADS=$(THREADS) $(PNR) -exit flow/route.tcl \
 		> $(ROUTE_DIR)/route.log 2>&1 || (tail -n 30 $(ROUTE_DIR)/route.log; exit 1)

@@ -13,9 +13,9 @@ proc load_layout {database} {
 # mode that stands, they replace its clocks, which are then propagated once
 # the tree is built.
 proc read_mode {mode} {
-  global liberty_files fast_liberty_files
+  global liberty_files fast_liberty_files constraints_dir
   set known [lmap scene [get_scenes] { get_name $scene }]
-  read_sdc -mode $mode constraints/$mode.sdc
+  read_sdc -mode $mode $constraints_dir/$mode.sdc
   if {"${mode}_slow" ni $known} {
     define_scene ${mode}_slow -mode $mode -liberty $liberty_files
     define_scene ${mode}_fast -mode $mode -liberty $fast_liberty_files

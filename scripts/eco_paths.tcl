@@ -5,7 +5,7 @@ set report $::env(REPORT)
 source [file join [file dirname [info script]] signoff_session.tcl]
 
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $constraints_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # The cells taken, from the edit list's comments

@@ -4,7 +4,7 @@ set report $::env(REPORT)
 source [file join [file dirname [info script]] signoff_session.tcl]
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $constraints_dir/func.sdc
 set_propagated_clock [all_clocks]
 
 # The session's worst setup slack, to hold against sign-off's

@@ -1,4 +1,4 @@
-include = ["signoff/amasya.limits.toml", "signoff/amasya_base.toml", "signoff/amasya_views64.toml"]
+include = ["signoff/amasya.limits.toml", "signoff/amasya_modes.toml", "signoff/amasya_base.toml", "signoff/amasya_views64.toml"]
 design = "design.json"
 
 # The layout that the layout checks read: the routed design, which the GDS is

@@ -1,23 +1,7 @@
-# Modes, corners, views, crossings and scan of amasya_chip, shared by the
-# configurations of release 1.0 (amasya), revision 1.1 (amasya_1_1) and
-# revision 2.0 (amasya_tags128)
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
+# Corners, views, crossings and scan of amasya_chip, shared by the
+# configurations of release 1.0 (amasya), revision 1.1 (amasya_1_1),
+# revision 2.0 (amasya_tags128) and revision 2.1 (amasya_2_1). The modes
+# are the grade's: amasya_modes.toml and amasya_modes_2_1.toml.
 
 # Pad views beside the cells at each corner
 [[corner]]

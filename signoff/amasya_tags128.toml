@@ -1,4 +1,4 @@
-include = ["signoff/amasya_tags128.limits.toml", "signoff/amasya_base.toml", "signoff/amasya_views128.toml"]
+include = ["signoff/amasya_tags128.limits.toml", "signoff/amasya_modes.toml", "signoff/amasya_base.toml", "signoff/amasya_views128.toml"]
 design = "tags128/design.json"
 
 # The layout that the layout checks read: the routed 2.0 design and its final GDS
