@@ -27,13 +27,20 @@ write_db $results/1_spares.odb
 set memory_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  set lead $memory_clock_lead_ns
+  foreach {pattern memory_lead} $memory_clock_leads {
+    if {[string match $pattern [$inst getName]]} { set lead $memory_lead }
+  }
+  set pins {}
   foreach iterm [$inst getITerms] {
     if {![string match *CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    lappend memory_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
   }
+  if {$lead != $memory_clock_lead_ns} { puts "cts: [$inst getName] clocked $lead ns early" }
+  set_clock_latency -$lead $pins
+  lappend memory_clock_pins {*}$pins
 }
-puts "cts: [llength $memory_clock_pins] memory clock pins, $memory_clock_lead_ns ns early"
-set_clock_latency -$memory_clock_lead_ns $memory_clock_pins
+puts "cts: [llength $memory_clock_pins] memory clock pins, $memory_clock_lead_ns ns early unless given"
 
 # Forwarded clock
 # The tree builder takes the rsp_clk pad for a plain leaf beside the

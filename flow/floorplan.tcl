@@ -119,6 +119,16 @@ set height_west [expr {[pad_group_length $pads_west] + $pad_width_um - 2 * $core
 set height_arm [expr {$column_top + $parser_band_um + $context_height}]
 set core_height [snap_up [tcl::mathfunc::max $height_gathers $height_east $height_west $height_arm] $row_height]
 set core_width [snap_up [expr {$l_area / ((1.0 - $notch_fraction * $notch_fraction) * $core_height)}] $site_width]
+# A grade that keeps an earlier die takes its core box as given, which must
+# hold what the height rules above ask for
+if {[llength $given_core_um] == 2} {
+  if {[lindex $given_core_um 1] < $core_height} {
+    error "the given core height [lindex $given_core_um 1] um is less than the $core_height um that the floorplan needs"
+  }
+  puts [format "floorplan: core given as %.2f x %.2f um, against %.2f x %.2f um from the starting area" \
+    {*}$given_core_um $core_width $core_height]
+  lassign $given_core_um core_width core_height
+}
 set notch_x [snap_up [expr {(1.0 - $notch_fraction) * $core_width}] $site_width]
 set notch_y [snap_up [expr {(1.0 - $notch_fraction) * $core_height}] $row_height]
 puts [format "floorplan: height by gathers %.0f, east pads %.0f, west pads %.0f, north arm %.0f um" \

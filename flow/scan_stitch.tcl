@@ -448,6 +448,34 @@ dict for {domain bits} $bits_of {
   }
 }
 
+# Where the layout asks for it, each chain ends at the flop of its clock
+# nearest its scan-out pad, taken from whichever chain of that clock holds
+# it, so that the scan-out path in capture is a short wire at the pad
+if {[info exists scan_out_nearest_flop] && $scan_out_nearest_flop} {
+  dict for {domain bits} $bits_of {
+    foreach bit $bits {
+      set out_point [iterm_point [lindex $scan_out_pins $bit]]
+      set best ""
+      foreach other $bits {
+        set flops [lindex [dict get $by_bit $other] 1]
+        for {set index 1} {$index < [llength $flops] - 1} {incr index} {
+          set inst [lindex $flops $index]
+          if {[dict exists $first_stages $inst] || [dict exists $taken $inst]} continue
+          set gap [distance [dict get $positions $inst] $out_point]
+          if {$best eq "" || $gap < [lindex $best 2]} { set best [list $other $index $gap] }
+        }
+      }
+      lassign $best other index gap
+      set flops [lindex [dict get $by_bit $other] 1]
+      set inst [lindex $flops $index]
+      dict set by_bit $other [list $domain [lreplace $flops $index $index]]
+      dict set by_bit $bit [list $domain [concat [lindex [dict get $by_bit $bit] 1] [list $inst]]]
+      puts [format "scan_stitch: chain %d ends at %s, %.0f um from its scan-out pad" \
+        $bit [$inst getName] [expr {$gap / double([$block getDbUnitsPerMicron])}]]
+    }
+  }
+}
+
 # Wiring
 set mux_master [$db findMaster sg13g2_mux2_2]
 set chain_lines {}

@@ -3,6 +3,8 @@
 set design amasya_chip
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/amasya_chip.v"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+# Constraints of the grade: constraints for 100 MHz, constraints/grade_2_1 for 120 MHz
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
 
 # Kit
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -45,6 +47,9 @@ set dont_use_cells {
 # Floorplan: core
 set site CoreSite
 set core_utilization 0.52
+# Width and height of the core box, when a grade keeps an earlier die; empty
+# where the box follows from the cell area at core_utilization
+set given_core_um {}
 set notch_fraction 0.30
 set notch_keepout_um 0.0
 set scan_growth_um2 15.0
@@ -128,6 +133,8 @@ set macro_strap_offset_um 12.0
 # slow corner are 0.8 to 1.2 ns.
 set clock_cluster_size 8
 set memory_clock_lead_ns 1.0
+# Memories with a lead of their own: instance pattern, lead
+set memory_clock_leads {}
 # rsp_clk leaves its pad on a rising edge that is 0.6 ns slower than the
 # falling edge of a data pad at the fast corner, so the forwarded clock taps
 # the tree ahead of the response registers. The lead is given at the slow
@@ -140,6 +147,8 @@ set setup_margin_ns 0.2
 # A chain's last flop drives its scan-out multiplexer straight, or through
 # this buffer placed beside it, which repair may not resize.
 set scan_out_buffer ""
+# Each chain ends at the flop of its clock nearest its scan-out pad
+set scan_out_nearest_flop 0
 
 # Spare sets
 # The reach sets the number of sets, and the count the size of each: a set

@@ -15,12 +15,18 @@ TAGS128_RTL := $(patsubst rtl/%,$(TAGS128_RTL_DIR)/%,$(RELEASE_RTL))
 
 tags128-rtl: $(TAGS128_DIR)/rtl.stamp
 
+# A copy of the release's RTL with patches applied in order, in a folder
+# that the patches name as a/ and b/: $(call PATCHED_RTL,FOLDER,PATCHES)
+define PATCHED_RTL
+rm -rf $(1)/rtl
+mkdir -p $(1)/rtl
+cp $(RELEASE_RTL) $(1)/rtl
+cat $(2) | patch --no-backup-if-mismatch -s -p1 -d $(1)
+touch $(1)/rtl.stamp
+endef
+
 $(TAGS128_DIR)/rtl.stamp: $(RELEASE_RTL) $(TAGS128_PATCHES)
-	rm -rf $(TAGS128_RTL_DIR)
-	mkdir -p $(TAGS128_RTL_DIR)
-	cp $(RELEASE_RTL) $(TAGS128_RTL_DIR)
-	cat $(TAGS128_PATCHES) | patch --no-backup-if-mismatch -s -p1 -d $(TAGS128_DIR)
-	touch $@
+	$(call PATCHED_RTL,$(TAGS128_DIR),$(TAGS128_PATCHES))
 
 $(TAGS128_RTL): $(TAGS128_DIR)/rtl.stamp
 

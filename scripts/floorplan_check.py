@@ -120,7 +120,7 @@ def netlist_cells(settings, def_path):
     return {inst.getName() for inst in load(settings, def_path).getInsts()}
 
 
-def check_utilization(checks, block, settings, dbu, core, notch, netlist):
+def check_utilization(checks, block, settings, dbu, core, notch, netlist, given_core=False):
     """Cells after scan replacement, before buffering, tree and fill: those of the netlist, and
     plain flops counted at their scan size."""
     physical = settings["physical_cells"].split()
@@ -141,6 +141,12 @@ def check_utilization(checks, block, settings, dbu, core, notch, netlist):
     l_area = area_um2(core, dbu) - area_um2(notch, dbu)
     utilization = 100.0 * (scan_area + macro_area) / l_area
     target = 100.0 * float(settings["core_utilization"])
+    if given_core:
+        # A core box kept from an earlier die may hold less than the target, never more
+        checks.expect("utilization over the given L at most the target", utilization <= target + UTILIZATION_TOLERANCE,
+                      f"{utilization:.2f}% (cells {cell_area:.0f} um2 with {flops} flops to replace, "
+                      f"macros {macro_area:.0f} um2, L {l_area:.0f} um2), target {target:.0f}%")
+        return
     checks.expect("utilization over the L", abs(utilization - target) <= UTILIZATION_TOLERANCE,
                   f"{utilization:.2f}% (cells {cell_area:.0f} um2 with {flops} flops to replace, "
                   f"macros {macro_area:.0f} um2, L {l_area:.0f} um2), target {target:.0f}%")
@@ -599,6 +605,8 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--command-pads-west-half", action="store_true",
                         help="hold the north command pads to the die's west half, as a new ring must")
+    parser.add_argument("--given-core", action="store_true",
+                        help="the core box is given by the settings rather than derived from the cell area")
     parser.add_argument("--chains", default="build/place/scan_chains.txt",
                         help="chain list of the scan stitching, checked where the layout has scan flops")
     args = parser.parse_args()
@@ -611,7 +619,7 @@ def main():
         dbu = block.getDbUnitsPerMicron()
         core, notch = notch_of(block)
         netlist = netlist_cells(settings, args.floorplan) if args.floorplan else None
-        check_utilization(checks, block, settings, dbu, core, notch, netlist)
+        check_utilization(checks, block, settings, dbu, core, notch, netlist, args.given_core)
         check_notch(checks, block, settings, core, notch)
         check_pads(checks, block, core, notch, args.command_pads_west_half)
         check_macros(checks, block, dbu, core, notch, settings)
