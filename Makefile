@@ -179,3 +179,4 @@ include flow/atpg_proofs.mk
 include flow/tags128.mk
 include flow/atpg_tags128.mk
 include flow/rev2_1.mk
+include flow/rev2_1_bench.mk

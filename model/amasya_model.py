@@ -38,10 +38,11 @@ TABLE_READ_HIGH = 0x15
 
 COUNTERS = (ACCEPT_COUNT, RESPONSE_COUNT, DROP_COUNT, FRAMING_COUNT, LOST_COUNT, ERROR_COUNT, HIT_COUNT)
 
-# Revisions: 1.0 as released, 1.1 the metal-only change, and 2.0 the 128-tag part with the function of 1.1
-REVISIONS = ("1.0", "1.1", "2.0")
-ID_VALUES = {"1.0": 0x414D5301, "1.1": 0x414D5302, "2.0": 0x414D5303}
-REVISION_TAGS = {"1.0": 64, "1.1": 64, "2.0": 128}
+# Revisions: 1.0 as released, 1.1 the metal-only change, 2.0 the 128-tag part with the function of 1.1,
+# and 2.1 the 120 MHz grade of 2.0, which differs from it in ID alone
+REVISIONS = ("1.0", "1.1", "2.0", "2.1")
+ID_VALUES = {"1.0": 0x414D5301, "1.1": 0x414D5302, "2.0": 0x414D5303, "2.1": 0x414D5304}
+REVISION_TAGS = {"1.0": 64, "1.1": 64, "2.0": 128, "2.1": 128}
 
 # CONTROL bits
 CORE_RESET = 0x1
@@ -57,7 +58,7 @@ STATUS_CORE_IN_RESET = 0x08
 STATUS_COMMAND_IN_RESET = 0x10
 STATUS_LOST = 0x20
 STICKY_BITS = {"1.0": STATUS_DROP | STATUS_FRAMING, "1.1": STATUS_DROP | STATUS_FRAMING | STATUS_LOST,
-               "2.0": STATUS_DROP | STATUS_FRAMING | STATUS_LOST}
+               "2.0": STATUS_DROP | STATUS_FRAMING | STATUS_LOST, "2.1": STATUS_DROP | STATUS_FRAMING | STATUS_LOST}
 
 # TABLE_CTRL bits
 ENTRY_WRITE = 0x1
@@ -71,7 +72,7 @@ DEFINED_BITS = {
     TABLE_CTRL: 0xFFFFFFFF, TABLE_READ_KEY: 0xFFFFFFFF, TABLE_READ_HIGH: 0xFFFFFFFF,
     **{counter: 0xFFFFFFFF for counter in COUNTERS},
 }
-STATUS_BITS = {"1.0": 0x1F, "1.1": 0x3F, "2.0": 0x3F}
+STATUS_BITS = {"1.0": 0x1F, "1.1": 0x3F, "2.0": 0x3F, "2.1": 0x3F}
 MASK32 = 0xFFFFFFFF
 
 

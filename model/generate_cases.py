@@ -1255,6 +1255,91 @@ def tags_2_0(script):
     window_wrap(script)
 
 
+# Revision 2.1: 2.0 at 120 MHz
+
+# STATUS in the frame after a command-port reset in traffic. Lost is left out, since the skip of what the
+# reset removed may come before that read or after it.
+FIRST_FRAME_MASK = chip.STATUS_DROP | chip.STATUS_FRAMING | chip.STATUS_CLEAR_BUSY | chip.STATUS_CORE_IN_RESET \
+    | chip.STATUS_COMMAND_IN_RESET
+
+
+def first_frame(script, write, mask=None):
+    """The register access of the first frame that the interface allows after a reset, in the background, so
+    that the command after it goes in the first cmd_clk cycle in which the host sees cmd_ready high."""
+    if write:
+        script.write(chip.TABLE_KEY, script.random.getrandbits(32), background=True)
+    else:
+        script.read(chip.STATUS, mask=mask, background=True)
+
+
+def after_first_access(script, keys):
+    script.traffic(20, keys)
+    script.drain()
+    script.read(chip.TABLE_KEY)
+    script.read(chip.STATUS)
+
+
+def pin_reset_2_1(script):
+    """rst_n in mid-traffic, then the first frame after it and a command in the first cycle together."""
+    pin_reset_1_1(script)
+    keys = script.hot_keys(2)
+    script.spi_sync(0)
+    for write in (False, True):
+        script.traffic(30, keys)
+        script.pin_reset(20, mid_traffic=True)
+        first_frame(script, write)
+        script.next_command(script.balanced_mask(), script.key_from(keys), eager=True)
+        after_first_access(script, keys)
+        script.counters()
+        script.tag_status()
+
+
+def core_reset_2_1(script):
+    """The core reset in mid-traffic, with the frame after the CONTROL frame and tag 0's command in the first
+    cycle together."""
+    core_reset_1_1(script)
+    keys = script.hot_keys(2)
+    script.spi_sync(0)
+    for write in (False, True):
+        script.traffic(12, keys)
+        script.control_reset(chip.CORE_RESET, mid_traffic=True)
+        first_frame(script, write, RESET_STATUS_MASK)
+        script.traffic(160, keys)
+        script.resume()
+        script.next_command(script.balanced_mask(), script.key_from(keys), eager=True)
+        after_first_access(script, keys)
+        script.tag_status()
+    script.clear_counters()
+    script.traffic(10, keys)
+    script.drain()
+    script.counters()
+
+
+def command_reset_2_1(script):
+    """The command-port reset in mid-traffic, with the frame after the CONTROL frame and the host's next command
+    in the first cycle together. Every beat 0 waits for cmd_ready high at the pin, so the first one after the
+    reset is sent as soon as the port takes it."""
+    command_reset_1_1(script)
+    keys = script.hot_keys(2)
+    script.spi_sync(0)
+    script.clear_counters()
+    for reset_number, write in enumerate((False, True)):
+        script.write(chip.STATUS, chip.STATUS_LOST)
+        script.traffic(12, keys, eager=True)
+        script.control_reset(chip.COMMAND_RESET, mid_traffic=True)
+        first_frame(script, write, FIRST_FRAME_MASK)
+        script.traffic(170, keys, eager=True)
+        script.resume()
+        script.traffic(20, keys)
+        script.drain()
+        script.read(chip.TABLE_KEY)
+        script.read(chip.STATUS, lost_seen=True)
+        script.counters(framing_slack=reset_number + 1)
+        script.tag_status()
+    script.write(chip.STATUS, chip.STATUS_LOST)
+    script.read(chip.STATUS)
+
+
 # Steps that close a run, after any section of a later revision
 CLOSINGS = {"latency": latency_figure}
 
@@ -1273,6 +1358,12 @@ REVISION_SECTIONS = {
         "core_reset": core_reset_1_1,
         "command_reset": command_reset_1_1,
     },
+}
+REVISION_SECTIONS["2.1"] = {
+    **REVISION_SECTIONS["2.0"],
+    "pin_reset": pin_reset_2_1,
+    "core_reset": core_reset_2_1,
+    "command_reset": command_reset_2_1,
 }
 
 

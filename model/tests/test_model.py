@@ -179,6 +179,30 @@ def test_revision_2_0_registers():
     assert model.defined_bits(chip.STATUS) == 0x3F
 
 
+def test_revision_2_1_registers():
+    # The 120 MHz grade: 2.0's tags and STATUS bits under an ID of its own
+    model = Chip(revision="2.1")
+    assert model.read(chip.ID) == 0x414D_5304
+    assert model.read(chip.ID) & 0xFF == 0x04
+    assert model.read(chip.CONFIG) == 128
+    assert model.tags == Chip(revision="2.0").tags
+    assert model.defined_bits(chip.STATUS) == 0x3F
+    assert model.sticky_bits == chip.STATUS_DROP | chip.STATUS_FRAMING | chip.STATUS_LOST
+
+
+def test_window_wrap_at_128_tags_in_2_1():
+    model = Chip(revision="2.1")
+    model.hold()
+    for tag in range(120):
+        model.command(Command(tag, 0x0001, 0))
+    model.window.retire(9)
+    responses = model.command(Command(8, 0x0001, 0))
+    assert [response.tag for response in responses] == list(range(120, 128)) + list(range(9))
+    assert model.read(chip.TAG_STATUS) == (128 << 16) | (9 << 8) | 9
+    assert model.command(Command(9, 0x0001, 0)) is None
+    assert model.read(chip.STATUS) == chip.STATUS_DROP | chip.STATUS_LOST
+
+
 def test_window_wrap_at_128_tags():
     # The specification's example: the widest skip across the wrap fills the ring
     model = Chip(revision="2.0")
