@@ -180,3 +180,4 @@ include flow/tags128.mk
 include flow/atpg_tags128.mk
 include flow/rev2_1.mk
 include flow/rev2_1_bench.mk
+include flow/clock_trees.mk
