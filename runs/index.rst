@@ -407,3 +407,35 @@ writes it, and it is committed as written.
      - 6,685 (50e60dd), 6,784 (f4be5b8), kit's full deck
      -
      -
+   * - :doc:`power_1_1_repeat`
+     - revision 1.1's power on the routed 1.1 layout, the sign-off's power
+       group alone, with today's testbench and with that of 8398101: the
+       sixth digit follows the bench's idle command data (144.016635 against
+       144.016181 mW)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`clock_trees`
+     - revision 2.0's routed layout at 100 MHz: insertion delay and skew of
+       every clock (clk 3.137 to 3.387 ns at the slow corner)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`grade_2_1_baseline`
+     - revision 2.0's routed layout timed at 8.333 ns, every endpoint by path
+       class
+     - -0.990 (capture), -0.224 (func)
+     - -3.915 (capture)
+     - +0.083
+     -
+     -
+     - 42,962
+     - 792,241

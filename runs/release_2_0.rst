@@ -48,7 +48,9 @@ compare in a clone outside the project's folder, and the record check writes
 each level's figures to the clone's runs/signoff.csv without comparing them.
 The rows of 1.0 came out equal to the committed ones, and those of 1.1 but
 for its power, 144.017 mW against 144.016 mW in the release 1.1 run, a
-difference in the sixth digit whose cause was not traced. runs/signoff.csv
+difference in the sixth digit. Its cause, traced later, is the testbench's
+idle command data after the CONFIG read that the bench gained after release
+1.1 (the run record Repeat of the 1.1 power figure). runs/signoff.csv
 now holds this run's rows of all three levels, the 2.0 rows for the first
 time.
 
