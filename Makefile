@@ -57,7 +57,8 @@ bench-sim:
 # The checks of CI, each step a target of its own. A failing step does not
 # stop the later ones, and any failure fails the whole.
 TEST_STEPS := bench eco-bench tags128-bench synth equiv-synth early-synth place equiv-place early-place macros \
-	floorplan tags128-synth tags128-equiv-synth tags128-place tags128-early-place tags128-floorplan atpg redundancy-proof
+	floorplan tags128-synth tags128-equiv-synth tags128-place tags128-early-place tags128-floorplan rev2_1-bench \
+	rev2_1-synth rev2_1-equiv-synth rev2_1-place rev2_1-early-place rev2_1-floorplan atpg redundancy-proof
 
 test: check-tools
 	@mkdir -p $(CI_DIR)

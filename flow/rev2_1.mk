@@ -59,3 +59,13 @@ path-classes:
 	    $(OPENROAD) -exit -no_init scripts/path_classes.tcl > $(CLASSES_DIR)/$${mode}_$$corner.log 2>&1 || \
 	    { echo "path-classes: $$mode at $$corner failed"; tail -n 5 $(CLASSES_DIR)/$${mode}_$$corner.log; exit 255; }' sh {}
 	grep -h 'worst max\|worst min' $(CLASSES_DIR)/*.txt
+
+# CI steps of 2.1: synthesis with equivalence, then the flow through global
+# placement with the early sign-off and the floorplan check
+REV2_1_CI_MAKE = $(REV2_1_MAKE) CI_DIR=build/ci_rev2_1
+
+.PHONY: test-rev2_1-synth test-rev2_1-equiv-synth test-rev2_1-place test-rev2_1-early-place test-rev2_1-floorplan
+
+test-rev2_1-synth test-rev2_1-equiv-synth test-rev2_1-place test-rev2_1-early-place test-rev2_1-floorplan: \
+		test-rev2_1-%:
+	$(REV2_1_CI_MAKE) test-$*

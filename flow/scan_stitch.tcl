@@ -449,8 +449,26 @@ dict for {domain bits} $bits_of {
 }
 
 # Where the layout asks for it, each chain ends at the flop of its clock
-# nearest its scan-out pad, taken from whichever chain of that clock holds
-# it, so that the scan-out path in capture is a short wire at the pad
+# nearest its scan-out pad, so that the scan-out path in capture is a short
+# wire at the pad. A flop taken from another chain of that clock is replaced
+# there by the receiving chain's flop nearest its old place, which keeps the
+# chains' lengths.
+proc movable_flops {flops first_stages taken} {
+  set found {}
+  for {set index 1} {$index < [llength $flops] - 1} {incr index} {
+    set inst [lindex $flops $index]
+    if {![dict exists $first_stages $inst] && ![dict exists $taken $inst]} { lappend found $index }
+  }
+  return $found
+}
+proc nearest_flop {flops indices point positions} {
+  set best ""
+  foreach index $indices {
+    set gap [distance [dict get $positions [lindex $flops $index]] $point]
+    if {$best eq "" || $gap < [lindex $best 1]} { set best [list $index $gap] }
+  }
+  return $best
+}
 if {[info exists scan_out_nearest_flop] && $scan_out_nearest_flop} {
   dict for {domain bits} $bits_of {
     foreach bit $bits {
@@ -458,18 +476,23 @@ if {[info exists scan_out_nearest_flop] && $scan_out_nearest_flop} {
       set best ""
       foreach other $bits {
         set flops [lindex [dict get $by_bit $other] 1]
-        for {set index 1} {$index < [llength $flops] - 1} {incr index} {
-          set inst [lindex $flops $index]
-          if {[dict exists $first_stages $inst] || [dict exists $taken $inst]} continue
-          set gap [distance [dict get $positions $inst] $out_point]
-          if {$best eq "" || $gap < [lindex $best 2]} { set best [list $other $index $gap] }
-        }
+        lassign [nearest_flop $flops [movable_flops $flops $first_stages $taken] $out_point $positions] index gap
+        if {$index ne "" && ($best eq "" || $gap < [lindex $best 2])} { set best [list $other $index $gap] }
       }
       lassign $best other index gap
-      set flops [lindex [dict get $by_bit $other] 1]
-      set inst [lindex $flops $index]
-      dict set by_bit $other [list $domain [lreplace $flops $index $index]]
-      dict set by_bit $bit [list $domain [concat [lindex [dict get $by_bit $bit] 1] [list $inst]]]
+      set source [lindex [dict get $by_bit $other] 1]
+      set inst [lindex $source $index]
+      set target [lindex [dict get $by_bit $bit] 1]
+      if {$other == $bit} {
+        set target [concat [lreplace $target $index $index] [list $inst]]
+      } else {
+        set place [dict get $positions $inst]
+        lassign [nearest_flop $target [movable_flops $target $first_stages $taken] $place $positions] swap
+        set source [lreplace $source $index $index [lindex $target $swap]]
+        set target [concat [lreplace $target $swap $swap] [list $inst]]
+        dict set by_bit $other [list $domain $source]
+      }
+      dict set by_bit $bit [list $domain $target]
       puts [format "scan_stitch: chain %d ends at %s, %.0f um from its scan-out pad" \
         $bit [$inst getName] [expr {$gap / double([$block getDbUnitsPerMicron])}]]
     }

@@ -51,6 +51,7 @@ proc path_class {path} {
 # Every timed endpoint, one path each
 set worst_paths(setup) {}
 set worst_paths(hold) {}
+set port_slacks {}
 foreach {check kind} {max setup min hold} {
   set counts [dict create]
   set paths [find_timing_paths -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 \
@@ -65,6 +66,10 @@ foreach {check kind} {max setup min hold} {
     }
     lassign [dict get $counts $class] timed near failing total worst
     incr timed
+    if {[string match *response* $class]} {
+      lappend port_slacks [format "path_classes: %s %s %s port %s %.4f" $mode $corner $kind \
+        [get_full_name [get_property $path endpoint]] $slack]
+    }
     if {$slack < $near_ns} { incr near }
     if {$slack < 0} { incr failing; set total [expr {$total + $slack}] }
     dict set counts $class [list $timed $near $failing $total $worst]
@@ -76,6 +81,9 @@ foreach {check kind} {max setup min hold} {
   }
   if {[llength $paths] == 0} { error "path_classes: no timed $kind path in $mode at $corner" }
 }
+
+# Each response pad's own slack
+puts $out [join [lsort $port_slacks] \n]
 
 # Worst path of each class in full
 close $out
