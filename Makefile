@@ -182,3 +182,5 @@ include flow/atpg_tags128.mk
 include flow/rev2_1.mk
 include flow/rev2_1_bench.mk
 include flow/clock_trees.mk
+include flow/atpg_rev2_1.mk
+include flow/rev2_1_signoff.mk

@@ -15,7 +15,8 @@ CLOCK_GATE_CELLS = ('sg13g2_slgcp_1',)
 TIE_CELLS = {'sg13g2_tiehi': 1, 'sg13g2_tielo': 0}
 ANTENNA_CELLS = ('sg13g2_antennanp',)
 PAD_INPUT = 'sg13g2_IOPadIn'
-PAD_OUTPUT = 'sg13g2_IOPadOut16mA'
+# Revision 2.1 forwards rsp_clk through the 30 mA pad of the same footprint
+PAD_OUTPUTS = ('sg13g2_IOPadOut16mA', 'sg13g2_IOPadOut30mA')
 SUPPLY_PADS = ('sg13g2_IOPadVdd', 'sg13g2_IOPadVss', 'sg13g2_IOPadIOVdd', 'sg13g2_IOPadIOVss')
 MACRO_PREFIX = 'RM_IHPSG13_'
 SPARE_NAME = re.compile(r'spare_\d+_\d+$')
@@ -162,7 +163,7 @@ def build(netlist, cells, chains):
 
     # The spare flop on the forwarded clock's leaf net is a fault site like any connected cell
     forwarded = dict((instance.pins.get('pad'), instance.pins.get('c2p')) for instance in netlist.instances
-                     if instance.cell == PAD_OUTPUT).get(FORWARDED_CLOCK)
+                     if instance.cell in PAD_OUTPUTS).get(FORWARDED_CLOCK)
     source = drivers.get(forwarded, (None, None))[0]
     leaf = next(iter(source.pins[pin] for pin in cells[source.cell].inputs if pin in source.pins), None) \
         if source is not None else None
@@ -209,7 +210,7 @@ def build(netlist, cells, chains):
                 net_node[instance.pins['p2c']] = node
                 port_of_p2c[instance.pins['p2c']] = port
             model.excluded['pad %s' % instance.cell] += 1
-        elif instance.cell == PAD_OUTPUT:
+        elif instance.cell in PAD_OUTPUTS:
             model.outputs.append((instance.pins['pad'], instance.pins['c2p']))
             model.excluded['pad %s' % instance.cell] += 1
         elif instance.cell in SUPPLY_PADS:

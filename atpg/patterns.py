@@ -125,13 +125,13 @@ def sha256(path):
         return hashlib.file_digest(handle, 'sha256').hexdigest()
 
 
-def header(model, revision, kind, netlist_path):
+def header(model, revision, kind, netlist_path, capture_period):
     return {'format': 'amasya-patterns 1', 'revision': revision, 'model': kind, 'netlist': netlist_path,
             'netlist_sha256': sha256(netlist_path),
             'chains': [{'number': chain.number, 'clock': chain.clock, 'in': chain.scan_in, 'out': chain.scan_out,
                         'length': chain.length} for chain in model.chains],
             'inputs': models.FORCED_INPUTS, 'outputs': models.STROBED_OUTPUTS, 'held': dict(models.HELD),
-            'clocks': models.CLOCKS}
+            'clocks': models.CLOCKS, 'capture_period_ns': capture_period}
 
 
 def write(path, head, records):

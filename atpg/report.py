@@ -11,7 +11,6 @@ CLASSES = ['DT', 'TI', 'UM', 'UH', 'UX', 'RE', 'AB', 'ND']
 ABORTS = [('budget', 'SAT budget reached before its search'), ('conflicts', 'conflict or propagation limit'),
           ('size', 'instance over the node limit'), ('unconfirmed', 'test not confirmed by fault simulation')]
 SHIFT_PERIOD = 40e-9
-CAPTURE_PERIOD = 10e-9
 SLOW_CLOCK = 'spi_sclk'
 AIMS = {'stuck-at': 95.0, 'transition': 85.0}
 
@@ -36,9 +35,10 @@ def coverage(faults):
     return counts, 100.0 * detected / total if total else 0.0, 100.0 * detected / testable if testable else 0.0
 
 
-def tester_cycles(model, patterns, captures):
+def tester_cycles(model, patterns, captures, capture_period):
     """Shift cycles (one more unload after the last pattern), slow cycles (pre, post and reset,
-    40 ns) and capture cycles at 10 ns (clk, cmd_clk) and 40 ns (spi_sclk) of a pattern set."""
+    40 ns) and capture cycles at the capture period in ns (clk, cmd_clk) and 40 ns (spi_sclk) of a
+    pattern set."""
     length = max(chain.length for chain in model.chains)
     shift = length * (len(patterns) + 1)
     slow = fast = spi = 0
@@ -51,7 +51,7 @@ def tester_cycles(model, patterns, captures):
                 spi += captures
             else:
                 fast += captures
-    seconds = (shift + slow + spi) * SHIFT_PERIOD + fast * CAPTURE_PERIOD
+    seconds = (shift + slow + spi) * SHIFT_PERIOD + fast * capture_period / 1e9
     return shift, slow, fast, spi, seconds
 
 
@@ -118,10 +118,11 @@ class Summary:
         lines.append('patterns: %d' % len(patterns))
         for (kind, domain), count in sorted(kinds.items()):
             lines.append('  %s %s: %d' % (kind, domain, count))
-        shift, slow, fast, spi, seconds = tester_cycles(self.model, patterns, captures)
+        period = self.args.capture_period
+        shift, slow, fast, spi, seconds = tester_cycles(self.model, patterns, captures, period)
         lines.append('shift cycles: %d' % shift)
         lines.append('pre, post and reset cycles (40 ns): %d' % slow)
-        lines.append('capture cycles: %d of 10 ns (clk, cmd_clk), %d of 40 ns (spi_sclk)' % (fast, spi))
+        lines.append('capture cycles: %d of %g ns (clk, cmd_clk), %d of 40 ns (spi_sclk)' % (fast, period, spi))
         lines.append('tester time at 25 MHz shift: %.3f ms' % (seconds * 1e3))
         lines.append(runtime_note)
         aim = AIMS[title]

@@ -126,6 +126,8 @@ def main(argv=None):
     parser.add_argument('--chains', required=True)
     add_kit_arguments(parser)
     parser.add_argument('--revision', required=True)
+    parser.add_argument('--capture-period', type=float, default=10.0,
+                        help='capture cycle of clk and cmd_clk in ns, the launch to capture time of a transition')
     parser.add_argument('--threads', type=int, required=True)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--out', required=True)
@@ -231,7 +233,7 @@ def write_stuck(args, model, simulator, inputs, faults, special, capture, output
             fault.status, fault.pattern = None, None
     records = [pattern_sets.record(model, number, pattern, output_positions)
                for number, pattern in enumerate(special + capture)]
-    head = pattern_sets.header(model, args.revision, 'stuck-at', args.netlist)
+    head = pattern_sets.header(model, args.revision, 'stuck-at', args.netlist, args.capture_period)
     pattern_sets.write(os.path.join(args.out, name), head, records)
     summary.stuck(faults, special, capture, name)
     log.write('wrote %s: %d patterns' % (name, len(records)))
@@ -259,7 +261,7 @@ def run_transition(args, model, simulator, inputs, weights, summary, log):
         elif fault.status == 'DT':
             fault.status, fault.pattern = None, None
     records = [pattern_sets.record(model, number, pattern, None) for number, pattern in enumerate(capture)]
-    head = pattern_sets.header(model, args.revision, 'transition', args.netlist)
+    head = pattern_sets.header(model, args.revision, 'transition', args.netlist, args.capture_period)
     pattern_sets.write(os.path.join(args.out, 'transition.jsonl'), head, records)
     summary.transition(faults, uncollapsed, excluded, capture)
     log.write('wrote transition.jsonl: %d patterns' % len(records))

@@ -37,6 +37,12 @@ HANDOFF_PINOUT := doc/pinout_2_0.rst
 # output, with less slack than any clk path, so more uncertainty on clk alone
 # leaves the worst slack as it is. The bad constraints take it from rsp_clk.
 HANDOFF_BAD_CLOCK := rsp_clk
+# Revision 2.1 (flow/rev2_1.mk) has the pinout of its grade, and its scan
+# patterns come from flow/atpg_rev2_1.mk. Its worst func setup path at the
+# slow corner runs from a clk register into a table memory's address, so the
+# bad constraints take their uncertainty from clk, as for 1.0.
+else ifeq ($(LAYOUT_VARIANT),rev2_1)
+HANDOFF_PINOUT := doc/pinout_2_1.rst
 endif
 HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) \
 	$(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC) $(HANDOFF_TEST)

@@ -13,6 +13,14 @@ POSITION_TOLERANCE_UM = 1.0
 PAD_WIDTH_UM = 80.0
 # Order along each side in the floorplan's ring table
 ALONG = {"west": "y", "east": "y", "north": "x", "south": "x"}
+# Revision 2.1 is pin-compatible with 2.0 and keeps its ring plan
+RING_PLAN = {"2.1": "2.0"}
+# Every output leaves through the 16 mA pad but the forwarded clock of the
+# 120 MHz grade, which toggles twice a period and takes the 30 mA pad of the
+# same footprint to swing in full into the board load
+OUTPUT_PAD = "sg13g2_IOPadOut16mA"
+FORWARDED_CLOCK = "rsp_clk"
+FORWARDED_CLOCK_PAD = {"2.1": "sg13g2_IOPadOut30mA"}
 
 
 def list_tables(path):
@@ -150,12 +158,12 @@ def main():
     parser.add_argument("--floorplan", default="doc/floorplan.rst")
     parser.add_argument("--rtl", default="rtl/amasya_chip.sv")
     parser.add_argument("--same-as", help="a pinout that this one must equal row for row, such as the release's")
-    parser.add_argument("--revision", help="a revision with a ring plan of its own, such as 2.0")
+    parser.add_argument("--revision", help="a revision with a ring plan or output pads of its own, such as 2.0")
     args = parser.parse_args()
 
     pads = read_pinout(args.pinout)
     pins, uses = read_interface(args.interface)
-    ring = read_ring(args.floorplan, args.revision)
+    ring = read_ring(args.floorplan, RING_PLAN.get(args.revision, args.revision))
     rtl_cells = read_rtl_pads(args.rtl)
     results = []
 
@@ -187,6 +195,14 @@ def main():
     check("every pad cell of the RTL, of the same master",
           [f"{name}: {placed_cells.get(name, 'missing')}, RTL {cell}" for name, cell in sorted(rtl_cells.items())
            if placed_cells.get(name) != cell] + [f"{name} not in the RTL" for name in sorted(set(placed_cells) - set(rtl_cells))])
+
+    # Output pads of the revision
+    clock_pad = FORWARDED_CLOCK_PAD.get(args.revision, OUTPUT_PAD)
+    check(f"{FORWARDED_CLOCK} on {clock_pad}, every other output on {OUTPUT_PAD}" if clock_pad != OUTPUT_PAD
+          else f"every output, {FORWARDED_CLOCK} included, on {OUTPUT_PAD}",
+          [f"{name}: {pad['cell']}" for name, pad in sorted(signals.items()) if pad["direction"] == "out"
+           and pad["cell"] != (clock_pad if name == FORWARDED_CLOCK else OUTPUT_PAD)]
+          + ([] if FORWARDED_CLOCK in signals else [f"{FORWARDED_CLOCK} missing"]))
 
     # Ring plan
     for side, planned in ring.items():

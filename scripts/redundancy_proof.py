@@ -282,7 +282,7 @@ def clock_nets(netlist, liberty):
             elif cell.startswith("RM_IHPSG13_"):
                 continue
             elif (cell == CLOCK_GATE and pin == "CLK") or (cell in FLOPS and pin == "CLK") or \
-                    cell == "sg13g2_IOPadOut16mA":
+                    cell in ("sg13g2_IOPadOut16mA", "sg13g2_IOPadOut30mA"):
                 # The frame takes every edge as rising, so a falling one here would be mistaken
                 if inverted:
                     raise ValueError(f"{cell} {name} pin {pin} is clocked through an odd number of inverters")

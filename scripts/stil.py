@@ -147,7 +147,7 @@ def stil_text(header, chains, patterns, pads, source):
         lines.append(f'  ScanChain "chain_{chain["number"]}" {{ ScanLength {chain["length"]}; '
                      f'ScanIn "{chain["in"]}"; ScanOut "{chain["out"]}"; ScanMasterClock "{chain["clock"]}"; }}')
     lines += ["}", ""]
-    lines += timing_text()
+    lines += timing_text(capture_period(header))
     lines += ["", f'PatternBurst "{name}_burst" {{', f'  PatList {{ "{name}"; }}', "}", "",
               "PatternExec {", f'  PatternBurst "{name}_burst";', "}", ""]
     lines += procedure_text(model)
@@ -180,18 +180,31 @@ def stil_text(header, chains, patterns, pads, source):
     return "\n".join(lines)
 
 
-def timing_text():
+def capture_period(header):
+    """The pattern set's capture period of clk and cmd_clk in ps, from the ATPG's header."""
+    if "capture_period_ns" not in header:
+        raise StilError("the pattern file gives no capture period")
+    period = header["capture_period_ns"] * 1000
+    if abs(period - round(period)) > 1e-6 or not 4000 < period <= 40000:
+        raise StilError(f"capture period {header['capture_period_ns']} ns is not a whole number of ps "
+                        "between 4 and 40 ns")
+    return round(period)
+
+
+def timing_text(capture):
     # (clock pulse rise and fall, scan-out strobe, other-output strobe, rsp_clk strobe) per table, in ns
+    # clk and cmd_clk capture at the set's period, high from 2 ns for half of it rounded up to the ps
     # spi_sclk captures at its own functional period of 40 ns
     tables = [("shift", 40, (16, 32), 12, None, 26), ("pre", 40, None, 36, 36, 36),
-              ("capture", 10, (2, 7), None, None, None), ("capture_spi", 40, (2, 22), None, None, None),
+              ("capture", capture / 1000, (2, (2000 + (capture + 1) // 2) / 1000), None, None, None),
+              ("capture_spi", 40, (2, 22), None, None, None),
               ("post", 40, None, None, None, None), ("reset", 40, None, None, None, None)]
     lines = ["Timing {"]
     for name, period, pulse, scan_strobe, functional_strobe, clock_strobe in tables:
-        lines += [f'  WaveformTable "{name}" {{', f"    Period '{period}ns';", "    Waveforms {",
+        lines += [f'  WaveformTable "{name}" {{', f"    Period '{period:g}ns';", "    Waveforms {",
                   "      \"control\" { 01 { '0ns' D/U; } }", "      \"forced\" { 01 { '0ns' D/U; } }"]
         if pulse:
-            lines.append(f"      \"clocks\" {{ 0 {{ '0ns' D; }} P {{ '0ns' D; '{pulse[0]}ns' U; '{pulse[1]}ns' D; }} }}")
+            lines.append(f"      \"clocks\" {{ 0 {{ '0ns' D; }} P {{ '0ns' D; '{pulse[0]:g}ns' U; '{pulse[1]:g}ns' D; }} }}")
         else:
             lines.append("      \"clocks\" { 0 { '0ns' D; } }")
         for group, strobe in (("scan_out", scan_strobe), ("functional_out", functional_strobe),
