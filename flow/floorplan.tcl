@@ -221,8 +221,89 @@ foreach inst [$block getInsts] {
   if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} { lappend io_pads [$inst getName] }
 }
 set bond_pad_height [microns [[[ord::get_db] findMaster $bond_pad_cell] getHeight]]
-place_bondpad -bond $bond_pad_cell -offset [list [expr {($pad_width_um - $bond_pad_um) / 2}] -$bond_pad_height] $io_pads
+set bond_pad_gap [expr {[info exists bond_pad_gap_um] ? $bond_pad_gap_um : 0.0}]
+place_bondpad -bond $bond_pad_cell -offset [list [expr {($pad_width_um - $bond_pad_um) / 2}] \
+  [expr {-$bond_pad_height - $bond_pad_gap}]] $io_pads
 remove_io_rows
+
+# Bond pad joins
+# place_bondpad connects a bond pad, and makes its net's terminal over it,
+# only where the bond pad overlaps its pad cell's pin. A bond pad set out
+# from its pad cell stays the kit's own cell, so the connection and the
+# terminal are made here, and the terminal's pin also fills the gap on every
+# metal of the bond pad's pin. Without Metal2, extraction takes the join for
+# metal that reaches no pin. With it, the router's own check merges each
+# join's Metal2 with the 70 um pins beside it and reports it over the
+# technology LEF's 30 um maximum width, a rule that the kit's deck lacks.
+proc pin_at {inst layer box} {
+  set transform [$inst getTransform]
+  foreach iterm [$inst getITerms] {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne $layer} continue
+        set rect [odb::new_Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        $transform apply $rect
+        if {[$rect intersects $box]} { return $iterm }
+      }
+    }
+  }
+  error "[$inst getName] has no pin on $layer at its bond pad"
+}
+if {$bond_pad_gap > 0} {
+  set tech [$block getTech]
+  set bond_layers {}
+  foreach mpin [[[[ord::get_db] findMaster $bond_pad_cell] findMTerm pad] getMPins] {
+    foreach shape [$mpin getGeometry] { lappend bond_layers [[$shape getTechLayer] getName] }
+  }
+  set bond_layers [lsort -unique $bond_layers]
+  set top_layer [lindex $bond_layers 0]
+  foreach layer $bond_layers {
+    if {[[$tech findLayer $layer] getRoutingLevel] > [[$tech findLayer $top_layer] getRoutingLevel]} { set top_layer $layer }
+  }
+  foreach name $io_pads {
+    set pad [$block findInst $name]
+    set bond [$block findInst IO_BOND_$name]
+    set bond_box [$bond getBBox]
+    set pad_box [$pad getBBox]
+    if {[$bond_box yMax] <= [$pad_box yMin]} {
+      set bridge [list [$bond_box xMin] [$bond_box yMax] [$bond_box xMax] [$pad_box yMin]]
+    } elseif {[$bond_box yMin] >= [$pad_box yMax]} {
+      set bridge [list [$bond_box xMin] [$pad_box yMax] [$bond_box xMax] [$bond_box yMin]]
+    } elseif {[$bond_box xMax] <= [$pad_box xMin]} {
+      set bridge [list [$bond_box xMax] [$bond_box yMin] [$pad_box xMin] [$bond_box yMax]]
+    } else {
+      set bridge [list [$pad_box xMax] [$bond_box yMin] [$bond_box xMin] [$bond_box yMax]]
+    }
+    lassign $bridge bx0 by0 bx1 by1
+    if {min($bx1 - $bx0, $by1 - $by0) != [dbu $bond_pad_gap]} {
+      error "the bond pad of $name is not $bond_pad_gap um out from its pad cell"
+    }
+    set pad_pins [lsort -unique [lmap layer $bond_layers { pin_at $pad $layer [odb::new_Rect {*}$bridge] }]]
+    if {[llength $pad_pins] != 1} { error "$name meets its bond pad with more than one pin" }
+    set pad_pin [lindex $pad_pins 0]
+    set net [$pad_pin getNet]
+    set bond_pin [$bond findITerm pad]
+    $bond_pin connect $net
+
+    $net setSpecial
+    $pad_pin setSpecial
+    $bond_pin setSpecial
+    set terminal [lindex [$net getBTerms] 0]
+    if {$terminal eq ""} {
+      set terminal [odb::dbBTerm_create $net [$net getName]]
+      $terminal setIoType INPUT
+      $terminal setSigType [$net getSigType]
+    }
+    $terminal setSpecial
+    set pin [odb::dbBPin_create $terminal]
+    odb::dbBox_create $pin [$tech findLayer $top_layer] \
+      [$bond_box xMin] [$bond_box yMin] [$bond_box xMax] [$bond_box yMax]
+    foreach layer $bond_layers { odb::dbBox_create $pin [$tech findLayer $layer] {*}$bridge }
+    $pin setPlacementStatus FIRM
+  }
+  puts [format "floorplan: %d bond pads %.2f um out from their pad cells, joined on %s, terminals on %s" \
+    [llength $io_pads] $bond_pad_gap [join $bond_layers {, }] $top_layer]
+}
 
 # Macros
 # Every macro lies flat: R0 has its pins on the south edge, MX on the north.

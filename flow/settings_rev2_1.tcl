@@ -21,3 +21,6 @@ set memory_clock_leads {*u_table* 1.3}
 # With 2.0's tap the response outputs missed setup by 0.22 ns at the slow
 # corner, with 0.84 ns of hold left at the fast one.
 set forwarded_clock_lead_ns 1.6
+
+# Floorplan: bond pads set out from their pad cells for Pad.d1R's 11.2 um
+set bond_pad_gap_um 3.06
