@@ -117,14 +117,16 @@ test-floorplan:
 # design and the views read back (signoff-1.0); revision 1.1, the ECO on that
 # layout (flow/eco.mk), with its scan patterns checked beside its sign-off
 # (signoff-1.1); then revision 2.0 in its own build folder (signoff-2.0,
-# flow/tags128.mk). Only SIGNOFF PASS with every own check passing succeeds;
-# a miss on the pending list still fails here.
+# flow/tags128.mk), and revision 2.1 in another (signoff-2.1, flow/rev2_1.mk).
+# Only SIGNOFF PASS with every own check passing succeeds; a miss on the
+# pending list still fails here.
 .PHONY: signoff signoff-1.0 signoff-1.1
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-2.0 || status=1; \
+	$(MAKE) --no-print-directory signoff-2.1 || status=1; \
 	exit $$status
 
 signoff-1.0:

@@ -592,3 +592,201 @@ release run of 2.0.
        says.
      - The plan holds.
      - no test needed (the kit's SRAM library)
+
+Revision 2.1 was reviewed the same way (F1 to F19), by one reviewer who had
+only the requirements and the plan's section Revision 2.1 (120 MHz grade),
+working the cases with the figures that the section gives. The section then
+gave the baseline on the 2.0 layout and the first 2.1 layout's overall
+slacks, so several rows ask for the 2.1 figures of a class. They are settled
+by the timing of the final 2.1 layout (routed DEF bf85cabfba73, sign-off's
+timing groups and our path-class and clock-tree sessions on them, in the run
+record Layout of revision 2.1), which the whole sign-off run of 2.1
+repeats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - minor
+     - The plan gave the 2.0 memory lead as 0.54 ns in the budget table and
+       as 1.0 ns in the changes, and no 2.1 slack for the table and gather
+       reads. With a 0.54 ns lead the table read keeps 0.52 ns for wire and
+       setup.
+     - 1.0 ns is the lead asked of the tree, 0.54 ns what the 2.0 tree gave
+       the table that limits. On 2.1 the tables' clock pins are 1.35 ns ahead
+       of the register mean at the slow corner (1.3 asked), the gather banks
+       and the context memory 1.05 to 1.17 ns (1.0 asked). The table read
+       keeps +1.138 ns and the gather read +1.563 ns.
+     - path-class and clock-tree sessions on the final 2.1 layout
+   * - F2
+     - minor
+     - More lead moves the table read's margin to the table inputs (+0.984
+       ns on 2.0), and the corner at which a lead is given was not stated.
+     - A lead is asked at the slow corner, where the tree is built. On 2.1
+       the table inputs keep +0.641 ns of setup at the slow corner, the
+       context inputs +1.015 ns, and hold at the read-data flops +1.906 ns
+       (table) and +1.765 ns (gather) at the fast corner.
+     - path-class sessions, slow setup and fast hold
+   * - F3
+     - major
+     - The memories' Liberty times A_DOUT from A_CLK alone, so an MBIST read
+       launched by A_BIST_CLK through a collar's clock gate is timed on the
+       other branch. A skew between the branches larger than the table read's
+       slack would fail MBIST at 120 MHz unseen.
+     - The lead is given on both pins of each memory, so the tree balances
+       them as one. On 2.1 each memory's BIST clock pins arrive within
+       0.048 ns of its functional ones at the slow corner (tables -0.005 to
+       +0.039 ns, context +0.048 ns, gather banks -0.011 to +0.008 ns),
+       against +1.138 ns of table read slack. The self-test runs at
+       8.333 ns on the final netlist in sign-off's gate-level runs (zero
+       delay).
+     - clock-tree session of 2.1 (memory clock pins); sign-off's gatesim
+       group, runs ``test=mbist`` and ``test=mbist_fault``
+   * - F4
+     - minor
+     - "Never settles" overstates the 16 mA pad: an RC edge with a 3.75 ns
+       10-90% rise still swings from 8% to 92% in a 4.17 ns half period. The
+       fall times and the duty cycle at the pin were not given.
+     - The plan states the point as an edge that does not reach the rail in
+       a half period, and keeps the 30 mA pad (2.44 ns rise into 10 pF at
+       the slow corner). The duty cycle at the host is left to the board's
+       simulation with the pad's IBIS-like data, which the kit does not
+       give.
+     - pad Liberty tables in the plan; open for the board
+   * - F5
+     - major
+     - The response window on the 2.0 layout was 0.616 ns in all (-0.224 ns
+       setup at slow, +0.84 ns hold at fast), and the 1.6 ns tap could leave
+       hold at the host negative at the fast corner.
+     - The tap and the delay cells were set as one window and measured on
+       the layout: on 2.1 the response outputs have +0.274 ns of setup at
+       the slow corner and +0.419 ns of hold at the fast corner, with 23
+       delay cells on the 18 outputs (18 on 2.0). The forwarded clock leaves
+       the tree 1.35 ns ahead of the response registers at the slow corner
+       and 0.60 ns at the fast one.
+     - sign-off's output_setup and output_hold items; per-pad slacks in the
+       path-class sessions; ``scripts/output_delay_cells.py``
+   * - F6
+     - major
+     - The clock leaves through the 30 mA pad and the data through the
+       16 mA pad, which costs 0.16 ns of setup at the slow corner, and a
+       16 mA data edge of 3.75 ns leaves a settled eye of 3.64 ns against the
+       host's 4.0 ns.
+     - Kept as planned. The pad delays, the 0.16 ns among them, are in the
+       timing, whose 4.0 ns output delay is the host's setup and board skew
+       at the pad's 50% point, and the outputs meet it with +0.274 ns. A data
+       pin changes once a period, so its edge rate sets no swing limit as
+       the clock's does. A threshold other than 50% at the host is the
+       board's concern and is noted in the integration notes.
+     - sign-off's output_setup items at slow and fast
+   * - F7
+     - note
+     - Command capture keeps +0.830 ns of setup and +0.156 ns of hold on 2.0,
+       and the 2.1 figure was not given.
+     - On 2.1 the command inputs have +0.609 ns of setup at the slow corner
+       and +0.216 ns of hold at the fast corner.
+     - path-class sessions (command capture)
+   * - F8
+     - major
+     - The fix named chains 0 to 5 only, while 17 endpoints end at response
+       pads in capture, and -0.224 - 1.1 does not give the -0.990 quoted.
+     - The 1.1 ns was the scan-out path's extra delay before the hold cell,
+       and part of it overlapped the functional path's own, so the two
+       figures do not add; the plan gives the wire's share as 0.77 ns. On 2.1
+       all 17 scan-out endpoints in capture pass, worst +0.074 ns at
+       ``rsp_data[0]`` from chain 0's last flop, 174 um from its pad.
+       ``rsp_data[6]`` (cmd_clk) has its setup false path in capture with
+       its reason, and ``rsp_data[7]`` (spi_clk) is timed against spi_clk.
+     - sign-off's output_setup/capture item; path-class sessions
+   * - F9
+     - minor
+     - The macros' minimum cycle and pulse width and the collar
+       clock-gate enables at 8.333 ns were not quoted, and MBIST at 100 MHz
+       is left to argument.
+     - Sign-off's pulse-width and clock items check every clock pin against
+       the memories' Liberty in each mode, and the clock gates' enables are
+       timed as setup checks (other logic). MBIST at 10 ns is covered by the
+       2.1 layout's timing at 10 ns below (F14).
+     - sign-off's slack (pulse_width) and clocks groups in mbist mode
+   * - F10
+     - minor
+     - Reset recovery and removal at 8.333 ns, the synchronizers' resolution
+       time and a faster ``cmd_clk`` were not addressed.
+     - Recovery and removal are items of sign-off's slack group in every
+       mode. The synchronizers are two flops, as on 2.0, and keep a whole
+       period less their flops' delays. A faster ``cmd_clk`` throttles
+       through ``cmd_ready`` as the interface specification gives, and the
+       bench's ``test=fast_cmd`` runs it at 2.1's period.
+     - sign-off's slack and crossings groups; bench run ``test=fast_cmd``
+   * - F11
+     - minor
+     - With latency at 15 of 16, one stage fits, and the plan named no
+       fallback for the retire compare or the table read.
+     - No stage was needed: the retire compare keeps +0.669 ns (other logic
+       at its worst) and the table read +1.138 ns on 2.1. Latency stays 15.
+     - bench run ``test=latency``; sign-off's slack group
+   * - F12
+     - note
+     - IR at 1.25 times the 120 MHz workload was estimated at 8.3 mV.
+     - Measured by sign-off's ir group at the 2.1 workload's own activity
+       and by our IR check at 1.25 times.
+     - sign-off's power and ir groups; ``make ir-check``
+   * - F13
+     - minor
+     - The plan did not say which netlist the 52.0% starting utilization
+       uses.
+     - It is 2.1's own netlist, synthesized at 8.333 ns, counted by the
+       floorplan check on the placed design: 51.46% against 52% (the given
+       core may hold less, never more than 53%).
+     - floorplan check item "utilization over the given L"
+   * - F14
+     - minor
+     - A 2.1 part on a 2.0 board at 100 MHz is covered by argument only, and
+       its hold at the host is not 2.0's.
+     - The final 2.1 layout was timed with 2.0's 100 MHz constraints, and
+       all 72 slack items pass. The host's hold margin at the fast corner is
+       +0.419 ns on 2.1 against +0.842 ns on 2.0, both above the 0 ns of the
+       budget.
+     - sign-off's timing groups of the 2.0 configuration on a 2.1 layout
+   * - F15
+     - minor
+     - The locked limits were taken for 100 MHz.
+     - No change: ``signoff/amasya_2_1.limits.toml`` sets ``clk``,
+       ``cmd_clk`` and ``rsp_clk`` at 8.333 ns in func, capture and mbist,
+       and the crossing bound at 8.333 ns.
+     - sign-off's sdc and clocks groups
+   * - F16
+     - note
+     - The plan says every register holds unchanged, yet ID changes.
+     - The interface specification gives the ID of each revision and says
+       that the revisions differ in ID, CONFIG and STATUS bit 5 alone.
+     - bench run ``test=spi`` at revision 2.1 (reads ID)
+   * - F17
+     - minor
+     - The 30 mA pad's current on the east side's I/O supply and its
+       switching with 16 data pins were not given.
+     - The east side keeps 2.0's I/O supply pairs, and the pad swap adds one
+       driver's current. The bound of 3.8 nH per I/O supply bond holds. A
+       switching-noise figure needs package and board models and is left
+       open.
+     - open (package and board)
+   * - F18
+     - minor
+     - The constraints' move into mode files changes the source of the
+       released constraints.
+     - The 2.0 layout rebuilt with the new files gives its released routed
+       DEF, and its hand-off SDC of each mode, its Liberty and LEF equal the
+       committed views byte for byte.
+     - 2.0 rebuild and hand-off views against views/rev2_0
+   * - F19
+     - minor
+     - Only two overall slacks of 2.1 were quoted, with no class figures.
+     - The run record Layout of revision 2.1 gives every class, the port
+       budgets, IR and utilization of 2.1.
+     - the run record Layout of revision 2.1

@@ -116,11 +116,11 @@ Clocks
      - source
    * - ``clk``
      - 36, south
-     - 100 MHz, up to 25 MHz in scan shift
+     - 100 MHz (120 MHz on revision 2.1), up to 25 MHz in scan shift
      - the board
    * - ``cmd_clk``
      - 14, west
-     - 100 MHz, up to 25 MHz in scan shift
+     - 100 MHz (120 MHz on revision 2.1), up to 25 MHz in scan shift
      - forwarded by the host with the command bus, asynchronous to ``clk``
    * - ``spi_sclk``
      - 35, south
@@ -128,7 +128,7 @@ Clocks
      - the host's SPI master, mode 0
    * - ``rsp_clk``
      - 55, east
-     - 100 MHz
+     - 100 MHz (120 MHz on revision 2.1)
      - output, ``clk`` forwarded with the response bus
 
 ``cmd_clk`` and ``clk`` may come from separate oscillators. With the two at the
@@ -170,10 +170,12 @@ its data on the board comes out of the host's share.
    * - ``cmd_ready``
      - none
      - an asynchronous level from one ``cmd_clk`` flop, at the pin within
-       10 ns of that flop's clock. The host synchronizes it
+       10 ns of that flop's clock (8.333 ns on revision 2.1). The host
+       synchronizes it
    * - ``rst_n``
      - none
-     - asynchronous, reaches its synchronizers within 10 ns
+     - asynchronous, reaches its synchronizers within 10 ns (8.333 ns on
+       revision 2.1)
    * - ``test_mode``, ``scan_en``, ``mbist_en``
      - none
      - static, low in functional use
@@ -189,12 +191,12 @@ core reset the host discards a response beat 0 that is not followed by beat 1.
 Memory self-test
 ----------------
 
-In MBIST mode a March C- test runs on all nine memories at once at 100 MHz,
-and its result appears on two response pads and in a register.
+In MBIST mode a March C- test runs on all nine memories at once at 100 MHz
+(120 MHz on revision 2.1), and its result appears on two response pads and in a register.
 
 #. With ``rst_n`` low, set ``mbist_en`` high and keep ``test_mode`` and
    ``scan_en`` low.
-#. Run ``clk`` at 100 MHz and raise ``rst_n``.
+#. Run ``clk`` at 100 MHz (120 MHz on revision 2.1) and raise ``rst_n``.
 #. ``rsp_data[0]`` (pad 46) rises when every memory is done, 10,250 core
    cycles after ``rst_n`` rises (102.5 us). ``rsp_data[1]`` (pad 47) is high
    if any memory failed, and is read once ``rsp_data[0]`` is high.
@@ -409,6 +411,69 @@ at 1.25 times), setup +1.443 ns in functional mode and +0.677 ns in capture
 at the slow corner, and hold +0.083 ns at the fast corner. The figures in the
 section Figures below are those of release 1.0 and are not to be taken for
 2.0.
+
+Revision 2.1 (120 MHz grade)
+----------------------------
+
+Revision 2.1 is the 120 MHz grade of revision 2.0. It fits a board and a
+package made for 2.0: the same die, the same 84 pads at the same positions,
+the same supplies and notch. Everything in this document and in the section
+Revision 2.0 holds for 2.1 unless this section says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 2.0
+     - revision 2.1
+   * - ID (0x00)
+     - 0x414D_5303
+     - 0x414D_5304
+   * - ``clk`` and ``cmd_clk``
+     - 100 MHz
+     - up to 120 MHz (8.333 ns)
+   * - ``rsp_clk``
+     - 100 MHz, 16 mA output pad
+     - up to 120 MHz, 30 mA output pad
+   * - eight-table commands, sustained
+     - 50 million a second
+     - 60 million a second
+   * - ``cmd_ready`` and ``rst_n`` bounds
+     - 10 ns
+     - 8.333 ns
+   * - MBIST, 10,250 core cycles
+     - 102.5 us at 100 MHz
+     - 85.4 us at 120 MHz
+
+The budgets at the pins are the same in ns: command beats settle at most
+4.5 ns after ``cmd_clk`` rises, and the response bus meets an output delay of
+4.0 ns and a hold of 0 ns against ``rsp_clk`` into 10 pF. At 120 MHz the host
+therefore has 4.33 ns from a response beat's settling to the next ``rsp_clk``
+edge, against 6.0 ns at 100 MHz, and its setup time and board skew must fit
+in the 4.0 ns. SPI and scan shift stay at 25 MHz.
+
+``rsp_clk`` leaves through the kit's 30 mA output pad of the same footprint,
+because it toggles twice a period. Its 10-90% rise into 10 pF is about
+2.44 ns at the slow corner, where the 16 mA pad of the data pins takes
+3.75 ns, which at 120 MHz would not reach its high level within the half
+period. The pad's power comes from the same I/O supply pairs. Its drive
+current and edge rate are the only electrical difference at the pins, and
+the board's clock trace should be terminated for that edge. The timing at
+the pins is taken at the pads' 50% points, so a host whose input threshold
+lies elsewhere must allow for the different edge rates of ``rsp_clk`` and
+the data pins within its 4.0 ns.
+
+Firmware reads ID after ``rst_n`` and may raise ``clk`` and ``cmd_clk`` to
+120 MHz only when the low byte is 04. A 2.1 part on a 2.0 board at 100 MHz
+behaves as 2.0 with another ID. Only 8.333 ns is signed off, and a longer
+period adds setup margin alone, since no hold check depends on the period.
+The pinout of revision 2.1 lists the pads. It differs from 2.0's in the
+``rsp_clk`` pad's cell and in the bond pads: each stands 3.06 um further out,
+its centre 101.94 um from the die's edge against 105.00 um, so that its
+opening keeps the kit's recommended 11.2 um from the pad cells' Activ
+(``Pad.d1R``). A bond diagram drawn for 2.0 takes the new centres with the
+same wire order, and the note on Pad.d1R in the section Known limits does not
+apply to 2.1.
 
 Known limits
 ------------

@@ -9,14 +9,17 @@ everything that can be seen at the pins and in the registers. The plan
 (doc/plan.rst) covers how it is built.
 
 The figures below are for the chip as built, with ``TAGS`` = 64 in release
-1.0 and revision 1.1 and ``TAGS`` = 128 in revision 2.0. Where a rule depends
-on ``TAGS`` it is written in terms of it, and CONFIG gives the value.
+1.0 and revision 1.1 and ``TAGS`` = 128 in revisions 2.0 and 2.1. Where a rule
+depends on ``TAGS`` it is written in terms of it, and CONFIG gives the value.
 
-Three revisions of the chip exist. Revision 1.1 is a change of release 1.0 in
+Four revisions of the chip exist. Revision 1.1 is a change of release 1.0 in
 the metal layers that adds STATUS bit 5 (lost). Revision 2.0 is a part of its
-own with the function of 1.1 at 128 tags. The revisions differ in three
-registers alone: ID, whose low byte gives the revision, CONFIG, and STATUS
-bit 5, which 1.0 does not have. Everything else below holds for all three.
+own with the function of 1.1 at 128 tags, and revision 2.1 is its 120 MHz
+grade. The revisions differ in three registers alone: ID, whose low byte gives
+the revision, CONFIG, and STATUS bit 5, which 1.0 does not have. Everything
+else below holds for all four. Revision 2.1 runs ``clk`` and ``cmd_clk`` at
+up to 120 MHz, where the others take 100 MHz. A rule given in core cycles
+holds for both rates, and the pin budgets in ns are the same.
 
 Pins
 ----
@@ -33,7 +36,7 @@ Pins
      - in
      - 1
      -
-     - core clock, 100 MHz
+     - core clock, 100 MHz (120 MHz on revision 2.1)
    * - ``rst_n``
      - in
      - 1
@@ -43,7 +46,8 @@ Pins
      - in
      - 1
      -
-     - command clock, forwarded by the host, 100 MHz, asynchronous to ``clk``
+     - command clock, forwarded by the host, 100 MHz (120 MHz on revision 2.1),
+       asynchronous to ``clk``
    * - ``cmd_valid``
      - in
      - 1
@@ -313,7 +317,8 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With eight-table commands, two tables on each engine, sent back to back, one
-response retires every 2 core cycles (50 million a second). Commands with more
+response retires every 2 core cycles (50 million a second at 100 MHz, 60
+million at 120 MHz). Commands with more
 than two tables on one engine take one cycle of that engine for each table, and
 the rate drops accordingly.
 
@@ -327,9 +332,10 @@ beat is registered at the following ``clk`` edge. At the pins, with ``t_cmd``
 the time of the ``cmd_clk`` edge that samples beat 0 and ``t_rsp`` the time of
 the ``clk`` edge that launches response beat 0::
 
-    latency_cycles = ceil((t_rsp - t_cmd) / 10 ns) - 4
+    latency_cycles = ceil((t_rsp - t_cmd) / T) - 4
 
-which equals the core latency when the two clocks run at the same frequency
+with ``T`` the core clock's period (10 ns, or 8.333 ns on revision 2.1), which
+equals the core latency when the two clocks run at the same frequency
 with edges at least 1 ns apart.
 
 SPI register port
@@ -394,7 +400,8 @@ listed register does not name. All registers are 32 bits.
      - ID
      - R
      - 0x414D_5301 in release 1.0, 0x414D_5302 in revision 1.1, 0x414D_5303
-       in revision 2.0; bits 7:0 are the revision
+       in revision 2.0, 0x414D_5304 in revision 2.1; bits 7:0 are the
+       revision
    * - 0x01
      - CONFIG
      - R
@@ -657,12 +664,12 @@ Test modes
        ``clk``, ``cmd_clk`` or ``spi_sclk``, at up to 25 MHz
    * - scan capture
      - ``test_mode`` = 1, ``scan_en`` = 0
-     - one capture at 100 MHz; clock gates are enabled by ``scan_en`` during
+     - one capture at the core clock's rate; clock gates are enabled by ``scan_en`` during
        shift, and asynchronous resets come straight from ``rst_n``
    * - MBIST
      - ``mbist_en`` = 1, ``test_mode`` = 0
      - after ``rst_n`` rises, a March C- test runs on all nine macros at once
-       at 100 MHz; ``rsp_data[0]`` is high when all are done and
+       at the core clock's rate; ``rsp_data[0]`` is high when all are done and
        ``rsp_data[1]`` when any failed. The result also stands in
        MBIST_STATUS. ``rsp_valid``, ``rsp_first`` and ``rsp_data[15:2]`` are 0,
        ``cmd_ready`` stays low and no command is taken

@@ -1192,3 +1192,201 @@ flow's own timing, and shift hold is judged by sign-off with its 5% OCV. The
 fill of every layer stayed within its global density limits. We counted the
 delay cells on the response outputs in the routed netlists of both layouts,
 tracing each response pad's input back to its register.
+
+Revision 2.1 (120 MHz grade)
+----------------------------
+
+Revision 2.1 is the 120 MHz grade of the 128-tag part. It has the function of
+revision 2.0, and it is pin-compatible with it: the same die, pad ring, pad
+order and positions, supplies and notch, so a board and a package made for
+2.0 take it. Its core and command clocks run at 8.333 ns in functional,
+capture and MBIST mode, for hosts whose FPGA runs the command bus at
+120 MHz. Its sign-off level is ``amasya_2_1`` (``signoff/amasya_2_1.toml``,
+with the specification's locked limits), and ``make rev2_1-TARGET`` runs any
+target of the flow for it in ``build/rev2_1``. Releases 1.0, 1.1 and 2.0 stay
+as released.
+
+What a host sees
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 2.0
+     - revision 2.1
+   * - ID (0x00)
+     - 0x414D_5303
+     - 0x414D_5304
+   * - ``clk`` and ``cmd_clk``
+     - 100 MHz
+     - 120 MHz (8.333 ns)
+   * - sustained rate, eight-table commands
+     - 50 million a second
+     - 60 million a second
+   * - latency bound, core cycles
+     - 16 (160 ns)
+     - 16 (133.3 ns)
+   * - command inputs at the pins
+     - settle 4.5 ns after ``cmd_clk`` rises, hold 0
+     - the same in ns, so 3.83 ns of each period is the chip's
+   * - response outputs at the pins
+     - output delay 4.0 ns against ``rsp_clk``, hold 0, into 10 pF
+     - the same in ns, so the chip's share falls from 6.0 to 4.33 ns
+   * - ``rsp_clk`` pad
+     - 16 mA output pad
+     - 30 mA output pad of the same footprint
+   * - SPI port, scan shift
+     - 25 MHz
+     - 25 MHz
+   * - MBIST, 10,250 core cycles
+     - 102.5 us
+     - 85.4 us
+
+CONFIG reads 128 on both, and every register, format and rule of the
+interface specification holds unchanged. Software tells the two grades apart
+by the low byte of ID (03 for 2.0, 04 for 2.1) and may then run ``clk`` and
+``cmd_clk`` up to 120 MHz. A 2.1 part on a 2.0 board at 100 MHz works as a
+2.0 part with another ID, because a longer period only adds setup margin and
+no hold check depends on the period. Only 8.333 ns is signed off.
+
+The forwarded ``rsp_clk`` toggles twice a period. The 16 mA pad has a 3.75 ns
+10-90% rise into 10 pF at the slow corner (the kit's Liberty), which makes a
+full swing about 4.7 ns against the 4.17 ns half period, so the host would
+get a clock that never settles. The 30 mA pad of the same footprint has a
+2.44 ns rise into the same load (about 3.0 ns for a full swing) and nearly
+the same delay, 4.08 ns against 4.24 ns. Data pins change at most once a
+period and keep the 16 mA pad. The pinout of 2.1 differs from 2.0's in this
+pad cell and in the bond pads, which stand 3.06 um further out (see below).
+
+Clocks by mode
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func, capture, mbist
+     - shift
+   * - ``clk``
+     - 8.333 ns
+     - 40 ns
+   * - ``cmd_clk``
+     - 8.333 ns
+     - 40 ns
+   * - ``rsp_clk``
+     - generated from ``clk``, 8.333 ns
+     - 40 ns
+   * - ``spi_clk`` (``spi_sclk``)
+     - 40 ns
+     - 40 ns
+
+Every crossing and asynchronous port is bounded by one core period, 8.333 ns,
+in every mode. The constraints of 2.1 are in ``constraints/grade_2_1``. Each
+mode's rules live once in ``constraints/modes``, and a grade's file sets the
+two periods and the crossing bound and then reads them, so 1.0 to 2.0 keep
+their values and 2.1 differs in these three alone. Uncertainty (0.3 ns setup,
+0.05 ns hold), the 5% OCV derates, the corners and the port budgets in ns are
+2.0's.
+
+Budgets at 8.333 ns
+~~~~~~~~~~~~~~~~~~~
+
+We timed the routed 2.0 layout at 8.333 ns before changing anything
+(``make rev2_1-baseline``, the run record Baseline of the 120 MHz grade on
+the 2.0 layout). The table gives each path class at the slow corner with OCV
+and uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - 2.0 layout at 8.333 ns
+     - what takes the period
+   * - response output (func, mbist)
+     - -0.224 ns, 12 of 18 fail
+     - 0.33 ns clock to output, a 0.81 ns hold delay cell, 4.63 ns in the
+       16 mA pad, against a forwarded clock 2.2 ns ahead of the registers
+   * - scan-out at a response pad (capture)
+     - -0.990 ns, 16 of 17 fail
+     - the same, plus 1.1 ns from a chain's last flop across the core
+   * - table read
+     - +0.299 ns
+     - 7.75 ns clock to output (derated), memory clocked 0.54 ns early
+   * - other logic
+     - +0.342 ns
+     - 24 cells from the scoreboard head to its retire compare
+   * - context input
+     - +0.591 ns
+     - dispatcher pointer to A_MEN
+   * - command capture
+     - +0.830 ns
+     - 4.5 ns input budget, the input pad and its wire
+   * - table input
+     - +0.984 ns
+     - queue pointer to A_ADDR, which the memory clock lead shortens
+   * - gather read (2P 512x32)
+     - +1.287 ns
+     - 7.04 ns clock to output
+   * - crossings, asynchronous ports
+     - +1.466 ns
+     - one core period from a pin or launch flop
+   * - hold, fast corner
+     - +0.083 ns
+     - SPI input, then +0.114 ns in logic, +0.156 ns at the command inputs
+
+No register path fails, so 2.1 needs no logic change. Both failing classes
+end at the response pads, and both are placement and clock-tree work.
+
+Changes for 2.1
+~~~~~~~~~~~~~~~
+
+The RTL of 2.1 is 2.0's with two patches in ``rev2_1/``: ID 0x414D_5304 and
+the 30 mA pad on ``rsp_clk``. The layout takes 2.0's settings and these over
+them (``flow/settings_rev2_1.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - the core box of 2.0 given to the floorplan, 2,162.40 x 2,388.96 um
+     - 2.1 keeps 2.0's die, notch and pads, so the box is not derived again
+       from 2.1's cell area. Its starting utilization over the L comes to
+       52.0%, against the 52% that 2.0 was sized for.
+   * - the forwarded clock taps the tree 1.6 ns ahead of the response
+       registers, against 2.5 ns on 2.0
+     - The lead trades setup at the host at the slow corner against hold at
+       the host at the fast corner, and 2.0's tap left 0.84 ns of hold. The
+       same delay cells on the response outputs take from the same window,
+       and repair adds them only where hold needs them.
+   * - each scan chain ends at the flop of its clock nearest its scan-out pad
+     - The capture path from the last flop to the scan-out multiplexer
+       crossed the core. For chains 0 to 5 the flop found is the response
+       register beside the pad.
+   * - the tables clocked 1.3 ns early, the other memories 1.0 ns as before
+     - More lead moves the table read's margin to the table inputs, which
+       had 0.98 ns. Hold at the read-data flops at the fast corner had more
+       than 2 ns.
+   * - the kit's bond pads 3.06 um further out, each joined to its pad
+       cell's pin by pin shapes on Metal2 to TopMetal2 across the gap
+     - The kit recommends 11.2 um from a pad opening to the pad cells'
+       Activ (``Pad.d1R``), and against their pad cells the openings stand
+       8.14 um away (99 markers on 2.0). The bond pads stay the kit's own
+       cell, which sign-off's DRC takes as the kit's, unlike 2.0's trial with
+       a longer cell of our own. Their centres move from 105.00 to 101.94 um
+       from the die's edge, and the openings keep 32.67 um to the seal ring's
+       Activ against the 25 um that ``Pad.dR`` asks.
+
+Latency stays at 15 core cycles, since no stage is added. The lead is given
+on every clock pin of a memory, ``A_CLK`` and the BIST clock pins behind the
+collars' clock gates alike, so that MBIST reads at 120 MHz see the same
+timing. Note that the memories' Liberty times the read data from ``A_CLK``
+alone, so sign-off times the MBIST reads as functional reads. The power at
+the workload grows with the clock, and the static drop at 1.25 times that
+power is measured by sign-off and by our IR check on the 2.1 layout.
+
+The first 2.1 layout with these settings met 8.333 ns in every mode at all
+three corners in sign-off's timing groups (setup +0.287 ns, hold +0.079 ns).
+The figures of 2.1 that this document quotes elsewhere are those of its
+sign-off run, in its run record.

@@ -235,10 +235,97 @@ latest register of all (3.387 ns) is one of them,
 Revision 2.1
 ------------
 
-2.1 asks the ``rsp_clk`` tap for 1.6 ns of lead instead of 2.5, so by this
-reading its ``clk`` insertion should come down. The 2.1 columns will be
-measured on 2.1's routed layout with ``CONSTRAINTS_DIR=constraints/grade_2_1``
-once its sign-off run exists. They are not in this record.
+We ran the same sessions on the final 2.1 layout (routed DEF bf85cabfba73),
+on the layout and parasitics of sign-off's timing run of it, with 2.1's own
+constraints::
+
+    make clock-trees SIGNOFF_DIR=build/trial_2_1/c CONSTRAINTS_DIR=constraints/grade_2_1 \
+        CLOCK_TREES_DIR=build/clock_trees/rev2_1
+
+2.1 asks the ``rsp_clk`` tap for 1.6 ns of lead instead of 2.5, and the
+tables for 1.3 ns instead of 1.0. Register clock pins, func, in ns, beside
+2.0's mean and skew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - registers
+     - min
+     - mean
+     - max
+     - skew
+     - 2.0 mean, skew
+   * - slow_1p08V_125C
+     - clk
+     - 6,368
+     - 2.738
+     - 2.861
+     - 3.039
+     - 0.302
+     - 3.206, 0.250
+   * -
+     - cmd_clk
+     - 585
+     - 1.277
+     - 1.346
+     - 1.360
+     - 0.083
+     - 1.099, 0.051
+   * -
+     - spi_clk
+     - 120
+     - 0.960
+     - 0.964
+     - 0.967
+     - 0.007
+     - 0.827, 0.014
+   * - typ_1p20V_25C
+     - clk
+     - 6,368
+     - 1.750
+     - 1.827
+     - 1.956
+     - 0.206
+     - 2.139, 0.143
+   * -
+     - cmd_clk
+     - 585
+     - 0.803
+     - 0.846
+     - 0.857
+     - 0.054
+     - 0.715, 0.051
+   * - fast_1p32V_m40C
+     - clk
+     - 6,368
+     - 1.172
+     - 1.240
+     - 1.349
+     - 0.177
+     - 1.529, 0.155
+   * -
+     - cmd_clk
+     - 585
+     - 0.534
+     - 0.560
+     - 0.571
+     - 0.036
+     - 0.496, 0.050
+
+The other modes give the func arrivals again, as on 2.0. ``clk`` reaches its
+registers 0.35 ns sooner at the slow corner, which is what the smaller tap
+lead frees. ``cmd_clk`` and ``spi_clk`` come 0.25 and 0.14 ns later than on
+2.0, on a tree that the builder made again and that no port budget misses.
+
+The memory clock pins arrive at 1.507 to 1.812 ns at the slow corner, the
+tables first (1.507 to 1.521 ns, 1.34 to 1.35 ns ahead of the register
+mean), the gather banks and the context memory at 1.696 to 1.812 ns. The BIST
+clock pins behind the collars' clock gates arrive at 1.503 to 1.819 ns, and
+each memory's BIST pins within 0.048 ns of its functional ones (tables -0.005
+to +0.039 ns, context memory +0.048 ns, gather banks -0.011 to +0.008 ns). The ``rsp_clk`` tap sees 1.151 ns at the slow corner and the pin
+5.610 ns, with the 30 mA pad.
 
 Not checked
 -----------

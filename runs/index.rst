@@ -439,3 +439,34 @@ writes it, and it is committed as written.
      -
      - 42,962
      - 792,241
+   * - :doc:`atpg_2_1`
+     - scan test patterns of the first complete 2.1 layout, transition at the
+       8.333 ns capture clock, and their checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`pad_d1r_2_1`
+     - revision 2.1 with the kit's bond pads 3.06 um out, to the final GDS:
+       sign-off's drc, lvs and routing groups, the kit's deck on the ring
+       (Pad.d1R 0 against 99)
+     -
+     -
+     -
+     -
+     - 0 (sign-off deck); 84 Max Width in the router's check
+     -
+     -
+   * - :doc:`layout_2_1`
+     - revision 2.1: three layouts judged at sign-off's timing, then the
+       whole sign-off of the final one (SIGNOFF OPEN, routing and goals open)
+     - +0.074
+     - 0.00
+     - +0.088
+     -
+     - 0 (sign-off deck)
+     - 42,817
+     - 787,546
