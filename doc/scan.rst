@@ -246,6 +246,10 @@ section. The capture cycle takes the functional period of its clock, so the two
 capture cycles of a transition pattern put the launch and capture edges 10 ns
 apart for ``clk`` and ``cmd_clk`` and 40 ns apart for ``spi_sclk``, the rates
 that the capture constraints time. ``scan_en`` changes only in cycles without a clock edge.
+Revision 2.1's sets take its 8.333 ns capture period from the pattern files'
+header instead, with ``clk`` and ``cmd_clk`` high from 2 to 6.167 ns, so
+their launch and capture edges stand 8.333 ns apart, as 2.1's capture
+constraints time them.
 
 The shorter chains (6, 7, and the 765-flop ``clk`` chain) take their load in
 the last cycles of the shift, so their first bits are padding, and the unload
