@@ -185,6 +185,39 @@ the hand-off adds ``classes after the redundancy proofs: 0 changed`` to each
 set. The bad LEF, fast model and STIL copies of ``handoff-check-bad`` failed
 their items. The abstract of 2.1 equals 2.0's byte for byte.
 
+On the final layout
+-------------------
+
+The final 2.1 layout (routed DEF bf85cabfba73) has other chains, so ``make
+atpg-2.1 ATPG_THREADS=6`` ran again on its routed netlist, in 80.6 min
+(4,838 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - fault coverage
+     - test coverage
+     - patterns
+     - AB
+     - tester time at 25 MHz shift
+   * - stuck-at
+     - 97.44%
+     - 97.70%
+     - 4,657
+     - 13 (conflict or propagation limit)
+     - 198.3 ms
+   * - transition, 8.333 ns capture
+     - 80.87%
+     - 89.29%
+     - 7,987
+     - 1,264 (1,212 at the node limit, 52 at the conflict limit; 1,245
+       launched from a flop of the pulsed domain)
+     - 340.1 ms
+
+Both aims are met (95% and 85% test coverage). The checks of these sets are
+in the layout record's section on them.
+
 Not run or still open
 ---------------------
 

@@ -226,3 +226,36 @@ and its fault case among them, zero delay) and the mutants (28 of 30, control
 
 The power grows with the clock, 199.7 / 163.1 = 1.22 against a clock ratio
 of 1.20, as the workload's activity per cycle is the same.
+
+Scan patterns and hand-off of the final layout
+----------------------------------------------
+
+The ATPG ran again on the final layout's netlist (the run record Scan test
+patterns of revision 2.1, section On the final layout): stuck-at 97.70% test
+coverage with 4,657 patterns, transition 89.29% with 7,987 patterns at the
+8.333 ns capture clock. ``make rev2_1-handoff`` wrote the views with these
+sets, and ``make rev2_1-handoff-check`` read them back against this run's
+sign-off report: 48 of 50 items passed and 2 failed::
+
+    FAIL  GDS as sign-off judged it: build/rev2_1/handoff/amasya_chip.gds differs from the
+          build/rev2_1/final/amasya_chip.gds of build/signoff/amasya_2_1/report.json
+    FAIL  GDS port labels: IOVDD: 4 of 28 shapes without a label; ... clk: 1 of 7 shapes without a
+          label; cmd_clk: 1 of 7 shapes without a label; ...
+
+The first is ours: the final GDS was made again after the sign-off run (the
+routed DEF came out the same, bf85cabfba73), and the new file is not the one
+that sign-off judged. The two files came from the same routed DEF, the
+first with the fill at 8 threads and the second at 4, and we did not trace
+whether the thread count or something else in the merge or the fill makes
+them differ.
+The second is the bond pad joins of 2.1: each is a pin shape of its pad's
+net, and the GDS merge writes no label on it, so every pad net has one shape
+without a label. Both stay open for the release run: the joins need labels
+(or to be drawn as plain metal once extraction allows it), and the hand-off
+must take the GDS that sign-off judged.
+
+The cross-checks of the final sets (``make atpg-checks-2.1``: both sets from
+the pads, planted faults, redundancy proofs, the flipped bit and the bad
+STIL files) were started on them and had not finished at this record's
+commit. They passed on the sets of the first complete layout (the run record
+Scan test patterns of revision 2.1).
