@@ -254,8 +254,15 @@ without a label. Both stay open for the release run: the joins need labels
 (or to be drawn as plain metal once extraction allows it), and the hand-off
 must take the GDS that sign-off judged.
 
-The cross-checks of the final sets (``make atpg-checks-2.1``: both sets from
-the pads, planted faults, redundancy proofs, the flipped bit and the bad
-STIL files) were started on them and had not finished at this record's
-commit. They passed on the sets of the first complete layout (the run record
-Scan test patterns of revision 2.1).
+``make atpg-checks-2.1 THREADS=6 REDUNDANCY_THREADS=3`` on the final sets
+ended with a failure. What its files show: both whole sets simulated from
+the pads with 0 mismatches (4,657 stuck-at patterns, 35,980,056 strobes;
+7,987 transition patterns, 60,677,197 strobes) and 30 of 30 planted
+stuck-at faults caught, but the redundancy proofs left all 40 sampled
+faults undecided (``REDUNDANCY PROOF FAIL: 40 of 40 sampled faults not
+proved (0 with a difference, 40 undecided)``), where the first layout's sets
+had 40 of 40 proved. The proofs ran beside the ATPG, the kit's DRC and the
+pattern simulations on a loaded machine, and we did not trace whether that
+or the new netlist left them undecided. The run's own log was lost, so the
+results of the planted transition faults and the bad inputs are not known
+for the final sets. This stays open, with the proofs to run again alone.
