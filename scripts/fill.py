@@ -318,7 +318,10 @@ def main():
             print(f"{name:10} {shapes.size():11d} kept from {args.keep_fill}")
     print("fill: CPU time by fill: " + ", ".join(f"{name} {value:.0f} s" for name, value in seconds.items()))
 
-    layout.write(args.out)
+    # No time stamps, so that the same merged GDS gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"fill: {args.out} in {time.time() - start:.0f} s")
     if failed:
         sys.exit(f"fill: global density out of limits on {', '.join(failed)}")

@@ -48,6 +48,54 @@ def find_view(name, kind, folders):
     return None
 
 
+def label_layers(map_file):
+    """Pin and label layers of each routing layer, from the stream map."""
+    pins, labels = {}, {}
+    for line in Path(map_file).read_text().splitlines():
+        words = line.split()
+        if len(words) < 4:
+            continue
+        if words[1] == "PIN,LEFPIN":
+            pins[words[0]] = (int(words[2]), int(words[3]))
+        elif words[0] == "NAME" and words[1].endswith("/PIN"):
+            labels[words[1][:-len("/PIN")]] = (int(words[2]), int(words[3]))
+    if not labels or set(labels) - set(pins):
+        sys.exit(f"gds_merge: {map_file} gives no pin layer for the labels of {sorted(set(labels) - set(pins))}")
+    return {name: (pins[name], labels[name]) for name in labels}
+
+
+def label_every_pin_shape(layout, top, map_file):
+    """A label in each pin shape of the top cell.
+
+    The DEF reader writes one label for each port on each layer, so a port
+    with two shapes on one layer (a bond pad and the join to its pad cell, on
+    TopMetal2) has a label in only one of them. Each shape without a label
+    takes the label of the shape that it touches; a shape that touches no
+    label, or touches two, stops the merge."""
+    added = 0
+    for name, (pin, label) in label_layers(map_file).items():
+        pin_index, label_index = layout.find_layer(*pin), layout.find_layer(*label)
+        if pin_index is None:
+            continue
+        if label_index is None:
+            label_index = layout.layer(*label)
+        texts = [shape.text for shape in top.shapes(label_index).each(db.Shapes.STexts)]
+        merged = list(db.Region(top.shapes(pin_index)).merged().each())
+        for shape in top.shapes(pin_index).each():
+            box = shape.bbox()
+            if any(box.contains(text.trans.disp.to_p()) for text in texts):
+                continue
+            polygon = next(polygon for polygon in merged if polygon.inside(box.center()))
+            names = {text.string: text for text in texts if polygon.inside(text.trans.disp.to_p())}
+            if len(names) != 1:
+                sys.exit(f"gds_merge: the {name} pin shape {box} touches {len(names)} labels")
+            text = next(iter(names.values())).dup()
+            text.trans = db.Trans(box.center() - db.Point())
+            top.shapes(label_index).insert(text)
+            added += 1
+    return added
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--top", required=True)
@@ -105,6 +153,7 @@ layout.read(args.def_file, options)
 top = layout.cell(args.top)
 if top is None:
     sys.exit(f"gds_merge: no cell {args.top} in {args.def_file}")
+added_labels = label_every_pin_shape(layout, top, args.map)
 
 # Via cells stay; every master is emptied and marked as a ghost, so that its
 # GDS takes its place whatever the conflict mode.
@@ -156,6 +205,9 @@ if args.seal:
         target = layout.layer(seal.get_info(index))
         top.shapes(target).insert(seal_top.shapes(index))
 
-layout.write(args.out)
-print(f"gds_merge: {len(masters)} masters, {placed_vias} vias of {len(via_names)} kinds, "
+# No time stamps, so that the same DEF gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
+print(f"gds_merge: {len(masters)} masters, {placed_vias} vias of {len(via_names)} kinds, {added_labels} pin labels added, "
       f"{sum(1 for instance in top.each_inst() if not instance.cell.name.startswith('VIA_'))} cells, {time.time() - start:.0f} s, {args.out}")
