@@ -41,9 +41,11 @@ $(ATPG_2_1_DIR)/redundancy_changes.txt: $(ATPG_2_1_DIR)/faults.txt $(ATPG_2_1_DI
 redundancy-proof-2.1: $(ATPG_2_1_DIR)/redundancy_changes.txt
 	grep '^REDUNDANCY PROOF PASS' $(<D)/redundancy_report.txt
 
-# The capture table of both STIL files at the grade's period
-STIL_CAPTURE_PERIOD = awk '/^  WaveformTable "capture" \{$$/ { getline; print FILENAME ":" $$0 }' $(1) | \
-	tee /dev/stderr | grep -c "Period '$(ATPG_2_1_CAPTURE_PERIOD)ns';$$" | grep -qx $(words $(1))
+# The capture table of both STIL files at the grade's period. The lines are
+# echoed from a variable: tee to /dev/stderr would open make's log anew and
+# empty it.
+STIL_CAPTURE_PERIOD = ( tables=$$(awk '/^  WaveformTable "capture" \{$$/ { getline; print FILENAME ":" $$0 }' $(1)); \
+	echo "$$tables"; echo "$$tables" | grep -c "Period '$(ATPG_2_1_CAPTURE_PERIOD)ns';$$" | grep -qx $(words $(1)) )
 
 stil-period-2.1: $(ATPG_2_1_DIR)/stuck_at.stil $(ATPG_2_1_DIR)/transition.stil
 	$(call STIL_CAPTURE_PERIOD,$^)
