@@ -221,10 +221,11 @@ in the layout record's section on them.
 Not run or still open
 ---------------------
 
-- The GDS and timing parts of the hand-off check and their bad views. Both
-  compare with a sign-off report of 2.1, and none existed.
-- ``make signoff-2.1``, and with it ``atpg-checks-2.1`` beside the 2.1
-  sign-off.
+- When this record was first written, the GDS and timing parts of the
+  hand-off check and ``make signoff-2.1`` with its ``atpg-checks-2.1``. All
+  ran since: on the final layout's sets in the release 2.1 run (the
+  identical STIL files at 8 threads), every check passed and every bad input
+  failed (runs/release_2_1.rst).
 - The bad inputs of the ATPG's own check, the redundancy proof and the inert
   transition fault run on 1.0 only, as for 1.1 and 2.0.
 - The simulations are four-state with zero delay. They run the tester's

@@ -468,5 +468,17 @@ writes it, and it is committed as written.
      - +0.088
      -
      - 0 (sign-off deck)
-     - 42,817
+     - 42,833
      - 787,546
+   * - :doc:`release_2_1`
+     - release 2.1: clean clones of bdde6d9, each revision its own target;
+       1.0, 1.1, 2.0 and 2.1 rebuilt to the same routed DEFs and 2.1's GDS,
+       signed off (routing's top_layer open on each, 2.1's goals on the
+       bench's retire figure), every own, hand-off and pattern check passed
+     - +0.074 (capture, 2.1)
+     - 0.00
+     - +0.068 (shift, 1.1)
+     -
+     - 0 (sign-off deck); top_layer open on 64 ports
+     - 42,833 (2.1)
+     - 787,546 (2.1)

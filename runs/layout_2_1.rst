@@ -208,9 +208,9 @@ and its fault case among them, zero delay) and the mutants (28 of 30, control
    * - static drop at 1.25 times (our IR check, at most 24 mV)
      - 7.35 mV VDD, 8.46 mV VSS, worst at (2058, 1773) um below the notch
      - 6.01 mV VDD, 6.95 mV VSS
-   * - placed logic cells, synthesized cells
-     - 42,817, 32,948
-     - 42,962, 32,975
+   * - placed cells (sign-off's count), synthesized cells
+     - 42,833, 32,948 (42,817 logic instances by the spare map)
+     - 42,962, 32,975 (42,946 by the spare map)
    * - utilization over the L, placed
      - 51.9% (floorplan stage), 51.46% by the floorplan check
      - 51.9%
@@ -266,3 +266,40 @@ pattern simulations on a loaded machine, and we did not trace whether that
 or the new netlist left them undecided. The run's own log was lost, so the
 results of the planted transition faults and the bad inputs are not known
 for the final sets. This stays open, with the proofs to run again alone.
+
+Both hand-off items and the proofs, traced
+------------------------------------------
+
+At commit 749d8ec we traced the three misses above on this machine.
+
+The GDS that sign-off judged. The GDS writer put the time of writing into
+the library and cell headers of the merged and of the final GDS (``BGNLIB``
+read 2026-12-24 03:33:14 on the rebuilt file), so no two builds of the
+final GDS could be equal, whatever the thread count. The merge and the fill
+now write no time stamps (commit bdde6d9). From the routed DEF
+bf85cabfba73, two merges gave the same file (sha256 7bd0acb1cd6c), and the
+fill of it at 4 and at 8 threads the same final GDS (2c800f0f6b92); ``make
+rev2_1-final THREADS=8`` then wrote that same file again in 118 s.
+
+The labels. The DEF reader writes one label for each port on each layer.
+On 2.1 a port has two TopMetal2 shapes, the bond pad and the join to its pad
+cell, and the join had none. The merge now gives each pin shape without a
+label the label of the pin shape that it touches, and stops on a shape that
+touches no label or two. It added 84 labels on 2.1 and none on 2.0 (routed
+DEF 4d7fcf577fb5). ``scripts/handoff_check.py --only gds`` on the new 2.1
+GDS passed ``GDS port labels: 622 labels on 68 pins, each in a pin shape``;
+its item ``GDS as sign-off judged it`` failed against this run's report, as
+it must, since sign-off had judged the earlier file. The release 2.1 run
+judges the new file (runs/release_2_1.rst).
+
+The redundancy proofs. Each undecided fault's model log reads ``ERROR: File
+`.../redundancy/frame_cells.v' not found``: the proof's work folder lost its
+shared cell file while the faults ran. The proof clears its work folder
+when it starts, so a second start of the proof in the same folder does
+this, and the file was there again afterwards. Run alone (``make
+redundancy-proof-2.1 THREADS=2``, three threads for the proofs), the same
+sampled faults of the final sets were all proved: ``REDUNDANCY PROOF PASS:
+40 of 40 sampled faults proved redundant`` (20 stuck-at, 20 transition in
+the launch and capture frames), 34.0 s a fault on average, 485 s in all.
+The planted transition faults and the bad inputs of the final sets run in
+the release run.
