@@ -60,6 +60,18 @@ LVS deck and Magic look for them. The chip's pins are on TopMetal2 (``134/2``
 with labels on ``134/25``). The GDS of :doc:`../runs/final_first` has 118 of
 them, of 68 nets: the 64 signal nets and the four supplies.
 
+The DEF reader writes one label for each port on each layer. Revision 2.1
+joins each bond pad to its pad cell with pin shapes, so a port there has two
+TopMetal2 shapes, and the reader labels only one. The merge gives every pin
+shape without a label the label of the pin shape that it touches, and stops
+on a shape that touches no label or two: 84 labels are added on 2.1 and
+none on the earlier revisions (commit bdde6d9).
+
+The merge and the fill write the GDS without time stamps, so the same
+routed DEF gives the same file. In the release 2.1 run, 2.1's final GDS
+came out as on the working build, sha256 2c800f0f6b92
+(:doc:`../runs/release_2_1`).
+
 KLayout drops a via whose name it cannot resolve with a warning only. We
 therefore have the merge count the vias it has placed against the via
 references in the DEF's wiring and stop on any difference. On the layout of
