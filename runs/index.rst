@@ -470,6 +470,17 @@ writes it, and it is committed as written.
      - 0 (sign-off deck)
      - 42,833
      - 787,546
+   * - :doc:`kit_decks_2_1`
+     - revision 2.1 final GDS (2c800f0f6b92): the kit's DRC and LVS beside
+       the release run; neither ended in five hours; of the finished DRC
+       families, metal1_pin_Offgrid 5,132 and Pad.fR 988 (2.0: 5,120, 985)
+     -
+     -
+     -
+     -
+     - 0 (sign-off deck)
+     -
+     -
    * - :doc:`release_2_1`
      - release 2.1: clean clones of bdde6d9, each revision its own target;
        1.0, 1.1, 2.0 and 2.1 rebuilt to the same routed DEFs and 2.1's GDS,
