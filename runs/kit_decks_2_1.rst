@@ -15,7 +15,7 @@ run, which held the machine's 15 cores until 10:08::
     nice -n 10 make $V -o $D/final/amasya_chip.gds -o $D/route/amasya_routed.def final-drc THREADS=2
     nice -n 10 make $V -o $D/final/amasya_chip.gds -o $D/route/amasya_routed.def final-lvs THREADS=2
 
-Neither had ended at 11:00, five hours in; at that point the DRC's
+Neither had ended at 11:00, five hours in, and both were stopped at 11:08; at that point the DRC's
 extra rules (``sg13g2_maximal``, one process, 9,502 s of 2.0's run alone on
 the machine) were still running, and the LVS had logged nothing since its
 ESD device extraction at 06:48. What follows is what the DRC had written by
