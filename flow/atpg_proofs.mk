@@ -22,7 +22,7 @@ REDUNDANCY_PROOF = $(PYTHON) scripts/redundancy_proof.py \
 	--threads $(REDUNDANCY_THREADS)
 
 .PHONY: redundancy-proof-1.0 redundancy-proof-1.1 redundancy-proof-bad redundancy-proof-test \
-	redundancy-proof-test-bad test-redundancy-proof
+	redundancy-proof-test-bad redundancy-proof-busy test-redundancy-proof
 
 # The ATPG's run writes the fault lists beside its report
 $(ATPG_FAULTS_1_0) $(ATPG_TRANSITION_FAULTS_1_0): $(ATPG_REPORT_1_0)
@@ -72,9 +72,11 @@ redundancy-proof-bad: $(ATPG_FAULTS_1_0) $(ATPG_TRANSITION_FAULTS_1_0)
 	grep 'REDUNDANCY PROOF FAIL: 2 of 2 sampled faults not proved (2 with a difference' $(REDUNDANCY_BAD)/proof.log
 
 # The small chip of the test case, each fault with its known verdict
+REDUNDANCY_CASE_PROOF = $(REDUNDANCY_PROOF) --netlist $(REDUNDANCY_CASE)/chip.v \
+	--chains $(REDUNDANCY_CASE)/scan_chains.txt --faults $(REDUNDANCY_CASE)/faults.txt
+
 redundancy-proof-test:
-	$(REDUNDANCY_PROOF) --netlist $(REDUNDANCY_CASE)/chip.v --chains $(REDUNDANCY_CASE)/scan_chains.txt \
-		--faults $(REDUNDANCY_CASE)/faults.txt --expect $(REDUNDANCY_CASE)/expected.txt --out build/redundancy_case
+	$(REDUNDANCY_CASE_PROOF) --expect $(REDUNDANCY_CASE)/expected.txt --out build/redundancy_case
 
 # The same with two verdicts given wrongly, a stuck-at and a transition one, which the test must report
 redundancy-proof-test-bad:
@@ -82,13 +84,35 @@ redundancy-proof-test-bad:
 	sed -e 's/^1 proved -$$/1 different capture/' -e 's/^19 proved -$$/19 different clk/' \
 		$(REDUNDANCY_CASE)/expected.txt > build/redundancy_case/bad/expected.txt
 	! cmp -s $(REDUNDANCY_CASE)/expected.txt build/redundancy_case/bad/expected.txt
-	! $(REDUNDANCY_PROOF) --netlist $(REDUNDANCY_CASE)/chip.v --chains $(REDUNDANCY_CASE)/scan_chains.txt \
-		--faults $(REDUNDANCY_CASE)/faults.txt --expect build/redundancy_case/bad/expected.txt \
+	! $(REDUNDANCY_CASE_PROOF) --expect build/redundancy_case/bad/expected.txt \
 		--out build/redundancy_case/bad > build/redundancy_case/bad/proof.log 2>&1
 	grep "fault 1: expected ('different', 'capture'), found ('proved', '-')" build/redundancy_case/bad/proof.log
 	grep "fault 19: expected ('different', 'clk'), found ('proved', '-')" build/redundancy_case/bad/proof.log
 	grep 'REDUNDANCY PROOF TEST FAIL: 2 of $(REDUNDANCY_CASE_FAULTS) faults not as expected' \
 		build/redundancy_case/bad/proof.log
 
-# The step of make test: the small chip, and the same with the wrong verdict
-test-redundancy-proof: redundancy-proof-test redundancy-proof-test-bad
+# A second proof started in the folder of a running one must stop at once
+# with exit 2, and the running proof must end with every verdict as expected.
+# The first runs on one thread, so that it is still running when the second
+# starts.
+REDUNDANCY_BUSY := build/redundancy_case/busy
+
+redundancy-proof-busy:
+	rm -rf $(REDUNDANCY_BUSY)
+	mkdir -p $(REDUNDANCY_BUSY)/folder
+	$(REDUNDANCY_CASE_PROOF) --expect $(REDUNDANCY_CASE)/expected.txt --out $(REDUNDANCY_BUSY)/folder --threads 1 \
+		> $(REDUNDANCY_BUSY)/first.log 2>&1 & first=$$!; \
+	for step in $$(seq 300); do test -s $(REDUNDANCY_BUSY)/folder/redundancy/good.ys && break; sleep 0.1; done; \
+	kill -0 $$first; \
+	status=0; $(REDUNDANCY_CASE_PROOF) --out $(REDUNDANCY_BUSY)/folder > $(REDUNDANCY_BUSY)/second.log 2>&1 || status=$$?; \
+	kill -0 $$first; \
+	wait $$first; \
+	test $$status -eq 2
+	grep 'is held by a running proof (process [0-9]*), so this one does not start' $(REDUNDANCY_BUSY)/second.log
+	grep '^REDUNDANCY PROOF FAIL: folder in use' $(REDUNDANCY_BUSY)/second.log
+	grep '^REDUNDANCY PROOF TEST PASS: $(REDUNDANCY_CASE_FAULTS) of $(REDUNDANCY_CASE_FAULTS) faults as expected' \
+		$(REDUNDANCY_BUSY)/first.log
+
+# The step of make test: the small chip, the same with the wrong verdict, and
+# two starts in one folder
+test-redundancy-proof: redundancy-proof-test redundancy-proof-test-bad redundancy-proof-busy

@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import fcntl
 import os
 import pathlib
 import random
@@ -934,6 +935,23 @@ def main():
         return 2
 
 
+def hold_folder(out):
+    """The output folder's lock, held until the process ends, or None where another proof holds it."""
+    lock = open(out / "redundancy.lock", "a+")
+    try:
+        fcntl.flock(lock, fcntl.LOCK_EX | fcntl.LOCK_NB)
+    except BlockingIOError:
+        lock.seek(0)
+        holder = lock.read().strip() or "unknown"
+        print(f"{out} is held by a running proof (process {holder}), so this one does not start")
+        print("REDUNDANCY PROOF FAIL: folder in use")
+        return None
+    lock.truncate(0)
+    lock.write(f"{os.getpid()}\n")
+    lock.flush()
+    return lock
+
+
 def run():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -951,6 +969,10 @@ def run():
     args = parser.parse_args()
 
     out = pathlib.Path(args.out).absolute()
+    out.mkdir(parents=True, exist_ok=True)
+    lock = hold_folder(out)
+    if lock is None:
+        return 2
     (out / "redundancy_changes.txt").unlink(missing_ok=True)
     work = out / "redundancy"
     if work.exists():
