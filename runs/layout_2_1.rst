@@ -47,10 +47,69 @@ Runs
 
 The bond pads moved only pads and their joins, yet the final layout is a
 new placement rather than b's (b was built under a scratch variant name that
-only zeroed the bond pad gap), and we did not trace which input moved the
-placer. Its margins differ from b's by up to 0.2 ns in both directions, and
-we took it as it came: every class passes, and a further round would trade
-the thin capture margin against others without a cause to fix.
+only zeroed the bond pad gap). Its margins differ from b's by up to 0.2 ns
+in both directions, and we took it as it came: every class passes, and a
+further round would trade the thin capture margin against others without a
+cause to fix. The next section traces the placer's input that moved.
+
+The final placement, traced
+---------------------------
+
+Run b and the final layout read the same synthesized netlist (bc945b1fa8f6),
+and the floorplan is the first stage whose files differ. We wrote both
+floorplan and grid databases as text (``scripts/layout_dump.tcl``: die,
+core, 1,113 rows, blockages, ports with their pins, 33,305 instances in
+database order, every net with its connections) and compared them. They
+differ only in the 84 bond pads, which stand 3.06 um further out, and in
+the pins of the 68 ports, whose TopMetal2 box follows the bond pad and gains
+the join boxes. Both placement logs print the same overflow and wire length
+up to iteration 60 and first differ at iteration 80, just after the first
+timing-driven reweighting (3.897280e+06 um on b, 3.891163e+06 um on the
+final).
+
+``make placement-trace`` (flow/placement_trace.mk, 4 threads) then builds
+b's floorplan and grid again from the flow's scripts with one more settings
+file that sets ``bond_pad_gap_um`` to 0, gives each grid the other's bond
+pads, port pins or both (``scripts/layout_transplant.tcl``), and runs the
+placement stage of ``flow/place.tcl`` on each. At commit 1ba0b1b, in 98 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid of the placement stage
+     - placed DEF
+     - placement
+   * - b's, built again with a gap of 0
+     - e136da467da1
+     - b's
+   * - the final's
+     - 23c29cae792e
+     - the final's
+   * - b's with the final's bond pads and pins
+     - 23c29cae792e
+     - the final's
+   * - the final's with b's bond pads and pins
+     - e136da467da1
+     - b's
+   * - b's with the final's port pins
+     - f7e39488fd34
+     - the final's: all 39,726 instances in place, netlist 3362421b4164
+   * - b's with the final's bond pads
+     - e9a280521ec0
+     - neither: 42,660 of 43,122 instances elsewhere than on b
+
+The gap of 0 rebuilt b's placement byte for byte at 4 threads, though b was
+placed at 8 threads under another variant name, so neither the name nor the
+thread count plays a part. The final's port pins alone move b's placement
+onto the final's. The ports' terminals, 3.06 um further out, are therefore
+the input that moved the placer. They act through its timing-driven weights:
+without ``-timing_driven`` (``scripts/placement_plain.tcl``) the first
+global placement puts all 33,221 cells in the same places on both grids,
+and its wire length is 195.84 um longer on the final's grid (64 signal ports
+at 3.06 um each). A change to any port pin can therefore give a new
+placement and new margins. We did not trace how the timing-driven step reads
+the terminals, nor why the final's bond pads with b's pins give a third
+placement.
 
 Final layout by path class
 --------------------------
