@@ -157,21 +157,52 @@ module amasya_tb;
   end
 
   // Clocks
+  // Each edge goes to its own time from the clock's start, rounded to the picosecond from a whole number of
+  // femtoseconds. A delay of half a period is rounded at every edge instead, so 8.333 ns ran at 8.334 ns.
+  function automatic longint edge_ps(real clock_period, longint number);
+    return (number * longint'(clock_period * 1.0e6) + 1000) / 2000;
+  endfunction
+
   initial begin : core_clock
+    longint number;
+    number = 0;
     wait (configured);
     forever begin
-      #(period / 2.0);
+      number++;
+      #(real'(edge_ps(period, number) - edge_ps(period, number - 1)) / 1000.0);
       clk = ~clk;
     end
   end
 
   initial begin : command_clock
+    longint number;
+    number = 0;
     wait (configured);
     #(0.3 * period);
     forever begin
-      #(cmd_period / 2.0);
+      number++;
+      #(real'(edge_ps(cmd_period, number) - edge_ps(cmd_period, number - 1)) / 1000.0);
       cmd_clk = ~cmd_clk;
     end
+  end
+
+  // Applied period
+  // Every rising edge of clk must lie within 1 ps of the first one plus a whole number of +period_ns. A wrong
+  // period makes every later figure meaningless, so the run stops here.
+  realtime first_rise;
+  longint  rises = 0;
+
+  always @(posedge clk) begin : period_check
+    longint offset_fs;
+    if (rises == 0)
+      first_rise = $realtime;
+    offset_fs = longint'(($realtime - first_rise) * 1.0e6) - rises * longint'(period * 1.0e6);
+    if (offset_fs > 1000 || offset_fs < -1000) begin
+      fail($sformatf("clk rise %0d is %0d fs from its place at a period of %0.3f ns", rises, offset_fs, period));
+      $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
+      $finish;
+    end
+    rises++;
   end
 
   // Judging starts once rst_n has been low for two core cycles

@@ -22,6 +22,17 @@ module sg13g2_IOPadOut16mA (
   assign pad = c2p;
 endmodule
 
+module sg13g2_IOPadOut30mA (
+  input  iovdd,
+  input  iovss,
+  input  vdd,
+  input  vss,
+  output pad,
+  input  c2p
+);
+  assign pad = c2p;
+endmodule
+
 module sg13g2_IOPadVdd (
   input iovdd,
   input iovss,
