@@ -16,19 +16,19 @@ TRACE_RUN = $(2) > $(1) 2>&1 || (tail -n 30 $(1); exit 1)
 
 # The settings are found beside the flow's scripts, so the gap of 0 runs on a
 # copy of them with one settings file more.
-$(TRACE_GAP0)/pdn/pdn.odb: $(REV2_1_BUILD)/synth/amasya_chip.v flow/floorplan.tcl flow/pdn.tcl flow/settings_rev2_1.tcl
+# The netlist and the final grid are made by the flow of 2.1, in a make of its
+# own, since a rule here for its files would override the flow's.
+$(TRACE_GAP0)/pdn/pdn.odb: flow/floorplan.tcl flow/pdn.tcl flow/settings_rev2_1.tcl
+	$(REV2_1_MAKE) $(REV2_1_BUILD)/synth/amasya_chip.v
 	rm -rf $(TRACE_GAP0)
 	mkdir -p $(TRACE_GAP0)/flow $(TRACE_GAP0)/floorplan $(TRACE_GAP0)/pdn
 	cp flow/*.tcl $(TRACE_GAP0)/flow/
 	printf 'source [file join [file dirname [info script]] settings_rev2_1.tcl]\nset bond_pad_gap_um 0.0\n' \
 		> $(TRACE_GAP0)/flow/settings_gap0.tcl
-	$(call TRACE_RUN,$(TRACE_GAP0)/floorplan/floorplan.log,NETLIST=$< RESULTS=$(TRACE_GAP0)/floorplan \
+	$(call TRACE_RUN,$(TRACE_GAP0)/floorplan/floorplan.log,NETLIST=$(REV2_1_BUILD)/synth/amasya_chip.v RESULTS=$(TRACE_GAP0)/floorplan \
 		$(TRACE_ENV) LAYOUT_VARIANT=gap0 $(PNR) -exit $(TRACE_GAP0)/flow/floorplan.tcl)
 	$(call TRACE_RUN,$(TRACE_GAP0)/pdn/pdn.log,FLOORPLAN=$(TRACE_GAP0)/floorplan/floorplan.odb \
 		RESULTS=$(TRACE_GAP0)/pdn $(TRACE_ENV) LAYOUT_VARIANT=gap0 $(PNR) -exit $(TRACE_GAP0)/flow/pdn.tcl)
-
-$(REV2_1_BUILD)/synth/amasya_chip.v $(TRACE_FINAL_GRID):
-	$(REV2_1_MAKE) $@
 
 # Grids: b's, the final's, and each with parts of the other's
 TRACE_GRIDS := b final b_final_both final_b_both b_final_pins b_final_bond
@@ -47,9 +47,10 @@ $(TRACE_DIR)/grids/b.odb: $(TRACE_GAP0)/pdn/pdn.odb
 	mkdir -p $(@D)
 	cp $< $@
 
-$(TRACE_DIR)/grids/final.odb: $(TRACE_FINAL_GRID)
+$(TRACE_DIR)/grids/final.odb: flow/floorplan.tcl flow/pdn.tcl flow/settings_rev2_1.tcl
+	$(REV2_1_MAKE) $(TRACE_FINAL_GRID)
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(TRACE_FINAL_GRID) $@
 
 $(TRACE_DIR)/grids/%.txt: $(TRACE_DIR)/grids/%.odb scripts/layout_dump.tcl
 	$(call TRACE_RUN,$(@:.txt=.dump.log),DB=$< OUT=$@ $(PNR) -exit scripts/layout_dump.tcl)
