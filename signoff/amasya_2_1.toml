@@ -16,8 +16,8 @@ gds = "$final_gds"
 workload = "test=workload,seed=1,revision=2.1"
 # The measured stretch of 600 eight-table commands in that run, from the first
 # to the last retire that the bench times, as its note line gives it.
-from_ns = 275593
-to_ns = 285577
+from_ns = 275560
+to_ns = 285543
 # Supply enters at the six core VDD and six core VSS pads of 2.0's ring:
 # each point lies on the TopMetal2 of the pad's link strip next to its
 # centre line, 20 um in from the pad cell's inner edge.
