@@ -39,7 +39,7 @@ rev2_1-bench-bad: $(REV2_1_BUILD)/rtl.stamp
 	grep -E 'error at .*: response beat 0 [0-9a-f]{2}c0, expected' $(REV2_1_BAD_DIR)/ready.log
 
 # The testbench with its old clock generators, which delay by half a period
-# at every edge and so apply 8.334 ns for 8.333 ns: the period check must stop
+# at every edge and so apply 8.334 ns for 8.333 ns. The period check must stop
 # the latency case at the second rising edge of clk, and the bench as it is
 # must pass the same case.
 BENCH_CLOCK_BAD_DIR := $(REV2_1_BUILD)/bad_clock

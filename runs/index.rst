@@ -493,3 +493,14 @@ writes it, and it is committed as written.
      - 0 (sign-off deck); top_layer open on 64 ports
      - 42,833 (2.1)
      - 787,546 (2.1)
+   * - :doc:`bench_clock`
+     - the testbench's clocks at the exact period: 2.1 retires 2.0000 at
+       8.333 ns (was 2.0002 at the applied 8.334 ns); 1.0, 1.1 and 2.0 repeat
+       at 10 ns; 2.1's four-state runs pass 12 of 12
+     -
+     -
+     -
+     -
+     -
+     -
+     -
