@@ -28,6 +28,12 @@ PROVE_EQUIVALENT_SCAN = DESIGN_FILE=$(DESIGN) tools/eqcheck/prove.sh $(1) $(2) $
 # Simulation of a file list with its top module: $(call SIMULATE,LIST,TOP,SEED)
 SIMULATE = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
+# Two states from a random start, over one module: $(call SIMULATE_TWO_STATE,SEED,MODULE)
+SIMULATE_TWO_STATE = --two-state=random:$(1) --two-state-module $(2) --threads 1
+
+# Activity from a time in ticks to the end of the run, with the fields {file} and {start}
+SIMULATE_ACTIVITY := --activity {file} --activity-from {start}
+
 # The four tools, each with its version
 check-tools:
 	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
