@@ -188,3 +188,4 @@ include flow/clock_trees.mk
 include flow/atpg_rev2_1.mk
 include flow/rev2_1_signoff.mk
 include flow/placement_trace.mk
+include flow/power.mk

@@ -504,3 +504,15 @@ writes it, and it is committed as written.
      -
      -
      -
+   * - :doc:`power_by_group`
+     - power by group for 2.0 and 2.1 from our own session on the release
+       2.1 sign-off folders: 162.448 and 199.088 mW against sign-off's
+       163.098 and 199.699 (-0.40%, -0.31%); ranked recovery candidates,
+       first the scoreboard's ungated rows (16.86 mW at 120 MHz)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
