@@ -471,9 +471,10 @@ writes it, and it is committed as written.
      - 42,833
      - 787,546
    * - :doc:`kit_decks_2_1`
-     - revision 2.1 final GDS (2c800f0f6b92): the kit's DRC and LVS beside
-       the release run; neither ended in five hours; of the finished DRC
-       families, metal1_pin_Offgrid 5,132 and Pad.fR 988 (2.0: 5,120, 985)
+     - revision 2.1 final GDS (2c800f0f6b92): the kit's DRC to its end,
+       6,700 markers (2.0: 6,784), every one in a kit cell or where the pad
+       cells meet our joins, Pad.d1R 0; the kit's LVS fails on kit cells as
+       on 2.0, with the 30 mA pad's two clamps more
      -
      -
      -

@@ -404,9 +404,25 @@ Check against sign-off
      - -0.763 mW, -0.382%
    * - 2.1
      - 55c31ba (8.333 ns), 275,560 to 285,543
-     - 199.699
+     - 199.699 (release 2.1, bench at 8.334 ns)
      - 199.088
      - -0.611 mW, -0.306%
+   * - 2.1, release 2.1.1
+     - 7407a58 (8.333 ns), 275,560 to 285,543
+     - 199.850
+     - 199.088
+     - -0.762 mW, -0.382%
+
+The last row is the session on the sign-off folder of the release 2.1.1 run
+(``make power-groups-2.1 POWER_GROUPS_DIR=build/power_2_1_1
+POWER_SIGNOFF_2.1=`` that clone's ``build/signoff/amasya_2_1``), whose
+sign-off ran with the same bench and window as the session. The session's
+figure equals that of the row above it to the last digit, and the
+difference to sign-off is the release bench's -0.382% again, all of it in
+the fanout of the 215 memory outputs that hold their power-up value
+(outside it the two agree to 2 nW in all), so the
+row above compares two benches and its -0.306% is not a measure of the
+session.
 
 The internal, switching and leakage totals of 2.0 were 101.675, 60.756 and
 0.0168 mW against sign-off's 101.872, 61.209 and 0.0168. The timer's own five
