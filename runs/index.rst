@@ -517,3 +517,15 @@ writes it, and it is committed as written.
      -
      -
      -
+   * - :doc:`release_2_1_1`
+     - release 2.1.1: clean clones, each revision its own target; every
+       routed DEF and 2.1's GDS as released; 2.1 retires 2.0000 and is open
+       on routing's top_layer alone; every own, hand-off and pattern check
+       passed
+     - +0.074 (capture, 2.1)
+     - 0.00
+     - +0.068 (shift, 1.1)
+     -
+     - 0 (sign-off deck); top_layer open on 64 ports
+     - 42,833 (2.1)
+     - 787,546 (2.1)

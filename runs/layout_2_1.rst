@@ -286,6 +286,18 @@ and its fault case among them, zero delay) and the mutants (28 of 30, control
 The power grows with the clock, 199.7 / 163.1 = 1.22 against a clock ratio
 of 1.20, as the workload's activity per cycle is the same.
 
+With the testbench at the exact 8.333 ns (:doc:`bench_clock`), the release
+2.1.1 run (:doc:`release_2_1_1`) gave the same layout a verdict open on
+``top_layer`` alone (28 passed, goals among them), retire 2.0000, power
+199.850 mW and our IR check at 7.36 mV (VDD) and 8.47 mV (VSS) at 1.25
+times. The testbench's four-state runs of 2.1, which build now that the
+bench has a 30 mA pad model, passed 12 of 12 on the RTL in that run
+(``make rev2_1-bench-sim``, inside ``make signoff-2.1``). On the netlists,
+2.1 has the four-state runs that the other revisions have, the reset check
+on the final netlist (0 unknowns) and the pattern sets from the pads (0
+mismatches), and both passed in that run as above. The gate-level runs of
+the bench are two-state on every revision, and passed 24 of 24.
+
 Scan patterns and hand-off of the final layout
 ----------------------------------------------
 

@@ -30,7 +30,7 @@ amasya_1_1,synth_cells,23515
 amasya_1_1,timed_endpoints,41828
 amasya_1_1,wire_length_um,2.31771e+06
 amasya_2_1,bench_latency_cycles,15
-amasya_2_1,bench_retire_cycles,2.0002
+amasya_2_1,bench_retire_cycles,2
 amasya_2_1,cell_area_um2,787546
 amasya_2_1,core_area_um2,5.16589e+06
 amasya_2_1,die_area_um2,9.21393e+06
@@ -39,7 +39,7 @@ amasya_2_1,exceptions,31
 amasya_2_1,hold_slack_ns,0.087717
 amasya_2_1,max_delays_ns,8.333
 amasya_2_1,period_ns,8.333
-amasya_2_1,power_mw,199.699
+amasya_2_1,power_mw,199.85
 amasya_2_1,setup_slack_ns,0.074185
 amasya_2_1,synth_cells,32948
 amasya_2_1,timed_endpoints,54315
