@@ -6,6 +6,8 @@
 // when it is pending and every done count equals its expected count. The check
 // and the head advance take one cycle, and a retire is followed by one cycle
 // without one, so that retires keep pace with the two-beat response bus.
+// The head tag output counts a retire in the same cycle as the parser's
+// in-flight count does, so that TAG_STATUS reads its fields from one cycle.
 module amasya_scoreboard #(
   parameter  int TAGS = 64,
   localparam int TAG_BITS = $clog2(TAGS)
@@ -154,6 +156,8 @@ module amasya_scoreboard #(
     end
   end
 
-  assign head_tag = head;
+  // The parser's in-flight count drops on retire_valid, one cycle after the
+  // head advances; the retiring tag stays the head tag until then
+  assign head_tag = retire_valid ? retire_tag : head;
 
 endmodule
