@@ -58,7 +58,7 @@ bench-sim:
 # stop the later ones, and any failure fails the whole.
 TEST_STEPS := bench eco-bench tags128-bench synth equiv-synth early-synth place equiv-place early-place macros \
 	floorplan tags128-synth tags128-equiv-synth tags128-place tags128-early-place tags128-floorplan rev2_1-bench \
-	rev2_1-bench-clock \
+	rev2_1-bench-clock tag-status \
 	rev2_1-synth rev2_1-equiv-synth rev2_1-place rev2_1-early-place rev2_1-floorplan atpg redundancy-proof
 
 test: check-tools
@@ -189,3 +189,4 @@ include flow/atpg_rev2_1.mk
 include flow/rev2_1_signoff.mk
 include flow/placement_trace.mk
 include flow/power.mk
+include flow/tag_status.mk

@@ -39,6 +39,7 @@ OP_WAIT_LOW = 0x13
 OP_THROTTLED = 0x14
 OP_ALIGN = 0x15
 OP_MEET_CHECK = 0x16
+OP_TAG_CHECK = 0x17
 
 # Flags
 BEAT_EAGER = 0x01
@@ -52,6 +53,7 @@ SPI_RANGE = 0x02
 SPI_ALIGN = 0x04
 SPI_SAMPLE = 0x08
 SPI_LOST_SEEN = 0x10
+SPI_TAG_RULE = 0x20
 RESET_MID_TRAFFIC = 0x01
 RESET_NO_WAIT = 0x02
 RESET_STATUS = 0x04
@@ -202,6 +204,14 @@ class Script:
 
     def check_meeting(self):
         self.ops.append(op(OP_MEET_CHECK))
+
+    def tag_status_around(self, tag):
+        """A TAG_STATUS read marked align, which the bench checks for head = E - F mod TAGS and sorts as before,
+        in flight or after the retirement of the command with this tag."""
+        self.ops.append(op(OP_SPI_READ, SPI_BACKGROUND | SPI_ALIGN | SPI_TAG_RULE, 0, chip.TAG_STATUS, 0, tag))
+
+    def check_tag_sweep(self):
+        self.ops.append(op(OP_TAG_CHECK))
 
     def poll(self, address, mask, value, tries=40):
         self.ops.append(op(OP_POLL, 0, tries, address, mask, value))
@@ -585,6 +595,24 @@ def tags(script):
         script.tag_status()
     script.read(chip.STATUS, chip.STATUS_DROP)
     script.counters()
+    tag_status_sweep(script)
+
+
+# Beat 1 of the swept command is sampled from this many core cycles before the read's edge 8 to this many after,
+# so that the read is taken before the command, in every core cycle of its flight and after its retirement
+TAG_SWEEP_OFFSETS = range(-20, 4)
+
+
+def tag_status_sweep(script):
+    """TAG_STATUS read at every core-cycle offset against one eight-table command alone in flight."""
+    for offset in TAG_SWEEP_OFFSETS:
+        script.tag_status_around(script.model.window.expected)
+        script.align(offset)
+        script.next_command(0x00FF, script.random_key(), limit=0, eager=True)
+        script.spi_sync(0)
+        script.drain()
+    script.check_tag_sweep()
+    script.tag_status()
 
 
 def spi(script):

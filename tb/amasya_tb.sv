@@ -27,6 +27,7 @@ module amasya_tb;
   localparam logic [7:0] OP_THROTTLED      = 8'h14;
   localparam logic [7:0] OP_ALIGN          = 8'h15;
   localparam logic [7:0] OP_MEET_CHECK     = 8'h16;
+  localparam logic [7:0] OP_TAG_CHECK      = 8'h17;
 
   // Flags
   localparam int BEAT_EAGER        = 8'h01;
@@ -40,6 +41,7 @@ module amasya_tb;
   localparam int SPI_ALIGN         = 8'h04;
   localparam int SPI_SAMPLE        = 8'h08;
   localparam int SPI_LOST_SEEN     = 8'h10;
+  localparam int SPI_TAG_RULE      = 8'h20;
   localparam int RESET_MID_TRAFFIC = 8'h01;
   localparam int RESET_NO_WAIT     = 8'h02;
   localparam int RESET_STATUS      = 8'h04;
@@ -656,6 +658,7 @@ module amasya_tb;
     bit          range;
     bit          sample;
     bit          lost_seen;
+    bit          tag_rule;
     int          serial;
   } spi_request_t;
 
@@ -679,6 +682,11 @@ module amasya_tb;
   int          meet_offset [$];
   bit          meet_write [$];
   bit          meet_value [$];
+
+  // TAG_STATUS reads against one command's retirement: each must read head = E - F mod TAGS, and the reads
+  // fall before the command is taken (E = t), while it is in flight (E = t + 1, F = 1) or after it retired
+  // (E = t + 1, F = 0), for the command's tag t
+  int          tag_reads [3] = '{0, 0, 0};
 
   task automatic spi_frame(spi_request_t request);
     logic [31:0] value;
@@ -747,6 +755,8 @@ module amasya_tb;
     if (!request.write && request.lost_seen && value[LOST_BIT] != lost_since_clear)
       fail($sformatf("STATUS reads %h, with lost %s since the bit was cleared", value,
                      lost_since_clear ? "responses seen" : "no lost response"));
+    if (!request.write && request.tag_rule)
+      check_tag_status(value, request.data[7:0]);
     if (!request.write && request.sample) begin
       meet_offset.push_back(align_offset);
       meet_write.push_back(align_write);
@@ -756,6 +766,39 @@ module amasya_tb;
       hold_pending = 1'b0;
       holding = 1'b0;
     end
+  endtask
+
+  function automatic void check_tag_status(logic [31:0] value, logic [7:0] tag);
+    int expected;
+    int head;
+    int in_flight;
+    expected = int'(value[7:0]);
+    head = int'(value[15:8]);
+    in_flight = int'(value[23:16]);
+    if (value[31:24] != 8'd0 || expected >= tags || head >= tags || in_flight > tags
+        || head != (expected - in_flight + tags) % tags)
+      fail($sformatf("TAG_STATUS reads %h at offset %0d: E %0d, head %0d, F %0d, and head is not E - F mod %0d",
+                     value, align_offset, expected, head, in_flight, tags));
+    else if (expected == int'(tag) && in_flight == 0)
+      tag_reads[0]++;
+    else if (expected == (int'(tag) + 1) % tags && in_flight == 1)
+      tag_reads[1]++;
+    else if (expected == (int'(tag) + 1) % tags && in_flight == 0)
+      tag_reads[2]++;
+    else
+      fail($sformatf("TAG_STATUS reads %h at offset %0d, around the command with tag %0d alone", value,
+                     align_offset, tag));
+  endfunction
+
+  // The reads of one sweep saw the command before it was taken, in flight and retired
+  task automatic check_tag_sweep();
+    if (tag_reads[0] == 0 || tag_reads[1] == 0 || tag_reads[2] == 0)
+      fail($sformatf("the TAG_STATUS sweep read %0d before, %0d in flight and %0d after the retirement",
+                     tag_reads[0], tag_reads[1], tag_reads[2]));
+    else
+      $display("note: TAG_STATUS sweep: %0d reads before the command was taken, %0d in flight, %0d after it retired",
+               tag_reads[0], tag_reads[1], tag_reads[2]);
+    tag_reads = '{0, 0, 0};
   endtask
 
   initial begin : spi_host
@@ -781,6 +824,7 @@ module amasya_tb;
     request.range = range;
     request.sample = (flags & SPI_SAMPLE) != 0;
     request.lost_seen = (flags & SPI_LOST_SEEN) != 0;
+    request.tag_rule = (flags & SPI_TAG_RULE) != 0;
     if ((flags & SPI_ALIGN) != 0) begin
       align_serial = spi_issued;
       align_write = write;
@@ -1176,6 +1220,7 @@ module amasya_tb;
         OP_FIGURE: print_figure(int'(word[31:0]));
         OP_ALIGN: align_command(int'(signed'(word[111:96])));
         OP_MEET_CHECK: check_meeting();
+        OP_TAG_CHECK: check_tag_sweep();
         OP_CLEAR_COUNTERS: begin
           spi_access(1'b1, REG_CONTROL, 32'h4, '0);
           clear_tallies();
