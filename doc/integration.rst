@@ -70,13 +70,14 @@ board holds ``rst_n`` low until then.
    reset only on edges of its own clock. The ``cmd_clk`` side leaves last.
 #. Raise ``rst_n`` while ``spi_cs_n`` is high, so that the first SPI frame
    after it is whole. The pin needs no timing against any clock.
-#. Wait for ``cmd_ready`` to go high. Beats sent while it is low because of a
-   reset are discarded.
+#. Wait for ``cmd_ready`` to go high. Beats sampled while it is low because
+   of a reset are discarded, and every beat from the ``cmd_clk`` edge at
+   which it rises is taken.
 #. Clear or load the tables (next section). A read of ID (0x00) returns
-   0x414D_5301 on release 1.0, 0x414D_5302 on revision 1.1 and 0x414D_5303
-   on revision 2.0, and confirms the SPI link. CONFIG (0x01) gives the number
-   of tags, 64, or 128 on revision 2.0, and the host counts its tags modulo
-   that number.
+   0x414D_5301 on release 1.0, 0x414D_5302 on revision 1.1, 0x414D_5303 on
+   revision 2.0 and 0x414D_5304 on revision 2.1, and confirms the SPI link.
+   CONFIG (0x01) gives the number of tags, 64, or 128 on revisions 2.0 and
+   2.1, and the host counts its tags modulo that number.
 #. Send commands, with tags starting at 0.
 
 Two register bits reset part of the chip for 16 core cycles: CONTROL bit 0
@@ -100,8 +101,8 @@ of each table that commands will name. A core reset stops a clear, and
 
 An entry is written with four SPI frames: TABLE_ADDR, TABLE_KEY, TABLE_HIGH,
 then TABLE_CTRL with bit 0 set. With bit 2 also set, TABLE_ADDR steps to the
-next bucket after each access, so a whole table loads with four frames an
-entry. For example, the clear is one write frame: ``spi_mosi`` gives 1, the
+next bucket after each access, so after one TABLE_ADDR write a whole table
+loads with three frames an entry (TABLE_KEY, TABLE_HIGH, TABLE_CTRL). For example, the clear is one write frame: ``spi_mosi`` gives 1, the
 address 0000010 and then the data 0x0000_0008 over edges 1 to 40.
 
 Clocks
@@ -130,6 +131,10 @@ Clocks
      - 55, east
      - 100 MHz (120 MHz on revision 2.1)
      - output, ``clk`` forwarded with the response bus
+
+``clk`` and ``cmd_clk`` each run at any frequency up to the rated one, in any
+ratio, and ``spi_sclk`` runs at up to 25 MHz and at most a quarter of
+``clk``'s frequency.
 
 ``cmd_clk`` and ``clk`` may come from separate oscillators. With the two at the
 same frequency the command FIFO stays nearly empty and ``cmd_ready`` stays

@@ -134,7 +134,8 @@ The command bus is sampled on the rising edge of ``cmd_clk``. A beat is taken
 when ``cmd_valid`` is high. A command is beat 0 with ``cmd_first`` high
 followed by beat 1 with ``cmd_first`` low. Other beats may come between
 commands, but not between the two beats of one command (idle cycles with
-``cmd_valid`` low may).
+``cmd_valid`` low may). ``cmd_clk`` may stop only after the edge that follows
+the last beat, which writes that beat into the FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +184,8 @@ stays high. It falls only when ``cmd_clk`` runs faster than ``clk``, for
 example 100 ppm faster under sustained traffic, where the FIFO gains one beat
 every 10,000 cycles.
 
-Beats sent while ``cmd_ready`` is low because of a reset are discarded (see
+Beats sampled while ``cmd_ready`` is low because of a reset are discarded,
+and every beat from the ``cmd_clk`` edge at which it rises is taken (see
 Resets).
 
 Tags
@@ -405,7 +407,7 @@ listed register does not name. All registers are 32 bits.
    * - 0x01
      - CONFIG
      - R
-     - 8:0 ``TAGS`` (64, or 128 in revision 2.0)
+     - 8:0 ``TAGS`` (64, or 128 in revisions 2.0 and 2.1)
    * - 0x02
      - CONTROL
      - W
@@ -415,8 +417,9 @@ listed register does not name. All registers are 32 bits.
      - STATUS
      - R, W1C
      - 0 drop (sticky), 1 framing (sticky), 2 table clear busy, 3 core in
-       reset, 4 command port in reset, 5 lost (sticky, revisions 1.1 and
-       2.0; reads 0 in 1.0)
+       reset, 4 command port in reset, 5 lost (sticky, revisions 1.1, 2.0
+       and 2.1; reads 0 in 1.0); in MBIST mode bits 3 and 4 show the soft
+       resets alone
    * - 0x04
      - TAG_STATUS
      - R
@@ -446,11 +449,11 @@ listed register does not name. All registers are 32 bits.
    * - 0x0A
      - ERROR_COUNT
      - R
-     - bad masks
+     - accepted commands with a bad mask (error responses)
    * - 0x0B
      - HIT_COUNT
      - R
-     - hit responses
+     - hit responses whose beat 0 appeared
    * - 0x0C
      - MBIST_STATUS
      - R
@@ -487,7 +490,7 @@ counters is counted after the clear.
 
 Bit 0 of STATUS is set by every dropped command and bit 1 by every framing
 error, the events that DROP_COUNT and FRAMING_COUNT count. These bits are
-sticky, and so is bit 5 of revisions 1.1 and 2.0, which is set by every
+sticky, and so is bit 5 of revisions 1.1, 2.0 and 2.1, which is set by every
 accepted command that skips one or more tags, the events that LOST_COUNT
 counts, so the host learns of a loss from the STATUS reads that it makes
 anyway. Writing 1 to a sticky bit clears that bit alone, but an event in the
@@ -511,8 +514,9 @@ To write an entry, the host writes TABLE_ADDR, TABLE_KEY and TABLE_HIGH and
 then TABLE_CTRL with bit 0 set. To read one, it writes TABLE_ADDR and
 TABLE_CTRL with bit 1 set, then reads TABLE_READ_KEY and TABLE_READ_HIGH. With
 bit 2 set, TABLE_ADDR steps to the next bucket after the access, and from
-bucket 255 of table t to bucket 0 of table t + 1, so a table loads with four
-frames an entry.
+bucket 255 of table t to bucket 0 of table t + 1, and from table 15's bucket
+255 to table 0's bucket 0, so after one TABLE_ADDR write a table loads with
+three frames an entry (TABLE_KEY, TABLE_HIGH, TABLE_CTRL).
 
 Each table access takes one cycle of the owning engine's SRAM, and the engine
 stalls its lookups for that cycle. The entry is written as one 64-bit word.
@@ -522,10 +526,12 @@ ignored. An access completes within 4 core cycles of its frame's edge 40, and
 the registers of the table port ignore writes until it has.
 
 A clear request while a clear runs starts it again from bucket 0, and a core
-reset stops it. A table write during a clear is overwritten with 0 if the clear
-has not yet reached that bucket, so the host writes entries after STATUS bit 2
-has fallen. The clear takes one cycle longer for each table access made while
-it runs.
+reset stops it. A clear requested in the same write as a core reset is
+stopped by it. The clear walks the SRAM addresses ``{t[3:2], b}`` upward
+from 0 on all four engines together. A table write during a clear is
+overwritten with 0 if the clear has not yet reached that bucket, so the host
+writes entries after STATUS bit 2 has fallen. The clear takes one cycle
+longer for each table access made while it runs.
 
 Where requests meet
 -------------------
@@ -553,10 +559,12 @@ Where requests meet
    * - a tag that lies in the skip window but is still in flight
      - dropped (the ``F + d + 1 <= TAGS`` condition)
    * - a command during a table clear
-     - accepted and held; searched after the clear
+     - accepted and held; searched after the clear. A bad mask or a skipped
+       tag is not held, and retires in tag order
    * - a skip of d tags before a new command
      - each lost response takes two bus cycles like any other, so the new
-       command's response comes about 2d cycles later than without the skip
+       command's response comes at most 2d + 2 cycles later than without the
+       skip
    * - a core reset while a response is on the bus
      - the bus goes idle at once, so beat 0 can appear without beat 1. The host
        discards a beat 0 that is not followed by beat 1. RESPONSE_COUNT counts
@@ -565,7 +573,7 @@ Where requests meet
    * - a command-port reset while a response is on the bus
      - the response bus is not reset, and the response completes
    * - a sticky STATUS event in the same core cycle as a write of 1 to that
-       bit (in 1.1 and 2.0, a skip and a write of 1 to bit 5)
+       bit (in 1.1, 2.0 and 2.1, a skip and a write of 1 to bit 5)
      - the bit stays set
 
 Resets
@@ -637,14 +645,17 @@ before the next frame's access is taken, since at 25 MHz at least 40 core
 cycles pass from one frame's edge 40 to the next frame's edge 8, so a read of
 STATUS in the frame right after the CONTROL frame shows bits 3 and 4 low.
 
-While the command port or the core is in reset, ``cmd_ready`` is low and beats
-are discarded. It falls within 12 core cycles of the CONTROL frame's edge 40,
-stays low for at least the reset's 16 core cycles, and rises within 4
-``cmd_clk`` cycles after both resets have ended, and a beat sent in the
-first ``cmd_clk`` cycle in which the host sees it high is taken. The first
-response after a core reset is for tag 0's command, and the host restarts its
-tags at 0. After a command-port reset the host goes on with its next tag. After
-``rst_n`` the tables must be cleared or loaded (see Loading tables).
+Each soft reset starts within 12 core cycles of the CONTROL frame's edge 40,
+and ``cmd_ready`` falls, and on a core reset the response bus goes idle, as
+it starts. ``cmd_ready`` stays low for at least the reset's 16 core cycles
+and rises within 4 ``cmd_clk`` cycles after both resets have ended. Beats
+sampled while ``cmd_ready`` is low because of a reset are discarded, and
+every beat from the ``cmd_clk`` edge at which it rises is taken, so a beat
+sent in the first ``cmd_clk`` cycle in which the host sees it high is
+taken. The first response after a core reset is for tag 0's command, and the
+host restarts its tags at 0. After a command-port reset the host goes on with
+its next tag. After ``rst_n`` the tables must be cleared or loaded (see
+Loading tables).
 
 Test modes
 ----------

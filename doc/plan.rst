@@ -171,8 +171,8 @@ case to 17. The bench measures both masks and reports the larger.
 
 As built, the latency is 11 cycles plus the largest number of tables on one
 engine: 12 for one table per engine, 13 for two, 15 for mask 0x1111. A bad
-mask retires at cycle 8, and neither writes the context memory nor pushes an
-entry. Each lost or error response takes its two bus cycles like any other.
+mask's response beat 0 is in the output register at cycle 8, and a bad mask
+neither writes the context memory nor pushes an entry. Each lost or error response takes its two bus cycles like any other.
 
 Each engine queue holds 4 entries, the head included. The dispatcher keeps tag
 order, so one engine's full queue also holds back later commands for the other

@@ -53,8 +53,9 @@ layout=build/place/amasya_placed.def``. The GDS is
 ``build/final/amasya_chip.gds``.
 
 We take power from the bench's workload run (``test=workload,seed=1``) on the
-final netlist, over its measured stretch of 600 eight-table commands, from
-275,945 to 287,925 ns. Outside that window the run loads tables and reads
+final netlist, over its measured stretch of 600 eight-table commands: from
+278,205 to 290,185 ns on 1.0, 1.1 and 2.0, and from 275,560 to 285,543 ns on
+2.1 (each configuration's ``[power]`` table). Outside that window the run loads tables and reads
 counters over SPI for about 95% of its time, which would dilute the sustained
 workload's power. The window was read from the bench's own retire times on
 the RTL, and has to be read again if the workload's cases change. The drop is
