@@ -393,9 +393,8 @@ def free_spares(layout, positions):
 
 class Reach:
     """Reach of the spare sets for each master: the farthest core point from the nearest set that
-    still holds a free cell of it. A set is where its cells are, taken or not, and here it is the
-    group of cells that one tie cell holds, which keeps the flops and each half of the gates of a
-    spare set apart."""
+    still holds a free cell of it. A set is where its cells are, taken or not: the cells that the
+    tie cells of one spare set hold, as the spare check counts them."""
 
     def __init__(self, def_path, lef_path, spares, groups, positions, limit_um, step_um):
         sizes = dict((name, (float(width), float(height))) for name, width, height in re.findall(
@@ -860,12 +859,13 @@ def main():
             if pin in new.instances[name].pins:
                 register_output_names[new.instances[name].pins[pin]] = (name, pin)
 
-    # Spare cells are taken only where every master keeps its reach
-    groups = {name: layout.driver[layout.instances[name].pins[[pin for pin in cells[master].inputs
-                                                                  if pin != cells[master].clock][0]]][0]
+    # Spare cells are taken only where every master keeps its reach. A cell's set is that of the tie
+    # cell that holds its inputs (spare_03_gates_tie_1 is in spare_03).
+    groups = {name: re.sub(r"_(flops|gates)_tie_\d+$", "", layout.driver[layout.instances[name].pins[
+                  [pin for pin in cells[master].inputs if pin != cells[master].clock][0]]][0])
               for master, names in spares.items() for name in names}
     reach = Reach(arguments.layout_def, arguments.cell_lef, spares, groups, positions, arguments.reach_um, 5.0)
-    print(f"eco_patch: {len(reach.members)} groups of spare cells on one tie cell each; before the patch the farthest core point from a "
+    print(f"eco_patch: {len(reach.members)} spare sets; before the patch the farthest core point from a "
           f"free cell of each master is " + ", ".join(f"{master} {reach.reach(master, set()):.1f} um"
                                                      for master in sorted(spares)))
 
