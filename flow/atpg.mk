@@ -67,7 +67,8 @@ $(ATPG_DIR)/rev1_1/report.txt: $(ECO_ROUTED_NETLIST) $(ECO_SCAN_CHAINS) $(ATPG_S
 	grep '^ATPG-VERDICT PASS' $@
 
 # Stuck-at patterns of 1.0 against a direct evaluation of the cell functions, and a copy
-# with the expected unload of chain 1, position 0 inverted in pattern 2 that must fail
+# with the expected unload of chain 1, position 0 inverted in pattern 2 that must fail. The
+# copy must differ from the set, so that bit has to be known (0 or 1) in pattern 2.
 ATPG_CHECK = $(ATPG_PYTHON) -m atpg.check_patterns $(ATPG_KIT)
 
 atpg-check-1.0: $(ATPG_DIR)/rev1_0/report.txt
@@ -77,7 +78,9 @@ atpg-check-1.0: $(ATPG_DIR)/rev1_0/report.txt
 
 atpg-check-bad: $(ATPG_DIR)/rev1_0/report.txt
 	mkdir -p $(ATPG_DIR)/check_bad
-	sed -E '4 s/("unload": \["[^"]*", ")0/\11/' $(ATPG_DIR)/rev1_0/patterns.jsonl > $(ATPG_DIR)/check_bad/patterns.jsonl
+	sed -E '4 { s/("unload": \["[^"]*", ")0/\1T/; s/("unload": \["[^"]*", ")1/\10/; s/("unload": \["[^"]*", ")T/\11/ }' \
+		$(ATPG_DIR)/rev1_0/patterns.jsonl > $(ATPG_DIR)/check_bad/patterns.jsonl
+	! cmp -s $(ATPG_DIR)/rev1_0/patterns.jsonl $(ATPG_DIR)/check_bad/patterns.jsonl
 	! $(ATPG_CHECK) --patterns $(ATPG_DIR)/check_bad/patterns.jsonl --chains $(SCAN_CHAINS) --count 1 \
 		> $(ATPG_DIR)/check_bad/check.log 2>&1
-	grep '^pattern 2 chain 1 position 0 .*: expected 1, evaluated 0' $(ATPG_DIR)/check_bad/check.log
+	grep -E '^pattern 2 chain 1 position 0 .*: expected (1, evaluated 0|0, evaluated 1)' $(ATPG_DIR)/check_bad/check.log
