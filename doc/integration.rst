@@ -53,8 +53,8 @@ drives and receives at the IOVDD level.
 
 On the sustained eight-table workload the chip draws 144.0 mW at the typical
 corner, of which 57.1 mW is in the memories, 53.2 mW in the pads driving 10 pF
-each and 8.7 mW in the clock. The static drop on the grid is 4.46 mV on VDD
-and 4.40 mV on VSS at that power (see Figures).
+each and 8.6 mW in the clock. The static drop on the grid is 5.11 mV on VDD
+and 4.43 mV on VSS at that power (see Figures).
 
 Power-up and reset
 ------------------
@@ -410,11 +410,11 @@ on 1.0. The scan test takes 1,062 shift clocks for a pattern load, 42.5 us at
 MBIST takes 10,250 core cycles as on 1.0.
 
 The power, the static drop and the timing of 2.0 are those of its own
-sign-off run in the release run of 2.0 (commit 160f884): 163.1 mW at the
-sustained workload of 128 tags, 5.56 mV of static drop at that power (6.95 mV
-at 1.25 times), setup +1.443 ns in functional mode and +0.677 ns in capture
-at the slow corner, and hold +0.083 ns at the fast corner. The figures in the
-section Figures below are those of release 1.0 and are not to be taken for
+sign-off run in release 2.2 (commit c987da5): 164.9 mW at the sustained
+workload of 128 tags, 5.98 mV of static drop at that power (7.48 mV at 1.25
+times), setup +1.764 ns in functional mode and +0.890 ns in capture at the
+slow corner, and hold +0.083 ns at the fast corner. The figures in the
+section Figures below are those of revision 1.0 and are not to be taken for
 2.0.
 
 Revision 2.1 (120 MHz grade)
@@ -497,9 +497,10 @@ is SIGNOFF OPEN, with one item open.
 * The kit's own LVS, run for information, does not match on the final GDS,
   for differences between the kit's own cell views and layouts (the pads'
   substrate taps and two memory subcells). Sign-off's LVS passes.
-* The kit's full DRC with its extra rules finds 6,821 markers, all in the
-  kit's memory and bond pad cells or on recommended rules where the bond pads
-  abut the pad cells. Sign-off's deck finds none. One of these rules
+* The kit's full DRC with its extra rules, last run on the 1.0 layout before
+  release 2.2 (whose pad ring the present layout keeps), found 6,821
+  markers, all in the kit's memory and bond pad cells or on recommended rules
+  where the bond pads abut the pad cells. Sign-off's deck finds none. One of these rules
   (Pad.d1R) asks 11.2 um from a pad opening to Activ, and the pad cells' own
   Activ lies 8.14 um from it. For wire bonding this is a recommendation, and
   the assembly house should confirm it.
@@ -510,9 +511,9 @@ is SIGNOFF OPEN, with one item open.
 Figures
 -------
 
-The figures below come from the release 1.0 run, ``make signoff
-THREADS=8`` from a clean checkout of commit 6eef1d9 with the RTL of commit
-dae49a1, as its run record (Release 1.0) gives them.
+The figures below are those of revision 1.0 in the runs of release 2.2
+(commit c987da5, ``make signoff-1.0 THREADS=8``), as its run record (Release
+2.2) gives them.
 
 .. list-table::
    :header-rows: 1
@@ -520,23 +521,23 @@ dae49a1, as its run record (Release 1.0) gives them.
    * - item
      - figure
    * - verdict
-     - SIGNOFF OPEN, 29 groups passed, routing open
+     - SIGNOFF OPEN, 28 groups passed, routing open
    * - setup, slow corner with OCV
-     - +1.828 ns func and mbist, +0.856 ns capture, +4.051 ns shift
+     - +1.793 ns func and mbist, +1.073 ns capture, +3.887 ns shift
    * - hold, fast corner
-     - +0.136 ns func, capture and mbist, +0.088 ns shift
+     - +0.131 ns func, capture and mbist, +0.067 ns shift
    * - clocks
-     - clock slew 58.7 ps, port skew at most 0.090 ns
+     - clock slew 64.9 ps, port skew at most 0.057 ns
    * - rate and latency
      - one response every 2.00 cycles, 15 cycles worst latency
    * - size
-     - die 2,622.24 x 3,031.56 um, 31,816 placed cells
+     - die 2,622.24 x 3,031.56 um, 31,277 placed cells
    * - power, typical corner, workload
      - 144.0 mW
    * - static drop at the workload's power
-     - 4.46 mV on VDD, 4.40 mV on VSS
+     - 5.11 mV on VDD, 4.43 mV on VSS
    * - static drop at 1.25 times that power
-     - 5.58 mV on VDD, 5.50 mV on VSS (limit 24 mV)
+     - 6.39 mV on VDD, 5.54 mV on VSS (limit 24 mV)
    * - DRC, LVS, antennas
      - 0 markers, LVS clean, 0 antenna nets
    * - scan shift on the final netlist
@@ -544,11 +545,11 @@ dae49a1, as its run record (Release 1.0) gives them.
    * - reset from X on the final netlist
      - 0 unknown control outputs in 400 core cycles after ``rst_n`` rose
    * - spare cells
-     - 540 in 54 sets, 1.70% of the instances, farthest core point 245.5 um
+     - 540 in 54 sets, 1.73% of the instances, farthest core point 245.5 um
    * - decap
-     - 5.01% of the cell area over the core, at least 4% in every region
+     - 5.00% of the cell area over the core, at least 4% in every region
    * - coverage
-     - 611 of 611 lines, 234 of 234 branches (the SPI interface's test_mode
+     - 612 of 612 lines, 236 of 236 branches (the SPI interface's test_mode
        arm left out)
    * - mutants
      - 28 of 30 caught, 20 of 20 control

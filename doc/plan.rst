@@ -690,42 +690,41 @@ so the sets keep their inverters where they can. A cell is never taken where
 that would leave a core point farther than 250 um from a free cell of its
 master, and a net takes a new load only within the fanout limit of 8.
 
-For 1.1 this takes 21 cells from seven sets. The four sets nearest the
-register block give what they can without a gap in the reach, and the rest
-come from three sets 400 to 650 um away, whose wires the timing allows
-(:doc:`../runs/eco_1_1`):
+For 1.1 on the layout of release 2.2 this takes 18 cells from seven sets
+(:doc:`../runs/release_2_2`; :doc:`../runs/eco_1_1` describes the method on
+the earlier layout):
 
 .. list-table::
    :header-rows: 1
 
    * - set
      - cells taken
-     - used for
+     - at (um)
    * - ``spare_27``
-     - flop 4, NAND2 6, NOR2 7
-     - the lost flop, its next value, set term
-   * - ``spare_09``
-     - NAND2 1, NOR2 2, NOR2 7
-     - set term, clear decode
-   * - ``spare_50``
-     - NAND2 1, NOR2 2, inverter 3, NAND2 6 (as an inverter), A21OI 9
-     - ID bits 0 and 1, read term of bit 5
+     - flop 4 (the lost flop), NAND2 6
+     - 1,422, 1,312
    * - ``spare_05``
-     - NOR2 7 (as an inverter)
-     - set term
+     - NAND2 6
+     - 1,216, 1,308
+   * - ``spare_09``
+     - NAND2, NOR2
+     - 1,683, 1,308
+   * - ``spare_50``
+     - NAND2, NOR2, inverter, A21OI
+     - 1,678, 1,304
    * - ``spare_16``
-     - inverter 3, NOR2 7 (as an inverter), A21OI 9
-     - read term of bit 5
-   * - ``spare_17``
-     - NAND2 1 (as an inverter), NOR2 2
-     - ID bit 0
-   * - ``spare_52``
-     - inverter 3, NAND2 6, NOR2 7 (as an inverter), A21OI 9
-     - clear term, set term, the flop's hold term
+     - inverter, A21OI
+     - 2,077, 1,312
+   * - ``spare_14``
+     - inverter, NOR2, A21OI
+     - 2,013, 858
+   * - ``spare_40``
+     - NAND2, NOR2, inverter, A21OI
+     - 1,089, 877
 
-The free spare cells are then 519, 1.63% of the instances, and the farthest
-core point from a free cell of each master is at most 249.3 um
-(:doc:`../runs/eco_1_1` gives the edit list, the routes and the checks).
+The free spare cells are then 522, 1.67% of the instances, and the farthest
+core point from a free cell of each master is at most 248.0 um
+(doc/spare_cells.rst).
 
 Next full-layer revision
 ------------------------
@@ -774,12 +773,10 @@ change of the RTL.
        it needs a bond pad from the kit with its opening further out, or a
        bridge beside the kit's cell that sign-off can judge apart.
    * - More spare sets around the register block
-     - 1.1 took 21 cells from seven sets. The four sets nearest the register
-       block gave only what kept every master within 250 um of every core
-       point, and 1.0 had already left the farthest point at 245.5 um. Three
-       sets 400 to 650 um away gave the rest, and the 50 patch nets carry
-       12.6 mm of wire, against 8.1 mm for the first layout, which took its
-       cells from four sets.
+     - 1.1 takes 18 cells from seven sets, two of them about 450 um south
+       of the other five. The ECO takes a cell only while every master stays
+       within 250 um of every core point, and 1.0 leaves the farthest point
+       at 245.5 um, so sets near the register block give few cells.
      - Revision 1.1 ECO on the routed 1.0 layout, section Four versions of
        the spare choice
    * - Observe flops on the macros' address, data and enable pins, and a

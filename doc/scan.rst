@@ -311,7 +311,7 @@ counted apart:
 - tie cells (``sg13g2_tiehi``, ``sg13g2_tielo``), whose output is a constant,
 - antenna cells, which have no function,
 - fill, decap and tap cells, which the netlist does not contain,
-- free spare cells, whose inputs are tied and outputs unloaded (the 21 cells
+- free spare cells, whose inputs are tied and outputs unloaded (the 18 cells
   that revision 1.1 takes are connected and are in its list, and so is the
   tap flop of ``rsp_clk``),
 - the pad cells, by type,
