@@ -23,73 +23,73 @@ writes it, and it is committed as written.
    * - :doc:`synth_first`
      - synthesis
      - -0.04 (estimate)
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - 23,571
      - 426,366
    * - :doc:`place_first`
      - global and detailed placement
      - +0.34
      - 0.00
-     - 
+     -
      - 0.0995
-     - 
+     -
      - 28,952
      - 504,131 (before repair)
    * - :doc:`tags_trial`
      - placement at 128 tags; floorplan at 32 tags
      - +0.42 (128)
      - 0.00 (128)
-     - 
+     -
      - 0.0992 (128)
-     - 
+     -
      - 39,629 (128)
      - 689,185 (128)
    * - :doc:`signoff_placed`
      - placement: sign-off groups that need no routing, own checks
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - :doc:`own_checks_cts`
      - clock tree: own checks
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 30,258
-     - 
+     -
    * - :doc:`rail_gaps`
      - placement and clock tree: rows without a rail
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - :doc:`cts_first`
      - clock tree and repair in all four modes
      - +0.541 (func)
      - 0.00 (func)
      - +0.101 (func, fast)
-     - 
-     - 
+     -
+     -
      - 31,096
      - 580,532
    * - :doc:`test_modes`
      - routed; repair in the test modes
      - -9.29 (shift)
-     - 
+     -
      - -0.048 (shift, fast)
-     - 
-     - 
+     -
+     -
      - 31,537
      - 584,785
    * - :doc:`route_first`
@@ -104,9 +104,9 @@ writes it, and it is committed as written.
    * - :doc:`signoff_routed`
      - routing: sign-off groups but the decks, own checks
      - +0.007 (func); -9.29 (shift)
-     - 
+     -
      - +0.091 (func); -0.048 (shift)
-     - 
+     -
      - 0 router markers
      - 31,544
      - 584,823
@@ -130,22 +130,22 @@ writes it, and it is committed as written.
      - 584,516
    * - :doc:`pad_ports`
      - routed: ports of the pad nets
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - 0 (router); top_layer fails on 64 nets
-     - 
-     - 
+     -
+     -
    * - :doc:`chain_trace`
      - placed and routed: floorplan check
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - :doc:`test_constraints`
      - routed; constraints of the test modes, test-mode repair on estimated wires
      - +2.079 (func, sign-off); +1.378 (capture output)
@@ -169,63 +169,63 @@ writes it, and it is committed as written.
      - +1.828 (func); +0.856 (capture)
      - 0.00
      - +0.088 (shift, fast)
-     - 
+     -
      - 0 (sign-off deck); top_layer open on 64 ports
      - 31,816
      - 585,483
    * - :doc:`mutant_survivors`
      - bench and model checks: the eight surviving mutants of two draws proved equivalent
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - :doc:`worst_paths`
      - worst path of each mode and the table read, from the whole sign-off
      - +1.828 (func); +0.856 (capture); +2.042 (table read)
-     - 
+     -
      - +0.088 (shift, fast)
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
    * - :doc:`exception_checks`
      - routed: assertions for the exceptions inside one clock, coverage
        exclusion
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - :doc:`handoff_first`
      - hand-off views of the routed layout of :doc:`signoff_full`, read back
      - +1.828 (func, views)
-     - 
+     -
      - +0.088 (shift, fast, views)
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
    * - :doc:`kit_decks`
      - final GDS: the kit's DRC markers by place, the kit's LVS by cell
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - 6,821 (kit's full deck: kit cells, recommended pad rules)
-     - 
-     - 
+     -
+     -
    * - :doc:`release_1_0`
      - release 1.0: clean checkout to final GDS, views, whole sign-off, own
        checks, hand-off check
      - +1.828 (func); +0.856 (capture)
      - 0.00
      - +0.088 (shift, fast)
-     - 
+     -
      - 0 (sign-off deck); top_layer open on 64 ports
      - 31,816
      - 585,483
@@ -241,13 +241,13 @@ writes it, and it is committed as written.
    * - :doc:`revision_1_1_bench`
      - revision 1.1 RTL: bench, coverage and mutants of both revisions, the
        bench in the simulator
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - :doc:`eco_own_checks_first`
      - revision 1.1 layout of the ECO patch (21 spare cells taken): own
        checks, pinout, views; spare reach 385.7 um
@@ -529,3 +529,16 @@ writes it, and it is committed as written.
      - 0 (sign-off deck); top_layer open on 64 ports
      - 42,833 (2.1)
      - 787,546 (2.1)
+   * - :doc:`release_2_2`
+     - release 2.2: the TAG_STATUS mend; new layouts of 1.0, 2.0 and 2.1
+       and 1.1's ECO on the new 1.0, each signed off (routing's top_layer
+       open on each); every own and hand-off check passed, and two pattern
+       checks failed (a planted transition fault on 2.0, two undecided
+       redundancy proofs on 2.1)
+     - +0.087 (capture, 2.1)
+     - 0.00
+     - +0.066 (shift, 1.1)
+     -
+     - 0 (sign-off deck); top_layer open on 64 ports
+     - 42,775 (2.1)
+     - 786,515 (2.1)
